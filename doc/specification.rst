@@ -1,0 +1,369 @@
+Tracklet processor specification
+================================
+
+The tracklet processor is a hard macro in IHP SG13G2 that finds clusters and
+straight-line tracklets in the samples of 64 detector pads. The ADC array on
+its west edge delivers one 10-bit sample per pad every 13 or more core cycles
+over a drift window of 30 bins. Four identical tiles each serve 16 pads. The
+top orders the tracklets of each event by position and sends them east to the
+trigger serializer after a fixed latency. It also keeps the raw samples of the
+last three events, which are read out east on a level-1 accept.
+
+The core clock ``clk`` runs at 133 MHz (7.5 ns). The APB slave on the north
+edge runs on its own 25 MHz clock ``pclk``, asynchronous to the core.
+
+Everything seen at the ports and registers, with the word layouts, is given in
+the interface specification. This document describes the function, the
+pipeline, the floorplan and the clocking.
+
+Levels and size
+---------------
+
+The design has two levels. ``tkl_tile`` is hardened once and placed four times
+as ``u_tile0`` to ``u_tile3``. ``tkl_top`` is the macro. It holds the tiles,
+six SRAMs and the top logic.
+
+The parameter ``LANES`` sets the pad lanes per tile. It is 16, and the
+requirements accept 12 to 20. The chip's channel count is four times
+``LANES``. Three events of raw samples fit in one 256x64 SRAM only up to 18
+lanes, so the RTL rejects a value above 18.
+
+Number formats
+--------------
+
+All arithmetic is integer and the reference model is bit-exact against the
+RTL.
+
+============================  =========  ==================================
+Quantity                      Format     Range
+============================  =========  ==================================
+sample ``s``                  u10        0 to 1023
+pedestal ``ped``              s11        -1024 to 1023
+corrected value ``c``         s11        saturated to -1024 to 1023
+hit value ``v``               u10        0 to 1023
+three-pad sum ``S``           u12        0 to 3069
+cluster offset ``q``          s9         -128 to 128, in 1/256 pad
+cluster position ``x``        s13        in 1/256 pad, tile coordinates
+weight ``w``                  u4         1 to 12
+fit sums                      exact      see the fit units
+slope                         s8         in 1/64 pad per bin
+offset                        s13        in 1/128 pad, tile coordinates
+============================  =========  ==================================
+
+Pad lanes
+---------
+
+Each tile has ``LANES`` pad lanes for its own pads and two neighbor lanes for
+the pad on either side (pad ``LANES*t - 1`` on the north side and pad
+``LANES*(t+1)`` on the south side of tile ``t``). Every lane works on the
+sample of one bin at a time, and bin ``b`` runs from 0 to 29.
+
+For each pad and bin the lane forms:
+
+#. The corrected value ``c = sat11(s - ped)``.
+#. The hit value ``v = c`` when ``c >= hit_threshold``, and ``v = 0``
+   otherwise. The hit threshold is unsigned, so a negative ``c`` is never a
+   hit and ``v`` is never negative.
+#. A neighbor lane that lies beyond the macro's north or south end (the north
+   neighbor of tile 0 and the south neighbor of tile 3) has ``v = 0`` after the
+   subtraction, whatever its pedestal.
+
+Neighbor lanes stop there. Own lanes go on with peak finding and charge.
+
+The derivative is ``d[b] = v[b] - v[b-1]`` with ``v[-1] = 0``. A peak lies at
+bin ``b`` (0 to 28) when ``d[b] > 0`` and ``d[b+1] <= 0``, and it is found
+while bin ``b+1`` is processed. No peak is found at bin 29. A peak is accepted
+when it is the first accepted peak of the event, or when ``b - p >=
+peak_spacing`` for the previous accepted peak ``p``. Otherwise it is dropped,
+and ``p`` stays as it was. An accepted peak with ``b >= late_bin`` adds one to
+the pad's late count, which saturates at 15.
+
+The charge of a pad is the sum of ``v`` over the 30 bins (at most 30,690, 15
+bits). Late counts and charges are cleared by the event's bin 0.
+
+Position unit
+-------------
+
+For each bin the position unit looks at the own pads ``i = 0`` to
+``LANES-1`` with the neighbor lanes at ``i = -1`` and ``i = LANES``. Pad
+``i`` is a local maximum when ``v[i] > 0``, ``v[i] > v[i-1]`` and ``v[i] >=
+v[i+1]``. Its three-pad sum is ``S = v[i-1] + v[i] + v[i+1]``, and it is a
+cluster when ``S >= cluster_threshold``.
+
+The unit keeps the two clusters with the largest ``S``. When sums are equal
+the lower pad wins. Cluster 0 is the larger, cluster 1 the second.
+
+The offset of a cluster is ``q = sign(n) * floor(256 * |n| / S)`` with ``n =
+v[i+1] - v[i-1]``. Because ``v[i]`` is the largest of the three, ``|q| <=
+128``, so the offset of every cluster lies within half a pad of its pad, at
+the tile's edge pads as well as inside. Its position is ``x = 256*i + q`` and
+its weight is ``w = floor(S / 256) + 1``.
+
+Fit units
+---------
+
+Each tile has two fit units. Each keeps a point count ``n`` and the exact sums
+
+==========  ===================  =========
+Sum         Term                 Width
+==========  ===================  =========
+``Sw``      ``w``                u9
+``Swt``     ``w*t``              u13
+``Swtt``    ``w*t*t``            u17
+``Swx``     ``w*x``              s22
+``Swxt``    ``w*x*t``            s26
+==========  ===================  =========
+
+with ``t`` the bin number. A unit also keeps the position ``xl`` and the pad
+``pl`` of the last cluster that it took. A unit with ``n = 0`` is empty. All
+sums and counts are cleared by the event's bin 0.
+
+The clusters of a bin are assigned by distance ``|x - xl|``. The open distance
+is ``256 * open_distance`` in 1/256 pad.
+
+With one cluster:
+
+* when both units are empty, it goes to unit 0;
+* when one unit is occupied, it joins that unit, unless its distance from it
+  is larger than the open distance, in which case it opens the empty unit;
+* when both are occupied, it joins the nearer unit, and unit 0 on a tie.
+
+With two clusters:
+
+* when both units are empty, the cluster with the lower ``x`` goes to unit 0
+  and the other to unit 1 (cluster 0 goes to unit 0 when their ``x`` are
+  equal);
+* when one unit is occupied, the cluster nearer to that unit's ``xl`` joins it
+  and the other opens the empty unit (cluster 0 joins on a tie);
+* when both are occupied, the pairing with the smaller total distance wins,
+  straight (cluster 0 to unit 0, cluster 1 to unit 1) on a tie.
+
+The rule for two empty units applies only while both are empty. A track that
+starts while the other unit already holds one is kept apart in this way, and a
+single stray cluster beside a track opens the empty unit instead of pulling
+the track. Such a unit then fails the minimum point count.
+
+Result stage
+------------
+
+At the end of bin 29 each fit unit's sums, count and last pad, and every own
+lane's late count and charge, are copied into the result stage. The next event
+can then start 13 cycles after bin 29. Each fit unit has its own result stage
+with its own multiplier and dividers, so that both tracklets of a tile are
+finished in the same cycles.
+
+The result stage computes
+
+* ``D = Sw*Swtt - Swt*Swt``,
+* ``Nb = Sw*Swxt - Swt*Swx``,
+* ``Na = Swtt*Swx - Swt*Swxt``,
+
+from six products on a two-stage multiplier. ``D`` is never negative and is
+zero only with fewer than two points. A unit with ``n < min_points`` or ``D =
+0`` yields no tracklet.
+
+The slope is ``Nb / (4*D)`` and the offset ``Na / (2*D)``, each rounded half
+away from zero, so ``slope = sign(Nb) * floor((|Nb| + 2*D) / (4*D))`` and
+``offset = sign(Na) * floor((|Na| + D) / (2*D))``. Before the division each
+numerator is checked against the output range times the determinant. A slope
+outside -128 to 127, or an offset outside -4096 to 4095, is saturated to the
+nearer limit and sets the word's range flag. Division retires two quotient
+bits a cycle.
+
+Electron identification and charge class
+----------------------------------------
+
+The pads under a tracklet are its last pad ``pl`` and the pads on either side
+of it that belong to the tile. The electron flag is set when the sum of their
+late counts (from the result-stage copy) is at least ``electron_threshold``.
+The charge class is ``min(3, Q >> class_shift)``, with ``Q`` the sum of the
+same pads' charges.
+
+Tracklet word
+-------------
+
+A tile sends two tracklet words and their valid bits at a fixed cycle after
+bin 29, with ``tile_done``. Word 0 comes from fit unit 0. The layout is given
+in the interface specification.
+
+Merge and frame
+---------------
+
+The merge takes the eight words of an event and orders the valid ones by
+global position ``g = 128 * LANES * tile + offset``. Equal positions go in the
+order of tile, then unit. It is built as a tree, a four-input sort for tiles 0
+and 1 and another for tiles 2 and 3, near their rows, and a final merge at
+mid-height, with three register stages.
+
+Every event whose bin 29 was accepted sends one frame on ``trk_data``: its
+tracklets in position order, then a trailer word. An event with no tracklet
+sends the trailer alone. The serializer can count events by the trailers, and
+the latency of every event can be seen.
+
+Latency
+-------
+
+Latency is counted from the cycle in which the bin-29 strobe is at the west
+ports to the first cycle in which the frame's first word is valid on
+``trk_data``. It is 35 cycles for every event while ``trk_ready`` is high and
+the tracklet queue is empty. The limit from the detector's trigger budget is
+40.
+
+=========  ==================================================================
+Cycle      Stage
+=========  ==================================================================
+1          top input register
+2, 3       tile input register with hit bits, corrected value
+4          derivative, peak and charge, local maxima
+5, 6       three-pad sums, choice of the two largest clusters
+7 to 10    position division, two bits a cycle
+11, 12     weight products, fit sums final, copy to the result stage
+13 to 20   six products on a two-stage multiplier, range check
+21 to 29   slope and offset division, rounding
+30         electron flag, tracklet word, tile output register
+31 to 35   merge input register, sorting tree, output register, port
+=========  ==================================================================
+
+Tracklet queue
+--------------
+
+Frames wait in the tracklet queue while the serializer stalls. The queue holds
+256 words, counting the word on ``trk_data``. While it is empty and
+``trk_ready`` is high, words bypass the SRAM and leave one a cycle.
+
+When a frame arrives, the free words are 256 less those waiting.
+
+* With room for the whole frame it is stored whole.
+* With less room but at least one word, the trailer is stored alone, with its
+  tracklet count and the flag for lost tracklets set.
+* With no room the event is counted as lost. The next stored trailer carries
+  the number of events lost since the trailer before it (saturating at 255).
+
+The fixed latency holds again from the first event after the queue has
+emptied.
+
+Raw buffer and readout
+----------------------
+
+Each tile has one 256x64 SRAM (``u_raw0`` to ``u_raw3``) that holds three
+events of its raw samples, in slots of ``W = ceil(300 * LANES / 64)`` words
+(75 at 16 lanes). Slot ``k`` starts at address ``k*W``. Events go to slots 0,
+1, 2, 0, and so on, in the order of their starts.
+
+A feeder packs the samples of its tile from the top input register into 32-bit
+beats, and the writer stores them as whole 64-bit words. The raw bit stream of
+an event puts bit ``j`` of the sample of own pad ``i`` in bin ``b`` at stream
+bit ``10*(LANES*b + i) + j``. Word ``k`` of the slot holds stream bits
+``64k`` to ``64k+63``, and bits past the end of the stream are zero.
+
+A level-1 accept (``l1a``) accepts the most recent event whose bin 29 has
+passed, if it comes before the next event's bin 29. Each accepted event pushes
+a descriptor into the descriptor queue (``u_descq``), which holds 256. The
+readout engine takes one descriptor at a time and sends a record on
+``raw_data``: a header, then the words of the four tiles interleaved word by
+word (word 0 of tiles 0 to 3, then word 1, and so on), if the slot still holds
+the event. A record whose data are gone is the header alone with its lost
+flag. The engine reads all four SRAMs in every cycle that no write takes, into
+a buffer of four words a tile, so that the record runs at one word a cycle
+(``1 + 4W`` cycles, 301 at 16 lanes) against at least 390 cycles between
+events.
+
+A slot is locked from the cycle in which the engine takes a descriptor for it
+until the record's last word has been read. An event that starts while its
+slot is locked keeps nothing, its slot keeps the old data, and its trailer
+carries the raw-lost flag. A slot that a later event has written no longer
+holds the earlier event.
+
+Errors and their order are given in the interface specification.
+
+Clocks, resets and modes
+------------------------
+
+=========  ========  ================  ================
+Clock      Port      Mode ``func``     Mode ``shift``
+=========  ========  ================  ================
+``clk``    ``clk``   7.5 ns            40 ns
+``pclk``   ``pclk``  40 ns             40 ns
+=========  ========  ================  ================
+
+``clk`` and ``pclk`` are asynchronous. APB requests cross into the core clock
+through a request and acknowledge handshake with held data and two-stage
+synchronizers. The held address and data have no reset, so a write in flight
+either completes whole or has no effect.
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. Its copy in the other domain is asserted
+through that domain's synchronizer as well, and clears that side of the
+bridge. The minimum length of ``rst_n`` is three ``pclk`` periods (120 ns, 16
+core cycles), and that of ``presetn`` is four ``pclk`` periods. Each is long
+enough to clear the bridge from either side. The interface specification says
+what each reset does at the ports.
+
+In scan shift ``scan_en`` opens every clock gate and ``scan_mode`` takes the
+resets straight from the ports. Scan chains never mix clocks. The ``pclk``
+registers form top chain 7 alone. Each tile has four chains, and the top
+chains 0 to 6 carry top registers and tile chains.
+
+Clock gating and power
+----------------------
+
+Standard-cell power is held to at most 15% of full load with no event, at most
+45% at 25% pad occupancy, and at least 90% of the flip-flops sit behind clock
+gates. Full load means every pad above threshold and eight tracklets per
+event. Every lane register moves only on strobes, so the clock tree and the
+registers that load on every strobe whatever the occupancy set the floor.
+
+* Each tile has a root gate that stops its lanes, position unit and fit units
+  outside the drift window and its result tail.
+* Only the top input register and the tile input register load every sample
+  of an event. The tile input stage forms each pad's hit bit, and the
+  corrected value, lane state and three-pad sum of a pad are clocked only
+  when that pad or a neighbor holds a hit or is returning to rest.
+* The raw packer reads the input register, so the raw path adds only its
+  32-bit beats and 64-bit words.
+* The raw writers, merge, queues and readout are gated by their own valid
+  signals, and configuration registers by their write strobes.
+* Multiplier and divider operands sit in registers that load only when their
+  unit starts.
+
+Inside the macro every gate's enable is a register output one cycle ahead.
+Two kinds of gate cannot know a cycle ahead and take their enable from a port.
+The west input registers' gates take ``adc_strobe`` with ``adc_start`` and the
+event window, one gate a tile placed at the tile's height. The east output
+registers' gates take ``trk_ready`` and ``raw_ready``.
+
+Floorplan
+---------
+
+::
+
+             north: APB pins, bridge, configuration
+    +------+-------------------+-------+------+
+    |      | tile 0            | raw 0 |      |
+    |      |                   | raw 1 | east |
+    | west | tile 1            | trkq  | logic|
+    | feed |                   | descq | and  |
+    |      | tile 2            | raw 2 | ports|
+    |      |                   |       |      |
+    |      | tile 3            | raw 3 |      |
+    +------+-------------------+-------+------+
+             south: scan pins
+
+The tiles are stacked north to south in pad order, all in orientation R0. The
+west feeder strip holds each tile's input registers at the tile's own height,
+so that a tile's 180 sample bits travel less than the strip's width.
+``adc_strobe``, ``adc_start``, ``clk`` and ``rst_n`` sit at the middle of the
+west edge.
+
+All six SRAMs stand in one column east of the tiles, turned R90 so that each is
+119 um wide with its pins facing east into the logic column. The column is 4 x
+784.5 + 2 x 416.6 = 3,971 um of SRAM plus gaps, and that sets the height. The
+merge is a tree so that few buses run north to south in the logic column, and
+the four raw read registers feed the readout as a chain. Tracklet words cross
+the SRAM column on Metal5, which the SRAMs leave free.
+
+Tiles route on Metal1 to Metal4 with a grid of Metal1 rails and Metal4 and
+Metal5 straps, the Metal5 straps being the tile's supply pins. The top routes
+on Metal1 to Metal5 with a Metal5 and TopMetal1 grid. TopMetal2 is left to the
+chip. The static IR drop limit of 3% is shared out as 1.5% in the tile and
+1.5% at the top.

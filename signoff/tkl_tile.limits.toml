@@ -1,0 +1,24 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000
+
+[timing]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 7.5
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.2]
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal4"
+top_supply_layer = "Metal5"
