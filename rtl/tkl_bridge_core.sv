@@ -1,0 +1,72 @@
+// Configuration bridge, core side
+
+module tkl_bridge_core (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        request_toggle,
+  input  logic        held_write,
+  output logic        access_read,
+  output logic        access_write,
+  input  logic        access_done,
+  input  logic [31:0] access_rdata,
+  output logic [31:0] read_data,
+  output logic        acknowledge_toggle
+);
+
+  // Synchronize the request
+  logic request_sync;
+
+  tkl_sync u_request_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (request_toggle),
+    .data_out (request_sync)
+  );
+
+  // Start one access for each new request
+  logic taken;
+  logic busy;
+  logic start;
+  logic finish;
+
+  assign start        = (request_sync != taken) && !busy;
+  assign access_read  = start && !held_write;
+  assign access_write = start && held_write;
+
+  // Ignore a completion left over from before a bridge reset
+  assign finish = busy && access_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else if (start) begin
+      taken <= request_sync;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else if (start || finish) begin
+      busy <= start;
+    end
+  end
+
+  // Hold the result and acknowledge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else if (finish) begin
+      read_data <= access_rdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acknowledge_toggle <= 1'b0;
+    end else if (finish) begin
+      acknowledge_toggle <= taken;
+    end
+  end
+
+endmodule

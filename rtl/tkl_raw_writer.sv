@@ -1,0 +1,90 @@
+// Raw SRAM writer
+
+module tkl_raw_writer #(
+  parameter int LANES = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        beat_valid,
+  input  logic [31:0] beat_data,
+  input  logic        raw_lost,
+  input  logic [7:0]  raw_base,
+  input  logic        read_request,
+  input  logic [7:0]  read_address,
+  input  logic        read_capture,
+  input  logic        chain_select,
+  input  logic [63:0] chain_in,
+  output logic [63:0] chain_out,
+  output logic        writing,
+  output logic        ram_enable,
+  output logic        ram_write,
+  output logic [7:0]  ram_address,
+  output logic [63:0] ram_write_data,
+  input  logic [63:0] ram_read_data
+);
+
+  localparam int WORDS = (300 * LANES + 63) / 64;
+
+  logic [63:0] word;
+  logic        high_half;
+  logic [6:0]  word_index;
+  logic [7:0]  write_address;
+  logic [63:0] read_word;
+
+  // Shift beats into the word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word          <= 64'd0;
+      write_address <= 8'd0;
+    end else if (beat_valid) begin
+      word          <= {beat_data, word[63:32]};
+      write_address <= raw_base + 8'(word_index);
+    end
+  end
+
+  // Count beats and words
+  // Every event has exactly 2*WORDS beats, so both counters wrap back to zero by themselves.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_half <= 1'b0;
+    end else if (beat_valid) begin
+      high_half <= ~high_half;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_index <= 7'd0;
+    end else if (beat_valid & high_half) begin
+      word_index <= (word_index == 7'(WORDS - 1)) ? 7'd0 : word_index + 7'd1;
+    end
+  end
+
+  // Write each whole word of a kept event
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      writing <= 1'b0;
+    end else begin
+      writing <= beat_valid & high_half & ~raw_lost;
+    end
+  end
+
+  // Drive the SRAM, writes first
+  assign ram_enable     = writing | read_request;
+  assign ram_write      = writing;
+  assign ram_address    = writing ? write_address : read_address;
+  assign ram_write_data = word;
+
+  // Capture read data beside the macro
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_word <= 64'd0;
+    end else if (read_capture) begin
+      read_word <= ram_read_data;
+    end
+  end
+
+  // Pass the selected word down the chain
+  assign chain_out = chain_in | (read_word & {64{chain_select}});
+
+endmodule

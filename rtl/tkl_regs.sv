@@ -1,0 +1,114 @@
+// Core registers and configuration bus
+
+module tkl_regs (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         access_read,
+  input  logic         access_write,
+  input  logic [11:0]  access_address,
+  input  logic [31:0]  access_wdata,
+  output logic         access_done,
+  output logic [31:0]  access_rdata,
+  output logic         cfg_write,
+  output logic         cfg_read,
+  output logic [11:0]  cfg_addr,
+  output logic [31:0]  cfg_wdata,
+  input  logic [127:0] tile_rdata,
+  input  logic         lost_event,
+  input  logic         l1a_error,
+  input  logic         west_error,
+  input  logic [7:0]   next_event
+);
+
+  localparam logic [9:0] STATUS_WORD = 10'h006;
+  localparam logic [9:0] EVENT_WORD  = 10'h007;
+
+  // Register the bus to the tiles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_write <= 1'b0;
+      cfg_read  <= 1'b0;
+    end else begin
+      cfg_write <= access_write;
+      cfg_read  <= access_read;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_addr  <= '0;
+      cfg_wdata <= '0;
+    end else if (access_read || access_write) begin
+      cfg_addr  <= access_address;
+      cfg_wdata <= access_wdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_done <= 1'b0;
+    end else begin
+      access_done <= cfg_write || cfg_read;
+    end
+  end
+
+  // Count errors, counting after a clear in the same cycle
+  logic       status_clear;
+  logic [7:0] lost_total;
+  logic [7:0] l1a_total;
+  logic [7:0] west_total;
+
+  assign status_clear = cfg_write && (cfg_addr[11:2] == STATUS_WORD);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost_total <= '0;
+    end else if (status_clear) begin
+      lost_total <= 8'(lost_event);
+    end else if (lost_event && lost_total != 8'd255) begin
+      lost_total <= lost_total + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      l1a_total <= '0;
+    end else if (status_clear) begin
+      l1a_total <= 8'(l1a_error);
+    end else if (l1a_error && l1a_total != 8'd255) begin
+      l1a_total <= l1a_total + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      west_total <= '0;
+    end else if (status_clear) begin
+      west_total <= 8'(west_error);
+    end else if (west_error && west_total != 8'd255) begin
+      west_total <= west_total + 8'd1;
+    end
+  end
+
+  // Answer STATUS and EVENT beside the tiles
+  logic [31:0] local_rdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_rdata <= '0;
+    end else if (cfg_read) begin
+      if (cfg_addr[11:2] == STATUS_WORD) begin
+        local_rdata <= {8'h00, west_total, l1a_total, lost_total};
+      end else if (cfg_addr[11:2] == EVENT_WORD) begin
+        local_rdata <= {24'h000000, next_event};
+      end else begin
+        local_rdata <= '0;
+      end
+    end
+  end
+
+  // Merge the read data, each tile drives zero unless it answers
+  assign access_rdata = local_rdata | tile_rdata[31:0] | tile_rdata[63:32] | tile_rdata[95:64]
+                        | tile_rdata[127:96];
+
+endmodule

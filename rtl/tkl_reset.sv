@@ -1,0 +1,63 @@
+// Reset synchronizers
+
+module tkl_reset (
+  input  logic clk,
+  input  logic pclk,
+  input  logic rst_n,
+  input  logic presetn,
+  input  logic scan_mode,
+  output logic core_rst_n,
+  output logic apb_rst_n,
+  output logic core_active,
+  output logic bridge_clk_rst_n,
+  output logic bridge_pclk_rst_n
+);
+
+  logic core_sync;
+  logic apb_sync;
+  logic core_copy;
+  logic apb_copy;
+
+  // Release each reset in its own domain
+  tkl_sync u_core_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (1'b1),
+    .data_out (core_sync)
+  );
+
+  tkl_sync u_apb_sync (
+    .clk      (pclk),
+    .rst_n    (presetn),
+    .data_in  (1'b1),
+    .data_out (apb_sync)
+  );
+
+  // Copy each reset into the other domain
+  // A copy is cleared by its raw reset at once and released two edges of
+  // the other clock after the reset's own release, so the far side of the
+  // bridge never leaves reset first.
+  tkl_sync u_core_copy (
+    .clk      (pclk),
+    .rst_n    (rst_n),
+    .data_in  (core_sync),
+    .data_out (core_copy)
+  );
+
+  tkl_sync u_apb_copy (
+    .clk      (clk),
+    .rst_n    (presetn),
+    .data_in  (apb_sync),
+    .data_out (apb_copy)
+  );
+
+  // Take the resets from the ports in scan test
+  assign core_rst_n  = scan_mode ? rst_n : core_sync;
+  assign apb_rst_n   = scan_mode ? presetn : apb_sync;
+  assign core_active = scan_mode ? rst_n : core_copy;
+
+  // Clear each side of the bridge from either reset
+  assign bridge_clk_rst_n  = core_rst_n && (scan_mode ? presetn : apb_copy);
+  assign bridge_pclk_rst_n = apb_rst_n && core_active;
+
+endmodule

@@ -1,0 +1,629 @@
+// Tracklet processor top
+
+module tkl_top #(
+  parameter int LANES = 16
+) (
+  input  logic [LANES*40-1:0] adc_data,
+  input  logic                adc_strobe,
+  input  logic                adc_start,
+  input  logic                clk,
+  input  logic                rst_n,
+  output logic [31:0]         trk_data,
+  output logic                trk_valid,
+  input  logic                trk_ready,
+  output logic [63:0]         raw_data,
+  output logic                raw_valid,
+  input  logic                raw_ready,
+  input  logic                l1a,
+  input  logic                pclk,
+  input  logic                presetn,
+  input  logic                apb_psel,
+  input  logic                apb_penable,
+  input  logic                apb_pwrite,
+  input  logic [11:0]         apb_paddr,
+  input  logic [31:0]         apb_pwdata,
+  output logic [31:0]         apb_prdata,
+  output logic                apb_pready,
+  output logic                apb_pslverr,
+  input  logic                scan_en,
+  input  logic                scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The chains stay open until scan insertion stitches them
+  input  logic [7:0]          scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [7:0]          scan_out
+);
+
+  localparam int PAD_BITS = LANES * 10;
+
+  // Reject more than 18 lanes, because three events then overflow a raw SRAM
+  // The two names below take the same value above 18, which stops elaboration.
+  typedef enum logic {
+    LANES_FIT  = 1'b0,
+    LANES_OVER = 1'(LANES <= 18)
+  } lanes_check_t;
+
+  assign scan_out = '0;
+
+  // Resets
+  logic core_rst_n;
+  logic apb_rst_n;
+  logic core_active;
+  logic bridge_clk_rst_n;
+  logic bridge_pclk_rst_n;
+
+  tkl_reset u_reset (
+    .clk               (clk),
+    .pclk              (pclk),
+    .rst_n             (rst_n),
+    .presetn           (presetn),
+    .scan_mode         (scan_mode),
+    .core_rst_n        (core_rst_n),
+    .apb_rst_n         (apb_rst_n),
+    .core_active       (core_active),
+    .bridge_clk_rst_n  (bridge_clk_rst_n),
+    .bridge_pclk_rst_n (bridge_pclk_rst_n)
+  );
+
+  // APB bridge and core registers
+  logic         request_toggle;
+  logic [11:0]  held_address;
+  logic [31:0]  held_wdata;
+  logic         held_write;
+  logic         acknowledge_toggle;
+  logic [31:0]  core_rdata;
+  logic         access_read;
+  logic         access_write;
+  logic         access_done;
+  logic [31:0]  access_rdata;
+  logic         cfg_write;
+  logic         cfg_read;
+  logic [11:0]  cfg_addr;
+  logic [31:0]  cfg_wdata;
+  logic [127:0] tile_rdata;
+  logic         lost_event;
+  logic         l1a_error;
+
+  tkl_apb_slave #(
+    .LANES (LANES)
+  ) u_apb (
+    .pclk               (pclk),
+    .rst_n              (apb_rst_n),
+    .bridge_rst_n       (bridge_pclk_rst_n),
+    .core_active        (core_active),
+    .apb_psel           (apb_psel),
+    .apb_penable        (apb_penable),
+    .apb_pwrite         (apb_pwrite),
+    .apb_paddr          (apb_paddr),
+    .apb_pwdata         (apb_pwdata),
+    .apb_prdata         (apb_prdata),
+    .apb_pready         (apb_pready),
+    .apb_pslverr        (apb_pslverr),
+    .request_toggle     (request_toggle),
+    .held_address       (held_address),
+    .held_wdata         (held_wdata),
+    .held_write         (held_write),
+    .acknowledge_toggle (acknowledge_toggle),
+    .core_rdata         (core_rdata)
+  );
+
+  tkl_bridge_core u_bridge (
+    .clk                (clk),
+    .rst_n              (bridge_clk_rst_n),
+    .request_toggle     (request_toggle),
+    .held_write         (held_write),
+    .access_read        (access_read),
+    .access_write       (access_write),
+    .access_done        (access_done),
+    .access_rdata       (access_rdata),
+    .read_data          (core_rdata),
+    .acknowledge_toggle (acknowledge_toggle)
+  );
+
+  // West edge
+  logic       accept;
+  logic       smp_strobe;
+  logic       smp_start;
+  logic       event_done;
+  logic [7:0] done_event;
+  logic       done_west_error;
+  logic       west_error;
+  logic [7:0] next_event;
+
+  tkl_west u_west (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .adc_strobe      (adc_strobe),
+    .adc_start       (adc_start),
+    .accept          (accept),
+    .smp_strobe      (smp_strobe),
+    .smp_start       (smp_start),
+    .event_done      (event_done),
+    .done_event      (done_event),
+    .done_west_error (done_west_error),
+    .west_error      (west_error),
+    .next_event      (next_event)
+  );
+
+  tkl_regs u_regs (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .access_read    (access_read),
+    .access_write   (access_write),
+    .access_address (held_address),
+    .access_wdata   (held_wdata),
+    .access_done    (access_done),
+    .access_rdata   (access_rdata),
+    .cfg_write      (cfg_write),
+    .cfg_read       (cfg_read),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .tile_rdata     (tile_rdata),
+    .lost_event     (lost_event),
+    .l1a_error      (l1a_error),
+    .west_error     (west_error),
+    .next_event     (next_event)
+  );
+
+  // Feeders, one beside each tile
+  logic [3:0][PAD_BITS-1:0] samples;
+  logic [3:0]               beat_valid;
+  logic [3:0][31:0]         beat_data;
+
+  tkl_feeder #(
+    .LANES (LANES)
+  ) u_feeder0 (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .accept     (accept),
+    .adc_data   (adc_data[0*PAD_BITS +: PAD_BITS]),
+    .samples    (samples[0]),
+    .beat_valid (beat_valid[0]),
+    .beat_data  (beat_data[0])
+  );
+
+  tkl_feeder #(
+    .LANES (LANES)
+  ) u_feeder1 (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .accept     (accept),
+    .adc_data   (adc_data[1*PAD_BITS +: PAD_BITS]),
+    .samples    (samples[1]),
+    .beat_valid (beat_valid[1]),
+    .beat_data  (beat_data[1])
+  );
+
+  tkl_feeder #(
+    .LANES (LANES)
+  ) u_feeder2 (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .accept     (accept),
+    .adc_data   (adc_data[2*PAD_BITS +: PAD_BITS]),
+    .samples    (samples[2]),
+    .beat_valid (beat_valid[2]),
+    .beat_data  (beat_data[2])
+  );
+
+  tkl_feeder #(
+    .LANES (LANES)
+  ) u_feeder3 (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
+    .accept     (accept),
+    .adc_data   (adc_data[3*PAD_BITS +: PAD_BITS]),
+    .samples    (samples[3]),
+    .beat_valid (beat_valid[3]),
+    .beat_data  (beat_data[3])
+  );
+
+  // Add the neighbor pads, zero beyond the macro's ends
+  logic [3:0][PAD_BITS+19:0] smp_data;
+
+  assign smp_data[0] = {samples[1][9:0], samples[0], 10'd0};
+  assign smp_data[1] = {samples[2][9:0], samples[1], samples[0][PAD_BITS-10 +: 10]};
+  assign smp_data[2] = {samples[3][9:0], samples[2], samples[1][PAD_BITS-10 +: 10]};
+  assign smp_data[3] = {10'd0, samples[3], samples[2][PAD_BITS-10 +: 10]};
+
+  // Tiles
+  logic [3:0][63:0] tile_trk_data;
+  logic [3:0][1:0]  tile_trk_valid;
+  logic [3:0]       tile_done;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The tile chains stay open until scan insertion stitches them
+  logic [3:0][3:0]  tile_scan_out;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  tkl_tile #(
+    .LANES (LANES)
+  ) u_tile0 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .tile_index     (2'd0),
+    .smp_data       (smp_data[0]),
+    .smp_strobe     (smp_strobe),
+    .smp_start      (smp_start),
+    .cfg_write      (cfg_write),
+    .cfg_read       (cfg_read),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_rdata      (tile_rdata[31:0]),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (4'd0),
+    .tile_trk_data  (tile_trk_data[0]),
+    .tile_trk_valid (tile_trk_valid[0]),
+    .tile_done      (tile_done[0]),
+    .scan_out       (tile_scan_out[0])
+  );
+
+  tkl_tile #(
+    .LANES (LANES)
+  ) u_tile1 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .tile_index     (2'd1),
+    .smp_data       (smp_data[1]),
+    .smp_strobe     (smp_strobe),
+    .smp_start      (smp_start),
+    .cfg_write      (cfg_write),
+    .cfg_read       (cfg_read),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_rdata      (tile_rdata[63:32]),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (4'd0),
+    .tile_trk_data  (tile_trk_data[1]),
+    .tile_trk_valid (tile_trk_valid[1]),
+    .tile_done      (tile_done[1]),
+    .scan_out       (tile_scan_out[1])
+  );
+
+  tkl_tile #(
+    .LANES (LANES)
+  ) u_tile2 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .tile_index     (2'd2),
+    .smp_data       (smp_data[2]),
+    .smp_strobe     (smp_strobe),
+    .smp_start      (smp_start),
+    .cfg_write      (cfg_write),
+    .cfg_read       (cfg_read),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_rdata      (tile_rdata[95:64]),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (4'd0),
+    .tile_trk_data  (tile_trk_data[2]),
+    .tile_trk_valid (tile_trk_valid[2]),
+    .tile_done      (tile_done[2]),
+    .scan_out       (tile_scan_out[2])
+  );
+
+  tkl_tile #(
+    .LANES (LANES)
+  ) u_tile3 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .tile_index     (2'd3),
+    .smp_data       (smp_data[3]),
+    .smp_strobe     (smp_strobe),
+    .smp_start      (smp_start),
+    .cfg_write      (cfg_write),
+    .cfg_read       (cfg_read),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_rdata      (tile_rdata[127:96]),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (4'd0),
+    .tile_trk_data  (tile_trk_data[3]),
+    .tile_trk_valid (tile_trk_valid[3]),
+    .tile_done      (tile_done[3]),
+    .scan_out       (tile_scan_out[3])
+  );
+
+  // Tracklet merge and queue
+  logic         merge_valid;
+  logic [255:0] merge_data;
+  logic [3:0]   merge_count;
+  logic         done_raw_lost;
+  logic         trkq_enable;
+  logic         trkq_write;
+  logic [7:0]   trkq_address;
+  logic [31:0]  trkq_write_data;
+  logic [31:0]  trkq_read_data;
+
+  tkl_merge #(
+    .LANES (LANES)
+  ) u_merge (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .tile_done      (tile_done),
+    .tile_trk_data  (tile_trk_data),
+    .tile_trk_valid (tile_trk_valid),
+    .merge_valid    (merge_valid),
+    .merge_data     (merge_data),
+    .merge_count    (merge_count)
+  );
+
+  tkl_trk_queue u_trk_queue (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .event_done      (event_done),
+    .done_event      (done_event),
+    .done_west_error (done_west_error),
+    .done_raw_lost   (done_raw_lost),
+    .merge_valid     (merge_valid),
+    .merge_data      (merge_data),
+    .merge_count     (merge_count),
+    .sram_enable     (trkq_enable),
+    .sram_write      (trkq_write),
+    .sram_address    (trkq_address),
+    .sram_write_data (trkq_write_data),
+    .sram_read_data  (trkq_read_data),
+    .lost_event      (lost_event),
+    .trk_data        (trk_data),
+    .trk_valid       (trk_valid),
+    .trk_ready       (trk_ready)
+  );
+
+  tkl_sram_256x32 u_trkq (
+    .clk        (clk),
+    .enable     (trkq_enable),
+    .write      (trkq_write),
+    .address    (trkq_address),
+    .write_data (trkq_write_data),
+    .read_data  (trkq_read_data)
+  );
+
+  // Raw slots and level-1 accept
+  logic [1:0]  raw_slot;
+  logic [7:0]  raw_base;
+  logic        take;
+  logic        take_hit;
+  logic        unlock;
+  logic        push;
+  logic [9:0]  push_descriptor;
+  logic        queue_full;
+  logic        desc_valid;
+  logic [7:0]  desc_event;
+  logic [1:0]  desc_slot;
+  logic        descq_enable;
+  logic        descq_write;
+  logic [7:0]  descq_address;
+  logic [31:0] descq_write_data;
+  logic [31:0] descq_read_data;
+
+  tkl_raw_slots #(
+    .LANES (LANES)
+  ) u_raw_slots (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .smp_start     (smp_start),
+    .next_event    (next_event),
+    .take          (take),
+    .take_slot     (desc_slot),
+    .take_event    (desc_event),
+    .take_hit      (take_hit),
+    .unlock        (unlock),
+    .raw_slot      (raw_slot),
+    .raw_base      (raw_base),
+    .done_raw_lost (done_raw_lost)
+  );
+
+  tkl_l1a u_l1a (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .l1a             (l1a),
+    .event_done      (event_done),
+    .done_event      (done_event),
+    .raw_slot        (raw_slot),
+    .queue_full      (queue_full),
+    .push            (push),
+    .push_descriptor (push_descriptor),
+    .l1a_error       (l1a_error)
+  );
+
+  tkl_desc_queue u_desc_queue (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .push            (push),
+    .push_descriptor (push_descriptor),
+    .queue_full      (queue_full),
+    .take            (take),
+    .desc_valid      (desc_valid),
+    .desc_event      (desc_event),
+    .desc_slot       (desc_slot),
+    .ram_enable      (descq_enable),
+    .ram_write       (descq_write),
+    .ram_address     (descq_address),
+    .ram_write_data  (descq_write_data),
+    .ram_read_data   (descq_read_data)
+  );
+
+  tkl_sram_256x32 u_descq (
+    .clk        (clk),
+    .enable     (descq_enable),
+    .write      (descq_write),
+    .address    (descq_address),
+    .write_data (descq_write_data),
+    .read_data  (descq_read_data)
+  );
+
+  // Raw writers and their SRAMs
+  // The read registers form a chain from tile 0 to tile 3 and on into the readout.
+  logic             read_request;
+  logic [7:0]       read_address;
+  logic [3:0]       read_capture;
+  logic [3:0]       chain_select;
+  logic [4:0][63:0] chain;
+  logic [3:0]       writing;
+  logic [3:0]       raw_enable;
+  logic [3:0]       raw_write;
+  logic [3:0][7:0]  raw_address;
+  logic [3:0][63:0] raw_write_data;
+  logic [3:0][63:0] raw_read_data;
+
+  assign chain[0] = '0;
+
+  tkl_raw_writer #(
+    .LANES (LANES)
+  ) u_writer0 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .beat_valid     (beat_valid[0]),
+    .beat_data      (beat_data[0]),
+    .raw_lost       (done_raw_lost),
+    .raw_base       (raw_base),
+    .read_request   (read_request),
+    .read_address   (read_address),
+    .read_capture   (read_capture[0]),
+    .chain_select   (chain_select[0]),
+    .chain_in       (chain[0]),
+    .chain_out      (chain[1]),
+    .writing        (writing[0]),
+    .ram_enable     (raw_enable[0]),
+    .ram_write      (raw_write[0]),
+    .ram_address    (raw_address[0]),
+    .ram_write_data (raw_write_data[0]),
+    .ram_read_data  (raw_read_data[0])
+  );
+
+  tkl_sram_256x64 u_raw0 (
+    .clk        (clk),
+    .enable     (raw_enable[0]),
+    .write      (raw_write[0]),
+    .address    (raw_address[0]),
+    .write_data (raw_write_data[0]),
+    .read_data  (raw_read_data[0])
+  );
+
+  tkl_raw_writer #(
+    .LANES (LANES)
+  ) u_writer1 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .beat_valid     (beat_valid[1]),
+    .beat_data      (beat_data[1]),
+    .raw_lost       (done_raw_lost),
+    .raw_base       (raw_base),
+    .read_request   (read_request),
+    .read_address   (read_address),
+    .read_capture   (read_capture[1]),
+    .chain_select   (chain_select[1]),
+    .chain_in       (chain[1]),
+    .chain_out      (chain[2]),
+    .writing        (writing[1]),
+    .ram_enable     (raw_enable[1]),
+    .ram_write      (raw_write[1]),
+    .ram_address    (raw_address[1]),
+    .ram_write_data (raw_write_data[1]),
+    .ram_read_data  (raw_read_data[1])
+  );
+
+  tkl_sram_256x64 u_raw1 (
+    .clk        (clk),
+    .enable     (raw_enable[1]),
+    .write      (raw_write[1]),
+    .address    (raw_address[1]),
+    .write_data (raw_write_data[1]),
+    .read_data  (raw_read_data[1])
+  );
+
+  tkl_raw_writer #(
+    .LANES (LANES)
+  ) u_writer2 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .beat_valid     (beat_valid[2]),
+    .beat_data      (beat_data[2]),
+    .raw_lost       (done_raw_lost),
+    .raw_base       (raw_base),
+    .read_request   (read_request),
+    .read_address   (read_address),
+    .read_capture   (read_capture[2]),
+    .chain_select   (chain_select[2]),
+    .chain_in       (chain[2]),
+    .chain_out      (chain[3]),
+    .writing        (writing[2]),
+    .ram_enable     (raw_enable[2]),
+    .ram_write      (raw_write[2]),
+    .ram_address    (raw_address[2]),
+    .ram_write_data (raw_write_data[2]),
+    .ram_read_data  (raw_read_data[2])
+  );
+
+  tkl_sram_256x64 u_raw2 (
+    .clk        (clk),
+    .enable     (raw_enable[2]),
+    .write      (raw_write[2]),
+    .address    (raw_address[2]),
+    .write_data (raw_write_data[2]),
+    .read_data  (raw_read_data[2])
+  );
+
+  tkl_raw_writer #(
+    .LANES (LANES)
+  ) u_writer3 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .beat_valid     (beat_valid[3]),
+    .beat_data      (beat_data[3]),
+    .raw_lost       (done_raw_lost),
+    .raw_base       (raw_base),
+    .read_request   (read_request),
+    .read_address   (read_address),
+    .read_capture   (read_capture[3]),
+    .chain_select   (chain_select[3]),
+    .chain_in       (chain[3]),
+    .chain_out      (chain[4]),
+    .writing        (writing[3]),
+    .ram_enable     (raw_enable[3]),
+    .ram_write      (raw_write[3]),
+    .ram_address    (raw_address[3]),
+    .ram_write_data (raw_write_data[3]),
+    .ram_read_data  (raw_read_data[3])
+  );
+
+  tkl_sram_256x64 u_raw3 (
+    .clk        (clk),
+    .enable     (raw_enable[3]),
+    .write      (raw_write[3]),
+    .address    (raw_address[3]),
+    .write_data (raw_write_data[3]),
+    .read_data  (raw_read_data[3])
+  );
+
+  // Raw readout
+  tkl_readout #(
+    .LANES (LANES)
+  ) u_readout (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .desc_valid   (desc_valid),
+    .desc_event   (desc_event),
+    .desc_slot    (desc_slot),
+    .take         (take),
+    .take_hit     (take_hit),
+    .unlock       (unlock),
+    .writing      (|writing),
+    .read_request (read_request),
+    .read_address (read_address),
+    .read_capture (read_capture),
+    .chain_select (chain_select),
+    .chain_data   (chain[4]),
+    .raw_data     (raw_data),
+    .raw_valid    (raw_valid),
+    .raw_ready    (raw_ready)
+  );
+
+endmodule
