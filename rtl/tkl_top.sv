@@ -37,11 +37,9 @@ module tkl_top #(
   localparam int PAD_BITS = LANES * 10;
 
   // Reject more than 18 lanes, because three events then overflow a raw SRAM
-  // The two names below take the same value above 18, which stops elaboration.
-  typedef enum logic {
-    LANES_FIT  = 1'b0,
-    LANES_OVER = 1'(LANES <= 18)
-  } lanes_check_t;
+  if (LANES > 18) begin : g_lanes_check
+    $fatal(1, "LANES above 18 does not fit three events in a raw SRAM");
+  end
 
   assign scan_out = '0;
 
@@ -239,9 +237,7 @@ module tkl_top #(
   logic [3:0][3:0]  tile_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  tkl_tile #(
-    .LANES (LANES)
-  ) u_tile0 (
+  tkl_tile u_tile0 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tile_index     (2'd0),
@@ -262,9 +258,7 @@ module tkl_top #(
     .scan_out       (tile_scan_out[0])
   );
 
-  tkl_tile #(
-    .LANES (LANES)
-  ) u_tile1 (
+  tkl_tile u_tile1 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tile_index     (2'd1),
@@ -285,9 +279,7 @@ module tkl_top #(
     .scan_out       (tile_scan_out[1])
   );
 
-  tkl_tile #(
-    .LANES (LANES)
-  ) u_tile2 (
+  tkl_tile u_tile2 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tile_index     (2'd2),
@@ -308,9 +300,7 @@ module tkl_top #(
     .scan_out       (tile_scan_out[2])
   );
 
-  tkl_tile #(
-    .LANES (LANES)
-  ) u_tile3 (
+  tkl_tile u_tile3 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tile_index     (2'd3),

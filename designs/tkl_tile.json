@@ -1,0 +1,98 @@
+{
+  "top": "tkl_tile",
+  "files": [
+    "rtl/tkl_clock_gate.sv",
+    "rtl/tkl_tile_ctrl.sv",
+    "rtl/tkl_tile_config.sv",
+    "rtl/tkl_lane.sv",
+    "rtl/tkl_neighbor_lane.sv",
+    "rtl/tkl_position_divider.sv",
+    "rtl/tkl_position.sv",
+    "rtl/tkl_fit_assign.sv",
+    "rtl/tkl_fit_unit.sv",
+    "rtl/tkl_multiplier.sv",
+    "rtl/tkl_divider.sv",
+    "rtl/tkl_result.sv",
+    "rtl/tkl_tracklet_out.sv",
+    "rtl/tkl_fit_block.sv",
+    "rtl/tkl_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "tkl_tb",
+    "files": [
+      "rtl/tkl_apb_slave.sv",
+      "rtl/tkl_bridge_core.sv",
+      "rtl/tkl_desc_queue.sv",
+      "rtl/tkl_feeder.sv",
+      "rtl/tkl_l1a.sv",
+      "rtl/tkl_merge.sv",
+      "rtl/tkl_merge_final.sv",
+      "rtl/tkl_raw_slots.sv",
+      "rtl/tkl_raw_writer.sv",
+      "rtl/tkl_readout.sv",
+      "rtl/tkl_regs.sv",
+      "rtl/tkl_reset.sv",
+      "rtl/tkl_sort4.sv",
+      "rtl/tkl_sram_256x32.sv",
+      "rtl/tkl_sram_256x64.sv",
+      "rtl/tkl_sync.sv",
+      "rtl/tkl_trk_queue.sv",
+      "rtl/tkl_west.sv",
+      "rtl/tkl_top.sv",
+      "tb/tkl_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=occupancy",
+      "+test=idle",
+      "+test=stall",
+      "+test=l1a",
+      "+test=west",
+      "+test=fit",
+      "+test=edges",
+      "+test=range",
+      "+test=apb",
+      "+test=reset +seed=1",
+      "+test=reset +seed=6"
+    ],
+    "instance": "dut.u_tile0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/tkl_model.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/tkl_tile/config.mk",
+    "sdc": [
+      "flow/sdc/tkl_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "all_levels_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,29 @@
+# Sign-off of the macro
+include = "signoff/tkl_top.limits.toml"
+design = "design.json"
+patience = 4.0
+
+[files]
+synth = "build/tkl_top/results/ihp-sg13g2/tkl_top/base/1_synth.v"
+odb = "build/tkl_top/results/ihp-sg13g2/tkl_top/base/6_final.odb"
+gds = "build/tkl_top/results/ihp-sg13g2/tkl_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/tkl_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/tkl_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "tkl_tile"
+lef = "build/tkl_tile/views/tkl_tile.lef"
+gds = "build/tkl_tile/results/ihp-sg13g2/tkl_tile/base/6_final.gds"
+lib = { slow = "build/tkl_tile/views/tkl_tile_slow.lib", typical = "build/tkl_tile/views/tkl_tile_typ.lib", fast = "build/tkl_tile/views/tkl_tile_fast.lib" }
