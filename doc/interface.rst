@@ -3,7 +3,7 @@ Tracklet processor interface
 
 This document gives everything that you can see at the ports and registers of
 ``tkl_top`` and ``tkl_tile``, fully enough to verify the design from. Numbers
-are for ``LANES = 16``. All ports but the clocks and resets are synchronous,
+are for ``LANES = 12``. All ports but the clocks and resets are synchronous,
 the west and east ports to ``clk`` and the ``apb_`` ports to ``pclk``.
 
 Ports of tkl_top
@@ -12,7 +12,7 @@ Ports of tkl_top
 =====  ==========================================  ======  =====  ====================================
 Edge   Port                                        Width   Dir    Use
 =====  ==========================================  ======  =====  ====================================
-west   ``adc_data``                                640     in     samples, pad ``p`` in bits ``10p+9:10p``, pad 0 at the north end
+west   ``adc_data``                                480     in     samples, pad ``p`` in bits ``10p+9:10p``, pad 0 at the north end
 west   ``adc_strobe``                              1       in     sample valid, one cycle
 west   ``adc_start``                               1       in     with the strobe of bin 0 of an event
 west   ``clk``                                     1       in     core clock
@@ -49,14 +49,14 @@ Edge   Port                 Width                  Dir    Use
 west   ``clk``              1                      in     core clock
 west   ``rst_n``            1                      in     synchronized core reset from the top
 west   ``tile_index``       2                      in     tied at the top, 0 at the north end
-west   ``smp_data``         ``(LANES+2)*10`` (180)   in     lane ``k`` in bits ``10k+9:10k``
+west   ``smp_data``         ``(LANES+2)*10`` (140)   in     lane ``k`` in bits ``10k+9:10k``
 west   ``smp_strobe``       1                      in     accepted sample of the event window
 west   ``smp_start``        1                      in     with the strobe of bin 0
 west   ``cfg_write``        1                      in     register write, one cycle
 west   ``cfg_read``         1                      in     register read, one cycle
 west   ``cfg_addr``         12                     in     byte address, as on APB
 west   ``cfg_wdata``        32                     in     write data
-west   ``cfg_rdata``        32                     out    read data, in the cycle after ``cfg_read``, held
+west   ``cfg_rdata``        32                     out    read data, two cycles after ``cfg_read``, held
 west   ``scan_en``          1                      in     scan shift
 west   ``scan_mode``        1                      in     scan test
 west   ``scan_in``          4                      in     chain inputs
@@ -180,7 +180,7 @@ writes, without error.
 =========  ==============  =====  ===========  ====================================
 Address    Register        Acc.   Reset        Fields
 =========  ==============  =====  ===========  ====================================
-0x000      ID              RO     0x544B0110   [31:16] 0x544B, [15:8] version 1, [7:0] ``LANES``
+0x000      ID              RO     0x544B010C   [31:16] 0x544B, [15:8] version 1, [7:0] ``LANES``
 0x004      HIT             RW     16           [9:0] ``hit_threshold``
 0x008      CLUSTER         RW     64           [11:0] ``cluster_threshold``
 0x00C      PEAK            RW     0x1402       [3:0] ``peak_spacing``, [12:8] ``late_bin``
@@ -188,7 +188,7 @@ Address    Register        Acc.   Reset        Fields
 0x014      PID             RW     0x0C03       [5:0] ``electron_threshold``, [11:8] ``class_shift``
 0x018      STATUS          RO     0            [7:0] lost events, [15:8] ``l1a`` errors, [23:16] west errors
 0x01C      EVENT           RO     0            [7:0] number of the next event
-0x100+4p   PED ``p``       RW     0            [10:0] pedestal of pad ``p``, s11, ``p`` = 0 to 63
+0x100+4p   PED ``p``       RW     0            [10:0] pedestal of pad ``p``, s11, ``p`` = 0 to 47
 =========  ==============  =====  ===========  ====================================
 
 The STATUS counters saturate at 255. A write to STATUS, whatever its data,

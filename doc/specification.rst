@@ -2,9 +2,9 @@ Tracklet processor specification
 ================================
 
 The tracklet processor is a hard macro in IHP SG13G2 that finds clusters and
-straight-line tracklets in the samples of 64 detector pads. The ADC array on
+straight-line tracklets in the samples of 48 detector pads. The ADC array on
 its west edge delivers one 10-bit sample per pad every 13 or more core cycles
-over a drift window of 30 bins. Four identical tiles each serve 16 pads. The
+over a drift window of 30 bins. Four identical tiles each serve 12 pads. The
 top orders the tracklets of each event by position and sends them east to the
 trigger serializer after a fixed latency. It also keeps the raw samples of the
 last three events, which are read out east on a level-1 accept.
@@ -23,10 +23,16 @@ The design has two levels. ``tkl_tile`` is hardened once and placed four times
 as ``u_tile0`` to ``u_tile3``. ``tkl_top`` is the macro. It holds the tiles,
 six SRAMs and the top logic.
 
-The parameter ``LANES`` sets the pad lanes per tile. It is 16, and the
-requirements accept 12 to 20. The chip's channel count is four times
-``LANES``. Three events of raw samples fit in one 256x64 SRAM only up to 18
-lanes, so the RTL rejects a value above 18.
+The parameter ``LANES`` sets the pad lanes per tile, and the macro serves four
+times as many pads. The requirements plan 16 and accept 12 to 20, and ask for
+the value that comes nearest the cell estimates of 17,000 a tile and 82,000 in
+all. The first synthesis gave about 31,300 cells a tile at 16 lanes and 28,100
+at 12, with about 10,500 of the top's own, so ``LANES`` is 12 and the macro
+serves 48 pads. The fit and result logic, about 16,000 cells a tile, does not
+scale with the lanes. Three events of raw samples fit in one 256x64 SRAM only
+up to 18 lanes, so the RTL rejects a value above 18. ``tkl_top`` and
+``tkl_tile`` each set ``LANES``, because a hardened tile takes no parameter
+from the top, and the two must be equal.
 
 Number formats
 --------------
@@ -247,7 +253,7 @@ Raw buffer and readout
 
 Each tile has one 256x64 SRAM (``u_raw0`` to ``u_raw3``) that holds three
 events of its raw samples, in slots of ``W = ceil(300 * LANES / 64)`` words
-(75 at 16 lanes). Slot ``k`` starts at address ``k*W``. Events go to slots 0,
+(57 at 12 lanes). Slot ``k`` starts at address ``k*W``. Events go to slots 0,
 1, 2, 0, and so on, in the order of their starts.
 
 A feeder packs the samples of its tile from the top input register into 32-bit
@@ -265,7 +271,7 @@ word (word 0 of tiles 0 to 3, then word 1, and so on), if the slot still holds
 the event. A record whose data are gone is the header alone with its lost
 flag. The engine reads all four SRAMs in every cycle that no write takes, into
 a buffer of four words a tile, so that the record runs at one word a cycle
-(``1 + 4W`` cycles, 301 at 16 lanes) against at least 390 cycles between
+(``1 + 4W`` cycles, 229 at 12 lanes) against at least 390 cycles between
 events.
 
 A slot is locked from the cycle in which the engine takes a descriptor for it
@@ -351,7 +357,7 @@ Floorplan
 
 The tiles are stacked north to south in pad order, all in orientation R0. The
 west feeder strip holds each tile's input registers at the tile's own height,
-so that a tile's 180 sample bits travel less than the strip's width.
+so that a tile's 140 sample bits travel less than the strip's width.
 ``adc_strobe``, ``adc_start``, ``clk`` and ``rst_n`` sit at the middle of the
 west edge.
 

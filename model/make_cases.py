@@ -16,6 +16,7 @@ SEED = 20250
 GENERATOR = "model/make_cases.py"
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 EVENT_PERIOD = BINS * STROBE_SPACING
+SAMPLE_DIGITS = 10 * PADS // 4
 APB_STEP = 50
 
 
@@ -104,7 +105,7 @@ class Scenario:
                 word = 0
                 for pad, value in enumerate(values):
                     word |= (value & 0x3FF) << (10 * pad)
-                handle.write("%0160x\n" % word)
+                handle.write("%0*x\n" % (SAMPLE_DIGITS, word))
         with open(os.path.join(folder, "trk_expected.hex"), "w") as handle:
             handle.write(header)
             for kind, word, _ in self.macro.trk_entries:
@@ -171,7 +172,10 @@ def put_line(frames, tile, start, step, bins, scale=2):
 
 def random_tracks(random, tile, count, amplitude, width, jitter=0.3):
     """Tracks that stay clear of each other and of the tile's edge pads."""
-    centres = [random.uniform(2.5, 5.5), random.uniform(9.5, 12.5)][:count] if count == 2 else [random.uniform(4, 11)]
+    if count == 2:
+        centres = [random.uniform(2.5, LANES / 2 - 2.5), random.uniform(LANES / 2 + 1.5, LANES - 3.5)]
+    else:
+        centres = [random.uniform(4, LANES - 5)]
     tracks = []
     for centre in centres:
         slope = random.uniform(-0.06, 0.06)
@@ -192,7 +196,8 @@ def check_tracklets(macro, events, count, name):
 def run_workload(seed, name="workload", occupancy=False):
     scenario = Scenario(name, seed)
     random = scenario.random
-    pedestals = {0: 12, 7: 5, 15: 18, 16: 9, 31: 3, 40: 14, 48: 7, 63: 11}
+    pedestals = {0: 12, 7: 5, LANES - 1: 18, LANES: 9, 2 * LANES - 1: 3, 2 * LANES + 8: 14, 3 * LANES: 7,
+                 PADS - 1: 11}
     if not occupancy:
         for pad, value in pedestals.items():
             scenario.write(REG_PED + 4 * pad, value)
@@ -205,7 +210,7 @@ def run_workload(seed, name="workload", occupancy=False):
         tracks = []
         for tile in range(4):
             if occupancy:
-                tracks += random_tracks(random, tile, 2, (250, 700), 0.4, 0.2)
+                tracks += random_tracks(random, tile, 2, (250, 700), 0.3, 0.2)
             else:
                 tracks += random_tracks(random, tile, 2, (250, 750), 0.6)
         if occupancy:
@@ -398,14 +403,14 @@ def run_fit(seed):
 
     # A: the design review cases and exact crossing tracks
     frames = blank()
-    flat(frames, 0, 12, range(30))
+    flat(frames, 0, 10, range(30))
     flat(frames, 0, 3, range(10, 30))
     flat(frames, 1, 8, range(30))
     flat(frames, 1, 2, [20], scale=3)
     flat(frames, 2, 10, range(30))
     flat(frames, 2, 3, range(10, 30))
-    put_line(frames, 3, 768, 80, range(30))
-    put_line(frames, 3, 3088, -80, range(30), scale=3)
+    put_line(frames, 3, 512, 64, range(30))
+    put_line(frames, 3, 2368, -64, range(30), scale=3)
     pictures.append(frames)
 
     # B: ties in the assignment and the open distance
@@ -413,13 +418,13 @@ def run_fit(seed):
     flat(frames, 0, 4, list(range(10)) + list(range(13, 30)))
     flat(frames, 0, 8, list(range(10)) + list(range(13, 30)))
     flat(frames, 0, 6, range(10, 13))
-    flat(frames, 1, 8, range(10))
-    flat(frames, 1, 5, range(10, 30))
-    flat(frames, 1, 11, range(10, 30), scale=3)
-    flat(frames, 2, 4, range(10))
-    flat(frames, 2, 10, range(10))
-    flat(frames, 2, 11, range(10, 30), scale=3)
-    flat(frames, 2, 14, range(10, 30))
+    flat(frames, 1, 7, range(10))
+    flat(frames, 1, 4, range(10, 30))
+    flat(frames, 1, 10, range(10, 30), scale=3)
+    flat(frames, 2, 2, range(10))
+    flat(frames, 2, 6, range(10))
+    flat(frames, 2, 7, range(10, 30), scale=3)
+    flat(frames, 2, 10, range(10, 30))
     flat(frames, 3, 3, range(15))
     flat(frames, 3, 6, [15] + list(range(17, 30)))
     flat(frames, 3, 10, range(16, 30))
@@ -428,10 +433,10 @@ def run_fit(seed):
     # C: two empty units with the larger cluster at the higher pad, and a late start
     frames = blank()
     flat(frames, 0, 4, range(30))
-    flat(frames, 0, 12, range(30), scale=3)
-    put_line(frames, 1, 600, 40, range(5, 30))
-    put_line(frames, 1, 3500, -30, range(20, 30), scale=3)
-    flat(frames, 2, 12, range(0, 8))
+    flat(frames, 0, 10, range(30), scale=3)
+    put_line(frames, 1, 300, 30, range(5, 30))
+    put_line(frames, 1, 2800, -30, range(20, 30), scale=3)
+    flat(frames, 2, 10, range(0, 8))
     flat(frames, 2, 3, range(8, 30))
     put_line(frames, 3, 1000, 0, range(30), scale=1)
     put_line(frames, 3, 1900, 0, range(0, 30, 2), scale=3)
@@ -439,12 +444,12 @@ def run_fit(seed):
 
     # F: equal global positions across tiles and inside a tile
     frames = blank()
-    put_line(frames, 0, 5120, -128, range(10, 30))
+    put_line(frames, 0, 256 * (LANES + 4), -128, range(10, 30))
     flat(frames, 1, 4, range(30))
     flat(frames, 2, 5, range(10, 30))
-    put_line(frames, 2, 1280, 128, range(10, 21))
+    put_line(frames, 2, 1280, 64, range(10, 21))
     put_line(frames, 3, -1000, 150, range(10, 26))
-    put_line(frames, 3, -6000, 300, range(22, 30))
+    put_line(frames, 3, -4000, 200, range(22, 30))
     pictures.append(frames)
 
     for n, frames in enumerate(pictures):
@@ -456,7 +461,7 @@ def run_fit(seed):
     for n in range(3):
         tracks = []
         for tile in range(4):
-            low, high = 2.5 + random.uniform(0, 2), 12.5 - random.uniform(0, 2)
+            low, high = 2.5 + random.uniform(0, 1.5), LANES - 3.5 - random.uniform(0, 1.5)
             span = random.uniform(0.7, 1.0)
             first, last = (low, high) if tile % 2 == 0 else (high, low)
             tracks.append({"pad": LANES * tile + first, "slope": (last - first) * span / 29,
@@ -472,10 +477,11 @@ def run_fit(seed):
 def run_edges(seed):
     scenario = Scenario("edges", seed)
     random = scenario.random
-    negative = {0: -300, 15: -40, 16: -100, 31: -250, 32: -60, 47: -1024, 48: -20, 63: -500}
+    edge_pads = [0, LANES - 1, LANES, 2 * LANES - 1, 2 * LANES, 3 * LANES - 1, 3 * LANES, PADS - 1]
+    negative = dict(zip(edge_pads, (-300, -40, -100, -250, -60, -1024, -20, -500)))
     for pad, value in negative.items():
         scenario.write(REG_PED + 4 * pad, value & 0x7FF)
-    for pad in (15, 16, 0, 63):
+    for pad in (LANES - 1, LANES, 0, PADS - 1):
         scenario.read(REG_PED + 4 * pad)
     start = scenario.settled()
 
@@ -483,23 +489,24 @@ def run_edges(seed):
     edge_tracks = []
     for tile in range(4):
         edge_tracks.append({"pad": LANES * tile + 0.2, "slope": 0.0, "amplitude": 500, "width": 0.5, "jitter": 0.2})
-        edge_tracks.append({"pad": LANES * tile + 14.6, "slope": 0.025, "amplitude": 600, "width": 0.5, "jitter": 0.2})
+        edge_tracks.append({"pad": LANES * tile + LANES - 1.4, "slope": 0.025, "amplitude": 600, "width": 0.5,
+                            "jitter": 0.2})
     edges = draw(random, edge_tracks, baseline=6, noise=2)
 
     # tracks that cross from one tile into the next
     crossing = draw(random, [
-        {"pad": 12.0, "slope": 0.2, "amplitude": 600, "width": 0.55, "jitter": 0.2},
-        {"pad": 37.0, "slope": -0.2, "amplitude": 550, "width": 0.55, "jitter": 0.2},
-        {"pad": 46.0, "slope": 0.1, "amplitude": 700, "width": 0.55, "jitter": 0.2},
-        {"pad": 62.5, "slope": 0.0, "amplitude": 650, "width": 0.55, "jitter": 0.2}], baseline=6, noise=2)
+        {"pad": LANES - 4.0, "slope": 0.2, "amplitude": 600, "width": 0.55, "jitter": 0.2},
+        {"pad": 2 * LANES + 5.0, "slope": -0.2, "amplitude": 550, "width": 0.55, "jitter": 0.2},
+        {"pad": 3 * LANES - 2.0, "slope": 0.1, "amplitude": 700, "width": 0.55, "jitter": 0.2},
+        {"pad": PADS - 1.5, "slope": 0.0, "amplitude": 650, "width": 0.55, "jitter": 0.2}], baseline=6, noise=2)
 
     # saturating samples on the pads with negative pedestals
     loud = draw(random, [
         {"pad": 0.0, "slope": 0.0, "amplitude": 990, "width": 0.7, "jitter": 0.02},
-        {"pad": 15.5, "slope": 0.0, "amplitude": 1000, "width": 0.7, "jitter": 0.02},
-        {"pad": 31.5, "slope": 0.0, "amplitude": 980, "width": 0.7, "jitter": 0.02},
-        {"pad": 47.3, "slope": 0.0, "amplitude": 1010, "width": 0.7, "jitter": 0.02},
-        {"pad": 63.0, "slope": 0.0, "amplitude": 995, "width": 0.7, "jitter": 0.02}], baseline=6, noise=2)
+        {"pad": LANES - 0.5, "slope": 0.0, "amplitude": 1000, "width": 0.7, "jitter": 0.02},
+        {"pad": 2 * LANES - 0.5, "slope": 0.0, "amplitude": 980, "width": 0.7, "jitter": 0.02},
+        {"pad": 3 * LANES - 0.7, "slope": 0.0, "amplitude": 1010, "width": 0.7, "jitter": 0.02},
+        {"pad": PADS - 1.0, "slope": 0.0, "amplitude": 995, "width": 0.7, "jitter": 0.02}], baseline=6, noise=2)
 
     for n, frames in enumerate((edges, crossing, loud)):
         end = scenario.event(start + EVENT_PERIOD * n, frames)
@@ -507,10 +514,10 @@ def run_edges(seed):
 
     # change the edge pedestals between events and repeat the pictures
     scenario.apb_cursor = end + 400
-    positive = {0: 40, 15: 300, 16: 25, 31: 2, 32: 1023, 47: 7, 48: 200, 63: 90}
+    positive = dict(zip(edge_pads, (40, 300, 25, 2, 1023, 7, 200, 90)))
     for pad, value in positive.items():
         scenario.write(REG_PED + 4 * pad, value)
-    for pad in (15, 16, 47, 48):
+    for pad in (LANES - 1, LANES, 3 * LANES - 1, 3 * LANES):
         scenario.read(REG_PED + 4 * pad)
     start = scenario.settled()
     for n, frames in enumerate((edges, crossing, loud)):
@@ -529,30 +536,30 @@ def run_range(seed):
 
     # slopes at and beyond the limits
     frames = blank()
-    put_line(frames, 0, 300, 508, range(7))
-    put_line(frames, 1, 300, 509, range(7))
-    put_line(frames, 2, 300, 510, range(7))
-    put_line(frames, 3, 256, 600, range(6))
+    put_line(frames, 0, 200, 508, range(6))
+    put_line(frames, 1, 200, 509, range(6))
+    put_line(frames, 2, 200, 510, range(6))
+    put_line(frames, 3, 256, 600, range(5))
     pictures.append(frames)
     frames = blank()
-    put_line(frames, 0, 3600, -512, range(7))
-    put_line(frames, 1, 3600, -513, range(7))
-    put_line(frames, 2, 3600, -514, range(7))
-    put_line(frames, 3, 3700, -700, range(5))
+    put_line(frames, 0, 2800, -512, range(6))
+    put_line(frames, 1, 2800, -513, range(6))
+    put_line(frames, 2, 2800, -514, range(6))
+    put_line(frames, 3, 2816, -700, range(5))
     pictures.append(frames)
 
     # offsets at and beyond the limits
     frames = blank()
-    put_line(frames, 0, 8190, -240, range(22, 30))
-    put_line(frames, 1, 8191, -240, range(22, 30))
-    put_line(frames, 2, -8192, 396, range(22, 30))
-    put_line(frames, 3, -8193, 396, range(22, 30))
+    put_line(frames, 0, 8190, -256, range(22, 30))
+    put_line(frames, 1, 8191, -256, range(22, 30))
+    put_line(frames, 2, -8192, 376, range(22, 30))
+    put_line(frames, 3, -8193, 376, range(22, 30))
     pictures.append(frames)
 
     # rounding ties of slope and offset
     frames = blank()
     put_line(frames, 0, -1001, 90, range(15, 30))
-    put_line(frames, 1, 3801, -90, range(30))
+    put_line(frames, 1, 2801, -90, range(30))
     put_line(frames, 2, 1001, 2, range(30), scale=1)
     put_line(frames, 3, 2047, -2, range(30), scale=3)
     pictures.append(frames)
@@ -602,11 +609,12 @@ def run_range(seed):
 
     # steep and curved random tracks for general rounding
     start = end + 13
+    reach = ((LANES - 1) / 2 - 1) / 14.5
     for n in range(2):
         tracks = []
         for tile in range(4):
-            slope = random.uniform(-0.45, 0.45)
-            tracks.append({"pad": LANES * tile + 7.5 - 14.5 * slope, "slope": slope,
+            slope = random.uniform(-reach, reach)
+            tracks.append({"pad": LANES * tile + (LANES - 1) / 2 - 14.5 * slope, "slope": slope,
                            "amplitude": random.uniform(300, 900), "width": 0.6, "jitter": 0.4})
         end = scenario.event(start + EVENT_PERIOD * n, draw(random, tracks, baseline=8, noise=3))
     scenario.read(REG_STATUS, end + 200)
@@ -620,7 +628,7 @@ def run_apb(seed):
 
     # reset values
     for address in (REG_ID, REG_HIT, REG_CLUSTER, REG_PEAK, REG_FIT, REG_PID, REG_STATUS, REG_EVENT,
-                    REG_PED, REG_PED + 4 * 15, REG_PED + 4 * 16, REG_PED + 4 * 63):
+                    REG_PED, REG_PED + 4 * (LANES - 1), REG_PED + 4 * LANES, REG_PED + 4 * (PADS - 1)):
         scenario.read(address)
     scenario.read(REG_ID | 3)
 
@@ -650,13 +658,13 @@ def run_apb(seed):
     scenario.read(REG_ID)
     scenario.write(REG_EVENT, 0xFF)
     scenario.read(REG_EVENT)
-    for address in (0x020, 0x0FC, 0x200, 0xFFC):
+    for address in (0x020, 0x0FC, REG_PED + 4 * PADS, 0x200, 0xFFC):
         scenario.write(address, 0xFFFFFFFF)
         scenario.read(address)
 
     # every pedestal, with the low address bits set on some writes
     values = [int(value) for value in random.integers(0, 0x800, PADS)]
-    values[0], values[1], values[15], values[16] = 0x3FF, 0x400, 0x7FF, 0x001
+    values[0], values[1], values[LANES - 1], values[LANES] = 0x3FF, 0x400, 0x7FF, 0x001
     for pad, value in enumerate(values):
         scenario.write(REG_PED + 4 * pad + (pad % 4), value | (0xFFFFF800 if pad % 3 == 0 else 0))
     for pad in range(PADS):

@@ -4,7 +4,7 @@ import bisect
 import math
 from dataclasses import dataclass, field
 
-LANES = 16
+LANES = 12
 TILES = 4
 PADS = TILES * LANES
 BINS = 30
@@ -359,7 +359,7 @@ class EventResult:
 
 
 def process_event(samples, config):
-    """Tracklets of one event from its 30 bins of 64 samples."""
+    """Tracklets of one event from its 30 bins of PADS samples."""
     tiles = [process_tile(samples, config, tile) for tile in range(TILES)]
     return EventResult(tiles, merge_order(tiles))
 

@@ -1,7 +1,7 @@
 // APB slave with the pclk side of the bridge
 
 module tkl_apb_slave #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic        pclk,
   input  logic        rst_n,

@@ -1,7 +1,7 @@
 // Tile feeder and raw packer
 
 module tkl_feeder #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic                clk,
   input  logic                rst_n,

@@ -1,7 +1,7 @@
 // Fit block
 
 module tkl_fit_block #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic                clk,
   input  logic                rst_n,

@@ -101,6 +101,7 @@ module tkl_lane (
   assign late     = bin > late_bin;
 
   // Count late peaks and sum charge
+  // Peaks lie at least two bins apart, so at most 15 fit in an event and the count needs no limit.
   always_ff @(posedge lane_clock or negedge rst_n) begin
     if (!rst_n) begin
       peak_seen      <= 1'b0;
@@ -117,7 +118,7 @@ module tkl_lane (
         if (accepted) begin
           peak_seen      <= 1'b1;
           peak_found_bin <= bin;
-          if (late && late_count != 4'hF)
+          if (late)
             late_count <= late_count + 4'd1;
         end
       end

@@ -1,7 +1,7 @@
 // Tracklet merge tree
 
 module tkl_merge #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

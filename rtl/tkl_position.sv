@@ -1,7 +1,7 @@
 // Position unit
 
 module tkl_position #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

@@ -1,7 +1,7 @@
 // Raw slot control
 
 module tkl_raw_slots #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic       clk,
   input  logic       rst_n,

@@ -1,7 +1,7 @@
 // Raw SRAM writer
 
 module tkl_raw_writer #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,7 +1,7 @@
 // Raw readout engine
 
 module tkl_readout #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -44,11 +44,16 @@ module tkl_regs (
     end
   end
 
+  // End a read when the tiles' read data are valid, two cycles after cfg_read
+  logic read_wait;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_wait   <= 1'b0;
       access_done <= 1'b0;
     end else begin
-      access_done <= cfg_write || cfg_read;
+      read_wait   <= cfg_read;
+      access_done <= cfg_write || read_wait;
     end
   end
 

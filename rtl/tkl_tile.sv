@@ -1,7 +1,7 @@
 // Tracklet tile
 
 module tkl_tile #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -105,7 +105,7 @@ module tkl_tile #(
     .gated_clk   (root_clock)
   );
 
-  // Pads beside the tile
+  // Threshold the pads beside the tile
   tkl_neighbor_lane u_north (
     .clk           (clk),
     .root_clock    (root_clock),
@@ -132,7 +132,7 @@ module tkl_tile #(
     .value         (value[10*(LANES+1) +: 10])
   );
 
-  // Own pads
+  // Process the own pads
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     tkl_lane u_lane (
       .clk           (clk),

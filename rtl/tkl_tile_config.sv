@@ -1,7 +1,7 @@
 // Tile configuration registers
 
 module tkl_tile_config #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -102,16 +102,42 @@ module tkl_tile_config #(
     end
   end
 
+  // Register the read address
+  // The decode and the pedestal mux take a cycle of their own, so read data come two cycles after cfg_read.
+  logic [9:0] read_word;
+  logic [7:0] read_lane;
+  logic       read_pedestal;
+  logic       read_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_word     <= '0;
+      read_lane     <= '0;
+      read_pedestal <= 1'b0;
+    end else if (cfg_read) begin
+      read_word     <= word;
+      read_lane     <= lane;
+      read_pedestal <= pedestal_access;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      read_pending <= 1'b0;
+    else
+      read_pending <= cfg_read;
+  end
+
   // Select read data
   // Only the owner answers a pedestal and only tile 0 a global field, because the top ORs the tiles.
   always_comb begin
     read_value = '0;
-    if (pedestal_access) begin
+    if (read_pedestal) begin
       for (int k = 1; k <= LANES; k++)
-        if (lane == 8'(k))
+        if (read_lane == 8'(k))
           read_value = {2'b00, pedestal[11*k +: 11]};
     end else if (tile_index == 2'd0) begin
-      case (word)
+      case (read_word)
         HIT_WORD:     read_value = {3'b000, hit_threshold};
         CLUSTER_WORD: read_value = {1'b0, cluster_threshold};
         PEAK_WORD:    read_value = {late_bin, 4'b0000, peak_spacing};
@@ -126,7 +152,7 @@ module tkl_tile_config #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       read_data <= '0;
-    else if (cfg_read)
+    else if (read_pending)
       read_data <= read_value;
   end
 

@@ -14,7 +14,7 @@ module tkl_tile_ctrl (
   output logic       cluster_last
 );
 
-  // Root clock stays on for this many cycles after the bin-29 sample
+  // Keep the root clock running to cycle 31 after a bin-29 strobe, so that the fit block can drop tile_done
   localparam logic [4:0] TAIL = 5'd30;
 
   logic       last_strobe;

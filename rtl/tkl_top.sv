@@ -1,7 +1,7 @@
 // Tracklet processor top
 
 module tkl_top #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic [LANES*40-1:0] adc_data,
   input  logic                adc_strobe,

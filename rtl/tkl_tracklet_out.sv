@@ -1,7 +1,7 @@
 // Tracklet words
 
 module tkl_tracklet_out #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic                clk,
   input  logic                rst_n,

@@ -3,6 +3,9 @@
 
 module tkl_tb;
 
+  localparam int PADS = 48;
+  localparam int SAMPLE_BITS = 10 * PADS;
+  localparam int SAMPLE_DIGITS = SAMPLE_BITS / 4;
   localparam int LATENCY = 35;
   localparam int LATENCY_LIMIT = 40;
 
@@ -39,7 +42,7 @@ module tkl_tb;
   // Ports
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic [639:0] adc_data = '0;
+  logic [SAMPLE_BITS-1:0] adc_data = '0;
   logic adc_strobe = 1'b0;
   logic adc_start = 1'b0;
   logic [31:0] trk_data;
@@ -102,7 +105,7 @@ module tkl_tb;
 
   // Case files
   logic [127:0] stimulus [STIMULUS_DEPTH];
-  logic [639:0] samples [SAMPLE_DEPTH];
+  logic [SAMPLE_BITS-1:0] samples [SAMPLE_DEPTH];
   logic [35:0] trk_expected [EXPECTED_DEPTH];
   logic [67:0] raw_expected [EXPECTED_DEPTH];
   int stimulus_count = 0;
@@ -322,7 +325,7 @@ module tkl_tb;
     if (stimulus_count > 0) $readmemh(path, stimulus);
 
     path = {folder, "/samples.hex"};
-    scan_file(path, 160, SAMPLE_DEPTH, sample_count);
+    scan_file(path, SAMPLE_DIGITS, SAMPLE_DEPTH, sample_count);
     if (finished) return;
     if (sample_count > 0) $readmemh(path, samples);
 

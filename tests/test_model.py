@@ -9,9 +9,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import make_cases
-from tkl_model import (BINS, LANES, Cluster, Config, FitUnit, Macro, Record, TileResult, OP_L1A, OP_SAMPLE,
-                       OP_RAW_READY, OP_TRK_READY, assign_clusters, corrected, find_clusters, fit_line, header_word, hit_value,
-                       lane_summary, merge_order, process_tile, raw_tile_words, to_signed, trailer_word)
+from tkl_model import (BINS, ID_VALUE, LANES, PADS, SLOT_WORDS, Cluster, Config, FitUnit, Macro, Record, TileResult,
+                       OP_L1A, OP_SAMPLE, OP_RAW_READY, OP_TRK_READY, assign_clusters, corrected, find_clusters,
+                       fit_line, header_word, hit_value, lane_summary, merge_order, process_tile, raw_tile_words,
+                       to_signed, trailer_word)
 
 
 def cluster_at(pad, total=512, offset=0):
@@ -89,13 +90,13 @@ def test_cluster_threshold_and_order():
     row = [0] * (LANES + 2)
     row[2:5] = [0, 40, 20]
     row[8:11] = [10, 300, 10]
-    row[12:15] = [10, 300, 10]
+    row[11:14] = [10, 300, 10]
     clusters = find_clusters(row, 64)
-    assert [c.pad for c in clusters] == [8, 12]
-    assert [c.pad for c in find_clusters(row, 60)] == [8, 12]
-    row[12:15] = [10, 301, 10]
-    assert [c.pad for c in find_clusters(row, 64)] == [12, 8]
-    row[8:15] = [0] * 7
+    assert [c.pad for c in clusters] == [8, 11]
+    assert [c.pad for c in find_clusters(row, 60)] == [8, 11]
+    row[11:14] = [10, 301, 10]
+    assert [c.pad for c in find_clusters(row, 64)] == [11, 8]
+    row[8:14] = [0] * 6
     assert [c.pad for c in find_clusters(row, 64)] == []
     assert [(c.pad, c.total) for c in find_clusters(row, 60)] == [(2, 60)]
 
@@ -179,7 +180,7 @@ def test_two_clusters_both_occupied_tie_is_straight():
 
 
 def picture_tile(tracks):
-    samples = [[0] * 64 for _ in range(BINS)]
+    samples = [[0] * PADS for _ in range(BINS)]
     for pad, bins, value in tracks:
         for b in bins:
             samples[b][pad] = value
@@ -193,9 +194,9 @@ def flat_units(result):
 def test_review_track_joins_while_other_unit_holds_one():
     config = Config()
     config.write(0x004, 1)
-    result = process_tile(picture_tile([(12, range(30), 512), (3, range(10, 30), 512)]), config, 0)
-    assert flat_units(result) == [(30, 12), (20, 3)]
-    assert [(fit.slope, fit.offset) for fit in result.fits] == [(0, 1536), (0, 384)]
+    result = process_tile(picture_tile([(10, range(30), 512), (3, range(10, 30), 512)]), config, 0)
+    assert flat_units(result) == [(30, 10), (20, 3)]
+    assert [(fit.slope, fit.offset) for fit in result.fits] == [(0, 1280), (0, 384)]
 
 
 def test_review_delta_cluster_fails_minimum_points():
@@ -216,10 +217,15 @@ def test_review_equal_weights_give_two_flat_tracklets():
 
 # Words and merge
 
+def test_sizes_at_twelve_lanes():
+    assert (LANES, PADS, SLOT_WORDS, 1 + 4 * SLOT_WORDS) == (12, 48, 57, 229)
+    assert ID_VALUE == 0x544B010C
+
+
 def test_trailer_and_header_layout():
     assert trailer_word(0x5A, 8, False, True, True, 300) == 0xAD43FF00
     assert trailer_word(3, 4, True, False, False, 2) == 0x81A40200
-    assert header_word(0x12, False) == 0x12004B0000000000
+    assert header_word(0x12, False) == 0x1200390000000000
     assert header_word(0x12, True) == 0x1280000000000000
 
 
@@ -228,23 +234,23 @@ def test_merge_ties_go_by_tile_then_unit():
         def __init__(self, offset):
             self.offset = offset
 
-    tiles = [TileResult(0, [0xA0, 0xA1], [True, False], [Fit(2560), None], [], [], [], []),
+    tiles = [TileResult(0, [0xA0, 0xA1], [True, False], [Fit(128 * LANES + 512), None], [], [], [], []),
              TileResult(1, [0xB0, 0xB1], [True, True], [Fit(512), Fit(512)], [], [], [], []),
              TileResult(2, [0xC0, 0xC1], [True, True], [Fit(-3000), Fit(-2000)], [], [], [], [])]
     assert merge_order(tiles) == [0xC0, 0xC1, 0xA0, 0xB0, 0xB1]
 
 
 def test_raw_stream_packing():
-    samples = [[0] * 64 for _ in range(BINS)]
+    samples = [[0] * PADS for _ in range(BINS)]
     samples[0][0] = 0x3FF
     samples[0][6] = 0x2AB
-    samples[29][15] = 0x155
-    samples[0][16] = 0x3FF
+    samples[29][LANES - 1] = 0x155
+    samples[0][LANES] = 0x3FF
     words = raw_tile_words(samples, 0)
-    assert len(words) == 75
+    assert len(words) == 57
     assert words[0] == 0x3FF | (0x2AB & 0xF) << 60
     assert words[1] == 0x2AB >> 4
-    assert words[74] == 0x155 << 54
+    assert words[56] == 0x155 << 6
     assert raw_tile_words(samples, 1)[0] == 0x3FF
 
 
@@ -262,8 +268,8 @@ def test_l1a_in_the_next_bin_29_belongs_to_the_older_event():
     second = strobes(records, first + 13)
     records.append(Record(second, OP_L1A))
     records.append(Record(second + 1, OP_L1A))
-    macro = Macro(records, [(0,) * 64]).run()
-    headers = [word for _, word, _ in macro.raw_entries if word >> 40 & 0xFF == 75 and word & 0xFFFFFFFFFF == 0]
+    macro = Macro(records, [(0,) * PADS]).run()
+    headers = [word for _, word, _ in macro.raw_entries if word >> 40 & 0xFF == 57 and word & 0xFFFFFFFFFF == 0]
     assert [word >> 56 for word in headers[:2]] == [0, 1]
     assert macro.errors == []
 
@@ -273,7 +279,7 @@ def test_strobe_closer_than_spacing_is_a_west_error():
     end = strobes(records, 100)
     records.append(Record(100 + 13 * 4 + 12, OP_SAMPLE, index=0))
     records.append(Record(end + 10, OP_SAMPLE, index=0, start=True))
-    macro = Macro(records, [(0,) * 64]).run()
+    macro = Macro(records, [(0,) * PADS]).run()
     assert [kind for _, kind in macro.errors] == ["west", "west"]
     assert [word for _, word, _ in macro.trk_entries] == [0x80010000]
 
