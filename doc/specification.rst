@@ -211,7 +211,7 @@ Latency
 
 Latency is counted from the cycle in which the bin-29 strobe is at the west
 ports to the first cycle in which the frame's first word is valid on
-``trk_data``. It is 35 cycles for every event while ``trk_ready`` is high and
+``trk_data``. It is 36 cycles for every event while ``trk_ready`` is high and
 the tracklet queue is empty. The limit from the detector's trigger budget is
 40.
 
@@ -219,16 +219,23 @@ the tracklet queue is empty. The limit from the detector's trigger budget is
 Cycle      Stage
 =========  ==================================================================
 1          top input register
-2, 3       tile input register with hit bits, corrected value
-4          derivative, peak and charge, local maxima
-5, 6       three-pad sums, choice of the two largest clusters
-7 to 10    position division, two bits a cycle
-11, 12     weight products, fit sums final, copy to the result stage
-13 to 20   six products on a two-stage multiplier, range check
-21 to 29   slope and offset division, rounding
-30         electron flag, tracklet word, tile output register
-31 to 35   merge input register, sorting tree, output register, port
+2, 3       tile input register with hit bits, hit values
+4          derivative, peak and charge, cluster candidates
+5, 6       choice of the two largest clusters
+6 to 10    position division, two bits a cycle, position
+11 to 13   distances, assignment and weight products, fit sums final
+14 to 21   six products on a two-stage multiplier per fit unit
+21 to 27   slope and offset division, range check and rounding
+28, 29     electron flag, charge class, tracklet word
+30         tile output register, ``tile_done``
+31, 32     merge input register, four-input sorts near the tiles' rows
+33, 34     final merge comparison, then placement of the words
+35, 36     frame admission, ``trk_data`` output register
 =========  ==================================================================
+
+The final merge takes two cycles because its halves come from the rows of
+tiles 0 and 1 and of tiles 2 and 3 over about 1 mm of wire, which left the
+one-cycle merge 2.1 ns short at the first top placement.
 
 Tracklet queue
 --------------

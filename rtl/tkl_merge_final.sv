@@ -59,25 +59,13 @@ module tkl_merge_final (
     end
   end
 
-  // Place the words
-  logic [7:0][31:0] placed;
-
-  always_comb begin
-    placed = '0;
-    for (int k = 0; k < 8; k++) begin
-      for (int i = 0; i < 4; i++) begin
-        if (north_place[i] == 3'(k)) begin
-          placed[k] = placed[k] | north_data[32*i +: 32];
-        end
-        if (south_place[i] == 3'(k)) begin
-          placed[k] = placed[k] | south_data[32*i +: 32];
-        end
-      end
-    end
-  end
-
-  // Count the tracklets
-  logic [3:0] count;
+  // Register the places and the count
+  // The halves arrive over long wires from the tiles' rows, so the comparison gets a cycle of its
+  // own and the words are placed in the next. The halves' registers hold until the next event.
+  logic [3:0][2:0] north_slot;
+  logic [3:0][2:0] south_slot;
+  logic [3:0]      count;
+  logic            placing;
 
   always_comb begin
     count = '0;
@@ -86,14 +74,49 @@ module tkl_merge_final (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      north_slot  <= '0;
+      south_slot  <= '0;
+      merge_count <= '0;
+    end else if (loaded) begin
+      north_slot  <= north_place;
+      south_slot  <= south_place;
+      merge_count <= count;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      placing <= 1'b0;
+    end else begin
+      placing <= loaded;
+    end
+  end
+
+  // Place the words
+  logic [7:0][31:0] placed;
+
+  always_comb begin
+    placed = '0;
+    for (int k = 0; k < 8; k++) begin
+      for (int i = 0; i < 4; i++) begin
+        if (north_slot[i] == 3'(k)) begin
+          placed[k] = placed[k] | north_data[32*i +: 32];
+        end
+        if (south_slot[i] == 3'(k)) begin
+          placed[k] = placed[k] | south_data[32*i +: 32];
+        end
+      end
+    end
+  end
+
   // Register the merged event
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      merge_data  <= '0;
-      merge_count <= '0;
-    end else if (loaded) begin
-      merge_data  <= placed;
-      merge_count <= count;
+      merge_data <= '0;
+    end else if (placing) begin
+      merge_data <= placed;
     end
   end
 
@@ -101,7 +124,7 @@ module tkl_merge_final (
     if (!rst_n) begin
       merge_valid <= 1'b0;
     end else begin
-      merge_valid <= loaded;
+      merge_valid <= placing;
     end
   end
 

@@ -6,7 +6,7 @@ module tkl_tb;
   localparam int PADS = 48;
   localparam int SAMPLE_BITS = 10 * PADS;
   localparam int SAMPLE_DIGITS = SAMPLE_BITS / 4;
-  localparam int LATENCY = 35;
+  localparam int LATENCY = 36;
   localparam int LATENCY_LIMIT = 40;
 
   localparam int STIMULUS_DEPTH = 65536;
