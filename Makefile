@@ -1,0 +1,187 @@
+# Tracklet processor
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+PYTHON ?= python3
+NUM_CORES := 4
+RTL_DIR ?= rtl
+PLATFORM := ihp-sg13g2
+
+# ORFS runs, one work folder per level under build/
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR)
+TILE_ORFS = $(ORFS) DESIGN_CONFIG=flow/tkl_tile/config.mk
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/tkl_top/config.mk
+
+TILE_RESULTS = build/tkl_tile/results/$(PLATFORM)/tkl_tile/base
+TOP_RESULTS = build/tkl_top/results/$(PLATFORM)/tkl_top/base
+TILE_VIEWS = build/tkl_tile/views
+
+.PHONY: help
+help:
+	@echo "Flow:      synth-tile place-tile abstract-tile synth-top place-top"
+	@echo "           route-tile final-tile route-top final-top"
+	@echo "Reports:   timing-tile timing-top congestion-tile congestion-top (REPORT_STAGE=3_place)"
+	@echo "Checks:    early ci-flow check-floorplan"
+	@echo "Outline:   outline-report outline-measure"
+
+# ---------------------------------------------------------------------------
+# Outline
+
+build/tkl_tile/outline.mk build/tkl_top/outline.mk: build/%/outline.mk: flow/outline.py flow/measured_area.mk
+	@mkdir -p $(dir $@)
+	$(PYTHON) flow/outline.py make $* > $@
+
+.PHONY: outline-report outline-measure
+outline-report:
+	$(PYTHON) flow/outline.py report
+
+outline-measure:
+	$(PYTHON) flow/outline.py measure \
+	  $(if $(wildcard $(TILE_RESULTS)/3_place.odb),--tile $(TILE_RESULTS)/3_place.odb) \
+	  $(if $(wildcard $(TOP_RESULTS)/3_place.odb),--top $(TOP_RESULTS)/3_place.odb)
+	$(PYTHON) flow/outline.py report
+
+# ---------------------------------------------------------------------------
+# Tile
+
+.PHONY: synth-tile place-tile abstract-tile route-tile final-tile
+synth-tile: build/tkl_tile/outline.mk
+	$(TILE_ORFS) synth
+	$(TILE_ORFS) synth-report
+
+# Start again from the floorplan whenever the outline has moved
+place-tile: build/tkl_tile/outline.mk
+	if [ -e $(TILE_RESULTS)/2_1_floorplan.odb ] && [ build/tkl_tile/outline.mk -nt $(TILE_RESULTS)/2_1_floorplan.odb ]; then \
+	  $(TILE_ORFS) clean_floorplan clean_place; fi
+	$(TILE_ORFS) place
+
+# Write each corner's view in a session of its own, from the placed tile until it is routed
+ABSTRACT_SOURCE ?= 3_place
+abstract-tile: build/tkl_tile/outline.mk
+	@mkdir -p $(TILE_VIEWS)
+	for corner in slow fast typ; do \
+	  $(TILE_ORFS) run RUN_SCRIPT=flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner TKL_VIEWS=$(TILE_VIEWS) || exit 1; \
+	done
+
+route-tile: build/tkl_tile/outline.mk
+	$(TILE_ORFS) route
+
+final-tile: build/tkl_tile/outline.mk
+	$(TILE_ORFS) finish
+
+# ---------------------------------------------------------------------------
+# Top
+
+.PHONY: synth-top place-top route-top final-top
+synth-top: build/tkl_top/outline.mk $(TILE_VIEWS)/tkl_tile.lef
+	$(TOP_ORFS) synth
+	$(TOP_ORFS) synth-report
+
+place-top: build/tkl_top/outline.mk
+	if [ -e $(TOP_RESULTS)/2_1_floorplan.odb ] && [ build/tkl_top/outline.mk -nt $(TOP_RESULTS)/2_1_floorplan.odb ]; then \
+	  $(TOP_ORFS) clean_floorplan clean_place; fi
+	$(TOP_ORFS) place
+
+$(TILE_VIEWS)/tkl_tile.lef:
+	@echo "The top needs the tile's views: run make place-tile abstract-tile first" && false
+
+route-top: build/tkl_top/outline.mk
+	$(TOP_ORFS) route
+
+final-top: build/tkl_top/outline.mk
+	$(TOP_ORFS) finish
+
+# ---------------------------------------------------------------------------
+# Reports
+
+# Slow-corner setup and fast-corner hold of a placed level in mode func
+REPORT_STAGE ?= 3_place
+.PHONY: timing-tile timing-top
+timing-tile: build/tkl_tile/outline.mk
+	$(TILE_ORFS) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE) \
+	  TKL_REPORT_STAGE=$(REPORT_STAGE) TKL_REPORT_SDC=flow/sdc/tkl_tile.func.sdc
+
+timing-top: build/tkl_top/outline.mk
+	$(TOP_ORFS) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE) \
+	  TKL_REPORT_STAGE=$(REPORT_STAGE) TKL_REPORT_SDC=flow/sdc/tkl_top.func.sdc
+
+# Global-route congestion of a placed level, before the clock tree
+.PHONY: congestion-tile congestion-top
+congestion-tile: build/tkl_tile/outline.mk
+	$(TILE_ORFS) run RUN_SCRIPT=flow/report_congestion.tcl RUN_LOG_NAME_STEM=congestion_$(REPORT_STAGE) \
+	  TKL_REPORT_STAGE=$(REPORT_STAGE)
+
+congestion-top: build/tkl_top/outline.mk
+	$(TOP_ORFS) run RUN_SCRIPT=flow/report_congestion.tcl RUN_LOG_NAME_STEM=congestion_$(REPORT_STAGE) \
+	  TKL_REPORT_STAGE=$(REPORT_STAGE)
+
+# ---------------------------------------------------------------------------
+# Checks
+
+# Constraints and taps of each level, on its placed database or, for a top
+# not yet placed, on its netlist
+TOP_EARLY = $(if $(wildcard $(TOP_RESULTS)/3_place.odb),$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/1_2_yosys.v)
+.PHONY: early
+early:
+	signoff run signoff/tkl_tile.toml -j $(NUM_CORES) --early $(TILE_RESULTS)/3_place.odb --out build/signoff/tkl_tile.early
+	signoff run signoff/tkl_top.toml -j $(NUM_CORES) --early $(TOP_EARLY) --out build/signoff/tkl_top.early
+
+# The tile through global placement, then its constraints, macros and supplies
+.PHONY: ci-flow
+ci-flow: build/tkl_tile/outline.mk
+	$(TILE_ORFS) 3_3_place_gp
+	$(PYTHON) scripts/check_flow.py --level tkl_tile --odb $(TILE_RESULTS)/3_3_place_gp.odb
+
+.PHONY: check-floorplan
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --level tkl_tile --odb $(TILE_RESULTS)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level tkl_top --odb $(TOP_RESULTS)/3_place.odb
+
+# ---------------------------------------------------------------------------
+# Verification
+
+.PHONY: cases test-model check-cases lock function-top function-tile
+cases:
+	$(PYTHON) model/make_cases.py
+
+test-model:
+	$(PYTHON) -m pytest -q tests
+
+# Fail when the committed cases differ from what the generator writes
+check-cases:
+	rm -rf build/cases-check && mkdir -p build/cases-check
+	cp -r tests/cases build/cases-check/committed
+	$(PYTHON) model/make_cases.py
+	diff -r build/cases-check/committed tests/cases
+
+lock:
+	signoff lock
+
+function-top:
+	signoff run signoff/tkl_top.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/tkl_top.function
+
+function-tile:
+	signoff run signoff/tkl_tile.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/tkl_tile.function
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+
+# The top's constraints on its synthesized netlist, since CI places only the tile
+.PHONY: early-ci ci
+early-ci: build/tkl_top/outline.mk
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+	signoff run signoff/tkl_tile.toml -j $(NUM_CORES) --early $(TILE_RESULTS)/3_3_place_gp.odb --out build/signoff/tkl_tile.early
+	signoff run signoff/tkl_top.toml -j $(NUM_CORES) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/tkl_top.early
+
+ci:
+	$(MAKE) --no-print-directory test-model
+	$(MAKE) --no-print-directory check-cases
+	$(MAKE) --no-print-directory lock
+	$(MAKE) --no-print-directory function-tile
+	$(MAKE) --no-print-directory function-top
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory early-ci
+	$(PYTHON) scripts/check_floorplan.py --level tkl_tile --odb $(TILE_RESULTS)/3_3_place_gp.odb

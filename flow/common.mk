@@ -1,0 +1,59 @@
+# Flow settings shared by both levels
+
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 4
+export WORK_HOME = build/$(DESIGN_NAME)
+export FLOW_DIR = flow
+
+# Sources
+RTL_DIR ?= rtl
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+
+# SRAM views from the kit, since the platform folder lacks the 256x32
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+SRAM_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+SRAM_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+SRAM_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Corners
+export CORNERS = slow fast
+
+# Synthesis
+# Map with ABC's area script and drop its buffers at the floorplan: on the
+# tile this placed faster logic in less area than the speed script, and
+# keeping the buffers bought no slack.
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+export ABC_AREA ?= 1
+export CLOCK_GATE_MIN_FLOPS ?= 2
+export SYNTH_REPEATABLE_BUILD = 1
+
+# Floorplan
+export REMOVE_ABC_BUFFERS ?= 1
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+
+# Placement
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+
+# Clock tree and repair
+# Keep each leaf within the kit's fanout limit of 8, and repair timing in the
+# hook after the tree so that port budgets count from the built clock.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.03
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export TNS_END_PERCENT = 100
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl

@@ -1,0 +1,10 @@
+# Global routing capacity
+
+# Keep Metal2 clear for pin access, which halves detailed routing at this size
+set_global_routing_layer_adjustment Metal2 0.65
+if {$::env(MAX_ROUTING_LAYER) eq "Metal5"} {
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+} else {
+  set_global_routing_layer_adjustment Metal3-Metal4 0.15
+}

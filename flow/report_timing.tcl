@@ -1,0 +1,17 @@
+# Timing report of a placed level
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(TKL_REPORT_STAGE).odb
+read_sdc $::env(TKL_REPORT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Worst setup paths at the slow corner
+puts "TKL report: $::env(DESIGN_NAME) $::env(TKL_REPORT_STAGE) with $::env(TKL_REPORT_SDC)"
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,35 @@
+# Top flow settings
+
+export DESIGN_NAME = tkl_top
+include flow/common.mk
+include $(WORK_HOME)/outline.mk
+
+export SDC_FILE = $(FLOW_DIR)/sdc/tkl_top.flow.sdc
+export TKL_FLOW_SDC = $(SDC_FILE)
+
+# Synthesis reads no tile view, since the tile stays a black box
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
+
+# Tile views, from the placed tile until it is routed
+TILE_VIEWS = build/tkl_tile/views
+export SYNTH_BLACKBOXES = tkl_tile
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE_VIEWS)/tkl_tile.lef
+export ADDITIONAL_LIBS = $(SRAM_TYP_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_SLOW_LIBS) $(TILE_VIEWS)/tkl_tile_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_FAST_LIBS) $(TILE_VIEWS)/tkl_tile_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_TYP_LIBS) $(TILE_VIEWS)/tkl_tile_typ.lib
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+# Floorplan
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_top.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export TKL_ROW_HALO = 2.4 3.78
+
+# Placement
+# Let legalization reach past a tile's half width, since global placement can
+# leave a few cells over a tile, farther than the default reach from a row.
+export PLACE_DENSITY = 0.60
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 300}
