@@ -16,6 +16,27 @@ sdc = ["flow/sdc/tkl_tile.func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/tkl_tile.shift.sdc"]
 
+# Port budgets of the tile
+# The top's feeder and configuration registers drive the tile's inputs and its
+# merge and configuration registers take its outputs, so each side gets 40%
+# of the period: inputs arrive by 3.0 ns and outputs are required 3.0 ns
+# before the edge, which leaves the top 3.0 ns less setup for its wires.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 # Memories of the top, which the tile's bench simulates around it
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

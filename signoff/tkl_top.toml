@@ -27,3 +27,26 @@ name = "tkl_tile"
 lef = "build/tkl_tile/views/tkl_tile.lef"
 gds = "build/tkl_tile/results/ihp-sg13g2/tkl_tile/base/6_final.gds"
 lib = { slow = "build/tkl_tile/views/tkl_tile_slow.lib", typical = "build/tkl_tile/views/tkl_tile_typ.lib", fast = "build/tkl_tile/views/tkl_tile_fast.lib" }
+
+# Drivers of the clock and reset ports
+# The locked limits give the synchronous ports; the chip's clock and reset
+# buffers drive these, taken as the same buffer as the other ports.
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "pclk"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "presetn"
+modes = ["func"]
+driver = "sg13g2_buf_4"
