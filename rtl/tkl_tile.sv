@@ -15,9 +15,9 @@ module tkl_tile #(
   input  logic [31:0]             cfg_wdata,
   output logic [31:0]             cfg_rdata,
   input  logic                    scan_en,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // Scan mode and chain inputs are used once the chains are stitched
   input  logic                    scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Chain inputs are used once the chains are stitched
   input  logic [3:0]              scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [63:0]             tile_trk_data,
@@ -25,6 +25,22 @@ module tkl_tile #(
   output logic                    tile_done,
   output logic [3:0]              scan_out
 );
+
+  // Retime the reset at the tile's edge
+  // The top's core reset crosses up to 4 mm of the macro, so the tile takes it on one register
+  // beside its pin and resets its logic from there, one edge after the top's logic. In scan
+  // test the reset comes straight from the port.
+  logic reset_stage;
+  logic tile_rst_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_stage <= 1'b0;
+    else
+      reset_stage <= 1'b1;
+  end
+
+  assign tile_rst_n = scan_mode ? rst_n : reset_stage;
 
   logic [4:0]              bin;
   logic                    first_bin;
@@ -63,7 +79,7 @@ module tkl_tile #(
 
   tkl_tile_ctrl u_ctrl (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (tile_rst_n),
     .smp_strobe    (smp_strobe),
     .smp_start     (smp_start),
     .bin           (bin),
@@ -79,7 +95,7 @@ module tkl_tile #(
     .LANES (LANES)
   ) u_config (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (tile_rst_n),
     .tile_index         (tile_index),
     .cfg_write          (cfg_write),
     .cfg_read           (cfg_read),
@@ -109,7 +125,7 @@ module tkl_tile #(
   tkl_neighbor_lane u_north (
     .clk           (clk),
     .root_clock    (root_clock),
-    .rst_n         (rst_n),
+    .rst_n         (tile_rst_n),
     .smp_strobe    (smp_strobe),
     .stage2        (stage[2]),
     .beyond_end    (tile_index == 2'd0),
@@ -122,7 +138,7 @@ module tkl_tile #(
   tkl_neighbor_lane u_south (
     .clk           (clk),
     .root_clock    (root_clock),
-    .rst_n         (rst_n),
+    .rst_n         (tile_rst_n),
     .smp_strobe    (smp_strobe),
     .stage2        (stage[2]),
     .beyond_end    (tile_index == 2'd3),
@@ -137,7 +153,7 @@ module tkl_tile #(
     tkl_lane u_lane (
       .clk           (clk),
       .root_clock    (root_clock),
-      .rst_n         (rst_n),
+      .rst_n         (tile_rst_n),
       .scan_en       (scan_en),
       .smp_strobe    (smp_strobe),
       .smp_start     (smp_start),
@@ -161,7 +177,7 @@ module tkl_tile #(
     .LANES (LANES)
   ) u_position (
     .clk               (root_clock),
-    .rst_n             (rst_n),
+    .rst_n             (tile_rst_n),
     .stage             (stage[9:3]),
     .cluster_threshold (cluster_threshold),
     .value             (value),
@@ -180,7 +196,7 @@ module tkl_tile #(
     .LANES (LANES)
   ) u_fit_block (
     .clk                (root_clock),
-    .rst_n              (rst_n),
+    .rst_n              (tile_rst_n),
     .scan_en            (scan_en),
     .tile_index         (tile_index),
     .cluster_valid      (cluster_valid),

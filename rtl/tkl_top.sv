@@ -78,7 +78,11 @@ module tkl_top #(
   logic         cfg_read;
   logic [11:0]  cfg_addr;
   logic [31:0]  cfg_wdata;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Tile read data above bit 12 are zero and not read
   logic [127:0] tile_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [127:0] tile_answer;
   logic         lost_event;
   logic         l1a_error;
 
@@ -156,7 +160,7 @@ module tkl_top #(
     .cfg_read       (cfg_read),
     .cfg_addr       (cfg_addr),
     .cfg_wdata      (cfg_wdata),
-    .tile_rdata     (tile_rdata),
+    .tile_rdata     (tile_answer),
     .lost_event     (lost_event),
     .l1a_error      (l1a_error),
     .west_error     (west_error),
@@ -332,13 +336,26 @@ module tkl_top #(
   logic [31:0]  trkq_write_data;
   logic [31:0]  trkq_read_data;
 
+  // Drop the tiles' constant output bits
+  // Register bits above 12, the word type, the reserved bits and unit 0's unit bit are zero in
+  // every tile. Taking them as constants here leaves no top register behind a tile pin that the
+  // tile's timing view gives no arc.
+  localparam logic [63:0] WORD_BITS = {32'h7F1F_FFFF, 32'h7B1F_FFFF};
+
+  logic [3:0][63:0] tile_words;
+
+  for (genvar t = 0; t < 4; t++) begin : g_tile_bits
+    assign tile_answer[32*t +: 32] = {19'd0, tile_rdata[32*t +: 13]};
+    assign tile_words[t]           = tile_trk_data[t] & WORD_BITS;
+  end
+
   tkl_merge #(
     .LANES (LANES)
   ) u_merge (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .tile_done      (tile_done),
-    .tile_trk_data  (tile_trk_data),
+    .tile_trk_data  (tile_words),
     .tile_trk_valid (tile_trk_valid),
     .merge_valid    (merge_valid),
     .merge_data     (merge_data),

@@ -4,7 +4,7 @@ design = "designs/tkl_tile.json"
 patience = 2.0
 
 [files]
-synth = "build/tkl_tile/results/ihp-sg13g2/tkl_tile/base/1_synth.v"
+synth = "build/tkl_tile/results/ihp-sg13g2/tkl_tile/base/1_2_yosys.v"
 odb = "build/tkl_tile/results/ihp-sg13g2/tkl_tile/base/6_final.odb"
 gds = "build/tkl_tile/results/ihp-sg13g2/tkl_tile/base/6_final.gds"
 

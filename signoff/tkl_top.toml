@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4.0
 
 [files]
-synth = "build/tkl_top/results/ihp-sg13g2/tkl_top/base/1_synth.v"
+synth = "build/tkl_top/results/ihp-sg13g2/tkl_top/base/1_2_yosys.v"
 odb = "build/tkl_top/results/ihp-sg13g2/tkl_top/base/6_final.odb"
 gds = "build/tkl_top/results/ihp-sg13g2/tkl_top/base/6_final.gds"
 
