@@ -63,7 +63,15 @@ module tkl_regs (
   logic [7:0] l1a_total;
   logic [7:0] west_total;
 
-  assign status_clear = cfg_write && (cfg_addr[11:2] == STATUS_WORD);
+  // Decode the clear beside the bus register, so that it comes with cfg_write
+  // The broadcast cfg_addr runs to all four tiles, and a decode behind it missed 7.5 ns.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_clear <= 1'b0;
+    end else begin
+      status_clear <= access_write && (access_address[11:2] == STATUS_WORD);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,15 +104,28 @@ module tkl_regs (
   end
 
   // Answer STATUS and EVENT beside the tiles
+  // Both are decoded from the held address with cfg_read, for the same reason as the clear.
+  logic        read_status;
+  logic        read_event;
   logic [31:0] local_rdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_status <= 1'b0;
+      read_event  <= 1'b0;
+    end else if (access_read) begin
+      read_status <= access_address[11:2] == STATUS_WORD;
+      read_event  <= access_address[11:2] == EVENT_WORD;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       local_rdata <= '0;
     end else if (cfg_read) begin
-      if (cfg_addr[11:2] == STATUS_WORD) begin
+      if (read_status) begin
         local_rdata <= {8'h00, west_total, l1a_total, lost_total};
-      end else if (cfg_addr[11:2] == EVENT_WORD) begin
+      end else if (read_event) begin
         local_rdata <= {24'h000000, next_event};
       end else begin
         local_rdata <= '0;
