@@ -185,3 +185,17 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early-ci
 	$(PYTHON) scripts/check_floorplan.py --level tkl_tile --odb $(TILE_RESULTS)/3_3_place_gp.odb
+
+# ---------------------------------------------------------------------------
+# Power
+
+# The three loads on the synthesized netlists, at the typical corner
+.PHONY: power
+power:
+	$(PYTHON) scripts/power_loads.py --threads $(NUM_CORES)
+
+# Layout pictures of the placed levels
+.PHONY: pictures
+pictures:
+	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_FILE=build/tkl_top_place.png xvfb-run -a openroad -no_init scripts/layout_picture.tcl
+	PICTURE_ODB=$(TILE_RESULTS)/3_place.odb PICTURE_FILE=build/tkl_tile_place.png xvfb-run -a openroad -no_init scripts/layout_picture.tcl

@@ -1,9 +1,9 @@
 # Scan flop replacement
 
-# Swap every flop for its scan twin before the power grid is built, because
-# scan_replace crashes on IHP once the grid exists. Until the chains are
-# stitched, SCD takes the flop's own D, so both mux inputs agree, and no
-# synchronizer stage gains a second load.
+# Swap every flop for its scan twin by odb, ahead of the power grid, since
+# OpenROAD's scan_replace crashes on IHP once the grid exists. Until the
+# chains are stitched, SCD shares the net of the flop's own D, so both mux
+# inputs agree and no synchronizer stage gains a second load.
 set twins {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2

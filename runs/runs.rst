@@ -1,0 +1,37 @@
+Runs
+====
+
+Each row is one run of the flow or of the project's own scripts, with the
+commit of the RTL and scripts that it used. Slack is at the slow corner in
+mode ``func`` with ideal clocks (placement), 5% derates and 0.2 ns of setup
+uncertainty. Hold before the clock tree is not judged. Overflow is the
+global router's total overflow with the flow's layer adjustments.
+
+=====  ==========  =============  =======  ==========  ==========  ===========  ===========  =====  ===============
+Run    Commit      Level, stage   LANES    WNS (ns)    TNS (ns)    Hold (ns)    Overflow     DRC    Area
+=====  ==========  =============  =======  ==========  ==========  ===========  ===========  =====  ===============
+r01    2423a87     tile, place    16       -0.817      -16.84      0.023        not run      --     836 x 990 um, 58%
+r02    70e1b74     tile, place    12       -0.038      -0.098      0.035        not run      --     783 x 990 um, 58%
+r03    70e1b74     top, place     12       -2.124      -203.4      -0.618       not run      --     1071 x 4022 um
+r04    70e1b74     top, groute    12       --          --          --           310,166      --     1071 x 4022 um
+r05    70e1b74     top, groute    12       --          --          --           225,197      --     1071 x 4022 um
+r06    d10d764     top, place     12       +0.044      0.000       -0.658       not run      --     1071 x 4022 um
+r07    70e1b74     power, synth   12       --          --          --           --           --     see power_estimate.rst
+r08    af0d081     tile, place    12       +0.159      0.000       0.077        not run      --     783 x 990 um, 58%
+r08t   af0d081     top, place     12       -1.169      -24.49      -0.612       not run      --     1071 x 4022 um
+r09    e039b90     top, place     12       +0.115      0.000       -0.640       not run      --     1071 x 4022 um
+r10    af0d081     power, synth   12       --          --          --           --           --     see power_estimate.rst
+=====  ==========  =============  =======  ==========  ==========  ===========  ===========  =====  ===============
+
+r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
+were written alongside and committed after these runs). r05 differs from r04
+only in the global router's layer settings (Metal5 left open over the tiles
+and SRAMs). No run has reached the clock tree, routing or DRC yet.
+
+r08 and r08t are the first runs with the reset retimed in each tile and the
+tiles' constant output bits dropped at the top. r09 adds the STATUS decode
+from the held address.
+
+Records: first_synthesis.rst (r01, r02 and the lane count), tile_place.rst
+(r01, r02, r08), top_place.rst (r03 to r06, r08t, r09), power_estimate.rst
+(r07, r10), mutants.rst (mutants and coverage).

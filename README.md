@@ -1,0 +1,96 @@
+# Blenheim-TKL tracklet processor
+
+The tracklet processor is a hard macro in IHP SG13G2 for the readout and
+trigger ASIC of a transition-radiation detector. It takes one 10-bit sample per
+pad every 13 or more core cycles from the ADC array on its west edge, finds
+clusters and straight-line tracklets in four identical tiles (`tkl_tile`),
+orders the tracklets by position and sends them east within a fixed latency of
+36 cycles. It keeps three events of raw samples in four SRAMs for readout on a
+level-1 accept. The core clock is 133 MHz, and an APB slave on its own 25 MHz
+clock configures it. `LANES` is 12, so the macro serves 48 pads.
+
+![Placement of tkl_top, run r09](runs/tkl_top_place.png)
+
+The picture shows the placed top (run r09): the west feeder strip, the four
+tiles, the SRAM column and the east logic column. The tile's own placement is
+in `runs/tkl_tile_place.png`.
+
+**Status: not signed off.** Both levels are synthesized at full size and
+placed on their floorplans, and placed setup timing is within 5% of the period
+at both levels. The top does not route yet (global-route overflow), and no
+level has a clock tree, routing or GDS. `signoff/pending` lists every open
+item.
+
+## Targets
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Latency, bin 29 to first word | at most 40 cycles, identical for every event | 36 cycles, spread 0 | bench `workload`, d10d764 |
+| Sample interval without stall | 13 cycles | 13 cycles | bench `workload`, d10d764 |
+| Bench runs | all pass | 12 of 12 on RTL, both levels | `signoff --only bench`, e039b90 |
+| Coverage, mutants (top) | 90% lines and branches; 85% and 70% of mutants | pass; 86.7% and 80% of mutants | `signoff --only coverage,mutants`, af0d081 |
+| Cells a tile | about 17,000 | 30,029 logic cells (37,321 with buffers) | r08, af0d081 |
+| Cells of the top's own | about 14,000 | 12,072 logic cells | r09, e039b90 |
+| Cells in all | about 82,000 | about 132,000 logic cells | r08 and r09 |
+| Tile utilization | 58% | 58.0% | r08, af0d081 |
+| Top utilization (own cells over core less tiles and SRAMs) | 52% | 52.0% by the outline | r09, e039b90 |
+| Tile setup slack at placement, slow corner | within 5% of 7.5 ns | +0.159 ns | r08, af0d081 |
+| Top setup slack at placement, slow corner | within 5% of 7.5 ns | +0.115 ns | r09, e039b90 |
+| Top global-route overflow | none | 225,197 (Metal4 at 224%) | r05, 70e1b74 |
+| Idle power | at most 15% of full load | 7.6% (estimate) | r10, af0d081 |
+| 25% occupancy power | at most 45% of full load | 78.5% (estimate) | r10, af0d081 |
+| Flip-flops behind clock gates | at least 90% | 99.4% | r10, af0d081 |
+| Static IR drop | 1.5% tile, 1.5% top | not measured | |
+| Sign-off | SIGNOFF PASS at both levels | not run whole | |
+
+Power figures rest on the typical corner and on synthesized netlists without
+wires, so they are estimates. `runs/runs.rst` has the table of runs and a
+record of each run that decided something.
+
+## Tools
+
+The build needs the tools of this machine: Yosys with `read_slang`, Verilator,
+OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), KLayout, the IHP SG13G2
+kit (`$PDK_ROOT`), Python 3 with numpy and pytest, and the `signoff` command,
+which is the project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as
+signed off. The layout picture needs `xvfb-run`.
+
+## Use
+
+The test command is `make ci` (`.ci/run` installs what it needs and calls it).
+It runs the model's tests, checks that the committed cases equal what the
+generator writes, runs `signoff` on both levels for lock, design, bench,
+coverage and mutants, takes the tile through global placement with the flow
+check, runs `signoff --early` on both levels, and holds the placed tile to the
+floorplan and scan targets.
+
+| Command | What it does |
+|---|---|
+| `make cases` | writes `tests/cases/` from the reference model |
+| `make test-model` | the model's own tests |
+| `make synth-tile place-tile abstract-tile` | the tile through placement, then its views |
+| `make synth-top place-top` | the top through placement on the tile's views |
+| `make timing-tile timing-top` | slow-corner setup and hold at placement |
+| `make congestion-top` | global-route congestion of the placed top |
+| `make early` | `signoff --early` on both placed levels |
+| `make check-floorplan` | floorplan and scan targets of both placed levels |
+| `make power` | power of the three loads on the synthesized netlists |
+
+`build/` is a work folder outside the repository's content, and every result
+can be rebuilt from the committed files.
+
+## Documents
+
+- `doc/specification.rst`: the function, pipeline, floorplan and clocking.
+- `doc/interface.rst`: ports, word layouts, registers, resets and the
+  outcome wherever requests meet.
+- `doc/design_review.rst`: the review table of the plan.
+- `runs/`: the table of runs, their records and the layout pictures.
+
+## Open
+
+The arrangement of the top must be revised before RTL freeze, since its
+north-south wires overflow Metal4. The 25% occupancy power is above its limit.
+The cell counts are well above the estimates at every accepted lane count.
+Scan chains are not stitched, and the scan shift simulation, the four-state
+simulation, flat timing and IR drop have not been written or run.
