@@ -35,6 +35,29 @@ set count [regsub {\n\s*LAYER Metal5 ;\n(\s*RECT[^\n]*;\n)+} $obstructions "\n" 
 if {$count != 1} {
   utl::error FLW 922 "abstract: expected one Metal5 obstruction in $lef, found $count"
 }
+# Open the Metal4 corridors that the tile keeps free for the top
+set units [[ord::get_db_block] getDefUnits]
+set corridors {}
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne "Metal4"} continue
+  lappend corridors [list [expr {[$box xMin] / double($units)}] [expr {[$box xMax] / double($units)}]]
+}
+set corridors [lsort -real -index 0 $corridors]
+if {![regexp {\n\s*LAYER Metal4 ;\n\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\n} $obstructions whole x1 y1 x2 y2]} {
+  utl::error FLW 923 "abstract: $lef has no single Metal4 obstruction to open corridors in"
+}
+set rects ""
+set left $x1
+foreach corridor $corridors {
+  lassign $corridor from to
+  append rects "     RECT  $left $y1 $from $y2 ;\n"
+  set left $to
+}
+append rects "     RECT  $left $y1 $x2 $y2 ;\n"
+set obstructions [string map [list $whole "\n    LAYER Metal4 ;\n$rects"] $obstructions]
+utl::info FLW 924 "abstract: [llength $corridors] Metal4 corridors left open"
+
 set text "[string range $text 0 [expr {$start - 1}]]$obstructions"
 set handle [open $lef w]
 puts -nonewline $handle $text
