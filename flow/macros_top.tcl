@@ -38,7 +38,7 @@ foreach place $::env(TKL_TILE_PLACES) {
   dict unset found $name
 }
 
-# SRAMs, one column turned R90 so that their pins face east
+# SRAMs, one column turned so that their pins face west into the logic column
 foreach place $::env(TKL_SRAM_PLACES) {
   lassign [split $place :] name master x y
   if {![dict exists $found $name]} {
@@ -48,7 +48,7 @@ foreach place $::env(TKL_SRAM_PLACES) {
   if {[[$inst getMaster] getName] ne $master} {
     utl::error FLW 914 "macros: $name holds a [[$inst getMaster] getName], not a $master"
   }
-  put $inst $x $y R90
+  put $inst $x $y $::env(TKL_SRAM_ORIENT)
   dict unset found $name
 }
 

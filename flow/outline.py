@@ -30,15 +30,15 @@ TOP_MARGIN_X = 9.6
 TOP_MARGIN_Y = 7.56
 CHANNEL = 15.12
 FEEDER_WIDTH = 40.32
-TILE_TO_SRAM = 20.16
 SRAM_GAP = 10.0
 MIN_SRAM_GAP = 5.0
 
-# Top TopMetal1 straps, one VDD strap centred in the SRAMs' VDD! bars
+# Top TopMetal1 straps, one VDD strap centred in the SRAMs' short VDD! bars
 TOP_STRAP_PITCH = 50.16
-SRAM_VDD_STRAP = 100.0
+SRAM_VDD_STRAP = 19.0
 SRAM_HALO = 10.08
-EAST_MIN_WIDTH = 60.0
+LOGIC_MIN_WIDTH = 60.0
+SRAM_ORIENT = "R270"
 
 TILE_COUNT = 4
 RAW_MACRO = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -90,7 +90,7 @@ def derive():
     measured = read_measured()
     sram = {name: lef_size(SRAM_MASTER[name]) for name in SRAM_COLUMN}
 
-    # Height from the SRAM column: turned R90, each stands as tall as its LEF width
+    # Height from the SRAM column: turned R270, each stands as tall as its LEF width
     column = sum(width for width, _ in sram.values())
     core_height = column + (len(SRAM_COLUMN) - 1) * SRAM_GAP
     tile_height = snap((core_height - (TILE_COUNT - 1) * CHANNEL) / TILE_COUNT
@@ -108,10 +108,12 @@ def derive():
     sram_area = sum(width * height for width, height in sram.values())
     tile_area = TILE_COUNT * tile_width * tile_height
     needed = measured["TOP_CELL_AREA_UM2"] / TOP_UTILIZATION + tile_area + sram_area
-    sram_x = FEEDER_WIDTH + tile_width + TILE_TO_SRAM
+    # Logic column against the tiles' east edges, SRAM column against the core's east edge
+    logic_x = FEEDER_WIDTH + tile_width
     sram_depth = max(height for _, height in sram.values())
-    east_x = sram_x + sram_depth + SRAM_HALO
-    core_width = snap(max(needed / core_height, east_x + EAST_MIN_WIDTH), SITE_WIDTH)
+    core_width = snap(max(needed / core_height, logic_x + LOGIC_MIN_WIDTH + SRAM_HALO + sram_depth),
+                      SITE_WIDTH)
+    sram_x = snap(core_width - sram_depth, SITE_WIDTH, up=False)
 
     # Tiles north to south, each R0
     tiles = []
@@ -153,7 +155,7 @@ def derive():
         "sram_gap": gap,
         "strap_offset": strap_offset,
         "feeder": (TOP_MARGIN_X, round(TOP_MARGIN_X + FEEDER_WIDTH, 3)),
-        "east_x": round(east_x + TOP_MARGIN_X, 3),
+        "logic": (round(logic_x + TOP_MARGIN_X, 3), round(sram_x - SRAM_HALO + TOP_MARGIN_X, 3)),
         "measured": measured,
     }
 
@@ -177,7 +179,8 @@ def make_fragment(level):
             "export TKL_TILE_HEIGHT = %.3f" % outline["tile_height"],
             "export TKL_TILE_WIDTH = %.3f" % outline["tile_width"],
             "export TKL_FEEDER_X = %.3f %.3f" % outline["feeder"],
-            "export TKL_EAST_X = %.3f" % outline["east_x"],
+            "export TKL_LOGIC_X = %.3f %.3f" % outline["logic"],
+            "export TKL_SRAM_ORIENT = %s" % SRAM_ORIENT,
             "export TKL_STRAP_PITCH = %.2f" % TOP_STRAP_PITCH,
             "export TKL_STRAP_OFFSET = %.3f" % outline["strap_offset"],
         ]
@@ -253,8 +256,8 @@ def report():
     for name, x, y in outline["tiles"]:
         print("%-8s R0   at %9.3f %9.3f" % (name, x, y))
     for name, master, x, y in outline["srams"]:
-        print("%-8s R90  at %9.3f %9.3f  %s" % (name, x, y, master))
-    print("SRAM gap %.2f um, east column from x = %.3f" % (outline["sram_gap"], outline["east_x"]))
+        print("%-8s %-4s at %9.3f %9.3f  %s" % (name, SRAM_ORIENT, x, y, master))
+    print("SRAM gap %.2f um, logic column from x = %.3f to %.3f" % ((outline["sram_gap"],) + outline["logic"]))
 
 
 def main():

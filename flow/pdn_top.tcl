@@ -22,7 +22,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 define_pdn_grid -name tiles -macro -cells tkl_tile -grid_over_boundary
 add_pdn_connect -grid tiles -layers {Metal5 TopMetal1}
 
-# SRAMs: turned R90, their Metal4 supply bars run east to west under the straps
+# SRAMs: turned, their Metal4 supply bars run east to west under the straps
 define_pdn_grid -name srams -macro -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} \
   -grid_over_boundary
 add_pdn_connect -grid srams -layers {Metal4 TopMetal1}

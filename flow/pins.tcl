@@ -38,14 +38,17 @@ proc on_track {value pitch} {
 }
 
 # Place a row of pins on one edge, centred on a coordinate along it
-proc place_row {names edge centre} {
+proc place_row {names edge centre {layer ""}} {
   global pitch_x pitch_y spacing die_width die_height
   if {$edge eq "west" || $edge eq "east"} {
     set step [expr {$spacing * $pitch_y}]
-    set layer Metal3
+    set default Metal3
   } else {
     set step [expr {$spacing * $pitch_x}]
-    set layer Metal2
+    set default Metal2
+  }
+  if {$layer eq ""} {
+    set layer $default
   }
   set start [expr {$centre + $step * ([llength $names] - 1) / 2.0}]
   set index 0
@@ -138,9 +141,9 @@ if {$::env(DESIGN_NAME) eq "tkl_tile"} {
     [bus apb_pwdata 32] [bus apb_prdata 32] {apb_pready apb_pslverr}]
   place_row $apb north [expr {$die_width / 2}]
 
-  # Streams on the east edge
+  # Streams on the east edge, on Metal5 since their wires cross the SRAM column
   set streams [concat [bus trk_data 32] {trk_valid trk_ready l1a raw_valid raw_ready} [bus raw_data 64]]
-  place_row $streams east [expr {$die_height / 2}]
+  place_row $streams east [expr {$die_height / 2}] Metal5
 
   # Scan on the south edge
   set scan [concat {scan_en scan_mode} [bus scan_in 8] [bus scan_out 8]]

@@ -7,5 +7,10 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 # Route globally without timing, keeping the overflow for the report
-global_route -allow_congestion -congestion_iterations 30 -verbose \
+# A few iterations are enough to compare arrangements; the flow uses 30.
+set iterations 30
+if {[info exists ::env(TKL_CONGESTION_ITERATIONS)]} {
+  set iterations $::env(TKL_CONGESTION_ITERATIONS)
+}
+global_route -allow_congestion -congestion_iterations $iterations -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(TKL_REPORT_STAGE).rpt

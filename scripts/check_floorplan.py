@@ -202,7 +202,7 @@ def check_macros(check, level, insts, pins, core, derived):
     check.item("tile channels", all(0 <= c <= MAX_CHANNEL for c in channels),
                "channels %s um, at most %.0f" % (" ".join("%.2f" % c for c in channels), MAX_CHANNEL))
 
-    # SRAMs, turned with their pins to the east
+    # SRAMs, turned with their pins to the west, facing the logic column
     for name, master, x, y in derived["srams"]:
         inst = by_owner.get(name)
         if inst is None:
@@ -210,13 +210,13 @@ def check_macros(check, level, insts, pins, core, derived):
             continue
         box = inst["box"]
         own = [p for p in pins if p[0] == inst["name"]]
-        east = [p for p in own if abs(p[4] - box[2]) < 0.5]
-        good = (inst["master"] == master and inst["orient"] == "R90"
+        west = [p for p in own if abs(p[2] - box[0]) < 0.5]
+        good = (inst["master"] == master and inst["orient"] == outline.SRAM_ORIENT
                 and abs(box[0] - x) < EPSILON and abs(box[1] - y) < EPSILON)
-        check.item("sram " + name, good, "%s %s at %.2f %.2f, planned R90 at %.2f %.2f" % (
-            inst["master"], inst["orient"], box[0], box[1], x, y))
-        check.item("sram pins " + name, bool(own) and len(east) == len(own),
-                   "%d of %d signal pins on the east edge" % (len(east), len(own)))
+        check.item("sram " + name, good, "%s %s at %.2f %.2f, planned %s at %.2f %.2f" % (
+            inst["master"], inst["orient"], box[0], box[1], outline.SRAM_ORIENT, x, y))
+        check.item("sram pins " + name, bool(own) and len(west) == len(own),
+                   "%d of %d signal pins on the west edge" % (len(west), len(own)))
 
     # Every macro placed, fixed, inside the core and clear of the others
     for inst in macros:

@@ -11,7 +11,7 @@ export TKL_FLOW_SDC = $(SDC_FILE)
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
 
 # Tile views, from the placed tile until it is routed
-TILE_VIEWS = build/tkl_tile/views
+TILE_VIEWS ?= build/tkl_tile/views
 export SYNTH_BLACKBOXES = tkl_tile
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE_VIEWS)/tkl_tile.lef
 export ADDITIONAL_LIBS = $(SRAM_TYP_LIBS)
@@ -33,3 +33,7 @@ export TKL_ROW_HALO = 2.4 3.78
 # leave a few cells over a tile, farther than the default reach from a row.
 export PLACE_DENSITY = 0.60
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 300}
+
+# Global routing
+# Set the layers, then add the diodes at the tile edges
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_top.tcl
