@@ -50,10 +50,14 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 # hook after the tree so that port budgets count from the built clock.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.08
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export TNS_END_PERCENT = 100
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl
+
+# Detailed routing and fill
+# Fill without decap cells, which break the kit's rules beside some cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
