@@ -469,7 +469,31 @@ def run_fit(seed):
             tracks.append({"pad": LANES * tile + last, "slope": (first - last) * span / 29,
                            "amplitude": random.uniform(400, 800), "width": 0.6, "jitter": 0.2})
         end = scenario.event(start + EVENT_PERIOD * n, draw(random, tracks, baseline=8, noise=3))
-    scenario.read(REG_STATUS, end + 200)
+
+    # G: a flat pad without a true late peak, a tie on the last position, and a lone second word of tile 1
+    scenario.write(REG_HIT, 1, end + 200)
+    frames = blank()
+    flat(frames, 0, 1, range(30))
+    flat(frames, 1, 2, range(2))
+    flat(frames, 1, 8, range(30))
+    put_line(frames, 3, 1024, 0, list(range(10)) + list(range(11, 30)))
+    put_line(frames, 3, 2064, 0, list(range(10)) + list(range(11, 30)))
+    put_line(frames, 3, 1544, 0, [10])
+    end = scenario.event(scenario.settled(), frames)
+
+    # H: peaks two bins apart against a spacing of five, with every peak late
+    scenario.write(REG_PEAK, 0x0005, end + 200)
+    scenario.write(REG_PID, 0x0C0B)
+    frames = blank()
+    for tile in (0, 1):
+        for b in range(BINS):
+            frames[b][LANES * tile + 1] = 400 if b % 2 else 200
+            frames[b][LANES * tile + 2] = 300 if b % 2 else 150
+    end = scenario.event(scenario.settled(), frames)
+    scenario.write(REG_PEAK, 0x1402, end + 200)
+    scenario.write(REG_PID, 0x0C03)
+
+    scenario.read(REG_STATUS, scenario.settled())
     scenario.build()
     return scenario
 
