@@ -82,7 +82,7 @@
       "+test=fit",
       "+test=edges",
       "+test=range",
-      "+test=apb",
+      "+test=apb +scan_mode=1",
       "+test=reset +seed=1",
       "+test=reset +seed=6"
     ]

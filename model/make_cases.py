@@ -694,6 +694,25 @@ def run_apb(seed):
     for pad in range(PADS):
         scenario.read(REG_PED + 4 * pad)
     scenario.read(REG_HIT)
+
+    # core reset with every register changed, then reset values and an event
+    # The bench may hold scan_mode high in this run, so every input keeps clear of the
+    # cycles that the reset synchronizers would otherwise ignore.
+    scenario.write(REG_PEAK, 0x0A03)
+    reset = scenario.apb_cursor + 100
+    scenario.core_reset(reset, 120)
+    scenario.apb_cursor = reset + 150
+    for address in (REG_HIT, REG_CLUSTER, REG_PEAK, REG_FIT, REG_PID, REG_STATUS, REG_EVENT):
+        scenario.read(address)
+    for pad in (0, LANES - 1, LANES, LANES + 1, 2 * LANES - 1, 2 * LANES, 3 * LANES, PADS - 1):
+        scenario.read(REG_PED + 4 * pad)
+    tracks = []
+    for tile in range(4):
+        tracks += random_tracks(random, tile, 2, (300, 700), 0.6)
+    end = scenario.event(scenario.settled(), draw(random, tracks, baseline=10, noise=3))
+    scenario.l1a(end + 10)
+    scenario.read(REG_STATUS, end + 400)
+    scenario.read(REG_EVENT)
     scenario.build()
     return scenario
 

@@ -100,6 +100,7 @@ module tkl_tb;
   string test = "";
   string folder = "";
   int seed = 1;
+  int scan_mode_value = 0;
   real period_ns = 7.5;
   real pclk_phase_ns = 0.0;
 
@@ -705,6 +706,9 @@ module tkl_tb;
     end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+
+    // Hold scan test from time 0 if asked, so that every reset comes straight from its port
+    if ($value$plusargs("scan_mode=%d", scan_mode_value)) scan_mode = scan_mode_value != 0;
     if (period_ns <= 4.0 * DRIVE_NS) begin
       fail($sformatf("clock period of %0.3f ns is too short for the bench", period_ns));
       return;
@@ -713,7 +717,8 @@ module tkl_tb;
     // Keep pclk edges 0.625 ns off the 2.5 ns grid that clk edges fall on at 7.5 ns
     pclk_phase_ns = 0.625 + 2.5 * (((seed % 16) + 16) % 16);
     folder = {"tests/cases/", test};
-    $display("tkl_tb: run %s, seed %0d, clk %0.3f ns, pclk phase %0.3f ns", test, seed, period_ns, pclk_phase_ns);
+    $display("tkl_tb: run %s, seed %0d, clk %0.3f ns, pclk phase %0.3f ns, scan_mode %0d", test, seed, period_ns,
+             pclk_phase_ns, scan_mode);
 
     load_case();
     if (finished) return;
