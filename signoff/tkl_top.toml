@@ -8,6 +8,16 @@ synth = "build/tkl_top/results/ihp-sg13g2/tkl_top/base/1_2_yosys.v"
 odb = "build/tkl_top/results/ihp-sg13g2/tkl_top/base/6_final.odb"
 gds = "build/tkl_top/results/ihp-sg13g2/tkl_top/base/6_final.gds"
 
+# Scan chains
+# Scan insertion after synthesis stitches the chains and rewires scan_out, which
+# the RTL ties low until then. Holding scan_en low keeps the clock gates' test
+# enables closed in the function checks, as in mode func.
+[[inserted]]
+ports = ["scan_out*", "scan_in*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the eight scan chains are stitched after synthesis, and scan_out is tied low in the RTL until then"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/tkl_top.func.sdc"]
