@@ -491,7 +491,15 @@ def run_fit(seed):
             frames[b][LANES * tile + 2] = 300 if b % 2 else 150
     end = scenario.event(scenario.settled(), frames)
     scenario.write(REG_PEAK, 0x1402, end + 200)
-    scenario.write(REG_PID, 0x0C03)
+
+    # I: peaks found in bins 5 and 21, sixteen bins apart, with an electron threshold of one
+    scenario.write(REG_PID, 0x0C01)
+    frames = blank()
+    for tile in (0, 2):
+        for b in range(BINS):
+            frames[b][LANES * tile + 4] = 500 - 40 * (abs(b - 4) if b <= 12 else abs(b - 20))
+    end = scenario.event(scenario.settled(), frames)
+    scenario.write(REG_PID, 0x0C03, end + 200)
 
     scenario.read(REG_STATUS, scenario.settled())
     scenario.build()
@@ -594,6 +602,16 @@ def run_range(seed):
     put_line(frames, 0, 3000, -20, range(10, 13))
     put_line(frames, 1, 1500, 7, range(20, 25))
     put_line(frames, 2, 2100, 0, [29])
+    pictures.append(frames)
+
+    # slopes of exactly 128 and -128 in fit unit 1, beside a flat track in unit 0
+    frames = blank()
+    for tile in range(4):
+        flat(frames, tile, 0, range(30))
+        if tile % 2 == 0:
+            put_line(frames, tile, 768, 510, range(5))
+        else:
+            put_line(frames, tile, 2808, -510, range(5))
     pictures.append(frames)
 
     start = scenario.settled()
