@@ -164,7 +164,7 @@ function-top:
 	signoff run signoff/tkl_top.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/tkl_top.function
 
 function-tile:
-	signoff run signoff/tkl_tile.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/tkl_tile.function
+	signoff run signoff/tkl_tile.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/tkl_tile.function
 
 # ---------------------------------------------------------------------------
 # Continuous integration
