@@ -469,7 +469,39 @@ def run_fit(seed):
             tracks.append({"pad": LANES * tile + last, "slope": (first - last) * span / 29,
                            "amplitude": random.uniform(400, 800), "width": 0.6, "jitter": 0.2})
         end = scenario.event(start + EVENT_PERIOD * n, draw(random, tracks, baseline=8, noise=3))
-    scenario.read(REG_STATUS, end + 200)
+
+    # G: a flat pad without a true late peak, a tie on the last position, and a lone second word of tile 1
+    scenario.write(REG_HIT, 1, end + 200)
+    frames = blank()
+    flat(frames, 0, 1, range(30))
+    flat(frames, 1, 2, range(2))
+    flat(frames, 1, 8, range(30))
+    put_line(frames, 3, 1024, 0, list(range(10)) + list(range(11, 30)))
+    put_line(frames, 3, 2064, 0, list(range(10)) + list(range(11, 30)))
+    put_line(frames, 3, 1544, 0, [10])
+    end = scenario.event(scenario.settled(), frames)
+
+    # H: peaks two bins apart against a spacing of five, with every peak late
+    scenario.write(REG_PEAK, 0x0005, end + 200)
+    scenario.write(REG_PID, 0x0C0B)
+    frames = blank()
+    for tile in (0, 1):
+        for b in range(BINS):
+            frames[b][LANES * tile + 1] = 400 if b % 2 else 200
+            frames[b][LANES * tile + 2] = 300 if b % 2 else 150
+    end = scenario.event(scenario.settled(), frames)
+    scenario.write(REG_PEAK, 0x1402, end + 200)
+
+    # I: peaks found in bins 5 and 21, sixteen bins apart, with an electron threshold of one
+    scenario.write(REG_PID, 0x0C01)
+    frames = blank()
+    for tile in (0, 2):
+        for b in range(BINS):
+            frames[b][LANES * tile + 4] = 500 - 40 * (abs(b - 4) if b <= 12 else abs(b - 20))
+    end = scenario.event(scenario.settled(), frames)
+    scenario.write(REG_PID, 0x0C03, end + 200)
+
+    scenario.read(REG_STATUS, scenario.settled())
     scenario.build()
     return scenario
 
@@ -572,6 +604,16 @@ def run_range(seed):
     put_line(frames, 2, 2100, 0, [29])
     pictures.append(frames)
 
+    # slopes of exactly 128 and -128 in fit unit 1, beside a flat track in unit 0
+    frames = blank()
+    for tile in range(4):
+        flat(frames, tile, 0, range(30))
+        if tile % 2 == 0:
+            put_line(frames, tile, 768, 510, range(5))
+        else:
+            put_line(frames, tile, 2808, -510, range(5))
+    pictures.append(frames)
+
     start = scenario.settled()
     for n, frames in enumerate(pictures):
         end = scenario.event(start + EVENT_PERIOD * n, frames)
@@ -670,6 +712,25 @@ def run_apb(seed):
     for pad in range(PADS):
         scenario.read(REG_PED + 4 * pad)
     scenario.read(REG_HIT)
+
+    # core reset with every register changed, then reset values and an event
+    # The bench may hold scan_mode high in this run, so every input keeps clear of the
+    # cycles that the reset synchronizers would otherwise ignore.
+    scenario.write(REG_PEAK, 0x0A03)
+    reset = scenario.apb_cursor + 100
+    scenario.core_reset(reset, 120)
+    scenario.apb_cursor = reset + 150
+    for address in (REG_HIT, REG_CLUSTER, REG_PEAK, REG_FIT, REG_PID, REG_STATUS, REG_EVENT):
+        scenario.read(address)
+    for pad in (0, LANES - 1, LANES, LANES + 1, 2 * LANES - 1, 2 * LANES, 3 * LANES, PADS - 1):
+        scenario.read(REG_PED + 4 * pad)
+    tracks = []
+    for tile in range(4):
+        tracks += random_tracks(random, tile, 2, (300, 700), 0.6)
+    end = scenario.event(scenario.settled(), draw(random, tracks, baseline=10, noise=3))
+    scenario.l1a(end + 10)
+    scenario.read(REG_STATUS, end + 400)
+    scenario.read(REG_EVENT)
     scenario.build()
     return scenario
 
