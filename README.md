@@ -28,7 +28,8 @@ item.
 | Latency, bin 29 to first word | at most 40 cycles, identical for every event | 36 cycles, spread 0 | bench `workload`, d10d764 |
 | Sample interval without stall | 13 cycles | 13 cycles | bench `workload`, d10d764 |
 | Bench runs | all pass | 12 of 12 on RTL, both levels | `signoff --only bench`, e039b90 |
-| Coverage, mutants (top) | 90% lines and branches; 85% and 70% of mutants | pass; 86.7% and 80% of mutants | `signoff --only coverage,mutants`, af0d081 |
+| Coverage, mutants (top) | 90% lines and branches; 85% and 70% of mutants | 99.7% and 99.7%; 96.7% and 100% of mutants | `signoff --only coverage,mutants`, 920706e |
+| Coverage, mutants (tile) | 90% lines and branches; 85% and 70% of mutants | 99.4% and 99.6%; 83.3% (missed) and 85% of mutants | `signoff --only coverage,mutants`, 920706e |
 | Cells a tile | about 17,000 | 30,029 logic cells (37,321 with buffers) | r08, af0d081 |
 | Cells of the top's own | about 14,000 | 12,072 logic cells | r09, e039b90 |
 | Cells in all | about 82,000 | about 132,000 logic cells | r08 and r09 |
