@@ -176,13 +176,12 @@ early-ci: build/tkl_top/outline.mk
 	signoff run signoff/tkl_tile.toml -j $(NUM_CORES) --early $(TILE_RESULTS)/3_3_place_gp.odb --out build/signoff/tkl_tile.early
 	signoff run signoff/tkl_top.toml -j $(NUM_CORES) --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/tkl_top.early
 
+# Run the two function checks and the tile's placement side by side, four threads each
 ci:
 	$(MAKE) --no-print-directory test-model
 	$(MAKE) --no-print-directory check-cases
 	$(MAKE) --no-print-directory lock
-	$(MAKE) --no-print-directory function-tile
-	$(MAKE) --no-print-directory function-top
-	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory -j 3 --output-sync=target function-tile function-top ci-flow
 	$(MAKE) --no-print-directory early-ci
 	$(PYTHON) scripts/check_floorplan.py --level tkl_tile --odb $(TILE_RESULTS)/3_3_place_gp.odb
 

@@ -351,16 +351,16 @@ Floorplan
 ::
 
              north: APB pins, bridge, configuration
-    +------+-------------------+-------+------+
-    |      | tile 0            | raw 0 |      |
-    |      |                   | raw 1 | east |
-    | west | tile 1            | trkq  | logic|
-    | feed |                   | descq | and  |
-    |      | tile 2            | raw 2 | ports|
-    |      |                   |       |      |
-    |      | tile 3            | raw 3 |      |
-    +------+-------------------+-------+------+
-             south: scan pins
+    +------+-------------------+------+-------+
+    |      | tile 0            |      | raw 0 |
+    |      |                   | logic| raw 1 |
+    | west | tile 1            | col- | trkq  |
+    | feed |                   | umn  | descq |
+    |      | tile 2            |      | raw 2 |
+    |      |                   |      |       |
+    |      | tile 3            |      | raw 3 |
+    +------+-------------------+------+-------+
+             south: scan pins      east: streams
 
 The tiles are stacked north to south in pad order, all in orientation R0. The
 west feeder strip holds each tile's input registers at the tile's own height,
@@ -368,12 +368,25 @@ so that a tile's 140 sample bits travel less than the strip's width.
 ``adc_strobe``, ``adc_start``, ``clk`` and ``rst_n`` sit at the middle of the
 west edge.
 
-All six SRAMs stand in one column east of the tiles, turned R90 so that each is
-119 um wide with its pins facing east into the logic column. The column is 4 x
-784.5 + 2 x 416.6 = 3,971 um of SRAM plus gaps, and that sets the height. The
-merge is a tree so that few buses run north to south in the logic column, and
-the four raw read registers feed the readout as a chain. Tracklet words cross
-the SRAM column on Metal5, which the SRAMs leave free.
+The logic column stands against the tiles' east edges, beside their result
+pins. All six SRAMs stand in one column against the core's east edge, turned
+R270 so that each is 119 um wide with its pins facing west into the logic
+column. The column is 4 x 784.5 + 2 x 416.6 = 3,971 um of SRAM plus gaps, and
+that sets the height. The merge is a tree so that few buses run north to
+south, and the four raw read registers feed the readout as a chain. The east
+streams have their pins on Metal5 and cross the SRAM column on that layer,
+which the SRAMs leave free.
+
+North-south wires at the top run on Metal2 and Metal4. Beside the tiles only
+the feeder strip and the logic column carry them, which at 52% utilization
+leaves too few tracks (the first placement's global route overflowed Metal4
+at 194%). Each tile therefore keeps Metal4 corridors free of its own wires
+over its whole height: every gap between its Metal4 strap pairs in the
+eastern 60% of the tile, and the first and third gaps in the west for the
+configuration bus. There are 11 corridors of 39.6 um, and the tile's abstract
+leaves them open. The top reaches them from the logic column on Metal5, which
+is free over the tiles between their supply straps. Over a tile the top uses
+Metal4 and Metal5 only.
 
 Tiles route on Metal1 to Metal4 with a grid of Metal1 rails and Metal4 and
 Metal5 straps, the Metal5 straps being the tile's supply pins. The top routes
