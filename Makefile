@@ -57,8 +57,8 @@ place-tile: build/tkl_tile/outline.mk
 	  $(TILE_ORFS) clean_floorplan clean_place; fi
 	$(TILE_ORFS) place
 
-# Write each corner's view in a session of its own, from the placed tile until it is routed
-ABSTRACT_SOURCE ?= 3_place
+# Write each corner's view in a session of its own, from the routed tile
+ABSTRACT_SOURCE ?= 6_final
 abstract-tile: build/tkl_tile/outline.mk
 	@mkdir -p $(TILE_VIEWS)
 	for corner in slow fast typ; do \
@@ -198,3 +198,38 @@ power:
 pictures:
 	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_FILE=build/tkl_top_place.png xvfb-run -a openroad -no_init scripts/layout_picture.tcl
 	PICTURE_ODB=$(TILE_RESULTS)/3_place.odb PICTURE_FILE=build/tkl_tile_place.png xvfb-run -a openroad -no_init scripts/layout_picture.tcl
+
+# ---------------------------------------------------------------------------
+# Sign-off
+
+# Every level from a clean checkout to GDS, then the sign-off command on each
+# level and the project's own checks. Each check runs even when one before it
+# fails, and the target fails at the end if any did.
+SIGNOFF_CHECKS = signoff-tile signoff-top scan-shift four-state flat-timing clock-figures power
+
+.PHONY: layout signoff signoff-tile signoff-top
+layout:
+	$(MAKE) --no-print-directory synth-tile
+	$(MAKE) --no-print-directory place-tile
+	$(MAKE) --no-print-directory route-tile
+	$(MAKE) --no-print-directory final-tile
+	$(MAKE) --no-print-directory abstract-tile
+	$(MAKE) --no-print-directory synth-top
+	$(MAKE) --no-print-directory place-top
+	$(MAKE) --no-print-directory route-top
+	$(MAKE) --no-print-directory final-top
+
+signoff-tile:
+	signoff run signoff/tkl_tile.toml -j $(NUM_CORES) --out build/signoff/tkl_tile
+
+signoff-top:
+	signoff run signoff/tkl_top.toml -j $(NUM_CORES) --out build/signoff/tkl_top
+
+signoff: layout
+	failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"

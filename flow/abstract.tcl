@@ -11,7 +11,14 @@ read_sdc $::env(TKL_FLOW_SDC)
 if {[string index $::env(ABSTRACT_SOURCE) 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# Take the routed tile's extracted parasitics where the source has them
+set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the timing view of the one corner loaded
 set corner $::env(CORNERS)
