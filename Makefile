@@ -199,3 +199,17 @@ power:
 pictures:
 	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_FILE=build/tkl_top_place.png xvfb-run -a openroad -no_init scripts/layout_picture.tcl
 	PICTURE_ODB=$(TILE_RESULTS)/3_place.odb PICTURE_FILE=build/tkl_tile_place.png xvfb-run -a openroad -no_init scripts/layout_picture.tcl
+
+# ---------------------------------------------------------------------------
+# Scan shift and four-state simulations
+
+# Chains of both levels from the flow's latest netlists, or from SCAN_TILE and SCAN_TOP
+SCAN_LEVEL ?= both
+.PHONY: scan-shift four-state
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --threads $(NUM_CORES) --level $(SCAN_LEVEL) \
+	  $(if $(SCAN_TILE),--tile $(SCAN_TILE)) $(if $(SCAN_TOP),--top $(SCAN_TOP))
+
+# Control outputs after reset, on the RTL and the synthesized netlists
+four-state:
+	$(PYTHON) scripts/four_state.py
