@@ -2,6 +2,7 @@
 # Scan shift simulation
 
 import argparse
+import hashlib
 import os
 import random
 import re
@@ -55,7 +56,9 @@ def netlist_text(source, work, level):
         need(target, f"netlist written from {source}")
     else:
         shutil.copyfile(source, target)
-    say(f"  {level}: {source} -> {target}")
+    stamp = time.strftime("%Y-%m-%d %H:%M:%S", time.gmtime(source.stat().st_mtime))
+    digest = hashlib.sha256(source.read_bytes()).hexdigest()[:12]
+    say(f"  {level}: {source} ({stamp} UTC, sha256 {digest}) -> {target}")
     return target
 
 
@@ -428,7 +431,7 @@ def run(args):
     # Read the netlists
     say("netlists")
     sources = {"tile": args.tile or default_netlist("tkl_tile"), "top": args.top or default_netlist("tkl_top")}
-    paths = {level: netlist_text(sources[level].resolve(), args.work, level) for level in levels}
+    paths = {level: netlist_text(sources[level].absolute(), args.work, level) for level in levels}
     cells = liberty_cells(liberty)
     scan_flops, passes = cell_kinds(cells)
     say(f"  {len(scan_flops)} scan flop types in Liberty: {', '.join(sorted(scan_flops))}")
