@@ -2,6 +2,7 @@
 # Four-state simulation of the control outputs
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -157,7 +158,9 @@ def netlist_design(work, tile, top, bad):
             say(f"  bad input: RESET_B of {BAD_REGISTER} tied high")
         copy = folder / f"{level}.v"
         copy.write_text(text)
-        say(f"  {path} -> {copy}")
+        stamp = time.strftime("%Y-%m-%d %H:%M:%S", time.gmtime(path.stat().st_mtime))
+        digest = hashlib.sha256(path.read_bytes()).hexdigest()[:12]
+        say(f"  {path} ({stamp} UTC, sha256 {digest}) -> {copy}")
         copies.append(copy)
     return copies
 
@@ -216,7 +219,7 @@ def judge(variant, code, lines):
         failures.append(f"{variant}: vvp exit code {code}")
     if "FOUR_STATE done" not in lines:
         failures.append(f"{variant}: the run did not reach its end")
-    for name in ("trk_valid", "raw_valid", "apb_pready"):
+    for name in ("trk_valid", "raw_valid", "apb_pready", "apb_pslverr"):
         if "FOUR_STATE done" in lines and high.get(name, 0) == 0:
             failures.append(f"{variant}: {name} never rose, so the run did not exercise it")
     return failures

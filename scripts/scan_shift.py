@@ -166,7 +166,7 @@ def clock_root(design, bit, passes, tile_roots=None):
         _, name, cell_type, pin = source
         if cell_type in CLOCK_GATES:
             bit = design.pin_bit(name, CLOCK_GATES[cell_type])
-        elif cell_type in passes and pin in passes[cell_type][1] and not cell_type.startswith("sg13g2_dl"):
+        elif cell_type in passes and pin in passes[cell_type][1] and passes[cell_type][0] != "D":
             bit = design.pin_bit(name, passes[cell_type][0])
         else:
             return f"{cell_type} {name}"

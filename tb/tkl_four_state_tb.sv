@@ -159,14 +159,14 @@ module tkl_four_state_tb;
     apb_pwrite = 1'b0;
   endtask
 
-  // Samples of one bin, with a track across tile 0 and one across tile 2
+  // Samples of one bin, with two tracks across tile 0 and one across tile 2
   function automatic logic [10*PADS-1:0] bin_samples(int bin);
     logic [10*PADS-1:0] data;
     int center;
 
     data = '0;
-    for (int track = 0; track < 2; track++) begin
-      center = (track == 0 ? 3 : 29) + bin / 8;
+    for (int track = 0; track < 3; track++) begin
+      center = (track == 0 ? 2 : track == 1 ? 8 : 29) + bin / 10;
       data[10*center +: 10] = 10'd300;
       data[10*(center-1) +: 10] = 10'd140;
       data[10*(center+1) +: 10] = 10'd120;
@@ -249,13 +249,18 @@ module tkl_four_state_tb;
   initial begin
     $display("FOUR_STATE both resets low for %0.0f ns, clocks running", RESET_NS);
     #(RESET_NS);
-    rst_n = 1'b1;
     presetn = 1'b1;
-    $display("FOUR_STATE resets released at %0.1f ns", $realtime);
+    $display("FOUR_STATE presetn released at %0.1f ns", $realtime);
     repeat (CHECK_AFTER_CYCLES) @(posedge clk);
     #1;
     checking = 1'b1;
     $display("FOUR_STATE checks start at %0.1f ns", $realtime);
+
+    // Read a core register while the core is still in reset, which must fail
+    apb_transfer(1'b0, 12'h004, 32'd0);
+    rst_n = 1'b1;
+    $display("FOUR_STATE rst_n released at %0.1f ns", $realtime);
+    repeat (CHECK_AFTER_CYCLES) @(posedge clk);
 
     // Configure, then read while the event runs
     apb_transfer(1'b0, 12'h000, 32'd0);
