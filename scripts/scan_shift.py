@@ -175,7 +175,7 @@ def clock_root(design, bit, passes, tile_roots=None):
     return "a loop"
 
 
-def trace_chain(design, index, scan_flops, passes, tile_chains, clocks):
+def trace_chain(design, index, scan_flops, passes, tile_chains):
     """Follow one chain from scan_in[index] to a scan_out port."""
     result = {"index": index, "length": 0, "inverted": False, "flops": [], "tiles": [], "domains": {},
               "error": None, "end": None, "through": set(), "traced": False}
@@ -248,7 +248,7 @@ def trace_level(level, design, scan_flops, passes, tile_chains):
     chains = {}
     failures = []
     for index in range(spec["chains"]):
-        chain = trace_chain(design, index, scan_flops, passes, tile_chains, spec["clocks"])
+        chain = trace_chain(design, index, scan_flops, passes, tile_chains)
         chains[index] = chain
         domains = ", ".join(f"{count} on {domain}" for domain, count in chain["domains"].items()) or "no flop"
         tiles = f", {len(chain['tiles'])} tile chains" if chain["tiles"] else ""
