@@ -43,13 +43,13 @@ order.
 =====================================  =============================  ===================
 Netlists                               Chains, flops                  Result
 =====================================  =============================  ===================
-stitched placed tile (3_place, 22:23   4 chains of 689                ``SCAN SHIFT PASS``
-UTC, sha256 708fde4fda79)
-stitched placed top (3_place, 22:35    0 to 2 of 1,909, 3 and 6 of    ``SCAN SHIFT PASS``
-UTC, sha256 50613cfdb3b9) on that      2,068, 4 and 5 of 1,908, 7 of
-tile                                   81
+stitched placed tile (3_place,         4 chains of 689                ``SCAN SHIFT PASS``
+sha256 708fde4fda79)
+stitched placed top (3_place, sha256   chains 0 to 2 of 1,909, 3 and  ``SCAN SHIFT PASS``
+50613cfdb3b9) on that tile             6 of 2,068, 4 and 5 of 1,908,
+                                       7 of 81
 unstitched placed tile (3_place,       none traces                    ``SCAN SHIFT FAIL``
-21:55 UTC, sha256 3f75f9b8e09a)
+sha256 3f75f9b8e09a)
 =====================================  =============================  ===================
 
 The top's chains 0 to 6 hold all 2,655 of its ``clk`` flops and the 16 tile
@@ -66,8 +66,8 @@ chain 7::
 
 The stitched databases came from a flow run that stitches the chains after
 global placement, a step that is not yet on this branch. The scan runs used
-``scripts/scan_shift.py`` of 6a39384. The unstitched tile is the bad input. Every chain breaks at
-its port, since ``scan_in`` has no load there::
+``scripts/scan_shift.py`` of 28f9ad8. The unstitched tile is the bad input.
+Every chain breaks at its port, since ``scan_in`` has no load there::
 
     chain 0: breaks after scan_in[0]: its net reaches no scan input, tile chain or scan_out (0 flops traced)
     0 of 2756 scan flops of tkl_tile itself on the traced chains
@@ -89,6 +89,12 @@ bit that the flop before it has just launched, and the chain loses a shift::
 
     FAIL: top chain 0 mixes clocks: 1 flops on pclk, only clk expected
     FAIL: top chain 0: 576 of 1202 bits differ (the data arrive after 1757 shifts, not 1758)
+
+A run while the top's database was being rewritten failed on the missing
+file, as it should::
+
+    FAIL: netlist of top not found: .../tkl_top/results/ihp-sg13g2/tkl_top/base/3_place.odb
+    SCAN SHIFT FAIL
 
 Verilator builds the tile in about 3 minutes and the top in about 6 minutes
 with two threads, and the shift itself takes seconds.
