@@ -33,10 +33,11 @@ class ScanError(Exception):
 
 def default_netlist(level):
     folder = ROOT / "build" / level / "results" / PLATFORM / level / "base"
-    for name in ("6_final.v", "6_final.odb", "3_place.odb"):
+    names = ("6_final.v", "6_final.odb", "3_place.odb")
+    for name in names:
         if (folder / name).is_file():
             return folder / name
-    return folder / "6_final.v"
+    raise ScanError(f"no netlist of {level} in {folder} ({', '.join(names)})")
 
 
 # Netlists
@@ -430,7 +431,8 @@ def run(args):
 
     # Read the netlists
     say("netlists")
-    sources = {"tile": args.tile or default_netlist("tkl_tile"), "top": args.top or default_netlist("tkl_top")}
+    given = {"tile": args.tile, "top": args.top}
+    sources = {level: given[level] or default_netlist(LEVELS[level]["module"]) for level in levels}
     paths = {level: netlist_text(sources[level].absolute(), args.work, level) for level in levels}
     cells = liberty_cells(liberty)
     scan_flops, passes = cell_kinds(cells)
