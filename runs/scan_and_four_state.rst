@@ -46,8 +46,8 @@ Netlists                               Chains, flops                  Result
 stitched placed tile (3_place,         4 chains of 689                ``SCAN SHIFT PASS``
 sha256 708fde4fda79)
 stitched placed top (3_place, sha256   chains 0 to 2 of 1,909, 3 and  ``SCAN SHIFT PASS``
-50613cfdb3b9) on that tile             6 of 2,068, 4 and 5 of 1,908,
-                                       7 of 81
+50613cfdb3b9, then 0e91aaf4f1de) on    6 of 2,068, 4 and 5 of 1,908,
+that tile                              7 of 81
 unstitched placed tile (3_place,       none traces                    ``SCAN SHIFT FAIL``
 sha256 3f75f9b8e09a)
 =====================================  =============================  ===================
@@ -65,8 +65,9 @@ chain 7::
     SCAN SHIFT PASS
 
 The stitched databases came from a flow run that stitches the chains after
-global placement, a step that is not yet on this branch. The scan runs used
-``scripts/scan_shift.py`` of 28f9ad8. The unstitched tile is the bad input.
+global placement, a step that is not yet on this branch. Both top databases
+gave the same chains. The scan runs used ``scripts/scan_shift.py`` of 28f9ad8,
+and the last top run that of ef9ee8a. The unstitched tile is the bad input.
 Every chain breaks at its port, since ``scan_in`` has no load there::
 
     chain 0: breaks after scan_in[0]: its net reaches no scan input, tile chain or scan_out (0 flops traced)
