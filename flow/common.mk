@@ -41,7 +41,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 # Placement
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+# Stitch the chains by location once the cells are placed. The skip-io
+# placement does not run while every pin is placed, so its hook would see
+# unplaced cells. The stitch script sources connect_supplies.tcl itself.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export TKL_SCAN_BLOCK_REPORTS = $(foreach block,$(SYNTH_BLACKBOXES),build/$(block)/reports/$(PLATFORM)/$(block)/base/scan_chains.rpt)
 export POST_RESIZE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 
