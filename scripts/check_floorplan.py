@@ -13,13 +13,17 @@ sys.path.insert(0, os.path.join(ROOT, "flow"))
 import outline  # noqa: E402
 
 FACTS_TCL = os.path.join(ROOT, "scripts", "layout_facts.tcl")
+CHAINS_TCL = os.path.join(ROOT, "scripts", "scan_chains.tcl")
 TIMEOUT = 1800
 EPSILON = 0.01
 MAX_CHANNEL = 40.0
 MIDDLE_SPAN = 0.1
 UTILIZATION_TOLERANCE = 0.03
-TILE_CHAINS = 4
-TOP_CHAINS = 8
+# Chains by plan: the clock of each chain, and the chains that carry tile chains
+CHAIN_CLOCKS = {"tkl_tile": ["clk"] * 4, "tkl_top": ["clk"] * 7 + ["pclk"]}
+CARRIERS = {"tkl_tile": set(), "tkl_top": set(range(7))}
+MAX_MEAN_LINK = 40.0
+BLOCK_REPORT = os.path.join(ROOT, "build", "{0}", "reports", "ihp-sg13g2", "{0}", "base", "scan_chains.rpt")
 
 # Port edges, by name pattern
 EDGES = {
@@ -60,12 +64,12 @@ class Check:
         print("%-5s %-22s %s" % ("note", name, detail), flush=True)
 
 
-def read_facts(odb):
+def read_facts(odb, script=FACTS_TCL, kinds=("die", "core", "inst", "port")):
     if not os.path.exists(odb):
         sys.exit("check_floorplan: %s is missing" % odb)
     env = dict(os.environ, TKL_FACTS_ODB=odb)
     env.pop("TKL_FACTS_SDC", None)
-    command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", FACTS_TCL]
+    command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", script]
     try:
         result = subprocess.run(command, env=env, capture_output=True, text=True,
                                 timeout=TIMEOUT, check=False)
@@ -85,7 +89,7 @@ def read_facts(odb):
         facts.setdefault(fields[0], []).append(fields[1:])
     if not ended:
         sys.exit("check_floorplan: the facts of %s end early" % odb)
-    for kind in ("die", "core", "inst", "port"):
+    for kind in kinds:
         if kind not in facts:
             sys.exit("check_floorplan: no '%s' facts for %s" % (kind, odb))
     return facts
@@ -310,7 +314,7 @@ def check_layers(check, level, facts):
         " ".join(pin_layers) or "nothing", want))
 
 
-def check_scan(check, level, insts, facts):
+def check_scan(check, level, insts, facts, odb):
     plain = [i["name"] for i in insts if PLAIN_FLOPS.fullmatch(i["master"])]
     scan = [f for f in facts.get("scan", []) if SCAN_FLOPS.fullmatch(f[1])]
     gates = [f for f in facts.get("scan", []) if f[1] == "sg13g2_slgcp_1"]
@@ -321,12 +325,176 @@ def check_scan(check, level, insts, facts):
 
     stitched = [f for f in scan if f[2] != f[3]]
     if not stitched:
-        check.note("chains", "not stitched: every SCD takes the same source as its flop's D")
+        check.item("chains", False, "not stitched: every SCD takes the same source as its flop's D")
         return
-    heads = [f for f in scan if f[2].startswith("scan_in")]
-    want = TILE_CHAINS if level == "tkl_tile" else TOP_CHAINS
-    check.item("chains", len(stitched) == len(scan), "%d of %d scan flops stitched" % (len(stitched), len(scan)))
-    check.note("chain heads", "%d flops fed from a scan input, %d chains planned" % (len(heads), want))
+    check_chains(check, level, odb)
+
+
+def block_lengths(master):
+    path = BLOCK_REPORT.format(master)
+    if not os.path.exists(path):
+        return None
+    lengths = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if line.startswith("#") or len(fields) < 3:
+                continue
+            lengths[int(fields[0])] = lengths.get(int(fields[0]), 0) + (int(fields[4]) if len(fields) > 3 else 1)
+    return lengths
+
+
+def trace_chains(facts):
+    flops = {}
+    for name, clock, first, x, y, source in facts.get("sflop", []):
+        flops[name] = {"clock": clock, "first": first == "1", "at": (float(x), float(y)), "source": source}
+    ports = {}
+    for name, direction, x, y, source in facts.get("sport", []):
+        ports[name] = {"at": (float(x), float(y)), "source": source}
+    blocks = {}
+    for inst, master, bit, clock, in_x, in_y, out_x, out_y, source in facts.get("sblock", []):
+        blocks[(inst, int(bit))] = {"master": master, "clock": clock, "source": source,
+                                    "entry": (float(in_x), float(in_y)), "exit": (float(out_x), float(out_y))}
+
+    # Walk each chain back from its scan output to its scan input
+    chains = {}
+    for name in ports:
+        found = re.fullmatch(r"scan_out\[(\d+)\]", name)
+        if not found:
+            continue
+        chain = int(found.group(1))
+        members = []
+        seen = set()
+        source = ports[name]["source"]
+        error = None
+        while True:
+            if source == "port:scan_in[%d]" % chain:
+                break
+            inst, _, pin = source.partition("|")
+            block_pin = re.fullmatch(r"scan_out\[(\d+)\]", pin)
+            if inst in flops and pin == "Q" and inst not in seen:
+                members.append(("flop", inst))
+                seen.add(inst)
+                source = flops[inst]["source"]
+            elif block_pin and (inst, int(block_pin.group(1))) in blocks and source not in seen:
+                key = (inst, int(block_pin.group(1)))
+                members.append(("block", key))
+                seen.add(source)
+                source = blocks[key]["source"]
+            else:
+                error = "reaches %s" % source if source not in seen else "loops at %s" % source
+                break
+        members.reverse()
+        chains[chain] = {"members": members, "error": error}
+    return flops, ports, blocks, chains
+
+
+def check_chains(check, level, odb):
+    facts = read_facts(odb, CHAINS_TCL, ("sflop", "sport"))
+    flops, ports, blocks, chains = trace_chains(facts)
+    plan = CHAIN_CLOCKS[level]
+
+    # Every chain from its scan input to its scan output
+    broken = ["chain %d %s" % (c, chains[c]["error"]) for c in sorted(chains) if chains[c]["error"]]
+    missing = [c for c in range(len(plan)) if c not in chains]
+    check.item("chain ports", not broken and not missing and len(chains) == len(plan),
+               "%d of %d chains traced from scan_in to scan_out%s" % (
+                   len(chains) - len(broken), len(plan),
+                   ": " + "; ".join(broken[:4] + ["chain %d has no scan_out" % c for c in missing]) if broken or missing else ""))
+
+    # Every flop and tile chain in exactly one chain
+    count = {}
+    for chain in chains.values():
+        for kind, key in chain["members"]:
+            count[key] = count.get(key, 0) + 1
+    left = [f for f in flops if f not in count] + ["%s chain %d" % b for b in blocks if b not in count]
+    twice = [str(k) for k, n in count.items() if n > 1]
+    check.item("chain cover", not left and not twice, "%d flops and %d tile chains, %d in no chain, %d in more than one%s" % (
+        len(flops), len(blocks), len(left), len(twice), ": " + " ".join(left[:4]) if left else ""))
+
+    # One clock a chain, as planned, and tile chains where planned
+    lengths = {}
+    for master in {b["master"] for b in blocks.values()}:
+        lengths[master] = block_lengths(master)
+    wrong = []
+    contents = []
+    for chain in sorted(chains):
+        members = chains[chain]["members"]
+        clocks = {flops[k]["clock"] if kind == "flop" else blocks[k]["clock"] for kind, k in members}
+        want = plan[chain] if chain < len(plan) else "-"
+        if clocks != {want}:
+            wrong.append("chain %d on %s, planned %s" % (chain, " ".join(sorted(clocks)) or "nothing", want))
+        own = sum(1 for kind, _ in members if kind == "flop")
+        tiles = sum(1 for kind, _ in members if kind == "block")
+        if chain in CARRIERS[level] and not (own and tiles):
+            contents.append("chain %d has %d own flops and %d tile chains" % (chain, own, tiles))
+        if chain not in CARRIERS[level] and tiles:
+            contents.append("chain %d has %d tile chains, planned none" % (chain, tiles))
+    check.item("chain clocks", not wrong, "%d chains off their planned clock%s" % (
+        len(wrong), ": " + "; ".join(wrong[:4]) if wrong else ""))
+    check.item("chain contents", not contents, "%d chains off their planned contents%s" % (
+        len(contents), ": " + "; ".join(contents[:4]) if contents else ""))
+
+    # No segment ends on a synchronizer's first stage
+    ends = []
+    for chain in sorted(chains):
+        members = chains[chain]["members"]
+        for position, (kind, key) in enumerate(members):
+            last = position == len(members) - 1 or members[position + 1][0] == "block"
+            if kind == "flop" and last and flops[key]["first"]:
+                ends.append("chain %d at %s" % (chain, key))
+    firsts = sum(1 for f in flops.values() if f["first"])
+    check.item("chain ends", not ends, "%d synchronizer first stages, %d ending a chain or feeding a tile%s" % (
+        firsts, len(ends), ": " + "; ".join(ends[:4]) if ends else ""))
+
+    # Lengths, even within each clock
+    sizes = {}
+    unknown = sorted(m for m, v in lengths.items() if v is None)
+    for chain in sorted(chains):
+        total = 0
+        for kind, key in chains[chain]["members"]:
+            if kind == "flop":
+                total += 1
+            elif lengths.get(blocks[key]["master"]):
+                total += lengths[blocks[key]["master"]].get(key[1], 0)
+        sizes[chain] = total
+    step = max([1] + [n for v in lengths.values() if v for n in v.values()])
+    uneven = []
+    for clock in sorted(set(plan)):
+        group = [sizes[c] for c in sizes if c < len(plan) and plan[c] == clock]
+        if group and max(group) - min(group) > step:
+            uneven.append("%s %d to %d" % (clock, min(group), max(group)))
+    check.item("chain lengths", not unknown and not uneven, "%s; spread at most %d within a clock%s" % (
+        " ".join("%d:%d" % (c, sizes[c]) for c in sorted(sizes)), step,
+        "; " + "; ".join(uneven + ["no chain report for " + m for m in unknown]) if uneven or unknown else ""))
+
+    # Links between neighbours, from port to port
+    means = []
+    longest = (0.0, "")
+    total = 0.0
+    for chain in sorted(chains):
+        if chains[chain]["error"]:
+            continue
+        points = [("scan_in[%d]" % chain, ports["scan_in[%d]" % chain]["at"], ports["scan_in[%d]" % chain]["at"])]
+        for kind, key in chains[chain]["members"]:
+            if kind == "flop":
+                points.append((key, flops[key]["at"], flops[key]["at"]))
+            else:
+                points.append(("%s chain %d" % key, blocks[key]["entry"], blocks[key]["exit"]))
+        out = ports["scan_out[%d]" % chain]["at"]
+        points.append(("scan_out[%d]" % chain, out, out))
+        wire = 0.0
+        for before, after in zip(points, points[1:]):
+            link = abs(after[1][0] - before[2][0]) + abs(after[1][1] - before[2][1])
+            wire += link
+            if link > longest[0]:
+                longest = (link, "%s to %s" % (before[0], after[0]))
+        total += wire
+        means.append((wire / (len(points) - 1), chain))
+    far = ["chain %d %.1f um" % (c, m) for m, c in means if m > MAX_MEAN_LINK]
+    check.item("chain wire", bool(means) and not far, "%.0f um of links, mean %.1f um a link at most %.0f, longest %.0f um (%s)%s" % (
+        total, max(m for m, _ in means) if means else 0, MAX_MEAN_LINK, longest[0], longest[1],
+        "; " + "; ".join(far[:4]) if far else ""))
 
 
 def main():
@@ -356,7 +524,7 @@ def main():
     check_macros(check, args.level, insts, pins, core, derived)
     check_keepouts(check, args.level, insts)
     check_layers(check, args.level, facts)
-    check_scan(check, args.level, insts, facts)
+    check_scan(check, args.level, insts, facts, args.odb)
 
     if check.failures:
         print("check_floorplan: %s FAILED, %d items" % (args.level, check.failures))
