@@ -289,15 +289,19 @@ proc scan_stitch {} {
   }
   set unit_groups [scan_split $units_list [scan_even_sizes [llength $units_list] $main_chains]]
 
-  # Fill the chains with flops up to an even length, shortest first
+  # Give every chain one flop of its own, then fill the shortest up to an
+  # even length
+  if {[llength $items] < $main_chains} {
+    utl::error FLW 956 "scan_stitch: [llength $items] flops on $main for $main_chains chains"
+  }
   set filled {}
   foreach group $unit_groups {
-    set length 0
+    set length 1
     foreach unit $group { incr length [lindex $unit 6] }
     lappend filled $length
   }
-  set quota [lrepeat $main_chains 0]
-  for {set count 0} {$count < [llength $items]} {incr count} {
+  set quota [lrepeat $main_chains 1]
+  for {set count $main_chains} {$count < [llength $items]} {incr count} {
     set shortest 0
     for {set chain 1} {$chain < $main_chains} {incr chain} {
       if {[lindex $filled $chain] < [lindex $filled $shortest]} { set shortest $chain }
@@ -305,7 +309,34 @@ proc scan_stitch {} {
     lset filled $shortest [expr {[lindex $filled $shortest] + 1}]
     lset quota $shortest [expr {[lindex $quota $shortest] + 1}]
   }
-  set bands [scan_split $items $quota]
+
+  # A chain with only a token share takes the registers nearest its scan
+  # input, so that they cost no trip away from its path
+  set token [expr {max(1, [llength $items] / $main_chains / 4)}]
+  set bands {}
+  for {set group 0} {$group < $main_chains} {incr group} {
+    set count [lindex $quota $group]
+    if {$count > $token} {
+      lappend bands {}
+      continue
+    }
+    lassign [scan_centre [[dict get $inputs [lindex $main_ids $group]] getBBox] $units] pin_x pin_y
+    set near {}
+    foreach item $items {
+      set distance [expr {abs([lindex $item 1] - $pin_x) + abs([lindex $item 2] - $pin_y)}]
+      if {[dict exists $first_stages [[lindex $item 0] getName]]} { set distance 1e12 }
+      lappend near [list {*}$item $distance]
+    }
+    set near [lsort -real -index 3 $near]
+    lappend bands [lmap item [lrange $near 0 [expr {$count - 1}]] {lrange $item 0 2}]
+    set items [lsort -real -index 2 [lsort -real -index 1 \
+      [lmap item [lrange $near $count end] {lrange $item 0 2}]]]
+    lset quota $group 0
+  }
+  set shares [scan_split $items $quota]
+  for {set group 0} {$group < $main_chains} {incr group} {
+    lset bands $group [concat [lindex $bands $group] [lindex $shares $group]]
+  }
 
   # Pins of each chain
   foreach chain $all_ids {

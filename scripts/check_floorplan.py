@@ -22,6 +22,8 @@ UTILIZATION_TOLERANCE = 0.03
 # Chains by plan: the clock of each chain, and the chains that carry tile chains
 CHAIN_CLOCKS = {"tkl_tile": ["clk"] * 4, "tkl_top": ["clk"] * 7 + ["pclk"]}
 CARRIERS = {"tkl_tile": set(), "tkl_top": set(range(7))}
+# Mean link between neighbouring flops. On the placed tile an order by
+# location gave 18 um, an order by name 69 um and a random order 568 um.
 MAX_MEAN_LINK = 40.0
 BLOCK_REPORT = os.path.join(ROOT, "build", "{0}", "reports", "ihp-sg13g2", "{0}", "base", "scan_chains.rpt")
 
@@ -468,7 +470,7 @@ def check_chains(check, level, odb):
         " ".join("%d:%d" % (c, sizes[c]) for c in sorted(sizes)), step,
         "; " + "; ".join(uneven + ["no chain report for " + m for m in unknown]) if uneven or unknown else ""))
 
-    # Links between neighbours, from port to port
+    # Links between neighbouring flops, the part that placement order decides
     means = []
     longest = (0.0, "")
     total = 0.0
@@ -483,18 +485,20 @@ def check_chains(check, level, odb):
                 points.append(("%s chain %d" % key, blocks[key]["entry"], blocks[key]["exit"]))
         out = ports["scan_out[%d]" % chain]["at"]
         points.append(("scan_out[%d]" % chain, out, out))
-        wire = 0.0
+        between = []
         for before, after in zip(points, points[1:]):
             link = abs(after[1][0] - before[2][0]) + abs(after[1][1] - before[2][1])
-            wire += link
+            total += link
+            if before[0] in flops and after[0] in flops:
+                between.append(link)
             if link > longest[0]:
                 longest = (link, "%s to %s" % (before[0], after[0]))
-        total += wire
-        means.append((wire / (len(points) - 1), chain))
+        if between:
+            means.append((sum(between) / len(between), chain))
     far = ["chain %d %.1f um" % (c, m) for m, c in means if m > MAX_MEAN_LINK]
-    check.item("chain wire", bool(means) and not far, "%.0f um of links, mean %.1f um a link at most %.0f, longest %.0f um (%s)%s" % (
-        total, max(m for m, _ in means) if means else 0, MAX_MEAN_LINK, longest[0], longest[1],
-        "; " + "; ".join(far[:4]) if far else ""))
+    check.item("chain wire", bool(means) and not far, "mean link between flops %s um, at most %.0f%s" % (
+        " ".join("%d:%.1f" % (c, m) for m, c in means), MAX_MEAN_LINK, "; " + "; ".join(far[:4]) if far else ""))
+    check.note("chain links", "%.0f um from port to port, longest link %.0f um (%s)" % (total, longest[0], longest[1]))
 
 
 def main():
