@@ -380,3 +380,52 @@ Metal5 straps, the Metal5 straps being the tile's supply pins. The top routes
 on Metal1 to Metal5 with a Metal5 and TopMetal1 grid. TopMetal2 is left to the
 chip. The static IR drop limit of 3% is shared out as 1.5% in the tile and
 1.5% at the top.
+
+Scan chains
+-----------
+
+The flow swaps every flip-flop for its scan twin at the floorplan and
+stitches the chains by location after global placement, once the cells have
+their places. The order of each chain is written to ``scan_chains.rpt`` in
+the level's reports folder, and the floorplan check traces every chain in the
+placed database from its ``scan_in`` port to its ``scan_out`` port.
+
+Each tile has four chains of equal length, to within one flip-flop. The
+tile's flip-flops are split by height into four bands of equal count, with
+chain 0 in the southern band and chain 3 in the northern one. A chain runs
+through its band in columns from west to east and turns at the band's edges,
+so that it starts near the west edge and ends near the east edge. Because
+every tile scan pin sits in the southern gap, the northern chains have one
+long link at each end.
+
+The top's chains 0 to 6 run on ``clk``. They take the 16 tile chains south to
+north, in tile order and then in chain order, and share out the top's ``clk``
+registers by height. A top chain runs up the west half of the die through its
+own registers, then through its tile chains, then down the east half. Chain 7
+holds the ``pclk`` registers alone, in columns.
+
+=====  ==================================  ======================
+Chain  Tile chains                         Own registers
+=====  ==================================  ======================
+0      ``u_tile3`` 0, 1                    band 1 (southern)
+1      ``u_tile3`` 2, 3                    band 2
+2      ``u_tile2`` 0, 1                    band 3
+3      ``u_tile2`` 2, 3, ``u_tile1`` 0     one register
+4      ``u_tile1`` 1, 2                    band 4
+5      ``u_tile1`` 3, ``u_tile0`` 0        band 5 (northern)
+6      ``u_tile0`` 1, 2, 3                 one register
+7      none                                every ``pclk`` register
+=====  ==================================  ======================
+
+Sixteen tile chains do not divide evenly over seven top chains, so chains 3
+and 6 carry three tile chains and keep a single register of their own. The
+other five share the remaining ``clk`` registers equally, in five bands by
+height. The lengths of the
+``clk`` chains must not differ by more than one tile chain.
+
+A segment of a chain never ends on the first stage of a synchronizer (the
+``stage`` register of ``tkl_sync``), because that stage would then drive a
+port or a tile pin beside its second stage. The stitcher swaps such a
+register with an earlier one of the same segment. No lockup latch is used,
+since no chain changes clock. The flow SDC leaves ``scan_en`` free, so the
+shift paths across the tile edges get their hold repair after the clock tree.
