@@ -430,6 +430,8 @@ def check_chains(check, level, odb):
         tiles = sum(1 for kind, _ in members if kind == "block")
         if chain in CARRIERS[level] and not (own and tiles):
             contents.append("chain %d has %d own flops and %d tile chains" % (chain, own, tiles))
+        if members and members[-1][0] != "flop":
+            contents.append("chain %d ends on a tile chain" % chain)
         if chain not in CARRIERS[level] and tiles:
             contents.append("chain %d has %d tile chains, planned none" % (chain, tiles))
     check.item("chain clocks", not wrong, "%d chains off their planned clock%s" % (
