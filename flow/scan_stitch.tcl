@@ -503,7 +503,9 @@ foreach chain $all_ids {
   lassign $exit_pin($chain) x y
   set added [expr {$added + abs($x - $last_x) + abs($y - $last_y)}]
   set clock [expr {[lsearch -exact $main_ids $chain] >= 0 ? $main : [lindex $others [lsearch -exact $other_ids $chain]]}]
-  utl::info FLW 954 "scan_stitch: chain $chain on $clock, $length flops in [llength [dict get $members $chain]] links"
+  set tiles [llength [lsearch -all -index 0 [dict get $members $chain] unit]]
+  set own [expr {[llength [dict get $members $chain]] - $tiles}]
+  utl::info FLW 954 "scan_stitch: chain $chain on $clock, $length flops ($own at this level, $tiles block chains)"
 }
 close $report
 utl::info FLW 955 [format "scan_stitch: %d chains, %.0f um of scan links by Manhattan distance" $chains $added]
