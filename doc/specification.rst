@@ -418,10 +418,11 @@ Chain  Tile chains                         Own registers
 =====  ==================================  ======================
 
 Sixteen tile chains do not divide evenly over seven top chains, so chains 3
-and 6 carry three tile chains and keep a single register of their own. The
-other five share the remaining ``clk`` registers equally, in five bands by
-height. The lengths of the
-``clk`` chains must not differ by more than one tile chain.
+and 6 carry three tile chains and keep a single register of their own. It is
+taken beside the exit of the last tile chain, so that a flip-flop and not a
+tile pin drives the long link back to the scan output. The other five share
+the remaining ``clk`` registers equally, in five bands by height. The lengths
+of the ``clk`` chains must not differ by more than one tile chain.
 
 A segment of a chain never ends on the first stage of a synchronizer (the
 ``stage`` register of ``tkl_sync``), because that stage would then drive a

@@ -309,8 +309,9 @@ for {set count $main_chains} {$count < [llength $items]} {incr count} {
   lset quota $shortest [expr {[lindex $quota $shortest] + 1}]
 }
 
-# A chain with only a token share takes the registers nearest its scan
-# input, so that they cost no trip away from its path
+# A chain with only a token share takes the registers nearest the exit of
+# its last block chain. The long link back to the scan output is then driven
+# by a flop, which repair can buffer, rather than by a block pin.
 set token [expr {max(1, [llength $items] / $main_chains / 4)}]
 set bands {}
 for {set group 0} {$group < $main_chains} {incr group} {
@@ -319,7 +320,13 @@ for {set group 0} {$group < $main_chains} {incr group} {
     lappend bands {}
     continue
   }
-  lassign [scan_centre [[dict get $inputs [lindex $main_ids $group]] getBBox] $units] pin_x pin_y
+  set group_units [lindex $unit_groups $group]
+  if {[llength $group_units]} {
+    set anchor [lindex [lindex $group_units end] 3]
+  } else {
+    set anchor [dict get $inputs [lindex $main_ids $group]]
+  }
+  lassign [scan_centre [$anchor getBBox] $units] pin_x pin_y
   set near {}
   foreach item $items {
     set distance [expr {abs([lindex $item 1] - $pin_x) + abs([lindex $item 2] - $pin_y)}]
