@@ -51,5 +51,6 @@ Scan
 
 ``scan_en`` opens every clock gate and selects the shift path. ``scan_mode``
 takes both resets straight from the ports. There are eight chains, and chain 7
-holds the ``pclk`` registers alone. Until the chains are stitched,
-``scan_out`` is tied low.
+holds the ``pclk`` registers alone. Chains 0 to 6 pass through the tiles'
+chains and shift on ``clk``. The order of every chain is written to
+``scan_chains.rpt`` in each level's reports folder.

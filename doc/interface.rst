@@ -38,7 +38,8 @@ south  ``scan_in``                                 8       in     chain inputs
 south  ``scan_out``                                8       out    chain outputs
 =====  ==========================================  ======  =====  ====================================
 
-``scan_out`` is tied low until the chains are stitched.
+The RTL ties ``scan_out`` low. The flow stitches the chains after placement,
+and each ``scan_out`` is then driven by the last register of its chain.
 
 Ports of tkl_tile
 -----------------

@@ -60,3 +60,19 @@ driver = "sg13g2_buf_4"
 name = "presetn"
 modes = ["func"]
 driver = "sg13g2_buf_4"
+
+# Scan ports in mode func
+# Once the chains are stitched the scan ports reach registers in mode func
+# too, with scan_en held low. Chains 0 to 6 take the core budget and chain 7
+# the APB one, which the core budget's bound also covers.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.0]
+load_ff = 20
