@@ -1,11 +1,24 @@
-# Timing report of a placed level
+# Timing report of a level
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(TKL_REPORT_STAGE).odb
-read_sdc $::env(TKL_REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Count port budgets from the built tree, and take extracted parasitics where they exist
+set stage $::env(TKL_REPORT_STAGE)
+if {[string index $stage 0] >= 4} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(TKL_REPORT_SDC)
+if {[string index $stage 0] >= 4} {
+  set_propagated_clock [all_clocks]
+}
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Worst setup paths at the slow corner
 puts "TKL report: $::env(DESIGN_NAME) $::env(TKL_REPORT_STAGE) with $::env(TKL_REPORT_SDC)"
