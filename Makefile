@@ -199,3 +199,56 @@ power:
 pictures:
 	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_FILE=build/tkl_top_place.png xvfb-run -a openroad -no_init scripts/layout_picture.tcl
 	PICTURE_ODB=$(TILE_RESULTS)/3_place.odb PICTURE_FILE=build/tkl_tile_place.png xvfb-run -a openroad -no_init scripts/layout_picture.tcl
+
+# ---------------------------------------------------------------------------
+# Flat timing and clock figures
+
+# Flat timing of the top with every tile bound to the tile's netlist, in one
+# sta session for each mode and corner. FLAT_ESTIMATE=1 times placement
+# estimates of FLAT_SOURCE=3_place instead, which is no flat timing result.
+FLAT_SOURCE ?= 6_final
+FLAT_DIR ?= build/flat
+FLAT_THREADS ?= 2
+FLAT_ESTIMATE ?= 0
+ifeq ($(FLAT_ESTIMATE),1)
+FLAT_TILE_NETLIST ?= $(FLAT_DIR)/estimate/tkl_tile.v
+FLAT_TILE_SPEF ?= $(FLAT_DIR)/estimate/tkl_tile.spef
+FLAT_TOP_NETLIST ?= $(FLAT_DIR)/estimate/tkl_top.v
+FLAT_TOP_SPEF ?= $(FLAT_DIR)/estimate/tkl_top.spef
+else
+FLAT_TILE_NETLIST ?= $(TILE_RESULTS)/$(FLAT_SOURCE).v
+FLAT_TILE_SPEF ?= $(TILE_RESULTS)/$(FLAT_SOURCE).spef
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/$(FLAT_SOURCE).v
+FLAT_TOP_SPEF ?= $(TOP_RESULTS)/$(FLAT_SOURCE).spef
+endif
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	rm -f $(FLAT_DIR)/flat_* $(FLAT_DIR)/summary.txt
+	@if [ "$(FLAT_ESTIMATE)" = 1 ]; then \
+	  FLAT_ODB=$(TILE_RESULTS)/$(FLAT_SOURCE).odb FLAT_NETLIST=$(FLAT_TILE_NETLIST) FLAT_SPEF=$(FLAT_TILE_SPEF) \
+	    openroad -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_estimate.tcl || exit 1; \
+	  FLAT_ODB=$(TOP_RESULTS)/$(FLAT_SOURCE).odb FLAT_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SPEF=$(FLAT_TOP_SPEF) \
+	    openroad -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_estimate.tcl || exit 1; \
+	fi
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_ESTIMATE=$(FLAT_ESTIMATE) FLAT_OUT=$(FLAT_DIR) \
+	    FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	      sta -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl 2>&1 \
+	      | tee $(FLAT_DIR)/flat_$${mode}_$${corner}.log || status=1; \
+	    if [ -s $(FLAT_DIR)/flat_$${mode}_$${corner}.summary ]; then \
+	      cat $(FLAT_DIR)/flat_$${mode}_$${corner}.summary >> $(FLAT_DIR)/summary.txt; \
+	    else \
+	      echo "FLAT FAIL $$mode $$corner: no summary, see flat_$${mode}_$${corner}.log" >> $(FLAT_DIR)/summary.txt; status=1; \
+	    fi; \
+	    echo >> $(FLAT_DIR)/summary.txt; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then verdict=FAIL; elif [ "$(FLAT_ESTIMATE)" = 1 ]; then verdict=ESTIMATE; else verdict=PASS; fi; \
+	echo "FLAT $$verdict" | tee -a $(FLAT_DIR)/summary.txt; \
+	echo "Summary in $(FLAT_DIR)/summary.txt"; \
+	exit $$status

@@ -1,0 +1,390 @@
+# Flat timing of the macro
+
+set started [clock seconds]
+set failures {}
+set figures {}
+set crossing {}
+set tiles {}
+set clock_lines {}
+set unannotated ""
+set partial ""
+set spef_warnings 0
+
+proc progress {message} {
+  puts [format "flat: %4ds  %s" [expr {[clock seconds] - $::started}] $message]
+  flush stdout
+}
+
+proc fail {message} {
+  lappend ::failures $message
+  puts "FAIL: $message"
+  flush stdout
+}
+
+proc ns {seconds} {
+  return [format %.3f [sta::time_sta_ui $seconds]]
+}
+
+# Write the summary with what is known so far
+proc write_summary {} {
+  global estimate mode corner failures figures crossing tiles clock_lines unannotated partial spef_warnings stem verdict
+  set verdict [expr {[llength $failures] ? "FAIL" : ($estimate ? "ESTIMATE" : "PASS")}]
+  set summary [open $stem.summary w]
+  puts $summary "Mode $mode, corner $corner[expr {$estimate ? ", ESTIMATE from placement parasitics, not a flat timing result" : ""}]"
+  puts $summary "Netlists: $::env(FLAT_TOP_NETLIST), $::env(FLAT_TILE_NETLIST)"
+  puts $summary "SPEF: $::env(FLAT_TOP_SPEF), $::env(FLAT_TILE_SPEF) for each tile"
+  puts $summary "Drivers unannotated: [expr {$unannotated eq "" ? "unknown" : $unannotated}], partially: [expr {$partial eq "" ? "unknown" : $partial}], SPEF warnings: $spef_warnings"
+  foreach check {setup hold} {
+    if {[dict exists $figures $check] && [llength [dict get $figures $check]]} {
+      lassign [dict get $figures $check] worst total
+      puts $summary [format "%-5s  WNS %8s ns  TNS %10s ns" $check $worst $total]
+    } else {
+      puts $summary [format "%-5s  no figure" $check]
+    }
+  }
+  foreach tile $tiles {
+    foreach check {setup hold} {
+      if {[dict exists $crossing $tile $check]} {
+        lassign [dict get $crossing $tile $check] slack start endpoint
+        puts $summary [format "%-5s  across %-7s %8s ns  %s -> %s" $check $tile $slack $start $endpoint]
+      }
+    }
+  }
+  if {[llength $clock_lines]} {
+    puts $summary [format "%-6s %-8s %6s %8s %8s %8s" Clock Group Sinks Min Max Skew]
+    puts $summary [join $clock_lines \n]
+  }
+  foreach message $failures {
+    puts $summary "FAIL: $message"
+  }
+  puts $summary "FLAT $verdict $mode $corner"
+  close $summary
+}
+
+# Stop at a failure that leaves nothing further to time
+proc stop {message} {
+  fail $message
+  write_summary
+  puts "FLAT FAIL $::mode $::corner"
+  exit 1
+}
+
+# Run one part and keep going after its error, so that every failure is listed
+proc part {name body} {
+  if {[catch {uplevel 1 $body} message]} {
+    fail "$name: [string trim $message]"
+    return 0
+  }
+  return 1
+}
+
+# Settings of this session
+foreach name {FLAT_MODE FLAT_CORNER FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILE_NETLIST FLAT_TILE_SPEF FLAT_OUT FLOW_HOME PDK_ROOT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FAIL: $name is not set"
+    exit 1
+  }
+}
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set estimate [expr {[info exists ::env(FLAT_ESTIMATE)] && $::env(FLAT_ESTIMATE) eq "1"}]
+set out $::env(FLAT_OUT)
+file mkdir $out
+set stem [file join $out flat_${mode}_${corner}]
+set report [open $stem.rpt w]
+if {$estimate} {
+  puts $report "ESTIMATE: placement parasitics, not a flat timing result"
+}
+progress "mode $mode, corner $corner[expr {$estimate ? ", placement estimates (not a flat timing result)" : ""}]"
+
+# Corner views
+# The kit has no fast standard-cell view at -55 C, so the fast corner takes
+# the platform's 1.32 V -40 C view as the flow does, beside the SRAMs' -55 C.
+set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+switch -- $corner {
+  slow {
+    set libs [list $platform_lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+    set sram_corner slow_1p08V_125C
+  }
+  fast {
+    set libs [list $platform_lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+    set sram_corner fast_1p32V_m55C
+  }
+  default {
+    puts "FAIL: corner $corner is neither slow nor fast"
+    exit 1
+  }
+}
+foreach sram $srams {
+  lappend libs $sram_lib/${sram}_$sram_corner.lib
+}
+set sdc flow/sdc/tkl_top.$mode.sdc
+
+# Check every input before reading any
+foreach file [concat $libs [list $sdc $::env(FLAT_TOP_NETLIST) $::env(FLAT_TILE_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_TILE_SPEF)]] {
+  if {![file isfile $file] || [file size $file] == 0} {
+    fail "missing file $file"
+  }
+}
+
+# Check that each SPEF belongs to its level
+foreach {file design} [list $::env(FLAT_TOP_SPEF) tkl_top $::env(FLAT_TILE_SPEF) tkl_tile] {
+  if {![file isfile $file]} continue
+  set handle [open $file]
+  set head [read $handle 4096]
+  close $handle
+  if {![regexp -line {^\*DESIGN\s+"?([^"\s]+)"?} $head -> found]} {
+    fail "$file has no *DESIGN line"
+  } elseif {$found ne $design} {
+    fail "$file is the SPEF of $found, not of $design"
+  }
+}
+if {[llength $failures]} {
+  stop "[llength $failures] inputs are missing or wrong"
+}
+
+# Read the views and netlists
+progress "reading Liberty"
+foreach lib $libs {
+  read_liberty $lib
+}
+progress "reading $::env(FLAT_TILE_NETLIST) and $::env(FLAT_TOP_NETLIST)"
+if {![part "netlist" {
+  read_verilog $::env(FLAT_TILE_NETLIST)
+  read_verilog $::env(FLAT_TOP_NETLIST)
+  link_design -no_black_boxes tkl_top
+}]} {
+  stop "the netlists do not link"
+}
+
+# Find the tiles
+foreach inst [get_cells *] {
+  if {[get_property $inst ref_name] eq "tkl_tile"} {
+    lappend tiles [get_full_name $inst]
+  }
+}
+set tiles [lsort $tiles]
+if {$tiles ne {u_tile0 u_tile1 u_tile2 u_tile3}} {
+  fail "expected tile instances u_tile0 to u_tile3, found {$tiles}"
+}
+
+# Check that every leaf instance has a Liberty cell
+set leaves 0
+set unlinked {}
+foreach inst [get_cells -hierarchical *] {
+  if {![$inst is_leaf]} continue
+  incr leaves
+  if {[$inst liberty_cell] eq "NULL"} {
+    lappend unlinked "[get_full_name $inst] ([get_property $inst ref_name])"
+  }
+}
+progress "linked $leaves leaf instances, [llength $tiles] tiles"
+puts $report "Leaf instances: $leaves"
+puts $report "Tiles: $tiles"
+if {[llength $unlinked]} {
+  fail "[llength $unlinked] unlinked instances, first [lrange $unlinked 0 4]"
+}
+
+# Read the parasitics of each level
+proc read_parasitics {} {
+  set warnings 0
+  set spefs [list top $::env(FLAT_TOP_SPEF)]
+  foreach tile $::tiles {
+    lappend spefs $tile $::env(FLAT_TILE_SPEF)
+  }
+  foreach {path file} $spefs {
+    progress "reading $file for $path"
+    sta::redirect_string_begin
+    set code [catch {
+      if {$path eq "top"} {
+        read_spef $file
+      } else {
+        read_spef -path $path $file
+      }
+    } message]
+    set text [sta::redirect_string_end]
+    if {$code} {
+      fail "$file for $path is unreadable: [string trim $message]"
+      continue
+    }
+    set count [regexp -all -line {^Warning} $text]
+    incr warnings $count
+    if {$count} {
+      puts $::report "SPEF warnings, $file for $path: $count"
+      puts $::report [join [lrange [split [string trim $text] \n] 0 19] \n]
+    }
+  }
+  return $warnings
+}
+set spef_warnings [read_parasitics]
+progress "SPEF warnings: $spef_warnings"
+
+# Read the constraints
+# The port budgets in the SDC count from the built tree only once
+# clock_tree_built is set. The SPEFs are read again afterwards because a
+# set_load after read_spef is timed wrongly until the parasitics are reread.
+set ::clock_tree_built 1
+progress "reading $sdc"
+if {![part "constraints" {read_sdc $sdc}]} {
+  stop "$sdc does not read"
+}
+set_propagated_clock [all_clocks]
+set spef_warnings [read_parasitics]
+
+# Check the annotation
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+regexp -line {^Found (\d+) unannotated drivers\.} $annotation -> unannotated
+regexp -line {^Found (\d+) partially unannotated drivers\.} $annotation -> partial
+puts $report "\nParasitic annotation\n[string trim $annotation]"
+if {$unannotated eq "" || $partial eq ""} {
+  fail "report_parasitic_annotation gave no driver counts"
+} elseif {$unannotated > 0 || $partial > 0} {
+  fail "$unannotated unannotated and $partial partially unannotated drivers"
+}
+progress "annotation: [expr {$unannotated eq "" ? "?" : $unannotated}] unannotated, [expr {$partial eq "" ? "?" : $partial}] partially unannotated drivers"
+
+# Clock arrival at the register clock pins of each tile
+# all_registers counts the SRAMs too, since their views have clock-to-output
+# arcs, so they are left out here.
+# Arrivals are taken without the derate so that they compare with the
+# figures of each level, then the derate is set for the checks.
+set_timing_derate -early -cell_delay 1.0
+set_timing_derate -late -cell_delay 1.0
+set_timing_derate -early -net_delay 1.0
+set_timing_derate -late -net_delay 1.0
+progress "clock arrivals"
+sta::worst_slack_cmd max
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set latency {}
+  foreach pin [all_registers -clock $name -clock_pins] {
+    if {[get_property [$pin instance] ref_name] in $srams} continue
+    set vertex [lindex [$pin vertices] 0]
+
+    # Take the pin's active edge from the register's clock-to-output arc
+    set active ""
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] eq "Reg Clk to Q"} {
+        set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+        break
+      }
+    }
+    $edges finish
+    if {$active eq ""} continue
+
+    # Latest arrival of this clock, less its source edge
+    set found ""
+    set paths [$vertex path_iterator $active max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set tag [split [$path tag]]
+      if {[lindex $tag 3] ne $name || [lindex $tag 5] ne "(clock"} continue
+      set edge_time [$clock time [expr {[lindex $tag 4] eq "^" ? "rise" : "fall"}]]
+      set time [expr {[$path arrival] - $edge_time}]
+      if {$found eq "" || $time > $found} {
+        set found $time
+      }
+    }
+    $paths finish
+    if {$found eq ""} continue
+    set group [lindex [split [get_full_name $pin] /] 0]
+    if {$group ni $tiles} {
+      set group top
+    }
+    dict lappend latency $group $found
+  }
+  if {![dict size $latency]} {
+    fail "clock $name reaches no register"
+    continue
+  }
+  dict for {group times} $latency {
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    lappend clock_lines [format "%-6s %-8s %6d %8s %8s %8s" $name $group [llength $times] [ns $low] [ns $high] [ns [expr {$high - $low}]]]
+  }
+}
+puts $report "\nClock arrival at register clock pins, ns, without derate"
+puts $report [format "%-6s %-8s %6s %8s %8s %8s" Clock Group Sinks Min Max Skew]
+puts $report [join $clock_lines \n]
+
+# Derate for on-chip variation as at sign-off
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Worst slack and total negative slack
+progress "slack"
+foreach {check side} {setup max hold min} {
+  set worst [sta::worst_slack_cmd $side]
+  set total [sta::total_negative_slack_cmd $side]
+  if {![string is double -strict $worst] || abs($worst) > 1.0} {
+    fail "$check has no constrained path (worst slack $worst)"
+    dict set figures $check {}
+    continue
+  }
+  dict set figures $check [list [ns $worst] [ns $total]]
+  if {$worst < 0} {
+    fail "$check slack [ns $worst] ns, TNS [ns $total] ns"
+  }
+}
+
+# Worst paths across each tile's edge
+foreach tile $tiles {
+  progress "paths across $tile"
+  set edge_pins [get_pins $tile/*]
+  foreach {check side} {setup max hold min} {
+    set ends [find_timing_paths -through $edge_pins -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    set worst ""
+    foreach end $ends {
+      if {$worst eq "" || [$end slack] < [$worst slack]} {
+        set worst $end
+      }
+    }
+    if {$worst eq ""} {
+      fail "no $check path crosses the edge of $tile"
+      continue
+    }
+    set slack [ns [$worst slack]]
+    set start [get_full_name [get_property $worst startpoint]]
+    set endpoint [get_full_name [get_property $worst endpoint]]
+    dict set crossing $tile $check [list $slack $start $endpoint]
+    if {$slack < 0} {
+      fail "$check across $tile: slack $slack ns from $start to $endpoint"
+    }
+  }
+}
+
+# Detail of the worst paths across any tile's edge
+set all_edges [get_pins -of_objects [get_cells $tiles]]
+puts $report "\nWorst setup paths across a tile's edge"
+sta::redirect_string_begin
+report_checks -path_delay max -through $all_edges -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
+puts $report [sta::redirect_string_end]
+puts $report "\nWorst hold paths across a tile's edge"
+sta::redirect_string_begin
+report_checks -path_delay min -through $all_edges -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
+puts $report [sta::redirect_string_end]
+
+# Detail of the worst paths of the design
+puts $report "\nWorst setup paths"
+sta::redirect_string_begin
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -digits 3
+puts $report [sta::redirect_string_end]
+puts $report "\nWorst hold paths"
+sta::redirect_string_begin
+report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -digits 3
+puts $report [sta::redirect_string_end]
+close $report
+
+# Summary of this mode and corner
+write_summary
+progress "wrote $stem.rpt and $stem.summary"
+puts "FLAT $verdict $mode $corner"
+exit [expr {$verdict eq "FAIL" ? 1 : 0}]
