@@ -252,3 +252,34 @@ flat-timing:
 	echo "FLAT $$verdict" | tee -a $(FLAT_DIR)/summary.txt; \
 	echo "Summary in $(FLAT_DIR)/summary.txt"; \
 	exit $$status
+
+# Utilization, clock insertion delay and skew of each level, at the slow and
+# fast corners. CLOCK_ESTIMATE=1 takes placement estimates instead of the SPEF.
+CLOCK_SOURCE ?= 6_final
+CLOCK_DIR ?= build/clock
+CLOCK_ESTIMATE ?= 0
+
+.PHONY: clock-figures
+clock-figures:
+	@mkdir -p $(CLOCK_DIR)
+	rm -f $(CLOCK_DIR)/clock_*
+	@status=0; \
+	for level in tkl_tile tkl_top; do \
+	  if [ $$level = tkl_tile ]; then results=$(TILE_RESULTS); else results=$(TOP_RESULTS); fi; \
+	  for corner in slow fast; do \
+	    CLOCK_LEVEL=$$level CLOCK_CORNER=$$corner CLOCK_ESTIMATE=$(CLOCK_ESTIMATE) CLOCK_OUT=$(CLOCK_DIR) \
+	    CLOCK_ODB=$$results/$(CLOCK_SOURCE).odb CLOCK_SPEF=$$results/$(CLOCK_SOURCE).spef CLOCK_TILE_VIEWS=$(TILE_VIEWS) \
+	      openroad -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/clock_figures.tcl 2>&1 \
+	      | tee $(CLOCK_DIR)/clock_$${level}_$${corner}.log || status=1; \
+	    if [ -s $(CLOCK_DIR)/clock_$${level}_$${corner}.txt ]; then \
+	      cat $(CLOCK_DIR)/clock_$${level}_$${corner}.txt >> $(CLOCK_DIR)/clock_figures.txt; \
+	    else \
+	      echo "CLOCK FAIL $$level $$corner: no figures, see clock_$${level}_$${corner}.log" >> $(CLOCK_DIR)/clock_figures.txt; status=1; \
+	    fi; \
+	    echo >> $(CLOCK_DIR)/clock_figures.txt; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then verdict=FAIL; elif [ "$(CLOCK_ESTIMATE)" = 1 ]; then verdict=ESTIMATE; else verdict=PASS; fi; \
+	echo "CLOCK $$verdict" | tee -a $(CLOCK_DIR)/clock_figures.txt; \
+	echo "Figures in $(CLOCK_DIR)/clock_figures.txt"; \
+	exit $$status
