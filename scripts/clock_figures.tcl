@@ -5,17 +5,20 @@ set failures {}
 set utilization ""
 set lines {}
 
+# Print progress with the time since the start
 proc progress {message} {
   puts [format "clock: %4ds  %s" [expr {[clock seconds] - $::started}] $message]
   flush stdout
 }
 
+# Record a failure and print it at once
 proc fail {message} {
   lappend ::failures $message
   puts "FAIL: $message"
   flush stdout
 }
 
+# Format seconds in ns
 proc ns {seconds} {
   return [format %.3f [sta::time_sta_ui $seconds]]
 }
@@ -54,7 +57,7 @@ proc stop {message} {
   exit 1
 }
 
-# Latency of one clock edge at a pin: arrival less the clock's source edge
+# Find the latency of one clock edge at a pin, its arrival less the source edge
 proc latency {pin clock rf side} {
   set name [get_name $clock]
   set found ""
@@ -72,7 +75,7 @@ proc latency {pin clock rf side} {
   return $found
 }
 
-# Settings of this session
+# Read the settings of this session
 foreach name {CLOCK_LEVEL CLOCK_CORNER CLOCK_ODB CLOCK_OUT FLOW_HOME PDK_ROOT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL: $name is not set"
@@ -88,7 +91,7 @@ file mkdir $::env(CLOCK_OUT)
 set stem [file join $::env(CLOCK_OUT) clock_${level}_$corner]
 progress "$level, corner $corner, $odb[expr {$estimate ? ", placement estimates (not a final figure)" : ""}]"
 
-# Corner views
+# Choose the views of the corner and level
 # The kit has no fast standard-cell view at -55 C, so the fast corner takes
 # the platform's 1.32 V -40 C view as the flow does, beside the SRAMs' -55 C.
 set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -165,7 +168,7 @@ set_timing_derate -late -cell_delay 1.0
 set_timing_derate -early -net_delay 1.0
 set_timing_derate -late -net_delay 1.0
 
-# Utilization, counted as the outline counts
+# Measure utilization as the outline counts it
 # Fill and decap cells are left out, while taps, buffers and clock tree cells
 # count as standard cells.
 set block [ord::get_db_block]
@@ -198,7 +201,7 @@ if {$level eq "tkl_top" && $macro_count != 10} {
 }
 progress [format "utilization %s%% (%.1f um2 of %.1f um2)" $utilization $cells $free]
 
-# Input pins of the macros
+# Collect the input pins of the macros
 set macro_names {}
 set macro_pins {}
 foreach inst [$block getInsts] {
@@ -209,7 +212,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Latency at every sink of each clock
+# Measure the latency at every sink of each clock
 progress "clock arrivals"
 sta::worst_slack_cmd max
 foreach name $clocks {
@@ -222,7 +225,7 @@ foreach name $clocks {
   set late {}
   set register_late {}
 
-  # Register clock pins, on the edge that each register samples
+  # Take the register clock pins on the edge that each register samples
   # all_registers counts the SRAMs and tiles too, since their views have
   # clock-to-output arcs, so they are left to the macro pins below.
   foreach pin [all_registers -clock $name -clock_pins] {
@@ -248,7 +251,7 @@ foreach name $clocks {
   }
   set registers [llength $register_late]
 
-  # Macro clock pins, which sample on the rising edge
+  # Take the macro clock pins on the rising edge, on which they sample
   set macro_sinks 0
   foreach pin $macro_pins {
     set low [latency $pin $clock rise min]

@@ -9,31 +9,35 @@ set clock_lines {}
 set unannotated ""
 set partial ""
 set spef_warnings 0
+set loadless 0
 
+# Print progress with the time since the start
 proc progress {message} {
   puts [format "flat: %4ds  %s" [expr {[clock seconds] - $::started}] $message]
   flush stdout
 }
 
+# Record a failure and print it at once
 proc fail {message} {
   lappend ::failures $message
   puts "FAIL: $message"
   flush stdout
 }
 
+# Format seconds in ns
 proc ns {seconds} {
   return [format %.3f [sta::time_sta_ui $seconds]]
 }
 
 # Write the summary with what is known so far
 proc write_summary {} {
-  global estimate mode corner failures figures crossing tiles clock_lines unannotated partial spef_warnings stem verdict
+  global estimate mode corner failures figures crossing tiles clock_lines unannotated partial loadless spef_warnings stem verdict
   set verdict [expr {[llength $failures] ? "FAIL" : ($estimate ? "ESTIMATE" : "PASS")}]
   set summary [open $stem.summary w]
   puts $summary "Mode $mode, corner $corner[expr {$estimate ? ", ESTIMATE from placement parasitics, not a flat timing result" : ""}]"
   puts $summary "Netlists: $::env(FLAT_TOP_NETLIST), $::env(FLAT_TILE_NETLIST)"
   puts $summary "SPEF: $::env(FLAT_TOP_SPEF), $::env(FLAT_TILE_SPEF) for each tile"
-  puts $summary "Drivers unannotated: [expr {$unannotated eq "" ? "unknown" : $unannotated}], partially: [expr {$partial eq "" ? "unknown" : $partial}], SPEF warnings: $spef_warnings"
+  puts $summary "Drivers unannotated: [expr {$unannotated eq "" ? "unknown" : "$unannotated ($loadless without a load)"}], partially: [expr {$partial eq "" ? "unknown" : $partial}], SPEF warnings: $spef_warnings"
   foreach check {setup hold} {
     if {[dict exists $figures $check] && [llength [dict get $figures $check]]} {
       lassign [dict get $figures $check] worst total
@@ -78,7 +82,7 @@ proc part {name body} {
   return 1
 }
 
-# Settings of this session
+# Read the settings of this session
 foreach name {FLAT_MODE FLAT_CORNER FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILE_NETLIST FLAT_TILE_SPEF FLAT_OUT FLOW_HOME PDK_ROOT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL: $name is not set"
@@ -97,7 +101,7 @@ if {$estimate} {
 }
 progress "mode $mode, corner $corner[expr {$estimate ? ", placement estimates (not a flat timing result)" : ""}]"
 
-# Corner views
+# Choose the views of the corner
 # The kit has no fast standard-cell view at -55 C, so the fast corner takes
 # the platform's 1.32 V -40 C view as the flow does, beside the SRAMs' -55 C.
 set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -187,7 +191,7 @@ if {[llength $unlinked]} {
   fail "[llength $unlinked] unlinked instances, first [lrange $unlinked 0 4]"
 }
 
-# Read the parasitics of each level
+# Read the parasitics of each level, with the warnings counted
 proc read_parasitics {} {
   set warnings 0
   set spefs [list top $::env(FLAT_TOP_SPEF)]
@@ -233,6 +237,14 @@ if {![part "constraints" {read_sdc $sdc}]} {
 set_propagated_clock [all_clocks]
 set spef_warnings [read_parasitics]
 
+# Record the registers that the port budgets count from
+# In the flat view the mean clock arrival takes in the tiles' registers, so
+# the reference can differ from the one at sign-off of the top.
+puts $report "\nPort budget reference pins"
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts $report "  [string map {, {: }} $key]"
+}
+
 # Check the annotation
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
@@ -240,18 +252,39 @@ set annotation [sta::redirect_string_end]
 regexp -line {^Found (\d+) unannotated drivers\.} $annotation -> unannotated
 regexp -line {^Found (\d+) partially unannotated drivers\.} $annotation -> partial
 puts $report "\nParasitic annotation\n[string trim $annotation]"
+
+# Count the unannotated drivers that have no load
+set loadless 0
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set driver [sta::find_pin $name]
+  if {$driver eq "NULL"} continue
+  set loads 0
+  set pins [$driver connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_leaf] && [$pin is_load]} {
+      incr loads
+    }
+  }
+  $pins finish
+  if {!$loads} {
+    incr loadless
+  }
+}
+puts $report "Unannotated drivers without a load: $loadless"
 if {$unannotated eq "" || $partial eq ""} {
   fail "report_parasitic_annotation gave no driver counts"
 } elseif {$unannotated > 0 || $partial > 0} {
-  fail "$unannotated unannotated and $partial partially unannotated drivers"
+  fail "$unannotated unannotated drivers ($loadless without a load) and $partial partially unannotated"
 }
 progress "annotation: [expr {$unannotated eq "" ? "?" : $unannotated}] unannotated, [expr {$partial eq "" ? "?" : $partial}] partially unannotated drivers"
 
-# Clock arrival at the register clock pins of each tile
-# all_registers counts the SRAMs too, since their views have clock-to-output
-# arcs, so they are left out here.
-# Arrivals are taken without the derate so that they compare with the
-# figures of each level, then the derate is set for the checks.
+# Measure the clock arrival at the register clock pins of each tile
+# The arrivals are taken without the derate, so that they compare with the
+# figures of each level. all_registers counts the SRAMs too, since their
+# views have clock-to-output arcs, so they are left out.
 set_timing_derate -early -cell_delay 1.0
 set_timing_derate -late -cell_delay 1.0
 set_timing_derate -early -net_delay 1.0
@@ -313,13 +346,13 @@ puts $report "\nClock arrival at register clock pins, ns, without derate"
 puts $report [format "%-6s %-8s %6s %8s %8s %8s" Clock Group Sinks Min Max Skew]
 puts $report [join $clock_lines \n]
 
-# Derate for on-chip variation as at sign-off
+# Derate for on-chip variation as sign-off does
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Worst slack and total negative slack
+# Report the worst slack and TNS
 progress "slack"
 foreach {check side} {setup max hold min} {
   set worst [sta::worst_slack_cmd $side]
@@ -335,7 +368,7 @@ foreach {check side} {setup max hold min} {
   }
 }
 
-# Worst paths across each tile's edge
+# Find the worst paths across each tile's edge
 foreach tile $tiles {
   progress "paths across $tile"
   set edge_pins [get_pins $tile/*]
@@ -361,7 +394,7 @@ foreach tile $tiles {
   }
 }
 
-# Detail of the worst paths across any tile's edge
+# Report the worst paths across any tile's edge
 set all_edges [get_pins -of_objects [get_cells $tiles]]
 puts $report "\nWorst setup paths across a tile's edge"
 sta::redirect_string_begin
@@ -372,7 +405,7 @@ sta::redirect_string_begin
 report_checks -path_delay min -through $all_edges -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
 puts $report [sta::redirect_string_end]
 
-# Detail of the worst paths of the design
+# Report the worst paths of the whole macro
 puts $report "\nWorst setup paths"
 sta::redirect_string_begin
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -digits 3
@@ -383,7 +416,7 @@ report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -digits
 puts $report [sta::redirect_string_end]
 close $report
 
-# Summary of this mode and corner
+# Write the summary
 write_summary
 progress "wrote $stem.rpt and $stem.summary"
 puts "FLAT $verdict $mode $corner"
