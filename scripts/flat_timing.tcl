@@ -255,9 +255,10 @@ puts $report "\nParasitic annotation\n[string trim $annotation]"
 
 # Count the unannotated drivers that have no load
 set loadless 0
-foreach line [split $annotation \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} continue
+set listed [lindex [regexp -inline {unannotated drivers\.\n(.*?)Found} $annotation] 1]
+foreach name [split [string trim $listed] \n] {
+  set name [string trim $name]
+  if {$name eq ""} continue
   set driver [sta::find_pin $name]
   if {$driver eq "NULL"} continue
   set loads 0
