@@ -159,6 +159,9 @@ if {![part "netlist" {
   read_verilog $::env(FLAT_TILE_NETLIST)
   read_verilog $::env(FLAT_TOP_NETLIST)
   link_design -no_black_boxes tkl_top
+
+  # Ask for the top's cells, since link_design only warns when a module is missing
+  get_cells *
 }]} {
   stop "the netlists do not link"
 }
