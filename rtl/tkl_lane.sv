@@ -46,15 +46,21 @@ module tkl_lane (
   assign limit    = {2'b00, hit_threshold} + {1'b0, !pedestal[10], pedestal[9:0]};
   assign hit_next = level >= limit;
 
-  // Hold sample and hit bit
+  // Hold the hit bit, and the sample only with a hit
+  // The corrected value is read only behind a hit, so a quiet pad keeps its old sample and the
+  // subtractor below stays still.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
+      hit <= 1'b0;
+    else if (smp_strobe)
+      hit <= hit_next;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
       held_sample <= '0;
-      hit         <= 1'b0;
-    end else if (smp_strobe) begin
+    else if (smp_strobe && hit_next)
       held_sample <= sample;
-      hit         <= hit_next;
-    end
   end
 
   // Open the lane for a hit, its return to rest and bin 0
