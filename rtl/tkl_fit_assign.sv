@@ -76,8 +76,16 @@ module tkl_fit_assign (
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      found_a <= '0;
+    else if (cluster_valid)
+      found_a <= {cluster_found[1] & cluster_found[0], cluster_found[0]};
+  end
+
+  // Load the cluster data only for a found cluster
+  // Nothing below is read without found_a[0], so an empty bin leaves the products and distances still.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      found_a      <= '0;
       occupied_a   <= '0;
       lower_a      <= 1'b0;
       distance_a   <= '0;
@@ -86,8 +94,7 @@ module tkl_fit_assign (
       weight_bin_a <= '0;
       position_a   <= '0;
       pad_a        <= '0;
-    end else if (cluster_valid) begin
-      found_a      <= {cluster_found[1] & cluster_found[0], cluster_found[0]};
+    end else if (cluster_valid && cluster_found[0]) begin
       occupied_a   <= cluster_first ? 2'b00 : {unit_count[1] != '0, unit_count[0] != '0};
       lower_a      <= $signed(cluster_position[1]) < $signed(cluster_position[0]);
       distance_a   <= distance;
@@ -143,9 +150,12 @@ module tkl_fit_assign (
   end
 
   logic [1:0] select;
+  logic [1:0] take_next;
 
-  assign select[0] = found_a[1] & crossed;
-  assign select[1] = found_a[1] & !crossed;
+  assign select[0]    = found_a[1] & crossed;
+  assign select[1]    = found_a[1] & !crossed;
+  assign take_next[0] = valid_a & found_a[0] & (found_a[1] | !single_to1);
+  assign take_next[1] = valid_a & found_a[0] & (found_a[1] | single_to1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -153,10 +163,9 @@ module tkl_fit_assign (
       clear <= 1'b0;
       last  <= 1'b0;
     end else begin
-      take[0] <= valid_a & found_a[0] & (found_a[1] | !single_to1);
-      take[1] <= valid_a & found_a[0] & (found_a[1] | single_to1);
-      clear   <= first_a;
-      last    <= last_a;
+      take  <= take_next;
+      clear <= first_a;
+      last  <= last_a;
     end
   end
 
@@ -171,7 +180,8 @@ module tkl_fit_assign (
     assign wxt[cluster] = 22'($signed({1'b0, weight_bin_a[cluster]})) * 22'($signed(position_a[cluster]));
   end
 
-  // Route the chosen cluster to each unit
+  // Route the chosen cluster to each unit that takes it
+  // A unit reads its point only with take, so a unit left out keeps its last point.
   for (genvar unit = 0; unit < 2; unit++) begin : g_route
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -182,7 +192,7 @@ module tkl_fit_assign (
         point_wxt[unit] <= '0;
         point_x[unit]   <= '0;
         point_pad[unit] <= '0;
-      end else if (valid_a) begin
+      end else if (take_next[unit]) begin
         point_w[unit]   <= weight_a[select[unit]];
         point_wt[unit]  <= weight_bin_a[select[unit]];
         point_wtt[unit] <= wtt[select[unit]];
