@@ -31,15 +31,28 @@ module tkl_raw_writer #(
   logic [7:0]  write_address;
   logic [63:0] read_word;
 
-  // Shift beats into the word
+  // Put each beat into its half of the word
+  // The first beat of a word fills the low half and the second the high half, so a beat loads
+  // 32 flip-flops instead of shifting all 64.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word          <= 64'd0;
+    if (!rst_n)
+      word[31:0] <= 32'd0;
+    else if (beat_valid && !high_half)
+      word[31:0] <= beat_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      word[63:32] <= 32'd0;
+    else if (beat_valid && high_half)
+      word[63:32] <= beat_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
       write_address <= 8'd0;
-    end else if (beat_valid) begin
-      word          <= {beat_data, word[63:32]};
+    else if (beat_valid)
       write_address <= raw_base + 8'(word_index);
-    end
   end
 
   // Count beats and words
