@@ -2,6 +2,7 @@
 
 module tkl_neighbor_lane (
   input  logic        clk,
+  input  logic        strobe_clock,
   input  logic        root_clock,
   input  logic        rst_n,
   input  logic        smp_strobe,
@@ -30,18 +31,19 @@ module tkl_neighbor_lane (
 
   // Hold the hit bit, and the sample only with a hit
   // The corrected value is read only behind a hit, so a quiet pad keeps its old sample and the
-  // subtractor below stays still.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // subtractor below stays still. Both registers sit on the strobe clock, so the sample's own
+  // gate is clocked once a strobe and not in every cycle.
+  always_ff @(posedge strobe_clock or negedge rst_n) begin
     if (!rst_n)
       hit <= 1'b0;
-    else if (smp_strobe)
+    else
       hit <= hit_next;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge strobe_clock or negedge rst_n) begin
     if (!rst_n)
       held_sample <= '0;
-    else if (smp_strobe && hit_next)
+    else if (hit_next)
       held_sample <= sample;
   end
 

@@ -45,6 +45,7 @@ module tkl_tile #(
   logic [4:0]              bin;
   logic                    first_bin;
   logic [9:2]              stage;
+  logic                    strobe_clock;
   logic                    root_enable;
   logic                    root_clock;
   logic                    cluster_valid;
@@ -113,6 +114,15 @@ module tkl_tile #(
     .class_shift        (class_shift)
   );
 
+  // Clock the sample stage on strobes only
+  // smp_strobe comes from a register of the top one cycle ahead of the edge that takes the sample.
+  tkl_clock_gate u_strobe_gate (
+    .clk         (clk),
+    .enable      (smp_strobe),
+    .test_enable (scan_en),
+    .gated_clk   (strobe_clock)
+  );
+
   // Stop lanes, position and fit outside the window and result tail
   tkl_clock_gate u_root_gate (
     .clk         (clk),
@@ -124,6 +134,7 @@ module tkl_tile #(
   // Threshold the pads beside the tile
   tkl_neighbor_lane u_north (
     .clk           (clk),
+    .strobe_clock  (strobe_clock),
     .root_clock    (root_clock),
     .rst_n         (tile_rst_n),
     .smp_strobe    (smp_strobe),
@@ -137,6 +148,7 @@ module tkl_tile #(
 
   tkl_neighbor_lane u_south (
     .clk           (clk),
+    .strobe_clock  (strobe_clock),
     .root_clock    (root_clock),
     .rst_n         (tile_rst_n),
     .smp_strobe    (smp_strobe),
@@ -152,6 +164,7 @@ module tkl_tile #(
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     tkl_lane u_lane (
       .clk           (clk),
+      .strobe_clock  (strobe_clock),
       .root_clock    (root_clock),
       .rst_n         (tile_rst_n),
       .scan_en       (scan_en),
