@@ -328,12 +328,17 @@ registers that load on every strobe whatever the occupancy set the floor.
 
 * Each tile has a root gate that stops its lanes, position unit and fit units
   outside the drift window and its result tail.
-* Only the top input register and the tile input register load every sample
-  of an event. The tile input stage forms each pad's hit bit, and the
-  corrected value, lane state and three-pad sum of a pad are clocked only
-  when that pad or a neighbor holds a hit or is returning to rest.
+* Only the top input register and the tile's hit bits load every sample of
+  an event. The tile input stage holds a pad's sample only with a hit,
+  because its corrected value is read only behind one. Hit bits and samples
+  sit behind a strobe gate of their own, which ``smp_strobe`` opens for one
+  edge a sample. The corrected value, lane state and three-pad sum of a pad
+  are clocked only when that pad or a neighbor holds a hit or is returning
+  to rest.
 * The raw packer reads the input register, so the raw path adds only its
-  32-bit beats and 64-bit words.
+  32-bit beats and 64-bit words. Each beat loads its own half of the word.
+* The fit assignment loads the cluster data of a bin only when a cluster is
+  found, and the point of a fit unit only when that unit takes it.
 * The raw writers, merge, queues and readout are gated by their own valid
   signals, and configuration registers by their write strobes.
 * Multiplier and divider operands sit in registers that load only when their
