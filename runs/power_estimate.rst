@@ -41,7 +41,10 @@ r11 ran the same script on the netlists of commit f7d016a, with
 ``--threads 3``. A repeat on the unchanged RTL of commit 8b2545a gave the r10
 figures exactly (13.006, 10.204 and 0.991 mW), so the change below is the
 effect of the RTL alone. Every load printed BENCH PASS on the netlists, and
-every pin was annotated.
+every pin was annotated. On the RTL of the same commit, ``signoff`` passed
+lock, design and bench at both levels (12 of 12 runs, latency 36 cycles)
+and coverage and mutants at the top (26 of 30 and 16 of 20 caught, the same
+survivors as in the mutants record).
 
 The split by block below comes from ``report_power -instances`` on the same
 SAIF, with each logic cell counted in the block of the first register that
