@@ -2,6 +2,7 @@
 
 module tkl_neighbor_lane (
   input  logic        clk,
+  input  logic        strobe_clock,
   input  logic        root_clock,
   input  logic        rst_n,
   input  logic        smp_strobe,
@@ -28,15 +29,22 @@ module tkl_neighbor_lane (
   assign limit    = {2'b00, hit_threshold} + {1'b0, !pedestal[10], pedestal[9:0]};
   assign hit_next = level >= limit && !beyond_end;
 
-  // Hold sample and hit bit
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Hold the hit bit, and the sample only with a hit
+  // The corrected value is read only behind a hit, so a quiet pad keeps its old sample and the
+  // subtractor below stays still. Both registers sit on the strobe clock, so the sample's own
+  // gate is clocked once a strobe and not in every cycle.
+  always_ff @(posedge strobe_clock or negedge rst_n) begin
+    if (!rst_n)
+      hit <= 1'b0;
+    else
+      hit <= hit_next;
+  end
+
+  always_ff @(posedge strobe_clock or negedge rst_n) begin
+    if (!rst_n)
       held_sample <= '0;
-      hit         <= 1'b0;
-    end else if (smp_strobe) begin
+    else if (hit_next)
       held_sample <= sample;
-      hit         <= hit_next;
-    end
   end
 
   // Mark a hit or a return to rest
