@@ -3,9 +3,11 @@ Runs
 
 Each row is one run of the flow or of the project's own scripts, with the
 commit of the RTL and scripts that it used. Slack is at the slow corner in
-mode ``func`` with ideal clocks (placement), 5% derates and 0.2 ns of setup
-uncertainty. Hold before the clock tree is not judged. Overflow is the
-global router's total overflow with the flow's layer adjustments.
+mode ``func`` with ideal clocks at placement and the built tree after it, 5%
+derates and 0.2 ns of setup uncertainty. Hold before the clock tree is not
+judged. Overflow is the global router's total overflow with the flow's layer
+adjustments, after the flow's 30 rip-up iterations or, where marked (3),
+after three, which is how arrangements were compared.
 
 =====  ==========  =============  =======  ==========  ==========  ===========  ===========  =====  ===============
 Run    Commit      Level, stage   LANES    WNS (ns)    TNS (ns)    Hold (ns)    Overflow     DRC    Area
@@ -21,6 +23,13 @@ r08    af0d081     tile, place    12       +0.159      0.000       0.077        
 r08t   af0d081     top, place     12       -1.169      -24.49      -0.612       not run      --     1071 x 4022 um
 r09    e039b90     top, place     12       +0.115      0.000       -0.640       not run      --     1071 x 4022 um
 r10    af0d081     power, synth   12       --          --          --           --           --     see power_estimate.rst
+r11    f7d016a     power, synth   12       --          --          --           --           --     see power_estimate.rst
+r12    8b2545a     top, groute    12       --          --          --           189,916 (3)  --     1071 x 4022 um
+r13    8b2545a     top, groute    12       --          --          --           104,570 (3)  --     1071 x 4022 um
+r14    8b2545a     top, groute    12       --          --          --           62,305 (3)   --     1071 x 4022 um
+r15    46a1ef5     top, groute    12       --          --          --           33,751 (3)   --     1071 x 4022 um
+r16    83eb303     tile, route    12       -0.033      --          --           0            0      783 x 990 um, 67%
+r17    21ae39c     tile, groute   12       +0.299      0.000       +0.062       0            --     783 x 990 um
 =====  ==========  =============  =======  ==========  ==========  ===========  ===========  =====  ===============
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -34,4 +43,5 @@ from the held address.
 
 Records: first_synthesis.rst (r01, r02 and the lane count), tile_place.rst
 (r01, r02, r08), top_place.rst (r03 to r06, r08t, r09), power_estimate.rst
-(r07, r10), mutants.rst (mutants and coverage).
+(r07, r10, r11), mutants.rst (mutants and coverage), top_arrangement.rst
+(r12 to r15), tile_route.rst (r16, r17).
