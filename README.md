@@ -21,6 +21,14 @@ at both levels. The top does not route yet (global-route overflow), and no
 level has a clock tree, routing or GDS. `signoff/pending` lists every open
 item.
 
+## RTL freeze
+
+The RTL is frozen as it stands at commit b851c88. A later RTL change needs a
+reason from a report, a review case or a failing test. The outline at freeze,
+from the measured cell areas, is 783.36 x 990.36 um for the tile (58.0%) and
+1059.84 x 4021.92 um for the macro (51.9% of the core less tiles and SRAMs),
+as `runs/rtl_freeze.rst` records.
+
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
