@@ -2,9 +2,8 @@ RTL freeze
 ==========
 
 The RTL is frozen as it stands at commit b851c88 (last changed in f7d016a).
-From here on an RTL change needs a
-reason from a report, a review case or a failing test, and each such change
-names it in its commit.
+From here on an RTL change needs a reason from a report, a review case or a
+failing test, and each such change names it in its commit.
 
 The freeze takes in the scan ports of both levels, which the flow stitches
 after placement, and the load changes of r11 (a strobe gate over each tile's
