@@ -38,17 +38,17 @@ as `runs/rtl_freeze.rst` records.
 | Bench runs | all pass | 12 of 12 on RTL, both levels | `signoff --only bench`, e039b90 |
 | Coverage, mutants (top) | 90% lines and branches; 85% and 70% of mutants | 99.7% and 99.7%; 96.7% and 100% of mutants | `signoff --only coverage,mutants`, 920706e |
 | Coverage, mutants (tile) | 90% lines and branches; 85% and 70% of mutants | 99.4% and 99.6%; 83.3% (missed) and 85% of mutants | `signoff --only coverage,mutants`, 920706e |
-| Cells a tile | about 17,000 | 30,029 logic cells (37,321 with buffers) | r08, af0d081 |
-| Cells of the top's own | about 14,000 | 12,072 logic cells | r09, e039b90 |
-| Cells in all | about 82,000 | about 132,000 logic cells | r08 and r09 |
+| Cells a tile | about 17,000 | 29,373 logic cells | r11, f7d016a |
+| Cells of the top's own | about 14,000 | 12,111 logic cells | r11, f7d016a |
+| Cells in all | about 82,000 | about 129,600 logic cells | r11, f7d016a |
 | Tile utilization | 58% | 58.0% | r08, af0d081 |
 | Top utilization (own cells over core less tiles and SRAMs) | 52% | 52.0% by the outline | r09, e039b90 |
 | Tile setup slack at placement, slow corner | within 5% of 7.5 ns | +0.159 ns | r08, af0d081 |
 | Top setup slack at placement, slow corner | within 5% of 7.5 ns | +0.115 ns | r09, e039b90 |
 | Top global-route overflow | none | 225,197 (Metal4 at 224%) | r05, 70e1b74 |
-| Idle power | at most 15% of full load | 7.6% (estimate) | r10, af0d081 |
-| 25% occupancy power | at most 45% of full load | 78.5% (estimate) | r10, af0d081 |
-| Flip-flops behind clock gates | at least 90% | 99.4% | r10, af0d081 |
+| Idle power | at most 15% of full load | 7.9% (estimate) | r11, f7d016a |
+| 25% occupancy power | at most 45% of full load | 76.1% (estimate, missed) | r11, f7d016a |
+| Flip-flops behind clock gates | at least 90% | 99.4% | r11, f7d016a |
 | Static IR drop | 1.5% tile, 1.5% top | not measured | |
 | Sign-off | SIGNOFF PASS at both levels | not run whole | |
 
