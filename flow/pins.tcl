@@ -136,16 +136,19 @@ if {$::env(DESIGN_NAME) eq "tkl_tile"} {
   # Strobe, start, clock and reset at the middle of the west edge
   place_row {adc_strobe adc_start clk rst_n} west [expr {$die_height / 2}]
 
-  # APB on the north edge
+  # APB on the north edge and scan on the south edge, over the logic column
+  # Tiles reach the core's north and south edges, so pins over a tile would
+  # leave their buffers and the pclk tree's root with no row nearby.
+  lassign $::env(TKL_LOGIC_X) logic_left logic_right
+  set logic_centre [expr {($logic_left + $logic_right) / 2}]
   set apb [concat {pclk presetn apb_psel apb_penable apb_pwrite} [bus apb_paddr 12] \
     [bus apb_pwdata 32] [bus apb_prdata 32] {apb_pready apb_pslverr}]
-  place_row $apb north [expr {$die_width / 2}]
+  place_row $apb north $logic_centre
 
   # Streams on the east edge, on Metal5 since their wires cross the SRAM column
   set streams [concat [bus trk_data 32] {trk_valid trk_ready l1a raw_valid raw_ready} [bus raw_data 64]]
   place_row $streams east [expr {$die_height / 2}] Metal5
 
-  # Scan on the south edge
   set scan [concat {scan_en scan_mode} [bus scan_in 8] [bus scan_out 8]]
-  place_row $scan south [expr {$die_width / 2}]
+  place_row $scan south $logic_centre
 }
