@@ -501,6 +501,14 @@ def run_fit(seed):
     end = scenario.event(scenario.settled(), frames)
     scenario.write(REG_PID, 0x0C03, end + 200)
 
+    # J: the smaller cluster on pad 0 with its offset negative, so its position is below zero
+    # Tile 1's offset of -64 ends the division on a zero bit and tile 2's -65 on a one.
+    frames = blank()
+    for tile in (1, 2):
+        flat(frames, tile, 7, range(30), scale=3)
+        put_line(frames, tile, -63 - tile, 0, range(30))
+    end = scenario.event(scenario.settled(), frames)
+
     scenario.read(REG_STATUS, scenario.settled())
     scenario.build()
     return scenario
