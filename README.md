@@ -36,8 +36,8 @@ as `runs/rtl_freeze.rst` records.
 | Latency, bin 29 to first word | at most 40 cycles, identical for every event | 36 cycles, spread 0 | bench `workload`, d10d764 |
 | Sample interval without stall | 13 cycles | 13 cycles | bench `workload`, d10d764 |
 | Bench runs | all pass | 12 of 12 on RTL, both levels | `signoff --only bench`, e039b90 |
-| Coverage, mutants (top) | 90% lines and branches; 85% and 70% of mutants | 99.7% and 99.7%; 96.7% and 100% of mutants | `signoff --only coverage,mutants`, 920706e |
-| Coverage, mutants (tile) | 90% lines and branches; 85% and 70% of mutants | 99.4% and 99.6%; 83.3% (missed) and 85% of mutants | `signoff --only coverage,mutants`, 920706e |
+| Coverage, mutants (top) | 90% lines and branches; 85% and 70% of mutants | 99.7% and 99.7%; 96.7% and 100% of mutants | `signoff --only coverage,mutants`, e778bb7 |
+| Coverage, mutants (tile) | 90% lines and branches; 85% and 70% of mutants | 99.5% and 99.7%; 83.3% (missed) and 85% of mutants | `signoff --only coverage,mutants`, e778bb7 |
 | Cells a tile | about 17,000 | 29,373 logic cells | r11, f7d016a |
 | Cells of the top's own | about 14,000 | 12,111 logic cells | r11, f7d016a |
 | Cells in all | about 82,000 | about 129,600 logic cells | r11, f7d016a |
