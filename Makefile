@@ -29,9 +29,12 @@ help:
 # ---------------------------------------------------------------------------
 # Outline
 
+# Replace the fragment only when its content changes, since a newer fragment
+# starts the level again from its floorplan
 build/tkl_tile/outline.mk build/tkl_top/outline.mk: build/%/outline.mk: flow/outline.py flow/measured_area.mk
 	@mkdir -p $(dir $@)
-	$(PYTHON) flow/outline.py make $* > $@
+	$(PYTHON) flow/outline.py make $* > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: outline-report outline-measure
 outline-report:

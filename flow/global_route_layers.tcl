@@ -8,6 +8,6 @@ if {$::env(MAX_ROUTING_LAYER) eq "Metal5"} {
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4-Metal5 0.15
 } else {
-  set_global_routing_layer_adjustment Metal2 0.45
+  set_global_routing_layer_adjustment Metal2 0.35
   set_global_routing_layer_adjustment Metal3-Metal4 0.15
 }

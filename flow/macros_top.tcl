@@ -56,3 +56,31 @@ foreach place $::env(TKL_SRAM_PLACES) {
 if {[dict size $found]} {
   utl::error FLW 915 "macros: no place for [dict keys $found]"
 }
+
+# Soft blockages over the channels and end strips beside the tiles
+# Global placement leaves these rows free, so that the clock tree's buffers
+# and the repairs can be legalized there. A buffer over a tile otherwise lies
+# beyond the legalizer's reach from any row.
+set core [$block getCoreArea]
+set boxes {}
+foreach place $::env(TKL_TILE_PLACES) {
+  set name [lindex [split $place :] 0]
+  foreach inst [$block getInsts] {
+    if {[owner $inst] eq $name} { lappend boxes [$inst getBBox] }
+  }
+}
+set boxes [lsort -command {apply {{a b} {expr {[$b yMin] - [$a yMin]}}}} $boxes]
+set top_edge [$core yMax]
+foreach box $boxes {
+  if {$top_edge > [$box yMax]} {
+    set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] $top_edge]
+    $blockage setSoft
+  }
+  set top_edge [$box yMin]
+}
+if {$top_edge > [$core yMin]} {
+  set blockage [odb::dbBlockage_create $block [[lindex $boxes end] xMin] [$core yMin] \
+    [[lindex $boxes end] xMax] $top_edge]
+  $blockage setSoft
+}
+utl::info FLW 916 "macros: soft blockages over [llength $boxes] tiles' channels and end strips"

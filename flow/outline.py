@@ -29,6 +29,8 @@ TILE_MARGIN_Y = 3.78
 TOP_MARGIN_X = 9.6
 TOP_MARGIN_Y = 7.56
 CHANNEL = 15.12
+MIDDLE_CHANNEL = 37.8
+END_STRIP = 7.56
 FEEDER_WIDTH = 40.32
 SRAM_GAP = 10.0
 MIN_SRAM_GAP = 5.0
@@ -96,7 +98,12 @@ def derive():
     tile_height = snap((core_height - (TILE_COUNT - 1) * CHANNEL) / TILE_COUNT
                        - 2 * TILE_MARGIN_Y, ROW_HEIGHT, up=False) + 2 * TILE_MARGIN_Y
     tile_height = round(tile_height, 3)
-    core_height = round(TILE_COUNT * tile_height + (TILE_COUNT - 1) * CHANNEL, 3)
+
+    # Rows above the first tile and below the last, and a wider middle channel
+    # where the clock enters, for the clock tree's buffers
+    channels = [CHANNEL] * (TILE_COUNT - 1)
+    channels[(TILE_COUNT - 1) // 2] = MIDDLE_CHANNEL
+    core_height = round(TILE_COUNT * tile_height + sum(channels) + 2 * END_STRIP, 3)
 
     # Tile width from its cell area
     tile_core_height = tile_height - 2 * TILE_MARGIN_Y
@@ -118,7 +125,7 @@ def derive():
     # Tiles north to south, each R0
     tiles = []
     for index in range(TILE_COUNT):
-        y = core_height - (index + 1) * tile_height - index * CHANNEL
+        y = core_height - END_STRIP - (index + 1) * tile_height - sum(channels[:index])
         tiles.append(("u_tile%d" % index, FEEDER_WIDTH, round(y, 3)))
 
     # SRAMs north to south with even gaps

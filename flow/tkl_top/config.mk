@@ -37,3 +37,11 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 300}
 # Global routing
 # Set the layers, then add the diodes at the tile edges
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_top.tcl
+
+# Clock tree
+# Keep the tree's buffers off the tiles and SRAMs: a buffer at the middle of a
+# tile lies beyond the legalizer's reach from any row, and the tree step then
+# stops with DPL-0036. CTS_ARGS replaces the flow's own flags, so they are
+# repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -obstruction_aware

@@ -26,7 +26,7 @@ item.
 The RTL is frozen as it stands at commit b851c88. A later RTL change needs a
 reason from a report, a review case or a failing test. The outline at freeze,
 from the measured cell areas, is 783.36 x 990.36 um for the tile (58.0%) and
-1059.84 x 4021.92 um for the macro (51.9% of the core less tiles and SRAMs),
+1050.24 x 4059.72 um for the macro (51.9% of the core less tiles and SRAMs),
 as `runs/rtl_freeze.rst` records.
 
 ## Targets
@@ -77,13 +77,20 @@ floorplan and scan targets.
 |---|---|
 | `make cases` | writes `tests/cases/` from the reference model |
 | `make test-model` | the model's own tests |
-| `make synth-tile place-tile abstract-tile` | the tile through placement, then its views |
-| `make synth-top place-top` | the top through placement on the tile's views |
-| `make timing-tile timing-top` | slow-corner setup and hold at placement |
+| `make function-tile function-top` | `signoff` lock, design, bench, coverage and mutants of each level |
+| `make layout` | both levels from synthesis to GDS, the tile's views between them |
+| `make synth-tile place-tile route-tile final-tile abstract-tile` | the tile's stages, then its views, one corner a session |
+| `make synth-top place-top route-top final-top` | the top's stages on the tile's views |
+| `make timing-tile timing-top` | setup and hold of a level at a stage (`REPORT_STAGE`, default `3_place`) |
 | `make congestion-top` | global-route congestion of the placed top |
 | `make early` | `signoff --early` on both placed levels |
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
+| `make scan-shift` | a pattern shifted through every scan chain of both levels |
+| `make four-state` | no unknown control output after reset, in Icarus |
+| `make flat-timing` | the top and its four tiles timed flat, each mode and corner |
+| `make clock-figures` | utilization, insertion delay and skew of each level |
 | `make power` | power of the three loads on the synthesized netlists |
+| `make signoff` | `make layout`, then `signoff run` on each level and every check above |
 
 `build/` is a work folder outside the repository's content, and every result
 can be rebuilt from the committed files.
