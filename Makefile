@@ -196,11 +196,12 @@ ci:
 power:
 	$(PYTHON) scripts/power_loads.py --threads $(NUM_CORES)
 
-# Layout pictures of the placed levels
+# Layout pictures of both levels at a stage
 .PHONY: pictures
+PICTURE_STAGE ?= 6_final
 pictures:
-	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_FILE=build/tkl_top_place.png xvfb-run -a openroad -no_init scripts/layout_picture.tcl
-	PICTURE_ODB=$(TILE_RESULTS)/3_place.odb PICTURE_FILE=build/tkl_tile_place.png xvfb-run -a openroad -no_init scripts/layout_picture.tcl
+	PICTURE_ODB=$(TOP_RESULTS)/$(PICTURE_STAGE).odb PICTURE_FILE=build/tkl_top_$(PICTURE_STAGE).png xvfb-run -a openroad -no_init scripts/layout_picture.tcl
+	PICTURE_ODB=$(TILE_RESULTS)/$(PICTURE_STAGE).odb PICTURE_FILE=build/tkl_tile_$(PICTURE_STAGE).png xvfb-run -a openroad -no_init scripts/layout_picture.tcl
 
 # ---------------------------------------------------------------------------
 # Flat timing and clock figures

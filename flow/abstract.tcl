@@ -8,6 +8,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Read the flow's constraints without the clock driver
 set ::tkl_views 1
 read_sdc $::env(TKL_FLOW_SDC)
+
+# Hold the reset bypass of scan test off
+# With scan_mode free the view carries rst_n through the bypass to every
+# register's reset, 8 ns too late for the top in mode func. In mode shift the
+# top holds the resets at their ports, so no path needs the bypass, while
+# scan_en stays free for the shift paths.
+set_case_analysis 0 [get_ports scan_mode]
 if {[string index $::env(ABSTRACT_SOURCE) 0] >= 4} {
   set_propagated_clock [all_clocks]
 }

@@ -16,3 +16,11 @@ export MAX_ROUTING_LAYER = Metal4
 
 # Placement
 export PLACE_DENSITY = 0.64
+
+# Clock tree
+# Build the tree without the wider clock-net rule: with Metal4 given to the
+# top's corridors, the incremental global route after repair spent over 20
+# minutes relaxing the rule net by net. CTS_ARGS replaces the flow's own
+# flags, so they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none

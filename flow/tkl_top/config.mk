@@ -18,7 +18,8 @@ export ADDITIONAL_LIBS = $(SRAM_TYP_LIBS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_SLOW_LIBS) $(TILE_VIEWS)/tkl_tile_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_FAST_LIBS) $(TILE_VIEWS)/tkl_tile_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_TYP_LIBS) $(TILE_VIEWS)/tkl_tile_typ.lib
-export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+TILE_GDS ?= build/tkl_tile/results/$(PLATFORM)/tkl_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds) $(TILE_GDS)
 
 # Floorplan
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_top.tcl
