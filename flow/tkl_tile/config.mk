@@ -24,3 +24,10 @@ export PLACE_DENSITY = 0.64
 # flags, so they are repeated here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none
+
+# Global routing
+# Skip the repairs after global routing: their incremental reroute did not
+# converge twice beside the corridors (small Metal3 overflows in the lanes),
+# and the detailed router clears such overflow. Timing left after routing is
+# closed by the ECO stage.
+export SKIP_INCREMENTAL_REPAIR = 1
