@@ -5,6 +5,16 @@ set ::clock_tree_built 1
 log_cmd read_sdc $::env(TKL_FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper
-detailed_placement
+
+# Legalize with a level's own reach where it sets one, since the hold buffers
+# at the top's SRAM inputs crowd the logic column
+set legalize {}
+if {[info exists ::env(TKL_LEGALIZE_ARGS)]} {
+  set legalize $::env(TKL_LEGALIZE_ARGS)
+}
+if {[catch {detailed_placement {*}$legalize} message]} {
+  write_db $::env(RESULTS_DIR)/4_1_post_cts_error.odb
+  error $message
+}
 check_placement -verbose
 global_connect

@@ -34,6 +34,7 @@ export TKL_ROW_HALO = 2.4 3.78
 # leave a few cells over a tile, farther than the default reach from a row.
 export PLACE_DENSITY = 0.60
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 300}
+export TKL_LEGALIZE_ARGS = $(DETAIL_PLACEMENT_ARGS)
 
 # Global routing
 # Set the layers, then add the diodes at the tile edges
@@ -46,3 +47,4 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_top.tcl
 # repeated here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -obstruction_aware
+export PRE_CTS_TCL = $(FLOW_DIR)/release_blockages.tcl
