@@ -24,14 +24,14 @@ placed databases of the frozen RTL with the scan chains stitched.
 Level               Cell area (um2)   Rule                 Die (um)          Utilization
 ==================  ================  ===================  ================  ============
 ``tkl_tile``        440,930           58% of the core      783.36 x 990.36   58.0%
-``tkl_top``         308,837           52% of the core      1050.24 x         51.9%
-                                      less tiles and       4059.72
+``tkl_top``         308,837           52% of the core      1046.40 x         51.9%
+                                      less tiles and       4074.84
                                       SRAMs
 ==================  ================  ===================  ================  ============
 
 The top's figure lies a little under 52% because the core width is rounded
-up to whole sites. The die areas are 0.776 mm2 for the tile and 4.263 mm2 for
-the macro. End strips of two rows (7.56 um) above the first tile and below
+up to whole sites. The die areas are 0.776 mm2 for the tile and 4.264 mm2 for
+the macro. End strips of four rows (15.12 um) above the first tile and below
 the last, and a middle channel of 37.8 um where the clock enters, hold the
 clock tree's buffers, which could not be legalized over a tile. Soft
 blockages keep the placer's cells out of them.

@@ -26,7 +26,7 @@ item.
 The RTL is frozen as it stands at commit b851c88. A later RTL change needs a
 reason from a report, a review case or a failing test. The outline at freeze,
 from the measured cell areas, is 783.36 x 990.36 um for the tile (58.0%) and
-1050.24 x 4059.72 um for the macro (51.9% of the core less tiles and SRAMs),
+1046.40 x 4074.84 um for the macro (51.9% of the core less tiles and SRAMs),
 as `runs/rtl_freeze.rst` records.
 
 ## Targets
