@@ -54,6 +54,11 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 952 "antennas: $added diodes added at the tile edges"
 
-detailed_placement
+# Legalize with the level's own reach, since the feeder strip is full beside the tiles' west pins
+set legalize {}
+if {[info exists ::env(TKL_LEGALIZE_ARGS)]} {
+  set legalize $::env(TKL_LEGALIZE_ARGS)
+}
+detailed_placement {*}$legalize
 check_placement -verbose
 global_connect
