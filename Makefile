@@ -10,7 +10,8 @@ RTL_DIR ?= rtl
 PLATFORM := ihp-sg13g2
 
 # ORFS runs, one work folder per level under build/
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR)
+# The flow runs its stages in order, so its make takes one job even under make -j
+ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR)
 TILE_ORFS = $(ORFS) DESIGN_CONFIG=flow/tkl_tile/config.mk
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=flow/tkl_top/config.mk
 

@@ -30,6 +30,10 @@ r14    8b2545a     top, groute    12       --          --          --           
 r15    46a1ef5     top, groute    12       --          --          --           33,751 (3)   --     1071 x 4022 um
 r16    83eb303     tile, route    12       -0.033      --          --           0            0      783 x 990 um, 67%
 r17    21ae39c     tile, groute   12       +0.299      0.000       +0.062       0            --     783 x 990 um
+r18    b851c88     tile, place    12       +0.080      0.000       +0.033       --           --     783 x 990 um, 58.0%
+r19    b851c88     top, place     12       +0.239      0.000       -0.711       24,386 (3)   --     1050 x 4060 um, 51.9%
+r20    b851c88     tile, groute   12       -0.027      -0.051      +0.077       0            --     783 x 990 um, 67%
+r21    b851c88     top, cts       12       -17.725     -1646.7     -0.130       not run      --     1046 x 4075 um
 =====  ==========  =============  =======  ==========  ==========  ===========  ===========  =====  ===============
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -44,4 +48,5 @@ from the held address.
 Records: first_synthesis.rst (r01, r02 and the lane count), tile_place.rst
 (r01, r02, r08), top_place.rst (r03 to r06, r08t, r09), power_estimate.rst
 (r07, r10, r11), mutants.rst (mutants and coverage), top_arrangement.rst
-(r12 to r15), tile_route.rst (r16, r17).
+(r12 to r15), tile_route.rst (r16, r17), rtl_freeze.rst, first_pass.rst
+(r18 to r21).

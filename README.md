@@ -9,16 +9,18 @@ orders the tracklets by position and sends them east within a fixed latency of
 level-1 accept. The core clock is 133 MHz, and an APB slave on its own 25 MHz
 clock configures it. `LANES` is 12, so the macro serves 48 pads.
 
-![Placement of tkl_top, run r09](runs/tkl_top_place.png)
+![Placement of tkl_top, run r19](runs/tkl_top_place.png)
 
-The picture shows the placed top (run r09): the west feeder strip, the four
-tiles, the SRAM column and the east logic column. The tile's own placement is
-in `runs/tkl_tile_place.png`.
+The picture shows the placed top (run r19): the west feeder strip, the four
+tiles, the logic column against their east edges and the SRAM column on the
+east edge. The tile's own placement is in `runs/tkl_tile_place.png`.
 
-**Status: not signed off.** Both levels are synthesized at full size and
-placed on their floorplans, and placed setup timing is within 5% of the period
-at both levels. The top does not route yet (global-route overflow), and no
-level has a clock tree, routing or GDS. `signoff/pending` lists every open
+**Status: not signed off.** The RTL is frozen, and the scan chains are
+stitched at both levels. The tile has been through its clock tree and
+global routing without overflow, and its detailed routing had not ended when
+this state landed. The top places and routes globally only with some
+overflow left, and its clock tree crowds the logic column (run r21). No level
+has a GDS or a whole sign-off run yet. `signoff/pending` lists every open
 item.
 
 ## RTL freeze
@@ -35,21 +37,25 @@ as `runs/rtl_freeze.rst` records.
 |---|---|---|---|
 | Latency, bin 29 to first word | at most 40 cycles, identical for every event | 36 cycles, spread 0 | bench `workload`, d10d764 |
 | Sample interval without stall | 13 cycles | 13 cycles | bench `workload`, d10d764 |
-| Bench runs | all pass | 12 of 12 on RTL, both levels | `signoff --only bench`, e039b90 |
+| Bench runs | all pass | 12 of 12 on RTL, both levels | `signoff --only bench`, e778bb7 |
 | Coverage, mutants (top) | 90% lines and branches; 85% and 70% of mutants | 99.7% and 99.7%; 96.7% and 100% of mutants | `signoff --only coverage,mutants`, e778bb7 |
 | Coverage, mutants (tile) | 90% lines and branches; 85% and 70% of mutants | 99.5% and 99.7%; 83.3% (missed) and 85% of mutants | `signoff --only coverage,mutants`, e778bb7 |
 | Cells a tile | about 17,000 | 29,373 logic cells | r11, f7d016a |
 | Cells of the top's own | about 14,000 | 12,111 logic cells | r11, f7d016a |
 | Cells in all | about 82,000 | about 129,600 logic cells | r11, f7d016a |
-| Tile utilization | 58% | 58.0% | r08, af0d081 |
-| Top utilization (own cells over core less tiles and SRAMs) | 52% | 52.0% by the outline | r09, e039b90 |
-| Tile setup slack at placement, slow corner | within 5% of 7.5 ns | +0.159 ns | r08, af0d081 |
-| Top setup slack at placement, slow corner | within 5% of 7.5 ns | +0.115 ns | r09, e039b90 |
-| Top global-route overflow | none | 225,197 (Metal4 at 224%) | r05, 70e1b74 |
+| Tile utilization | 58% | 58.0% | r18, b851c88 |
+| Top utilization (own cells over core less tiles and SRAMs) | 52% | 51.9% by the outline | r19, b851c88 |
+| Tile setup slack at placement, slow corner | within 5% of 7.5 ns | +0.080 ns | r18, b851c88 |
+| Tile setup and hold at global route, slow corner | met | -0.027 ns and +0.077 ns (placement parasitics) | r20, b851c88 |
+| Top setup slack at placement, slow corner | within 5% of 7.5 ns | +0.239 ns | r19, b851c88 |
+| Top setup after the clock tree, slow corner | met | -17.7 ns after a legalization that moved cells up to 972 um | r21, b851c88 |
+| Top global-route overflow | none | 24,386 after 3 of the flow's 30 iterations (placed top) | r19, b851c88 |
+| Tile global-route overflow | none | 0 | r20, b851c88 |
 | Idle power | at most 15% of full load | 7.9% (estimate) | r11, f7d016a |
 | 25% occupancy power | at most 45% of full load | 76.1% (estimate, missed) | r11, f7d016a |
 | Flip-flops behind clock gates | at least 90% | 99.4% | r11, f7d016a |
 | Static IR drop | 1.5% tile, 1.5% top | not measured | |
+| Tile detailed routing | no violation | not finished at landing | r20, b851c88 |
 | Sign-off | SIGNOFF PASS at both levels | not run whole | |
 
 Power figures rest on the typical corner and on synthesized netlists without
@@ -105,8 +111,17 @@ can be rebuilt from the committed files.
 
 ## Open
 
-The arrangement of the top must be revised before RTL freeze, since its
-north-south wires overflow Metal4. The 25% occupancy power is above its limit.
-The cell counts are well above the estimates at every accepted lane count.
-Scan chains are not stitched, and the scan shift simulation, the four-state
-simulation, flat timing and IR drop have not been written or run.
+- The top's logic column is too crowded for the tree's hold buffers and the
+  repairs, so the legalizer scatters cells (r21). The arrangement or the
+  utilization rule's free area has to give the column room; see
+  `runs/first_pass.rst`.
+- The tile's detailed routing stalled at about 24 violations after eleven
+  iterations beside its Metal4 corridors.
+- No GDS, whole sign-off run, flat timing, clock figures or IR drop exist for
+  either level yet. The scan shift and four-state simulations pass on the
+  placed and synthesized netlists only.
+- The 25% occupancy power is 76.1% of full load against 45% (estimate). The
+  occupancy load keeps eight tracklets an event, so the fit blocks and the raw
+  path, about 54% of full load, do not scale with it.
+- The cell counts are well above the estimates at every accepted lane count.
+- The tile misses its mutant bar over all modules by one mutant (83.3%).
