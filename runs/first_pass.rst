@@ -91,3 +91,20 @@ free area although the top's logic cannot use them. The figures to decide it
 are the top's cell area after the tree (its placement area plus the hold
 buffers) against the column's area, and the hold buffers that delay cells in
 place of buffers would save at the SRAM inputs.
+
+r20: the tile's detailed routing
+--------------------------------
+
+The tile's global route (Metal2 at 0.35, no repairs after it) had no
+overflow, and detailed routing started at 01:12 on 8 threads. Its violation
+count after each pass:
+
+::
+
+    13534 7522 6905 799 289 219 207 200 152 104 97 33 33 24 24 24 13 13 13 13 13 ...
+
+It stayed at 13 from the seventeenth pass on, and had not ended when this
+state landed (about 1 h 40 min in). Routing beside the corridors needs more of
+Metal2 than the tile had at 0.65, and the passes that remain are slow. The
+tile's GDS, final netlist, SPEF and the views from the routed tile follow
+from this run or a repeat of it.

@@ -55,7 +55,7 @@ as `runs/rtl_freeze.rst` records.
 | 25% occupancy power | at most 45% of full load | 76.1% (estimate, missed) | r11, f7d016a |
 | Flip-flops behind clock gates | at least 90% | 99.4% | r11, f7d016a |
 | Static IR drop | 1.5% tile, 1.5% top | not measured | |
-| Tile detailed routing | no violation | not finished at landing | r20, b851c88 |
+| Tile detailed routing | no violation | 13 violations after 26 passes, not finished at landing | r20, b851c88 |
 | Sign-off | SIGNOFF PASS at both levels | not run whole | |
 
 Power figures rest on the typical corner and on synthesized netlists without
@@ -115,8 +115,8 @@ can be rebuilt from the committed files.
   repairs, so the legalizer scatters cells (r21). The arrangement or the
   utilization rule's free area has to give the column room; see
   `runs/first_pass.rst`.
-- The tile's detailed routing stalled at about 24 violations after eleven
-  iterations beside its Metal4 corridors.
+- The tile's detailed routing stood at 13 violations after 26 passes beside
+  its Metal4 corridors and had not ended at landing (r20).
 - No GDS, whole sign-off run, flat timing, clock figures or IR drop exist for
   either level yet. The scan shift and four-state simulations pass on the
   placed and synthesized netlists only.
