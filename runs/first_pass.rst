@@ -108,3 +108,18 @@ state landed (about 1 h 40 min in). Routing beside the corridors needs more of
 Metal2 than the tile had at 0.65, and the passes that remain are slow. The
 tile's GDS, final netlist, SPEF and the views from the routed tile follow
 from this run or a repeat of it.
+
+Where the top's cells stand after the tree (r21, ``4_cts``, counted by cell
+centre, fill excluded):
+
+==========================  ==========  ==============  ==========================
+Region                      Cells       Area (um2)      Share of its rows
+==========================  ==========  ==============  ==========================
+logic column                12,216      255,743         81% of 315,648 um2
+feeder strip                6,821       127,142         about 84%
+elsewhere (channels, ends)  2,091       25,471          --
+of which hold and delay     3,014       39,547          --
+==========================  ==========  ==============  ==========================
+
+At 52% of the free area as the rule counts it, the two strips that hold the
+top's logic stand above 80% once the tree and the hold repair are in.
