@@ -103,11 +103,25 @@ count after each pass:
 
     13534 7522 6905 799 289 219 207 200 152 104 97 33 33 24 24 24 13 13 13 13 13 ...
 
-It stayed at 13 from the seventeenth pass on, and had not ended when this
-state landed (about 1 h 40 min in). Routing beside the corridors needs more of
-Metal2 than the tile had at 0.65, and the passes that remain are slow. The
-tile's GDS, final netlist, SPEF and the views from the routed tile follow
-from this run or a repeat of it.
+It stayed at 13 for ten passes and then ended with no violation after
+1 h 49 min, with no antenna violation after one repair. The final stage wrote
+the GDS, netlist and SPEF in 2 minutes, and the views were written from the
+routed tile (insertion delay 3.31 ns at the slow corner).
+
+The routed tile then missed setup badly, although it read -0.027 ns at
+global route. The flow's own final report and sign-off agree:
+
+::
+
+    fail setup/func/slow_1p08V_125C: -7.5148 ns (at least 0), bin[0]$_DFF_PN0_/Q
+      to _66735_/GATE; 148 of 5654 endpoints miss, by 101.4 ns in all
+    fail setup/func/typ_1p20V_25C: -1.039 ns (at least 0), ...; 3 of 5654 endpoints miss
+
+On the worst path two-load nets carry 0.13 pF with the extracted
+parasitics. The detailed routes beside the corridors are the likely cause,
+but it is not yet diagnosed, and the next tile run needs it first: the
+routed lengths of these nets against their global routes, and whether the
+corridors or the crowded Metal2 force the detours.
 
 Where the top's cells stand after the tree (r21, ``4_cts``, counted by cell
 centre, fill excluded):

@@ -32,7 +32,7 @@ r16    83eb303     tile, route    12       -0.033      --          --           
 r17    21ae39c     tile, groute   12       +0.299      0.000       +0.062       0            --     783 x 990 um
 r18    b851c88     tile, place    12       +0.080      0.000       +0.033       --           --     783 x 990 um, 58.0%
 r19    b851c88     top, place     12       +0.239      0.000       -0.711       24,386 (3)   --     1050 x 4060 um, 51.9%
-r20    b851c88     tile, groute   12       -0.027      -0.051      +0.077       0            --     783 x 990 um, 67%
+r20    b851c88     tile, GDS      12       -7.515      -101.4      +0.025       0            0 (router)  783 x 990 um, 67%
 r21    b851c88     top, cts       12       -17.725     -1646.7     -0.130       not run      --     1046 x 4075 um
 =====  ==========  =============  =======  ==========  ==========  ===========  ===========  =====  ===============
 

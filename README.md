@@ -16,12 +16,11 @@ tiles, the logic column against their east edges and the SRAM column on the
 east edge. The tile's own placement is in `runs/tkl_tile_place.png`.
 
 **Status: not signed off.** The RTL is frozen, and the scan chains are
-stitched at both levels. The tile has been through its clock tree and
-global routing without overflow, and its detailed routing had not ended when
-this state landed. The top places and routes globally only with some
-overflow left, and its clock tree crowds the logic column (run r21). No level
-has a GDS or a whole sign-off run yet. `signoff/pending` lists every open
-item.
+stitched at both levels. The tile is routed to GDS with no routing violation
+and passes LVS, antennas, the grid, IR drop, equivalence and the gate-level
+runs in its sign-off run, but misses setup by 7.5 ns (run r20). The top's
+clock tree crowds its logic column (run r21), so the top has no routing or
+GDS yet. `signoff/pending` lists every open item.
 
 ## RTL freeze
 
@@ -55,7 +54,9 @@ as `runs/rtl_freeze.rst` records.
 | 25% occupancy power | at most 45% of full load | 76.1% (estimate, missed) | r11, f7d016a |
 | Flip-flops behind clock gates | at least 90% | 99.4% | r11, f7d016a |
 | Static IR drop | 1.5% tile, 1.5% top | not measured | |
-| Tile detailed routing | no violation | 13 violations after 26 passes, not finished at landing | r20, b851c88 |
+| Tile detailed routing | no violation | 0 violations, 0 antenna violations | r20, b851c88 |
+| Tile setup, routed, slow corner | met | -7.515 ns, 148 endpoints (sign-off) | r20, b851c88 |
+| Tile LVS, antennas, grid, IR drop, equivalence, gate-level runs | pass | pass (sign-off of the routed tile) | r20, b851c88 |
 | Sign-off | SIGNOFF PASS at both levels | not run whole | |
 
 Power figures rest on the typical corner and on synthesized netlists without
@@ -115,10 +116,11 @@ can be rebuilt from the committed files.
   repairs, so the legalizer scatters cells (r21). The arrangement or the
   utilization rule's free area has to give the column room; see
   `runs/first_pass.rst`.
-- The tile's detailed routing stood at 13 violations after 26 passes beside
-  its Metal4 corridors and had not ended at landing (r20).
-- No GDS, whole sign-off run, flat timing, clock figures or IR drop exist for
-  either level yet. The scan shift and four-state simulations pass on the
+- The routed tile misses setup by 7.5 ns at the slow corner (148 endpoints),
+  though it read -0.027 ns at global route (r20). The long routes beside the
+  corridors are the likely cause, not yet diagnosed.
+- The top has no GDS or whole sign-off run, so flat timing and the clock
+  figures have not run on final data. The scan shift and four-state simulations pass on the
   placed and synthesized netlists only.
 - The 25% occupancy power is 76.1% of full load against 45% (estimate). The
   occupancy load keeps eight tracklets an event, so the fit blocks and the raw
