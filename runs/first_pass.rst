@@ -137,3 +137,14 @@ of which hold and delay     3,014       39,547          --
 
 At 52% of the free area as the rule counts it, the two strips that hold the
 top's logic stand above 80% once the tree and the hold repair are in.
+
+The tile's whole sign-off run (``signoff run signoff/tkl_tile.toml``, 8
+threads, 24 minutes, most of it DRC) ended in SIGNOFF FAIL. DRC, LVS,
+routing, antennas, the grid, IR drop, equivalence, the RTL and gate-level
+runs, crossings and every constraint check passed. It failed on setup as
+above, on the port skew (0.326 ns against 0.3 at u_config.read_pending), on
+28 constant outputs and 21 unread inputs not yet listed under ``[[allow]]``,
+on unbuffered ``scan_out`` ports, and on the record, which needs a run with
+``--record``. Its figures: 36,482 synthesized cells, 505,800 um2 of cells,
+1.38 m of wire, 9.42 mW, hold slack +0.025 ns. The mutant bar stays one short,
+as before.

@@ -17,8 +17,8 @@ east edge. The tile's own placement is in `runs/tkl_tile_place.png`.
 
 **Status: not signed off.** The RTL is frozen, and the scan chains are
 stitched at both levels. The tile is routed to GDS with no routing violation
-and passes LVS, antennas, the grid, IR drop, equivalence and the gate-level
-runs in its sign-off run, but misses setup by 7.5 ns (run r20). The top's
+and passes DRC, LVS, antennas, the grid, IR drop, equivalence and the
+gate-level runs in its sign-off run, but misses setup by 7.5 ns (run r20). The top's
 clock tree crowds its logic column (run r21), so the top has no routing or
 GDS yet. `signoff/pending` lists every open item.
 
@@ -56,7 +56,7 @@ as `runs/rtl_freeze.rst` records.
 | Static IR drop | 1.5% tile, 1.5% top | not measured | |
 | Tile detailed routing | no violation | 0 violations, 0 antenna violations | r20, b851c88 |
 | Tile setup, routed, slow corner | met | -7.515 ns, 148 endpoints (sign-off) | r20, b851c88 |
-| Tile LVS, antennas, grid, IR drop, equivalence, gate-level runs | pass | pass (sign-off of the routed tile) | r20, b851c88 |
+| Tile DRC, LVS, antennas, grid, IR drop, equivalence, gate-level runs | pass | pass (sign-off of the routed tile, SIGNOFF FAIL on setup, port skew and listings) | r20, b851c88 |
 | Sign-off | SIGNOFF PASS at both levels | not run whole | |
 
 Power figures rest on the typical corner and on synthesized netlists without
