@@ -158,6 +158,7 @@ proc scan_new_net {block name} {
 set block [ord::get_db_block]
 set units [$block getDefUnits]
 set design [$block getName]
+set scan_out_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 
 # Scan ports
 set inputs [scan_ports $block scan_in]
@@ -505,7 +506,21 @@ foreach chain $all_ids {
     set last_y $next_y
     incr position
   }
+  # A buffer at each scan output, placed at the port, so that the port is
+  # driven by a buffer and not by the last flop, which also drives its
+  # functional loads (sign-off's electrical check wants one at every port
+  # that switches)
   set out [dict get $outputs $chain]
+  set buffer [odb::dbInst_create $block $scan_out_buffer "scan_out_buf\[$chain\]"]
+  if {$buffer eq "NULL"} {
+    utl::error FLW 957 "scan_stitch: could not create the buffer of scan_out\[$chain\]"
+  }
+  lassign $exit_pin($chain) x y
+  $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [scan_new_net $block "scan_out_net\[$chain\]"]
+  [$buffer findITerm X] connect $net
   $out connect $net
   lassign $exit_pin($chain) x y
   set added [expr {$added + abs($x - $last_x) + abs($y - $last_y)}]

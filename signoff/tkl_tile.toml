@@ -53,3 +53,35 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Constant outputs and unread inputs of the frozen RTL
+# The registers that a tile holds have no field above bit 12, and bits 1:0 of
+# an address are ignored (Tracklet processor interface, Registers), so the
+# upper read bits are zero and the upper write bits and the byte offset are
+# not read.
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[13]", "cfg_rdata[14]", "cfg_rdata[15]", "cfg_rdata[16]", "cfg_rdata[17]",
+         "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]",
+         "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]",
+         "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "no register that a tile holds has a field above bit 12, and bits not listed read as zero"
+
+# In the tracklet word (Tracklet processor interface, East edge) bit 31, the
+# type, is 0 and bits 23:21 are reserved as 0; bit 26, the unit, is 0 in word
+# 0, which fit unit 0 always sends.
+[[allow]]
+what = "constant_output"
+names = ["tile_trk_data[21]", "tile_trk_data[22]", "tile_trk_data[23]", "tile_trk_data[26]",
+         "tile_trk_data[31]", "tile_trk_data[53]", "tile_trk_data[54]", "tile_trk_data[55]",
+         "tile_trk_data[63]"]
+reason = "type bit and reserved bits of the tracklet word are 0, and word 0 always comes from fit unit 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]",
+         "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]",
+         "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]",
+         "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]",
+         "cfg_wdata[31]"]
+reason = "bits 1:0 of an address are ignored, and no register that a tile holds has a field above bit 12"

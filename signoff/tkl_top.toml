@@ -76,3 +76,12 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 3.0]
 load_ff = 20
+
+# Constant read bits
+# No register has a field in bits 31, 29, 27, 25 or 24 except ID, whose value
+# 0x544B in bits 31:16 has zeros there (Tracklet processor interface,
+# Registers), so these read data bits are always 0.
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[24]", "apb_prdata[25]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "bits that are zero in the ID register's constant and that no other register uses"
