@@ -52,6 +52,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 # Clock tree and repair
 # Keep each leaf within the kit's fanout limit of 8, and repair timing in the
 # hook after the tree so that port budgets count from the built clock.
+# Clock tree buffers
+# Left to itself the tree builder used sg13g2_buf_16 for every buffer: 1,259
+# of them in a routed tile (57,000 um2, 11% of its cell area) and 1,498 at the
+# top after its tree, where they crowded the logic column. A leaf drives at
+# most eight sinks, which sg13g2_buf_8 serves at half the area; the root keeps
+# the strongest buffer.
+export TKL_CTS_BUFFERS = -root_buf sg13g2_buf_16 -buf_list sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.08

@@ -23,7 +23,7 @@ export PLACE_DENSITY = 0.64
 # minutes relaxing the rule net by net. CTS_ARGS replaces the flow's own
 # flags, so they are repeated here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
-  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) $(TKL_CTS_BUFFERS) -apply_ndr none
 
 # Global routing
 # Skip the repairs after global routing: their incremental reroute did not
