@@ -1,5 +1,10 @@
 # Timing repair after the clock tree
 
+# Hang the SRAMs on the register tree where the top took them off
+if {[llength [info procs tkl_sram_clocks_attach]] > 0} {
+  tkl_sram_clocks_attach
+}
+
 # Reread the constraints so that port budgets count from the built tree
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(TKL_FLOW_SDC)

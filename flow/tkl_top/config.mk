@@ -30,11 +30,21 @@ export MAX_ROUTING_LAYER = Metal5
 export TKL_ROW_HALO = 2.4 3.78
 
 # Placement
+export PLACE_DENSITY = 0.60
+# Without routability mode: in it the placer raised its target density to
+# 0.87 after inflating cells (r23), and packed the logic column's ends, beside
+# the raw SRAMs and the northern merge, to 92-96% before the tree while its
+# middle stood near 50%. After the tree and hold repair those ends passed 100%
+# and legalization failed (DPL-0036, r24 to r26).
+export GPL_ROUTABILITY_DRIVEN = 0
 # Let legalization reach past a tile's half width, since global placement can
 # leave a few cells over a tile, farther than the default reach from a row.
-export PLACE_DENSITY = 0.60
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 300}
-export TKL_LEGALIZE_ARGS = $(DETAIL_PLACEMENT_ARGS)
+# After the tree and its repairs the reach stays within the logic column and
+# its neighbours: 2000 um there scattered cells up to 972 um and cost 25% of
+# wire (r21), while 400 by 100 um left two flops beside the raw SRAMs without
+# a place (r27), so the reach runs along the column.
+export TKL_LEGALIZE_ARGS ?= -max_displacement {300 250}
 
 # Global routing
 # Set the layers, then add the diodes at the tile edges
@@ -46,5 +56,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_top.tcl
 # stops with DPL-0036. CTS_ARGS replaces the flow's own flags, so they are
 # repeated here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
-  -sink_clustering_size $(CTS_CLUSTER_SIZE) -obstruction_aware
-export PRE_CTS_TCL = $(FLOW_DIR)/release_blockages.tcl
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) $(TKL_CTS_BUFFERS) -obstruction_aware
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts_top.tcl
+
+# The tree builder gives its delay buffers the root buffer's type. The top's
+# registers wait for the tiles' insertion delay through about 400 of them,
+# which as sg13g2_buf_16 took 18,000 um2 of the logic column (r23), so the
+# top's root is an sg13g2_buf_8 as well.
+export TKL_CTS_BUFFERS = -root_buf sg13g2_buf_8 -buf_list sg13g2_buf_8
