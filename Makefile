@@ -22,7 +22,7 @@ TILE_VIEWS = build/tkl_tile/views
 .PHONY: help
 help:
 	@echo "Flow:      synth-tile place-tile abstract-tile synth-top place-top"
-	@echo "           route-tile final-tile route-top final-top"
+	@echo "           route-tile final-tile route-top final-top eco-tile eco-top"
 	@echo "Reports:   timing-tile timing-top congestion-tile congestion-top (REPORT_STAGE=3_place)"
 	@echo "Checks:    early ci-flow check-floorplan scan-shift four-state flat-timing clock-figures power"
 	@echo "Outline:   outline-report outline-measure"
@@ -76,6 +76,18 @@ route-tile: build/tkl_tile/outline.mk
 final-tile: build/tkl_tile/outline.mk
 	$(TILE_ORFS) finish
 
+# One timing ECO round on the routed tile (flow/eco.tcl), then the final stage
+# again from its result. Its detailed routing did not converge on r22 (1,838
+# violations after seven passes, r30), so 'make layout' does not run it.
+.PHONY: eco-tile eco-top
+# The ECO times the routed level with sign-off's own extraction, which its
+# parasitics check writes (the check's verdict is not the ECO's concern: a
+# missing file stops the ECO)
+eco-tile: build/tkl_tile/outline.mk
+	-signoff run signoff/tkl_tile.toml --only parasitics -j $(NUM_CORES) --out build/signoff/tkl_tile.par
+	$(TILE_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco TKL_ECO_SPEF_DIR=build/signoff/tkl_tile.par/parasitics
+	$(TILE_ORFS) finish
+
 # ---------------------------------------------------------------------------
 # Top
 
@@ -96,6 +108,19 @@ route-top: build/tkl_top/outline.mk
 	$(TOP_ORFS) route
 
 final-top: build/tkl_top/outline.mk
+	$(TOP_ORFS) finish
+
+# Port buffer and net names from before the stitcher's fix, on a routed tile
+# (flow/eco_names.tcl; nothing to do on a tile stitched since), then the final
+# stage again
+.PHONY: names-tile
+names-tile: build/tkl_tile/outline.mk
+	$(TILE_ORFS) run RUN_SCRIPT=flow/eco_names.tcl RUN_LOG_NAME_STEM=eco_names
+	$(TILE_ORFS) finish
+
+eco-top: build/tkl_top/outline.mk
+	-signoff run signoff/tkl_top.toml --only parasitics -j $(NUM_CORES) --out build/signoff/tkl_top.par
+	$(TOP_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco TKL_ECO_SPEF_DIR=build/signoff/tkl_top.par/parasitics
 	$(TOP_ORFS) finish
 
 # ---------------------------------------------------------------------------

@@ -1,5 +1,9 @@
 # Timing repair after the clock tree
 
+# Clock buffers over the fanout limit
+source [file join [file dirname [info script]] clock_fanout.tcl]
+tkl_split_clock_fanout 8
+
 # Hang the SRAMs on the register tree where the top took them off
 if {[llength [info procs tkl_sram_clocks_attach]] > 0} {
   tkl_sram_clocks_attach

@@ -147,6 +147,8 @@ proc scan_release_port {bterm} {
   return $removed
 }
 
+# New names carry no bracket: an unescaped bracket reads as a bus bit in the
+# SPEF, and sign-off then found such nets without parasitics (r22)
 proc scan_new_net {block name} {
   set net [odb::dbNet_create $block $name]
   if {$net eq "NULL"} {
@@ -158,7 +160,7 @@ proc scan_new_net {block name} {
 set block [ord::get_db_block]
 set units [$block getDefUnits]
 set design [$block getName]
-set scan_out_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set scan_port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 
 # Scan ports
 set inputs [scan_ports $block scan_in]
@@ -466,8 +468,23 @@ foreach chain $all_ids {
   set bterm [dict get $inputs $chain]
   set net [$bterm getNet]
   if {$net eq "NULL"} {
-    set net [scan_new_net $block "scan_in_net\[$chain\]"]
+    set net [scan_new_net $block "scan_in_net_$chain"]
     $bterm connect $net
+  }
+  # A buffer at a scan input whose chain starts at a block's chain: the flow
+  # buffers ports that reach cells, but at the top such a port drove a tile
+  # far away through 0.7 pF of wire alone (r28)
+  if {[lindex [dict get $members $chain] 0 0] ne "flop"} {
+    set buffer [odb::dbInst_create $block $scan_port_buffer "scan_in_buf_$chain"]
+    if {$buffer eq "NULL"} {
+      utl::error FLW 958 "scan_stitch: could not create the buffer of scan_in\[$chain\]"
+    }
+    lassign $entry_pin($chain) x y
+    $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [scan_new_net $block "scan_in_buffered_$chain"]
+    [$buffer findITerm X] connect $net
   }
   lassign $entry_pin($chain) last_x last_y
   set position 0
@@ -511,7 +528,7 @@ foreach chain $all_ids {
   # functional loads (sign-off's electrical check wants one at every port
   # that switches)
   set out [dict get $outputs $chain]
-  set buffer [odb::dbInst_create $block $scan_out_buffer "scan_out_buf\[$chain\]"]
+  set buffer [odb::dbInst_create $block $scan_port_buffer "scan_out_buf_$chain"]
   if {$buffer eq "NULL"} {
     utl::error FLW 957 "scan_stitch: could not create the buffer of scan_out\[$chain\]"
   }
@@ -519,7 +536,7 @@ foreach chain $all_ids {
   $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
-  set net [scan_new_net $block "scan_out_net\[$chain\]"]
+  set net [scan_new_net $block "scan_out_net_$chain"]
   [$buffer findITerm X] connect $net
   $out connect $net
   lassign $exit_pin($chain) x y

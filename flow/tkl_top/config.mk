@@ -49,6 +49,15 @@ export TKL_LEGALIZE_ARGS ?= -max_displacement {300 250}
 # Global routing
 # Set the layers, then add the diodes at the tile edges
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_top.tcl
+# With the wider logic column the overflow fell from 447 after 5 rounds to 6
+# after 30 (r32), and to 177 after 50 on the next placement (r33), all in the
+# cells that straddle the tiles' east and west edges, where a tile leaves only
+# Metal5 and the pins' own Metal3. The detailed router, which sees the real
+# shapes there, takes that remainder: the flow goes on with it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The repairs after global routing are left to the ECO on the routed top, as
+# in the tile: their incremental reroute took longer than the routing itself.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Clock tree
 # Keep the tree's buffers off the tiles and SRAMs: a buffer at the middle of a

@@ -1,0 +1,123 @@
+Second pass: tile closure and a routable top
+============================================
+
+This record follows the first pass (first_pass.rst) from the same frozen RTL
+(commit b851c88). Each run below names what it changed; figures are from the
+flow's logs, the project's reports (``make timing-tile``/``timing-top``,
+mode func, slow corner for setup and fast for hold) or sign-off's own lines.
+
+The tile's slack after routing (r20 diagnosed)
+----------------------------------------------
+
+r20 read -0.027 ns at global route and -7.515 ns after routing. Reading the
+routed wires of the worst path (``bin[0]`` to the gate enable ``_66735_``):
+two- and three-pin nets whose pins lie 110 to 120 um apart were routed over
+445 to 695 um, mostly on Metal4, around the Metal4 corridor at x = 126-166 um.
+Of 32,755 signal nets, 103 took over 200 um more than their half-perimeter,
+41 of them in one 100 um square (x 100-200, y 900-1000) where cells stood at
+90-107% of the rows after the tree and repairs. The router's last 13
+violations sat there for ten passes and its rip-up made the detours.
+
+Two causes fed that density:
+
+- The tree builder used sg13g2_buf_16 for every buffer: 978 tree buffers and
+  281 delay buffers (57,000 um2, 11% of the tile's cells), 22 of them in that
+  square's column.
+- Gate enables are captured by clock gates that the tree clocks 1.2 ns before
+  the registers that launch them (2.55 against 3.76 ns at the slow corner),
+  so those paths have a period less 1.2 ns in which to cross the tile.
+
+r22: the tile with sg13g2_buf_8 trees
+-------------------------------------
+
+Placement again from global placement (with a buffer at each scan output, see
+below), the tree from sg13g2_buf_8 with an sg13g2_buf_16 root. 290 delay
+buffers, repair after the tree at +0.014 ns with 199 hold buffers (405 in
+r20), no global-route overflow, -0.031 ns in mode func at global route.
+Detailed routing ended with no violation in 46 minutes on 8 threads (1 h 49
+min in r20), and antennas were repaired in one round.
+
+After routing the flow's own report read -3.331 ns (TNS -41.5 ns), hold
++0.035 ns, on the same path: ``bin[0]`` to ``_66735_/GATE`` with the gate
+clocked 1.2 ns early and 0.09-0.14 pF on single-strength gates.
+
+Sign-off's parasitics check on r22 found 8 of 34,181 nets without
+parasitics: the stitcher had named its new port buffers and nets with
+unescaped brackets (``scan_out_buf[0]``), which the SPEF reads as bus bits.
+The stitcher now names them without brackets, and the ECO renames the ones
+in r22's database.
+
+r30: timing ECO on the routed tile
+----------------------------------
+
+``make eco-tile`` (flow/eco.tcl): sign-off's extracted parasitics for each
+corner, setup repair by sizing with 0.2 ns of margin, hold repair, the other
+cells locked during legalization, and only the touched nets routed again.
+
+::
+
+    eco: before: worst setup -4.143 ns, worst hold 0.031 ns, setup TNS -85.844 ns
+    Resized 255 instances: 255 up
+    Inserted 78 hold buffers.
+    eco: after repair, estimated on changed nets: worst setup -0.404 ns, worst hold 0.080 ns, setup TNS -0.756 ns
+    eco: 80 cells added, 224 resized or moved, 718 nets to route again
+
+The top's tree (r23 to r28)
+---------------------------
+
+From the same placement each time, the top's tree step failed its
+legalization until four causes were removed (commit ff21a30):
+
+==========  ================================================  ==============  ==========================
+Run         Change                                            Hold buffers    Legalization after repair
+==========  ================================================  ==============  ==========================
+r23         sg13g2_buf_8 tree buffers, reach 400 x 100 um     1,700 and more  132 cells without a place
+r24         SRAM clock pins on the register tree              2,242           DPL-0036
+r25         a buffer of its own at each SRAM clock pin        2,072           50 cells without a place
+r26         SRAMs above the registers' clock gate; buf_8 root 1,389           49 cells without a place
+r27         placement without routability mode                926             2 flops without a place
+r28         reach along the column, 300 x 250 um              926             passed, 5.2 um mean
+==========  ================================================  ==============  ==========================
+
+In r23 to r26 the logic column's ends stood at 92-112% of their rows: the
+placer in routability mode had raised its target density to 0.87 and packed
+the cells beside the raw SRAMs and the northern merge, while the column's
+middle stood near 50%. Without that mode the column stood at 61-76% in every
+200 um band before the tree. The SRAMs had been clocked on the tiles' tree,
+up to 1.65 ns after the registers that drive them; each now hangs, through
+a buffer beside its pin, on the register tree above the clock gate of those
+registers. r28 read -0.483 ns of setup (a scan input that drove a tile
+through 0.7 pF alone) and +0.064 ns of hold after the tree.
+
+The top's global route at 52% (r28, r29, r31)
+---------------------------------------------
+
+Three attempts on the arrangement that the 52% rule gives (logic column 74.4
+um wide):
+
+==========  ==============================================  ===============================
+Run         Layer adjustments (Metal2, Metal3, above)        Congested cells, overflow
+==========  ==============================================  ===============================
+r28         0.65, 0.5, 0.15                                  9,778 cells after 15 rounds
+r29         0.35, 0.3, 0.1; scan input buffers; clock        3,971 cells, 8,845 after 15
+            buffers split to 8 loads
+r31         0.15, 0.15, 0.05; 50 rounds                      1,451 cells, 3,118 after 15
+==========  ==============================================  ===============================
+
+The overflow stood in the logic column and over the tiles' east edges, and
+in r28 it spilled into the SRAM column, where no vertical layer is free. The
+cause is demand: 15,277 of the top's nets lie wholly east of x = 760 um, and
+1,000 to 1,180 of them cross each east-west cut at mid-height, while the
+column's Metal2 and Metal4 and the nearest tile corridor offer about 350
+tracks. No adjustment closes a factor of three.
+
+r32: a logic column as wide as its buses
+----------------------------------------
+
+The plan sets the logic column's width by its north-south buses. At 240 um
+(flow/outline.py) the top is 1212.00 x 4074.84 um (16% more die area) and its
+utilization as the plan defines it falls to 24.4%, against 52%. From the same
+netlist the tree passed (1,888 hold buffers, 264.7 um largest displacement),
+and global routing fell from 447 overflow after 5 rounds to 6 after 30, on
+three nets at the tiles' east edges; the flow now gives it 50 rounds. The 52%
+figure stays open in signoff/pending with these three attempts.
