@@ -385,7 +385,11 @@ which the SRAMs leave free.
 North-south wires at the top run on Metal2 and Metal4. Beside the tiles only
 the feeder strip and the logic column carry them, which at 52% utilization
 leaves too few tracks (the first placement's global route overflowed Metal4
-at 194%). Each tile therefore keeps Metal4 corridors free of its own wires
+at 194%). The logic column is 240 um wide, as its buses need: at the 74 um
+that 52% gave, about 1,000 of the top's nets crossed each east-west cut east
+of the tiles against about 350 tracks, and three global routes with lighter
+layer reserves did not converge. The top's utilization as the plan defines
+it is then 24.4%. Each tile therefore keeps Metal4 corridors free of its own wires
 over its whole height: every gap between its Metal4 strap pairs in the
 eastern 60% of the tile, and the first and third gaps in the west for the
 configuration bus. There are 11 corridors of 39.6 um, and the tile's abstract

@@ -9,32 +9,45 @@ judged. Overflow is the global router's total overflow with the flow's layer
 adjustments, after the flow's 30 rip-up iterations or, where marked (3),
 after three, which is how arrangements were compared.
 
-=====  ==========  =============  =======  ==========  ==========  ===========  ===========  =====  ===============
-Run    Commit      Level, stage   LANES    WNS (ns)    TNS (ns)    Hold (ns)    Overflow     DRC    Area
-=====  ==========  =============  =======  ==========  ==========  ===========  ===========  =====  ===============
-r01    2423a87     tile, place    16       -0.817      -16.84      0.023        not run      --     836 x 990 um, 58%
-r02    70e1b74     tile, place    12       -0.038      -0.098      0.035        not run      --     783 x 990 um, 58%
-r03    70e1b74     top, place     12       -2.124      -203.4      -0.618       not run      --     1071 x 4022 um
-r04    70e1b74     top, groute    12       --          --          --           310,166      --     1071 x 4022 um
-r05    70e1b74     top, groute    12       --          --          --           225,197      --     1071 x 4022 um
-r06    d10d764     top, place     12       +0.044      0.000       -0.658       not run      --     1071 x 4022 um
-r07    70e1b74     power, synth   12       --          --          --           --           --     see power_estimate.rst
-r08    af0d081     tile, place    12       +0.159      0.000       0.077        not run      --     783 x 990 um, 58%
-r08t   af0d081     top, place     12       -1.169      -24.49      -0.612       not run      --     1071 x 4022 um
-r09    e039b90     top, place     12       +0.115      0.000       -0.640       not run      --     1071 x 4022 um
-r10    af0d081     power, synth   12       --          --          --           --           --     see power_estimate.rst
-r11    f7d016a     power, synth   12       --          --          --           --           --     see power_estimate.rst
-r12    8b2545a     top, groute    12       --          --          --           189,916 (3)  --     1071 x 4022 um
-r13    8b2545a     top, groute    12       --          --          --           104,570 (3)  --     1071 x 4022 um
-r14    8b2545a     top, groute    12       --          --          --           62,305 (3)   --     1071 x 4022 um
-r15    46a1ef5     top, groute    12       --          --          --           33,751 (3)   --     1071 x 4022 um
-r16    83eb303     tile, route    12       -0.033      --          --           0            0      783 x 990 um, 67%
-r17    21ae39c     tile, groute   12       +0.299      0.000       +0.062       0            --     783 x 990 um
-r18    b851c88     tile, place    12       +0.080      0.000       +0.033       --           --     783 x 990 um, 58.0%
-r19    b851c88     top, place     12       +0.239      0.000       -0.711       24,386 (3)   --     1050 x 4060 um, 51.9%
-r20    b851c88     tile, GDS      12       -7.515      -101.4      +0.025       0            0 (router)  783 x 990 um, 67%
-r21    b851c88     top, cts       12       -17.725     -1646.7     -0.130       not run      --     1046 x 4075 um
-=====  ==========  =============  =======  ==========  ==========  ===========  ===========  =====  ===============
+====  ========  ==============  =====  ========  ========  =========  ============  ==========  ======================
+Run   Commit    Level, stage    LANES  WNS (ns)  TNS (ns)  Hold (ns)  Overflow      DRC         Area
+====  ========  ==============  =====  ========  ========  =========  ============  ==========  ======================
+r01   2423a87   tile, place     16     -0.817    -16.84    0.023      not run       --          836 x 990 um, 58%
+r02   70e1b74   tile, place     12     -0.038    -0.098    0.035      not run       --          783 x 990 um, 58%
+r03   70e1b74   top, place      12     -2.124    -203.4    -0.618     not run       --          1071 x 4022 um
+r04   70e1b74   top, groute     12     --        --        --         310,166       --          1071 x 4022 um
+r05   70e1b74   top, groute     12     --        --        --         225,197       --          1071 x 4022 um
+r06   d10d764   top, place      12     +0.044    0.000     -0.658     not run       --          1071 x 4022 um
+r07   70e1b74   power, synth    12     --        --        --         --            --          see power_estimate.rst
+r08   af0d081   tile, place     12     +0.159    0.000     0.077      not run       --          783 x 990 um, 58%
+r08t  af0d081   top, place      12     -1.169    -24.49    -0.612     not run       --          1071 x 4022 um
+r09   e039b90   top, place      12     +0.115    0.000     -0.640     not run       --          1071 x 4022 um
+r10   af0d081   power, synth    12     --        --        --         --            --          see power_estimate.rst
+r11   f7d016a   power, synth    12     --        --        --         --            --          see power_estimate.rst
+r12   8b2545a   top, groute     12     --        --        --         189,916 (3)   --          1071 x 4022 um
+r13   8b2545a   top, groute     12     --        --        --         104,570 (3)   --          1071 x 4022 um
+r14   8b2545a   top, groute     12     --        --        --         62,305 (3)    --          1071 x 4022 um
+r15   46a1ef5   top, groute     12     --        --        --         33,751 (3)    --          1071 x 4022 um
+r16   83eb303   tile, route     12     -0.033    --        --         0             0           783 x 990 um, 67%
+r17   21ae39c   tile, groute    12     +0.299    0.000     +0.062     0             --          783 x 990 um
+r18   b851c88   tile, place     12     +0.080    0.000     +0.033     --            --          783 x 990 um, 58.0%
+r19   b851c88   top, place      12     +0.239    0.000     -0.711     24,386 (3)    --          1050 x 4060 um, 51.9%
+r20   b851c88   tile, GDS       12     -7.515    -101.4    +0.025     0             0 (router)  783 x 990 um, 67%
+r21   b851c88   top, cts        12     -17.725   -1646.7   -0.130     not run       --          1046 x 4075 um
+r22   b015504   tile, GDS       12     -3.331    -41.45    +0.035     0             0 (router)  783 x 990 um, 65%
+r23   ff21a30*  top, cts        12     --        --        --         not run       --          1046 x 4075 um
+r24   ff21a30*  top, cts        12     --        --        --         not run       --          1046 x 4075 um
+r25   ff21a30*  top, cts        12     --        --        --         not run       --          1046 x 4075 um
+r26   ff21a30*  top, cts        12     --        --        --         not run       --          1046 x 4075 um
+r27   ff21a30*  top, cts        12     --        --        --         not run       --          1046 x 4075 um
+r28   ff21a30   top, groute     12     -0.483    -10.91    +0.064     9,778 c (15)  --          1046 x 4075 um, 51.9%
+r29   e53310d*  top, groute     12     --        --        --         8,845 (15)    --          1046 x 4075 um, 51.9%
+r30   e53310d   tile, ECO       12     -0.404 e  -0.756 e  +0.080 e   --            not ended   783 x 990 um
+r31   e53310d*  top, groute     12     --        --        --         3,118 (15)    --          1046 x 4075 um, 51.9%
+r32   e53310d   top, groute     12     --        --        --         6             --          1212 x 4075 um, 24.4%
+r33   e53310d   top, groute     12     -1.459    -13.76    -0.058     177 (50)      --          1212 x 4075 um, 24.4%
+r34   51c6428   tile, sign-off  12     -4.143    -79.29    +0.031     0             0           783 x 990 um, 65.4%
+====  ========  ==============  =====  ========  ========  =========  ============  ==========  ======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
 were written alongside and committed after these runs). r05 differs from r04
@@ -45,8 +58,17 @@ r08 and r08t are the first runs with the reset retimed in each tile and the
 tiles' constant output bits dropped at the top. r09 adds the STATUS decode
 from the held address.
 
+r22 to r36 follow the second pass (second_pass.rst). A commit marked * is
+the one that took the run's settings after it ran with them uncommitted;
+r23 to r27 each stopped in the tree step's legalization (DPL-0036), r29 and
+r31 were stopped at the 15th global-route round, whose congestion report
+gives the figure, and "c" counts congested cells rather than overflow. Slack
+marked e is the ECO's estimate before its routing, which did not end. r22 is
+timed with the flow's extraction; r34 is sign-off's run of r22 with its scan
+port names mended. r33 is timed after the tree, with placement parasitics.
+
 Records: first_synthesis.rst (r01, r02 and the lane count), tile_place.rst
 (r01, r02, r08), top_place.rst (r03 to r06, r08t, r09), power_estimate.rst
 (r07, r10, r11), mutants.rst (mutants and coverage), top_arrangement.rst
 (r12 to r15), tile_route.rst (r16, r17), rtl_freeze.rst, first_pass.rst
-(r18 to r21).
+(r18 to r21), second_pass.rst (r22 to r36).

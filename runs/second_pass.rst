@@ -68,16 +68,16 @@ The top's tree (r23 to r28)
 From the same placement each time, the top's tree step failed its
 legalization until four causes were removed (commit ff21a30):
 
-==========  ================================================  ==============  ==========================
-Run         Change                                            Hold buffers    Legalization after repair
-==========  ================================================  ==============  ==========================
-r23         sg13g2_buf_8 tree buffers, reach 400 x 100 um     1,700 and more  132 cells without a place
-r24         SRAM clock pins on the register tree              2,242           DPL-0036
-r25         a buffer of its own at each SRAM clock pin        2,072           50 cells without a place
-r26         SRAMs above the registers' clock gate; buf_8 root 1,389           49 cells without a place
-r27         placement without routability mode                926             2 flops without a place
-r28         reach along the column, 300 x 250 um              926             passed, 5.2 um mean
-==========  ================================================  ==============  ==========================
+===  =============================================  ==============  =========================
+Run  Change                                         Hold buffers    Legalization after repair
+===  =============================================  ==============  =========================
+r23  sg13g2_buf_8 tree buffers, reach 400 x 100 um  1,700 and more  132 cells without a place
+r24  SRAM clock pins on the register tree           2,242           DPL-0036
+r25  a buffer of its own at each SRAM clock pin     2,072           50 cells without a place
+r26  SRAMs above the gate; sg13g2_buf_8 root        1,389           49 cells without a place
+r27  placement without routability mode             926             2 flops without a place
+r28  reach along the column, 300 x 250 um           926             passed, 5.2 um mean
+===  =============================================  ==============  =========================
 
 In r23 to r26 the logic column's ends stood at 92-112% of their rows: the
 placer in routability mode had raised its target density to 0.87 and packed

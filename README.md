@@ -16,11 +16,12 @@ tiles, the logic column against their east edges and the SRAM column on the
 east edge. The tile's own placement is in `runs/tkl_tile_place.png`.
 
 **Status: not signed off.** The RTL is frozen, and the scan chains are
-stitched at both levels. The tile is routed to GDS with no routing violation
-and passes DRC, LVS, antennas, the grid, IR drop, equivalence and the
-gate-level runs in its sign-off run, but misses setup by 7.5 ns (run r20). The top's
-clock tree crowds its logic column (run r21), so the top has no routing or
-GDS yet. `signoff/pending` lists every open item.
+stitched at both levels. The tile is routed to GDS (run r22) and its whole
+sign-off run (r34) passes every check but two: setup misses by 4.1 ns at the
+slow corner on the clock-gate enables, and the mutant bar misses by one
+mutant. The top's logic column was widened to 240 um so that its buses
+route (runs/second_pass.rst); the top's routing and sign-off state is in the
+targets below. `signoff/pending` lists every open item.
 
 ## RTL freeze
 
@@ -28,7 +29,10 @@ The RTL is frozen as it stands at commit b851c88. A later RTL change needs a
 reason from a report, a review case or a failing test. The outline at freeze,
 from the measured cell areas, is 783.36 x 990.36 um for the tile (58.0%) and
 1046.40 x 4074.84 um for the macro (51.9% of the core less tiles and SRAMs),
-as `runs/rtl_freeze.rst` records.
+as `runs/rtl_freeze.rst` records. The macro's outline changed after the
+freeze without an RTL change: at 52% its global route did not converge in
+three attempts, so its logic column is now as wide as its buses (240 um) and
+the macro is 1212.00 x 4074.84 um, 24.4% by the same rule (runs r28 to r33).
 
 ## Targets
 
