@@ -85,3 +85,43 @@ load_ff = 20
 what = "constant_output"
 names = ["apb_prdata[24]", "apb_prdata[25]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
 reason = "bits that are zero in the ID register's constant and that no other register uses"
+
+# Clock domain crossings of the APB bridge
+# clk and pclk are asynchronous. Requests cross into the core clock by a
+# request and acknowledge handshake of toggles, each through a two-stage
+# synchronizer; the address, data and direction are held on the sending side
+# and taken on the other only when the synchronized toggle says so; each
+# reset is released through a synchronizer in its own domain, and its copy in
+# the other domain through that domain's synchronizer (Tracklet processor
+# specification, Clocks, resets and modes).
+[[crossing]]
+scheme = "synchroniser"
+from = ["acknowledge_toggle", "request_toggle"]
+reason = "the bridge's request and acknowledge toggles, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.core_copy", "u_reset.core_sync", "u_reset.u_core_copy.stage", "u_reset.u_core_sync.stage"]
+reason = "the core reset, asserted at once and released through its synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset.apb_copy", "u_reset.apb_sync", "u_reset.u_apb_copy.stage", "u_reset.u_apb_sync.stage"]
+reason = "the APB reset, asserted at once and released through its synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.apb_sync", "u_reset.core_sync"]
+reason = "each domain's synchronized reset, copied into the other domain through that domain's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["held_wdata", "held_write", "held_address"]
+reason = "request held in the APB domain while its toggle crosses, and taken by the core only on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_rdata"]
+reason = "read data held in the core domain while the acknowledge toggle crosses, and taken by the APB side only on the synchronized toggle"

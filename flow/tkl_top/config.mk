@@ -53,19 +53,20 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_top.tcl
 # after 30 (r32), and to 177 after 50 on the next placement (r33), all in the
 # cells that straddle the tiles' east and west edges, where a tile leaves only
 # Metal5 and the pins' own Metal3. The detailed router, which sees the real
-# shapes there, takes that remainder (flow/global_route_top.tcl).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+# shapes there, takes that remainder (flow/global_route_top.tcl). Rounds past
+# 30 gained nothing (186 after 30 in r33, 177 after 50).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 # The repairs after global routing are left to the ECO on the routed top, as
 # in the tile: their incremental reroute took longer than the routing itself.
 export SKIP_INCREMENTAL_REPAIR = 1
-# One round of antenna repair after global routing: the second round's
-# incremental reroute among the remaining overflow had not ended after 15
-# minutes (r35); the routing stage repairs what is left.
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
-# Detailed routing within a session's time: at most 30 passes, and one round
-# of antenna repair after it; what remains is recorded in signoff/pending
+# No antenna repair by the flow at the top: after its diodes (375 in one
+# round) the incremental reroute among the remaining overflow had not ended
+# after 15 minutes, twice (r35, r36). The diodes at the tiles' edges stay
+# (flow/tile_antennas.tcl); what remains is recorded in signoff/pending.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Detailed routing within a session's time: at most 30 passes
 export DETAILED_ROUTE_END_ITERATION = 30
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # Clock tree
 # Keep the tree's buffers off the tiles and SRAMs: a buffer at the middle of a

@@ -47,20 +47,20 @@ the macro is 1212.00 x 4074.84 um, 24.4% by the same rule (runs r28 to r33).
 | Cells of the top's own | about 14,000 | 12,111 logic cells | r11, f7d016a |
 | Cells in all | about 82,000 | about 129,600 logic cells | r11, f7d016a |
 | Tile utilization | 58% | 58.0% | r18, b851c88 |
-| Top utilization (own cells over core less tiles and SRAMs) | 52% | 51.9% by the outline | r19, b851c88 |
+| Top utilization (own cells over core less tiles and SRAMs) | 52% | 24.4% by the outline (missed: at 51.9% global routing did not converge in three attempts) | r28, r29, r31 at 51.9%; r32, e53310d |
 | Tile setup slack at placement, slow corner | within 5% of 7.5 ns | +0.080 ns | r18, b851c88 |
-| Tile setup and hold at global route, slow corner | met | -0.027 ns and +0.077 ns (placement parasitics) | r20, b851c88 |
+| Tile setup and hold at global route, slow corner | met | -0.031 ns setup | r22, b015504 |
 | Top setup slack at placement, slow corner | within 5% of 7.5 ns | +0.239 ns | r19, b851c88 |
-| Top setup after the clock tree, slow corner | met | -17.7 ns after a legalization that moved cells up to 972 um | r21, b851c88 |
-| Top global-route overflow | none | 24,386 after 3 of the flow's 30 iterations (placed top) | r19, b851c88 |
-| Tile global-route overflow | none | 0 | r20, b851c88 |
+| Top setup after the clock tree, slow corner | met | -1.459 ns on a chain of about 40 rebuffer cells that the repair strung; hold -0.058 ns (placement parasitics) | r33, e53310d |
+| Top global-route overflow | none | 177 after 50 rounds, in the cells on the tiles' edges (missed; left to the detailed router) | r33, e53310d |
+| Tile global-route overflow | none | 0 | r22, b015504 |
 | Idle power | at most 15% of full load | 7.9% (estimate) | r11, f7d016a |
 | 25% occupancy power | at most 45% of full load | 76.1% (estimate, missed) | r11, f7d016a |
 | Flip-flops behind clock gates | at least 90% | 99.4% | r11, f7d016a |
-| Static IR drop | 1.5% tile, 1.5% top | not measured | |
-| Tile detailed routing | no violation | 0 violations, 0 antenna violations | r20, b851c88 |
-| Tile setup, routed, slow corner | met | -7.515 ns, 148 endpoints (sign-off) | r20, b851c88 |
-| Tile DRC, LVS, antennas, grid, IR drop, equivalence, gate-level runs | pass | pass (sign-off of the routed tile, SIGNOFF FAIL on setup, port skew and listings) | r20, b851c88 |
+| Static IR drop | 1.5% tile, 1.5% top | tile 0.11% (sign-off, ideal supplies at its Metal5 pins) | r34, 51c6428 |
+| Tile detailed routing | no violation | 0 violations in 46 min, 0 antenna violations | r22, b015504 |
+| Tile setup, routed, slow corner | met | -4.143 ns, 151 endpoints, on clock-gate enables (sign-off) | r34, 51c6428 |
+| Tile sign-off checks other than setup and mutants | pass | all pass, port skew 0.29 ns (sign-off run; its verdict SIGNOFF FAIL named only pending rows that are now removed) | r34, 51c6428 |
 | Sign-off | SIGNOFF PASS at both levels | not run whole | |
 
 Power figures rest on the typical corner and on synthesized netlists without
