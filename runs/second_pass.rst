@@ -121,3 +121,55 @@ netlist the tree passed (1,888 hold buffers, 264.7 um largest displacement),
 and global routing fell from 447 overflow after 5 rounds to 6 after 30, on
 three nets at the tiles' east edges; the flow now gives it 50 rounds. The 52%
 figure stays open in signoff/pending with these three attempts.
+
+r33 to r37: the top to GDS
+--------------------------
+
+r33 took the same outline from synthesis again on the views of the routed
+tile r22 (the views' LEF changed, so the flow started over). Its tree passed
+with 2,131 hold buffers; after it, mode func read -1.459 ns (placement
+parasitics) on ``u_feeder1.step[1]`` to ``u_feeder1.emitting``, where the
+repair had strung about 40 ``rebuffer`` cells of sg13g2_buf_1 in series.
+Global routing left 186 overflow after 30 rounds and 177 after 50, all in
+cells that straddle the tiles' east and west edges, where a tile leaves only
+Metal5 and its pins' Metal3.
+
+The flow passes ``-allow_congestion`` to its first global route only, and its
+later incremental calls stopped on the remaining overflow (r33). Every global
+route call at the top now takes it (flow/global_route_top.tcl). The flow's
+antenna repair after global routing then inserted 375 diodes, and its
+incremental reroute among the overflow had not ended after 15 minutes, twice
+(r35, r36); the top now leaves antennas to the diodes at the tiles' edges.
+
+r37: global routing left 184 overflow after 30 rounds, and detailed routing
+took it all, with no violation after 17 minutes on 12 threads:
+
+::
+
+    18506 ... 47 9 9 9 0
+
+The final stage wrote the GDS (88.7 MB), netlist and SPEF. Without a repair
+after global routing, the flow's own report read -4.83 ns of setup on merge
+paths, where an sg13g2_nand4_1 drives 0.28 pF (slew 4.9 ns at the slow
+corner).
+
+r38: the top's first whole sign-off run
+---------------------------------------
+
+``signoff run signoff/tkl_top.toml -j 8 --record`` on r37 with the tile's
+views from r22. Its lines are in the sign-off's report; the figures and the
+open items are in signoff/pending and runs/signoff.csv. The project's own
+scripts ran on the same final netlists and parasitics:
+
+- ``make scan-shift``: every chain of both levels traced and shifted (tile 4
+  x 689 flops in 116 s; top 8 chains, chain 7 of 81 pclk flops, in 346 s):
+  SCAN SHIFT PASS.
+- ``four_state.py --variant netlist`` on the final netlists of both levels:
+  no control output unknown after reset, FOUR STATE PASS.
+- ``make flat-timing``: the top and its four tiles from their final netlists
+  and parasitics; in mode func at the fast corner hold fails across the tiles
+  (-0.701 ns from ``u_tile3/tile_trk_data[17]`` to the southern merge), as
+  sign-off reads it through the tile's view (-0.715 ns).
+- ``power_loads.py`` on the final netlists stopped with an error: the script
+  knows the SRAMs only as the synthesized netlist names them. The power
+  figures stay the estimate from the synthesized netlists (r11).
