@@ -9,19 +9,23 @@ orders the tracklets by position and sends them east within a fixed latency of
 level-1 accept. The core clock is 133 MHz, and an APB slave on its own 25 MHz
 clock configures it. `LANES` is 12, so the macro serves 48 pads.
 
-![Placement of tkl_top, run r19](runs/tkl_top_place.png)
+![Routed tkl_top, run r37](runs/tkl_top_route.png)
 
-The picture shows the placed top (run r19): the west feeder strip, the four
-tiles, the logic column against their east edges and the SRAM column on the
-east edge. The tile's own placement is in `runs/tkl_tile_place.png`.
+The picture shows the routed top (run r37): the west feeder strip, the four
+tiles, the 240 um logic column against their east edges and the SRAM column
+on the east edge. The routed tile is in `runs/tkl_tile_route.png`, the earlier
+placements in `runs/tkl_top_place.png` and `runs/tkl_tile_place.png`.
 
-**Status: not signed off.** The RTL is frozen, and the scan chains are
-stitched at both levels. The tile is routed to GDS (run r22) and its whole
-sign-off run (r34) passes every check but two: setup misses by 4.1 ns at the
-slow corner on the clock-gate enables, and the mutant bar misses by one
-mutant. The top's logic column was widened to 240 um so that its buses
-route (runs/second_pass.rst); the top's routing and sign-off state is in the
-targets below. `signoff/pending` lists every open item.
+**Status: not signed off.** Both levels are routed to GDS and each has been
+judged whole by `signoff run`. The tile (run r22, sign-off run r34) passes
+every check but setup (-4.1 ns at the slow corner, on clock-gate enables) and
+the mutant bar (one mutant short). The top (run r37, sign-off run r38) passes
+LVS, IR drop, the grid, placement, parasitics, structure, crossings and the
+constraint checks, and fails setup (-6.0 ns), hold (-0.7 ns), port skew,
+slew and capacitance, antennas, nine nets on TopMetal1 and the RTL and
+gate-level comparisons; its DRC result is in the targets below. The top's
+logic column was widened to 240 um so that its buses route. `signoff/pending`
+lists every open item with its figure and cause.
 
 ## RTL freeze
 
@@ -50,7 +54,7 @@ the macro is 1212.00 x 4074.84 um, 24.4% by the same rule (runs r28 to r33).
 | Top utilization (own cells over core less tiles and SRAMs) | 52% | 24.4% by the outline (missed: at 51.9% global routing did not converge in three attempts) | r28, r29, r31 at 51.9%; r32, e53310d |
 | Tile setup slack at placement, slow corner | within 5% of 7.5 ns | +0.080 ns | r18, b851c88 |
 | Tile setup and hold at global route, slow corner | met | -0.031 ns setup | r22, b015504 |
-| Top setup slack at placement, slow corner | within 5% of 7.5 ns | +0.239 ns | r19, b851c88 |
+| Top setup slack at placement, slow corner | within 5% of 7.5 ns | +0.239 ns (at the 52% outline) | r19, b851c88 |
 | Top setup after the clock tree, slow corner | met | -1.459 ns on a chain of about 40 rebuffer cells that the repair strung; hold -0.058 ns (placement parasitics) | r33, e53310d |
 | Top global-route overflow | none | 177 after 50 rounds, in the cells on the tiles' edges (missed; left to the detailed router) | r33, e53310d |
 | Tile global-route overflow | none | 0 | r22, b015504 |
@@ -61,7 +65,15 @@ the macro is 1212.00 x 4074.84 um, 24.4% by the same rule (runs r28 to r33).
 | Tile detailed routing | no violation | 0 violations in 46 min, 0 antenna violations | r22, b015504 |
 | Tile setup, routed, slow corner | met | -4.143 ns, 151 endpoints, on clock-gate enables (sign-off) | r34, 51c6428 |
 | Tile sign-off checks other than setup and mutants | pass | all pass, port skew 0.29 ns (sign-off run; its verdict SIGNOFF FAIL named only pending rows that are now removed) | r34, 51c6428 |
-| Sign-off | SIGNOFF PASS at both levels | not run whole | |
+| Top detailed routing | no violation | 0 violations in 17 min after 184 global-route overflow; 9 nets on TopMetal1 (sign-off) | r37, fc220a4; r38 |
+| Top setup and hold, routed | met | setup -5.954 ns (570 endpoints), hold -0.715 ns (130 endpoints), sign-off | r38, fc220a4 |
+| Top LVS, IR drop, grid, structure, crossings, constraints | pass | pass | r38, fc220a4 |
+| Top antennas, slew, capacitance | no violation | 462 nets over the antenna ratio; 881 pins over slew, 372 over capacitance | r38, fc220a4 |
+| Flat timing, top and four tiles | met | func slow setup -4.833 ns, hold -0.989 ns; fast hold -0.701 ns across tile 3 (flow parasitics) | `make flat-timing` on r22 and r37 |
+| Clock insertion and skew, slow corner | -- | tile 3.01 to 3.61 ns, skew 0.60 ns; top 1.68 to 7.08 ns, skew 1.79 ns | `make clock-figures` on r22 and r37 |
+| Scan shift, every chain | pass | pass at both levels (final netlists) | `make scan-shift` on r22 and r37 |
+| No unknown control output after reset | pass | pass (final netlists, Icarus) | `four_state.py` on r22 and r37 |
+| Sign-off | SIGNOFF PASS at both levels | tile: open items setup and mutants (r34); top: see `signoff/pending` (r38) | r34, r38 |
 
 Power figures rest on the typical corner and on synthesized netlists without
 wires, so they are estimates. `runs/runs.rst` has the table of runs and a
@@ -92,6 +104,8 @@ floorplan and scan targets.
 | `make layout` | both levels from synthesis to GDS, the tile's views between them |
 | `make synth-tile place-tile route-tile final-tile abstract-tile` | the tile's stages, then its views, one corner a session |
 | `make synth-top place-top route-top final-top` | the top's stages on the tile's views |
+| `make eco-tile eco-top` | one timing ECO round on a routed level with sign-off's parasitics (did not converge on r22) |
+| `make names-tile` | scan port names of a tile routed before r22's fix, then its final stage |
 | `make timing-tile timing-top` | setup and hold of a level at a stage (`REPORT_STAGE`, default `3_place`) |
 | `make congestion-top` | global-route congestion of the placed top |
 | `make early` | `signoff --early` on both placed levels |
@@ -100,7 +114,7 @@ floorplan and scan targets.
 | `make four-state` | no unknown control output after reset, in Icarus |
 | `make flat-timing` | the top and its four tiles timed flat, each mode and corner |
 | `make clock-figures` | utilization, insertion delay and skew of each level |
-| `make power` | power of the three loads on the synthesized netlists |
+| `make power` | power of the three loads on the synthesized netlists (the final netlists' SRAM names stop it) |
 | `make signoff` | `make layout`, then `signoff run` on each level and every check above |
 
 `build/` is a work folder outside the repository's content, and every result
@@ -116,18 +130,28 @@ can be rebuilt from the committed files.
 
 ## Open
 
-- The top's logic column is too crowded for the tree's hold buffers and the
-  repairs, so the legalizer scatters cells (r21). The arrangement or the
-  utilization rule's free area has to give the column room; see
-  `runs/first_pass.rst`.
-- The routed tile misses setup by 7.5 ns at the slow corner (148 endpoints),
-  though it read -0.027 ns at global route (r20). The long routes beside the
-  corridors are the likely cause, not yet diagnosed.
-- The top has no GDS or whole sign-off run, so flat timing and the clock
-  figures have not run on final data. The scan shift and four-state simulations pass on the
-  placed and synthesized netlists only.
+- The top misses setup by 6.0 ns and hold by 0.7 ns, and fails slew,
+  capacitance and port skew (r38): no repair ran after its global route, the
+  tree's repair strung about 40 rebuffer cells in series on a feeder path, and
+  the top's registers wait for the tiles' 3.4 ns insertion through delay
+  buffers. Next: repair after global routing with the remaining overflow
+  allowed, the rebuffer chains removed, and a top routing layer of Metal5 for
+  the detailed router (nine nets reached TopMetal1).
+- The top's RTL and gate-level comparisons fail (r38): random starting state
+  seed3 loses the first tracklet of an event, and 2 outputs and 43 registers
+  differ between the RTL and the synthesized netlist, mostly on tracklet word
+  bits that the tiles drive constant or tied. Not yet diagnosed.
+- The tile misses setup by 4.1 ns on its clock-gate enables (r34): the gates
+  are clocked 1.2 ns before the registers that launch the bin decode. The
+  timing ECO (`make eco-tile`) sized it to -0.40 ns by estimate, but its
+  detailed routing did not converge (r30).
+- Antennas at the top: the flow's repair stalls in its reroute among the
+  remaining overflow, so only the diodes at the tiles' edges stand.
+- The top's utilization is 24.4% against 52%, since the logic column at the
+  52% width could not route (three attempts, `runs/second_pass.rst`).
 - The 25% occupancy power is 76.1% of full load against 45% (estimate). The
   occupancy load keeps eight tracklets an event, so the fit blocks and the raw
-  path, about 54% of full load, do not scale with it.
+  path, about 54% of full load, do not scale with it. The power script does
+  not yet read the final netlists.
 - The cell counts are well above the estimates at every accepted lane count.
 - The tile misses its mutant bar over all modules by one mutant (83.3%).
