@@ -170,6 +170,21 @@ scripts ran on the same final netlists and parasitics:
   and parasitics; in mode func at the fast corner hold fails across the tiles
   (-0.701 ns from ``u_tile3/tile_trk_data[17]`` to the southern merge), as
   sign-off reads it through the tile's view (-0.715 ns).
-- ``power_loads.py`` on the final netlists stopped with an error: the script
-  knows the SRAMs only as the synthesized netlist names them. The power
-  figures stay the estimate from the synthesized netlists (r11).
+- ``power_loads.py`` on the final netlists first stopped: it found the
+  SRAMs by instance lines that end in an open bracket, and the final netlist
+  writes the first connection on the same line. With that mended it ran the
+  three loads (typical corner, activity from the bench, SAIF on every pin;
+  estimates):
+
+::
+
+    load           total  internal switching   leakage     clock
+    full          45.934    37.836     8.064     0.035    35.214
+    occupancy     40.394    33.404     6.955     0.035    32.534
+    idle          16.884    14.061     2.788     0.035    16.283
+    idle/full   36.8%  limit 15%  FAIL
+    occupancy/full   87.9%  limit 45%  FAIL
+    macro            13671 of  13760   99.4%  limit 90%  PASS
+
+  The clock trees, absent from the synthesized netlists of r11, take 16.3 mW
+  of the idle load's 16.9 mW, so idle rose from 7.9% to 36.8% of full load.

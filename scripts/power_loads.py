@@ -966,7 +966,7 @@ def main():
     top_text = top_netlist.read_text(errors="replace")
     if re.search(r"^module\s+tkl_tile\b", top_text, re.M):
         raise PowerError(f"{top_netlist} defines tkl_tile itself; a black box is expected")
-    used_cells = set(re.findall(r"^\s+(\w+)\s+\S+\s*\($", top_text + tile_netlist.read_text(errors="replace"), re.M))
+    used_cells = set(re.findall(r"^\s+(\w+)\s+\S+\s*\(", top_text + tile_netlist.read_text(errors="replace"), re.M))
     used_cells -= {"tkl_tile", "module"}
     srams = sorted(cell for cell in used_cells if cell.startswith("RM_IHPSG13_"))
     sram_liberty = [need(kit / "sg13g2_sram" / "lib" / f"{sram}_typ_1p20V_25C.lib", "SRAM Liberty") for sram in srams]

@@ -58,9 +58,9 @@ the macro is 1212.00 x 4074.84 um, 24.4% by the same rule (runs r28 to r33).
 | Top setup after the clock tree, slow corner | met | -1.459 ns on a chain of about 40 rebuffer cells that the repair strung; hold -0.058 ns (placement parasitics) | r33, e53310d |
 | Top global-route overflow | none | 177 after 50 rounds, in the cells on the tiles' edges (missed; left to the detailed router) | r33, e53310d |
 | Tile global-route overflow | none | 0 | r22, b015504 |
-| Idle power | at most 15% of full load | 7.9% (estimate) | r11, f7d016a |
-| 25% occupancy power | at most 45% of full load | 76.1% (estimate, missed) | r11, f7d016a |
-| Flip-flops behind clock gates | at least 90% | 99.4% | r11, f7d016a |
+| Idle power | at most 15% of full load | 36.8% on the final netlists (estimate, missed: the clock trees take 16.3 of 16.9 mW); 7.9% on the synthesized netlists | `power_loads.py` on r22 and r37; r11 |
+| 25% occupancy power | at most 45% of full load | 87.9% on the final netlists (estimate, missed); 76.1% on the synthesized netlists | `power_loads.py` on r22 and r37; r11 |
+| Flip-flops behind clock gates | at least 90% | 99.4% (13,671 of 13,760, final netlists) | `power_loads.py` on r22 and r37 |
 | Static IR drop | 1.5% tile, 1.5% top | tile 0.11% (sign-off, ideal supplies at its Metal5 pins) | r34, 51c6428 |
 | Tile detailed routing | no violation | 0 violations in 46 min, 0 antenna violations | r22, b015504 |
 | Tile setup, routed, slow corner | met | -4.143 ns, 151 endpoints, on clock-gate enables (sign-off) | r34, 51c6428 |
@@ -114,7 +114,7 @@ floorplan and scan targets.
 | `make four-state` | no unknown control output after reset, in Icarus |
 | `make flat-timing` | the top and its four tiles timed flat, each mode and corner |
 | `make clock-figures` | utilization, insertion delay and skew of each level |
-| `make power` | power of the three loads on the synthesized netlists (the final netlists' SRAM names stop it) |
+| `make power` | power of the three loads on the synthesized netlists, or on others named by `--tile-netlist` and `--top-netlist` |
 | `make signoff` | `make layout`, then `signoff run` on each level and every check above |
 
 `build/` is a work folder outside the repository's content, and every result
@@ -149,9 +149,10 @@ can be rebuilt from the committed files.
   remaining overflow, so only the diodes at the tiles' edges stand.
 - The top's utilization is 24.4% against 52%, since the logic column at the
   52% width could not route (three attempts, `runs/second_pass.rst`).
-- The 25% occupancy power is 76.1% of full load against 45% (estimate). The
+- The 25% occupancy power is 87.9% of full load against 45% (estimate). The
   occupancy load keeps eight tracklets an event, so the fit blocks and the raw
-  path, about 54% of full load, do not scale with it. The power script does
-  not yet read the final netlists.
+  path, about 54% of full load, do not scale with it. On the final netlists
+  the clock trees take most of the idle load: idle 36.8% and occupancy 87.9%
+  of full load (estimates).
 - The cell counts are well above the estimates at every accepted lane count.
 - The tile misses its mutant bar over all modules by one mutant (83.3%).
