@@ -157,10 +157,27 @@ proc scan_new_net {block name} {
   return $net
 }
 
+# A buffer at a scan port's location, driven by net; returns the net that it
+# drives, named net_name
+proc scan_port_buffer {block net name net_name point} {
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set buffer [odb::dbInst_create $block $master $name]
+  if {$buffer eq "NULL"} {
+    utl::error FLW 957 "scan_stitch: could not create the port buffer $name"
+  }
+  set units [$block getDefUnits]
+  lassign $point x y
+  $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set out [scan_new_net $block $net_name]
+  [$buffer findITerm X] connect $out
+  return $out
+}
+
 set block [ord::get_db_block]
 set units [$block getDefUnits]
 set design [$block getName]
-set scan_port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 
 # Scan ports
 set inputs [scan_ports $block scan_in]
@@ -475,16 +492,7 @@ foreach chain $all_ids {
   # buffers ports that reach cells, but at the top such a port drove a tile
   # far away through 0.7 pF of wire alone (r28)
   if {[lindex [dict get $members $chain] 0 0] ne "flop"} {
-    set buffer [odb::dbInst_create $block $scan_port_buffer "scan_in_buf_$chain"]
-    if {$buffer eq "NULL"} {
-      utl::error FLW 958 "scan_stitch: could not create the buffer of scan_in\[$chain\]"
-    }
-    lassign $entry_pin($chain) x y
-    $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [scan_new_net $block "scan_in_buffered_$chain"]
-    [$buffer findITerm X] connect $net
+    set net [scan_port_buffer $block $net scan_in_buf_$chain scan_in_buffered_$chain $entry_pin($chain)]
   }
   lassign $entry_pin($chain) last_x last_y
   set position 0
@@ -528,16 +536,7 @@ foreach chain $all_ids {
   # functional loads (sign-off's electrical check wants one at every port
   # that switches)
   set out [dict get $outputs $chain]
-  set buffer [odb::dbInst_create $block $scan_port_buffer "scan_out_buf_$chain"]
-  if {$buffer eq "NULL"} {
-    utl::error FLW 957 "scan_stitch: could not create the buffer of scan_out\[$chain\]"
-  }
-  lassign $exit_pin($chain) x y
-  $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  set net [scan_new_net $block "scan_out_net_$chain"]
-  [$buffer findITerm X] connect $net
+  set net [scan_port_buffer $block $net scan_out_buf_$chain scan_out_net_$chain $exit_pin($chain)]
   $out connect $net
   lassign $exit_pin($chain) x y
   set added [expr {$added + abs($x - $last_x) + abs($y - $last_y)}]

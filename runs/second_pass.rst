@@ -157,8 +157,14 @@ r38: the top's first whole sign-off run
 ---------------------------------------
 
 ``signoff run signoff/tkl_top.toml -j 8 --record`` on r37 with the tile's
-views from r22. Its lines are in the sign-off's report; the figures and the
-open items are in signoff/pending and runs/signoff.csv. The project's own
+views from r22, 1 h 0 min on 8 threads (DRC 47 min of it). DRC (0
+violations, tiles and SRAMs as black boxes), LVS, IR drop, the grid,
+placement, parasitics, structure, power (55.0 mW at the workload), the
+constraint checks and, with the bridge's crossings listed since, crossings
+pass. Open: setup -5.954 ns and hold -0.715 ns, port skew 1.198 ns, clock
+slew, slew and capacitance, 462 antenna nets, 9 nets on TopMetal1, the RTL
+and gate-level comparisons, and the tile's own verdict. Its figures are the
+top's rows in runs/signoff.csv. The project's own
 scripts ran on the same final netlists and parasitics:
 
 - ``make scan-shift``: every chain of both levels traced and shifted (tile 4

@@ -23,7 +23,7 @@ the mutant bar (one mutant short). The top (run r37, sign-off run r38) passes
 LVS, IR drop, the grid, placement, parasitics, structure, crossings and the
 constraint checks, and fails setup (-6.0 ns), hold (-0.7 ns), port skew,
 slew and capacitance, antennas, nine nets on TopMetal1 and the RTL and
-gate-level comparisons; its DRC result is in the targets below. The top's
+gate-level comparisons; its DRC passes. The top's
 logic column was widened to 240 um so that its buses route. `signoff/pending`
 lists every open item with its figure and cause.
 
@@ -67,7 +67,7 @@ the macro is 1212.00 x 4074.84 um, 24.4% by the same rule (runs r28 to r33).
 | Tile sign-off checks other than setup and mutants | pass | all pass, port skew 0.29 ns (sign-off run; its verdict SIGNOFF FAIL named only pending rows that are now removed) | r34, 51c6428 |
 | Top detailed routing | no violation | 0 violations in 17 min after 184 global-route overflow; 9 nets on TopMetal1 (sign-off) | r37, fc220a4; r38 |
 | Top setup and hold, routed | met | setup -5.954 ns (570 endpoints), hold -0.715 ns (130 endpoints), sign-off | r38, fc220a4 |
-| Top LVS, IR drop, grid, structure, crossings, constraints | pass | pass | r38, fc220a4 |
+| Top DRC, LVS, IR drop, grid, structure, crossings, constraints | pass | pass (DRC 0 violations with the tiles and SRAMs as black boxes; power 55.0 mW at the workload, typical corner) | r38, fc220a4 |
 | Top antennas, slew, capacitance | no violation | 462 nets over the antenna ratio; 881 pins over slew, 372 over capacitance | r38, fc220a4 |
 | Flat timing, top and four tiles | met | func slow setup -4.833 ns, hold -0.989 ns; fast hold -0.701 ns across tile 3 (flow parasitics) | `make flat-timing` on r22 and r37 |
 | Clock insertion and skew, slow corner | -- | tile 3.01 to 3.61 ns, skew 0.60 ns; top 1.68 to 7.08 ns, skew 1.79 ns | `make clock-figures` on r22 and r37 |
