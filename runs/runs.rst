@@ -47,6 +47,10 @@ r31   e53310d*  top, groute     12     --        --        --         3,118 (15)
 r32   e53310d   top, groute     12     --        --        --         6             --          1212 x 4075 um, 24.4%
 r33   e53310d   top, groute     12     -1.459    -13.76    -0.058     177 (50)      --          1212 x 4075 um, 24.4%
 r34   51c6428   tile, sign-off  12     -4.143    -79.29    +0.031     0             0           783 x 990 um, 65.4%
+r35   fc220a4*  top, groute     12     --        --        --         177 (50)      --          1212 x 4075 um, 24.4%
+r36   fc220a4*  top, groute     12     --        --        --         177 (50)      --          1212 x 4075 um, 24.4%
+r37   fc220a4   top, GDS        12     -4.833    -470.9    -0.653     184 (30)      0 (router)  1212 x 4075 um, 31.6%
+r38   fc220a4   top, sign-off   12     -5.954    -778.6    -0.715     184 (30)      0           1212 x 4075 um, 31.6%
 ====  ========  ==============  =====  ========  ========  =========  ============  ==========  ======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -58,7 +62,7 @@ r08 and r08t are the first runs with the reset retimed in each tile and the
 tiles' constant output bits dropped at the top. r09 adds the STATUS decode
 from the held address.
 
-r22 to r36 follow the second pass (second_pass.rst). A commit marked * is
+r22 to r38 follow the second pass (second_pass.rst). A commit marked * is
 the one that took the run's settings after it ran with them uncommitted;
 r23 to r27 each stopped in the tree step's legalization (DPL-0036), r29 and
 r31 were stopped at the 15th global-route round, whose congestion report
@@ -66,9 +70,12 @@ gives the figure, and "c" counts congested cells rather than overflow. Slack
 marked e is the ECO's estimate before its routing, which did not end. r22 is
 timed with the flow's extraction; r34 is sign-off's run of r22 with its scan
 port names mended. r33 is timed after the tree, with placement parasitics.
+r35 and r36 were stopped in the flow's antenna repair after global routing.
+r37 is timed with the flow's extraction, r38 is sign-off's run of r37; the
+top's area column gives its cells over the core less tiles and SRAMs.
 
 Records: first_synthesis.rst (r01, r02 and the lane count), tile_place.rst
 (r01, r02, r08), top_place.rst (r03 to r06, r08t, r09), power_estimate.rst
 (r07, r10, r11), mutants.rst (mutants and coverage), top_arrangement.rst
 (r12 to r15), tile_route.rst (r16, r17), rtl_freeze.rst, first_pass.rst
-(r18 to r21), second_pass.rst (r22 to r36).
+(r18 to r21), second_pass.rst (r22 to r38).
