@@ -56,9 +56,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 # Left to itself the tree builder used sg13g2_buf_16 for every buffer: 1,259
 # of them in a routed tile (57,000 um2, 11% of its cell area) and 1,498 at the
 # top after its tree, where they crowded the logic column. A leaf drives at
-# most eight sinks, which sg13g2_buf_8 serves at half the area; the root keeps
-# the strongest buffer.
-export TKL_CTS_BUFFERS = -root_buf sg13g2_buf_16 -buf_list sg13g2_buf_8
+# most eight sinks, which sg13g2_buf_8 serves at half the area. The root
+# buffer also roots the tree below each clock gate and makes the latency
+# balancer's delay buffers: with sg13g2_buf_16 there, 566 roots and 290 delay
+# buffers of the tile (r22) took a third of the cell area in its crowded
+# north-west corner, where routing then detoured, and every one toggles at
+# every load. Roots and delay buffers therefore use sg13g2_buf_8 too.
+export TKL_CTS_BUFFERS = -root_buf sg13g2_buf_8 -buf_list sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export HOLD_SLACK_MARGIN = 0.08

@@ -14,8 +14,13 @@ read_sdc $::env(TKL_REPORT_SDC)
 if {[string index $stage 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
+# Placement estimates stand only before global routing: they read r22's
+# routed-around nets at their placed length (-0.03 ns, against -2.72 ns in the
+# flow's own global-route report), so a routed stage without SPEF stops here
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   read_spef $::env(RESULTS_DIR)/$stage.spef
+} elseif {[string index $stage 0] >= 5} {
+  utl::error FLW 961 "report: $stage has no SPEF, and placement estimates would hide the routed nets' length; read the flow's own 5_global_route.rpt for global-route figures"
 } else {
   estimate_parasitics -placement
 }

@@ -26,8 +26,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
   -sink_clustering_size $(CTS_CLUSTER_SIZE) $(TKL_CTS_BUFFERS) -apply_ndr none
 
 # Global routing
-# Skip the repairs after global routing: their incremental reroute did not
-# converge twice beside the corridors (small Metal3 overflows in the lanes),
-# and the detailed router clears such overflow. Timing left after routing is
-# closed by the ECO stage.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global routing, with its parasitics: r22 read -2.72 ns there
+# (the flow's global-route report) against -0.03 ns from placement
+# estimates, since the router took nets beside the Metal4 corridor in the
+# crowded north-west around (two-pin nets with 105 um between their pins were
+# given 490 um), and the repairs were skipped. Each call leaves its last
+# overflow to the detailed router.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_tile.tcl
+export SKIP_INCREMENTAL_REPAIR = 0

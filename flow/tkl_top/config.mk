@@ -56,15 +56,22 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_top.tcl
 # shapes there, takes that remainder (flow/global_route_top.tcl). Rounds past
 # 30 gained nothing (186 after 30 in r33, 177 after 50).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-# The repairs after global routing are left to the ECO on the routed top, as
-# in the tile: their incremental reroute took longer than the routing itself.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global routing, with its parasitics: without it the routed
+# top r37 kept 881 slew and 372 capacitance misses and -5.95 ns of setup
+# (sign-off run r38). Its incremental reroutes once took longer than the
+# routing itself; every call now leaves its overflow to the detailed router.
+export SKIP_INCREMENTAL_REPAIR = 0
 # No antenna repair by the flow at the top: after its diodes (375 in one
 # round) the incremental reroute among the remaining overflow had not ended
 # after 15 minutes, twice (r35, r36). The diodes at the tiles' edges stay
 # (flow/tile_antennas.tcl); what remains is recorded in signoff/pending.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Detailed routing on the top's own layers: the global router keeps
+# TopMetal1 at zero capacity so that Metal5 stays open over the macros
+# (flow/fastroute.tcl), and the detailed router, which takes its layers from
+# the block, put 9 nets there in r37
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_top.tcl
 # Detailed routing within a session's time: at most 30 passes
 export DETAILED_ROUTE_END_ITERATION = 30
 
