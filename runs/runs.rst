@@ -51,6 +51,10 @@ r35   fc220a4*  top, groute     12     --        --        --         177 (50)  
 r36   fc220a4*  top, groute     12     --        --        --         177 (50)      --          1212 x 4075 um, 24.4%
 r37   fc220a4   top, GDS        12     -4.833    -470.9    -0.653     184 (30)      0 (router)  1212 x 4075 um, 31.6%
 r38   fc220a4   top, sign-off   12     -5.954    -778.6    -0.715     184 (30)      0           1212 x 4075 um, 31.6%
+r39   2b0513d   tile, sign-off  12     -4.143    -79.29    +0.031     0             0           783 x 990 um, 65.4%
+r39t  2b0513d   top, sign-off   12     -4.726    -539.1    -0.478     2 (30)        0           1212 x 4075 um
+r40   2407a00   tile, groute    12     -0.13     -0.91     --         0             --          783 x 990 um
+r41   2407a00   top, groute     12     -1.19     -36.51    --         --            --          1212 x 4075 um
 ====  ========  ==============  =====  ========  ========  =========  ============  ==========  ======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -74,8 +78,11 @@ r35 and r36 were stopped in the flow's antenna repair after global routing.
 r37 is timed with the flow's extraction, r38 is sign-off's run of r37; the
 top's area column gives its cells over the core less tiles and SRAMs.
 
+r39 and r39t are ``make signoff`` from a fresh clone (third_pass.rst), timed
+by sign-off. r40 and r41 are timed with the flow's global-route parasitics.
+
 Records: first_synthesis.rst (r01, r02 and the lane count), tile_place.rst
 (r01, r02, r08), top_place.rst (r03 to r06, r08t, r09), power_estimate.rst
 (r07, r10, r11), mutants.rst (mutants and coverage), top_arrangement.rst
 (r12 to r15), tile_route.rst (r16, r17), rtl_freeze.rst, first_pass.rst
-(r18 to r21), second_pass.rst (r22 to r38).
+(r18 to r21), second_pass.rst (r22 to r38), third_pass.rst (r39 to r41).

@@ -9,7 +9,8 @@ mode func, slow corner for setup and fast for hold) or sign-off's own lines.
 The tile's slack after routing (r20 diagnosed)
 ----------------------------------------------
 
-r20 read -0.027 ns at global route and -7.515 ns after routing. Reading the
+r20 read -0.027 ns at global route (placement estimates, see
+third_pass.rst) and -7.515 ns after routing. Reading the
 routed wires of the worst path (``bin[0]`` to the gate enable ``_66735_``):
 two- and three-pin nets whose pins lie 110 to 120 um apart were routed over
 445 to 695 um, mostly on Metal4, around the Metal4 corridor at x = 126-166 um.
@@ -33,7 +34,9 @@ r22: the tile with sg13g2_buf_8 trees
 Placement again from global placement (with a buffer at each scan output, see
 below), the tree from sg13g2_buf_8 with an sg13g2_buf_16 root. 290 delay
 buffers, repair after the tree at +0.014 ns with 199 hold buffers (405 in
-r20), no global-route overflow, -0.031 ns in mode func at global route.
+r20), no global-route overflow, -0.031 ns in mode func at global route by
+the project's report, which took placement estimates there (the flow's own
+global-route report read -2.72 ns, third_pass.rst).
 Detailed routing ended with no violation in 46 minutes on 8 threads (1 h 49
 min in r20), and antennas were repaired in one round.
 

@@ -27,6 +27,13 @@ gate-level comparisons; its DRC passes. The top's
 logic column was widened to 240 um so that its buses route. `signoff/pending`
 lists every open item with its figure and cause.
 
+`make signoff` has taken both levels from a fresh clone (commit 2b0513d,
+run r39) to GDS, judged each whole and run the project's own checks in one
+go. The tile came out exactly as r22, and the top on its views reads -4.73 ns
+of setup and -0.48 ns of hold. Repair at global route, with its parasitics,
+then took the tile from -2.72 to -0.13 ns there (r40) and the top from -3.36
+to -1.19 ns (r41); those runs are not yet routed (runs/third_pass.rst).
+
 ## RTL freeze
 
 The RTL is frozen as it stands at commit b851c88. A later RTL change needs a
@@ -53,7 +60,8 @@ the macro is 1212.00 x 4074.84 um, 24.4% by the same rule (runs r28 to r33).
 | Tile utilization | 58% | 58.0% | r18, b851c88 |
 | Top utilization (own cells over core less tiles and SRAMs) | 52% | 24.4% by the outline (missed: at 51.9% global routing did not converge in three attempts) | r28, r29, r31 at 51.9%; r32, e53310d |
 | Tile setup slack at placement, slow corner | within 5% of 7.5 ns | +0.080 ns | r18, b851c88 |
-| Tile setup and hold at global route, slow corner | met | -0.031 ns setup | r22, b015504 |
+| Tile setup and hold at global route, slow corner | met | -0.13 ns setup, TNS -0.91 ns (missed; -2.72 ns in r22, which the project's report had read from placement estimates as -0.031 ns) | r40, 2407a00 |
+| Top setup at global route, slow corner | met | -1.19 ns, TNS -36.5 ns (missed; -3.36 ns in r37) | r41, 2407a00 |
 | Top setup slack at placement, slow corner | within 5% of 7.5 ns | +0.239 ns (at the 52% outline) | r19, b851c88 |
 | Top setup after the clock tree, slow corner | met | -1.459 ns on a chain of about 40 rebuffer cells that the repair strung; hold -0.058 ns (placement parasitics) | r33, e53310d |
 | Top global-route overflow | none | 177 after 50 rounds, in the cells on the tiles' edges (missed; left to the detailed router) | r33, e53310d |
@@ -73,6 +81,7 @@ the macro is 1212.00 x 4074.84 um, 24.4% by the same rule (runs r28 to r33).
 | Clock insertion and skew, slow corner | -- | tile 3.01 to 3.61 ns, skew 0.60 ns; top 1.68 to 7.08 ns, skew 1.79 ns | `make clock-figures` on r22 and r37 |
 | Scan shift, every chain | pass | pass at both levels (final netlists) | `make scan-shift` on r22 and r37 |
 | No unknown control output after reset | pass | pass (final netlists, Icarus) | `four_state.py` on r22 and r37 |
+| `make signoff` from a clean checkout | both levels to GDS, judged whole | done in one go: tile SIGNOFF OPEN (setup -4.143 ns, mutants), top SIGNOFF FAIL (its record check compares with r38's figures; setup -4.726 ns, hold -0.478 ns); scan shift and four-state pass, flat timing fails (-3.604 ns, hold -0.884 ns) | r39, 2b0513d |
 | Sign-off | SIGNOFF PASS at both levels | tile: open items setup and mutants (r34); top: see `signoff/pending` (r38) | r34, r38 |
 
 Power figures rest on the typical corner and on synthesized netlists without
