@@ -13,8 +13,10 @@ A fresh clone of 2b0513d, with no build folder, ran ``make signoff`` on four
 threads: both levels from synthesis to GDS, the tile's views, ``signoff run``
 on each level whole, then the scan shift, four-state, flat timing, clock
 figure and power scripts. The two levels took 1 h 30 min (tile) and 1 h 20
-min (top), most of it in detailed routing (70 and 58 minutes), and the two
-sign-off runs 28 and 50 minutes.
+min (top), most of it in detailed routing (70 and 58 minutes), the two
+sign-off runs 28 and 50 minutes, and the whole target 4 h 58 min. The
+tile's sign-off run returns success on an open verdict, so the target's own
+list of failures names only the top.
 
 The tile came out as r22 had: the same slack to the picosecond, since its
 scan port buffers now take their bracket-free names in the stitcher rather
@@ -29,6 +31,9 @@ r37 in its details.
     SCAN SHIFT PASS
     FOUR STATE PASS
     FLAT FAIL
+    CLOCK PASS
+    POWER FAIL          (synthesized netlists: idle/full 7.9%, occupancy/full 76.1% against 45%)
+    signoff: failed: signoff-top flat-timing power
 
 ==========================  ===================  ===================
 Figure                      tile                 top
