@@ -54,7 +54,9 @@ r38   fc220a4   top, sign-off   12     -5.954    -778.6    -0.715     184 (30)  
 r39   2b0513d   tile, sign-off  12     -4.143    -79.29    +0.031     0             0           783 x 990 um, 65.4%
 r39t  2b0513d   top, sign-off   12     -4.726    -539.1    -0.478     2 (30)        0           1212 x 4075 um
 r40   2407a00   tile, groute    12     -0.13     -0.91     --         0             --          783 x 990 um
-r41   2407a00   top, groute     12     -1.19     -36.51    --         --            --          1212 x 4075 um
+r40   2407a00   tile, GDS       12     +0.14     0.000     --         0             0 (router)  783 x 990 um, 63%
+r41   2407a00   top, groute     12     -1.19     -36.51    --         163 (30)      --          1212 x 4075 um
+r41   2407a00   top, GDS        12     -2.07     -93.02    --         163 (30)      0 (router)  1212 x 4075 um
 ====  ========  ==============  =====  ========  ========  =========  ============  ==========  ======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -79,7 +81,8 @@ r37 is timed with the flow's extraction, r38 is sign-off's run of r37; the
 top's area column gives its cells over the core less tiles and SRAMs.
 
 r39 and r39t are ``make signoff`` from a fresh clone (third_pass.rst), timed
-by sign-off. r40 and r41 are timed with the flow's global-route parasitics.
+by sign-off. r40 and r41 are timed with the flow's global-route parasitics
+at global route and with its extraction at GDS.
 
 Records: first_synthesis.rst (r01, r02 and the lane count), tile_place.rst
 (r01, r02, r08), top_place.rst (r03 to r06, r08t, r09), power_estimate.rst

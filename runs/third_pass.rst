@@ -109,3 +109,20 @@ Global route time            4 min 52 s       10 min 36 s      9 min 30 s       
 ===========================  ===============  ===============  ===============  ===============
 
 The top's global route with repairs took 42 minutes, against 9.5 before.
+
+Both routed without a violation. The tile's slack, with the flow's own
+extraction, went from -3.33 ns (r22) to +0.14 ns, and its cell area fell by
+3%. The top, still on r22's views, went from -4.83 ns to -2.07 ns, and no
+net is routed above Metal5.
+
+===========================  ===============  ===============  ===============  ===============
+Figure                       r22 tile         r40 tile         r37 top          r41 top
+===========================  ===============  ===============  ===============  ===============
+Final WNS, TNS (flow)        -3.33, -41.55    +0.14, 0.00      -4.83, -470.9    -2.07, -93.02
+Detailed routing             0, 46 min, 8 th  0, 61 min, 4 th  0, 17 min        0, 65 min, 4 th
+Cell area                    497,250 um2      481,613 um2      --               --
+Nets above Metal5            --               --               9                0
+===========================  ===============  ===============  ===============  ===============
+
+Sign-off runs of r40 and r41 were started with ``--record``; the top's next
+run must take the views of r40.

@@ -9,11 +9,11 @@ orders the tracklets by position and sends them east within a fixed latency of
 level-1 accept. The core clock is 133 MHz, and an APB slave on its own 25 MHz
 clock configures it. `LANES` is 12, so the macro serves 48 pads.
 
-![Routed tkl_top, run r37](runs/tkl_top_route.png)
+![Routed tkl_top, run r41](runs/tkl_top_route.png)
 
-The picture shows the routed top (run r37): the west feeder strip, the four
+The picture shows the routed top (run r41): the west feeder strip, the four
 tiles, the 240 um logic column against their east edges and the SRAM column
-on the east edge. The routed tile is in `runs/tkl_tile_route.png`, the earlier
+on the east edge. The routed tile (run r40) is in `runs/tkl_tile_route.png`, the earlier
 placements in `runs/tkl_top_place.png` and `runs/tkl_tile_place.png`.
 
 **Status: not signed off.** Both levels are routed to GDS and each has been
@@ -32,7 +32,10 @@ run r39) to GDS, judged each whole and run the project's own checks in one
 go. The tile came out exactly as r22, and the top on its views reads -4.73 ns
 of setup and -0.48 ns of hold. Repair at global route, with its parasitics,
 then took the tile from -2.72 to -0.13 ns there (r40) and the top from -3.36
-to -1.19 ns (r41); those runs are not yet routed (runs/third_pass.rst).
+to -1.19 ns (r41). Both routed without a violation: the tile meets setup
+with the flow's extraction (+0.14 ns, r40) and the top, still on the views of
+r22, reads -2.07 ns (r41); their sign-off runs are not yet recorded
+(runs/third_pass.rst).
 
 ## RTL freeze
 
@@ -71,6 +74,8 @@ the macro is 1212.00 x 4074.84 um, 24.4% by the same rule (runs r28 to r33).
 | Flip-flops behind clock gates | at least 90% | 99.4% (13,671 of 13,760, final netlists) | `power_loads.py` on r22 and r37 |
 | Static IR drop | 1.5% tile, 1.5% top | tile 0.11% (sign-off, ideal supplies at its Metal5 pins) | r34, 51c6428 |
 | Tile detailed routing | no violation | 0 violations in 46 min, 0 antenna violations | r22, b015504 |
+| Tile setup, routed, slow corner, flow extraction | met | +0.14 ns, TNS 0 (met by the flow's extraction; sign-off not yet run) | r40, 2407a00 |
+| Top setup, routed, slow corner, flow extraction | met | -2.07 ns, TNS -93.0 ns (missed; on r22's views) | r41, 2407a00 |
 | Tile setup, routed, slow corner | met | -4.143 ns, 151 endpoints, on clock-gate enables (sign-off) | r34, 51c6428 |
 | Tile sign-off checks other than setup and mutants | pass | all pass, port skew 0.29 ns (sign-off run; its verdict SIGNOFF FAIL named only pending rows that are now removed) | r34, 51c6428 |
 | Top detailed routing | no violation | 0 violations in 17 min after 184 global-route overflow; 9 nets on TopMetal1 (sign-off) | r37, fc220a4; r38 |
