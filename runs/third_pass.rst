@@ -124,5 +124,12 @@ Cell area                    497,250 um2      481,613 um2      --               
 Nets above Metal5            --               --               9                0
 ===========================  ===============  ===============  ===============  ===============
 
-Sign-off runs of r40 and r41 were started with ``--record``; the top's next
-run must take the views of r40.
+r40 started from r22's placement, whose stitcher had named its scan port
+buffers with brackets, so the same rename as for r22 (``make names-tile``)
+was applied before the final stage. The flow's ``do-finish`` writes no GDS:
+the first sign-off runs of r40 and r41 read the GDS of r22 and r37, failed
+LVS on it and were stopped, and ``do-gds`` then wrote both. On the stale
+data the tile's setup already read -0.061 ns (2 endpoints) at sign-off.
+
+Sign-off runs of r40 and r41 were started again with ``--record``. The top's
+next run must take the views of r40.
