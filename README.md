@@ -144,21 +144,23 @@ can be rebuilt from the committed files.
 
 ## Open
 
-- The top misses setup by 6.0 ns and hold by 0.7 ns, and fails slew,
-  capacitance and port skew (r38): no repair ran after its global route, the
-  tree's repair strung about 40 rebuffer cells in series on a feeder path, and
-  the top's registers wait for the tiles' 3.4 ns insertion through delay
-  buffers. Next: repair after global routing with the remaining overflow
-  allowed, the rebuffer chains removed, and a top routing layer of Metal5 for
-  the detailed router (nine nets reached TopMetal1).
-- The top's RTL and gate-level comparisons fail (r38): random starting state
-  seed3 loses the first tracklet of an event, and 2 outputs and 43 registers
-  differ between the RTL and the synthesized netlist, mostly on tracklet word
-  bits that the tiles drive constant or tied. Not yet diagnosed.
-- The tile misses setup by 4.1 ns on its clock-gate enables (r34): the gates
-  are clocked 1.2 ns before the registers that launch the bin decode. The
-  timing ECO (`make eco-tile`) sized it to -0.40 ns by estimate, but its
-  detailed routing did not converge (r30).
+- The top misses setup and hold. On r22's views, with repair after global
+  routing, the rebuffer chains removed and the detailed router held to
+  Metal5, the routed top reads -2.07 ns with the flow's extraction (r41, -4.83
+  ns in r37); its sign-off run and a run on the views of the tile r40 are
+  next. The top's registers wait for the tiles' insertion through long
+  chains of delay buffers, which sets its port skew.
+- The top's gate-level runs fail (r38, r39): the sign-off command simulates
+  the tile as its RTL from a random start, and a tile whose internal reset
+  starts low sees no reset edge and keeps its fit block's step counter. This
+  is a `tool:` row in `signoff/pending`. Both synthesized netlists pass all
+  12 bench runs together in Icarus with the kit's models, but that run is
+  not yet a committed check of the project.
+- The top's RTL comparison fails on registers that synthesis merged or holds
+  inverted (2 outputs and 43 registers, r38). Holding the merging off has
+  not been tried.
+- The tile met setup with the flow's extraction after repair at global
+  route (r40, +0.14 ns); its sign-off run is next. r22 missed by 4.1 ns.
 - Antennas at the top: the flow's repair stalls in its reroute among the
   remaining overflow, so only the diodes at the tiles' edges stand.
 - The top's utilization is 24.4% against 52%, since the logic column at the
