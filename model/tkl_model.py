@@ -400,6 +400,8 @@ OP_APB_READ = 0x06
 OP_CORE_RESET = 0x07
 OP_APB_RESET = 0x08
 OP_END = 0x09
+OP_CFG_WRITE = 0x0A
+OP_TILE_INDEX = 0x0B
 
 KIND_WORD = 0
 KIND_OPTIONAL = 1
@@ -441,6 +443,10 @@ class Record:
                     | (self.alternate_data & 0xFFFFFFFF) << 48)
         if self.opcode in (OP_CORE_RESET, OP_APB_RESET):
             return self.length & 0xFFFF
+        if self.opcode == OP_CFG_WRITE:
+            return self.data & 0xFFFFFFFF | (self.address & 0xFFF) << 32
+        if self.opcode == OP_TILE_INDEX:
+            return self.value & 3
         return 0
 
     def encode(self):
@@ -1104,3 +1110,111 @@ class Macro:
         self.records.append(Record(end, OP_END))
         return self
 
+
+
+# Tile at its own ports
+
+# The tile's strobe is pipeline cycle 1 after the bin-29 strobe at the west ports, so tile_done
+# (cycle 30) comes 29 cycles after it, and the fit sums are final 12 cycles after it (cycle 13).
+TILE_LATENCY = 29
+TILE_SETTLED = 12
+TILE_TAIL = 50
+
+
+def tile_lanes(values, tile):
+    """Samples of the tile's lanes from one bin of PADS samples, zero beyond the macro's ends."""
+    lanes = []
+    for lane in range(LANES + 2):
+        pad = LANES * tile - 1 + lane
+        lanes.append(values[pad] if 0 <= pad < PADS else 0)
+    return lanes
+
+
+@dataclass
+class TileEvent:
+    start: int
+    strobes: list = field(default_factory=list)
+    end: int = None
+    config: Config = None
+    result: TileResult = None
+
+
+class Tile:
+    """Expected tile_done words of tkl_tile for a list of stimulus records."""
+
+    def __init__(self, records, samples):
+        self.records = sorted(records, key=lambda record: record.cycle)
+        self.samples = samples
+        self.tile = 0
+        self.config = Config()
+        self.writes = []
+        self.events = []
+        self.window = None
+        self.last_strobe = None
+        self.entries = []
+
+    def strobe(self, record):
+        if self.last_strobe is not None and record.cycle - self.last_strobe < STROBE_SPACING:
+            raise ScenarioError("strobe at %d comes less than %d cycles after the last one"
+                                % (record.cycle, STROBE_SPACING))
+        if record.start == (self.window is not None):
+            raise ScenarioError("strobe at %d %s" % (record.cycle, "opens a second window" if record.start
+                                                     else "comes with no window open"))
+        self.last_strobe = record.cycle
+        if record.start:
+            self.window = TileEvent(record.cycle, config=self.config.copy())
+            self.events.append(self.window)
+        event = self.window
+        event.strobes.append(record.index)
+        if len(event.strobes) == BINS:
+            event.end = record.cycle
+            record.bin29 = True
+            self.window = None
+            samples = [self.samples[index] for index in event.strobes]
+            event.result = process_tile(samples, event.config, self.tile)
+
+    # Place each write between events
+    # A write belongs to the next window that opens after it. It must not meet an open window,
+    # nor the cycles in which the last bin still reads the settings on its way to the fit sums.
+    def check_writes(self):
+        for cycle in self.writes:
+            for event in self.events:
+                if event.end is None:
+                    raise ScenarioError("event started at %d has no bin 29" % event.start)
+                if event.start <= cycle < event.end + TILE_SETTLED:
+                    raise ScenarioError("write at %d meets the event in %d..%d"
+                                        % (cycle, event.start, event.end + TILE_SETTLED))
+
+    def run(self):
+        busy = set()
+        for record in self.records:
+            if record.cycle < 20:
+                raise ScenarioError("record at cycle %d comes before cycle 20" % record.cycle)
+            if record.opcode in (OP_SAMPLE, OP_CFG_WRITE):
+                if (record.opcode, record.cycle) in busy:
+                    raise ScenarioError("two records drive the same input at cycle %d" % record.cycle)
+                busy.add((record.opcode, record.cycle))
+            if record.opcode == OP_TILE_INDEX:
+                if self.events or self.writes:
+                    raise ScenarioError("the tile index changes after the first write or event")
+                self.tile = record.value
+            elif record.opcode == OP_SAMPLE:
+                self.strobe(record)
+            elif record.opcode == OP_CFG_WRITE:
+                self.writes.append(record.cycle)
+                self.config.write(record.address, record.data)
+            else:
+                raise ScenarioError("record at %d has the opcode %02x, which a tile case does not use"
+                                    % (record.cycle, record.opcode))
+        if self.window is not None:
+            raise ScenarioError("event started at %d has no bin 29" % self.window.start)
+        self.check_writes()
+
+        for event in self.events:
+            result = event.result
+            valid = int(result.valid[0]) | int(result.valid[1]) << 1
+            data = result.words[1] << 32 | result.words[0]
+            self.entries.append((valid, data, event.end + TILE_LATENCY))
+        end = max([record.cycle for record in self.records] + [cycle for _, _, cycle in self.entries])
+        self.records.append(Record(end + TILE_TAIL, OP_END))
+        return self

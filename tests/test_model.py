@@ -9,10 +9,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import make_cases
-from tkl_model import (BINS, ID_VALUE, LANES, PADS, SLOT_WORDS, Cluster, Config, FitUnit, Macro, Record, TileResult,
-                       OP_L1A, OP_SAMPLE, OP_RAW_READY, OP_TRK_READY, assign_clusters, corrected, find_clusters,
-                       fit_line, header_word, hit_value, lane_summary, merge_order, process_tile, raw_tile_words,
-                       to_signed, trailer_word)
+from tkl_model import (BINS, ID_VALUE, LANES, PADS, SLOT_WORDS, Cluster, Config, FitUnit, Macro, Record, ScenarioError,
+                       Tile, TileResult, OP_CFG_WRITE, OP_L1A, OP_SAMPLE, OP_RAW_READY, OP_TILE_INDEX, OP_TRK_READY,
+                       assign_clusters, corrected, find_clusters, fit_line, header_word, hit_value, lane_summary,
+                       merge_order, process_tile, raw_tile_words, to_signed, trailer_word)
 
 
 def cluster_at(pad, total=512, offset=0):
@@ -301,4 +301,40 @@ def test_case_files_match_the_generator(run, tmp_path, monkeypatch):
     folder = scenario.write_files()
     for name in ("stimulus.hex", "samples.hex", "trk_expected.hex", "raw_expected.hex"):
         with open(os.path.join(folder, name)) as fresh, open(os.path.join(ROOT, "tests", "cases", run, name)) as kept:
+            assert fresh.read() == kept.read(), name
+
+
+# Tile at its own ports
+
+def test_tile_write_between_events_keeps_the_closed_result():
+    scenario = make_cases.run_tile_settings(make_cases.SEED + len(make_cases.RUNS))
+    entries = scenario.model.entries
+    words = [[data >> (32 * unit) & 0xFFFFFFFF if valid >> unit & 1 else None for unit in range(2)]
+             for valid, data, _ in entries]
+    # class in bits 30:29, electron in bit 24
+    assert [(word >> 29 & 3, word >> 24 & 1) for word in words[0]] == [(3, 1), (1, 1)]
+    assert (words[1][0] >> 29 & 3, words[1][0] >> 24 & 1, words[1][1]) == (1, 0, None)
+    assert words[2][0] >> 29 & 3 == 3
+    events = scenario.model.events
+    assert events[1].start - events[0].end == 15 and events[2].start - events[1].end == 13
+
+
+def test_tile_write_inside_the_settling_cycles_is_refused():
+    records = [Record(20, OP_TILE_INDEX, value=1)]
+    end = strobes(records, 100)
+    records.append(Record(end + 11, OP_CFG_WRITE, address=0x014, data=0x0D01))
+    with pytest.raises(ScenarioError):
+        Tile(records, [(0,) * PADS]).run()
+    records[-1].cycle = end + 12
+    tile = Tile(records, [(0,) * PADS]).run()
+    assert [(valid, cycle) for valid, _, cycle in tile.entries] == [(0, end + 29)]
+
+
+def test_tile_case_files_match_the_generator(tmp_path, monkeypatch):
+    scenario = make_cases.run_tile_settings(make_cases.SEED + len(make_cases.RUNS))
+    monkeypatch.setattr(make_cases, "CASES", str(tmp_path))
+    folder = scenario.write_files()
+    for name in ("stimulus.hex", "samples.hex", "tile_expected.hex"):
+        with open(os.path.join(folder, name)) as fresh, \
+                open(os.path.join(ROOT, "tests", "cases", "tile_settings", name)) as kept:
             assert fresh.read() == kept.read(), name
