@@ -47,6 +47,16 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Bench at the tile's own ports
+# The top's bench reaches a tile's configuration only through the APB bridge, whose
+# crossing cannot place a write in the few cycles between one event's last bin and the
+# next event's start. This bench drives cfg_write directly.
+[[extra_bench]]
+top = "tkl_tile_tb"
+files = ["tb/tkl_tile_tb.sv"]
+plusargs = ["+test=tile_settings"]
+timescale = "1ns/1ps"
+
 # Memories of the top, which the tile's bench simulates around it
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
