@@ -56,7 +56,7 @@ the macro is 1212.00 x 4074.84 um, 24.4% by the same rule (runs r28 to r33).
 | Sample interval without stall | 13 cycles | 13 cycles | bench `workload`, d10d764 |
 | Bench runs | all pass | 12 of 12 on RTL, both levels | `signoff --only bench`, e778bb7 |
 | Coverage, mutants (top) | 90% lines and branches; 85% and 70% of mutants | 99.7% and 99.7%; 96.7% and 100% of mutants | `signoff --only coverage,mutants`, e778bb7 |
-| Coverage, mutants (tile) | 90% lines and branches; 85% and 70% of mutants | 99.5% and 99.7%; 83.3% (missed) and 85% of mutants | `signoff --only coverage,mutants`, e778bb7 |
+| Coverage, mutants (tile) | 90% lines and branches; 85% and 70% of mutants | 99.5% and 99.7%; 86.7% and 85% of mutants with the tile bench at its own ports (the design's own bench alone, which binds at a release: 83.3%, missed) | `signoff --only coverage,mutants`, 6c168cf |
 | Cells a tile | about 17,000 | 29,373 logic cells | r11, f7d016a |
 | Cells of the top's own | about 14,000 | 12,111 logic cells | r11, f7d016a |
 | Cells in all | about 82,000 | about 129,600 logic cells | r11, f7d016a |
@@ -171,4 +171,6 @@ can be rebuilt from the committed files.
   the clock trees take most of the idle load: idle 36.8% and occupancy 87.9%
   of full load (estimates).
 - The cell counts are well above the estimates at every accepted lane count.
-- The tile misses its mutant bar over all modules by one mutant (83.3%).
+- The tile's mutant bar over all modules is met with its own-port bench
+  (86.7%) but not by the design's own bench alone (83.3%), which binds at a
+  release.
