@@ -77,15 +77,17 @@ final-tile: build/tkl_tile/outline.mk
 	$(TILE_ORFS) finish
 
 # One timing ECO round on the routed tile (flow/eco.tcl), then the final stage
-# again from its result. Its detailed routing did not converge on r22 (1,838
-# violations after seven passes, r30), so 'make layout' does not run it.
+# again from its result. On r22 (-4.1 ns) it resized 255 cells and its
+# detailed routing did not converge (r30); on r40 (-0.06 ns) a margin of
+# 0.1 ns touched 156 nets, which routed clean in 13 minutes (r44). 'make
+# layout' does not run it.
 .PHONY: eco-tile eco-top
 # The ECO times the routed level with sign-off's own extraction, which its
 # parasitics check writes (the check's verdict is not the ECO's concern: a
 # missing file stops the ECO)
 eco-tile: build/tkl_tile/outline.mk
 	-signoff run signoff/tkl_tile.toml --only parasitics -j $(NUM_CORES) --out build/signoff/tkl_tile.par
-	$(TILE_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco TKL_ECO_SPEF_DIR=build/signoff/tkl_tile.par/parasitics
+	$(TILE_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco TKL_ECO_SPEF_DIR=build/signoff/tkl_tile.par/parasitics TKL_ECO_SETUP_MARGIN=0.1
 	$(TILE_ORFS) finish
 
 # ---------------------------------------------------------------------------

@@ -133,3 +133,38 @@ data the tile's setup already read -0.061 ns (2 endpoints) at sign-off.
 
 Sign-off runs of r40 and r41 were started again with ``--record``. The top's
 next run must take the views of r40.
+
+r42 and r43: sign-off of r40 and r41
+------------------------------------
+
+::
+
+    OPEN  slack   fail setup/func/slow_1p08V_125C: -0.060703 ns (at least 0),
+          u_fit_block.g_unit[0].u_result.step[3]$_DFF_PN0_/Q to
+          u_fit_block.u_tracklet_out.charge_picked[12]$_DFF_PN0_/D; 2 of 5654 endpoints miss
+    FAIL  clocks  fail port_skew/func/slow_1p08V_125C/clk: 0.52773 ns (at most 0.3),
+          g_lane[6].u_lane.pedestal[1]$_DFF_PN0_/CLK at 3.593, mean 3.065; 56 of 481 port registers over
+
+The tile's setup went from -4.143 ns (151 endpoints) to -0.061 ns (2
+endpoints), and every other check that passed in r34 passes again but port
+skew, which rose from 0.29 to 0.53 ns with the lighter tree. The top, on
+r22's views, reads -2.783 ns of setup (414 endpoints) and -0.460 ns of hold
+(4 endpoints, from ``u_tile3/scan_out[1]``), against -5.954 and -0.715 ns in
+r38; slew misses fell from 881 to 282 pins and capacitance misses from 372 to
+230, and its routing check passes.
+
+r44: timing ECO on r40
+----------------------
+
+``flow/eco.tcl`` on r40 with sign-off's parasitics from r42 and a setup
+margin of 0.1 ns:
+
+::
+
+    eco: before: worst setup -0.148 ns, worst hold 0.053 ns, setup TNS -0.343 ns
+    eco: after repair, estimated on changed nets: worst setup 0.045 ns, worst hold 0.080 ns, setup TNS 0.000 ns
+    eco: 61 cells added, 13 resized or moved, 156 nets to route again
+
+Detailed routing of the touched nets ended with no violation in about 13
+minutes (267, 82, 88, then 0), and the flow's extraction reads +0.28 ns. Its
+sign-off run is next.
