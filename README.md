@@ -74,14 +74,14 @@ the macro is 1212.00 x 4074.84 um, 24.4% by the same rule (runs r28 to r33).
 | Flip-flops behind clock gates | at least 90% | 99.4% (13,671 of 13,760, final netlists) | `power_loads.py` on r22 and r37 |
 | Static IR drop | 1.5% tile, 1.5% top | tile 0.11% (sign-off, ideal supplies at its Metal5 pins) | r34, 51c6428 |
 | Tile detailed routing | no violation | 0 violations in 46 min, 0 antenna violations | r22, b015504 |
-| Tile setup, routed, slow corner, flow extraction | met | +0.14 ns, TNS 0 (met by the flow's extraction; sign-off not yet run) | r40, 2407a00 |
+| Tile setup, routed, slow corner, flow extraction | met | +0.14 ns after repair at global route (r40); +0.28 ns after the timing ECO (r44, sign-off not yet run) | r40, 2407a00; r44, fc52983 |
 | Top setup, routed, slow corner, flow extraction | met | -2.07 ns, TNS -93.0 ns (missed; on r22's views) | r41, 2407a00 |
-| Tile setup, routed, slow corner | met | -4.143 ns, 151 endpoints, on clock-gate enables (sign-off) | r34, 51c6428 |
-| Tile sign-off checks other than setup and mutants | pass | all pass, port skew 0.29 ns (sign-off run; its verdict SIGNOFF FAIL named only pending rows that are now removed) | r34, 51c6428 |
+| Tile setup, routed, slow corner | met | -0.061 ns, 2 endpoints (sign-off; -4.143 ns in r34) | r42 of r40, 9a2d2b3 |
+| Tile sign-off checks other than setup and mutants | pass | all pass but port skew, 0.528 ns against 0.3 (0.29 ns in r34) | r42 of r40, 9a2d2b3 |
 | Top detailed routing | no violation | 0 violations in 17 min after 184 global-route overflow; 9 nets on TopMetal1 (sign-off) | r37, fc220a4; r38 |
-| Top setup and hold, routed | met | setup -5.954 ns (570 endpoints), hold -0.715 ns (130 endpoints), sign-off | r38, fc220a4 |
+| Top setup and hold, routed | met | setup -2.783 ns (414 endpoints), hold -0.460 ns (4 endpoints), sign-off on r22's views (r38: -5.954 and -0.715 ns) | r43 of r41, 9a2d2b3 |
 | Top DRC, LVS, IR drop, grid, structure, crossings, constraints | pass | pass (DRC 0 violations with the tiles and SRAMs as black boxes; power 55.0 mW at the workload, typical corner) | r38, fc220a4 |
-| Top antennas, slew, capacitance | no violation | 462 nets over the antenna ratio; 881 pins over slew, 372 over capacitance | r38, fc220a4 |
+| Top antennas, slew, capacitance | no violation | antennas still open; 282 pins over slew, 230 over capacitance at the slow corner (r38: 881 and 372) | r43 of r41, 9a2d2b3 |
 | Flat timing, top and four tiles | met | func slow setup -4.833 ns, hold -0.989 ns; fast hold -0.701 ns across tile 3 (flow parasitics) | `make flat-timing` on r22 and r37 |
 | Clock insertion and skew, slow corner | -- | tile 3.01 to 3.61 ns, skew 0.60 ns; top 1.68 to 7.08 ns, skew 1.79 ns | `make clock-figures` on r22 and r37 |
 | Scan shift, every chain | pass | pass at both levels (final netlists) | `make scan-shift` on r22 and r37 |
