@@ -17,15 +17,15 @@ on the east edge. The routed tile (run r40) is in `runs/tkl_tile_route.png`, the
 placements in `runs/tkl_top_place.png` and `runs/tkl_tile_place.png`.
 
 **Status: not signed off.** Both levels are routed to GDS and each has been
-judged whole by `signoff run`. The tile (run r22, sign-off run r34) passes
-every check but setup (-4.1 ns at the slow corner, on clock-gate enables) and
-the mutant bar (one mutant short). The top (run r37, sign-off run r38) passes
-LVS, IR drop, the grid, placement, parasitics, structure, crossings and the
-constraint checks, and fails setup (-6.0 ns), hold (-0.7 ns), port skew,
-slew and capacitance, antennas, nine nets on TopMetal1 and the RTL and
-gate-level comparisons; its DRC passes. The top's
-logic column was widened to 240 um so that its buses route. `signoff/pending`
-lists every open item with its figure and cause.
+judged whole by `signoff run`. The tile (run r40, sign-off run r42) misses
+setup by 0.061 ns on two endpoints and its port skew limit (0.53 ns against
+0.3); a timing ECO on it (r44) routed clean and reads +0.28 ns with the
+flow's extraction. The top (run r41 on the views of the earlier tile r22,
+sign-off run r43) passes LVS, IR drop, the grid, routing, structure,
+crossings and the constraint checks, and fails setup (-2.78 ns), hold (-0.46
+ns), port skew, slew and capacitance, antennas and the RTL and gate-level
+comparisons. The top's logic column was widened to 240 um so that its buses
+route. `signoff/pending` lists every open item with its figure and cause.
 
 `make signoff` has taken both levels from a fresh clone (commit 2b0513d,
 run r39) to GDS, judged each whole and run the project's own checks in one
@@ -34,7 +34,7 @@ of setup and -0.48 ns of hold. Repair at global route, with its parasitics,
 then took the tile from -2.72 to -0.13 ns there (r40) and the top from -3.36
 to -1.19 ns (r41). Both routed without a violation: the tile meets setup
 with the flow's extraction (+0.14 ns, r40) and the top, still on the views of
-r22, reads -2.07 ns (r41); their sign-off runs are not yet recorded
+r22, reads -2.07 ns (r41); sign-off's figures are in the status above
 (runs/third_pass.rst).
 
 ## RTL freeze
