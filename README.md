@@ -21,8 +21,9 @@ judged whole by `signoff run`. The tile (run r40, sign-off run r42) misses
 setup by 0.061 ns on two endpoints and its port skew limit (0.53 ns against
 0.3); a timing ECO on it (r44) routed clean and reads +0.28 ns with the
 flow's extraction. The top (run r41 on the views of the earlier tile r22,
-sign-off run r43) passes LVS, IR drop, the grid, routing, structure,
-crossings and the constraint checks, and fails setup (-2.78 ns), hold (-0.46
+sign-off run r43) passes the grid, routing, structure, crossings and the
+constraint checks (its LVS, IR drop and DRC had not ended when this was
+written), and fails setup (-2.78 ns), hold (-0.46
 ns), port skew, slew and capacitance, antennas and the RTL and gate-level
 comparisons. The top's logic column was widened to 240 um so that its buses
 route. `signoff/pending` lists every open item with its figure and cause.
