@@ -60,6 +60,7 @@ r41   2407a00   top, GDS        12     -2.07     -93.02    --         163 (30)  
 r42   9a2d2b3   tile, sign-off  12     -0.061    -0.082    --         0             --          783 x 990 um, 63%
 r43   9a2d2b3   top, sign-off   12     -2.783    -256.4    -0.460     163 (30)      --          1212 x 4075 um
 r44   fc52983   tile, ECO       12     +0.28     0.000     --         --            0 (router)  783 x 990 um
+r45   fc52983   tile, sign-off  12     +0.085    0.000     +0.071     --            0           783 x 990 um, 63%
 ====  ========  ==============  =====  ========  ========  =========  ============  ==========  ======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -86,7 +87,8 @@ top's area column gives its cells over the core less tiles and SRAMs.
 r39 and r39t are ``make signoff`` from a fresh clone (third_pass.rst), timed
 by sign-off. r40 and r41 are timed with the flow's global-route parasitics
 at global route and with its extraction at GDS. r42 and r43 are sign-off's
-runs of r40 and r41, and r44 is the timing ECO on r40.
+runs of r40 and r41, r44 is the timing ECO on r40, and r45 is sign-off's
+run of r44.
 
 Records: first_synthesis.rst (r01, r02 and the lane count), tile_place.rst
 (r01, r02, r08), top_place.rst (r03 to r06, r08t, r09), power_estimate.rst
