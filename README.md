@@ -17,10 +17,9 @@ on the east edge. The routed tile (run r40) is in `runs/tkl_tile_route.png`, the
 placements in `runs/tkl_top_place.png` and `runs/tkl_tile_place.png`.
 
 **Status: not signed off.** Both levels are routed to GDS and each has been
-judged whole by `signoff run`. The tile (run r40, sign-off run r42) misses
-setup by 0.061 ns on two endpoints and its port skew limit (0.53 ns against
-0.3); a timing ECO on it (r44) routed clean and reads +0.28 ns with the
-flow's extraction. The top (run r41 on the views of the earlier tile r22,
+judged whole by `signoff run`. The tile after its timing ECO (run r44,
+sign-off run r45) passes every check but port skew (0.52 ns against 0.3),
+with setup +0.085 ns and hold +0.071 ns. The top (run r41 on the views of the earlier tile r22,
 sign-off run r43) passes the grid, routing, structure, crossings and the
 constraint checks (its LVS, IR drop and DRC had not ended when this was
 written), and fails setup (-2.78 ns), hold (-0.46
@@ -77,8 +76,8 @@ the macro is 1212.00 x 4074.84 um, 24.4% by the same rule (runs r28 to r33).
 | Tile detailed routing | no violation | 0 violations in 46 min, 0 antenna violations | r22, b015504 |
 | Tile setup, routed, slow corner, flow extraction | met | +0.14 ns after repair at global route (r40); +0.28 ns after the timing ECO (r44, sign-off not yet run) | r40, 2407a00; r44, fc52983 |
 | Top setup, routed, slow corner, flow extraction | met | -2.07 ns, TNS -93.0 ns (missed; on r22's views) | r41, 2407a00 |
-| Tile setup, routed, slow corner | met | -0.061 ns, 2 endpoints (sign-off; -4.143 ns in r34) | r42 of r40, 9a2d2b3 |
-| Tile sign-off checks other than setup and mutants | pass | all pass but port skew, 0.528 ns against 0.3 (0.29 ns in r34) | r42 of r40, 9a2d2b3 |
+| Tile setup and hold, routed, slow corner | met | setup +0.085 ns, hold +0.071 ns after the timing ECO (sign-off; -0.061 ns in r42, -4.143 ns in r34) | r45 of r44, fc52983 |
+| Tile sign-off checks other than timing | pass | all pass but port skew, 0.521 ns against 0.3 (0.29 ns in r34); mutants pass with the tile bench at its own ports | r45 of r44, fc52983 |
 | Top detailed routing | no violation | 0 violations in 17 min after 184 global-route overflow; 9 nets on TopMetal1 (sign-off) | r37, fc220a4; r38 |
 | Top setup and hold, routed | met | setup -2.783 ns (414 endpoints), hold -0.460 ns (4 endpoints), sign-off on r22's views (r38: -5.954 and -0.715 ns) | r43 of r41, 9a2d2b3 |
 | Top DRC, LVS, IR drop, grid, structure, crossings, constraints | pass | pass (DRC 0 violations with the tiles and SRAMs as black boxes; power 55.0 mW at the workload, typical corner) | r38, fc220a4 |
@@ -160,8 +159,9 @@ can be rebuilt from the committed files.
 - The top's RTL comparison fails on registers that synthesis merged or holds
   inverted (2 outputs and 43 registers, r38). Holding the merging off has
   not been tried.
-- The tile met setup with the flow's extraction after repair at global
-  route (r40, +0.14 ns); its sign-off run is next. r22 missed by 4.1 ns.
+- The tile's port skew is 0.52 ns against 0.3 since its tree took
+  sg13g2_buf_8 roots (r45; 0.29 ns in r34). Not yet diagnosed. Its timing
+  is met at sign-off after repair at global route and one ECO round.
 - Antennas at the top: the flow's repair stalls in its reroute among the
   remaining overflow, so only the diodes at the tiles' edges stand.
 - The top's utilization is 24.4% against 52%, since the logic column at the
