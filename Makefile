@@ -79,8 +79,8 @@ final-tile: build/tkl_tile/outline.mk
 # One timing ECO round on the routed tile (flow/eco.tcl), then the final stage
 # again from its result. On r22 (-4.1 ns) it resized 255 cells and its
 # detailed routing did not converge (r30); on r40 (-0.06 ns) a margin of
-# 0.1 ns touched 156 nets, which routed clean in 13 minutes (r44). 'make
-# layout' does not run it.
+# 0.1 ns touched 156 nets, which routed clean in 13 minutes (r44), so 'make
+# layout' runs it ahead of the tile's views.
 .PHONY: eco-tile eco-top
 # The ECO times the routed level with sign-off's own extraction, which its
 # parasitics check writes (the check's verdict is not the ECO's concern: a
@@ -343,6 +343,7 @@ layout:
 	$(MAKE) --no-print-directory place-tile
 	$(MAKE) --no-print-directory route-tile
 	$(MAKE) --no-print-directory final-tile
+	$(MAKE) --no-print-directory eco-tile
 	$(MAKE) --no-print-directory abstract-tile
 	$(MAKE) --no-print-directory synth-top
 	$(MAKE) --no-print-directory place-top
