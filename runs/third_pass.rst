@@ -151,7 +151,9 @@ skew, which rose from 0.29 to 0.53 ns with the lighter tree. The top, on
 r22's views, reads -2.783 ns of setup (414 endpoints) and -0.460 ns of hold
 (4 endpoints, from ``u_tile3/scan_out[1]``), against -5.954 and -0.715 ns in
 r38; slew misses fell from 881 to 282 pins and capacitance misses from 372 to
-230, and its routing check passes.
+230, and its routing check passes. Its IR drop check passed; its LVS and
+DRC had not ended after 1 h 37 min on four threads beside other runs, so r43
+has no verdict and wrote no record.
 
 r44: timing ECO on r40
 ----------------------

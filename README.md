@@ -20,9 +20,9 @@ placements in `runs/tkl_top_place.png` and `runs/tkl_tile_place.png`.
 judged whole by `signoff run`. The tile after its timing ECO (run r44,
 sign-off run r45) passes every check but port skew (0.52 ns against 0.3),
 with setup +0.085 ns and hold +0.071 ns. The top (run r41 on the views of the earlier tile r22,
-sign-off run r43) passes the grid, routing, structure, crossings and the
-constraint checks (its LVS, IR drop and DRC had not ended when this was
-written), and fails setup (-2.78 ns), hold (-0.46
+sign-off run r43) passes IR drop, the grid, routing, structure, crossings
+and the constraint checks (its LVS and DRC had not ended after 1 h 37 min,
+when this was written), and fails setup (-2.78 ns), hold (-0.46
 ns), port skew, slew and capacitance, antennas and the RTL and gate-level
 comparisons. The top's logic column was widened to 240 um so that its buses
 route. `signoff/pending` lists every open item with its figure and cause.
