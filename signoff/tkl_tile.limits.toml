@@ -22,3 +22,8 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "Metal4"
 top_supply_layer = "Metal5"
+
+# Outline fixed at RTL freeze (58% utilization): 783.36 x 990.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 775809

@@ -86,3 +86,8 @@ max = 0
 [[goal]]
 figure = "bench_sample_interval_cycles"
 max = 13
+
+# Outline fixed at RTL freeze (52% utilization of the core less tiles and SRAMs): 1046.40 x 4074.84 um
+[[goal]]
+figure = "die_area_um2"
+max = 4263913
