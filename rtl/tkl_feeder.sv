@@ -27,6 +27,7 @@ module tkl_feeder #(
   // Gate the input register with accept
   tkl_clock_gate u_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (accept),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)

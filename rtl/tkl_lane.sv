@@ -77,6 +77,7 @@ module tkl_lane (
 
   tkl_clock_gate u_gate (
     .clk         (root_clock),
+    .rst_n       (rst_n),
     .enable      (active),
     .test_enable (scan_en),
     .gated_clk   (lane_clock)

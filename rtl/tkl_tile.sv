@@ -118,6 +118,7 @@ module tkl_tile #(
   // smp_strobe comes from a register of the top one cycle ahead of the edge that takes the sample.
   tkl_clock_gate u_strobe_gate (
     .clk         (clk),
+    .rst_n       (tile_rst_n),
     .enable      (smp_strobe),
     .test_enable (scan_en),
     .gated_clk   (strobe_clock)
@@ -126,6 +127,7 @@ module tkl_tile #(
   // Stop lanes, position and fit outside the window and result tail
   tkl_clock_gate u_root_gate (
     .clk         (clk),
+    .rst_n       (tile_rst_n),
     .enable      (root_enable),
     .test_enable (scan_en),
     .gated_clk   (root_clock)

@@ -28,7 +28,7 @@ module tkl_top #(
   input  logic                scan_en,
   input  logic                scan_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  // The chains stay open until scan insertion stitches them
+  // Chain 7 stays open until scan insertion stitches it
   input  logic [7:0]          scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]          scan_out
@@ -41,7 +41,6 @@ module tkl_top #(
     $fatal(1, "LANES above 18 does not fit three events in a raw SRAM");
   end
 
-  assign scan_out = '0;
 
   // Resets
   logic core_rst_n;
@@ -236,10 +235,37 @@ module tkl_top #(
   logic [3:0][63:0] tile_trk_data;
   logic [3:0][1:0]  tile_trk_valid;
   logic [3:0]       tile_done;
-  /* verilator lint_off UNUSEDSIGNAL */
-  // The tile chains stay open until scan insertion stitches them
+  logic [3:0][3:0]  tile_scan_in;
   logic [3:0][3:0]  tile_scan_out;
-  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Thread the tiles' scan chains
+  // Core chains 0 to 6 run through the sixteen tile chains, two or three each, in tile
+  // order. Scan insertion appends the top's own core flip-flops to each chain after its
+  // last tile chain and gives chain 7 the APB side alone, so no tile pin is rewired.
+  localparam logic [15:0] CHAIN_FIRST = 16'b0010_1010_0101_0101;
+  localparam logic [15:0] CHAIN_LAST  = 16'b1001_0101_0010_1010;
+
+  logic [15:0] segment_in;
+  logic [15:0] segment_out;
+  logic [6:0]  core_scan_out;
+
+  assign segment_out = tile_scan_out;
+  assign tile_scan_in = segment_in;
+
+  always_comb begin
+    int chain;
+    chain = 0;
+    core_scan_out = '0;
+    for (int segment = 0; segment < 16; segment++) begin
+      segment_in[segment] = CHAIN_FIRST[segment] ? scan_in[chain] : segment_out[segment - 1];
+      if (CHAIN_LAST[segment]) begin
+        core_scan_out[chain] = segment_out[segment];
+        chain++;
+      end
+    end
+  end
+
+  assign scan_out = {1'b0, core_scan_out};
 
   tkl_tile u_tile0 (
     .clk            (clk),
@@ -255,7 +281,7 @@ module tkl_top #(
     .cfg_rdata      (tile_rdata[31:0]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_in[0]),
     .tile_trk_data  (tile_trk_data[0]),
     .tile_trk_valid (tile_trk_valid[0]),
     .tile_done      (tile_done[0]),
@@ -276,7 +302,7 @@ module tkl_top #(
     .cfg_rdata      (tile_rdata[63:32]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_in[1]),
     .tile_trk_data  (tile_trk_data[1]),
     .tile_trk_valid (tile_trk_valid[1]),
     .tile_done      (tile_done[1]),
@@ -297,7 +323,7 @@ module tkl_top #(
     .cfg_rdata      (tile_rdata[95:64]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_in[2]),
     .tile_trk_data  (tile_trk_data[2]),
     .tile_trk_valid (tile_trk_valid[2]),
     .tile_done      (tile_done[2]),
@@ -318,7 +344,7 @@ module tkl_top #(
     .cfg_rdata      (tile_rdata[127:96]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
-    .scan_in        (4'd0),
+    .scan_in        (tile_scan_in[3]),
     .tile_trk_data  (tile_trk_data[3]),
     .tile_trk_valid (tile_trk_valid[3]),
     .tile_done      (tile_done[3]),
