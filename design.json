@@ -18,16 +18,17 @@
     "rtl/tkl_tile.sv",
     "rtl/tkl_apb_slave.sv",
     "rtl/tkl_bridge_core.sv",
+    "rtl/tkl_cfg_link.sv",
     "rtl/tkl_desc_queue.sv",
     "rtl/tkl_feeder.sv",
     "rtl/tkl_l1a.sv",
-    "rtl/tkl_merge.sv",
     "rtl/tkl_merge_final.sv",
     "rtl/tkl_raw_slots.sv",
     "rtl/tkl_raw_writer.sv",
     "rtl/tkl_readout.sv",
     "rtl/tkl_regs.sv",
     "rtl/tkl_reset.sv",
+    "rtl/tkl_slice.sv",
     "rtl/tkl_sort4.sv",
     "rtl/tkl_sram_256x32.sv",
     "rtl/tkl_sram_256x64.sv",

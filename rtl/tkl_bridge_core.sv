@@ -3,6 +3,7 @@
 module tkl_bridge_core (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        request_toggle,
   input  logic        held_write,
   output logic        access_read,
@@ -29,6 +30,18 @@ module tkl_bridge_core (
   logic start;
   logic finish;
 
+  logic gated_clk;
+
+  // Gate the core side while a request is new or in progress
+  // The synchronizer stays on the free clock, because it must see the toggle arrive.
+  tkl_clock_gate u_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      ((request_sync != taken) | busy),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   assign start        = (request_sync != taken) && !busy;
   assign access_read  = start && !held_write;
   assign access_write = start && held_write;
@@ -36,7 +49,7 @@ module tkl_bridge_core (
   // Ignore a completion left over from before a bridge reset
   assign finish = busy && access_done;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       taken <= 1'b0;
     end else if (start) begin
@@ -44,7 +57,7 @@ module tkl_bridge_core (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
     end else if (start || finish) begin
@@ -53,7 +66,7 @@ module tkl_bridge_core (
   end
 
   // Hold the result and acknowledge
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
     end else if (finish) begin
@@ -61,7 +74,7 @@ module tkl_bridge_core (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge_toggle <= 1'b0;
     end else if (finish) begin

@@ -3,6 +3,7 @@
 module tkl_desc_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [9:0]  push_descriptor,
   output logic        queue_full,
@@ -25,11 +26,21 @@ module tkl_desc_queue (
   logic [7:0] read_pointer;
   logic       reading;
   logic       read_go;
+  logic       gated_clk;
+
+  // Gate the queue while descriptors wait
+  tkl_clock_gate u_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (push | reading | desc_valid | (count != 9'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
   // Count descriptors waiting, the head and a read in flight included
   assign queue_full = count[8];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 9'd0;
     end else if (push != take) begin
@@ -45,7 +56,7 @@ module tkl_desc_queue (
   assign ram_address    = push ? write_pointer : read_pointer;
   assign ram_write_data = {22'd0, push_descriptor};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 8'd0;
     end else if (push) begin
@@ -53,7 +64,7 @@ module tkl_desc_queue (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= 8'd0;
     end else if (read_go) begin
@@ -61,7 +72,7 @@ module tkl_desc_queue (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
     end else begin
@@ -70,7 +81,7 @@ module tkl_desc_queue (
   end
 
   // Capture the head descriptor
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       desc_event <= 8'd0;
       desc_slot  <= 2'd0;
@@ -80,7 +91,7 @@ module tkl_desc_queue (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       desc_valid <= 1'b0;
     end else if (reading) begin

@@ -7,6 +7,7 @@ module tkl_feeder #(
   input  logic                rst_n,
   input  logic                scan_en,
   input  logic                accept,
+  input  logic                smp_strobe,
   input  logic [LANES*10-1:0] adc_data,
   output logic [LANES*10-1:0] samples,
   output logic                beat_valid,
@@ -19,6 +20,8 @@ module tkl_feeder #(
   localparam int LAST_BEATS = 2 * WORDS - LAST_START;
 
   logic         gated_clk;
+  logic         beat_clk;
+  logic         finishing;
   logic [255:0] stream;
   logic [2:0]   limit;
   logic [2:0]   step;
@@ -42,12 +45,22 @@ module tkl_feeder #(
     end
   end
 
+  // Gate the packer from the registered strobe
+  // The packer starts a cycle after the samples load, so its gate needs no port in its enable.
+  tkl_clock_gate u_beat_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (smp_strobe | emitting | beat_valid | finishing),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
   // Step through the beats of a bin
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       emitting <= 1'b0;
       step     <= 3'd0;
-    end else if (accept) begin
+    end else if (smp_strobe) begin
       emitting <= 1'b1;
       step     <= 3'd0;
     end else if (emitting) begin
@@ -57,7 +70,7 @@ module tkl_feeder #(
   end
 
   // Load the beat register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_data <= 32'd0;
     end else if (emitting) begin
@@ -65,7 +78,7 @@ module tkl_feeder #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
@@ -76,8 +89,9 @@ module tkl_feeder #(
   if (BIN_BITS % 32 == 0) begin : g_whole
 
     // Cut whole beats straight from the samples
-    assign stream = 256'(samples);
-    assign limit  = 3'(BIN_BITS / 32);
+    assign stream    = 256'(samples);
+    assign limit     = 3'(BIN_BITS / 32);
+    assign finishing = 1'b0;
 
   end else begin : g_carry
 
@@ -85,7 +99,6 @@ module tkl_feeder #(
     logic [4:0]  carry_bits;
     logic [7:0]  bin_bits;
     logic [7:0]  bin_start;
-    logic        finishing;
     logic        last_bin;
 
     // Append the held samples to the carried bits
@@ -95,7 +108,7 @@ module tkl_feeder #(
     assign limit    = last_bin ? 3'(LAST_BEATS) : bin_bits[7:5];
 
     // Take the partial beat one cycle after the last whole one
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge beat_clk or negedge rst_n) begin
       if (!rst_n) begin
         finishing <= 1'b0;
       end else begin
@@ -105,7 +118,7 @@ module tkl_feeder #(
 
     // Carry the partial beat into the next bin
     // The last bin pads the stream with zeros to whole words and clears the carry.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge beat_clk or negedge rst_n) begin
       if (!rst_n) begin
         carry      <= 32'd0;
         carry_bits <= 5'd0;

@@ -3,6 +3,7 @@
 module tkl_l1a (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       l1a,
   input  logic       event_done,
   input  logic [7:0] done_event,
@@ -18,9 +19,20 @@ module tkl_l1a (
   logic       window_used;
   logic [7:0] window_event;
   logic [1:0] window_slot;
+  logic       gated_clk;
+
+  // Gate the window logic from the port
+  // The sampling register must see every pulse, so l1a itself opens the gate.
+  tkl_clock_gate u_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (l1a | l1a_sampled | l1a_error | event_done),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
   // Sample the port
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       l1a_sampled <= 1'b0;
     end else begin
@@ -34,7 +46,7 @@ module tkl_l1a (
   assign push            = l1a_sampled & window_valid & ~window_used & ~queue_full;
   assign push_descriptor = {window_slot, window_event};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       l1a_error <= 1'b0;
     end else begin
@@ -43,7 +55,7 @@ module tkl_l1a (
   end
 
   // Open a new window at each event_done
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_valid <= 1'b0;
       window_used  <= 1'b0;
@@ -55,7 +67,7 @@ module tkl_l1a (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_event <= 8'd0;
       window_slot  <= 2'd0;

@@ -1,130 +1,149 @@
-// Final merge of two sorted halves
+// Merge of the two sorted half streams
 
-module tkl_merge_final (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         north_valid,
-  input  logic [127:0] north_data,
-  input  logic [27:0]  north_high,
-  input  logic [3:0]   north_flags,
-  input  logic         south_valid,
-  input  logic [127:0] south_data,
-  input  logic [27:0]  south_high,
-  input  logic [3:0]   south_flags,
-  output logic         merge_valid,
-  output logic [255:0] merge_data,
-  output logic [3:0]   merge_count
+module tkl_merge_final #(
+  parameter int LANES = 12
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        north_start,
+  input  logic [2:0]  north_count,
+  input  logic [31:0] north_word,
+  input  logic        south_start,
+  input  logic [2:0]  south_count,
+  input  logic [31:0] south_word,
+  output logic        merge_valid,
+  output logic [3:0]  merge_count,
+  output logic [31:0] merge_word,
+  input  logic        merge_take
 );
 
-  logic loaded;
+  logic             gated_clk;
+  logic             start;
+  logic             receiving;
+  logic [1:0]       fill;
+  logic             first;
+  logic             word_valid;
+  logic [3:0][31:0] north_buffer;
+  logic [3:0][31:0] south_buffer;
+  logic [2:0]       north_total;
+  logic [2:0]       south_total;
+  logic [2:0]       north_taken;
+  logic [2:0]       south_taken;
+  logic             north_left;
+  logic             south_left;
 
-  assign loaded = north_valid | south_valid;
+  assign start      = north_start | south_start;
+  assign north_left = north_taken != north_total;
+  assign south_left = south_taken != south_total;
 
-  // Form keys with empty words last
-  logic [3:0][14:0] north_key;
-  logic [3:0][14:0] south_key;
+  // Gate the merge from the halves' start pulses
+  tkl_clock_gate u_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (start | receiving | first | merge_valid | word_valid | north_left | south_left),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      north_key[i] = {~north_flags[i], north_high[7*i +: 7], north_data[32*i+8 +: 7]};
-      south_key[i] = {~south_flags[i], south_high[7*i +: 7], south_data[32*i+8 +: 7]};
-    end
-  end
-
-  // Compare every pair, the north half first on a tie
-  logic [3:0][3:0] north_first;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        north_first[i][j] = north_key[i] <= south_key[j];
-      end
-    end
-  end
-
-  // Find the place of every word
-  logic [3:0][2:0] north_place;
-  logic [3:0][2:0] south_place;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      north_place[i] = 3'(i);
-      south_place[i] = 3'(i);
-    end
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        north_place[i] = north_place[i] + 3'(!north_first[i][j]);
-        south_place[j] = south_place[j] + 3'(north_first[i][j]);
-      end
-    end
-  end
-
-  // Register the places and the count
-  // The halves arrive over long wires from the tiles' rows, so the comparison gets a cycle of its
-  // own and the words are placed in the next. The halves' registers hold until the next event.
-  logic [3:0][2:0] north_slot;
-  logic [3:0][2:0] south_slot;
-  logic [3:0]      count;
-  logic            placing;
-
-  always_comb begin
-    count = '0;
-    for (int i = 0; i < 4; i++) begin
-      count = count + 4'(north_flags[i]) + 4'(south_flags[i]);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Buffer the four words of each half as they arrive
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      north_slot  <= '0;
-      south_slot  <= '0;
+      receiving <= 1'b0;
+      fill      <= 2'd0;
+    end else if (start) begin
+      receiving <= 1'b1;
+      fill      <= 2'd1;
+    end else if (receiving) begin
+      receiving <= fill != 2'd3;
+      fill      <= fill + 2'd1;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_entry
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        north_buffer[k] <= '0;
+        south_buffer[k] <= '0;
+      end else if ((start && k == 0) || (receiving && fill == 2'(k))) begin
+        north_buffer[k] <= north_word;
+        south_buffer[k] <= south_word;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      north_total <= '0;
+      south_total <= '0;
       merge_count <= '0;
-    end else if (loaded) begin
-      north_slot  <= north_place;
-      south_slot  <= south_place;
-      merge_count <= count;
+    end else if (start) begin
+      north_total <= north_count;
+      south_total <= south_count;
+      merge_count <= 4'(north_count) + 4'(south_count);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Announce the frame once its first word is placed
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      placing <= 1'b0;
-    end else begin
-      placing <= loaded;
-    end
-  end
-
-  // Place the words
-  logic [7:0][31:0] placed;
-
-  always_comb begin
-    placed = '0;
-    for (int k = 0; k < 8; k++) begin
-      for (int i = 0; i < 4; i++) begin
-        if (north_slot[i] == 3'(k)) begin
-          placed[k] = placed[k] | north_data[32*i +: 32];
-        end
-        if (south_slot[i] == 3'(k)) begin
-          placed[k] = placed[k] | south_data[32*i +: 32];
-        end
-      end
-    end
-  end
-
-  // Register the merged event
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      merge_data <= '0;
-    end else if (placing) begin
-      merge_data <= placed;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+      first       <= 1'b0;
       merge_valid <= 1'b0;
     end else begin
-      merge_valid <= placing;
+      first       <= start;
+      merge_valid <= first;
+    end
+  end
+
+  // Form the keys of the two heads
+  // The upper bits of the global position come back from the word's tile and offset fields,
+  // as in the sorts, so the streams carry the words alone.
+  logic [31:0] north_head;
+  logic [31:0] south_head;
+  logic [13:0] north_key;
+  logic [13:0] south_key;
+  logic        pick_north;
+  logic        load;
+
+  assign north_head = north_buffer[north_taken[1:0]];
+  assign south_head = south_buffer[south_taken[1:0]];
+  assign north_key  = {7'({1'b0, ~north_head[20], north_head[19:15]} + 7'(LANES) * 7'(north_head[28:27])),
+                       north_head[14:8]};
+  assign south_key  = {7'({1'b0, ~south_head[20], south_head[19:15]} + 7'(LANES) * 7'(south_head[28:27])),
+                       south_head[14:8]};
+
+  // Take the lower head, the north on a tie
+  assign pick_north = north_left & (~south_left | (north_key <= south_key));
+  assign load       = ~start & (north_left | south_left) & (~word_valid | merge_take);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      north_taken <= '0;
+      south_taken <= '0;
+    end else if (start) begin
+      north_taken <= '0;
+      south_taken <= '0;
+    end else if (load) begin
+      north_taken <= north_taken + 3'(pick_north);
+      south_taken <= south_taken + 3'(!pick_north);
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_word <= '0;
+    end else if (load) begin
+      merge_word <= pick_north ? north_head : south_head;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+    end else if (start) begin
+      word_valid <= 1'b0;
+    end else if (load | merge_take) begin
+      word_valid <= load;
     end
   end
 

@@ -1,10 +1,9 @@
 // Raw slot control
 
-module tkl_raw_slots #(
-  parameter int LANES = 12
-) (
+module tkl_raw_slots (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       smp_start,
   input  logic [7:0] next_event,
   input  logic       take,
@@ -13,11 +12,8 @@ module tkl_raw_slots #(
   output logic       take_hit,
   input  logic       unlock,
   output logic [1:0] raw_slot,
-  output logic [7:0] raw_base,
   output logic       done_raw_lost
 );
-
-  localparam int WORDS = (300 * LANES + 63) / 64;
 
   logic [7:0] tag_event [3];
   logic [2:0] tag_valid;
@@ -27,6 +23,16 @@ module tkl_raw_slots #(
   logic       keep;
   logic [7:0] slot_event;
   logic       slot_valid;
+  logic       gated_clk;
+
+  // Gate the slot control at starts, takes and unlocks
+  tkl_clock_gate u_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (smp_start | take | unlock),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
   // Choose the slot of a starting event
   assign new_slot = (raw_slot == 2'd2) ? 2'd0 : raw_slot + 2'd1;
@@ -34,20 +40,18 @@ module tkl_raw_slots #(
 
   // Advance the slot at each start
   // The slot resets to 2 so that the first event after a reset takes slot 0.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       raw_slot      <= 2'd2;
-      raw_base      <= 8'd0;
       done_raw_lost <= 1'b0;
     end else if (smp_start) begin
       raw_slot      <= new_slot;
-      raw_base      <= 8'(WORDS) * 8'(new_slot);
       done_raw_lost <= ~keep;
     end
   end
 
   // Tag the slot with the kept event
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int slot = 0; slot < 3; slot++) begin
         tag_event[slot] <= 8'd0;
@@ -80,7 +84,7 @@ module tkl_raw_slots #(
   assign take_hit = slot_valid & (slot_event == take_event) & ~(smp_start & keep & (new_slot == take_slot));
 
   // Lock the slot during a record
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       locked      <= 1'b0;
       locked_slot <= 2'd0;

@@ -7,29 +7,17 @@ module tkl_raw_writer #(
   input  logic        rst_n,
   input  logic        beat_valid,
   input  logic [31:0] beat_data,
+  input  logic [1:0]  raw_slot,
   input  logic        raw_lost,
-  input  logic [7:0]  raw_base,
-  input  logic        read_request,
-  input  logic [7:0]  read_address,
-  input  logic        read_capture,
-  input  logic        chain_select,
-  input  logic [63:0] chain_in,
-  output logic [63:0] chain_out,
   output logic        writing,
-  output logic        ram_enable,
-  output logic        ram_write,
-  output logic [7:0]  ram_address,
-  output logic [63:0] ram_write_data,
-  input  logic [63:0] ram_read_data
+  output logic [7:0]  write_address,
+  output logic [63:0] word
 );
 
   localparam int WORDS = (300 * LANES + 63) / 64;
 
-  logic [63:0] word;
-  logic        high_half;
-  logic [6:0]  word_index;
-  logic [7:0]  write_address;
-  logic [63:0] read_word;
+  logic       high_half;
+  logic [6:0] word_index;
 
   // Put each beat into its half of the word
   // The first beat of a word fills the low half and the second the high half, so a beat loads
@@ -48,11 +36,12 @@ module tkl_raw_writer #(
       word[63:32] <= beat_data;
   end
 
+  // Address the word in the event's slot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       write_address <= 8'd0;
     else if (beat_valid)
-      write_address <= raw_base + 8'(word_index);
+      write_address <= 8'(WORDS) * 8'(raw_slot) + 8'(word_index);
   end
 
   // Count beats and words
@@ -81,23 +70,5 @@ module tkl_raw_writer #(
       writing <= beat_valid & high_half & ~raw_lost;
     end
   end
-
-  // Drive the SRAM, writes first
-  assign ram_enable     = writing | read_request;
-  assign ram_write      = writing;
-  assign ram_address    = writing ? write_address : read_address;
-  assign ram_write_data = word;
-
-  // Capture read data beside the macro
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_word <= 64'd0;
-    end else if (read_capture) begin
-      read_word <= ram_read_data;
-    end
-  end
-
-  // Pass the selected word down the chain
-  assign chain_out = chain_in | (read_word & {64{chain_select}});
 
 endmodule

@@ -3,6 +3,7 @@
 module tkl_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         access_read,
   input  logic         access_write,
   input  logic [11:0]  access_address,
@@ -13,7 +14,8 @@ module tkl_regs (
   output logic         cfg_read,
   output logic [11:0]  cfg_addr,
   output logic [31:0]  cfg_wdata,
-  input  logic [127:0] tile_rdata,
+  input  logic         chain_valid,
+  input  logic [12:0]  chain_rdata,
   input  logic         lost_event,
   input  logic         l1a_error,
   input  logic         west_error,
@@ -23,8 +25,21 @@ module tkl_regs (
   localparam logic [9:0] STATUS_WORD = 10'h006;
   localparam logic [9:0] EVENT_WORD  = 10'h007;
 
+  logic gated_clk;
+  logic status_clear;
+
+  // Gate the registers while an access or an error is in progress
+  tkl_clock_gate u_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (access_read | access_write | cfg_write | cfg_read | chain_valid | access_done
+                  | status_clear | lost_event | l1a_error | west_error),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   // Register the bus to the tiles
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_write <= 1'b0;
       cfg_read  <= 1'b0;
@@ -34,7 +49,7 @@ module tkl_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_addr  <= '0;
       cfg_wdata <= '0;
@@ -44,28 +59,23 @@ module tkl_regs (
     end
   end
 
-  // End a read when the tiles' read data are valid, two cycles after cfg_read
-  logic read_wait;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  // End a read when the tiles' read data come back up the chain
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_wait   <= 1'b0;
       access_done <= 1'b0;
     end else begin
-      read_wait   <= cfg_read;
-      access_done <= cfg_write || read_wait;
+      access_done <= cfg_write || chain_valid;
     end
   end
 
   // Count errors, counting after a clear in the same cycle
-  logic       status_clear;
   logic [7:0] lost_total;
   logic [7:0] l1a_total;
   logic [7:0] west_total;
 
   // Decode the clear beside the bus register, so that it comes with cfg_write
   // The broadcast cfg_addr runs to all four tiles, and a decode behind it missed 7.5 ns.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       status_clear <= 1'b0;
     end else begin
@@ -73,7 +83,7 @@ module tkl_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_total <= '0;
     end else if (status_clear) begin
@@ -83,7 +93,7 @@ module tkl_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       l1a_total <= '0;
     end else if (status_clear) begin
@@ -93,7 +103,7 @@ module tkl_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       west_total <= '0;
     end else if (status_clear) begin
@@ -109,7 +119,7 @@ module tkl_regs (
   logic        read_event;
   logic [31:0] local_rdata;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_status <= 1'b0;
       read_event  <= 1'b0;
@@ -119,7 +129,7 @@ module tkl_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       local_rdata <= '0;
     end else if (cfg_read) begin
@@ -134,7 +144,6 @@ module tkl_regs (
   end
 
   // Merge the read data, each tile drives zero unless it answers
-  assign access_rdata = local_rdata | tile_rdata[31:0] | tile_rdata[63:32] | tile_rdata[95:64]
-                        | tile_rdata[127:96];
+  assign access_rdata = local_rdata | {19'd0, chain_rdata};
 
 endmodule

@@ -1,4 +1,4 @@
-// Four-word position sort
+// Four-word position sort of a tile pair
 
 module tkl_sort4 #(
   parameter int LANES      = 16,
@@ -6,24 +6,37 @@ module tkl_sort4 #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [1:0]   tile_done,
   input  logic [127:0] tile_data,
   input  logic [3:0]   tile_valid,
-  output logic         sorted_valid,
-  output logic [127:0] sorted_data,
-  output logic [27:0]  sorted_high,
-  output logic [3:0]   sorted_flags
+  output logic         stream_start,
+  output logic [2:0]   stream_count,
+  output logic [31:0]  stream_word
 );
 
   logic [3:0][31:0] word;
   logic [3:0][6:0]  high;
   logic [3:0]       flag;
   logic             loaded;
+  logic [1:0]       shifts;
+  logic             gated_clk;
+
+  // Gate the sort from the tiles' done pulses
+  // tile_done comes from a tile's output register in the cycle that it must be captured, so
+  // this enable crosses the level.
+  tkl_clock_gate u_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      ((|tile_done) | loaded | stream_start | (shifts != 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
   // Capture each tile with the upper bits of its global position
   // The lower seven bits of g are offset bits 14:8 of the word, because
   // 128 * LANES * tile has none there.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       word <= '0;
       high <= '0;
@@ -42,7 +55,7 @@ module tkl_sort4 #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       loaded <= 1'b0;
     end else begin
@@ -78,43 +91,48 @@ module tkl_sort4 #(
 
   // Place each word at its rank
   logic [3:0][31:0] placed_word;
-  logic [3:0][6:0]  placed_high;
-  logic [3:0]       placed_flag;
 
   always_comb begin
     placed_word = '0;
-    placed_high = '0;
-    placed_flag = '0;
     for (int r = 0; r < 4; r++) begin
       for (int j = 0; j < 4; j++) begin
         if (rank[j] == 2'(r)) begin
           placed_word[r] = placed_word[r] | word[j];
-          placed_high[r] = placed_high[r] | high[j];
-          placed_flag[r] = placed_flag[r] | flag[j];
         end
       end
     end
   end
 
-  // Register the sorted words
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Stream the sorted words, one a cycle from the lowest
+  // Empty words sort last, so the count tells the merge where the half ends.
+  logic [3:0][31:0] sorted;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sorted_data  <= '0;
-      sorted_high  <= '0;
-      sorted_flags <= '0;
+      sorted       <= '0;
+      stream_count <= '0;
     end else if (loaded) begin
-      sorted_data  <= placed_word;
-      sorted_high  <= placed_high;
-      sorted_flags <= placed_flag;
+      sorted       <= placed_word;
+      stream_count <= 3'(flag[0]) + 3'(flag[1]) + 3'(flag[2]) + 3'(flag[3]);
+    end else if (shifts != 2'd0 || stream_start) begin
+      sorted       <= {32'd0, sorted[3:1]};
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sorted_valid <= 1'b0;
+      stream_start <= 1'b0;
+      shifts       <= 2'd0;
     end else begin
-      sorted_valid <= loaded;
+      stream_start <= loaded;
+      if (stream_start) begin
+        shifts <= 2'd2;
+      end else if (shifts != 2'd0) begin
+        shifts <= shifts - 2'd1;
+      end
     end
   end
+
+  assign stream_word = sorted[0];
 
 endmodule

@@ -62,7 +62,7 @@ module tkl_top #(
     .bridge_pclk_rst_n (bridge_pclk_rst_n)
   );
 
-  // APB bridge and core registers
+  // APB bridge and core registers, at the north end
   logic         request_toggle;
   logic [11:0]  held_address;
   logic [31:0]  held_wdata;
@@ -75,13 +75,11 @@ module tkl_top #(
   logic [31:0]  access_rdata;
   logic         cfg_write;
   logic         cfg_read;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The tiles decode neither byte lanes nor data above bit 12
   logic [11:0]  cfg_addr;
   logic [31:0]  cfg_wdata;
-  /* verilator lint_off UNUSEDSIGNAL */
-  // Tile read data above bit 12 are zero and not read
-  logic [127:0] tile_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [127:0] tile_answer;
   logic         lost_event;
   logic         l1a_error;
 
@@ -111,6 +109,7 @@ module tkl_top #(
   tkl_bridge_core u_bridge (
     .clk                (clk),
     .rst_n              (bridge_clk_rst_n),
+    .scan_en            (scan_en),
     .request_toggle     (request_toggle),
     .held_write         (held_write),
     .access_read        (access_read),
@@ -121,7 +120,7 @@ module tkl_top #(
     .acknowledge_toggle (acknowledge_toggle)
   );
 
-  // West edge
+  // West edge control, at the middle of the west edge
   logic       accept;
   logic       smp_strobe;
   logic       smp_start;
@@ -134,6 +133,7 @@ module tkl_top #(
   tkl_west u_west (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .adc_strobe      (adc_strobe),
     .adc_start       (adc_start),
     .accept          (accept),
@@ -146,9 +146,23 @@ module tkl_top #(
     .next_event      (next_event)
   );
 
+  // Configuration read chain, south to north beside the tiles' cfg_ pins
+  // Every tile drives zero on cfg_rdata unless it owns the address, and never above bit 12,
+  // so one 13-bit OR chain carries all four answers.
+  logic [4:0]       link_valid;
+  logic [4:0][12:0] link_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Tile read data above bit 12 are zero and not read
+  logic [3:0][31:0] tile_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign link_valid[4] = 1'b0;
+  assign link_data[4]  = '0;
+
   tkl_regs u_regs (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .access_read    (access_read),
     .access_write   (access_write),
     .access_address (held_address),
@@ -159,14 +173,80 @@ module tkl_top #(
     .cfg_read       (cfg_read),
     .cfg_addr       (cfg_addr),
     .cfg_wdata      (cfg_wdata),
-    .tile_rdata     (tile_answer),
+    .chain_valid    (link_valid[0]),
+    .chain_rdata    (link_data[0]),
     .lost_event     (lost_event),
     .l1a_error      (l1a_error),
     .west_error     (west_error),
     .next_event     (next_event)
   );
 
-  // Feeders, one beside each tile
+  // Broadcast only the bits that a tile decodes
+  // Byte lanes 1:0 and write data above bit 12 reach no register of a tile, so they are tied low
+  // and the broadcast down the west strip carries 25 nets.
+  logic [11:0] tile_cfg_addr;
+  logic [31:0] tile_cfg_wdata;
+
+  assign tile_cfg_addr  = {cfg_addr[11:2], 2'b00};
+  assign tile_cfg_wdata = {19'd0, cfg_wdata[12:0]};
+
+  tkl_cfg_link #(
+    .LAST (1'b0)
+  ) u_cfg_link0 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .cfg_read       (cfg_read),
+    .chain_in_valid (link_valid[1]),
+    .chain_in_data  (link_data[1]),
+    .tile_rdata     (tile_rdata[0][12:0]),
+    .chain_valid    (link_valid[0]),
+    .chain_data     (link_data[0])
+  );
+
+  tkl_cfg_link #(
+    .LAST (1'b0)
+  ) u_cfg_link1 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .cfg_read       (cfg_read),
+    .chain_in_valid (link_valid[2]),
+    .chain_in_data  (link_data[2]),
+    .tile_rdata     (tile_rdata[1][12:0]),
+    .chain_valid    (link_valid[1]),
+    .chain_data     (link_data[1])
+  );
+
+  tkl_cfg_link #(
+    .LAST (1'b0)
+  ) u_cfg_link2 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .cfg_read       (cfg_read),
+    .chain_in_valid (link_valid[3]),
+    .chain_in_data  (link_data[3]),
+    .tile_rdata     (tile_rdata[2][12:0]),
+    .chain_valid    (link_valid[2]),
+    .chain_data     (link_data[2])
+  );
+
+  tkl_cfg_link #(
+    .LAST (1'b1)
+  ) u_cfg_link3 (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .cfg_read       (cfg_read),
+    .chain_in_valid (link_valid[4]),
+    .chain_in_data  (link_data[4]),
+    .tile_rdata     (tile_rdata[3][12:0]),
+    .chain_valid    (link_valid[3]),
+    .chain_data     (link_data[3])
+  );
+
+  // Feeders, one beside each tile in the west strip
   logic [3:0][PAD_BITS-1:0] samples;
   logic [3:0]               beat_valid;
   logic [3:0][31:0]         beat_data;
@@ -178,6 +258,7 @@ module tkl_top #(
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .accept     (accept),
+    .smp_strobe (smp_strobe),
     .adc_data   (adc_data[0*PAD_BITS +: PAD_BITS]),
     .samples    (samples[0]),
     .beat_valid (beat_valid[0]),
@@ -191,6 +272,7 @@ module tkl_top #(
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .accept     (accept),
+    .smp_strobe (smp_strobe),
     .adc_data   (adc_data[1*PAD_BITS +: PAD_BITS]),
     .samples    (samples[1]),
     .beat_valid (beat_valid[1]),
@@ -204,6 +286,7 @@ module tkl_top #(
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .accept     (accept),
+    .smp_strobe (smp_strobe),
     .adc_data   (adc_data[2*PAD_BITS +: PAD_BITS]),
     .samples    (samples[2]),
     .beat_valid (beat_valid[2]),
@@ -217,6 +300,7 @@ module tkl_top #(
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .accept     (accept),
+    .smp_strobe (smp_strobe),
     .adc_data   (adc_data[3*PAD_BITS +: PAD_BITS]),
     .samples    (samples[3]),
     .beat_valid (beat_valid[3]),
@@ -276,9 +360,9 @@ module tkl_top #(
     .smp_start      (smp_start),
     .cfg_write      (cfg_write),
     .cfg_read       (cfg_read),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_rdata      (tile_rdata[31:0]),
+    .cfg_addr       (tile_cfg_addr),
+    .cfg_wdata      (tile_cfg_wdata),
+    .cfg_rdata      (tile_rdata[0]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .scan_in        (tile_scan_in[0]),
@@ -297,9 +381,9 @@ module tkl_top #(
     .smp_start      (smp_start),
     .cfg_write      (cfg_write),
     .cfg_read       (cfg_read),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_rdata      (tile_rdata[63:32]),
+    .cfg_addr       (tile_cfg_addr),
+    .cfg_wdata      (tile_cfg_wdata),
+    .cfg_rdata      (tile_rdata[1]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .scan_in        (tile_scan_in[1]),
@@ -318,9 +402,9 @@ module tkl_top #(
     .smp_start      (smp_start),
     .cfg_write      (cfg_write),
     .cfg_read       (cfg_read),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_rdata      (tile_rdata[95:64]),
+    .cfg_addr       (tile_cfg_addr),
+    .cfg_wdata      (tile_cfg_wdata),
+    .cfg_rdata      (tile_rdata[2]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .scan_in        (tile_scan_in[2]),
@@ -339,9 +423,9 @@ module tkl_top #(
     .smp_start      (smp_start),
     .cfg_write      (cfg_write),
     .cfg_read       (cfg_read),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_rdata      (tile_rdata[127:96]),
+    .cfg_addr       (tile_cfg_addr),
+    .cfg_wdata      (tile_cfg_wdata),
+    .cfg_rdata      (tile_rdata[3]),
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .scan_in        (tile_scan_in[3]),
@@ -351,53 +435,96 @@ module tkl_top #(
     .scan_out       (tile_scan_out[3])
   );
 
-  // Tracklet merge and queue
-  logic         merge_valid;
-  logic [255:0] merge_data;
-  logic [3:0]   merge_count;
-  logic         done_raw_lost;
-  logic         trkq_enable;
-  logic         trkq_write;
-  logic [7:0]   trkq_address;
-  logic [31:0]  trkq_write_data;
-  logic [31:0]  trkq_read_data;
-
-  // Drop the tiles' constant output bits
+  // Tracklet sorts beside each tile pair
   // Register bits above 12, the word type, the reserved bits and unit 0's unit bit are zero in
   // every tile. Taking them as constants here leaves no top register behind a tile pin that the
   // tile's timing view gives no arc.
   localparam logic [63:0] WORD_BITS = {32'h7F1F_FFFF, 32'h7B1F_FFFF};
 
   logic [3:0][63:0] tile_words;
+  logic             north_start;
+  logic [2:0]       north_count;
+  logic [31:0]      north_word;
+  logic             south_start;
+  logic [2:0]       south_count;
+  logic [31:0]      south_word;
 
-  for (genvar t = 0; t < 4; t++) begin : g_tile_bits
-    assign tile_answer[32*t +: 32] = {19'd0, tile_rdata[32*t +: 13]};
-    assign tile_words[t]           = tile_trk_data[t] & WORD_BITS;
+  for (genvar t = 0; t < 4; t++) begin : g_tile_words
+    assign tile_words[t] = tile_trk_data[t] & WORD_BITS;
   end
 
-  tkl_merge #(
+  tkl_sort4 #(
+    .LANES      (LANES),
+    .FIRST_TILE (0)
+  ) u_sort_north (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .tile_done    (tile_done[1:0]),
+    .tile_data    ({tile_words[1], tile_words[0]}),
+    .tile_valid   ({tile_trk_valid[1], tile_trk_valid[0]}),
+    .stream_start (north_start),
+    .stream_count (north_count),
+    .stream_word  (north_word)
+  );
+
+  tkl_sort4 #(
+    .LANES      (LANES),
+    .FIRST_TILE (2)
+  ) u_sort_south (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .tile_done    (tile_done[3:2]),
+    .tile_data    ({tile_words[3], tile_words[2]}),
+    .tile_valid   ({tile_trk_valid[3], tile_trk_valid[2]}),
+    .stream_start (south_start),
+    .stream_count (south_count),
+    .stream_word  (south_word)
+  );
+
+  // Merge and tracklet queue at mid-height
+  logic        merge_valid;
+  logic [3:0]  merge_count;
+  logic [31:0] merge_word;
+  logic        merge_take;
+  logic        done_raw_lost;
+  logic        trkq_enable;
+  logic        trkq_write;
+  logic [7:0]  trkq_address;
+  logic [31:0] trkq_write_data;
+  logic [31:0] trkq_read_data;
+
+  tkl_merge_final #(
     .LANES (LANES)
   ) u_merge (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .tile_done      (tile_done),
-    .tile_trk_data  (tile_words),
-    .tile_trk_valid (tile_trk_valid),
-    .merge_valid    (merge_valid),
-    .merge_data     (merge_data),
-    .merge_count    (merge_count)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .north_start (north_start),
+    .north_count (north_count),
+    .north_word  (north_word),
+    .south_start (south_start),
+    .south_count (south_count),
+    .south_word  (south_word),
+    .merge_valid (merge_valid),
+    .merge_count (merge_count),
+    .merge_word  (merge_word),
+    .merge_take  (merge_take)
   );
 
   tkl_trk_queue u_trk_queue (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .event_done      (event_done),
     .done_event      (done_event),
     .done_west_error (done_west_error),
     .done_raw_lost   (done_raw_lost),
     .merge_valid     (merge_valid),
-    .merge_data      (merge_data),
     .merge_count     (merge_count),
+    .merge_word      (merge_word),
+    .merge_take      (merge_take),
     .sram_enable     (trkq_enable),
     .sram_write      (trkq_write),
     .sram_address    (trkq_address),
@@ -418,9 +545,8 @@ module tkl_top #(
     .read_data  (trkq_read_data)
   );
 
-  // Raw slots and level-1 accept
+  // Raw slots, level-1 accept and descriptors at mid-height
   logic [1:0]  raw_slot;
-  logic [7:0]  raw_base;
   logic        take;
   logic        take_hit;
   logic        unlock;
@@ -436,11 +562,10 @@ module tkl_top #(
   logic [31:0] descq_write_data;
   logic [31:0] descq_read_data;
 
-  tkl_raw_slots #(
-    .LANES (LANES)
-  ) u_raw_slots (
+  tkl_raw_slots u_raw_slots (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .smp_start     (smp_start),
     .next_event    (next_event),
     .take          (take),
@@ -449,13 +574,13 @@ module tkl_top #(
     .take_hit      (take_hit),
     .unlock        (unlock),
     .raw_slot      (raw_slot),
-    .raw_base      (raw_base),
     .done_raw_lost (done_raw_lost)
   );
 
   tkl_l1a u_l1a (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .l1a             (l1a),
     .event_done      (event_done),
     .done_event      (done_event),
@@ -469,6 +594,7 @@ module tkl_top #(
   tkl_desc_queue u_desc_queue (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .push            (push),
     .push_descriptor (push_descriptor),
     .queue_full      (queue_full),
@@ -492,38 +618,46 @@ module tkl_top #(
     .read_data  (descq_read_data)
   );
 
-  // Raw writers and their SRAMs
-  // The read registers form a chain from tile 0 to tile 3 and on into the readout.
-  logic             read_request;
-  logic [7:0]       read_address;
-  logic [3:0]       read_capture;
-  logic [3:0]       chain_select;
-  logic [4:0][63:0] chain;
-  logic [3:0]       writing;
+  // Raw slices, each beside its tile's SRAM
+  // Two readout chains run towards mid-height: the northern one from slice 0 through slice 1,
+  // the southern one from slice 3 through slice 2.
+  logic             read_start;
+  logic [1:0]       read_slot;
+  logic [3:0]       credit;
+  logic [3:0]       chain_valid;
+  logic [3:0][63:0] chain_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Only the near slices' tags and the far slices' held flags travel on
+  logic [3:0]       chain_far;
+  logic [3:0]       chain_held;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]       raw_enable;
   logic [3:0]       raw_write;
   logic [3:0][7:0]  raw_address;
   logic [3:0][63:0] raw_write_data;
   logic [3:0][63:0] raw_read_data;
 
-  assign chain[0] = '0;
-
-  tkl_raw_writer #(
-    .LANES (LANES)
-  ) u_writer0 (
+  tkl_slice #(
+    .LANES (LANES),
+    .NEAR  (1'b0)
+  ) u_slice0 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .beat_valid     (beat_valid[0]),
     .beat_data      (beat_data[0]),
+    .raw_slot       (raw_slot),
     .raw_lost       (done_raw_lost),
-    .raw_base       (raw_base),
-    .read_request   (read_request),
-    .read_address   (read_address),
-    .read_capture   (read_capture[0]),
-    .chain_select   (chain_select[0]),
-    .chain_in       (chain[0]),
-    .chain_out      (chain[1]),
-    .writing        (writing[0]),
+    .read_start     (read_start),
+    .read_slot      (read_slot),
+    .credit         (credit[0]),
+    .chain_in_valid (1'b0),
+    .chain_in_data  (64'd0),
+    .chain_in_held  (1'b0),
+    .chain_valid    (chain_valid[0]),
+    .chain_data     (chain_data[0]),
+    .chain_far      (chain_far[0]),
+    .chain_held     (chain_held[0]),
     .ram_enable     (raw_enable[0]),
     .ram_write      (raw_write[0]),
     .ram_address    (raw_address[0]),
@@ -540,22 +674,27 @@ module tkl_top #(
     .read_data  (raw_read_data[0])
   );
 
-  tkl_raw_writer #(
-    .LANES (LANES)
-  ) u_writer1 (
+  tkl_slice #(
+    .LANES (LANES),
+    .NEAR  (1'b1)
+  ) u_slice1 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .beat_valid     (beat_valid[1]),
     .beat_data      (beat_data[1]),
+    .raw_slot       (raw_slot),
     .raw_lost       (done_raw_lost),
-    .raw_base       (raw_base),
-    .read_request   (read_request),
-    .read_address   (read_address),
-    .read_capture   (read_capture[1]),
-    .chain_select   (chain_select[1]),
-    .chain_in       (chain[1]),
-    .chain_out      (chain[2]),
-    .writing        (writing[1]),
+    .read_start     (read_start),
+    .read_slot      (read_slot),
+    .credit         (credit[1]),
+    .chain_in_valid (chain_valid[0]),
+    .chain_in_data  (chain_data[0]),
+    .chain_in_held  (chain_held[0]),
+    .chain_valid    (chain_valid[1]),
+    .chain_data     (chain_data[1]),
+    .chain_far      (chain_far[1]),
+    .chain_held     (chain_held[1]),
     .ram_enable     (raw_enable[1]),
     .ram_write      (raw_write[1]),
     .ram_address    (raw_address[1]),
@@ -572,22 +711,27 @@ module tkl_top #(
     .read_data  (raw_read_data[1])
   );
 
-  tkl_raw_writer #(
-    .LANES (LANES)
-  ) u_writer2 (
+  tkl_slice #(
+    .LANES (LANES),
+    .NEAR  (1'b1)
+  ) u_slice2 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .beat_valid     (beat_valid[2]),
     .beat_data      (beat_data[2]),
+    .raw_slot       (raw_slot),
     .raw_lost       (done_raw_lost),
-    .raw_base       (raw_base),
-    .read_request   (read_request),
-    .read_address   (read_address),
-    .read_capture   (read_capture[2]),
-    .chain_select   (chain_select[2]),
-    .chain_in       (chain[2]),
-    .chain_out      (chain[3]),
-    .writing        (writing[2]),
+    .read_start     (read_start),
+    .read_slot      (read_slot),
+    .credit         (credit[2]),
+    .chain_in_valid (chain_valid[3]),
+    .chain_in_data  (chain_data[3]),
+    .chain_in_held  (chain_held[3]),
+    .chain_valid    (chain_valid[2]),
+    .chain_data     (chain_data[2]),
+    .chain_far      (chain_far[2]),
+    .chain_held     (chain_held[2]),
     .ram_enable     (raw_enable[2]),
     .ram_write      (raw_write[2]),
     .ram_address    (raw_address[2]),
@@ -604,22 +748,27 @@ module tkl_top #(
     .read_data  (raw_read_data[2])
   );
 
-  tkl_raw_writer #(
-    .LANES (LANES)
-  ) u_writer3 (
+  tkl_slice #(
+    .LANES (LANES),
+    .NEAR  (1'b0)
+  ) u_slice3 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .beat_valid     (beat_valid[3]),
     .beat_data      (beat_data[3]),
+    .raw_slot       (raw_slot),
     .raw_lost       (done_raw_lost),
-    .raw_base       (raw_base),
-    .read_request   (read_request),
-    .read_address   (read_address),
-    .read_capture   (read_capture[3]),
-    .chain_select   (chain_select[3]),
-    .chain_in       (chain[3]),
-    .chain_out      (chain[4]),
-    .writing        (writing[3]),
+    .read_start     (read_start),
+    .read_slot      (read_slot),
+    .credit         (credit[3]),
+    .chain_in_valid (1'b0),
+    .chain_in_data  (64'd0),
+    .chain_in_held  (1'b0),
+    .chain_valid    (chain_valid[3]),
+    .chain_data     (chain_data[3]),
+    .chain_far      (chain_far[3]),
+    .chain_held     (chain_held[3]),
     .ram_enable     (raw_enable[3]),
     .ram_write      (raw_write[3]),
     .ram_address    (raw_address[3]),
@@ -636,27 +785,31 @@ module tkl_top #(
     .read_data  (raw_read_data[3])
   );
 
-  // Raw readout
+  // Readout engine and output stage beside the raw port
   tkl_readout #(
     .LANES (LANES)
   ) u_readout (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .desc_valid   (desc_valid),
-    .desc_event   (desc_event),
-    .desc_slot    (desc_slot),
-    .take         (take),
-    .take_hit     (take_hit),
-    .unlock       (unlock),
-    .writing      (|writing),
-    .read_request (read_request),
-    .read_address (read_address),
-    .read_capture (read_capture),
-    .chain_select (chain_select),
-    .chain_data   (chain[4]),
-    .raw_data     (raw_data),
-    .raw_valid    (raw_valid),
-    .raw_ready    (raw_ready)
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .desc_valid  (desc_valid),
+    .desc_event  (desc_event),
+    .desc_slot   (desc_slot),
+    .take        (take),
+    .take_hit    (take_hit),
+    .unlock      (unlock),
+    .read_start  (read_start),
+    .read_slot   (read_slot),
+    .north_valid (chain_valid[1]),
+    .north_far   (chain_far[1]),
+    .north_data  (chain_data[1]),
+    .south_valid (chain_valid[2]),
+    .south_far   (chain_far[2]),
+    .south_data  (chain_data[2]),
+    .credit      (credit),
+    .raw_data    (raw_data),
+    .raw_valid   (raw_valid),
+    .raw_ready   (raw_ready)
   );
 
 endmodule

@@ -3,13 +3,15 @@
 module tkl_trk_queue (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         event_done,
   input  logic [7:0]   done_event,
   input  logic         done_west_error,
   input  logic         done_raw_lost,
   input  logic         merge_valid,
-  input  logic [255:0] merge_data,
   input  logic [3:0]   merge_count,
+  input  logic [31:0]  merge_word,
+  output logic         merge_take,
   output logic         sram_enable,
   output logic         sram_write,
   output logic [7:0]   sram_address,
@@ -21,12 +23,14 @@ module tkl_trk_queue (
   input  logic         trk_ready
 );
 
+  logic gated_clk;
+
   // Hold the event record from the west edge
   logic [7:0] event_number;
   logic       west_error;
   logic       raw_lost;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       event_number <= '0;
       west_error   <= 1'b0;
@@ -60,14 +64,15 @@ module tkl_trk_queue (
   logic       place_write;
   logic       placed;
   logic       trailer_placed;
+  logic       trailer_next;
 
   assign out_take       = !trk_valid || trk_ready;
   assign place_direct   = frame_active && direct && out_take;
   assign place_write    = frame_active && !direct;
   assign placed         = place_direct || place_write;
-  assign trailer_placed = placed && (frame_index == frame_last);
+  assign trailer_placed = placed && trailer_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_last     <= '0;
       tracklets_lost <= 1'b0;
@@ -77,7 +82,7 @@ module tkl_trk_queue (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_index <= '0;
     end else if (merge_valid) begin
@@ -87,7 +92,7 @@ module tkl_trk_queue (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_active <= 1'b0;
     end else if (merge_valid) begin
@@ -98,7 +103,7 @@ module tkl_trk_queue (
   end
 
   // Count events lost since the last stored trailer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_count <= '0;
     end else if (merge_valid && !room) begin
@@ -110,7 +115,7 @@ module tkl_trk_queue (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_event <= 1'b0;
     end else begin
@@ -119,15 +124,16 @@ module tkl_trk_queue (
   end
 
   // Select the frame word
-  // The merge holds an event's words until the next event, at least 390
-  // cycles later, so the frame is read from there and never copied.
+  // The merge offers the next tracklet in position order and moves on when it is placed.
   logic [31:0] trailer;
   logic [31:0] frame_word;
 
   assign trailer = {1'b1, event_number, merge_count, tracklets_lost, raw_lost, west_error,
                     lost_count, 8'h00};
 
-  assign frame_word = (frame_index == frame_last) ? trailer : merge_data[32*frame_index[2:0] +: 32];
+  assign trailer_next = frame_index == frame_last;
+  assign frame_word   = trailer_next ? trailer : merge_word;
+  assign merge_take   = placed & ~trailer_next;
 
   // Track the words in the SRAM and behind it
   logic [7:0]  write_pointer;
@@ -155,7 +161,7 @@ module tkl_trk_queue (
   assign sram_address    = place_write ? write_pointer : read_pointer;
   assign sram_write_data = frame_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
     end else if (place_write) begin
@@ -163,7 +169,7 @@ module tkl_trk_queue (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= '0;
     end else if (read_now) begin
@@ -171,7 +177,7 @@ module tkl_trk_queue (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       stored <= '0;
     end else if (place_write) begin
@@ -181,7 +187,7 @@ module tkl_trk_queue (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_pending <= 1'b0;
     end else begin
@@ -190,7 +196,7 @@ module tkl_trk_queue (
   end
 
   // Take read data straight into the buffer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_data <= '0;
     end else if (capture) begin
@@ -198,7 +204,7 @@ module tkl_trk_queue (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_valid <= 1'b0;
     end else begin
@@ -207,7 +213,7 @@ module tkl_trk_queue (
   end
 
   // Bypass the SRAM until a word stalls
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       direct <= 1'b1;
     end else if (direct) begin
@@ -218,7 +224,7 @@ module tkl_trk_queue (
   end
 
   // Count the words waiting, the one on trk_data included
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting <= '0;
     end else if (placed != (trk_valid && trk_ready)) begin
@@ -231,7 +237,7 @@ module tkl_trk_queue (
 
   assign load_out = buffer_to_out || place_direct;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       trk_data <= '0;
     end else if (load_out) begin
@@ -239,12 +245,22 @@ module tkl_trk_queue (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       trk_valid <= 1'b0;
     end else begin
       trk_valid <= load_out || (trk_valid && !trk_ready);
     end
   end
+
+  // Gate the queue while a frame or a stored word is on its way
+  tkl_clock_gate u_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (event_done | merge_valid | frame_active | lost_event | trk_valid | (stored != 9'd0)
+                  | sram_pending | buffer_valid | ~direct),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
 endmodule

@@ -3,6 +3,7 @@
 module tkl_west (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       adc_strobe,
   input  logic       adc_start,
   output logic       accept,
@@ -23,6 +24,7 @@ module tkl_west (
   logic       error;
   logic       last_bin;
   logic       opening;
+  logic       gated_clk;
 
   // Validate the strobe
   assign spacing_ok = (holdoff == 4'd0);
@@ -32,8 +34,17 @@ module tkl_west (
   assign last_bin   = (bin == 5'd28);
   assign opening    = accept & adc_start;
 
+  // Gate the west control from the strobe port
+  tkl_clock_gate u_gate (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .enable      (adc_strobe | smp_strobe | smp_start | event_done | west_error | ~spacing_ok),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   // Register the tile strobes and pulses
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_strobe <= 1'b0;
       smp_start  <= 1'b0;
@@ -49,7 +60,7 @@ module tkl_west (
 
   // Count the strobe spacing
   // A holdoff of 12 lets the next strobe in exactly 13 cycles after this one.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       holdoff <= 4'd0;
     end else if (accept) begin
@@ -60,7 +71,7 @@ module tkl_west (
   end
 
   // Track the window and bin
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_open <= 1'b0;
       bin         <= 5'd0;
@@ -71,7 +82,7 @@ module tkl_west (
   end
 
   // Number the events a cycle after the start
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       done_event <= 8'd0;
       next_event <= 8'd0;
@@ -82,7 +93,7 @@ module tkl_west (
   end
 
   // Flag errors inside the window
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       done_west_error <= 1'b0;
     end else if (opening) begin
