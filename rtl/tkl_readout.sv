@@ -2,7 +2,7 @@
 
 module tkl_readout #(
   parameter int LANES = 12,
-  parameter int DEPTH = 2
+  parameter int DEPTH = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -84,11 +84,12 @@ module tkl_readout #(
 
   // Buffer each tile's words
   // A slice sends only against a credit, so a buffer never overflows and holds every word in
-  // flight when raw_ready falls.
-  logic [3:0][DEPTH-1:0][63:0]   buffer;
-  logic [3:0][POINTER_BITS-1:0]  write_pointer;
-  logic [3:0][POINTER_BITS-1:0]  read_pointer;
-  logic [3:0][COUNT_BITS-1:0]    count;
+  // flight when raw_ready falls. One word a tile is enough at one word a cycle, because a credit
+  // comes back as a word in four cycles, the time that the output takes to serve the other three
+  // tiles. A register stage added to a chain or to the credit path needs DEPTH = 2.
+  logic [3:0][DEPTH-1:0][63:0]  buffer;
+  logic [3:0][POINTER_BITS-1:0] read_pointer;
+  logic [3:0][COUNT_BITS-1:0]   count;
 
   assign push[0] = north_valid & north_far;
   assign push[1] = north_valid & ~north_far;
@@ -97,34 +98,44 @@ module tkl_readout #(
 
   for (genvar t = 0; t < 4; t++) begin : g_buffer
 
-    logic [63:0] push_data;
+    logic [63:0]             push_data;
+    logic [POINTER_BITS-1:0] write_pointer;
 
     assign push_data = (t < 2) ? north_data : south_data;
     assign ready[t]  = count[t] != '0;
+
+    if (DEPTH > 1) begin : g_pointers
+
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          write_pointer <= '0;
+        end else if (push[t]) begin
+          write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+        end
+      end
+
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          read_pointer[t] <= '0;
+        end else if (pop[t]) begin
+          read_pointer[t] <= (read_pointer[t] == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer[t] + 1'b1;
+        end
+      end
+
+    end else begin : g_single
+
+      assign write_pointer   = '0;
+      assign read_pointer[t] = '0;
+
+    end
 
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
       always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
           buffer[t][e] <= 64'd0;
-        end else if (push[t] && write_pointer[t] == POINTER_BITS'(e)) begin
+        end else if (push[t] && write_pointer == POINTER_BITS'(e)) begin
           buffer[t][e] <= push_data;
         end
-      end
-    end
-
-    always_ff @(posedge gated_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        write_pointer[t] <= '0;
-      end else if (push[t]) begin
-        write_pointer[t] <= (write_pointer[t] == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer[t] + 1'b1;
-      end
-    end
-
-    always_ff @(posedge gated_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        read_pointer[t] <= '0;
-      end else if (pop[t]) begin
-        read_pointer[t] <= (read_pointer[t] == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer[t] + 1'b1;
       end
     end
 

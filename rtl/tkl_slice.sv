@@ -3,7 +3,7 @@
 module tkl_slice #(
   parameter int LANES = 12,
   parameter bit NEAR  = 1'b0,
-  parameter int DEPTH = 2
+  parameter int DEPTH = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
