@@ -197,9 +197,24 @@ Merge and frame
 
 The merge takes the eight words of an event and orders the valid ones by
 global position ``g = 128 * LANES * tile + offset``. Equal positions go in the
-order of tile, then unit. It is built as a tree, a four-input sort for tiles 0
-and 1 and another for tiles 2 and 3, near their rows, and a final merge at
-mid-height, with three register stages.
+order of tile, then unit.
+
+Each half of the macro sorts its own four words. ``u_sort_north`` takes tiles
+0 and 1 and ``u_sort_south`` tiles 2 and 3, each beside the result pins of the
+tile nearer mid-height. A sort captures the words with ``tile_done``, ranks
+them in the next cycle and then streams them towards mid-height, lowest
+first, one word a cycle. The stream is a start bit, the half's count of valid
+words (0 to 4) and the word, 32 nets in all, because bits 31 and 23:21 of a
+tracklet word are always zero. Empty words sort last, so the count tells the
+merge where a half ends.
+
+The merge ``u_merge`` stands beside the tracklet queue at mid-height. It
+buffers the four words of each half as they arrive, forms each head's key
+again from the word's tile and offset fields, and moves the lower head into
+its output register, the northern one on a tie. Its first word comes after one
+comparison. From then on the queue takes one word a cycle, and the merge loads
+the next head as each word is placed. The merge announces the frame with its
+total count one cycle after its first comparison.
 
 Every event whose bin 29 was accepted sends one frame on ``trk_data``: its
 tracklets in position order, then a trailer word. An event with no tracklet
@@ -228,14 +243,13 @@ Cycle      Stage
 21 to 27   slope and offset division, range check and rounding
 28, 29     electron flag, charge class, tracklet word
 30         tile output register, ``tile_done``
-31, 32     merge input register, four-input sorts near the tiles' rows
-33, 34     final merge comparison, then placement of the words
+31, 32     sort input register, four-input sort, first word of each half
+33, 34     half streams buffered at mid-height, first comparison
 35, 36     frame admission, ``trk_data`` output register
 =========  ==================================================================
 
-The final merge takes two cycles because its halves come from the rows of
-tiles 0 and 1 and of tiles 2 and 3 over about 1 mm of wire, which left the
-one-cycle merge 2.1 ns short at the first top placement.
+A stream crosses about 1 mm from its sort to mid-height, so it is registered
+at both ends and the comparison has a cycle of its own.
 
 Tracklet queue
 --------------
@@ -264,7 +278,10 @@ events of its raw samples, in slots of ``W = ceil(300 * LANES / 64)`` words
 1, 2, 0, and so on, in the order of their starts.
 
 A feeder packs the samples of its tile from the top input register into 32-bit
-beats, and the writer stores them as whole 64-bit words. The raw bit stream of
+beats, starting a cycle after ``smp_strobe``, and the writer in the tile's
+slice (``u_slice0`` to ``u_slice3``) stores them as whole 64-bit words. The
+slice takes the slot of the event from the slot control and adds the word
+index to the slot's base. The raw bit stream of
 an event puts bit ``j`` of the sample of own pad ``i`` in bin ``b`` at stream
 bit ``10*(LANES*b + i) + j``. Word ``k`` of the slot holds stream bits
 ``64k`` to ``64k+63``, and bits past the end of the stream are zero.
@@ -272,22 +289,60 @@ bit ``10*(LANES*b + i) + j``. Word ``k`` of the slot holds stream bits
 A level-1 accept (``l1a``) accepts the most recent event whose bin 29 has
 passed, if it comes before the next event's bin 29. Each accepted event pushes
 a descriptor into the descriptor queue (``u_descq``), which holds 256. The
-readout engine takes one descriptor at a time and sends a record on
-``raw_data``: a header, then the words of the four tiles interleaved word by
-word (word 0 of tiles 0 to 3, then word 1, and so on), if the slot still holds
-the event. A record whose data are gone is the header alone with its lost
-flag. The engine reads all four SRAMs in every cycle that no write takes, into
-a buffer of four words a tile, so that the record runs at one word a cycle
-(``1 + 4W`` cycles, 229 at 12 lanes) against at least 390 cycles between
-events.
+readout engine ``u_readout`` takes one descriptor at a time and sends a record
+on ``raw_data``: a header, then the words of the four tiles interleaved word
+by word (word 0 of tiles 0 to 3, then word 1, and so on), if the slot still
+holds the event. A record whose data are gone is the header alone with its
+lost flag. The record runs at one word a cycle (``1 + 4W`` cycles, 229 at 12
+lanes) against at least 390 cycles between events.
+
+The engine starts the record in every slice with one registered pulse and the
+slot number. Each slice then reads its own SRAM in every cycle that its writer
+leaves free, holding one row in its read register and the next on the SRAM
+outputs. Two 64-bit chains carry the words to the output stage beside the raw
+port at mid-height. The northern chain runs from slice 0 through the chain
+register of slice 1, and the southern one from slice 3 through slice 2. The
+far slice sends straight from its read register into the near slice's chain
+register, and takes precedence there.
+
+The chains run on credits. The output stage holds one word for each tile and
+returns a registered credit to that tile's slice whenever its word leaves. A
+slice sends only while it holds a credit, so every word in flight has a place
+when ``raw_ready`` falls, and no word is lost or sent twice. A credit comes
+back as a new word in four cycles, which is the time that the output takes to
+serve the other three tiles, so the words leave at one a cycle while
+``raw_ready`` stays high. A register stage added to a chain or to the credit
+path needs a second word a tile in the output stage (``DEPTH = 2``). The header
+leaves two cycles after the take, and the first word of tile 0 four or five
+cycles after the header.
 
 A slot is locked from the cycle in which the engine takes a descriptor for it
-until the record's last word has been read. An event that starts while its
+until the record's last word has left the output stage. An event that starts while its
 slot is locked keeps nothing, its slot keeps the old data, and its trailer
 carries the raw-lost flag. A slot that a later event has written no longer
 holds the earlier event.
 
 Errors and their order are given in the interface specification.
+
+Configuration bus
+-----------------
+
+The core registers ``u_regs`` sit with the bridge at the north end. They drive
+one registered broadcast of ``cfg_write``, ``cfg_read``, the word address and
+the write data to all four tiles, down the west strip beside the tiles'
+``cfg_`` pins. A tile decodes neither the byte lanes of the address nor write
+data above bit 12, so the top ties those tile pins low and the broadcast
+carries 25 nets.
+
+A tile drives zero on ``cfg_rdata`` unless it owns the address, and never
+anything above bit 12. The answers therefore return on one 13-bit OR chain of
+registered links, ``u_cfg_link3`` beside tile 3 to ``u_cfg_link0`` beside
+tile 0. The southern link waits out the tile's two cycles from ``cfg_read``,
+and every link adds its tile's answer to the word from the south. A core
+register read ends one cycle after the word leaves ``u_cfg_link0``, seven core
+cycles after ``cfg_read``, and a write ends one cycle after ``cfg_write``.
+The bridge's handshake absorbs the extra cycles, and ``apb_pready`` follows
+the interface specification as before.
 
 Clocks, resets and modes
 ------------------------
@@ -339,16 +394,37 @@ registers that load on every strobe whatever the occupancy set the floor.
   32-bit beats and 64-bit words. Each beat loads its own half of the word.
 * The fit assignment loads the cluster data of a bin only when a cluster is
   found, and the point of a fit unit only when that unit takes it.
-* The raw writers, merge, queues and readout are gated by their own valid
-  signals, and configuration registers by their write strobes.
+* Every group of the top has a root gate of its own: each feeder's packer,
+  the west control, each slice's writer and read side, each sort, the merge,
+  the tracklet queue, the descriptor queue, the level-1 accept window, the
+  slot control, the readout engine, the core registers, the core side of the
+  bridge and each configuration link. With no event only the clock spine, the
+  root gates, the synchronizers and the ``pclk`` side are clocked.
+* Within a group the readout and merge registers load only while a word
+  waits, and configuration registers only at their write strobes.
 * Multiplier and divider operands sit in registers that load only when their
   unit starts.
 
-Inside the macro every gate's enable is a register output one cycle ahead.
-Two kinds of gate cannot know a cycle ahead and take their enable from a port.
-The west input registers' gates take ``adc_strobe`` with ``adc_start`` and the
-event window, one gate a tile placed at the tile's height. The east output
-registers' gates take ``trk_ready`` and ``raw_ready``.
+Inside the macro every gate's enable is formed from register outputs, so it
+is known a cycle ahead. The gates that cannot know a cycle ahead are listed
+below. A port-driven enable comes from an input port in the cycle of the load.
+A cross-level enable comes from a register of the other level in the cycle of
+the load.
+
+=============================================  ===========  ==========================================
+Gate                                           Kind         Enable
+=============================================  ===========  ==========================================
+input registers of ``u_feeder0`` to ``3``      port-driven  ``accept``, from ``adc_strobe`` and
+                                                            ``adc_start`` with the event window
+``u_west``                                     port-driven  ``adc_strobe`` or its own state
+``u_l1a``                                      port-driven  ``l1a`` or its own state
+a tile's strobe and root gates                 cross-level  ``smp_strobe`` and ``smp_start``
+``u_sort_north`` and ``u_sort_south``          cross-level  ``tile_done`` or their own state
+=============================================  ===========  ==========================================
+
+``trk_ready`` and ``raw_ready`` drive no gate. The output registers sit behind
+their group's gate, which ``trk_valid`` and ``raw_valid`` hold open while a
+word waits.
 
 Floorplan
 ---------
@@ -377,25 +453,102 @@ The logic column stands against the tiles' east edges, beside their result
 pins. All six SRAMs stand in one column against the core's east edge, turned
 R270 so that each is 119 um wide with its pins facing west into the logic
 column. The column is 4 x 784.5 + 2 x 416.6 = 3,971 um of SRAM plus gaps, and
-that sets the height. The merge is a tree so that few buses run north to
-south, and the four raw read registers feed the readout as a chain. The east
-streams have their pins on Metal5 and cross the SRAM column on that layer,
-which the SRAMs leave free.
+that sets the height. The east streams have their pins on Metal5 and cross the
+SRAM column on that layer, which the SRAMs leave free.
 
-North-south wires at the top run on Metal2 and Metal4. Beside the tiles only
-the feeder strip and the logic column carry them, which at 52% utilization
-leaves too few tracks (the first placement's global route overflowed Metal4
-at 194%). The logic column is 240 um wide, as its buses need: at the 74 um
-that 52% gave, about 1,000 of the top's nets crossed each east-west cut east
-of the tiles against about 350 tracks, and three global routes with lighter
-layer reserves did not converge. The top's utilization as the plan defines
-it is then 24.4%. Each tile therefore keeps Metal4 corridors free of its own wires
-over its whole height: every gap between its Metal4 strap pairs in the
-eastern 60% of the tile, and the first and third gaps in the west for the
-configuration bus. There are 11 corridors of 39.6 um, and the tile's abstract
-leaves them open. The top reaches them from the logic column on Metal5, which
-is free over the tiles between their supply straps. Over a tile the top uses
-Metal4 and Metal5 only.
+The outline fixed at RTL freeze is 1046.40 x 4074.84 um, which leaves the
+logic column 74.4 um wide. North-south wires at the top run on Metal2 and
+Metal4, and the column with its nearest tile corridor offers about 350 of
+these tracks. At that width the earlier top, whose logic was placed as one
+block, crossed each east-west cut east of the tiles with 1,000 to 1,180 nets,
+and global routing did not converge in three attempts. The top's logic is
+therefore arranged by tile slice, and only merged results, one readout chain,
+the engine's control and the configuration bus run north to south. A cut may
+carry at most 60% of the tracks, about 210 nets.
+
+Each top instance is placed in one of these regions:
+
+* Slice ``t`` is the logic column over the height of ``u_raw<t>``.
+* Mid-height is the logic column over the heights of ``u_trkq`` and
+  ``u_descq``.
+* The north end is the logic column's northern end below the APB pins.
+* West strip at tile ``t`` is the feeder strip over the height of
+  ``u_tile<t>``.
+* West strip at mid-height is the feeder strip between ``u_tile1`` and
+  ``u_tile2``.
+
+The flow and the cut count read the placement from this table. The top holds
+no logic outside these instances.
+
+====================  ==========================  ===================================
+Instance prefix       Region                      Beside
+====================  ==========================  ===================================
+``u_apb.*``           north end                   APB pins
+``u_bridge.*``        north end                   ``u_apb``
+``u_regs.*``          north end                   ``u_bridge``
+``u_reset.*``         north end                   ``u_bridge``
+``u_west.*``          west strip at mid-height    ``adc_strobe`` and ``adc_start`` pins
+``u_feeder0.*``       west strip at tile 0        ``u_tile0`` sample pins
+``u_feeder1.*``       west strip at tile 1        ``u_tile1`` sample pins
+``u_feeder2.*``       west strip at tile 2        ``u_tile2`` sample pins
+``u_feeder3.*``       west strip at tile 3        ``u_tile3`` sample pins
+``u_cfg_link0.*``     west strip at tile 0        ``u_tile0`` ``cfg_`` pins
+``u_cfg_link1.*``     west strip at tile 1        ``u_tile1`` ``cfg_`` pins
+``u_cfg_link2.*``     west strip at tile 2        ``u_tile2`` ``cfg_`` pins
+``u_cfg_link3.*``     west strip at tile 3        ``u_tile3`` ``cfg_`` pins
+``u_slice0.*``        slice 0                     ``u_raw0``
+``u_slice1.*``        slice 1                     ``u_raw1``
+``u_sort_north.*``    slice 1                     ``u_tile1`` result pins
+``u_merge.*``         mid-height                  ``u_trkq``
+``u_trk_queue.*``     mid-height                  ``u_trkq``
+``u_readout.*``       mid-height                  ``raw_data`` pins
+``u_desc_queue.*``    mid-height                  ``u_descq``
+``u_l1a.*``           mid-height                  ``u_descq``
+``u_raw_slots.*``     mid-height                  ``u_descq``
+``u_sort_south.*``    slice 2                     ``u_tile2`` result pins
+``u_slice2.*``        slice 2                     ``u_raw2``
+``u_slice3.*``        slice 3                     ``u_raw3``
+====================  ==========================  ===================================
+
+The nets across each east-west cut of the logic column follow from the RTL and
+this placement. A readout chain link is 66 nets (64 data bits, a valid and a
+held flag or tag). A tile's results are 58 nets (the 55 word bits that are not
+constant, two valid bits and ``tile_done``). A sorted stream is 32 nets. The
+engine's control is 6 nets (the start pulse and slot of a record, the slot and
+lost flag of the event being written), and the returned credits are one net
+for each slice beyond the cut. Two status pulses (``lost_event`` and
+``l1a_error``) run to the core registers in the north. Inside a slice its
+tile's 33 beat nets are counted as well, since they may run along the column.
+The clock, reset and ``scan_en`` trees and the stitched scan chains are not
+counted.
+
+========================================  ======  ========  =======  =======  =======  =======  ======  ======
+Cut, north to south                       Chain   Results   Stream   Credit   Engine   Status   Beats   Total
+========================================  ======  ========  =======  =======  =======  =======  ======  ======
+slice 0, north of tile 0's result pins    66      0         0        1        6        2        33      108
+slice 0, south of tile 0's result pins    66      58        0        1        6        2        33      166
+between slices 0 and 1                    66      58        0        1        6        2        0       133
+slice 1, north of tile 1's result pins    66      58        0        2        6        2        33      167
+between slice 1 and mid-height            66      0         32       2        6        2        0       108
+between mid-height and slice 2            66      0         32       2        6        0        0       106
+slice 2, south of tile 2's result pins    66      58        0        2        6        0        33      165
+between slices 2 and 3                    66      58        0        1        6        0        0       131
+slice 3, north of tile 3's result pins    66      58        0        1        6        0        33      164
+========================================  ======  ========  =======  =======  =======  =======  ======  ======
+
+The busiest cut carries 167 nets, and the cuts next to mid-height carry one
+sorted stream, one readout chain and the engine's control, about 110. In the
+west strip a cut carries the configuration broadcast (25 nets), the read
+chain (14), the neighbor pads of the adjacent tiles (20), the tile strobes
+(3) and, north of mid-height, the west edge's error pulse and event number
+to the core registers (9), 71 nets at most.
+
+Each tile keeps Metal4 corridors free of its own wires over its whole height:
+every gap between its Metal4 strap pairs in the eastern 60% of the tile, and
+the first and third gaps in the west for the configuration bus. There are 11
+corridors of 39.6 um, and the tile's abstract leaves them open. The top
+reaches them from the logic column on Metal5, which is free over the tiles
+between their supply straps. Over a tile the top uses Metal4 and Metal5 only.
 
 Tiles route on Metal1 to Metal4 with a grid of Metal1 rails and Metal4 and
 Metal5 straps, the Metal5 straps being the tile's supply pins. The top routes
