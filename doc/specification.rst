@@ -367,10 +367,49 @@ core cycles), and that of ``presetn`` is four ``pclk`` periods. Each is long
 enough to clear the bridge from either side. The interface specification says
 what each reset does at the ports.
 
+Clocks run during reset. Every clock gate written in the RTL, root and leaf
+alike, is held open while its domain's reset is asserted, so every register
+behind it sees clock edges through the minimum reset length. Every register
+that must clear has an asynchronous reset, and registers without one (the
+held APB address and data, the sample stages) are written before they are
+read. The core reset is released on a ``clk`` edge by its synchronizer, and a
+tile releases its own copy one edge later from a register beside its pin. On
+the first edge after release each gate takes its enable again, so registers
+behind a closed gate keep their reset values until their own enable comes.
+
 In scan shift ``scan_en`` opens every clock gate and ``scan_mode`` takes the
 resets straight from the ports. Scan chains never mix clocks. The ``pclk``
 registers form top chain 7 alone. Each tile has four chains, and the top
 chains 0 to 6 carry top registers and tile chains.
+
+Clock tree
+----------
+
+The tile's clock passes at most two gates: the root gate, then one leaf gate
+written in the RTL or inferred by synthesis. A register behind two RTL gates
+(the lane stages behind the root and lane gates) keeps its enable as a
+multiplexer. The tree is built without latency balancing between gates. The
+registers that run while the root gate is shut (the sample stage behind the
+strobe gate, the configuration registers and the root gate's enable
+register) hang on a branch of their own, and after the tree each early port
+register gets delay buffers on its own leaf, so that all port registers arrive
+together.
+
+The targets below are at the slow corner, with propagated clocks.
+
+=====================================  ============  =================================================
+Figure                                 Target        Reason
+=====================================  ============  =================================================
+tile insertion delay, every register   2.0 ns        the top waits for it with its own registers, and
+                                                     5% of derate on 2 ns costs 0.1 ns of each path
+tile port registers, spread            0.3 ns        the port budgets count from their mean arrival
+top port registers, spread             0.5 ns        the same, for the macro's ports
+=====================================  ============  =================================================
+
+The top's registers that exchange data with a tile are clocked near the
+tile's pin latency from its timing view, by placing their gates and sub-trees
+after the clock spine's tap for that slice, not by delay chains above every
+gate.
 
 Clock gating and power
 ----------------------
