@@ -27,6 +27,14 @@ set ::clock_tree_built 1
 log_cmd read_sdc $::env(TKL_FLOW_SDC)
 estimate_parasitics -placement
 
+# Bring the port registers together where a level builds its own branch,
+# then take the port budgets from where they arrive now
+if {[llength [info procs tkl_align_port_clocks]] > 0} {
+  tkl_align_port_clocks
+  log_cmd read_sdc $::env(TKL_FLOW_SDC)
+  estimate_parasitics -placement
+}
+
 # Slew and capacitance first: the placement's own repair ran before the
 # tree's legalization moved cells (up to 370 um at the top in r37), and the
 # flow repairs nothing after global routing where a level skips it, which left

@@ -22,6 +22,16 @@ delete t:\$print
 
 opt -purge
 
+# Find registers behind two gates of the RTL
+# A register on the clock of an RTL gate that itself sits behind another RTL gate keeps its
+# enable as a multiplexer. A third gate level there would lengthen the deepest branch of the
+# tree, which sets the insertion delay that every other branch is balanced to.
+select -set gated_nets t:sg13g2_slgcp_1 %x:+\[GCLK\] w:* %i
+select -set second_gates @gated_nets %x:+\[CLK\] t:sg13g2_slgcp_1 %i
+select -set deep_nets @second_gates %x:+\[GCLK\] w:* %i
+select -set deep_flops @deep_nets %x:+\[C\] t:\$_*DFF* %i
+dffunmap -ce-only @deep_flops
+
 # Gate clocks of enabled registers
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 

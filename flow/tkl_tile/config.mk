@@ -23,7 +23,16 @@ export PLACE_DENSITY = 0.64
 # minutes relaxing the rule net by net. CTS_ARGS replaces the flow's own
 # flags, so they are repeated here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
-  -sink_clustering_size $(CTS_CLUSTER_SIZE) $(TKL_CTS_BUFFERS) -apply_ndr none
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) $(TKL_CTS_BUFFERS) -apply_ndr none -no_insertion_delay
+# No latency balancing by the tree builder: its delay buffers put the deepest
+# branch at 2.5 ns and the port registers 0.4 to 0.6 ns apart. The ungated
+# branch gets its own buffer, and the early port registers get delay on their
+# own leaves after the tree (flow/clock_branch_tile.tcl); at placement the
+# port registers then lay within 0.19 ns and every register within 1.97 ns.
+# Buffers every 300 um, since at 100 um a branch across the tile took up to
+# ten of them in series.
+export CTS_BUF_DISTANCE = 300
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_branch_tile.tcl
 
 # Global routing
 # Repair after global routing, with its parasitics: r22 read -2.72 ns there
