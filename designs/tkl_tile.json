@@ -32,28 +32,9 @@
   },
   "more_resets": [],
   "bench": {
-    "top": "tkl_tb",
+    "top": "tkl_tile_tb",
     "files": [
-      "rtl/tkl_apb_slave.sv",
-      "rtl/tkl_bridge_core.sv",
-      "rtl/tkl_desc_queue.sv",
-      "rtl/tkl_feeder.sv",
-      "rtl/tkl_l1a.sv",
-      "rtl/tkl_merge.sv",
-      "rtl/tkl_merge_final.sv",
-      "rtl/tkl_raw_slots.sv",
-      "rtl/tkl_raw_writer.sv",
-      "rtl/tkl_readout.sv",
-      "rtl/tkl_regs.sv",
-      "rtl/tkl_reset.sv",
-      "rtl/tkl_sort4.sv",
-      "rtl/tkl_sram_256x32.sv",
-      "rtl/tkl_sram_256x64.sv",
-      "rtl/tkl_sync.sv",
-      "rtl/tkl_trk_queue.sv",
-      "rtl/tkl_west.sv",
-      "rtl/tkl_top.sv",
-      "tb/tkl_tb.sv"
+      "tb/tkl_tile_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -62,20 +43,19 @@
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=occupancy",
-      "+test=idle",
-      "+test=stall",
-      "+test=l1a",
-      "+test=west",
-      "+test=fit",
-      "+test=edges",
-      "+test=range",
-      "+test=apb +scan_mode=1",
-      "+test=reset +seed=1",
-      "+test=reset +seed=6"
-    ],
-    "instance": "dut.u_tile0"
+      "+test=tile_workload",
+      "+test=tile_occupancy",
+      "+test=tile_idle",
+      "+test=tile_fit",
+      "+test=tile_edges_north",
+      "+test=tile_edges_south",
+      "+test=tile_range",
+      "+test=tile_settings",
+      "+test=tile_flags",
+      "+test=tile_back_to_back",
+      "+test=tile_reset",
+      "+test=tile_reset +scan_mode=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tkl_model.py",

@@ -7,11 +7,11 @@ import sys
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from tkl_model import (BINS, LANES, MARGIN, PADS, PCLK_CYCLES, STROBE_SPACING, KIND_OPTIONAL, KIND_SEGMENT_END,
-                       TILE_SETTLED, Macro, Record, Tile, REG_CLUSTER, REG_EVENT, REG_FIT, REG_HIT, REG_ID, REG_PEAK,
-                       REG_PED, REG_PID, REG_STATUS, OP_APB_READ, OP_APB_RESET, OP_APB_WRITE, OP_CFG_WRITE,
-                       OP_CORE_RESET, OP_L1A, OP_RAW_READY, OP_SAMPLE, OP_TILE_INDEX, OP_TRK_READY, decode_word,
-                       tile_lanes)
+from tkl_model import (BINS, LANES, MARGIN, PADS, PCLK_CYCLES, STROBE_SPACING, KIND_OPTIONAL,
+                       KIND_SEGMENT_END, TILE_SETTLED, Config, Macro, Record, Tile, REG_CLUSTER, REG_EVENT, REG_FIT, REG_HIT,
+                       REG_ID, REG_PEAK, REG_PED, REG_PID, REG_STATUS, OP_APB_READ, OP_APB_RESET, OP_APB_WRITE,
+                       OP_CFG_READ, OP_CFG_WRITE, OP_CORE_RESET, OP_L1A, OP_RAW_READY, OP_SAMPLE, OP_TILE_INDEX,
+                       OP_TILE_RESET, OP_TRK_READY, decode_word, process_tile, tile_lanes)
 
 SEED = 20250
 GENERATOR = "model/make_cases.py"
@@ -141,27 +141,73 @@ class TileScenario:
         self.tile = tile
         self.random = np.random.default_rng(seed)
         self.records = [Record(20, OP_TILE_INDEX, value=tile)]
-        self.lines = [(0,) * PADS]
+        self.lines = [(0,) * (LANES + 2)]
         self.line_index = {self.lines[0]: 0}
 
-    def sample(self, cycle, values, start=False):
-        key = tuple(int(value) for value in values)
+    # Stimulus records
+
+    def line(self, values, beyond=(0, 0)):
+        key = tuple(int(value) for value in tile_lanes(values, self.tile, beyond))
         if key not in self.line_index:
             self.line_index[key] = len(self.lines)
             self.lines.append(key)
-        self.records.append(Record(cycle, OP_SAMPLE, index=self.line_index[key], start=start))
+        return self.line_index[key]
 
-    def event(self, start, frames, spacing=STROBE_SPACING):
-        """Strobe one event's 30 bins and return the cycle of bin 29."""
-        for b in range(BINS):
-            self.sample(start + spacing * b, frames[b], start=(b == 0))
-        return start + spacing * (BINS - 1)
+    def sample(self, cycle, values, start=False, beyond=(0, 0)):
+        self.records.append(Record(cycle, OP_SAMPLE, index=self.line(values, beyond), start=start))
+
+    def data_only(self, cycle, values, beyond=(0, 0)):
+        self.records.append(Record(cycle, OP_SAMPLE, index=self.line(values, beyond), data_only=True))
+
+    def event(self, start, frames, spacing=STROBE_SPACING, beyond=None, bins=BINS):
+        """Strobe the first bins of an event and return the cycle of the last strobe."""
+        spacings = [spacing] * (BINS - 1) if np.isscalar(spacing) else list(spacing)
+        cycle = start
+        for b in range(bins):
+            if b:
+                cycle += spacings[b - 1]
+            self.sample(cycle, frames[b], start=(b == 0), beyond=(0, 0) if beyond is None else beyond[b])
+        return cycle
 
     def write(self, cycle, address, data):
         self.records.append(Record(cycle, OP_CFG_WRITE, address=address, data=data))
 
+    def read(self, cycle, address):
+        self.records.append(Record(cycle, OP_CFG_READ, address=address))
+
+    def reset(self, cycle, length):
+        self.records.append(Record(cycle, OP_TILE_RESET, length=length))
+
+    def writes(self, cycle, pairs, step=1):
+        """Write address and data pairs in consecutive cycles and return the cycle after the last."""
+        for address, data in pairs:
+            self.write(cycle, address, data)
+            cycle += step
+        return cycle
+
+    def reads(self, cycle, addresses, step=1):
+        for address in addresses:
+            self.read(cycle, address)
+            cycle += step
+        return cycle
+
+    def pedestal_reads(self, cycle, step=1):
+        """Read every pad of the tile and its two neighbors, and return the cycle after the last."""
+        pads = range(LANES * self.tile - 1, LANES * (self.tile + 1) + 1)
+        return self.reads(cycle, [REG_PED + 4 * pad for pad in pads if 0 <= pad < PADS], step)
+
+    # Output
+
     def build(self):
-        self.model = Tile(self.records, self.lines).run()
+        pictures = []
+        for lanes in self.lines:
+            values = [0] * PADS
+            for lane, value in enumerate(lanes):
+                pad = LANES * self.tile - 1 + lane
+                if 0 <= pad < PADS:
+                    values[pad] = value
+            pictures.append(values)
+        self.model = Tile(self.records, pictures).run()
         return self.model
 
     def write_files(self):
@@ -174,9 +220,9 @@ class TileScenario:
                 handle.write("%032x\n" % record.encode())
         with open(os.path.join(folder, "samples.hex"), "w") as handle:
             handle.write(header)
-            for values in self.lines:
+            for lanes in self.lines:
                 word = 0
-                for lane, value in enumerate(tile_lanes(values, self.tile)):
+                for lane, value in enumerate(lanes):
                     word |= (value & 0x3FF) << (10 * lane)
                 handle.write("%0*x\n" % (LANE_DIGITS, word))
         with open(os.path.join(folder, "tile_expected.hex"), "w") as handle:
@@ -191,6 +237,7 @@ class TileScenario:
             "records": len(self.model.records),
             "lines": len(self.lines),
             "words": sum(bin(valid).count("1") for valid, _, _ in self.model.entries),
+            "reads": sum(1 for record in self.model.records if record.opcode == OP_CFG_READ),
             "cycles": self.model.records[-1].cycle,
         }
 
@@ -459,11 +506,8 @@ def flat(frames, tile, pad, bins, scale=2):
     put_line(frames, tile, 256 * pad, 0, bins, scale)
 
 
-def run_fit(seed):
-    scenario = Scenario("fit", seed)
-    random = scenario.random
-    scenario.write(REG_HIT, 1)
-    start = scenario.settled()
+def review_pictures():
+    """Pictures A, B, C and F of the fit run: review cases, assignment ties and equal positions."""
     pictures = []
 
     # A: the design review cases and exact crossing tracks
@@ -516,27 +560,28 @@ def run_fit(seed):
     put_line(frames, 3, -1000, 150, range(10, 26))
     put_line(frames, 3, -4000, 200, range(22, 30))
     pictures.append(frames)
+    return pictures
 
-    for n, frames in enumerate(pictures):
-        end = scenario.event(start + EVENT_PERIOD * n, frames)
 
-    # crossing tracks with noise at the usual hit threshold
-    scenario.write(REG_HIT, 16, end + 200)
-    start = scenario.settled()
-    for n in range(3):
-        tracks = []
-        for tile in range(4):
-            low, high = 2.5 + random.uniform(0, 1.5), LANES - 3.5 - random.uniform(0, 1.5)
-            span = random.uniform(0.7, 1.0)
-            first, last = (low, high) if tile % 2 == 0 else (high, low)
-            tracks.append({"pad": LANES * tile + first, "slope": (last - first) * span / 29,
-                           "amplitude": random.uniform(400, 800), "width": 0.6, "jitter": 0.2})
-            tracks.append({"pad": LANES * tile + last, "slope": (first - last) * span / 29,
-                           "amplitude": random.uniform(400, 800), "width": 0.6, "jitter": 0.2})
-        end = scenario.event(start + EVENT_PERIOD * n, draw(random, tracks, baseline=8, noise=3))
+def crossing_picture(random):
+    """Two crossing tracks in every tile, with noise."""
+    tracks = []
+    for tile in range(4):
+        low, high = 2.5 + random.uniform(0, 1.5), LANES - 3.5 - random.uniform(0, 1.5)
+        span = random.uniform(0.7, 1.0)
+        first, last = (low, high) if tile % 2 == 0 else (high, low)
+        tracks.append({"pad": LANES * tile + first, "slope": (last - first) * span / 29,
+                       "amplitude": random.uniform(400, 800), "width": 0.6, "jitter": 0.2})
+        tracks.append({"pad": LANES * tile + last, "slope": (first - last) * span / 29,
+                       "amplitude": random.uniform(400, 800), "width": 0.6, "jitter": 0.2})
+    return draw(random, tracks, baseline=8, noise=3)
+
+
+def directed_pictures():
+    """Pictures G to J of the fit run, each with the settings written before it."""
+    pictures = []
 
     # G: a flat pad without a true late peak, a tie on the last position, and a lone second word of tile 1
-    scenario.write(REG_HIT, 1, end + 200)
     frames = blank()
     flat(frames, 0, 1, range(30))
     flat(frames, 1, 2, range(2))
@@ -544,27 +589,22 @@ def run_fit(seed):
     put_line(frames, 3, 1024, 0, list(range(10)) + list(range(11, 30)))
     put_line(frames, 3, 2064, 0, list(range(10)) + list(range(11, 30)))
     put_line(frames, 3, 1544, 0, [10])
-    end = scenario.event(scenario.settled(), frames)
+    pictures.append(([(REG_HIT, 1)], frames))
 
     # H: peaks two bins apart against a spacing of five, with every peak late
-    scenario.write(REG_PEAK, 0x0005, end + 200)
-    scenario.write(REG_PID, 0x0C0B)
     frames = blank()
     for tile in (0, 1):
         for b in range(BINS):
             frames[b][LANES * tile + 1] = 400 if b % 2 else 200
             frames[b][LANES * tile + 2] = 300 if b % 2 else 150
-    end = scenario.event(scenario.settled(), frames)
-    scenario.write(REG_PEAK, 0x1402, end + 200)
+    pictures.append(([(REG_PEAK, 0x0005), (REG_PID, 0x0C0B)], frames))
 
     # I: peaks found in bins 5 and 21, sixteen bins apart, with an electron threshold of one
-    scenario.write(REG_PID, 0x0C01)
     frames = blank()
     for tile in (0, 2):
         for b in range(BINS):
             frames[b][LANES * tile + 4] = 500 - 40 * (abs(b - 4) if b <= 12 else abs(b - 20))
-    end = scenario.event(scenario.settled(), frames)
-    scenario.write(REG_PID, 0x0C03, end + 200)
+    pictures.append(([(REG_PEAK, 0x1402), (REG_PID, 0x0C01)], frames))
 
     # J: the smaller cluster on pad 0 with its offset negative, so its position is below zero
     # Tile 1's offset of -64 ends the division on a zero bit and tile 2's -65 on a one.
@@ -572,23 +612,44 @@ def run_fit(seed):
     for tile in (1, 2):
         flat(frames, tile, 7, range(30), scale=3)
         put_line(frames, tile, -63 - tile, 0, range(30))
-    end = scenario.event(scenario.settled(), frames)
+    pictures.append(([(REG_PID, 0x0C03)], frames))
+    return pictures
+
+
+def run_fit(seed):
+    scenario = Scenario("fit", seed)
+    random = scenario.random
+    scenario.write(REG_HIT, 1)
+    start = scenario.settled()
+    for n, frames in enumerate(review_pictures()):
+        end = scenario.event(start + EVENT_PERIOD * n, frames)
+
+    # crossing tracks with noise at the usual hit threshold
+    scenario.write(REG_HIT, 16, end + 200)
+    start = scenario.settled()
+    for n in range(3):
+        end = scenario.event(start + EVENT_PERIOD * n, crossing_picture(random))
+
+    # G to J, each after its settings
+    cycle = end + 200
+    for settings, frames in directed_pictures():
+        for address, data in settings:
+            scenario.write(address, data, max(scenario.apb_cursor, cycle))
+        end = scenario.event(scenario.settled(), frames)
+        cycle = end + 200
 
     scenario.read(REG_STATUS, scenario.settled())
     scenario.build()
     return scenario
 
 
-def run_edges(seed):
-    scenario = Scenario("edges", seed)
-    random = scenario.random
-    edge_pads = [0, LANES - 1, LANES, 2 * LANES - 1, 2 * LANES, 3 * LANES - 1, 3 * LANES, PADS - 1]
-    negative = dict(zip(edge_pads, (-300, -40, -100, -250, -60, -1024, -20, -500)))
-    for pad, value in negative.items():
-        scenario.write(REG_PED + 4 * pad, value & 0x7FF)
-    for pad in (LANES - 1, LANES, 0, PADS - 1):
-        scenario.read(REG_PED + 4 * pad)
-    start = scenario.settled()
+EDGE_PADS = [0, LANES - 1, LANES, 2 * LANES - 1, 2 * LANES, 3 * LANES - 1, 3 * LANES, PADS - 1]
+EDGE_NEGATIVE = dict(zip(EDGE_PADS, (-300, -40, -100, -250, -60, -1024, -20, -500)))
+EDGE_POSITIVE = dict(zip(EDGE_PADS, (40, 300, 25, 2, 1023, 7, 200, 90)))
+
+
+def edge_pictures(random):
+    """Clusters on the tiles' edge pads, tracks across tile edges and saturating samples."""
 
     # clusters on the first and last pads of every tile
     edge_tracks = []
@@ -612,15 +673,25 @@ def run_edges(seed):
         {"pad": 2 * LANES - 0.5, "slope": 0.0, "amplitude": 980, "width": 0.7, "jitter": 0.02},
         {"pad": 3 * LANES - 0.7, "slope": 0.0, "amplitude": 1010, "width": 0.7, "jitter": 0.02},
         {"pad": PADS - 1.0, "slope": 0.0, "amplitude": 995, "width": 0.7, "jitter": 0.02}], baseline=6, noise=2)
+    return edges, crossing, loud
 
+
+def run_edges(seed):
+    scenario = Scenario("edges", seed)
+    random = scenario.random
+    for pad, value in EDGE_NEGATIVE.items():
+        scenario.write(REG_PED + 4 * pad, value & 0x7FF)
+    for pad in (LANES - 1, LANES, 0, PADS - 1):
+        scenario.read(REG_PED + 4 * pad)
+    start = scenario.settled()
+    edges, crossing, loud = edge_pictures(random)
     for n, frames in enumerate((edges, crossing, loud)):
         end = scenario.event(start + EVENT_PERIOD * n, frames)
         scenario.l1a(end + 20)
 
     # change the edge pedestals between events and repeat the pictures
     scenario.apb_cursor = end + 400
-    positive = dict(zip(edge_pads, (40, 300, 25, 2, 1023, 7, 200, 90)))
-    for pad, value in positive.items():
+    for pad, value in EDGE_POSITIVE.items():
         scenario.write(REG_PED + 4 * pad, value)
     for pad in (LANES - 1, LANES, 3 * LANES - 1, 3 * LANES):
         scenario.read(REG_PED + 4 * pad)
@@ -633,10 +704,8 @@ def run_edges(seed):
     return scenario
 
 
-def run_range(seed):
-    scenario = Scenario("range", seed)
-    random = scenario.random
-    scenario.write(REG_HIT, 1)
+def limit_pictures():
+    """Slopes and offsets at and beyond their limits, rounding ties and the minimum point count."""
     pictures = []
 
     # slopes at and beyond the limits
@@ -686,13 +755,10 @@ def run_range(seed):
         else:
             put_line(frames, tile, 2808, -510, range(5))
     pictures.append(frames)
+    return pictures
 
-    start = scenario.settled()
-    for n, frames in enumerate(pictures):
-        end = scenario.event(start + EVENT_PERIOD * n, frames)
 
-    # two-point fits
-    scenario.write(REG_FIT, 0x0302, end + 200)
+def two_point_picture():
     frames = blank()
     put_cluster(frames, 3, 1000, 1)
     put_cluster(frames, 7, 1500, 3)
@@ -701,37 +767,64 @@ def run_range(seed):
     put_cluster(frames, 12, 256 * LANES * 2 + 1800, 2)
     put_cluster(frames, 5, 256 * LANES * 3 + 700, 3)
     put_cluster(frames, 25, 256 * LANES * 3 + 701, 1)
-    end = scenario.event(scenario.settled(), frames)
+    return frames
+
+
+def single_point_picture():
+    frames = blank()
+    put_cluster(frames, 4, 1200, 2)
+    put_cluster(frames, 9, 256 * LANES * 2 + 900, 2)
+    put_cluster(frames, 19, 256 * LANES * 2 + 1150, 2)
+    return frames
+
+
+def bright_picture(random):
+    """Two bright tracks in every tile, for the charge class and the electron flag."""
+    tracks = []
+    for tile in range(4):
+        tracks += random_tracks(random, tile, 2, (500, 1000), 0.7, 0.3)
+    return draw(random, tracks, baseline=8, noise=3)
+
+
+def steep_picture(random):
+    """One steep or curved track in every tile, for general rounding."""
+    reach = ((LANES - 1) / 2 - 1) / 14.5
+    tracks = []
+    for tile in range(4):
+        slope = random.uniform(-reach, reach)
+        tracks.append({"pad": LANES * tile + (LANES - 1) / 2 - 14.5 * slope, "slope": slope,
+                       "amplitude": random.uniform(300, 900), "width": 0.6, "jitter": 0.4})
+    return draw(random, tracks, baseline=8, noise=3)
+
+
+def run_range(seed):
+    scenario = Scenario("range", seed)
+    random = scenario.random
+    scenario.write(REG_HIT, 1)
+    start = scenario.settled()
+    for n, frames in enumerate(limit_pictures()):
+        end = scenario.event(start + EVENT_PERIOD * n, frames)
+
+    # two-point fits
+    scenario.write(REG_FIT, 0x0302, end + 200)
+    end = scenario.event(scenario.settled(), two_point_picture())
 
     # single points with a minimum of one, and empty units with a minimum of zero
     for fit in (0x0301, 0x0300):
         scenario.write(REG_FIT, fit, end + 200)
-        frames = blank()
-        put_cluster(frames, 4, 1200, 2)
-        put_cluster(frames, 9, 256 * LANES * 2 + 900, 2)
-        put_cluster(frames, 19, 256 * LANES * 2 + 1150, 2)
-        end = scenario.event(scenario.settled(), frames)
+        end = scenario.event(scenario.settled(), single_point_picture())
 
     # charge class and electron flag at the extremes of PID
     scenario.write(REG_FIT, 0x0304, end + 200)
     scenario.write(REG_HIT, 16)
     for pid in (0x0000, 0x0F3F, 0x0A08):
         scenario.write(REG_PID, pid, max(scenario.apb_cursor, end + 200))
-        tracks = []
-        for tile in range(4):
-            tracks += random_tracks(random, tile, 2, (500, 1000), 0.7, 0.3)
-        end = scenario.event(scenario.settled(), draw(random, tracks, baseline=8, noise=3))
+        end = scenario.event(scenario.settled(), bright_picture(random))
 
     # steep and curved random tracks for general rounding
     start = end + 13
-    reach = ((LANES - 1) / 2 - 1) / 14.5
     for n in range(2):
-        tracks = []
-        for tile in range(4):
-            slope = random.uniform(-reach, reach)
-            tracks.append({"pad": LANES * tile + (LANES - 1) / 2 - 14.5 * slope, "slope": slope,
-                           "amplitude": random.uniform(300, 900), "width": 0.6, "jitter": 0.4})
-        end = scenario.event(start + EVENT_PERIOD * n, draw(random, tracks, baseline=8, noise=3))
+        end = scenario.event(start + EVENT_PERIOD * n, steep_picture(random))
     scenario.read(REG_STATUS, end + 200)
     scenario.build()
     return scenario
@@ -902,6 +995,181 @@ def run_reset(seed):
     return scenario
 
 
+# Tile runs
+
+def moved(frames, source, target):
+    """The picture of tile source, with its neighbor pads, moved onto tile target."""
+    shift = LANES * (target - source)
+    out = np.zeros_like(frames)
+    if shift >= 0:
+        out[:, shift:] = frames[:, :PADS - shift]
+    else:
+        out[:, :PADS + shift] = frames[:, -shift:]
+    return out
+
+
+def every_tile(pictures, tile):
+    """Each picture of a macro run once for every tile, moved onto this tile."""
+    return [moved(frames, source, tile) for frames in pictures for source in range(4)]
+
+
+def neighbor_tracks(random, tile, amplitude, width, jitter=0.3):
+    """Tracks in this tile and in the tiles beside it, so that the neighbor lanes carry hits too."""
+    tracks = random_tracks(random, tile, 2, amplitude, width, jitter)
+    for other in (tile - 1, tile + 1):
+        if 0 <= other < 4:
+            tracks += random_tracks(random, other, 1, amplitude, width, jitter)
+    return tracks
+
+
+def run_tile_workload(seed, name="tile_workload", tile=1, occupancy=False):
+    scenario = TileScenario(name, seed, tile)
+    random = scenario.random
+    pads = range(max(0, LANES * tile - 1), min(PADS, LANES * (tile + 1) + 1))
+    if occupancy:
+        cycle = scenario.writes(40, [(REG_PID, 0x0C04)])
+    else:
+        cycle = scenario.writes(40, [(REG_PED + 4 * pad, int(random.integers(0, 30))) for pad in pads])
+        cycle = scenario.writes(cycle, [(REG_PID, 0x0D0A)])
+    cycle = scenario.pedestal_reads(cycle + 5)
+
+    # events at the workload's rate, with a pedestal read inside every window
+    start = cycle + 20
+    for n in range(12 if occupancy else 16):
+        if occupancy:
+            frames = draw(random, neighbor_tracks(random, tile, (250, 700), 0.3, 0.2), baseline=5, noise=2)
+        else:
+            frames = draw(random, neighbor_tracks(random, tile, (250, 750), 0.6), baseline=60, noise=4)
+        end = scenario.event(start + EVENT_PERIOD * n, frames)
+        scenario.read(end - 100, REG_PED + 4 * (LANES * tile + n % LANES))
+    scenario.build()
+    return scenario
+
+
+def run_tile_idle(seed):
+    scenario = TileScenario("tile_idle", seed, 0)
+    random = scenario.random
+    noise = [np.clip(np.rint(20 + 6 * random.standard_normal(PADS)), 0, 1023).astype(int) for _ in range(8)]
+    picture = draw(random, neighbor_tracks(random, 0, (300, 700), 0.6), baseline=10, noise=3)
+
+    # samples on the bus with no strobe for 6,000 cycles
+    cycle = 100
+    for k in range(6000 // STROBE_SPACING):
+        scenario.data_only(cycle, noise[k % len(noise)], beyond=(int(random.integers(0, 1024)), 0))
+        if k % 50 == 25:
+            scenario.read(cycle, REG_PED + 4 * (k % LANES))
+        cycle += STROBE_SPACING
+
+    # the global fields, whose read data the interface gives no tile to answer, so only their hold is checked
+    cycle = scenario.reads(cycle, [REG_HIT, REG_CLUSTER, REG_PEAK, REG_FIT, REG_PID, REG_STATUS, 0x020], step=5)
+
+    # one event, then quiet again with a changing bus, then one more
+    end = scenario.event(cycle + 20, picture)
+    cycle = end + 5
+    for k in range(1000 // STROBE_SPACING):
+        scenario.data_only(cycle, noise[k % len(noise)])
+        cycle += 7
+    scenario.event(cycle + 200, picture)
+    scenario.build()
+    return scenario
+
+
+class Chain:
+    """Events of a tile one after the other, with settings written in the gaps."""
+
+    def __init__(self, scenario, start):
+        self.scenario = scenario
+        self.cursor = start
+        self.end = None
+
+    def event(self, frames, settings=(), gap=STROBE_SPACING, spacing=STROBE_SPACING, beyond=None):
+        if self.end is None:
+            cycle = self.scenario.writes(self.cursor, settings)
+            start = cycle + 20
+        else:
+            cycle = self.scenario.writes(self.end + TILE_SETTLED, settings)
+            start = max(self.end + gap, cycle)
+        self.end = self.scenario.event(start, frames, spacing, beyond)
+        return self.end
+
+
+def run_tile_fit(seed):
+    scenario = TileScenario("tile_fit", seed, 3)
+    random = scenario.random
+    tile = scenario.tile
+    chain = Chain(scenario, 40)
+    settings = [(REG_HIT, 1)]
+    for frames in every_tile(review_pictures(), tile):
+        chain.event(frames, settings)
+        settings = []
+    settings = [(REG_HIT, 16)]
+    for n in range(3):
+        for frames in every_tile([crossing_picture(random)], tile):
+            chain.event(frames, settings)
+            settings = []
+    for settings, picture in directed_pictures():
+        for frames in every_tile([picture], tile):
+            chain.event(frames, settings)
+            settings = []
+    scenario.build()
+    return scenario
+
+
+def run_tile_edges(seed, name, tile):
+    scenario = TileScenario(name, seed, tile)
+    random = scenario.random
+    chain = Chain(scenario, 40)
+
+    # lanes beyond the macro's end carry random samples, which must count for nothing
+    def beyond():
+        return [(int(random.integers(0, 1024)), int(random.integers(0, 1024))) for _ in range(BINS)]
+
+    pictures = every_tile(edge_pictures(random), tile)
+    settings = [(REG_PED + 4 * pad, value & 0x7FF) for pad, value in EDGE_NEGATIVE.items()]
+    for frames in pictures:
+        chain.event(frames, settings, beyond=beyond())
+        settings = []
+    cycle = scenario.pedestal_reads(chain.end + 40)
+
+    # the edge pedestals written again with the byte offset set, then the pictures repeated
+    chain.end = cycle
+    settings = [(REG_PED + 4 * pad + pad % 4, value) for pad, value in EDGE_POSITIVE.items()]
+    for frames in pictures:
+        chain.event(frames, settings, beyond=beyond())
+        settings = []
+    scenario.reads(chain.end + 40, [REG_PED + 4 * pad + 3 for pad in range(LANES * tile, LANES * (tile + 1))])
+    scenario.build()
+    return scenario
+
+
+def run_tile_range(seed):
+    scenario = TileScenario("tile_range", seed, 1)
+    random = scenario.random
+    tile = scenario.tile
+    chain = Chain(scenario, 40)
+    steps = [([(REG_HIT, 1)], limit_pictures()),
+             ([(REG_FIT, 0x0302)], [two_point_picture()]),
+             ([(REG_FIT, 0x0301)], [single_point_picture()]),
+             ([(REG_FIT, 0x0300)], [single_point_picture()])]
+    for settings, pictures in steps:
+        for frames in every_tile(pictures, tile):
+            chain.event(frames, settings)
+            settings = []
+
+    # charge class and electron flag at the extremes of PID, then steep tracks
+    settings = [(REG_FIT, 0x0304), (REG_HIT, 16)]
+    for pid in (0x0000, 0x0F3F, 0x0A08):
+        settings.append((REG_PID, pid))
+        for frames in every_tile([bright_picture(random)], tile):
+            chain.event(frames, settings)
+            settings = []
+    for n in range(2):
+        for frames in every_tile([steep_picture(random)], tile):
+            chain.event(frames)
+    scenario.build()
+    return scenario
+
+
 def run_tile_settings(seed):
     scenario = TileScenario("tile_settings", seed, 2)
     random = scenario.random
@@ -930,16 +1198,157 @@ def run_tile_settings(seed):
     end = scenario.event(end + STROBE_SPACING, frames)
 
     # D: default settings and pedestals on both neighbor copies, with noise
-    cycle = end + 60
-    for address, data in ((REG_HIT, 16), (REG_PID, 0x0C03), (REG_FIT, 0x0304)):
-        scenario.write(cycle, address, data)
-        cycle += 1
-    for pad, value in ((LANES * tile - 1, 10), (LANES * tile, 12), (LANES * tile + LANES - 1, 9),
-                       (LANES * tile + LANES, 11)):
-        scenario.write(cycle, REG_PED + 4 * pad, value)
-        cycle += 1
+    cycle = scenario.writes(end + 60, [(REG_HIT, 16), (REG_PID, 0x0C03), (REG_FIT, 0x0304)])
+    cycle = scenario.writes(cycle, [(REG_PED + 4 * pad, value) for pad, value in (
+        (LANES * tile - 1, 10), (LANES * tile, 12), (LANES * tile + LANES - 1, 9), (LANES * tile + LANES, 11))])
     tracks = random_tracks(random, tile, 2, (300, 700), 0.6)
-    scenario.event(cycle + 40, draw(random, tracks, baseline=10, noise=3))
+    end = scenario.event(cycle + 40, draw(random, tracks, baseline=10, noise=3))
+
+    # E: a pedestal for every pad of the macro, those of other tiles written last
+    # The tile's own lanes and neighbor copies get small values; any other pad gets a value that
+    # would either silence a lane or make every sample of it a hit.
+    own = range(LANES * tile - 1, LANES * (tile + 1) + 1)
+    values = {pad: int(random.integers(0, 40)) for pad in own}
+    others = [pad for pad in range(PADS) if pad not in own]
+    for pad in others:
+        values[pad] = 1000 if pad % 2 else -900 & 0x7FF
+    cycle = scenario.writes(end + 60, [(REG_PED + 4 * pad, values[pad]) for pad in list(own) + others])
+    cycle = scenario.reads(cycle + 5, [REG_PED + 4 * pad for pad in range(PADS)])
+    chain = Chain(scenario, cycle + 10)
+    chain.end = cycle
+    for n in range(2):
+        chain.event(draw(random, neighbor_tracks(random, tile, (300, 700), 0.6), baseline=25, noise=3))
+
+    # F: every writable field with the unused bits of its word set
+    settings = [(REG_HIT, 0xFFFFFC14), (REG_CLUSTER, 0xFFFFF050), (REG_PEAK, 0xFFFFE3F3), (REG_FIT, 0xFFFFE2E3),
+                (REG_PID, 0xFFFFF9C2)]
+    for n in range(2):
+        chain.event(draw(random, neighbor_tracks(random, tile, (300, 900), 0.6), baseline=25, noise=3), settings)
+        settings = []
+
+    # G: fields at zero, and at their largest values
+    settings = [(REG_HIT, 0), (REG_CLUSTER, 0), (REG_PEAK, 0x0000), (REG_FIT, 0x1F02), (REG_PID, 0x0F00)]
+    chain.event(draw(random, neighbor_tracks(random, tile, (300, 900), 0.6), baseline=25, noise=3), settings)
+    settings = [(REG_HIT, 0x3FF), (REG_CLUSTER, 0xFFF), (REG_PEAK, 0x1F0F), (REG_FIT, 0x0001), (REG_PID, 0x0F3F)]
+    chain.event(draw(random, neighbor_tracks(random, tile, (900, 1100), 0.6), baseline=25, noise=3), settings)
+    settings = [(REG_CLUSTER, 0x400), (REG_PEAK, 0x1F01), (REG_PID, 0x0A00), (REG_HIT, 0x3FE)]
+    chain.event(draw(random, neighbor_tracks(random, tile, (1000, 1300), 0.8), baseline=25, noise=3), settings)
+    scenario.pedestal_reads(chain.end + 40)
+    scenario.build()
+    return scenario
+
+
+def run_tile_back_to_back(seed):
+    scenario = TileScenario("tile_back_to_back", seed, 1)
+    random = scenario.random
+    tile = scenario.tile
+    chain = Chain(scenario, 40)
+
+    def picture():
+        return draw(random, neighbor_tracks(random, tile, (300, 750), 0.6), baseline=10, noise=3)
+
+    # each start 13 cycles after the bin 29 before it
+    for n in range(4):
+        chain.event(picture())
+
+    # strobes at random spacings, some of them longer than the root gate's tail
+    for n in range(3):
+        chain.event(picture(), spacing=[int(value) for value in random.integers(13, 61, BINS - 1)])
+    for n in range(2):
+        chain.event(picture(), spacing=40)
+
+    # settings written in the last cycles before a start at the least spacing
+    for hit, pid in ((24, 0x0B02), (16, 0x0C03), (20, 0x0A01)):
+        chain.event(picture(), [(REG_HIT, hit), (REG_PID, pid)])
+
+    # longer gaps
+    for gap in (14, 20, 100):
+        chain.event(picture(), gap=gap)
+    scenario.build()
+    return scenario
+
+
+def run_tile_reset(seed):
+    scenario = TileScenario("tile_reset", seed, 2)
+    random = scenario.random
+    tile = scenario.tile
+    length = 16
+
+    def picture():
+        return draw(random, neighbor_tracks(random, tile, (300, 750), 0.6), baseline=30, noise=3)
+
+    changed = [(REG_HIT, 30), (REG_CLUSTER, 100), (REG_PEAK, 0x0A03), (REG_FIT, 0x0203), (REG_PID, 0x0501)]
+    pedestals = [(REG_PED + 4 * pad, int(random.integers(1, 40)))
+                 for pad in range(LANES * tile - 1, LANES * (tile + 1) + 1)]
+
+    # A with changed settings, and B cut by a reset inside its window
+    chain = Chain(scenario, 40)
+    chain.event(picture(), changed + pedestals)
+    reset = scenario.event(chain.end + STROBE_SPACING, picture(), bins=13) + 5
+    scenario.reset(reset, length)
+
+    # C with the reset values, after the reset values of the pedestals are read
+    cycle = scenario.pedestal_reads(reset + length + 4)
+    chain = Chain(scenario, cycle)
+    chain.end = cycle
+    chain.event(picture(), gap=20)
+
+    # D cut by a reset between its bin 29 and its tile_done, then E
+    end = chain.event(picture(), changed + pedestals)
+    scenario.reset(end + 15, length)
+    chain.end = end + 15 + length + 4
+    chain.event(picture())
+
+    # a reset with no event near, after changed settings, then F and G
+    cycle = scenario.writes(chain.end + 60, changed + pedestals)
+    scenario.reset(cycle + 20, length)
+    cycle = scenario.pedestal_reads(cycle + 20 + length + 4)
+    chain.end = cycle
+    chain.event(picture(), gap=20)
+    chain.event(picture())
+
+    # a reset three cycles after a tile_done, then H right after it
+    scenario.reset(chain.end + 29 + 3, length)
+    chain.end = chain.end + 29 + 3 + length + 4
+    chain.event(picture(), gap=0)
+    scenario.build()
+    return scenario
+
+
+def run_tile_flags(seed):
+    scenario = TileScenario("tile_flags", seed, 1)
+    random = scenario.random
+    tile = scenario.tile
+    chain = Chain(scenario, 40)
+    config = Config()
+
+    # Set the electron threshold and class shift of each event on the edge of its flag and class
+    # The model gives the late count and charge of the pads under one unit's tracklet, and the
+    # threshold is set to exactly that count or one above it, and the shift so that the charge
+    # class is 1 or 2 to 3. A count or charge that is off by one bit then shows in the word.
+    for n in range(48):
+        scale = 2.0 ** -random.uniform(0, 5)
+        centres = random.uniform(0.5, LANES - 1.5, 2)
+        tracks = [{"pad": LANES * tile + centre, "slope": random.uniform(-0.1, 0.1) if k else 0.0,
+                   "amplitude": 700 * scale * random.uniform(0.8, 1.2), "width": 0.6, "jitter": 0.4}
+                  for k, centre in enumerate(centres)]
+        frames = draw(random, tracks, baseline=4, noise=1 + 4 * scale)
+        settings = [(REG_HIT, 1 if scale < 0.2 else 8), (REG_CLUSTER, int(60 * scale) + 4),
+                    (REG_PEAK, int(random.integers(0, 16)) | int(random.integers(0, 30)) << 8)]
+        for address, data in settings:
+            config.write(address, data)
+        result = process_tile([[int(value) for value in row] for row in frames], config, tile)
+        units = [unit for unit in (n % 2, 1 - n % 2) if result.valid[unit]]
+        if units:
+            pad = result.units[units[0]].last_pad
+            pads = [other for other in (pad - 1, pad, pad + 1) if 0 <= other < LANES]
+            late = sum(result.late[other] for other in pads)
+            charge = sum(result.charge[other] for other in pads)
+            threshold = min(63, late + (n // 2) % 2)
+            shift = max(0, charge.bit_length() - 1 - (n // 4) % 2)
+            settings.append((REG_PID, threshold | min(15, shift) << 8))
+            config.write(REG_PID, settings[-1][1])
+        chain.event(frames, settings)
     scenario.build()
     return scenario
 
@@ -960,7 +1369,24 @@ RUNS = {
 
 TILE_RUNS = {
     "tile_settings": run_tile_settings,
+    "tile_workload": lambda seed: run_tile_workload(seed),
+    "tile_occupancy": lambda seed: run_tile_workload(seed, "tile_occupancy", 2, occupancy=True),
+    "tile_idle": run_tile_idle,
+    "tile_fit": run_tile_fit,
+    "tile_edges_north": lambda seed: run_tile_edges(seed, "tile_edges_north", 0),
+    "tile_edges_south": lambda seed: run_tile_edges(seed, "tile_edges_south", 3),
+    "tile_range": run_tile_range,
+    "tile_back_to_back": run_tile_back_to_back,
+    "tile_reset": run_tile_reset,
+    "tile_flags": run_tile_flags,
 }
+
+
+def seed_of(name, base=SEED):
+    """Seed of a run: the macro runs count up from the base, the tile runs from the base plus 100."""
+    if name in RUNS:
+        return base + list(RUNS).index(name)
+    return base + 100 + list(TILE_RUNS).index(name)
 
 
 def main():
@@ -971,10 +1397,10 @@ def main():
     arguments = parser.parse_args()
 
     total = 0
-    for offset, (name, build) in enumerate(RUNS.items()):
+    for name, build in RUNS.items():
         if arguments.runs and name not in arguments.runs:
             continue
-        scenario = build(arguments.seed + offset)
+        scenario = build(seed_of(name, arguments.seed))
         folder = scenario.write_files()
         summary = scenario.summary()
         total += summary["cycles"]
@@ -985,16 +1411,16 @@ def main():
             for kind, word, cycle in scenario.macro.trk_entries:
                 text = "segment end" if kind == KIND_SEGMENT_END else decode_word(word)
                 print("    %s %08x  %s" % ("?" if kind == KIND_OPTIONAL else " ", word, text))
-    for offset, (name, build) in enumerate(TILE_RUNS.items(), len(RUNS)):
+    for name, build in TILE_RUNS.items():
         if arguments.runs and name not in arguments.runs:
             continue
-        scenario = build(arguments.seed + offset)
+        scenario = build(seed_of(name, arguments.seed))
         folder = scenario.write_files()
         summary = scenario.summary()
         total += summary["cycles"]
-        print("%-13s %6d cycles %4d events %5d records %4d sample lines %5d words  %s"
+        print("%-17s %6d cycles %4d events %5d records %4d sample lines %5d words %4d reads  %s"
               % (name, summary["cycles"], summary["events"], summary["records"], summary["lines"],
-                 summary["words"], os.path.relpath(folder)), flush=True)
+                 summary["words"], summary["reads"], os.path.relpath(folder)), flush=True)
         if arguments.show:
             for valid, data, _ in scenario.model.entries:
                 for unit in range(2):

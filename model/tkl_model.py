@@ -402,6 +402,8 @@ OP_APB_RESET = 0x08
 OP_END = 0x09
 OP_CFG_WRITE = 0x0A
 OP_TILE_INDEX = 0x0B
+OP_CFG_READ = 0x0C
+OP_TILE_RESET = 0x0D
 
 KIND_WORD = 0
 KIND_OPTIONAL = 1
@@ -426,11 +428,12 @@ class Record:
     check_data: bool = False
     alternate: bool = False
     alternate_data: int = 0
+    data_only: bool = False
 
     def payload(self):
         if self.opcode == OP_SAMPLE:
             return (self.index | int(self.start) << 32 | int(self.bin29) << 33
-                    | int(self.measure) << 34 | int(self.frame) << 35)
+                    | int(self.measure) << 34 | int(self.frame) << 35 | int(self.data_only) << 36)
         if self.opcode in (OP_TRK_READY, OP_RAW_READY):
             return self.value & 1
         if self.opcode == OP_APB_WRITE:
@@ -441,10 +444,12 @@ class Record:
                     | int(self.expect_error) << 44 | int(self.check_error) << 45
                     | int(self.check_data) << 46 | int(self.alternate) << 47
                     | (self.alternate_data & 0xFFFFFFFF) << 48)
-        if self.opcode in (OP_CORE_RESET, OP_APB_RESET):
+        if self.opcode in (OP_CORE_RESET, OP_APB_RESET, OP_TILE_RESET):
             return self.length & 0xFFFF
         if self.opcode == OP_CFG_WRITE:
             return self.data & 0xFFFFFFFF | (self.address & 0xFFF) << 32
+        if self.opcode == OP_CFG_READ:
+            return self.data & 0xFFFFFFFF | (self.address & 0xFFF) << 32 | int(self.check_data) << 46
         if self.opcode == OP_TILE_INDEX:
             return self.value & 3
         return 0
@@ -1119,15 +1124,33 @@ class Macro:
 TILE_LATENCY = 29
 TILE_SETTLED = 12
 TILE_TAIL = 50
+TILE_READ_DELAY = 2
+
+# The specification fixes neither the order of a read and a write a cycle or two apart nor the
+# cycles around a reset edge, so the model keeps every access this far from them.
+TILE_ACCESS_GAP = 2
+TILE_RESET_GAP = 4
 
 
-def tile_lanes(values, tile):
-    """Samples of the tile's lanes from one bin of PADS samples, zero beyond the macro's ends."""
+def tile_lanes(values, tile, beyond=(0, 0)):
+    """Samples of the tile's lanes from one bin of PADS samples, with beyond for the lanes past the macro's ends."""
     lanes = []
     for lane in range(LANES + 2):
         pad = LANES * tile - 1 + lane
-        lanes.append(values[pad] if 0 <= pad < PADS else 0)
+        if 0 <= pad < PADS:
+            lanes.append(values[pad])
+        else:
+            lanes.append(beyond[0] if pad < 0 else beyond[1])
     return lanes
+
+
+def owned_pedestal(address, tile):
+    """Pad of a pedestal address when this tile owns it, else None."""
+    address = config_register(address)
+    if address is None or not is_pedestal(address):
+        return None
+    pad = (address - REG_PED) // 4
+    return pad if LANES * tile <= pad < LANES * (tile + 1) else None
 
 
 @dataclass
@@ -1135,12 +1158,13 @@ class TileEvent:
     start: int
     strobes: list = field(default_factory=list)
     end: int = None
+    cut: int = None
     config: Config = None
     result: TileResult = None
 
 
 class Tile:
-    """Expected tile_done words of tkl_tile for a list of stimulus records."""
+    """Expected tile_done words and read data of tkl_tile for a list of stimulus records."""
 
     def __init__(self, records, samples):
         self.records = sorted(records, key=lambda record: record.cycle)
@@ -1148,12 +1172,16 @@ class Tile:
         self.tile = 0
         self.config = Config()
         self.writes = []
+        self.reads = []
+        self.resets = []
         self.events = []
         self.window = None
         self.last_strobe = None
         self.entries = []
 
     def strobe(self, record):
+        if record.data_only:
+            return
         if self.last_strobe is not None and record.cycle - self.last_strobe < STROBE_SPACING:
             raise ScenarioError("strobe at %d comes less than %d cycles after the last one"
                                 % (record.cycle, STROBE_SPACING))
@@ -1173,48 +1201,90 @@ class Tile:
             samples = [self.samples[index] for index in event.strobes]
             event.result = process_tile(samples, event.config, self.tile)
 
-    # Place each write between events
+    def read(self, record):
+        pad = owned_pedestal(record.address, self.tile)
+        record.check_data = pad is not None
+        record.data = self.config.read(record.address) if pad is not None else 0
+        self.reads.append(record.cycle)
+
+    # Clear everything at a reset
+    # rst_n falls just after the edge that opens the reset's first cycle, so a tile_done in that
+    # cycle is already cleared, and an event whose window is open keeps no result.
+    def reset(self, record):
+        if record.length < 1:
+            raise ScenarioError("reset at %d has no length" % record.cycle)
+        if self.window is not None:
+            self.window.cut = record.cycle
+            self.window = None
+        for event in self.events:
+            if event.end is None or event.cut is not None:
+                continue
+            done = event.end + TILE_LATENCY
+            if abs(done - record.cycle) <= TILE_ACCESS_GAP:
+                raise ScenarioError("reset at %d meets the tile_done at %d" % (record.cycle, done))
+            if done >= record.cycle:
+                event.cut = record.cycle
+        self.resets.append((record.cycle, record.cycle + record.length))
+        self.config = Config()
+        self.last_strobe = None
+
+    # Place each access clear of the others and of every reset
     # A write belongs to the next window that opens after it. It must not meet an open window,
     # nor the cycles in which the last bin still reads the settings on its way to the fit sums.
-    def check_writes(self):
+    def check_accesses(self):
         for cycle in self.writes:
             for event in self.events:
-                if event.end is None:
-                    raise ScenarioError("event started at %d has no bin 29" % event.start)
-                if event.start <= cycle < event.end + TILE_SETTLED:
-                    raise ScenarioError("write at %d meets the event in %d..%d"
-                                        % (cycle, event.start, event.end + TILE_SETTLED))
+                finish = event.end + TILE_SETTLED if event.cut is None else event.cut
+                if event.start <= cycle < finish:
+                    raise ScenarioError("write at %d meets the event in %d..%d" % (cycle, event.start, finish))
+            for read in self.reads:
+                if abs(read - cycle) <= TILE_ACCESS_GAP:
+                    raise ScenarioError("write at %d meets the read at %d" % (cycle, read))
+        for record in self.records:
+            if record.opcode in (OP_TILE_INDEX, OP_TILE_RESET) or (record.opcode == OP_SAMPLE and record.data_only):
+                continue
+            for low, high in self.resets:
+                if low - TILE_RESET_GAP <= record.cycle < high + TILE_RESET_GAP:
+                    raise ScenarioError("record at %d meets the reset in %d..%d" % (record.cycle, low, high))
 
     def run(self):
         busy = set()
         for record in self.records:
             if record.cycle < 20:
                 raise ScenarioError("record at cycle %d comes before cycle 20" % record.cycle)
-            if record.opcode in (OP_SAMPLE, OP_CFG_WRITE):
-                if (record.opcode, record.cycle) in busy:
+            if record.opcode in (OP_SAMPLE, OP_CFG_WRITE, OP_CFG_READ, OP_TILE_RESET):
+                port = OP_CFG_WRITE if record.opcode == OP_CFG_READ else record.opcode
+                if (port, record.cycle) in busy:
                     raise ScenarioError("two records drive the same input at cycle %d" % record.cycle)
-                busy.add((record.opcode, record.cycle))
+                busy.add((port, record.cycle))
             if record.opcode == OP_TILE_INDEX:
-                if self.events or self.writes:
-                    raise ScenarioError("the tile index changes after the first write or event")
+                if self.events or self.writes or self.reads:
+                    raise ScenarioError("the tile index changes after the first access or event")
                 self.tile = record.value
             elif record.opcode == OP_SAMPLE:
                 self.strobe(record)
             elif record.opcode == OP_CFG_WRITE:
                 self.writes.append(record.cycle)
                 self.config.write(record.address, record.data)
+            elif record.opcode == OP_CFG_READ:
+                self.read(record)
+            elif record.opcode == OP_TILE_RESET:
+                self.reset(record)
             else:
                 raise ScenarioError("record at %d has the opcode %02x, which a tile case does not use"
                                     % (record.cycle, record.opcode))
         if self.window is not None:
             raise ScenarioError("event started at %d has no bin 29" % self.window.start)
-        self.check_writes()
+        self.check_accesses()
 
         for event in self.events:
+            if event.cut is not None:
+                continue
             result = event.result
             valid = int(result.valid[0]) | int(result.valid[1]) << 1
             data = result.words[1] << 32 | result.words[0]
             self.entries.append((valid, data, event.end + TILE_LATENCY))
-        end = max([record.cycle for record in self.records] + [cycle for _, _, cycle in self.entries])
+        last = [record.cycle for record in self.records] + [high for _, high in self.resets]
+        end = max(last + [cycle for _, _, cycle in self.entries])
         self.records.append(Record(end + TILE_TAIL, OP_END))
         return self

@@ -47,14 +47,19 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Bench at the tile's own ports
-# The top's bench reaches a tile's configuration only through the APB bridge, whose
-# crossing cannot place a write in the few cycles between one event's last bin and the
-# next event's start. This bench drives cfg_write directly.
+# The top's bench
+# The tile's own bench in designs/tkl_tile.json drives its ports directly. The top's bench
+# reaches the four tiles through the feeder, the merge and the APB bridge.
 [[extra_bench]]
-top = "tkl_tile_tb"
-files = ["tb/tkl_tile_tb.sv"]
-plusargs = ["+test=tile_settings"]
+top = "tkl_tb"
+files = ["rtl/tkl_apb_slave.sv", "rtl/tkl_bridge_core.sv", "rtl/tkl_desc_queue.sv", "rtl/tkl_feeder.sv",
+         "rtl/tkl_l1a.sv", "rtl/tkl_merge.sv", "rtl/tkl_merge_final.sv", "rtl/tkl_raw_slots.sv",
+         "rtl/tkl_raw_writer.sv", "rtl/tkl_readout.sv", "rtl/tkl_regs.sv", "rtl/tkl_reset.sv", "rtl/tkl_sort4.sv",
+         "rtl/tkl_sram_256x32.sv", "rtl/tkl_sram_256x64.sv", "rtl/tkl_sync.sv", "rtl/tkl_trk_queue.sv",
+         "rtl/tkl_west.sv", "rtl/tkl_top.sv", "tb/tkl_tb.sv"]
+plusargs = ["+test=workload", "+test=occupancy", "+test=idle", "+test=stall", "+test=l1a", "+test=west",
+            "+test=fit", "+test=edges", "+test=range", "+test=apb +scan_mode=1", "+test=reset +seed=1",
+            "+test=reset +seed=6"]
 timescale = "1ns/1ps"
 
 # Memories of the top, which the tile's bench simulates around it

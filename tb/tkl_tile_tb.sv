@@ -7,20 +7,24 @@ module tkl_tile_tb;
   localparam int LANE_BITS = 10 * (LANES + 2);
   localparam int LANE_DIGITS = LANE_BITS / 4;
   localparam int TILE_LATENCY = 29;
+  localparam int READ_DELAY = 2;
 
   localparam int STIMULUS_DEPTH = 4096;
   localparam int SAMPLE_DEPTH = 4096;
   localparam int EXPECTED_DEPTH = 1024;
 
-  localparam real POWER_ON_NS = 100.0;
+  localparam real POWER_ON_NS = 150.0;
   localparam real DRIVE_NS = 1.0;
   localparam int WATCHDOG_CYCLES = 500;
+  localparam int PROGRESS_CYCLES = 5000;
   localparam int FIRST_RECORD_CYCLE = 20;
 
   localparam logic [7:0] OP_SAMPLE = 8'h01;
   localparam logic [7:0] OP_END = 8'h09;
   localparam logic [7:0] OP_CFG_WRITE = 8'h0A;
   localparam logic [7:0] OP_TILE_INDEX = 8'h0B;
+  localparam logic [7:0] OP_CFG_READ = 8'h0C;
+  localparam logic [7:0] OP_TILE_RESET = 8'h0D;
 
   // Ports
   logic clk = 1'b0;
@@ -66,6 +70,7 @@ module tkl_tile_tb;
   // Run settings
   string test = "";
   string folder = "";
+  int scan_mode_value = 0;
   real period_ns = 7.5;
 
   // Case files
@@ -85,6 +90,17 @@ module tkl_tile_tb;
   int position = 0;
   int words_seen = 0;
   int bin29_cycle [$];
+  int reset_end = -1;
+  int reset_count = 0;
+
+  // Read state
+  int read_due [$];
+  logic [31:0] read_value [$];
+  bit read_checked [$];
+  bit held_known = 1'b0;
+  logic [31:0] held_data = '0;
+  int reads_seen = 0;
+  int reads_checked = 0;
 
   function automatic int record_cycle(int index);
     return int'(stimulus[index][127:96]);
@@ -175,7 +191,12 @@ module tkl_tile_tb;
             fail($sformatf("record %0d points at sample line %0d of %0d", i, payload[31:0], sample_count));
             return;
           end
-        OP_CFG_WRITE, OP_TILE_INDEX: ;
+        OP_CFG_WRITE, OP_CFG_READ, OP_TILE_INDEX: ;
+        OP_TILE_RESET:
+          if (payload[15:0] == 16'd0) begin
+            fail($sformatf("record %0d asks for a reset of no cycles", i));
+            return;
+          end
         OP_END: end_index = i;
         default: begin
           fail($sformatf("record %0d has the unknown opcode %02h", i, opcode));
@@ -248,9 +269,41 @@ module tkl_tile_tb;
     position++;
   endtask
 
+  // Compare read data in its cycle, then hold it to the next read
+  // The cycle after a new read may still show the old data, so it is not judged.
+  task automatic check_read();
+    if (read_due.size() > 0 && read_due[0] == cycle) begin
+      if (read_checked[0] && cfg_rdata != read_value[0]) begin
+        fail($sformatf("read in cycle %0d: cfg_rdata %08h, %08h expected", cycle - READ_DELAY, cfg_rdata,
+                       read_value[0]));
+        return;
+      end
+      if (read_checked[0]) reads_checked++;
+      reads_seen++;
+      held_known = 1'b1;
+      held_data = cfg_rdata;
+      void'(read_due.pop_front());
+      void'(read_value.pop_front());
+      void'(read_checked.pop_front());
+    end else if (held_known && !(read_due.size() > 0 && read_due[0] == cycle + 1) && cfg_rdata != held_data) begin
+      fail($sformatf("cfg_rdata changed from %08h to %08h in cycle %0d with no read", held_data, cfg_rdata, cycle));
+    end
+  endtask
+
   // Sample the outputs in the middle of each cycle
   always @(negedge clk) begin
-    if (running && !finished && rst_n && cycle >= 0 && tile_done) check_result();
+    if (running && !finished && cycle >= 0) begin
+      if (!rst_n) begin
+        if (tile_done)
+          fail($sformatf("tile_done high in cycle %0d while rst_n is low", cycle));
+      end else begin
+        if (tile_done) check_result();
+        else if (bin29_cycle.size() > 0 && cycle - bin29_cycle[0] >= TILE_LATENCY)
+          fail($sformatf("no tile_done in cycle %0d, %0d cycles after the bin-29 strobe in cycle %0d", cycle,
+                         cycle - bin29_cycle[0], bin29_cycle[0]));
+        if (!finished) check_read();
+      end
+    end
   end
 
   task automatic apply_record(int index);
@@ -262,14 +315,36 @@ module tkl_tile_tb;
     case (opcode)
       OP_SAMPLE: begin
         smp_data = samples[payload[31:0]];
-        smp_strobe = 1'b1;
-        smp_start = payload[32];
-        if (payload[33]) bin29_cycle.push_back(cycle);
+        if (!payload[36]) begin
+          smp_strobe = 1'b1;
+          smp_start = payload[32];
+          if (payload[33]) bin29_cycle.push_back(cycle);
+        end
       end
       OP_CFG_WRITE: begin
         cfg_write = 1'b1;
         cfg_addr = payload[43:32];
         cfg_wdata = payload[31:0];
+      end
+      OP_CFG_READ: begin
+        cfg_read = 1'b1;
+        cfg_addr = payload[43:32];
+        read_due.push_back(cycle + READ_DELAY);
+        read_value.push_back(payload[31:0]);
+        read_checked.push_back(payload[46]);
+      end
+      OP_TILE_RESET: begin
+        // Drop every result and read in flight, since the reset clears the pipeline
+        $display("cycle %0d: reset for %0d cycles, %0d results in flight dropped", cycle, payload[15:0],
+                 bin29_cycle.size());
+        rst_n = 1'b0;
+        reset_end = cycle + int'(payload[15:0]);
+        reset_count++;
+        bin29_cycle.delete();
+        read_due.delete();
+        read_value.delete();
+        read_checked.delete();
+        held_known = 1'b0;
       end
       default: ;
     endcase
@@ -282,7 +357,8 @@ module tkl_tile_tb;
                      position, expected_count));
       return;
     end
-    $display("cycle %0d: %0d results, %0d valid words", cycle, position, words_seen);
+    $display("cycle %0d: %0d results, %0d valid words, %0d reads (%0d compared), %0d resets", cycle, position,
+             words_seen, reads_seen, reads_checked, reset_count);
     finished = 1'b1;
     $display("BENCH PASS");
     $finish;
@@ -294,12 +370,15 @@ module tkl_tile_tb;
       return;
     end
     void'($value$plusargs("period_ns=%f", period_ns));
+
+    // Hold scan test from time 0 if asked, so that the reset comes straight from its port
+    if ($value$plusargs("scan_mode=%d", scan_mode_value)) scan_mode = scan_mode_value != 0;
     if (period_ns <= 4.0 * DRIVE_NS) begin
       fail($sformatf("clock period of %0.3f ns is too short for the bench", period_ns));
       return;
     end
     folder = {"tests/cases/", test};
-    $display("tkl_tile_tb: run %s, clk %0.3f ns", test, period_ns);
+    $display("tkl_tile_tb: run %s, clk %0.3f ns, scan_mode %0d", test, period_ns, scan_mode);
 
     load_case();
     if (finished) return;
@@ -335,11 +414,16 @@ module tkl_tile_tb;
         return;
       end
 
+      if (cycle > 0 && cycle % PROGRESS_CYCLES == 0)
+        $display("cycle %0d: %0d of %0d results, %0d reads", cycle, position, expected_count, reads_seen);
+
       // Drive this cycle's records just after the edge
       #(DRIVE_NS);
       smp_strobe = 1'b0;
       smp_start = 1'b0;
       cfg_write = 1'b0;
+      cfg_read = 1'b0;
+      if (cycle == reset_end) rst_n = 1'b1;
       while (!finished && next_record < stimulus_count && record_cycle(next_record) == cycle) begin
         apply_record(next_record);
         next_record++;

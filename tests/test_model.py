@@ -10,7 +10,8 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import make_cases
 from tkl_model import (BINS, ID_VALUE, LANES, PADS, SLOT_WORDS, Cluster, Config, FitUnit, Macro, Record, ScenarioError,
-                       Tile, TileResult, OP_CFG_WRITE, OP_L1A, OP_SAMPLE, OP_RAW_READY, OP_TILE_INDEX, OP_TRK_READY,
+                       Tile, TileResult, OP_CFG_READ, OP_CFG_WRITE, OP_L1A, OP_SAMPLE, OP_RAW_READY, OP_TILE_INDEX,
+                       OP_TILE_RESET, OP_TRK_READY,
                        assign_clusters, corrected, find_clusters, fit_line, header_word, hit_value, lane_summary,
                        merge_order, process_tile, raw_tile_words, to_signed, trailer_word)
 
@@ -295,8 +296,7 @@ def test_tracklet_queue_fills_to_trailers_and_lost_events():
 
 @pytest.mark.parametrize("run", ["fit", "range", "west"])
 def test_case_files_match_the_generator(run, tmp_path, monkeypatch):
-    names = list(make_cases.RUNS)
-    scenario = make_cases.RUNS[run](make_cases.SEED + names.index(run))
+    scenario = make_cases.RUNS[run](make_cases.seed_of(run))
     monkeypatch.setattr(make_cases, "CASES", str(tmp_path))
     folder = scenario.write_files()
     for name in ("stimulus.hex", "samples.hex", "trk_expected.hex", "raw_expected.hex"):
@@ -307,7 +307,7 @@ def test_case_files_match_the_generator(run, tmp_path, monkeypatch):
 # Tile at its own ports
 
 def test_tile_write_between_events_keeps_the_closed_result():
-    scenario = make_cases.run_tile_settings(make_cases.SEED + len(make_cases.RUNS))
+    scenario = make_cases.run_tile_settings(make_cases.seed_of("tile_settings"))
     entries = scenario.model.entries
     words = [[data >> (32 * unit) & 0xFFFFFFFF if valid >> unit & 1 else None for unit in range(2)]
              for valid, data, _ in entries]
@@ -330,11 +330,39 @@ def test_tile_write_inside_the_settling_cycles_is_refused():
     assert [(valid, cycle) for valid, _, cycle in tile.entries] == [(0, end + 29)]
 
 
-def test_tile_case_files_match_the_generator(tmp_path, monkeypatch):
-    scenario = make_cases.run_tile_settings(make_cases.SEED + len(make_cases.RUNS))
+def test_tile_reads_check_only_the_pedestals_that_it_owns():
+    records = [Record(20, OP_TILE_INDEX, value=1),
+               Record(40, OP_CFG_WRITE, address=0x100 + 4 * LANES, data=0x7FF),
+               Record(41, OP_CFG_WRITE, address=0x100 + 4 * (LANES - 1), data=5),
+               Record(50, OP_CFG_READ, address=0x100 + 4 * LANES + 2),
+               Record(51, OP_CFG_READ, address=0x100 + 4 * (LANES - 1)),
+               Record(52, OP_CFG_READ, address=0x004)]
+    Tile(records, [(0,) * PADS]).run()
+    assert [(record.check_data, record.data) for record in records[3:]] == [(True, 0x7FF), (False, 0), (False, 0)]
+    records.append(Record(49, OP_CFG_WRITE, address=0x004, data=20))
+    with pytest.raises(ScenarioError):
+        Tile(records, [(0,) * PADS]).run()
+
+
+def test_tile_reset_drops_the_results_in_flight_and_clears_the_settings():
+    records = [Record(20, OP_TILE_INDEX, value=0), Record(40, OP_CFG_WRITE, address=0x100, data=7)]
+    first = strobes(records, 100)
+    second = strobes(records, first + 13)
+    records.append(Record(second + 20, OP_TILE_RESET, length=16))
+    records.append(Record(second + 40, OP_CFG_READ, address=0x100))
+    tile = Tile(records, [(0,) * PADS]).run()
+    assert [cycle for _, _, cycle in tile.entries] == [first + 29]
+    assert (records[-1].check_data, records[-1].data) == (True, 0)
+    records[-2].cycle = second + 29
+    with pytest.raises(ScenarioError):
+        Tile(records, [(0,) * PADS]).run()
+
+
+@pytest.mark.parametrize("run", list(make_cases.TILE_RUNS))
+def test_tile_case_files_match_the_generator(run, tmp_path, monkeypatch):
+    scenario = make_cases.TILE_RUNS[run](make_cases.seed_of(run))
     monkeypatch.setattr(make_cases, "CASES", str(tmp_path))
     folder = scenario.write_files()
     for name in ("stimulus.hex", "samples.hex", "tile_expected.hex"):
-        with open(os.path.join(folder, name)) as fresh, \
-                open(os.path.join(ROOT, "tests", "cases", "tile_settings", name)) as kept:
+        with open(os.path.join(folder, name)) as fresh, open(os.path.join(ROOT, "tests", "cases", run, name)) as kept:
             assert fresh.read() == kept.read(), name
