@@ -75,7 +75,6 @@
     "plusargs": [
       "+test=workload",
       "+test=occupancy",
-      "+test=idle",
       "+test=stall",
       "+test=l1a",
       "+test=west",
@@ -84,7 +83,8 @@
       "+test=range",
       "+test=apb +scan_mode=1",
       "+test=reset +seed=1",
-      "+test=reset +seed=6"
+      "+test=reset +seed=6",
+      "+test=raw_stall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,7 +7,7 @@ import sys
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from tkl_model import (BINS, LANES, MARGIN, PADS, PCLK_CYCLES, STROBE_SPACING, KIND_OPTIONAL,
+from tkl_model import (BINS, LANES, MARGIN, PADS, PCLK_CYCLES, SLOT_WORDS, STROBE_SPACING, KIND_OPTIONAL,
                        KIND_SEGMENT_END, TILE_SETTLED, Config, Macro, Record, Tile, REG_CLUSTER, REG_EVENT, REG_FIT, REG_HIT,
                        REG_ID, REG_PEAK, REG_PED, REG_PID, REG_STATUS, OP_APB_READ, OP_APB_RESET, OP_APB_WRITE,
                        OP_CFG_READ, OP_CFG_WRITE, OP_CORE_RESET, OP_L1A, OP_RAW_READY, OP_SAMPLE, OP_TILE_INDEX,
@@ -995,6 +995,73 @@ def run_reset(seed):
     return scenario
 
 
+def run_raw_stall(seed):
+    scenario = Scenario("raw_stall", seed)
+    random = scenario.random
+
+    def picture():
+        tracks = []
+        for tile in range(4):
+            tracks += random_tracks(random, tile, 1, (400, 800), 0.6, 0.2)
+        return draw(random, tracks, baseline=6, noise=3)
+
+    def accepted(start, count):
+        """Events with an l1a each, while raw_ready is low, and the cycle after the last l1a."""
+        scenario.raw_ready(start - 10, 0)
+        for n in range(count):
+            end = scenario.event(start + EVENT_PERIOD * n, picture())
+            scenario.l1a(end + 10)
+        return end + 60
+
+    def pattern(cycle, levels):
+        """raw_ready from a list of (value, cycles), then high; returns the cycle after it."""
+        for value, length in levels:
+            scenario.raw_ready(cycle, value)
+            cycle += length
+        scenario.raw_ready(cycle, 1)
+        return cycle
+
+    # five events queued, so that two records come back lost, read with ready low every other cycle
+    cycle = accepted(100, 5)
+    cycle = pattern(cycle, [(1, 1), (0, 1)] * 1200)
+
+    # three events each for the other phase and for one and two low cycles in three
+    for levels in ([(0, 1), (1, 1)] * 750, [(1, 2), (0, 1)] * 500, [(1, 1), (0, 2)] * 750):
+        cycle = accepted(cycle + 1200, 3)
+        cycle = pattern(cycle, levels)
+
+    # one low cycle after bursts of every length from 1 to 40
+    cycle = accepted(cycle + 1200, 3)
+    cycle = pattern(cycle, [level for k in range(1, 41) for level in ((1, k), (0, 1))])
+
+    # long stalls, on the header, inside a record and near the end of one
+    cycle = accepted(cycle + 1200, 3)
+    cycle = pattern(cycle, [(0, 300), (1, 1), (0, 1000), (1, 100), (0, 50), (1, 127), (0, 700), (1, 1), (0, 200)])
+
+    # one record an event, with a low cycle at every 13th word from a position that moves by one
+    # Ready is low while the engine takes the descriptor, so the header waits and the record then
+    # runs from the rise of ready at one word a cycle, and a low cycle at word k falls on position k.
+    # The events are 80 cycles further apart than usual, so that the model's latest engine, which
+    # restarts 8 cycles after every low cycle, still ends each record before the next one.
+    start = cycle + 2000
+    for phase in range(13):
+        end = scenario.event(start + (EVENT_PERIOD + 80) * phase, picture())
+        scenario.raw_ready(end + 2, 0)
+        scenario.l1a(end + 10)
+        rise = end + 40
+        levels = []
+        position = 0
+        for word in range(phase, 1 + 4 * SLOT_WORDS, 13):
+            levels += [(1, word - position), (0, 1)]
+            position = word
+        pattern(rise, [(value, length) for value, length in levels if length > 0])
+
+    scenario.read(REG_STATUS, end + 2000)
+    scenario.read(REG_EVENT)
+    scenario.build()
+    return scenario
+
+
 # Tile runs
 
 def moved(frames, source, target):
@@ -1365,6 +1432,7 @@ RUNS = {
     "range": run_range,
     "apb": run_apb,
     "reset": run_reset,
+    "raw_stall": run_raw_stall,
 }
 
 TILE_RUNS = {

@@ -26,6 +26,15 @@ sdc = ["flow/sdc/tkl_top.func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/tkl_top.shift.sdc"]
 
+# Further runs of the top's bench
+# The design's bench holds the twelve runs that sign-off allows. The idle load of the power
+# estimate runs here, since the west run also strobes without events.
+[[extra_bench]]
+top = "tkl_tb"
+files = ["tb/tkl_tb.sv"]
+plusargs = ["+test=idle"]
+timescale = "1ns/1ps"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
