@@ -83,8 +83,8 @@
       "+test=range",
       "+test=apb +scan_mode=1",
       "+test=reset +seed=1",
-      "+test=reset +seed=6",
-      "+test=raw_stall"
+      "+test=raw_stall",
+      "+test=reset_start +seed=6 +core_reset_ns=120 +apb_reset_ns=160"
     ]
   },
   "spec": "doc/specification.rst",

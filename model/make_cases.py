@@ -1062,6 +1062,70 @@ def run_raw_stall(seed):
     return scenario
 
 
+def run_reset_start(seed):
+    scenario = Scenario("reset_start", seed)
+    random = scenario.random
+    registers = (REG_ID, REG_HIT, REG_CLUSTER, REG_PEAK, REG_FIT, REG_PID, REG_STATUS, REG_EVENT)
+    pedestals = [REG_PED + 4 * pad for pad in range(PADS)]
+
+    def picture():
+        tracks = []
+        for tile in range(4):
+            tracks += random_tracks(random, tile, 2, (300, 700), 0.6)
+        return draw(random, tracks, baseline=30, noise=3)
+
+    def read_all(cycle):
+        scenario.read(registers[0], cycle)
+        for address in list(registers[1:]) + pedestals:
+            scenario.read(address)
+
+    def change_all(cycle):
+        changed = [(REG_HIT, 0x3A5), (REG_CLUSTER, 0xB7C), (REG_PEAK, 0x0B0D), (REG_FIT, 0x1A1E), (REG_PID, 0x0E2D)]
+        scenario.write(changed[0][0], changed[0][1], cycle)
+        for address, data in changed[1:]:
+            scenario.write(address, data)
+        for address in pedestals:
+            scenario.write(address, int(random.integers(1, 0x800)))
+
+    # every register right after the power-on reset, which this run holds for its minimum length
+    read_all(40)
+
+    # errors, events and changed registers, so that no register holds its reset value
+    scenario.l1a(scenario.apb_cursor + 20)
+    start = scenario.apb_cursor + 100
+    end = scenario.event(start, picture())
+    scenario.sample(start + 13 * 5 + 6, blank()[0], start=True)
+    scenario.l1a(end + 10)
+    end = scenario.event(end + 13, picture())
+    change_all(end + 300)
+    read_all(scenario.apb_cursor)
+
+    # the core reset at its minimum length, then every reset value and an event
+    reset = scenario.apb_cursor + 100
+    scenario.core_reset(reset, 120)
+    read_all(reset + 150)
+    end = scenario.event(scenario.settled(), picture())
+    scenario.l1a(end + 10)
+
+    # the APB reset alone at its minimum length keeps the core's registers
+    change_all(end + 400)
+    reset = scenario.apb_cursor + 100
+    scenario.apb_reset(reset, 160)
+    read_all(reset + 150)
+
+    # both resets at their minimum lengths, then every reset value and an event
+    reset = scenario.apb_cursor + 100
+    scenario.core_reset(reset, 120)
+    scenario.apb_reset(reset, 160)
+    read_all(reset + 150)
+    end = scenario.event(scenario.settled(), picture())
+    scenario.l1a(end + 10)
+    scenario.read(REG_STATUS, end + 400)
+    scenario.read(REG_EVENT)
+    scenario.build()
+    return scenario
+
+
 # Tile runs
 
 def moved(frames, source, target):
@@ -1433,6 +1497,7 @@ RUNS = {
     "apb": run_apb,
     "reset": run_reset,
     "raw_stall": run_raw_stall,
+    "reset_start": run_reset_start,
 }
 
 TILE_RUNS = {

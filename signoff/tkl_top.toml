@@ -27,12 +27,12 @@ name = "shift"
 sdc = ["flow/sdc/tkl_top.shift.sdc"]
 
 # Further runs of the top's bench
-# The design's bench holds the twelve runs that sign-off allows. The idle load of the power
-# estimate runs here, since the west run also strobes without events.
+# The design's bench holds the twelve runs that sign-off allows. These two repeat what other
+# runs cover: the idle load of the power estimate, and the reset case at a second pclk phase.
 [[extra_bench]]
 top = "tkl_tb"
 files = ["tb/tkl_tb.sv"]
-plusargs = ["+test=idle"]
+plusargs = ["+test=idle", "+test=reset +seed=6"]
 timescale = "1ns/1ps"
 
 [[macro]]

@@ -103,6 +103,8 @@ module tkl_tb;
   int scan_mode_value = 0;
   real period_ns = 7.5;
   real pclk_phase_ns = 0.0;
+  real core_reset_ns = POWER_ON_NS;
+  real apb_reset_ns = POWER_ON_NS;
 
   // Case files
   logic [127:0] stimulus [STIMULUS_DEPTH];
@@ -706,6 +708,12 @@ module tkl_tb;
     end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("core_reset_ns=%f", core_reset_ns));
+    void'($value$plusargs("apb_reset_ns=%f", apb_reset_ns));
+    if (core_reset_ns > POWER_ON_NS || apb_reset_ns > POWER_ON_NS) begin
+      fail($sformatf("a power-on reset longer than the %0.1f ns before cycle 0", POWER_ON_NS));
+      return;
+    end
 
     // Hold scan test from time 0 if asked, so that every reset comes straight from its port
     if ($value$plusargs("scan_mode=%d", scan_mode_value)) scan_mode = scan_mode_value != 0;
@@ -719,6 +727,7 @@ module tkl_tb;
     folder = {"tests/cases/", test};
     $display("tkl_tb: run %s, seed %0d, clk %0.3f ns, pclk phase %0.3f ns, scan_mode %0d", test, seed, period_ns,
              pclk_phase_ns, scan_mode);
+    $display("tkl_tb: power-on reset of %0.1f ns on rst_n and %0.1f ns on presetn", core_reset_ns, apb_reset_ns);
 
     load_case();
     if (finished) return;
@@ -748,10 +757,18 @@ module tkl_tb;
     join_none
     running = 1'b1;
 
-    // Hold both resets from time 0
+    // Hold both resets from time 0, each for its own length
+    fork
+      begin
+        #(core_reset_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        #(apb_reset_ns);
+        presetn = 1'b1;
+      end
+    join_none
     #(POWER_ON_NS);
-    rst_n = 1'b1;
-    presetn = 1'b1;
 
     forever begin
       @(posedge clk);

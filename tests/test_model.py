@@ -294,7 +294,7 @@ def test_tracklet_queue_fills_to_trailers_and_lost_events():
     assert (trailers[57] >> 8) & 0xFF == 4
 
 
-@pytest.mark.parametrize("run", ["fit", "range", "west", "raw_stall"])
+@pytest.mark.parametrize("run", ["fit", "range", "west", "raw_stall", "reset_start"])
 def test_case_files_match_the_generator(run, tmp_path, monkeypatch):
     scenario = make_cases.RUNS[run](make_cases.seed_of(run))
     monkeypatch.setattr(make_cases, "CASES", str(tmp_path))
