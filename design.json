@@ -76,7 +76,6 @@
     "plusargs": [
       "+test=workload",
       "+test=occupancy",
-      "+test=idle",
       "+test=stall",
       "+test=l1a",
       "+test=west",
@@ -85,7 +84,8 @@
       "+test=range",
       "+test=apb +scan_mode=1",
       "+test=reset +seed=1",
-      "+test=reset +seed=6"
+      "+test=raw_stall",
+      "+test=reset_start +seed=6 +core_reset_ns=120 +apb_reset_ns=160"
     ]
   },
   "spec": "doc/specification.rst",
