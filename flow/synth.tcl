@@ -14,6 +14,11 @@ foreach cell $::env(DONT_USE_CELLS) {
   lappend dont_use_args -dont_use $cell
 }
 
+# Keep equal registers apart
+# opt_merge otherwise folds registers with the same inputs into one, and the
+# RTL comparisons then have to match one flop to several RTL registers.
+setattr -set keep 1 t:\$*dff* t:\$_*DFF*
+
 # Coarse synthesis, flat below the top; a hardened tile stays a black box
 synth -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $::env(DESIGN_NAME) -run fine:check -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
@@ -43,6 +48,30 @@ yosys rename -wire t:*DFF*
 
 # Map latches and flip-flops
 techmap -map $::env(LATCH_MAP_FILE)
+
+# Map set flip-flops to the kit's set and reset scan flop
+# The kit has no plain flop with a set, and dfflibmap would hold such a
+# register inverted in a reset flop under the register's own name. The scan
+# enable goes to scan_en at once and the scan data to the flop's own D.
+dfflegalize -cell \$_DFF_?_ 01 -cell \$_DFF_??0_ 01 -cell \$_DFF_PN1_ 01
+set set_map $::env(OBJECTS_DIR)/set_flop_map.v
+set handle [open $set_map w]
+puts $handle "// Written by flow/synth.tcl"
+puts $handle {module \$_DFF_PN1_ (input C, input R, input D, output Q);
+  sg13g2_sdfbbp_1 _TECHMAP_REPLACE_ (.CLK(C), .D(D), .SCD(D), .SCE(1'b0), .SET_B(R), .RESET_B(1'b1), .Q(Q));
+endmodule}
+close $handle
+techmap -map $set_map
+set set_flops [tee -q -s result.string select -list t:sg13g2_sdfbbp_1]
+set set_count 0
+foreach path [split [string trim $set_flops] "\n"] {
+  if {$path eq ""} continue
+  set cell [lindex [split $path "/"] end]
+  connect -port $cell SCE scan_en
+  incr set_count
+}
+puts "Mapped $set_count set flip-flops to sg13g2_sdfbbp_1"
+
 dfflibmap {*}$lib_args {*}$dont_use_args
 opt
 
