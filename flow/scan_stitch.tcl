@@ -99,17 +99,25 @@ proc scan_split {items sizes} {
   return $parts
 }
 
-# Sizes as even as the total allows, the larger ones spread out
-proc scan_even_sizes {total count} {
-  set sizes {}
-  for {set part 0} {$part < $count} {incr part} {
-    lappend sizes [expr {($part + 1) * $total / $count - $part * $total / $count}]
+# Source of a net behind buffers: {port BTERM}, {pin ITERM} or {none NET}
+proc scan_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list port $bterm] }
+    }
+    set driver [scan_driver $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+      return [list pin $driver]
+    }
+    set net [[$inst findITerm A] getNet]
   }
-  return $sizes
+  return [list none $net]
 }
 
-# Take the constant drive off an output port: its tie cell and the buffers
-# between, as far as nothing else uses them
+# Take an output port off its driver. Its tie cell and the buffers between
+# go as far as nothing else uses them, and a block's output keeps its net.
 proc scan_release_port {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} { return 0 }
@@ -127,17 +135,14 @@ proc scan_release_port {bterm} {
       break
     }
     set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} { break }
     set master [[$inst getMaster] getName]
     set next "NULL"
     if {![string match "*tie*" $master]} {
-      set inputs {}
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} { lappend inputs $iterm }
+      if {![string match "sg13g2_buf_*" $master]} {
+        utl::error FLW 941 "scan_stitch: [$bterm getName] is driven by [$inst getName] ($master), neither a constant nor a block"
       }
-      if {[llength $inputs] != 1 || ![string match "*buf*" $master]} {
-        utl::error FLW 941 "scan_stitch: [$bterm getName] is driven by [$inst getName] ($master), not by a constant"
-      }
-      set next [[lindex $inputs 0] getNet]
+      set next [[$inst findITerm A] getNet]
     }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
@@ -191,6 +196,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     utl::error FLW 944 "scan_stitch: scan ports of chain $chain are missing"
   }
 }
+set all_ids [lsort -integer [dict keys $inputs]]
 
 # Scan flops and their clocks
 set roots {}
@@ -223,7 +229,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Chains of hardened blocks, with the lengths their own flow reported
+# Lengths of the hardened blocks' chains, as their own flow reported them
 set lengths {}
 if {[info exists ::env(TKL_SCAN_BLOCK_REPORTS)]} {
   foreach report $::env(TKL_SCAN_BLOCK_REPORTS) {
@@ -241,12 +247,46 @@ if {[info exists ::env(TKL_SCAN_BLOCK_REPORTS)]} {
     close $handle
   }
 }
-set segments {}
+
+# Block chains of each scan chain, as the RTL threads them
+# Walk back from the scan output through the blocks to the scan input. The
+# stitch leaves these pins alone and only rewires the scan output.
+set units_of {}
+set used {}
+set exits {}
+foreach chain $all_ids {
+  set sequence {}
+  lassign [scan_source [[dict get $outputs $chain] getNet]] kind object
+  while {$kind eq "pin"} {
+    set inst [$object getInst]
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![regexp {^scan_out\[(\d+)\]$} [[$object getMTerm] getName] -> bit]} break
+    set key "[$inst getName]:$bit"
+    if {[dict exists $used $key]} {
+      utl::error FLW 958 "scan_stitch: chain $bit of [$inst getName] lies on scan chains [dict get $used $key] and $chain"
+    }
+    dict set used $key $chain
+    if {![dict exists $lengths "[$master getName]:$bit"]} {
+      utl::error FLW 949 "scan_stitch: no length for chain $bit of [$master getName]"
+    }
+    set entry [$inst findITerm "scan_in\[$bit\]"]
+    lassign [scan_centre [$entry getBBox] $units] x y
+    set sequence [linsert $sequence 0 [list $inst $bit $entry $object $x $y [dict get $lengths "[$master getName]:$bit"]]]
+    lassign [scan_source [$entry getNet]] kind object
+  }
+  if {![llength $sequence]} continue
+  if {$kind ne "port" || [$object getName] ne "scan_in\[$chain\]"} {
+    utl::error FLW 959 "scan_stitch: the block chains ahead of scan_out\[$chain\] do not start at scan_in\[$chain\]"
+  }
+  dict set units_of $chain $sequence
+  dict set exits $chain [scan_centre [[lindex $sequence end 3] getBBox] $units]
+}
+
+# Every block chain on a scan chain, and every block on a flop clock
+set block_roots {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [$master findMTerm "scan_in\[0\]"] eq "NULL"} continue
-
-  # Clock of the block, from whichever input traces back to a flop clock
   set clocks {}
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -256,31 +296,21 @@ foreach inst [$block getInsts] {
   if {[dict size $clocks] != 1} {
     utl::error FLW 948 "scan_stitch: [$inst getName] has [dict size $clocks] clocks shared with the flops"
   }
-  set root [lindex [dict keys $clocks] 0]
+  dict set block_roots [lindex [dict keys $clocks] 0] 1
   for {set bit 0} {[$master findMTerm "scan_in\[$bit\]"] ne "NULL"} {incr bit} {
-    set key "[$master getName]:$bit"
-    if {![dict exists $lengths $key]} {
-      utl::error FLW 949 "scan_stitch: no length for chain $bit of [$master getName]"
+    if {![dict exists $used "[$inst getName]:$bit"]} {
+      utl::error FLW 960 "scan_stitch: chain $bit of [$inst getName] reaches no scan output in the netlist"
     }
-    set entry [$inst findITerm "scan_in\[$bit\]"]
-    set exit [$inst findITerm "scan_out\[$bit\]"]
-    lassign [scan_centre [$entry getBBox] $units] x y
-    dict lappend segments $root [list $inst $bit $entry $exit $x $y [dict get $lengths $key]]
   }
+}
+if {[dict size $block_roots] > 1} {
+  utl::error FLW 950 "scan_stitch: blocks on more than one clock"
 }
 
 # Share out the chains: one for each clock without blocks, the rest to the
 # clock of the blocks (or the largest clock)
 set domains [lsort [dict keys $flops]]
-set main ""
-foreach root $domains {
-  if {[dict exists $segments $root]} {
-    if {$main ne ""} {
-      utl::error FLW 950 "scan_stitch: blocks on more than one clock"
-    }
-    set main $root
-  }
-}
+set main [lindex [dict keys $block_roots] 0]
 if {$main eq ""} {
   foreach root $domains {
     if {$main eq "" || [llength [dict get $flops $root]] > [llength [dict get $flops $main]]} {
@@ -294,36 +324,34 @@ if {$main_chains < 1} {
   utl::error FLW 951 "scan_stitch: [llength $domains] clocks for $chains chains"
 }
 
-# The main clock takes the low chains, south to north
-set all_ids [lsort -integer [dict keys $inputs]]
+# The main clock takes the low chains, which must hold every block chain
 set main_ids [lrange $all_ids 0 [expr {$main_chains - 1}]]
 set other_ids [lrange $all_ids $main_chains end]
-
-# Main clock: bands of flops, south to north, with the block chains
-set members {}
-set items [lsort -real -index 2 [lsort -real -index 1 [dict get $flops $main]]]
-set units_list {}
-if {[dict exists $segments $main]} {
-  set units_list [lsort -real -index 5 [lsort -integer -index 1 [dict get $segments $main]]]
+foreach chain [dict keys $units_of] {
+  if {[lsearch -exact $main_ids $chain] < 0} {
+    utl::error FLW 961 "scan_stitch: chain $chain holds block chains but belongs to a clock without blocks"
+  }
 }
-set unit_groups [scan_split $units_list [scan_even_sizes [llength $units_list] $main_chains]]
 
 # Give every chain one flop of its own, then fill the shortest up to an
 # even length
+set items [dict get $flops $main]
 if {[llength $items] < $main_chains} {
   utl::error FLW 956 "scan_stitch: [llength $items] flops on $main for $main_chains chains"
 }
 set filled {}
-foreach group $unit_groups {
+foreach chain $main_ids {
   set length 1
-  foreach unit $group { incr length [lindex $unit 6] }
+  if {[dict exists $units_of $chain]} {
+    foreach unit [dict get $units_of $chain] { incr length [lindex $unit 6] }
+  }
   lappend filled $length
 }
 set quota [lrepeat $main_chains 1]
 for {set count $main_chains} {$count < [llength $items]} {incr count} {
   set shortest 0
-  for {set chain 1} {$chain < $main_chains} {incr chain} {
-    if {[lindex $filled $chain] < [lindex $filled $shortest]} { set shortest $chain }
+  for {set group 1} {$group < $main_chains} {incr group} {
+    if {[lindex $filled $group] < [lindex $filled $shortest]} { set shortest $group }
   }
   lset filled $shortest [expr {[lindex $filled $shortest] + 1}]
   lset quota $shortest [expr {[lindex $quota $shortest] + 1}]
@@ -333,20 +361,16 @@ for {set count $main_chains} {$count < [llength $items]} {incr count} {
 # its last block chain. The long link back to the scan output is then driven
 # by a flop, which repair can buffer, rather than by a block pin.
 set token [expr {max(1, [llength $items] / $main_chains / 4)}]
-set bands {}
+set bands [lrepeat $main_chains {}]
 for {set group 0} {$group < $main_chains} {incr group} {
   set count [lindex $quota $group]
-  if {$count > $token} {
-    lappend bands {}
-    continue
-  }
-  set group_units [lindex $unit_groups $group]
-  if {[llength $group_units]} {
-    set anchor [lindex [lindex $group_units end] 3]
+  if {$count > $token} continue
+  set chain [lindex $main_ids $group]
+  if {[dict exists $exits $chain]} {
+    lassign [dict get $exits $chain] pin_x pin_y
   } else {
-    set anchor [dict get $inputs [lindex $main_ids $group]]
+    lassign [scan_centre [[dict get $inputs $chain] getBBox] $units] pin_x pin_y
   }
-  lassign [scan_centre [$anchor getBBox] $units] pin_x pin_y
   set near {}
   foreach item $items {
     set distance [expr {abs([lindex $item 1] - $pin_x) + abs([lindex $item 2] - $pin_y)}]
@@ -354,14 +378,26 @@ for {set group 0} {$group < $main_chains} {incr group} {
     lappend near [list {*}$item $distance]
   }
   set near [lsort -real -index 3 $near]
-  lappend bands [lmap item [lrange $near 0 [expr {$count - 1}]] {lrange $item 0 2}]
-  set items [lsort -real -index 2 [lsort -real -index 1 \
-    [lmap item [lrange $near $count end] {lrange $item 0 2}]]]
+  lset bands $group [lmap item [lrange $near 0 [expr {$count - 1}]] {lrange $item 0 2}]
+  set items [lmap item [lrange $near $count end] {lrange $item 0 2}]
   lset quota $group 0
 }
-set shares [scan_split $items $quota]
-for {set group 0} {$group < $main_chains} {incr group} {
-  lset bands $group [concat [lindex $bands $group] [lindex $shares $group]]
+
+# The rest in bands from south to north. Chains without blocks come first;
+# chains with blocks follow in the order of their last block's exit, so that
+# each band lies beside the exit that feeds it.
+set order {}
+foreach group [lsearch -all -exact [lmap chain $main_ids {dict exists $units_of $chain}] 0] {
+  lappend order [list $group [expr {$group - 1e12}]]
+}
+foreach chain [dict keys $units_of] {
+  lappend order [list [lsearch -exact $main_ids $chain] [lindex [dict get $exits $chain] 1]]
+}
+set order [lmap entry [lsort -real -index 1 $order] {lindex $entry 0}]
+set items [lsort -real -index 2 [lsort -real -index 1 $items]]
+set shares [scan_split $items [lmap group $order {lindex $quota $group}]]
+foreach group $order share $shares {
+  lset bands $group [concat [lindex $bands $group] $share]
 }
 
 # Pins of each chain
@@ -372,11 +408,12 @@ foreach chain $all_ids {
 set die [$block getDieArea]
 set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $units}]
 
-foreach chain $main_ids band $bands group $unit_groups {
+set members {}
+foreach chain $main_ids band $bands {
   lassign $entry_pin($chain) entry_x entry_y
   lassign $exit_pin($chain) exit_x exit_y
   set sequence {}
-  if {![llength $group]} {
+  if {![dict exists $units_of $chain]} {
     # Columns from the scan input to the scan output, turning away from the input first
     set centre_y 0.0
     foreach item $band { set centre_y [expr {$centre_y + [lindex $item 2]}] }
@@ -385,8 +422,9 @@ foreach chain $main_ids band $bands group $unit_groups {
       lappend sequence [list flop [lindex $item 0]]
     }
   } else {
-    # Up the west side, through the block chains, down the east side, so
-    # that a flop of this level drives the scan output
+    # After the block chains, up the west side and down the east side, so
+    # that the band ends at its southern edge, nearest the scan output
+    foreach unit [dict get $units_of $chain] { lappend sequence [list unit $unit] }
     set west {}
     set east {}
     foreach item $band {
@@ -397,7 +435,6 @@ foreach chain $main_ids band $bands group $unit_groups {
       set west {}
     }
     foreach item [scan_serpentine $west y 1 1] { lappend sequence [list flop [lindex $item 0]] }
-    foreach unit $group { lappend sequence [list unit $unit] }
     foreach item [scan_serpentine $east y 0 0] { lappend sequence [list flop [lindex $item 0]] }
   }
   dict set members $chain $sequence
@@ -418,62 +455,43 @@ foreach chain $other_ids root $others {
   dict set members $chain $sequence
 }
 
-# Keep synchronizer first stages and port drivers off the end of a segment.
-# A first stage that feeds a port or a block pin has a load outside its
-# synchronizer, and a net cannot drive two ports.
+# Keep synchronizer first stages and port drivers off the end of a chain.
+# A first stage that drives the scan output buffer has a load outside its
+# synchronizer.
 dict for {chain sequence} $members {
-  set length [llength $sequence]
-  for {set position 0} {$position < $length} {incr position} {
-    lassign [lindex $sequence $position] kind object
-    if {$kind ne "flop"} continue
-    set last [expr {$position == $length - 1 || [lindex $sequence [expr {$position + 1}] 0] eq "unit"}]
-    if {!$last} continue
-    set q [[$object findITerm Q] getNet]
-    set bad [expr {[dict exists $first_stages [$object getName]] || ($q ne "NULL" && [llength [$q getBTerms]])}]
-    if {!$bad} continue
-    set swapped 0
-    for {set other [expr {$position - 1}]} {$other >= 0} {incr other -1} {
-      lassign [lindex $sequence $other] other_kind other_object
-      if {$other_kind ne "flop" || [dict exists $first_stages [$other_object getName]]} continue
-      set other_q [[$other_object findITerm Q] getNet]
-      if {$other_q ne "NULL" && [llength [$other_q getBTerms]]} continue
-      set entry [lindex $sequence $position]
-      lset sequence $position [lindex $sequence $other]
-      lset sequence $other $entry
-      set swapped 1
-      break
-    }
-    if {!$swapped} {
-      utl::error FLW 952 "scan_stitch: chain $chain has no flop to end a segment on in place of [$object getName]"
-    }
+  set position [expr {[llength $sequence] - 1}]
+  lassign [lindex $sequence $position] kind object
+  if {$kind ne "flop"} {
+    utl::error FLW 962 "scan_stitch: chain $chain ends on a block chain"
+  }
+  set q [[$object findITerm Q] getNet]
+  set bad [expr {[dict exists $first_stages [$object getName]] || ($q ne "NULL" && [llength [$q getBTerms]])}]
+  if {!$bad} continue
+  set swapped 0
+  for {set other [expr {$position - 1}]} {$other >= 0} {incr other -1} {
+    lassign [lindex $sequence $other] other_kind other_object
+    if {$other_kind ne "flop" || [dict exists $first_stages [$other_object getName]]} continue
+    set other_q [[$other_object findITerm Q] getNet]
+    if {$other_q ne "NULL" && [llength [$other_q getBTerms]]} continue
+    set entry [lindex $sequence $position]
+    lset sequence $position [lindex $sequence $other]
+    lset sequence $other $entry
+    set swapped 1
+    break
+  }
+  if {!$swapped} {
+    utl::error FLW 952 "scan_stitch: chain $chain has no flop to end on in place of [$object getName]"
   }
   dict set members $chain $sequence
 }
 
-# Free the block inputs from their tie cells and the outputs from their ties
+# Free the scan outputs from their RTL drivers: ties, buffers and the block
+# outputs of the last block chains
 set released 0
 foreach chain $all_ids {
   incr released [scan_release_port [dict get $outputs $chain]]
 }
-dict for {root units_of_root} $segments {
-  foreach unit $units_of_root {
-    set entry [lindex $unit 2]
-    set net [$entry getNet]
-    if {$net eq "NULL"} continue
-    $entry disconnect
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} { incr loads }
-    }
-    set driver [scan_driver $net]
-    if {!$loads && ![llength [$net getBTerms]] && $driver ne "NULL" && [string match "*tie*" [[[$driver getInst] getMaster] getName]]} {
-      odb::dbInst_destroy [$driver getInst]
-      odb::dbNet_destroy $net
-      incr released
-    }
-  }
-}
-utl::info FLW 953 "scan_stitch: $released constant drivers removed from the scan ports and block scan inputs"
+utl::info FLW 953 "scan_stitch: $released constant drivers and buffers removed from the scan outputs"
 
 # Connect the chains and write their order
 file mkdir $::env(REPORTS_DIR)
@@ -487,12 +505,6 @@ foreach chain $all_ids {
   if {$net eq "NULL"} {
     set net [scan_new_net $block "scan_in_net_$chain"]
     $bterm connect $net
-  }
-  # A buffer at a scan input whose chain starts at a block's chain: the flow
-  # buffers ports that reach cells, but at the top such a port drove a tile
-  # far away through 0.7 pF of wire alone (r28)
-  if {[lindex [dict get $members $chain] 0 0] ne "flop"} {
-    set net [scan_port_buffer $block $net scan_in_buf_$chain scan_in_buffered_$chain $entry_pin($chain)]
   }
   lassign $entry_pin($chain) last_x last_y
   set position 0
@@ -515,13 +527,9 @@ foreach chain $all_ids {
       set next_x $x
       set next_y $y
     } else {
+      # Block chains stay as wired
       lassign $object inst bit entry_iterm exit_iterm x y unit_length
-      $entry_iterm connect $net
       set net [$exit_iterm getNet]
-      if {$net eq "NULL"} {
-        set net [scan_new_net $block "scan_net_${chain}_$position"]
-        $exit_iterm connect $net
-      }
       puts $report "$chain $position [$inst getName] $bit $unit_length"
       incr length $unit_length
       lassign [scan_centre [$exit_iterm getBBox] $units] next_x next_y
