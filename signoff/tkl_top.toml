@@ -9,14 +9,17 @@ odb = "build/tkl_top/results/ihp-sg13g2/tkl_top/base/6_final.odb"
 gds = "build/tkl_top/results/ihp-sg13g2/tkl_top/base/6_final.gds"
 
 # Scan chains
-# Scan insertion after synthesis stitches the chains and rewires scan_out, which
-# the RTL ties low until then. Holding scan_en low keeps the clock gates' test
-# enables closed in the function checks, as in mode func.
+# The RTL threads chains 0 to 6 through the tile chains and drives each
+# scan_out from its last tile chain. Scan insertion after synthesis appends
+# the top's own flops to those chains ahead of scan_out, and builds chain 7
+# from scan_in[7], which the RTL leaves unread, to scan_out[7], which it ties
+# low. Holding scan_en low keeps the clock gates' test enables closed in the
+# function checks, as in mode func.
 [[inserted]]
-ports = ["scan_out*", "scan_in*"]
+ports = ["scan_out*", "scan_in[7]"]
 hold = { scan_en = 0 }
 stage = "layout"
-reason = "the eight scan chains are stitched after synthesis, and scan_out is tied low in the RTL until then"
+reason = "scan insertion after synthesis puts the top's own flops ahead of every scan_out and connects scan_in[7], which the RTL leaves unread"
 
 [[mode]]
 name = "func"
