@@ -21,8 +21,18 @@ set scan_net [$scan_port getNet]
 
 set swapped 0
 set left 0
+set mapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+
+  # Set flops come from synthesis as scan flops, with SCE on scan_en
+  if {$master eq "sg13g2_sdfbbp_1"} {
+    if {[[$inst findITerm SCE] getNet] ne $scan_net} {
+      utl::error FLW 905 "scan_replace: [$inst getName] has its scan enable off scan_en"
+    }
+    incr mapped
+    continue
+  }
   if {![dict exists $twins $master]} {
     if {[string match "sg13g2_df*" $master]} { incr left }
     continue
@@ -53,4 +63,4 @@ foreach inst [$block getInsts] {
 if {$left} {
   utl::error FLW 903 "scan_replace: $left flops have no scan twin"
 }
-utl::info FLW 904 "scan_replace: $swapped flops replaced by scan flops"
+utl::info FLW 904 "scan_replace: $swapped flops replaced by scan flops, $mapped set flops mapped as scan flops in synthesis"
