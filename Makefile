@@ -26,6 +26,7 @@ help:
 	@echo "Reports:   timing-tile timing-top congestion-tile congestion-top (REPORT_STAGE=3_place)"
 	@echo "Checks:    early ci-flow check-floorplan scan-shift four-state flat-timing clock-figures power"
 	@echo "Outline:   outline-report outline-measure"
+	@echo "More:      gate-sim"
 
 # ---------------------------------------------------------------------------
 # Outline
@@ -328,6 +329,13 @@ scan-shift:
 # Control outputs after reset, on the RTL and the synthesized netlists
 four-state:
 	$(PYTHON) scripts/four_state.py
+
+# Every bench run on both synthesized netlists with the kit's models, in Icarus
+GATE_TILE ?= $(TILE_RESULTS)/1_2_yosys.v
+GATE_TOP ?= $(TOP_RESULTS)/1_2_yosys.v
+.PHONY: gate-sim
+gate-sim:
+	$(PYTHON) scripts/gate_sim.py --jobs $(NUM_CORES) --tile-netlist $(GATE_TILE) --top-netlist $(GATE_TOP)
 
 # ---------------------------------------------------------------------------
 # Sign-off
