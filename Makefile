@@ -26,7 +26,7 @@ help:
 	@echo "Reports:   timing-tile timing-top congestion-tile congestion-top (REPORT_STAGE=3_place)"
 	@echo "Checks:    early ci-flow check-floorplan scan-shift four-state flat-timing clock-figures power"
 	@echo "Outline:   outline-report outline-measure"
-	@echo "More:      gate-sim"
+	@echo "More:      cut-nets gate-sim"
 
 # ---------------------------------------------------------------------------
 # Outline
@@ -171,6 +171,13 @@ ci-flow: build/tkl_tile/outline.mk
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --level tkl_tile --odb $(TILE_RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level tkl_top --odb $(TOP_RESULTS)/3_place.odb
+
+# Nets across the top's east-west cuts against the logic column's tracks
+CUT_NETLIST ?= $(TOP_RESULTS)/1_2_yosys.v
+CUT_MAP ?= scripts/top_bands.map
+.PHONY: cut-nets
+cut-nets:
+	$(PYTHON) scripts/cut_nets.py --netlist $(CUT_NETLIST) --map $(CUT_MAP)
 
 # ---------------------------------------------------------------------------
 # Verification
