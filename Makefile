@@ -26,7 +26,7 @@ help:
 	@echo "Reports:   timing-tile timing-top congestion-tile congestion-top (REPORT_STAGE=3_place)"
 	@echo "Checks:    early ci-flow check-floorplan scan-shift four-state flat-timing clock-figures power"
 	@echo "Outline:   outline-report outline-measure"
-	@echo "More:      cut-nets gate-sim"
+	@echo "More:      cut-nets gate-sim power-final"
 
 # ---------------------------------------------------------------------------
 # Outline
@@ -231,6 +231,13 @@ ci:
 .PHONY: power
 power:
 	$(PYTHON) scripts/power_loads.py --threads $(NUM_CORES)
+
+# The three loads on the final netlists with their parasitics, by block
+.PHONY: power-final
+power-final:
+	$(PYTHON) scripts/power_loads.py --threads $(NUM_CORES) --work build/power_final \
+	  --tile-netlist $(TILE_RESULTS)/6_final.v --top-netlist $(TOP_RESULTS)/6_final.v \
+	  --tile-spef $(TILE_RESULTS)/6_final.spef --top-spef $(TOP_RESULTS)/6_final.spef
 
 # Layout pictures of both levels at a stage
 .PHONY: pictures

@@ -163,6 +163,9 @@ def classify(level, module, path, cells, buffers, submodules, table, expression_
     for name, cell_type in types.items():
         if name in block:
             continue
+        if cell_type in submodules:
+            block[name] = "submodule"
+            continue
         found = first_match(table["block"][level], name)
         if found:
             block[name] = found
@@ -180,9 +183,10 @@ def classify(level, module, path, cells, buffers, submodules, table, expression_
 
     # Follow each generic cell to the named pins that it reaches
     def sink_block(name, pin):
-        if name in block:
-            return block[name]
-        return first_match(table["block"][level], f"{name}/{pin}" if pin else name)
+        found = first_match(table["block"][level], f"{name}/{pin}") if pin else None
+        if found or block.get(name) not in (None, "submodule"):
+            return found or block[name]
+        return first_match(table["block"][level], name)
 
     candidates = set(generic)
     share = {}
@@ -218,22 +222,33 @@ def classify(level, module, path, cells, buffers, submodules, table, expression_
                 if direction == "output":
                     stack += [(load, False) for load, _ in loads.get(root, [])
                               if load in candidates and not state.get(load)]
+    # Take the drivers' block for cells that drive no named pin, such as clock tree loads
     lost = []
     for name in generic:
-        weights = dict(share.get(name) or {})
-        if not weights:
+        weights = share.get(name)
+        if weights:
+            block[name] = max(sorted(weights), key=lambda key: weights[key])
+            stats["inferred"] += 1
+        else:
+            lost.append(name)
+    while lost:
+        left = []
+        for name in lost:
+            weights = {}
             for _, root, direction in pins[name]:
                 if direction != "output":
                     for driver in drivers.get(root, []):
                         found = block.get(driver) or first_match(table["block"][level], driver)
-                        if found and found != "clock_tree":
+                        if found and found != "submodule":
                             weights[found] = weights.get(found, 0.0) + 1.0
-            stats["by drivers"] += bool(weights)
-        if not weights:
-            lost.append(name)
-            continue
-        block[name] = max(sorted(weights), key=lambda key: weights[key])
-        stats["inferred"] += 1
+            if weights:
+                block[name] = max(sorted(weights), key=lambda key: weights[key])
+                stats["by drivers"] += 1
+            else:
+                left.append(name)
+        if len(left) == len(lost):
+            break
+        lost = left
     if lost:
         raise BlockError(f"{path}: {len(lost)} generic {level} cells reach and are reached by no named pin, "
                          f"the first: {', '.join(sorted(lost)[:8])}")

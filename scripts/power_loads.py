@@ -13,6 +13,9 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import power_blocks  # noqa: E402
+
 ROOT = Path(__file__).resolve().parents[1]
 LOADS = [("full", "workload"), ("occupancy", "occupancy"), ("idle", "idle")]
 RATIO_LIMITS = {"idle": 0.15, "occupancy": 0.45}
@@ -802,12 +805,15 @@ POWER_HEADER = re.compile(r"Group\s+Internal\s+Switching\s+Leakage\s+Total|\s*Po
                           r"\s*Internal\s+Switching\s+Leakage\s+Total|-+|(\s+\S+%){3}|\s*")
 
 
-def power_script(folder, liberty_files, tile_netlist, top_netlist, sdc, saif, unannotated):
+def power_script(folder, liberty_files, tile_netlist, top_netlist, sdc, saif, unannotated, spefs, instances):
     script = folder / "power.tcl"
     lines = ["# Power of one load, written by scripts/power_loads.py"]
     lines += [f"read_liberty {path}" for path in liberty_files]
-    lines += [f"read_verilog {tile_netlist}", f"read_verilog {top_netlist}", "link_design tkl_top",
-              f"source {sdc}",
+    lines += [f"read_verilog {tile_netlist}", f"read_verilog {top_netlist}", "link_design tkl_top"]
+    if spefs:
+        lines += [f"read_spef {spefs['tkl_top']}"]
+        lines += [f"read_spef -path u_tile{index} {spefs['tkl_tile']}" for index in range(TILE_COUNT)]
+    lines += [f"source {sdc}",
               'puts "SECTION annotation"',
               f"read_saif -scope tkl_tb/dut {saif}",
               "report_activity_annotation",
@@ -820,6 +826,11 @@ def power_script(folder, liberty_files, tile_netlist, top_netlist, sdc, saif, un
               "report_net -digits 6 pclk",
               'puts "SECTION tiles"',
               "report_power -digits 6 -instances [get_cells {" + " ".join(f"u_tile{i}" for i in range(TILE_COUNT)) + "}]",
+              "set leaves {}",
+              "foreach cell [get_cells -hierarchical *] {",
+              "  if {![get_property $cell is_hierarchical]} { lappend leaves $cell }",
+              "}",
+              f"report_power -digits 9 -instances $leaves > {instances}",
               'puts "SECTION end"']
     script.write_text("\n".join(lines) + "\n")
     return script
@@ -901,6 +912,71 @@ def milliwatts(values):
     return [value * 1e3 for value in values]
 
 
+def print_blocks(results, groups_of, toggles, windows, period_ps, findings):
+    """Print the power of each block at each load, its ratios and its split, and the operand toggles."""
+    loads = [load for load, _ in LOADS if load in results]
+    sums = {load: results[load][0][4] for load in loads}
+    rows = [((level, key), label + (" (4 tiles)" if level == "tile" and key != "physical" else ""))
+            for level, key, label in power_blocks.BLOCKS]
+    rows.append((("macro", "sram"), "SRAM macros (apart from the standard cells)"))
+    unknown = {key for load in loads for key in sums[load]} - {key for key, _ in rows}
+    if unknown:
+        raise PowerError(f"blocks without a row: {sorted(unknown)}")
+    say("Power by block, mW (typical corner, so estimates), and the ratios to full load")
+    width = max(len(label) for _, label in rows)
+    say(f"{'block':{width}s} " + " ".join(f"{load:>9s}" for load in loads) + f" {'25%/full':>9s} {'idle/full':>9s}")
+    for key, label in rows:
+        values = [1e3 * sums[load].get(key, [0.0] * 4)[3] for load in loads]
+        full = values[0] if loads and loads[0] == "full" else 0.0
+        ratios = []
+        for load in ("occupancy", "idle"):
+            if load in loads and full > 0:
+                ratios.append(f"{100 * values[loads.index(load)] / full:8.1f}%")
+            else:
+                ratios.append(f"{'--':>9s}")
+        say(f"{label:{width}s} " + " ".join(f"{value:9.3f}" for value in values) + " " + " ".join(ratios))
+    failed = False
+    for load in loads:
+        cells = sum(entry[3] for key, entry in sums[load].items() if key[0] != "macro")
+        groups = groups_of[load]
+        expected = groups["Total"][3] - groups["Macro"][3]
+        macro = sums[load].get(("macro", "sram"), [0.0] * 4)[3]
+        if abs(cells - expected) > 1e-3 * max(expected, 1e-12) or abs(macro - groups["Macro"][3]) > 1e-3 * max(macro, 1e-12):
+            findings.append(f"{load}: the blocks add to {1e3 * cells:.3f} mW of cells and {1e3 * macro:.3f} mW of "
+                            f"SRAM, the report to {1e3 * expected:.3f} and {1e3 * groups['Macro'][3]:.3f} mW")
+            failed = True
+    say("")
+    say("Split of each block, mW: internal, switching and leakage at each load")
+    say(f"{'block':{width}s} " + " ".join(f"{load[:4] + ' ' + part:>10s}" for load in loads
+                                          for part in ("int", "sw", "leak")))
+    for key, label in rows:
+        parts = []
+        for load in loads:
+            entry = sums[load].get(key, [0.0] * 4)
+            parts += [f"{1e3 * value:10.3f}" for value in entry[:3]]
+        say(f"{label:{width}s} " + " ".join(parts))
+    say("")
+    say("Operand registers of the multipliers and dividers: output toggles in each window (all four tiles)")
+    labels = [label for label, _ in next(iter(toggles.values())).items()] if toggles else []
+    say(f"{'registers':24s} {'bits':>6s} " + " ".join(f"{load + ' toggles':>17s} {'a bit a 1k cycles':>17s}"
+                                                     for load in loads))
+    for label in labels:
+        bits = toggles[loads[0]][label][0]
+        parts = []
+        for load in loads:
+            count, total = toggles[load][label]
+            if count != bits:
+                raise PowerError(f"operand group {label}: {count} bits in {load}, {bits} in {loads[0]}")
+            cycles = (windows[load][1] - windows[load][0]) / period_ps
+            rate = 1000 * total / bits / cycles if bits else 0.0
+            parts.append(f"{total:17d} {rate:17.2f}")
+        if bits == 0:
+            findings.append(f"operand group {label}: no net found in the SAIF")
+            failed = True
+        say(f"{label:24s} {bits:6d} " + " ".join(parts))
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Standard-cell power of tkl_top at full load, 25%% occupancy and no event, with activity "
@@ -909,10 +985,15 @@ def main():
                "or a bench run fails on the netlist, 2 when a file, tool or report is missing or unreadable.")
     parser.add_argument("--tile-netlist", type=Path, help="default: the flow's synthesized tkl_tile netlist")
     parser.add_argument("--top-netlist", type=Path, help="default: the flow's synthesized tkl_top netlist")
+    parser.add_argument("--tile-spef", type=Path, help="parasitics of the tile netlist, read into every tile")
+    parser.add_argument("--top-spef", type=Path, help="parasitics of the top netlist")
+    parser.add_argument("--blocks", type=Path, default=ROOT / "scripts" / "power_blocks.map",
+                        help="block of each instance name, for the breakdown")
     parser.add_argument("--lanes", type=int, help="expected LANES, default: the value in rtl/tkl_tile.sv")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "power")
     parser.add_argument("--threads", type=int, default=4, choices=range(1, 5), metavar="1..4")
     args = parser.parse_args()
+    args.work = args.work.resolve()
     started = time.monotonic()
     timings = {}
 
@@ -950,6 +1031,14 @@ def main():
             raise PowerError(f"{path} changed while it was copied")
         say(f"  {path} ({stamp}, sha256 {hashlib.sha256(content).hexdigest()[:12]}) -> {copies[level]}")
     tile_netlist, top_netlist = copies["tkl_tile"], copies["tkl_top"]
+    if bool(args.tile_spef) != bool(args.top_spef):
+        raise PowerError("--tile-spef and --top-spef go together")
+    spefs = {}
+    if args.tile_spef:
+        spefs = {"tkl_tile": need(args.tile_spef, "tile SPEF").resolve(), "tkl_top": need(args.top_spef, "top SPEF").resolve()}
+        for level, path in spefs.items():
+            say(f"  {path} read in place for {level}")
+    blocks_table = power_blocks.read_table(args.blocks)
     smp_bits = port_header(tile_netlist, "tkl_tile", "smp_data")
     adc_bits = port_header(top_netlist, "tkl_top", "adc_data")
     lanes = smp_bits // 10 - 2
@@ -1004,10 +1093,30 @@ def main():
     macro_cells = {}
     for path in sram_liberty:
         macro_cells.update(liberty_cells(path))
-    gates = gating(tile_netlist, top_netlist, liberty_cells(cell_liberty), macro_cells)
+    cell_data = liberty_cells(cell_liberty)
+    gates = gating(tile_netlist, top_netlist, cell_data, macro_cells)
     flop_names = {level: gates[level]["names"] for level in ("tile", "top")}
     timings["gating count"] = time.monotonic() - start
     say(f"  {gates['macro']['flops']} flip-flops, {gates['macro']['gated']} behind clock gates")
+
+    # Give every instance its block
+    say(f"blocks ({args.blocks})")
+    start = time.monotonic()
+    _, _, buffers = cell_roles(cell_data)
+    all_cells = {**cell_data, **macro_cells}
+    tile_module = verilog_modules(tile_netlist)["tkl_tile"]
+    top_module = verilog_modules(top_netlist)["tkl_top"]
+    tile_blocks, stats = power_blocks.classify("tile", tile_module, tile_netlist, all_cells, buffers, {},
+                                               blocks_table, expression_bits, port_bits)
+    say("  tile: " + ", ".join(f"{count} {kind}" for kind, count in stats.items()))
+    top_blocks, stats = power_blocks.classify("top", top_module, top_netlist, all_cells, buffers,
+                                              {"tkl_tile": tile_module}, blocks_table, expression_bits, port_bits)
+    say("  top: " + ", ".join(f"{count} {kind}" for kind, count in stats.items()))
+    tile_names = {name for name, block in top_blocks.items() if block == "submodule"}
+    if len(tile_names) != TILE_COUNT:
+        raise PowerError(f"{top_netlist}: {len(tile_names)} tile instances, {TILE_COUNT} expected")
+    macro_names = {name.lstrip("\\") for cell_type, name, _ in top_module["instances"] if cell_type in macro_cells}
+    timings["block names"] = time.monotonic() - start
 
     # Build the gate-level simulation
     say("simulation")
@@ -1054,11 +1163,17 @@ def main():
     def analyse(load):
         folder = args.work / load
         unannotated = folder / "unannotated.txt"
-        script = power_script(folder, liberty_files, tile_netlist, top_netlist, sdc, runs[load], unannotated)
+        instances = folder / "instances.txt"
+        instances.unlink(missing_ok=True)
+        script = power_script(folder, liberty_files, tile_netlist, top_netlist, sdc, runs[load], unannotated,
+                              spefs, instances)
         log = folder / "power.log"
         seconds = run_tool(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", script], log, ROOT, 3600,
                            f"{load} power")
-        return load, seconds, parse_power(log), unannotated_kinds(unannotated)
+        parsed = parse_power(log)
+        sums = power_blocks.breakdown(power_blocks.parse_instances(instances), tile_blocks, top_blocks,
+                                      tile_names, macro_names)
+        return load, seconds, parsed + (sums,), unannotated_kinds(unannotated)
 
     results = {}
     with ThreadPoolExecutor(max_workers=max(1, min(args.threads, len(runs)))) as pool:
@@ -1071,8 +1186,11 @@ def main():
     # Print the figures
     say("")
     say("RESULTS")
-    say("Figures rest on the typical corner (sg13g2_stdcell_typ_1p20V_25C, SRAM typ_1p20V_25C) and on the")
-    say("synthesized netlists without wire load or parasitics, so they are estimates.")
+    say("Figures rest on the typical corner (sg13g2_stdcell_typ_1p20V_25C, SRAM typ_1p20V_25C), so they are")
+    if spefs:
+        say(f"estimates, with the parasitics of {spefs['tkl_tile']} in every tile and {spefs['tkl_top']} at the top.")
+    else:
+        say("estimates, and the netlists carry no wire load or parasitics.")
     say(f"Netlists: {originals['tkl_tile']}, {originals['tkl_top']} (LANES {lanes})")
     say("")
     failed = False
@@ -1084,7 +1202,7 @@ def main():
         if load not in results:
             say(f"{load:10s} not measured")
             continue
-        (annotation, groups, tiles, _), _ = results[load]
+        (annotation, groups, tiles, _, _), _ = results[load]
         internal, switching, leakage, total = (groups["Total"][i] - groups["Macro"][i] for i in range(4))
         tile_total = sum(row[3] for row in tiles.values())
         standard[load] = total
@@ -1136,7 +1254,7 @@ def main():
     for load, _ in LOADS:
         if load not in results:
             continue
-        (annotation, _, _, _), kinds = results[load]
+        (annotation, _, _, _, _), kinds = results[load]
         share = annotation["saif"] / (annotation["saif"] + annotation["unannotated"])
         verdict = "PASS" if share >= ANNOTATION_LIMIT else "FAIL"
         say(f"  {load:10s} {annotation['saif']} of {annotation['saif'] + annotation['unannotated']} pins "
@@ -1172,6 +1290,10 @@ def main():
         if counts["constant_gates"]:
             say(f"  note: the {label} holds {counts['constant_gates']} clock gates with an enable tied high")
     say("")
+    failed |= print_blocks(results, groups_of={load: results[load][0][1] for load in results},
+                           toggles={load: power_blocks.operand_toggles(runs[load], blocks_table["operands"], tile_names)
+                                    for load in runs}, windows=windows, period_ps=period_ps, findings=findings)
+    say("")
     say("Run times, s")
     for step, seconds in timings.items():
         say(f"  {step:22s} {seconds:7.1f}")
@@ -1186,6 +1308,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except PowerError as error:
+    except (PowerError, power_blocks.BlockError) as error:
         print(f"POWER ERROR: {error}", file=sys.stderr, flush=True)
         sys.exit(2)
