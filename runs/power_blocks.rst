@@ -118,6 +118,32 @@ of each cluster's divider. No operand register moved in the idle window of
 bins of an event are not separated from those at the units' starts: this
 evidence covers the idle period only.
 
+Synthesized netlists
+--------------------
+
+The same script on the synthesized netlists of r44 and r41, without
+parasitics, gave 12.690, 9.656 and 1.006 mW, exactly the figures of r11 on
+the same RTL, so the breakdown leaves the totals as they were. There the
+spines hold no buffer, and the root net ``clk`` (0.259 mW of pin load) is in
+no block:
+
+==========================  =======  =======  ======  =========  =========
+Block, mW                   Full     25%      Idle    25%/full   Idle/full
+==========================  =======  =======  ======  =========  =========
+Lanes (4 tiles)             2.641    1.128    0.142   42.7%      5.4%
+Position (4 tiles)          2.476    1.678    0.004   67.8%      0.1%
+Fit (4 tiles)               2.459    2.144    0.005   87.2%      0.2%
+Result (4 tiles)            0.948    0.864    0.009   91.2%      1.0%
+Tile control (4 tiles)      0.651    0.638    0.182   98.1%      27.9%
+Feeders                     1.455    1.299    0.167   89.3%      11.5%
+Raw path                    1.061    0.979    0.092   92.3%      8.7%
+Merge and queues            0.187    0.186    0.146   99.6%      78.2%
+Readout                     0.682    0.608    0.131   89.1%      19.2%
+APB                         0.132    0.132    0.129   100.1%     97.3%
+==========================  =======  =======  ======  =========  =========
+
+The operand toggles are the same as on the final netlists.
+
 Run times
 ---------
 
