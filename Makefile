@@ -26,6 +26,7 @@ help:
 	@echo "Reports:   timing-tile timing-top congestion-tile congestion-top (REPORT_STAGE=3_place)"
 	@echo "Checks:    early ci-flow check-floorplan scan-shift four-state flat-timing clock-figures power"
 	@echo "Outline:   outline-report outline-measure"
+	@echo "More:      cut-nets gate-sim power-final"
 
 # ---------------------------------------------------------------------------
 # Outline
@@ -171,6 +172,13 @@ check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --level tkl_tile --odb $(TILE_RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level tkl_top --odb $(TOP_RESULTS)/3_place.odb
 
+# Nets across the top's east-west cuts against the logic column's tracks
+CUT_NETLIST ?= $(TOP_RESULTS)/1_2_yosys.v
+CUT_MAP ?= scripts/top_bands.map
+.PHONY: cut-nets
+cut-nets:
+	$(PYTHON) scripts/cut_nets.py --netlist $(CUT_NETLIST) --map $(CUT_MAP)
+
 # ---------------------------------------------------------------------------
 # Verification
 
@@ -223,6 +231,13 @@ ci:
 .PHONY: power
 power:
 	$(PYTHON) scripts/power_loads.py --threads $(NUM_CORES)
+
+# The three loads on the final netlists with their parasitics, by block
+.PHONY: power-final
+power-final:
+	$(PYTHON) scripts/power_loads.py --threads $(NUM_CORES) --work build/power_final \
+	  --tile-netlist $(TILE_RESULTS)/6_final.v --top-netlist $(TOP_RESULTS)/6_final.v \
+	  --tile-spef $(TILE_RESULTS)/6_final.spef --top-spef $(TOP_RESULTS)/6_final.spef
 
 # Layout pictures of both levels at a stage
 .PHONY: pictures
@@ -328,6 +343,13 @@ scan-shift:
 # Control outputs after reset, on the RTL and the synthesized netlists
 four-state:
 	$(PYTHON) scripts/four_state.py
+
+# Every bench run on both synthesized netlists with the kit's models, in Icarus
+GATE_TILE ?= $(TILE_RESULTS)/1_2_yosys.v
+GATE_TOP ?= $(TOP_RESULTS)/1_2_yosys.v
+.PHONY: gate-sim
+gate-sim:
+	$(PYTHON) scripts/gate_sim.py --jobs $(NUM_CORES) --tile-netlist $(GATE_TILE) --top-netlist $(GATE_TOP)
 
 # ---------------------------------------------------------------------------
 # Sign-off
