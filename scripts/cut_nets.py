@@ -19,6 +19,7 @@ PLATFORM = "ihp-sg13g2"
 GROUPS = [("raw_write", "raw write"), ("readout", "readout"), ("tracklets", "tracklets"),
           ("configuration", "configuration"), ("queues", "queues"), ("clock_scan", "clock and scan"),
           ("other", "other")]
+COLUMNS = ("east", "west")
 CLOCK_GATE_OUTPUT = "GCLK"
 REPORT_LIMIT = 12
 MAX_ROUNDS = 50
@@ -42,7 +43,7 @@ def need(path, what):
 # Map
 
 def read_map(path):
-    settings = {"places": [], "groups": [], "generic": []}
+    settings = {"places": [], "pins": [], "groups": [], "generic": []}
     numbers = ("die_width", "margin", "feeder", "tile_width", "sram_halo", "limit")
     for number, line in enumerate(need(path, "band map").read_text().splitlines(), 1):
         words = line.split("#", 1)[0].split()
@@ -60,8 +61,13 @@ def read_map(path):
                 settings[key] = values
             elif key == "generic" and len(values) == 1:
                 settings["generic"].append(Pattern(values[0]))
-            elif key == "place" and len(values) == 2:
-                settings["places"].append((Pattern(values[0]), values[1], number))
+            elif key == "place" and len(values) in (2, 3):
+                column = values[2] if len(values) == 3 else "east"
+                if column not in COLUMNS:
+                    raise ValueError
+                settings["places"].append((Pattern(values[0]), (values[1], column), number))
+            elif key == "pin" and len(values) == 2 and values[1] in COLUMNS:
+                settings["pins"].append((Pattern(values[0]), values[1], number))
             elif key == "group" and len(values) == 2:
                 settings["groups"].append((Pattern(values[1]), values[0], number))
             else:
@@ -74,7 +80,7 @@ def read_map(path):
     bands = settings["bands"]
     if len(bands) < 2 or len(set(bands)) != len(bands):
         raise CutError(f"{path}: the bands must be two or more distinct names")
-    for pattern, band, number in settings["places"]:
+    for pattern, (band, _), number in settings["places"]:
         if band not in bands:
             raise CutError(f"{path} line {number}: band {band} is not among {bands}")
     known = {key for key, _ in GROUPS}
@@ -118,16 +124,19 @@ def track_budget(settings, kit):
               - settings["sram_halo"] - depth)
     if column <= 0:
         raise CutError(f"the outline leaves a logic column of {column:.2f} um")
-    layers = []
-    for layer in settings["layers"]:
-        if layer not in pitches:
-            raise CutError(f"{lef}: no pitch of {layer}")
-        if directions.get(layer) != "VERTICAL":
-            raise CutError(f"{lef}: {layer} is {directions.get(layer)}, not vertical")
-        layers.append((layer, pitches[layer], math.floor(column / pitches[layer] + 1e-9)))
-    tracks = sum(count for _, _, count in layers)
-    return {"column": column, "depth": depth, "layers": layers, "tracks": tracks,
-            "limit": math.floor(settings["limit"] * tracks)}
+    budget = {"depth": depth}
+    for name, width in (("east", column), ("west", settings["feeder"])):
+        layers = []
+        for layer in settings["layers"]:
+            if layer not in pitches:
+                raise CutError(f"{lef}: no pitch of {layer}")
+            if directions.get(layer) != "VERTICAL":
+                raise CutError(f"{lef}: {layer} is {directions.get(layer)}, not vertical")
+            layers.append((layer, pitches[layer], math.floor(width / pitches[layer] + 1e-9)))
+        tracks = sum(count for _, _, count in layers)
+        budget[name] = {"width": width, "layers": layers, "tracks": tracks,
+                        "limit": math.floor(settings["limit"] * tracks)}
+    return budget
 
 
 # Netlist
@@ -231,16 +240,26 @@ def first_match(rules, name):
     return None
 
 
+def pin_column(settings, column, name, label):
+    if label:
+        side = first_match(settings["pins"], f"{name}/{label}")
+        if side is not None:
+            return side
+    return column[name]
+
+
 def assign_bands(design, settings):
     bands = settings["bands"]
     position = {}
+    column = {}
     group = {}
     generic = []
     unassigned = []
     for name, instance in design.instances.items():
-        band = first_match(settings["places"], name)
-        if band is not None:
-            position[name] = bands.index(band)
+        place = first_match(settings["places"], name)
+        if place is not None:
+            position[name] = bands.index(place[0])
+            column[name] = place[1]
         elif instance["type"] != "port" and not instance["macro"] and \
                 any(pattern.matches(name) for pattern in settings["generic"]):
             generic.append(name)
@@ -269,7 +288,8 @@ def assign_bands(design, settings):
                         continue
                     for load, label in loads.get(root, []):
                         if load in position:
-                            key = (position[load], first_match(settings["groups"], f"{load}/{label}") or "other")
+                            key = (position[load], first_match(settings["groups"], f"{load}/{label}") or "other",
+                                   pin_column(settings, column, load, label))
                             total[key] = total.get(key, 0.0) + 1.0
                             count += 1
                         elif load in share and share[load]:
@@ -293,34 +313,41 @@ def assign_bands(design, settings):
     # Place each generic cell, or take its drivers' band when it reaches no named pin
     drivers = {}
     for root, pins in design.nets.items():
-        drivers[root] = [name for name, _, direction, _ in pins if direction == "output"]
+        drivers[root] = [(name, label) for name, label, direction, _ in pins if direction == "output"]
     backward = 0
     for name in generic:
         weights = share.get(name) or {}
         if not weights:
             for root, direction in design.instances[name]["pins"]:
                 if direction == "input":
-                    for driver in drivers.get(root, []):
+                    for driver, label in drivers.get(root, []):
                         if driver in position:
-                            key = (position[driver], first_match(settings["groups"], driver) or "other")
+                            key = (position[driver], first_match(settings["groups"], driver) or "other",
+                                   pin_column(settings, column, driver, label))
                             weights[key] = weights.get(key, 0.0) + 1.0
             backward += bool(weights)
         if not weights:
             unassigned.append(name)
             continue
         by_band = {}
-        for (band, _), value in weights.items():
+        by_column = {}
+        for (band, _, side), value in weights.items():
             by_band[band] = by_band.get(band, 0.0) + value
+            by_column[side] = by_column.get(side, 0.0) + value
         half, running = sum(by_band.values()) / 2, 0.0
         for band in sorted(by_band):
             running += by_band[band]
             if running >= half - 1e-12:
                 break
         position[name] = band
-        in_band = {key[1]: value for key, value in weights.items() if key[0] == band}
+        column[name] = max(COLUMNS, key=lambda side: by_column.get(side, 0.0))
+        in_band = {}
+        for (place, kind, _), value in weights.items():
+            if place == band:
+                in_band[kind] = in_band.get(kind, 0.0) + value
         group[name] = max(sorted(in_band), key=lambda key: in_band[key])
     if unassigned:
-        return position, group, generic, backward, unassigned, 0
+        return position, column, group, generic, backward, unassigned, 0
 
     # Move each generic cell to the band that minimizes the span of its nets,
     # as a placer would, until no cell moves
@@ -347,7 +374,7 @@ def assign_bands(design, settings):
             break
     else:
         raise CutError(f"generic cells still moved after {MAX_ROUNDS} rounds")
-    return position, group, generic, backward, unassigned, len(moved)
+    return position, column, group, generic, backward, unassigned, len(moved)
 
 
 def net_group(design, pins, position, group, settings, clock_gates):
@@ -367,18 +394,19 @@ def net_group(design, pins, position, group, settings, clock_gates):
 # Bad input
 
 def bad_map(settings, path):
-    """Drop the place of u_writer2, which must leave its cells without a band."""
-    kept = [entry for entry in settings["places"] if entry[0].text != "u_writer2"]
+    """Drop the place of u_slice2, which must leave its cells without a band."""
+    kept = [entry for entry in settings["places"] if entry[0].text != "u_slice2"]
     if len(kept) != len(settings["places"]) - 1:
-        raise CutError(f"{path}: no place line for u_writer2 to drop")
-    say("  bad input: the place of u_writer2 dropped from the map")
+        raise CutError(f"{path}: no place line for u_slice2 to drop")
+    say("  bad input: the place of u_slice2 dropped from the map")
     return dict(settings, places=kept)
 
 
 def main():
     parser = argparse.ArgumentParser(
         description="Count the nets of the flat tkl_top netlist that cross each east-west cut between "
-                    "adjacent bands, by group, against 60%% of the logic column's vertical tracks.",
+                    "adjacent bands, by group, against 60%% of the vertical tracks of the logic column or "
+                    "of the west feeder strip.",
         epilog="Exit status: 0 when every cut is within its limit, 1 when a cut is above it, 2 when an "
                "instance has no band or a file or report cannot be read.")
     parser.add_argument("--netlist", type=Path, default=default_netlist(), help="flat synthesized tkl_top")
@@ -408,14 +436,17 @@ def run(args, started):
         settings = bad_map(settings, args.map)
     say(f"  map {args.map}: bands {', '.join(settings['bands'])} (north to south)")
 
-    # Derive the track limit from the outline
+    # Derive the track limits from the outline
     budget = track_budget(settings, kit)
-    say(f"  logic column {budget['column']:.2f} um = {settings['die_width']:.2f} die - 2 x {settings['margin']:.2f} "
-        f"margin - {settings['feeder']:.2f} feeder - {settings['tile_width']:.2f} tile - "
+    say(f"  logic column (east) {budget['east']['width']:.2f} um = {settings['die_width']:.2f} die - 2 x "
+        f"{settings['margin']:.2f} margin - {settings['feeder']:.2f} feeder - {settings['tile_width']:.2f} tile - "
         f"{settings['sram_halo']:.2f} halo - {budget['depth']:.2f} SRAM depth")
-    say("  vertical tracks: " + ", ".join(f"{layer} {count} at {pitch:.2f} um" for layer, pitch, count
-                                          in budget["layers"])
-        + f", {budget['tracks']} in all; limit {100 * settings['limit']:.0f}% = {budget['limit']} nets a cut")
+    say(f"  feeder strip (west) {budget['west']['width']:.2f} um")
+    for side in COLUMNS:
+        say(f"  {side} vertical tracks: " + ", ".join(f"{layer} {count} at {pitch:.2f} um" for layer, pitch, count
+                                                      in budget[side]["layers"])
+            + f", {budget[side]['tracks']} in all; limit {100 * settings['limit']:.0f}% = "
+              f"{budget[side]['limit']} nets a cut")
 
     # Read the netlist
     netlist = need(args.netlist, "top netlist")
@@ -437,7 +468,7 @@ def run(args, started):
     say(f"  {cell_count} instances, {len(design.nets)} nets, macros: {', '.join(macros + ['tkl_tile'])}")
 
     # Place every instance in a band
-    position, group, generic, backward, unassigned, moved = assign_bands(design, settings)
+    position, column, group, generic, backward, unassigned, moved = assign_bands(design, settings)
     if unassigned:
         kinds = (("port bits", lambda name: name.startswith("port:")),
                  ("named instances", lambda name: not name.startswith("port:") and name not in generic),
@@ -451,61 +482,82 @@ def run(args, started):
     say(f"  bands: {named} instances by name, {len(generic)} generic cells by the pins they drive "
         f"({backward} of them by their drivers, since they reach no named pin), {moved} of these then moved "
         f"to shorten their nets")
-    counts = [0] * len(settings["bands"])
-    for name, band in position.items():
-        if not name.startswith("port:"):
-            counts[band] += 1
-    say("  instances a band: " + ", ".join(f"{band} {count}" for band, count in zip(settings["bands"], counts)))
+    for side in COLUMNS:
+        counts = [0] * len(settings["bands"])
+        for name, band in position.items():
+            if not name.startswith("port:") and column[name] == side:
+                counts[band] += 1
+        say(f"  {side} instances a band: " + ", ".join(f"{band} {count}" for band, count
+                                                       in zip(settings["bands"], counts)))
 
     # Count the nets across each cut
+    # A cut is crossed in each column whose own pins lie on both sides of it, and
+    # in the west strip when only a west pin on one side and an east pin on the
+    # other do, since the strip carries the broadcasts to and from the north end.
     clock_gates = {name for name, instance in design.instances.items()
                    if instance["type"] in cells and CLOCK_GATE_OUTPUT in cells[instance["type"]]["pins"]}
     cuts = len(settings["bands"]) - 1
-    table = [{key: 0 for key, _ in GROUPS} for _ in range(cuts)]
-    sources = [{} for _ in range(cuts)]
+    rows = [(cut, side) for cut in range(cuts) for side in COLUMNS]
+    table = {row: {key: 0 for key, _ in GROUPS} for row in rows}
+    sources = {row: {} for row in rows}
     single = 0
+    spanning = {side: 0 for side in COLUMNS}
+    mixed = 0
     for root, pins in design.nets.items():
         bands = {position[name] for name, _, _, _ in pins}
         if len(pins) < 2 or len(bands) < 2:
             single += 1
             continue
+        reach = {side: set() for side in COLUMNS}
+        for name, label, _, _ in pins:
+            reach[pin_column(settings, column, name, label)].add(position[name])
+        mixed += all(reach.values())
         kind = net_group(design, pins, position, group, settings, clock_gates)
         driver = next((name for name, _, direction, _ in pins if direction == "output"), "undriven")
         source = f"{settings['bands'][position[driver]]} generic" if driver in group else \
             re.sub(r"\[\d+\]", "[]", re.split(r"[.$]", driver)[0])
+        used = set()
         for cut in range(min(bands), max(bands)):
-            table[cut][kind] += 1
-            sources[cut][(kind, source)] = sources[cut].get((kind, source), 0) + 1
-    say(f"  {len(design.nets) - single} nets span two or more bands, {single} stay in one")
+            sides = [side for side in COLUMNS if reach[side] and min(reach[side]) <= cut < max(reach[side])]
+            for side in sides or ["west"]:
+                used.add(side)
+                table[(cut, side)][kind] += 1
+                sources[(cut, side)][(kind, source)] = sources[(cut, side)].get((kind, source), 0) + 1
+        for side in used:
+            spanning[side] += 1
+    say(f"  {len(design.nets) - single} nets span two or more bands, {single} stay in one; "
+        f"{mixed} have pins in both columns, and {spanning['east']} cross a cut in the logic column and "
+        f"{spanning['west']} in the west strip")
 
     # Print the table
     say("")
     say(f"Nets across each east-west cut, {args.netlist}")
     width = max(len(f"{a} | {b}") for a, b in zip(settings["bands"], settings["bands"][1:]))
-    header = f"{'cut (north | south)':{width}s} " + " ".join(f"{label:>9.9s}" for _, label in GROUPS) \
-             + f" {'total':>6s} {'limit':>6s}  verdict"
+    header = f"{'cut (north | south)':{width}s} {'column':6s} " \
+             + " ".join(f"{label:>9.9s}" for _, label in GROUPS) + f" {'total':>6s} {'limit':>6s}  verdict"
     say(header)
     over = []
-    for cut in range(cuts):
+    for cut, side in rows:
         name = f"{settings['bands'][cut]} | {settings['bands'][cut + 1]}"
-        total = sum(table[cut].values())
-        verdict = "PASS" if total <= budget["limit"] else "FAIL"
+        total = sum(table[(cut, side)].values())
+        limit = budget[side]["limit"]
+        verdict = "PASS" if total <= limit else "FAIL"
         if verdict == "FAIL":
-            over.append(name)
-        say(f"{name:{width}s} " + " ".join(f"{table[cut][key]:9d}" for key, _ in GROUPS)
-            + f" {total:6d} {budget['limit']:6d}  {verdict}")
+            over.append(f"{name} {side}")
+        say(f"{name:{width}s} {side:6s} " + " ".join(f"{table[(cut, side)][key]:9d}" for key, _ in GROUPS)
+            + f" {total:6d} {limit:6d}  {verdict}")
     say(f"Groups: {', '.join(label for _, label in GROUPS)} (abbreviated in the header)")
     if args.detail:
         labels = dict(GROUPS)
         say("")
         say(f"Largest drivers across each cut (group, driving block or band of generic cells)")
-        for cut in range(cuts):
-            heavy = sorted(sources[cut].items(), key=lambda item: -item[1])[:args.detail]
-            say(f"  {settings['bands'][cut]} | {settings['bands'][cut + 1]}: "
+        for cut, side in rows:
+            heavy = sorted(sources[(cut, side)].items(), key=lambda item: -item[1])[:args.detail]
+            say(f"  {settings['bands'][cut]} | {settings['bands'][cut + 1]} {side}: "
                 + ", ".join(f"{labels[kind]} {source} {count}" for (kind, source), count in heavy))
     say(f"cut-nets: {time.monotonic() - started:.0f} s")
     if over:
-        say(f"CUT FAIL: {len(over)} of {cuts} cuts above {budget['limit']} nets ({', '.join(over)})")
+        say(f"CUT FAIL: {len(over)} of {len(rows)} cuts above their limit ({', '.join(over)})")
         return 1
     say("CUT PASS")
     return 0
