@@ -39,13 +39,11 @@ MIN_SRAM_GAP = 5.0
 TOP_STRAP_PITCH = 50.16
 SRAM_VDD_STRAP = 19.0
 SRAM_HALO = 10.08
-# The logic column's width is set by its north-south buses (Tracklet
-# processor architecture, Floorplan). At 74 um (the width that 52% gave) about
-# 1,000 of the top's nets crossed each east-west cut east of the tiles, while
-# the column's Metal2 and Metal4 and the nearest tile corridor offer about 350
-# tracks: global routing left 3,500 to 8,800 of overflow after 10 to 15 rounds
-# in three attempts (r28, r29, r31). The column is now as wide as its buses.
-LOGIC_MIN_WIDTH = 240.0
+# The logic column takes the width that 52% gives, the outline fixed at RTL
+# freeze. At that width about 1,000 of the top's nets crossed each east-west
+# cut before the top was arranged by tile slice (r28, r29, r31); by slice the
+# busiest cut carries about 170 (Tracklet processor specification, Floorplan).
+LOGIC_MIN_WIDTH = 0.0
 SRAM_ORIENT = "R270"
 
 TILE_COUNT = 4
