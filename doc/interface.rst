@@ -38,8 +38,10 @@ south  ``scan_in``                                 8       in     chain inputs
 south  ``scan_out``                                8       out    chain outputs
 =====  ==========================================  ======  =====  ====================================
 
-The RTL ties ``scan_out`` low. The flow stitches the chains after placement,
-and each ``scan_out`` is then driven by the last register of its chain.
+The RTL threads the tile chains from ``scan_in`` to ``scan_out`` and ties
+``scan_out[7]`` low. The flow stitches the top's own registers into the chains
+after placement, and each ``scan_out`` is then driven by the last register of
+its chain.
 
 Ports of tkl_tile
 -----------------

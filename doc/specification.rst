@@ -612,22 +612,23 @@ so that it starts near the west edge and ends near the east edge. Because
 every tile scan pin sits in the southern gap, the northern chains have one
 long link at each end.
 
-The top's chains 0 to 6 run on ``clk``. They take the 16 tile chains south to
-north, in tile order and then in chain order, and share out the top's ``clk``
-registers by height. A top chain runs up the west half of the die through its
-own registers, then through its tile chains, then down the east half. Chain 7
-holds the ``pclk`` registers alone, in columns.
+The top's chains 0 to 6 run on ``clk``. The top's RTL threads the 16 tile
+chains through them in tile order and then in chain order, from ``u_tile0`` in
+the north, so that no tile pin is rewired after synthesis. The flow appends the
+top's own ``clk`` registers to each chain after its last tile chain, in a band
+beside that tile chain's exit, and ends the chain in a buffer at its port.
+Chain 7 holds the ``pclk`` registers alone, in columns.
 
 =====  ==================================  ======================
 Chain  Tile chains                         Own registers
 =====  ==================================  ======================
-0      ``u_tile3`` 0, 1                    band 1 (southern)
-1      ``u_tile3`` 2, 3                    band 2
-2      ``u_tile2`` 0, 1                    band 3
-3      ``u_tile2`` 2, 3, ``u_tile1`` 0     one register
-4      ``u_tile1`` 1, 2                    band 4
-5      ``u_tile1`` 3, ``u_tile0`` 0        band 5 (northern)
-6      ``u_tile0`` 1, 2, 3                 one register
+0      ``u_tile0`` 0, 1                    band beside ``u_tile0``
+1      ``u_tile0`` 2, 3                    band beside ``u_tile0``
+2      ``u_tile1`` 0, 1                    band beside ``u_tile1``
+3      ``u_tile1`` 2, 3, ``u_tile2`` 0     one register
+4      ``u_tile2`` 1, 2                    band beside ``u_tile2``
+5      ``u_tile2`` 3, ``u_tile3`` 0        band beside ``u_tile3``
+6      ``u_tile3`` 1, 2, 3                 one register
 7      none                                every ``pclk`` register
 =====  ==================================  ======================
 
