@@ -98,6 +98,25 @@ proc tkl_port_registers {} {
       }
     }
   }
+
+  # Registers reset straight from rst_n, through buffers only, count as port
+  # registers of rst_n (the tile's reset retiming stage)
+  set net [$block findNet rst_n]
+  set todo [expr {$net eq "NULL" ? {} : [list $net]}]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match "*df*" $master] && [[$iterm getMTerm] getName] eq "RESET_B"} {
+        dict set registers [$inst getName] 1
+      } elseif {[string match "sg13g2_buf*" $master] && [[$inst findITerm X] getNet] ne "NULL"} {
+        lappend todo [[$inst findITerm X] getNet]
+      }
+    }
+  }
   return [dict keys $registers]
 }
 
@@ -140,8 +159,10 @@ proc tkl_median {values} {
 }
 
 # Arrivals of the port registers by group
-proc tkl_port_arrivals {} {
-  estimate_parasitics -placement
+proc tkl_port_arrivals {{estimate 1}} {
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   sta::find_timing_cmd 1
   set block [ord::get_db_block]
   set arrivals {}
@@ -204,6 +225,7 @@ proc tkl_align_port_clocks {} {
         set load_net [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
         incr added
       }
+      tkl_strengthen_leaf_buffer [get_full_name $buffer]
     }
     utl::info FLW 976 "clock_branch: round $round, [dict size $leaves] leaves, $added buffers"
   }
@@ -225,4 +247,59 @@ proc tkl_report_port_arrivals {} {
     [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
 }
 
-tkl_build_clock_branch
+# The buffer of a leaf's delay line that drives the registers
+# An sg13g2_buf_2 there left seven clock pins at 159 ps of slew at the typical
+# corner against 150 (r46), so that one is an sg13g2_buf_4.
+proc tkl_strengthen_leaf_buffer {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_4"} {
+    $inst swapMaster $master
+  }
+}
+
+# Clock touch-up of the routed tile, with the parasitics already loaded
+# Strengthens the buffers next to the registers and gives early port
+# registers (the reset retiming stage among them) their delay line.
+proc tkl_eco_port_clocks {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set strengthened 0
+  foreach inst [$block getInsts] {
+    if {![string match "tkl_port_delay*" [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        if {[[$inst getMaster] getName] ne "sg13g2_buf_4"} {
+          tkl_strengthen_leaf_buffer [$inst getName]
+          incr strengthened
+        }
+        break
+      }
+    }
+  }
+  utl::info FLW 979 "clock_branch: $strengthened leaf delay buffers made sg13g2_buf_4"
+
+  set ::tkl_port_registers [tkl_port_registers]
+  sta::find_timing_cmd 1
+  set all {}
+  dict for {group items} [tkl_port_arrivals 0] { lappend all {*}$items }
+  set values [lmap item $all {lindex $item 1}]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  foreach item $all {
+    lassign $item name arrival
+    set steps [expr {int(round(($mean - $arrival) / 0.1))}]
+    if {$arrival > $mean - 0.15 || $steps < 1} continue
+    set pin [sta::find_pin "$name/CLK"]
+    set box [[$block findInst $name] getBBox]
+    set location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]]
+    set load_net [get_nets -of_objects $pin]
+    for {set step 0} {$step < $steps} {incr step} {
+      set buffer [insert_buffer -buffer_cell $::tkl_branch_cell -net $load_net -load_pins [list $pin] \
+        -location $location -buffer_name tkl_port_delay -net_name tkl_port_clock]
+      set load_net [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+    }
+    tkl_strengthen_leaf_buffer [get_full_name $buffer]
+    utl::info FLW 986 [format "clock_branch: %s at %.3f ns against a mean of %.3f ns, %d buffers" $name $arrival $mean $steps]
+  }
+}

@@ -56,6 +56,12 @@ foreach inst [$block getInsts] {
 
 set setup_margin [expr {[info exists ::env(TKL_ECO_SETUP_MARGIN)] ? $::env(TKL_ECO_SETUP_MARGIN) : 0.2}]
 set hold_margin $::env(HOLD_SLACK_MARGIN)
+# Clock touch-up where the level builds its own branch
+if {[info exists ::env(TKL_CLOCK_BRANCH)] && $::env(TKL_CLOCK_BRANCH) ne ""} {
+  source $::env(TKL_CLOCK_BRANCH)
+  tkl_eco_port_clocks
+}
+
 log_cmd repair_design
 log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin 0

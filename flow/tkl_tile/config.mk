@@ -32,7 +32,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 # Buffers every 300 um, since at 100 um a branch across the tile took up to
 # ten of them in series.
 export CTS_BUF_DISTANCE = 300
-export PRE_CTS_TCL = $(FLOW_DIR)/clock_branch_tile.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts_tile.tcl
+export TKL_CLOCK_BRANCH = $(FLOW_DIR)/clock_branch_tile.tcl
 
 # Global routing
 # Repair after global routing, with its parasitics: r22 read -2.72 ns there
