@@ -81,7 +81,14 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # stops with DPL-0036. CTS_ARGS replaces the flow's own flags, so they are
 # repeated here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
-  -sink_clustering_size $(CTS_CLUSTER_SIZE) $(TKL_CTS_BUFFERS) -obstruction_aware
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) $(TKL_CTS_BUFFERS) -obstruction_aware -apply_ndr none
+# Without the wider clock-net rule, as at the tile: at the fixed outline the
+# global router restarted its 30 rounds each time it relaxed the rule on a
+# few more clock nets, and had not ended after 85 minutes (r49, stopped).
+# Buffers every 300 um: the column is 4 mm long, and at 100 um the top's
+# registers came out at 2.8 to 5.1 ns behind up to 40 buffers (placement
+# estimate).
+export CTS_BUF_DISTANCE = 300
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts_top.tcl
 
 # The tree builder gives its delay buffers the root buffer's type. The top's
