@@ -48,8 +48,8 @@ SUPPLY_LAYERS = {
 }
 SUPPLY_PIN_LAYER = {"tkl_tile": "Metal5", "tkl_top": "TopMetal1"}
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
-SCAN_FLOPS = re.compile(r"sg13g2_sdfrbpq?_\d")
-PLAIN_FLOPS = re.compile(r"sg13g2_dfrbpq?_\d|sg13g2_dfrbp_\d")
+SCAN_FLOPS = re.compile(r"sg13g2_sdf(rbpq?|bbp)_\d")
+PLAIN_FLOPS = re.compile(r"sg13g2_df\w+_\d")
 NOT_COUNTED = re.compile(r"sg13g2_(fill|decap)_\d+")
 
 
