@@ -61,12 +61,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # (sign-off run r38). Its incremental reroutes once took longer than the
 # routing itself; every call now leaves its overflow to the detailed router.
 export SKIP_INCREMENTAL_REPAIR = 0
-# No antenna repair by the flow at the top: after its diodes (375 in one
-# round) the incremental reroute among the remaining overflow had not ended
-# after 15 minutes, twice (r35, r36). The diodes at the tiles' edges stay
-# (flow/tile_antennas.tcl); what remains is recorded in signoff/pending.
+# No antenna repair at global route: after its diodes (375 in one round) the
+# incremental reroute among the remaining overflow had not ended after 15
+# minutes, twice (r35, r36). The diodes at the tiles' edges stay
+# (flow/tile_antennas.tcl), and the repair runs after detailed routing
+# instead, at most two rounds.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 # Detailed routing on the top's own layers: the global router keeps
 # TopMetal1 at zero capacity so that Metal5 stays open over the macros
 # (flow/fastroute.tcl), and the detailed router, which takes its layers from
