@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it and recomputing its budgets. A second
-reading of the plan added cases S1 and S2. Each row gives the failing case, its
+reading of the plan added cases S1 and S2, and a review of its revision
+after the first full pass added R14 to R18. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Runs are the testbench's ``+test=`` runs and the flow's stages.
 
@@ -143,3 +144,57 @@ it. Runs are the testbench's ``+test=`` runs and the flow's stages.
      - Each fit unit has its own result stage with its own multiplier and
        dividers.
      - ``workload`` latency figure (two tracklets a tile)
+   * - R14
+     - With fit and raw path at their measured ratios of 25% load to full
+       load (0.88 and 0.875), the blocks that do not scale take about 27% of
+       full load, and with about half the lanes clocked by the rule "that pad
+       or a neighbor holds a hit" the 25% load comes to about 54%.
+     - high
+     - A lane stage is clocked only on its own hit or its own return to rest;
+       the non-scaling blocks are held under about 25% of full load; the split
+       is taken from each block's ratio in a per-block breakdown.
+     - ``make power-final`` by block on the final netlists of both loads
+       (``runs/power_blocks.rst``); the budget in the specification
+   * - R15
+     - One sorted half as four parallel words, one readout chain returning
+       through a half and the engine's control give about 274 nets at the cut
+       beside mid-height, 78% of its vertical tracks, and a configuration bus
+       on the east side adds about 78.
+     - high
+     - Each half streams its sorted words one a cycle into a two-input merge
+       at mid-height, the readout runs as two chains meeting at the output
+       stage, and the configuration bus runs in the west strip.
+     - ``make cut-nets`` on the synthesized top (``runs/cut_nets.rst``);
+       global route of the top at the fixed outline (r48, r49)
+   * - R16
+     - The register that opens the root gate runs while the gate is shut, so
+       it sits on the ungated branch, clocked a few hundred picoseconds after
+       the pin, while output registers behind two gate levels arrive near 2
+       ns: over 1 ns of port skew against 0.3 ns.
+     - medium
+     - The ungated branch has its own buffer, and every early port register
+       gets delay on its own leaf after the tree (specification, Clock tree).
+     - sign-off's port-skew check of the tile; ``make clock-figures``
+   * - R17
+     - The enables that a level first sees in the cycle it must load
+       (``smp_strobe``, ``smp_start``, ``tile_trk_valid`` at the merge, the
+       ready inputs) cannot be registered a cycle ahead, and a readout chain
+       run on registered copies of ``raw_ready`` loses a word at every stall.
+     - medium
+     - The enables are listed as cross-level or port-driven paths and timed in
+       flat timing; the readout chains run on credits from an output buffer
+       sized for their round trip.
+     - ``raw_stall`` (every stall pattern of a full record, against the
+       model); ``make flat-timing``
+   * - R18
+     - With only the root gates held open in reset, registers behind a leaf
+       gate see no edge during the minimum reset length, and a register with
+       a synchronous clear keeps a value written before the reset.
+     - medium
+     - Every register that must clear has an asynchronous reset, and every
+       gate written in the RTL is held open while its domain's reset is
+       asserted.
+     - ``reset_start`` (a threshold and every register written, then
+       ``rst_n`` at its minimum length from a random start, every register
+       read back at its reset value); sign-off's gate-level runs at both
+       levels
