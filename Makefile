@@ -357,7 +357,7 @@ gate-sim:
 # Every level from a clean checkout to GDS, then the sign-off command on each
 # level and the project's own checks. Each check runs even when one before it
 # fails, and the target fails at the end if any did.
-SIGNOFF_CHECKS = signoff-tile signoff-top scan-shift four-state flat-timing clock-figures power
+SIGNOFF_CHECKS = signoff-tile signoff-top scan-shift four-state gate-sim flat-timing clock-figures power power-final
 
 .PHONY: layout signoff signoff-tile signoff-top
 layout:

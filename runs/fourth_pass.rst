@@ -1,0 +1,91 @@
+Fourth pass: the tile's clock tree and the top by tile slice
+============================================================
+
+This record follows the third pass (third_pass.rst). It covers the tile's
+clock revision (r46, its sign-off r47, its ECO r50 and sign-off r51) and the
+top rearranged by tile slice at the outline fixed at RTL freeze (r48, r49).
+
+r46: the tile with two gate levels and an ungated branch
+---------------------------------------------------------
+
+The tile of r44 had a clock insertion delay of 2.64 to 3.52 ns at the slow
+corner and 0.52 ns of port skew. Tracing every register's clock path in its
+routed database showed why. The tree builder balanced every gated branch to
+the deepest one, 432 lane registers behind three gates (root gate, lane gate
+and an inferred gate), by chains of up to 26 delay buffers, and its estimate
+of each gate's sub-tree left the port registers 0.4 to 0.6 ns apart.
+
+::
+
+    528 3.07-3.17 buf_8x3 slgcp_1 buf_8x11 slgcp_1 buf_8x5
+    230 3.40-3.65 buf_8x26 slgcp_1 buf_8x2
+    147 2.91-3.03 buf_8x3 slgcp_1 buf_8x8 slgcp_1 buf_8x2 slgcp_1 buf_8x2
+
+(registers, arrival range in ns, clock path from the pin; r44, sign-off
+parasitics at the slow corner)
+
+Three changes went into r46 (commit 6cdec97, RTL of 5d77fbe with every RTL
+gate held open through reset):
+
+* Synthesis keeps the enable of a register behind two RTL gates as a
+  multiplexer, so no register sits behind three gates (444 registers, 95
+  gates against 143, 1% more cell area).
+* The tree is built without the builder's latency balancing
+  (``-no_insertion_delay``) and with buffers every 300 um instead of 100. The
+  registers that run while the root gate is shut hang on one buffer of their
+  own beside the clock pin.
+* After the tree, every port register that arrives early gets a line of
+  delay buffers on its own leaf, up to the latest port register less 0.08 ns
+  (flow/clock_branch_tile.tcl).
+
+Experiments on r46's placement, with placement parasitics, judged the
+choices before the run:
+
+=====================================  ===============  ===============
+Tree                                   every register   port registers
+=====================================  ===============  ===============
+builder's balancing, buffers at 100 um 2.46 to 2.89 ns  0.31 ns apart
+builder's balancing, buffers at 300 um 1.98 to 2.53 ns  0.42 ns apart
+no balancing, buffers at 300 um        0.62 to 2.25 ns  1.32 ns apart
+no balancing, own branch and leaves    1.07 to 1.97 ns  0.19 ns apart
+=====================================  ===============  ===============
+
+Hold misses after the tree fell from 6,152 (r40) to 1,547, and the tree step
+inserted 353 hold buffers. At global route the flow's repair started at -1.98
+ns on the result dividers and ended at -0.33 ns (report -0.45 ns, TNS -6.37
+ns). The router found no overflow and detailed routing ended with no
+violation. With the flow's extraction the routed tile met setup and hold
+(6_finish.rpt: worst slack 0.00 ns, no hold miss).
+
+r47: sign-off of r46
+--------------------
+
+``signoff run --record`` on r46 (commit 315c4d0) passed 26 checks and failed
+two::
+
+    FAIL  slack   -0.1953 ns (at least 0), u_fit_block.g_unit[0].u_result.step[1]$_DFF_PN0_/Q
+                  to u_fit_block.u_tracklet_out.charge_picked[12]$_DFF_PN0_/D; 11 of 5606 endpoints miss
+    OPEN  clocks  port_skew 0.7168 ns (at most 0.3), reset_stage$_DFF_PN0_/CLK at 1.178, mean 1.895;
+                  1 of 482 port registers over
+                  slew 159.38 ps (at most 150), g_lane[6].u_lane.hit$_DFF_PN0_/CLK; 7 of 2756 pins over
+
+Every port register but one lies within the window. The one is the tile's
+reset retiming stage, whose reset comes from ``rst_n`` and which the flow's
+own alignment had left out. The seven slew misses sit behind the
+sg13g2_buf_2 that ends a leaf's delay line. Both are now mended in the flow
+and in the timing ECO (commit a4bd726): the stage counts as a port register
+of ``rst_n``, and the buffer next to the registers is an sg13g2_buf_4.
+
+==========================  ===================  ===================
+Figure (sign-off)           r45 (ECO of r40)     r47 (r46)
+==========================  ===================  ===================
+Setup, slow corner          +0.085 ns            -0.195 ns (11 endpoints)
+Hold, fast corner           +0.071 ns            +0.040 ns
+Mean port-register arrival  3.07 ns              1.895 ns
+Port skew, slow corner      0.521 ns             0.717 ns (481 of 482 within 0.3)
+Clock power (typical)       --                   1.99 mW
+Power, workload (typical)   6.00 mW (r42)        4.37 mW
+Cell area                   481,613 um2 (r40)    478,884 um2
+Gate-level runs             pass                 24 of 24
+Mutants, design bench       25 of 30             26 of 30, control 16 of 20
+==========================  ===================  ===================
