@@ -150,6 +150,17 @@ congestion-top: build/tkl_top/outline.mk
 	$(TOP_ORFS) run RUN_SCRIPT=flow/report_congestion.tcl RUN_LOG_NAME_STEM=congestion_$(REPORT_STAGE) \
 	  TKL_REPORT_STAGE=$(REPORT_STAGE)
 
+# Logic cells and flip-flops of each unit, from the RTL synthesized unit by
+# unit, set against the flow's flat synthesis where it has run
+UNIT_DIR ?= build/unit_cells
+.PHONY: unit-cells
+unit-cells:
+	@mkdir -p $(UNIT_DIR)
+	UNIT_LEVEL=tkl_tile UNIT_WORK=$(UNIT_DIR) UNIT_FLAT_STAT=$(wildcard build/tkl_tile/reports/$(PLATFORM)/tkl_tile/base/synth_stat.txt) \
+	  yosys -q -l $(UNIT_DIR)/tkl_tile.log -c scripts/unit_cells.tcl
+	UNIT_LEVEL=tkl_top UNIT_WORK=$(UNIT_DIR) UNIT_FLAT_STAT=$(wildcard build/tkl_top/reports/$(PLATFORM)/tkl_top/base/synth_stat.txt) \
+	  yosys -q -l $(UNIT_DIR)/tkl_top.log -c scripts/unit_cells.tcl
+
 # ---------------------------------------------------------------------------
 # Checks
 
