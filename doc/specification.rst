@@ -34,6 +34,46 @@ up to 18 lanes, so the RTL rejects a value above 18. ``tkl_top`` and
 ``tkl_tile`` each set ``LANES``, because a hardened tile takes no parameter
 from the top, and the two must be equal.
 
+The estimates are missed at every accepted lane count, because the fit and
+result logic alone, about 20,700 cells a tile counted by unit, is larger
+than the tile's whole estimate, while a lane adds about 540 cells. The
+planned size is therefore the measured count, rounded. The levels are
+measured by the flow's flat synthesis (commit b147293, slow corner, logic
+cells without buffers and ties). The units are measured apart (``make
+unit-cells``, commit 4b7fc15). Flat synthesis shares logic across their
+ports, so the units add up to 12% more than the tile and 9% more than the
+top's own logic.
+
+==================================  ==========  ========  ========
+Level or unit                       Estimate    Planned   Measured
+==================================  ==========  ========  ========
+``tkl_tile``                        17,000      30,100    30,129
+Own lanes, 12                                   6,500     6,492
+Neighbor lanes, 2                               420       420
+Position unit                                   5,400     5,427
+Fit assignment                                  5,000     4,968
+Fit units, 2                                    1,800     1,842
+Result stages, 2                                12,700    12,692
+Tracklet output                                 1,200     1,151
+Control and configuration                       700       696
+``tkl_top``, own logic              14,000      11,400    11,412
+Feeders, 4                                      3,900     3,948
+Slices, 4                                       1,700     1,670
+Sorts, 2                                        3,400     3,406
+Merge                                           1,100     1,065
+Queues, raw slots, level-1 accept               810       806
+Readout                                         780       775
+APB and registers                               500       497
+West control                                    100       101
+Configuration links, 4                          120       119
+Reset                                           30        29
+Macro in all                        82,000      131,800   131,928
+==================================  ==========  ========  ========
+
+The result stages include their multipliers (5,864) and dividers (3,564).
+The own logic of the tile and its fit block (61 cells) and the SRAM wrappers
+(12) are not listed. The macro in all is four tiles and the top's own logic.
+
 Number formats
 --------------
 
