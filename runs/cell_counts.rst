@@ -76,13 +76,13 @@ reads 30,253 for the tile (+124 on the flow, +0.4%) and 11,366 for the top
 boundaries cost. Folding groups of units in turn (``UNIT_MERGE``) places it
 in the tile:
 
-==========================================  ========  ======  ======
-Folded together                             By unit   Folded  Shared
-==========================================  ========  ======  ======
-Result stages with multipliers and dividers 12,692    11,754  938
-Whole fit block                             20,700    18,917  1,783
-Lanes, neighbor lanes, position, tile own   12,353    11,019  1,334
-==========================================  ========  ======  ======
+===========================================  =======  ======  ======
+Folded together                              By unit  Folded  Shared
+===========================================  =======  ======  ======
+Result stages with multipliers and dividers  12,692   11,754  938
+Whole fit block                              20,700   18,917  1,783
+Lanes, neighbor lanes, position, tile own    12,353   11,019  1,334
+===========================================  =======  ======  ======
 
 The fit block and the lanes with the position unit account for about 3,100
 of the tile's 3,620. In the top the flat count also has 155 fewer registers,
