@@ -89,3 +89,88 @@ Cell area                   481,613 um2 (r40)    478,884 um2
 Gate-level runs             pass                 24 of 24
 Mutants, design bench       25 of 30             26 of 30, control 16 of 20
 ==========================  ===================  ===================
+
+r50 and r51: the tile's timing ECO and its sign-off
+---------------------------------------------------
+
+The ECO (flow/eco.tcl, 0.1 ns of setup margin, sign-off's parasitics of
+r47) first ran the clock touch-up of commit a4bd726 and then the timing
+repair. Its own report::
+
+    eco: before: worst setup -0.359 ns, worst hold 0.048 ns, setup TNS -3.167 ns
+    clock_branch: 89 leaf delay buffers made sg13g2_buf_4
+    clock_branch: reset_stage$_DFF_PN0_ at 1.237 ns against a mean of 2.052 ns, 8 buffers
+    eco: after repair, estimated on changed nets: worst setup 0.103 ns, worst hold 0.080 ns
+    eco: 34 cells added, 123 resized or moved, 309 nets to route again
+
+Detailed routing of the 309 nets ended with no violation in 13 minutes. The
+first attempt's final stage was started through ``make finish`` on a
+worktree whose RTL files had just been merged, so make began the tile again
+from synthesis; it was stopped in global placement, the synthesized netlist
+was written again with the synthesis script of r46 (95 clock gates, as
+before), and the ECO was run again to the same figures. Sign-off run r51
+(commit a4bd726) passed 26 checks::
+
+    FAIL  slack   -0.12124 ns (at least 0), u_fit_block.g_unit[0].u_result.d[1]$_DFF_PN0_/Q
+                  to u_fit_block.g_unit[0].u_result.u_slope_divider.remainder[22]$_DFF_PN0_/D;
+                  1 of 5606 endpoints miss
+    FAIL  clocks  pending/*: nothing fails under the pending row tkl_tile:clocks: remove the row
+
+==========================  ===================  ===================
+Figure (sign-off)           r47 (r46)            r51 (r50)
+==========================  ===================  ===================
+Setup, slow corner          -0.195 ns, 11 endpts -0.121 ns, 1 endpoint
+Hold, fast corner           +0.040 ns            +0.016 ns
+Port skew, slow corner      0.717 ns             0.284 ns
+Port skew, typical, fast    0.457, 0.306 ns      0.164, 0.097 ns
+Clock slew                  159 ps               91 ps
+Mean port-register arrival  1.895 ns             1.896 ns
+Power, workload (typical)   4.37 mW              4.42 mW
+==========================  ===================  ===================
+
+With the flow's extraction the tile's registers arrive 1.12 to 2.14 ns
+after the clock pin at the slow corner (``scripts/clock_figures.tcl`` on r50;
+2.64 to 3.52 ns on r44).
+
+Port skew and clock slew now pass at every corner. A second ECO round with
+0.3 ns of margin stopped in the repair on a net whose global route the first
+round had left incomplete (RSZ-0074, ``_14537_``), also after a fresh global
+route of the routed tile, so the 0.121 ns stays open.
+
+r48 and r49: the top by tile slice at the fixed outline
+-------------------------------------------------------
+
+The top's RTL was rearranged by tile slice (commits f3ab956 to 496295c):
+each tile's raw writer, SRAM control and read register in a slice beside its
+SRAM, two readout chains on credits meeting at mid-height, the tracklets
+sorted in two halves and streamed one word a cycle into a two-input merge,
+and the configuration broadcast and its OR-combined read chain in the west
+strip. The bench figures stayed at 36 cycles of latency with spread 0. The
+outline went back to the one fixed at RTL freeze (commit 7f0a02c).
+
+=========================================  ======================  ======================
+Figure                                     r41 (1212 um wide)      r48, r49 (1046.40 um)
+=========================================  ======================  ======================
+Busiest east-west cut, synthesized netlist 688 nets (r41's RTL)    172 nets (limit 186)
+Utilization at placement                   24.4%                   53.0% (target 52%)
+Global-route overflow, placed              --                      305 after 30 rounds
+Global-route overflow after the tree       163                     699 after 30 rounds
+Setup at global route (flow)               -1.19 ns, TNS -36.5     -0.40 ns, TNS -1.86
+Hold buffers of the tree step              --                      1,348
+=========================================  ======================  ======================
+
+At r41's width the same placement method had left 3,500 to 8,800 overflow
+(r28, r29, r31). 217 of r48's 261 overflowing gcells are horizontal, in the
+tiles' eastern 20 um, where the column's nets turn off Metal5 onto the pins.
+The first run of r49 stopped after 85 minutes in global routing, which
+restarted its 30 rounds each time it relaxed the wider clock-net rule on a
+few more clock nets. The tree was then rebuilt without that rule and with
+buffers every 300 um (commit 60ba788), and global routing took 35 minutes.
+
+After the first tree the top's registers arrived 2.83 to 5.12 ns after the
+clock pin (placement estimate). Tracing the latest showed six buffers to the
+south-west, an RTL root gate of the top (sg13g2_slgcp_1) driving its
+sub-tree's root over a long wire with 0.9 ns of delay, and a second gate.
+Moving each gate to the centre of its loads, or beside its sub-tree's root,
+did not change the latest arrival in experiments on r48's placement, so the
+spine with slice taps that the plan asks for is still to be built.

@@ -61,6 +61,14 @@ r42   9a2d2b3   tile, sign-off  12     -0.061    -0.082    --         0         
 r43   9a2d2b3   top, sign-off   12     -2.783    -256.4    -0.460     163 (30)      --          1212 x 4075 um
 r44   fc52983   tile, ECO       12     +0.28     0.000     --         --            0 (router)  783 x 990 um
 r45   fc52983   tile, sign-off  12     +0.085    0.000     +0.071     --            0           783 x 990 um, 63%
+r46   6cdec97   tile, CTS       12     -0.08     -0.20     +0.080     --            --          783 x 990 um
+r46   6cdec97   tile, groute    12     -0.45     -6.37     --         0             --          783 x 990 um
+r46   6cdec97   tile, GDS       12     0.00      0.000     --         0             0 (router)  783 x 990 um, 63%
+r47   315c4d0   tile, sign-off  12     -0.195    -0.689    +0.040     --            0           783 x 990 um, 63%
+r48   7f0a02c   top, place      12     0.00      0.000     --         305 (30)      --          1046 x 4075 um, 53.0%
+r49   60ba788   top, groute     12     -0.40     -1.86     --         699 (30)      --          1046 x 4075 um
+r50   a4bd726   tile, ECO       12     0.00      0.000     --         --            0 (router)  783 x 990 um
+r51   a4bd726   tile, sign-off  12     -0.121    -0.121    +0.016     --            0           783 x 990 um, 63%
 ====  ========  ==============  =====  ========  ========  =========  ============  ==========  ======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -90,8 +98,14 @@ at global route and with its extraction at GDS. r42 and r43 are sign-off's
 runs of r40 and r41, r44 is the timing ECO on r40, and r45 is sign-off's
 run of r44.
 
+r46 to r51 follow the fourth pass (fourth_pass.rst). r46 is timed with the
+flow's own parasitics at each stage (its CTS row after the tree's repair),
+r48 is the placed top with the global-route overflow of ``make
+congestion-top``, r49 the top's global route after its tree, and r47 and r51
+are sign-off's runs of r46 and of its ECO r50.
+
 Records: first_synthesis.rst (r01, r02 and the lane count), tile_place.rst
 (r01, r02, r08), top_place.rst (r03 to r06, r08t, r09), power_estimate.rst
 (r07, r10, r11), mutants.rst (mutants and coverage), top_arrangement.rst
 (r12 to r15), tile_route.rst (r16, r17), rtl_freeze.rst, first_pass.rst
-(r18 to r21), second_pass.rst (r22 to r38), third_pass.rst (r39 to r41).
+(r18 to r21), second_pass.rst (r22 to r38), third_pass.rst (r39 to r41), fourth_pass.rst (r46 to r51).

@@ -11,87 +11,79 @@ clock configures it. `LANES` is 12, so the macro serves 48 pads.
 
 ![Routed tkl_top, run r41](runs/tkl_top_route.png)
 
-The picture shows the routed top (run r41): the west feeder strip, the four
-tiles, the 240 um logic column against their east edges and the SRAM column
-on the east edge. The routed tile (run r40) is in `runs/tkl_tile_route.png`, the earlier
-placements in `runs/tkl_top_place.png` and `runs/tkl_tile_place.png`.
+The picture shows the routed top of run r41, before the top was rearranged by
+tile slice: the west feeder strip, the four tiles, a 240 um logic column
+against their east edges and the SRAM column on the east edge. The top now
+has the 74 um column of the outline fixed at RTL freeze (run r49, routing when
+this was written). The placed top at the fixed outline (run r48) is in `runs/tkl_top_place.png`,
+the routed tile after its ECO (run r50) in `runs/tkl_tile_route.png`.
 
-**Status: not signed off.** Both levels are routed to GDS and each has been
-judged whole by `signoff run`. The tile after its timing ECO (run r44,
-sign-off run r45) passes every check but port skew (0.52 ns against 0.3),
-with setup +0.085 ns and hold +0.071 ns. The top (run r41 on the views of the earlier tile r22,
-sign-off run r43) passes IR drop, the grid, routing, structure, crossings
-and the constraint checks (its LVS and DRC had not ended after 1 h 37 min,
-when this was written), and fails setup (-2.78 ns), hold (-0.46
-ns), port skew, slew and capacitance, antennas and the RTL and gate-level
-comparisons. The top's logic column was widened to 240 um so that its buses
-route. `signoff/pending` lists every open item with its figure and cause.
-
-`make signoff` has taken both levels from a fresh clone (commit 2b0513d,
-run r39) to GDS, judged each whole and run the project's own checks in one
-go. The tile came out exactly as r22, and the top on its views reads -4.73 ns
-of setup and -0.48 ns of hold. Repair at global route, with its parasitics,
-then took the tile from -2.72 to -0.13 ns there (r40) and the top from -3.36
-to -1.19 ns (r41). Both routed without a violation: the tile meets setup
-with the flow's extraction (+0.14 ns, r40) and the top, still on the views of
-r22, reads -2.07 ns (r41); sign-off's figures are in the status above
-(runs/third_pass.rst).
+**Status: not signed off.** Each figure below names the run and commit that made it; the tile's come
+from r50 and r51 at commit a4bd726, the top's from r48 and r49. The tile (run r50, sign-off run r51) passes every check but
+setup, which misses by 0.121 ns at one endpoint. Its clock revision put every
+register 1.12 to 2.14 ns after the clock pin (2.64 to 3.52 ns in r44) and
+the port registers within 0.284 ns (0.52 ns in r45), so port skew and clock slew now pass. The top is rearranged
+by tile slice and is back at the outline fixed at RTL freeze, 1046.40 x
+4074.84 um: placed at 53.0% (r48) it routes globally with 305 overflow at the
+tiles' edges (3,500 to 8,800 before), and after its tree -0.40 ns of setup at
+global route (r49). The top has not been judged by a sign-off run at this
+outline yet. `signoff/pending` lists every open item with its figure and
+cause, and `runs/fourth_pass.rst` records this pass.
 
 ## RTL freeze
 
-The RTL is frozen as it stands at commit b851c88. A later RTL change needs a
-reason from a report, a review case or a failing test. The outline at freeze,
-from the measured cell areas, is 783.36 x 990.36 um for the tile (58.0%) and
-1046.40 x 4074.84 um for the macro (51.9% of the core less tiles and SRAMs),
-as `runs/rtl_freeze.rst` records. The macro's outline changed after the
-freeze without an RTL change: at 52% its global route did not converge in
-three attempts, so its logic column is now as wide as its buses (240 um) and
-the macro is 1212.00 x 4074.84 um, 24.4% by the same rule (runs r28 to r33).
+The RTL was frozen at commit b851c88, and a later RTL change needs a reason
+from a report, a review case or a failing test. The outline at freeze, from
+the measured cell areas, is 783.36 x 990.36 um for the tile (58.0%) and
+1046.40 x 4074.84 um for the macro (51.9% of the core less tiles and SRAMs,
+`runs/rtl_freeze.rst`), and both die areas are now goals of sign-off. At that
+outline about 1,000 of the top's nets crossed each east-west cut and three
+global routes failed (r28, r29, r31), so the top's RTL was rearranged by tile
+slice (commit f3ab956): the busiest cut now carries 172 nets against 186
+(`make cut-nets`, `runs/cut_nets.rst`). Every clock gate written in the RTL
+is held open through reset, and the tile scan chains are threaded in the
+top's RTL (commit 5d77fbe).
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Latency, bin 29 to first word | at most 40 cycles, identical for every event | 36 cycles, spread 0 | bench `workload`, d10d764 |
-| Sample interval without stall | 13 cycles | 13 cycles | bench `workload`, d10d764 |
-| Bench runs | all pass | 12 of 12 on RTL, both levels | `signoff --only bench`, e778bb7 |
-| Coverage, mutants (top) | 90% lines and branches; 85% and 70% of mutants | 99.7% and 99.7%; 96.7% and 100% of mutants | `signoff --only coverage,mutants`, e778bb7 |
-| Coverage, mutants (tile) | 90% lines and branches; 85% and 70% of mutants | 99.5% and 99.7%; 86.7% and 85% of mutants with the tile bench at its own ports (the design's own bench alone, which binds at a release: 83.3%, missed) | `signoff --only coverage,mutants`, 6c168cf |
-| Cells a tile | about 17,000 | 29,373 logic cells | r11, f7d016a |
-| Cells of the top's own | about 14,000 | 12,111 logic cells | r11, f7d016a |
-| Cells in all | about 82,000 | about 129,600 logic cells | r11, f7d016a |
-| Tile utilization | 58% | 58.0% | r18, b851c88 |
-| Top utilization (own cells over core less tiles and SRAMs) | 52% | 24.4% by the outline (missed: at 51.9% global routing did not converge in three attempts) | r28, r29, r31 at 51.9%; r32, e53310d |
-| Tile setup slack at placement, slow corner | within 5% of 7.5 ns | +0.080 ns | r18, b851c88 |
-| Tile setup and hold at global route, slow corner | met | -0.13 ns setup, TNS -0.91 ns (missed; -2.72 ns in r22, which the project's report had read from placement estimates as -0.031 ns) | r40, 2407a00 |
-| Top setup at global route, slow corner | met | -1.19 ns, TNS -36.5 ns (missed; -3.36 ns in r37) | r41, 2407a00 |
-| Top setup slack at placement, slow corner | within 5% of 7.5 ns | +0.239 ns (at the 52% outline) | r19, b851c88 |
-| Top setup after the clock tree, slow corner | met | -1.459 ns on a chain of about 40 rebuffer cells that the repair strung; hold -0.058 ns (placement parasitics) | r33, e53310d |
-| Top global-route overflow | none | 177 after 50 rounds, in the cells on the tiles' edges (missed; left to the detailed router) | r33, e53310d |
-| Tile global-route overflow | none | 0 | r22, b015504 |
-| Idle power | at most 15% of full load | 36.8% on the final netlists (estimate, missed: the clock trees take 16.3 of 16.9 mW); 7.9% on the synthesized netlists | `power_loads.py` on r22 and r37; r11 |
-| 25% occupancy power | at most 45% of full load | 87.9% on the final netlists (estimate, missed); 76.1% on the synthesized netlists | `power_loads.py` on r22 and r37; r11 |
-| Flip-flops behind clock gates | at least 90% | 99.4% (13,671 of 13,760, final netlists) | `power_loads.py` on r22 and r37 |
-| Static IR drop | 1.5% tile, 1.5% top | tile 0.11% (sign-off, ideal supplies at its Metal5 pins) | r34, 51c6428 |
-| Tile detailed routing | no violation | 0 violations in 46 min, 0 antenna violations | r22, b015504 |
-| Tile setup, routed, slow corner, flow extraction | met | +0.14 ns after repair at global route (r40); +0.28 ns after the timing ECO (r44, sign-off not yet run) | r40, 2407a00; r44, fc52983 |
-| Top setup, routed, slow corner, flow extraction | met | -2.07 ns, TNS -93.0 ns (missed; on r22's views) | r41, 2407a00 |
-| Tile setup and hold, routed, slow corner | met | setup +0.085 ns, hold +0.071 ns after the timing ECO (sign-off; -0.061 ns in r42, -4.143 ns in r34) | r45 of r44, fc52983 |
-| Tile sign-off checks other than timing | pass | all pass but port skew, 0.521 ns against 0.3 (0.29 ns in r34); mutants pass with the tile bench at its own ports | r45 of r44, fc52983 |
-| Top detailed routing | no violation | 0 violations in 17 min after 184 global-route overflow; 9 nets on TopMetal1 (sign-off) | r37, fc220a4; r38 |
-| Top setup and hold, routed | met | setup -2.783 ns (414 endpoints), hold -0.460 ns (4 endpoints), sign-off on r22's views (r38: -5.954 and -0.715 ns) | r43 of r41, 9a2d2b3 |
-| Top DRC, LVS, IR drop, grid, structure, crossings, constraints | pass | pass (DRC 0 violations with the tiles and SRAMs as black boxes; power 55.0 mW at the workload, typical corner) | r38, fc220a4 |
-| Top antennas, slew, capacitance | no violation | antennas still open; 282 pins over slew, 230 over capacitance at the slow corner (r38: 881 and 372) | r43 of r41, 9a2d2b3 |
-| Flat timing, top and four tiles | met | func slow setup -4.833 ns, hold -0.989 ns; fast hold -0.701 ns across tile 3 (flow parasitics) | `make flat-timing` on r22 and r37 |
-| Clock insertion and skew, slow corner | -- | tile 3.01 to 3.61 ns, skew 0.60 ns; top 1.68 to 7.08 ns, skew 1.79 ns | `make clock-figures` on r22 and r37 |
-| Scan shift, every chain | pass | pass at both levels (final netlists) | `make scan-shift` on r22 and r37 |
-| No unknown control output after reset | pass | pass (final netlists, Icarus) | `four_state.py` on r22 and r37 |
-| `make signoff` from a clean checkout | both levels to GDS, judged whole | done in one go: tile SIGNOFF OPEN (setup -4.143 ns, mutants), top SIGNOFF FAIL (its record check compares with r38's figures; setup -4.726 ns, hold -0.478 ns); scan shift and four-state pass, flat timing fails (-3.604 ns, hold -0.884 ns) | r39, 2b0513d |
-| Sign-off | SIGNOFF PASS at both levels | tile: open items setup and mutants (r34); top: see `signoff/pending` (r38) | r34, r38 |
+| Latency, bin 29 to first word | at most 40 cycles, identical for every event | 36 cycles, spread 0 | bench `workload`, 0ee1d94 |
+| Sample interval without stall | 13 cycles | 13 cycles | bench `workload`, 0ee1d94 |
+| Bench runs | all pass | 12 of 12 at each level, with `raw_stall` and `reset_start` | `signoff --only bench`, 0ee1d94 |
+| Coverage, mutants (top) | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.7%; 93.3% and 95% on the design's own bench | `signoff --only coverage,mutants`, 2272603 |
+| Coverage, mutants (tile) | 90% lines and branches; 85% and 70% of mutants | 99.5% and 99.7%; 86.7% and 80% on the tile's own design bench | r51, a4bd726 |
+| Cells a tile | about 17,000 | 30,262 logic cells (missed at every accepted lane count; planned size 30,100) | r51, a4bd726 |
+| Cells of the top's own | about 14,000 | 11,412 logic cells (flow's synthesis; planned size 11,400) | `make unit-cells`, b147293 |
+| Cells in all | about 82,000 | 131,928 logic cells (planned size 131,800) | `make unit-cells`, b147293 |
+| Tile outline | 775,809 um2 (783.36 x 990.36 um) | 783.36 x 990.36 um, 63% after routing | r51, a4bd726 |
+| Macro outline | 4,263,913 um2 (1046.40 x 4074.84 um) | 1046.40 x 4074.84 um | r48, 7f0a02c |
+| Top utilization (own cells over core less tiles and SRAMs) | 52% | 53.0% at placement | r48, 7f0a02c |
+| Nets across an east-west cut of the logic column | under 60% of its tracks (186) | 142 to 172 (west strip 78 to 84 against 100) | `make cut-nets`, 420f12d |
+| Top global-route overflow | none | 305 after 30 rounds placed, 699 after the tree, on the tiles' east edges (missed; left to the detailed router) | r48, 7f0a02c; r49, 60ba788 |
+| Tile global-route overflow | none | 0 | r46, 6cdec97 |
+| Tile setup at global route, slow corner | met | -0.45 ns, TNS -6.37 ns (flow's parasitics) | r46, 6cdec97 |
+| Top setup at global route, slow corner | met | -0.40 ns, TNS -1.86 ns (flow's parasitics) | r49, 60ba788 |
+| Tile setup and hold, routed, slow and fast corners | met | setup -0.121 ns at 1 of 5,606 endpoints (missed), hold +0.016 ns | r51, a4bd726 |
+| Tile detailed routing | no violation | 0 violations; the ECO's 309 nets routed clean in 13 minutes | r46, r50 |
+| Tile insertion delay, slow corner | about 2.0 ns | 1.12 to 2.14 ns (flow's extraction; 2.64 to 3.52 ns in r44) | r50, a4bd726 |
+| Tile port skew | at most 0.3 ns | 0.284 ns slow, 0.164 ns typical, 0.097 ns fast | r51, a4bd726 |
+| Tile clock slew | at most 150 ps | 91 ps | r51, a4bd726 |
+| Tile checks other than setup | pass | all pass, DRC and LVS among them; gate-level runs 24 of 24 | r51, a4bd726 |
+| Top insertion delay and port skew | about the tile's pin latency; at most 0.5 ns | 2.83 to 5.12 ns after the first tree (placement estimate, missed); port skew last judged on the 1212 um top (1.27 ns, r43) | r49, 60ba788; r43, 9a2d2b3 |
+| Top sign-off at the fixed outline | SIGNOFF PASS | not yet run (r49 routing when this was written) | -- |
+| Top gate-level runs | pass | 12 of 12 on the synthesized netlist (sign-off's gatesim); the final netlist not yet judged | r49's netlist, 263d5ad |
+| Top RTL and equivalence comparisons | pass | pass on the synthesized, placed, tree and global-route netlists | scan-equiv runs, 15fcdff |
+| Idle power | at most 15% of full load | 34.6% on the final netlists of r44 and r41 (estimate, missed: the clock spines 14.24 of 15.24 mW) | `make power-final`, fc266f6 |
+| 25% occupancy power | at most 45% of full load | 86.2% on the same netlists (estimate, missed) | `make power-final`, fc266f6 |
+| Flip-flops behind clock gates | at least 90% | 99.4% (final netlists of r22 and r37) | `power_loads.py`, r22 and r37 |
+| Static IR drop | 1.5% tile, 1.5% top | tile 0.031% | r51, a4bd726 |
+| Scan shift, every chain | pass | pass on the stitched top at the fixed outline with all 16 tile chains | `make scan-shift`, 15fcdff |
+| `make signoff` from a clean checkout | both levels to GDS, judged whole | done at 2b0513d (r39, 4 h 58 min); not yet repeated for this pass | r39, 2b0513d |
+| Sign-off | SIGNOFF PASS at both levels | tile: setup open (r51); top: not yet run at the fixed outline | r51 |
 
-Power figures rest on the typical corner and on synthesized netlists without
-wires, so they are estimates. `runs/runs.rst` has the table of runs and a
-record of each run that decided something.
+Power figures rest on the typical corner and are estimates. `runs/runs.rst`
+has the table of runs and a record of each run that decided something.
 
 ## Tools
 
@@ -118,7 +110,7 @@ floorplan and scan targets.
 | `make layout` | both levels from synthesis to GDS, the tile's views between them |
 | `make synth-tile place-tile route-tile final-tile abstract-tile` | the tile's stages, then its views, one corner a session |
 | `make synth-top place-top route-top final-top` | the top's stages on the tile's views |
-| `make eco-tile eco-top` | one timing ECO round on a routed level with sign-off's parasitics (did not converge on r22) |
+| `make eco-tile eco-top` | one timing ECO round on a routed level with sign-off's parasitics, with the tile's clock touch-up first (r50) |
 | `make names-tile` | scan port names of a tile routed before r22's fix, then its final stage |
 | `make timing-tile timing-top` | setup and hold of a level at a stage (`REPORT_STAGE`, default `3_place`) |
 | `make congestion-top` | global-route congestion of the placed top |
@@ -129,7 +121,11 @@ floorplan and scan targets.
 | `make flat-timing` | the top and its four tiles timed flat, each mode and corner |
 | `make clock-figures` | utilization, insertion delay and skew of each level |
 | `make power` | power of the three loads on the synthesized netlists, or on others named by `--tile-netlist` and `--top-netlist` |
-| `make signoff` | `make layout`, then `signoff run` on each level and every check above |
+| `make power-final` | the three loads on the final netlists with their parasitics, by block |
+| `make cut-nets` | nets across the top's east-west cuts by group, against 60% of the tracks (`CUT_NETLIST`) |
+| `make gate-sim` | the 12 bench runs on both synthesized netlists in Icarus, from an unknown start |
+| `make unit-cells` | logic cells and flip-flops of every unit of both levels |
+| `make signoff` | `make layout`, then `signoff run` on each level and the scan shift, four-state, gate-level, flat timing, clock figure and power checks |
 
 `build/` is a work folder outside the repository's content, and every result
 can be rebuilt from the committed files.
@@ -144,34 +140,26 @@ can be rebuilt from the committed files.
 
 ## Open
 
-- The top misses setup and hold. On r22's views, with repair after global
-  routing, the rebuffer chains removed and the detailed router held to
-  Metal5, the routed top reads -2.07 ns with the flow's extraction (r41, -4.83
-  ns in r37); its sign-off run and a run on the views of the tile r40 are
-  next. The top's registers wait for the tiles' insertion through long
-  chains of delay buffers, which sets its port skew.
-- The top's gate-level runs fail (r38, r39): the sign-off command simulates
-  the tile as its RTL from a random start, and a tile whose internal reset
-  starts low sees no reset edge and keeps its fit block's step counter. This
-  is a `tool:` row in `signoff/pending`. Both synthesized netlists pass all
-  12 bench runs together in Icarus with the kit's models, but that run is
-  not yet a committed check of the project.
-- The top's RTL comparison fails on registers that synthesis merged or holds
-  inverted (2 outputs and 43 registers, r38). Holding the merging off has
-  not been tried.
-- The tile's port skew is 0.52 ns against 0.3 since its tree took
-  sg13g2_buf_8 roots (r45; 0.29 ns in r34). Not yet diagnosed. Its timing
-  is met at sign-off after repair at global route and one ECO round.
-- Antennas at the top: the flow's repair stalls in its reroute among the
-  remaining overflow, so only the diodes at the tiles' edges stand.
-- The top's utilization is 24.4% against 52%, since the logic column at the
-  52% width could not route (three attempts, `runs/second_pass.rst`).
-- The 25% occupancy power is 87.9% of full load against 45% (estimate). The
-  occupancy load keeps eight tracklets an event, so the fit blocks and the raw
-  path, about 54% of full load, do not scale with it. On the final netlists
-  the clock trees take most of the idle load: idle 36.8% and occupancy 87.9%
-  of full load (estimates).
-- The cell counts are well above the estimates at every accepted lane count.
-- The tile's mutant bar over all modules is met with its own-port bench
-  (86.7%) but not by the design's own bench alone (83.3%), which binds at a
-  release.
+- The tile misses setup by 0.121 ns at one endpoint of a result divider
+  (r51). A second ECO round stopped in the repair on a net whose global route
+  the first round had left incomplete.
+- The top at the fixed outline has not yet been routed to the end or judged
+  by a sign-off run: r49 was in detailed routing when this was written. Its
+  tree is not yet the spine with slice taps that the plan asks for. The top's
+  registers come out 2.8 to 5.1 ns after the clock pin, and each RTL root
+  gate drives its sub-tree over a long wire.
+- The top's gate-level runs are a `tool:` row until the final netlist passes
+  them in a whole run. On the synthesized netlist they pass now that every
+  clock gate is held open through reset, and `make gate-sim` stands in with
+  both synthesized netlists in Icarus.
+- Antennas at the top: the flow's repair after detailed routing runs again at
+  the fixed outline (r49), not yet judged.
+- The 25% occupancy power is 86.2% of full load against 45% and idle 34.6%
+  against 15% (estimates on r44 and r41). The clock spines above the gates
+  take 14.24 mW at every load, and fit, result and position do nearly the
+  same work at both loads because the occupancy run keeps eight tracklets an
+  event. One attempt at the tile's RTL (lanes on their own hit, the fit block
+  on its own gate) gained less than a point and is not merged.
+- Flat timing of the top and four tiles has not been run on this pass.
+- The cell counts are well above the estimates at every accepted lane count,
+  and the specification's planned sizes now follow the measurement.
