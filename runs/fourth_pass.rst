@@ -174,3 +174,29 @@ sub-tree's root over a long wire with 0.9 ns of delay, and a second gate.
 Moving each gate to the centre of its loads, or beside its sub-tree's root,
 did not change the latest arrival in experiments on r48's placement, so the
 spine with slice taps that the plan asks for is still to be built.
+
+The rebuilt tree's top routed in detail with no violation in 45 minutes,
+from 21,904 violations in the first pass through 7,219, 6,722 and 5 to none.
+The flow's antenna repair after routing then found 137 violations, inserted
+diodes and routed again, and a second round found 6 (9 diodes).
+After the second round the flow's check found no antenna violation, and the
+final stage read, with the flow's extraction::
+
+    finish report_wns   wns max -1.10
+    finish report_tns   tns max -8.00
+    hold violation count 20
+
+The worst path starts at ``u_sort_south.high[8]``, whose clock passes five
+delay buffers, the sort's root gate and an inferred gate (3.92 ns at the
+slow corner) and whose output takes 1.47 ns to switch its load, and ends at
+``south_word[3]``: the top's tree, not yet the planned spine, is the next
+thing to revise. The layout picture is ``runs/tkl_top_route.png``.
+
+=========================================  ======================  ======================
+Figure (flow's extraction)                 r41 (1212 um wide)      r49 (1046.40 um)
+=========================================  ======================  ======================
+Setup, routed                              -2.07 ns, TNS -93.0     -1.10 ns, TNS -8.00
+Detailed routing                           0 violations            0 violations, 45 min
+Antenna violations after the flow          not repaired (462)      0 (two rounds)
+=========================================  ======================  ======================
+

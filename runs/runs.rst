@@ -67,6 +67,7 @@ r46   6cdec97   tile, GDS       12     0.00      0.000     --         0         
 r47   315c4d0   tile, sign-off  12     -0.195    -0.689    +0.040     --            0           783 x 990 um, 63%
 r48   7f0a02c   top, place      12     0.00      0.000     --         305 (30)      --          1046 x 4075 um, 53.0%
 r49   60ba788   top, groute     12     -0.40     -1.86     --         699 (30)      --          1046 x 4075 um
+r49   60ba788   top, GDS        12     -1.10     -8.00     20 misses  699 (30)      0 (router)  1046 x 4075 um
 r50   a4bd726   tile, ECO       12     0.00      0.000     --         --            0 (router)  783 x 990 um
 r51   a4bd726   tile, sign-off  12     -0.121    -0.121    +0.016     --            0           783 x 990 um, 63%
 ====  ========  ==============  =====  ========  ========  =========  ============  ==========  ======================
@@ -101,7 +102,8 @@ run of r44.
 r46 to r51 follow the fourth pass (fourth_pass.rst). r46 is timed with the
 flow's own parasitics at each stage (its CTS row after the tree's repair),
 r48 is the placed top with the global-route overflow of ``make
-congestion-top``, r49 the top's global route after its tree, and r47 and r51
+congestion-top``, r49 the top's global route after its tree and its routed
+GDS timed with the flow's extraction (hold as the count of misses), and r47 and r51
 are sign-off's runs of r46 and of its ECO r50.
 
 Records: first_synthesis.rst (r01, r02 and the lane count), tile_place.rst

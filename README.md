@@ -9,13 +9,11 @@ orders the tracklets by position and sends them east within a fixed latency of
 level-1 accept. The core clock is 133 MHz, and an APB slave on its own 25 MHz
 clock configures it. `LANES` is 12, so the macro serves 48 pads.
 
-![Routed tkl_top, run r41](runs/tkl_top_route.png)
+![Routed tkl_top, run r49](runs/tkl_top_route.png)
 
-The picture shows the routed top of run r41, before the top was rearranged by
-tile slice: the west feeder strip, the four tiles, a 240 um logic column
-against their east edges and the SRAM column on the east edge. The top now
-has the 74 um column of the outline fixed at RTL freeze (run r49, routing when
-this was written). The placed top at the fixed outline (run r48) is in `runs/tkl_top_place.png`,
+The picture shows the routed top of run r49 at the outline fixed at RTL
+freeze: the west feeder strip, the four tiles, the 74 um logic column against
+their east edges and the SRAM column on the east edge. The placed top at the fixed outline (run r48) is in `runs/tkl_top_place.png`,
 the routed tile after its ECO (run r50) in `runs/tkl_tile_route.png`.
 
 **Status: not signed off.** Each figure below names the run and commit that made it; the tile's come
@@ -25,9 +23,11 @@ register 1.12 to 2.14 ns after the clock pin (2.64 to 3.52 ns in r44) and
 the port registers within 0.284 ns (0.52 ns in r45), so port skew and clock slew now pass. The top is rearranged
 by tile slice and is back at the outline fixed at RTL freeze, 1046.40 x
 4074.84 um: placed at 53.0% (r48) it routes globally with 305 overflow at the
-tiles' edges (3,500 to 8,800 before), and after its tree -0.40 ns of setup at
-global route (r49). The top has not been judged by a sign-off run at this
-outline yet. `signoff/pending` lists every open item with its figure and
+tiles' edges (3,500 to 8,800 before), after its tree it read -0.40 ns of setup at
+global route, and it routed in detail with no violation and no antenna
+violation left by the flow's repair, at -1.10 ns and TNS -8.0 ns of setup with
+the flow's extraction (r49; -2.07 ns and TNS -93 ns for the 1212 um top r41).
+Its sign-off run was under way when this was written. `signoff/pending` lists every open item with its figure and
 cause, and `runs/fourth_pass.rst` records this pass.
 
 ## RTL freeze
@@ -71,7 +71,9 @@ top's RTL (commit 5d77fbe).
 | Tile clock slew | at most 150 ps | 91 ps | r51, a4bd726 |
 | Tile checks other than setup | pass | all pass, DRC and LVS among them; gate-level runs 24 of 24 | r51, a4bd726 |
 | Top insertion delay and port skew | about the tile's pin latency; at most 0.5 ns | 2.83 to 5.12 ns after the first tree (placement estimate, missed); port skew last judged on the 1212 um top (1.27 ns, r43) | r49, 60ba788; r43, 9a2d2b3 |
-| Top sign-off at the fixed outline | SIGNOFF PASS | not yet run (r49 routing when this was written) | -- |
+| Top setup, routed, slow corner, flow extraction | met | -1.10 ns, TNS -8.00 ns, 20 hold misses (missed) | r49, 60ba788 |
+| Top detailed routing and antennas | no violation | 0 violations in 45 minutes; 0 antenna violations after the flow's two rounds (flow's check) | r49, 60ba788 |
+| Top sign-off at the fixed outline | SIGNOFF PASS | running when this was written | -- |
 | Top gate-level runs | pass | 12 of 12 on the synthesized netlist (sign-off's gatesim); the final netlist not yet judged | r49's netlist, 263d5ad |
 | Top RTL and equivalence comparisons | pass | pass on the synthesized, placed, tree and global-route netlists | scan-equiv runs, 15fcdff |
 | Idle power | at most 15% of full load | 34.6% on the final netlists of r44 and r41 (estimate, missed: the clock spines 14.24 of 15.24 mW) | `make power-final`, fc266f6 |
@@ -143,8 +145,8 @@ can be rebuilt from the committed files.
 - The tile misses setup by 0.121 ns at one endpoint of a result divider
   (r51). A second ECO round stopped in the repair on a net whose global route
   the first round had left incomplete.
-- The top at the fixed outline has not yet been routed to the end or judged
-  by a sign-off run: r49 was in detailed routing when this was written. Its
+- The top at the fixed outline misses setup by 1.10 ns with the flow's
+  extraction (r49) and has not yet been judged by a whole sign-off run. Its
   tree is not yet the spine with slice taps that the plan asks for. The top's
   registers come out 2.8 to 5.1 ns after the clock pin, and each RTL root
   gate drives its sub-tree over a long wire.
