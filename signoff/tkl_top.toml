@@ -98,6 +98,14 @@ what = "constant_output"
 names = ["apb_prdata[24]", "apb_prdata[25]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
 reason = "bits that are zero in the ID register's constant and that no other register uses"
 
+# Byte lanes and upper write data
+# Registers are word-aligned and no writable field lies above bit 12, so the
+# top decodes neither address bits 1:0 nor write data above bit 12.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "address bits 1:0 are ignored and no register holds a writable bit above 12 (interface specification, Registers)"
+
 # Clock domain crossings of the APB bridge
 # clk and pclk are asynchronous. Requests cross into the core clock by a
 # request and acknowledge handshake of toggles, each through a two-stage
