@@ -200,3 +200,30 @@ Detailed routing                           0 violations            0 violations,
 Antenna violations after the flow          not repaired (462)      0 (two rounds)
 =========================================  ======================  ======================
 
+r52: sign-off of the top at the fixed outline
+---------------------------------------------
+
+``signoff run`` on r49 (commit 88c603f, the tile's views and GDS from r50),
+with every check but the bench, coverage, mutants, DRC and LVS, which were
+run apart::
+
+    FAIL  structure  21 unread inputs not listed under [[allow]] what = "unread_input":
+                     apb_paddr[0], apb_paddr[1], apb_pwdata[13], ...
+    FAIL  antenna    pending/*: nothing fails under the pending row tkl_top:antenna: remove the row
+    OPEN  slack      setup -1.6989 ns, u_sort_south.high[8] to south_word[3]; 105 of 7582 endpoints miss
+                     hold -0.075774 ns, u_raw_slots.tag_event[3] to chain_data[109]/SCD; 1 of 7550
+                     output_hold -0.14225 ns, beat_data[124] to scan_out[6]
+    OPEN  clocks     port_skew 1.2088 ns (at most 0.5), u_west.window_open at 3.055, mean 4.264
+    OPEN  electrical slew 86 pins over at the slow corner, capacitance 99 pins over
+    PASS  gatesim    24 of 24 items passed
+    PASS  equiv, rtl, grid, routing, ir, macros, crossings, power
+
+The gate-level runs pass on the synthesized and the final netlist from
+random starts, so the ``tool:`` row on them is closed, and no antenna
+violation is left. The 21 unread inputs are the APB byte-address bits and
+write data above bit 12, which no register holds; they are now listed with
+that reason (commit 778fcb7), and the structure check passes with the list.
+Sign-off's power figure for the workload is 15.2 mW at the typical corner,
+of which the top's clock tree 7.0 mW (estimate). The goals check reported
+the bench figures as missing because the bench did not run in this run.
+

@@ -70,6 +70,7 @@ r49   60ba788   top, groute     12     -0.40     -1.86     --         699 (30)  
 r49   60ba788   top, GDS        12     -1.10     -8.00     20 misses  699 (30)      0 (router)  1046 x 4075 um
 r50   a4bd726   tile, ECO       12     0.00      0.000     --         --            0 (router)  783 x 990 um
 r51   a4bd726   tile, sign-off  12     -0.121    -0.121    +0.016     --            0           783 x 990 um, 63%
+r52   88c603f   top, sign-off   12     -1.699    -37.91    -0.142     699 (30)      not run     1046 x 4075 um
 ====  ========  ==============  =====  ========  ========  =========  ============  ==========  ======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -104,7 +105,9 @@ flow's own parasitics at each stage (its CTS row after the tree's repair),
 r48 is the placed top with the global-route overflow of ``make
 congestion-top``, r49 the top's global route after its tree and its routed
 GDS timed with the flow's extraction (hold as the count of misses), and r47 and r51
-are sign-off's runs of r46 and of its ECO r50.
+are sign-off's runs of r46 and of its ECO r50. r52 is sign-off's run of
+r49 without the bench, coverage, mutants, DRC and LVS checks, which ran
+apart.
 
 Records: first_synthesis.rst (r01, r02 and the lane count), tile_place.rst
 (r01, r02, r08), top_place.rst (r03 to r06, r08t, r09), power_estimate.rst

@@ -27,7 +27,11 @@ tiles' edges (3,500 to 8,800 before), after its tree it read -0.40 ns of setup a
 global route, and it routed in detail with no violation and no antenna
 violation left by the flow's repair, at -1.10 ns and TNS -8.0 ns of setup with
 the flow's extraction (r49; -2.07 ns and TNS -93 ns for the 1212 um top r41).
-Its sign-off run was under way when this was written. `signoff/pending` lists every open item with its figure and
+Sign-off run r52 of r49 (every check but the bench, coverage, mutants, DRC
+and LVS, which ran apart) passes the grid, routing, antennas, IR drop, the
+gate-level runs on the final netlist and the RTL and equivalence comparisons,
+and fails setup (-1.70 ns), hold (-0.08 ns), port skew (1.21 ns against 0.5),
+slew and capacitance. `signoff/pending` lists every open item with its figure and
 cause, and `runs/fourth_pass.rst` records this pass.
 
 ## RTL freeze
@@ -73,9 +77,13 @@ top's RTL (commit 5d77fbe).
 | Top insertion delay and port skew | about the tile's pin latency; at most 0.5 ns | 2.83 to 5.12 ns after the first tree (placement estimate, missed); port skew last judged on the 1212 um top (1.27 ns, r43) | r49, 60ba788; r43, 9a2d2b3 |
 | Top setup, routed, slow corner, flow extraction | met | -1.10 ns, TNS -8.00 ns, 20 hold misses (missed) | r49, 60ba788 |
 | Top detailed routing and antennas | no violation | 0 violations in 45 minutes; 0 antenna violations after the flow's two rounds (flow's check) | r49, 60ba788 |
-| Top sign-off at the fixed outline | SIGNOFF PASS | running when this was written | -- |
-| Top gate-level runs | pass | 12 of 12 on the synthesized netlist (sign-off's gatesim); the final netlist not yet judged | r49's netlist, 263d5ad |
-| Top RTL and equivalence comparisons | pass | pass on the synthesized, placed, tree and global-route netlists | scan-equiv runs, 15fcdff |
+| Top setup and hold, routed, sign-off | met | setup -1.699 ns (105 endpoints), hold -0.076 ns, output hold -0.142 ns (missed) | r52 of r49, 88c603f |
+| Top port skew, clock slew | at most 0.5 ns; 150 ps | 1.209 ns (mean arrival 4.26 ns); 198 ps at 5 pins (missed) | r52, 88c603f |
+| Top slew and capacitance | no violation | 86 and 99 pins over at the slow corner (missed; r43: 282 and 230) | r52, 88c603f |
+| Top antennas, grid, routing, IR drop, structure | pass | pass (IR drop 0.12%); structure once 21 unread APB inputs were listed with their reason | r52, 88c603f; 778fcb7 |
+| Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF FAIL on slack, clocks, electrical and levels (DRC and LVS run apart) | r52, 88c603f |
+| Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r52, 88c603f |
+| Top RTL and equivalence comparisons | pass | pass on the final netlist | r52, 88c603f |
 | Idle power | at most 15% of full load | 34.6% on the final netlists of r44 and r41 (estimate, missed: the clock spines 14.24 of 15.24 mW) | `make power-final`, fc266f6 |
 | 25% occupancy power | at most 45% of full load | 86.2% on the same netlists (estimate, missed) | `make power-final`, fc266f6 |
 | Flip-flops behind clock gates | at least 90% | 99.4% (final netlists of r22 and r37) | `power_loads.py`, r22 and r37 |
@@ -145,17 +153,14 @@ can be rebuilt from the committed files.
 - The tile misses setup by 0.121 ns at one endpoint of a result divider
   (r51). A second ECO round stopped in the repair on a net whose global route
   the first round had left incomplete.
-- The top at the fixed outline misses setup by 1.10 ns with the flow's
-  extraction (r49) and has not yet been judged by a whole sign-off run. Its
+- The top at the fixed outline misses setup by 1.70 ns at sign-off (r52),
+  with hold, port skew, slew and capacitance misses. A whole sign-off run
+  with DRC and LVS has not been made on it. Its
   tree is not yet the spine with slice taps that the plan asks for. The top's
   registers come out 2.8 to 5.1 ns after the clock pin, and each RTL root
   gate drives its sub-tree over a long wire.
-- The top's gate-level runs are a `tool:` row until the final netlist passes
-  them in a whole run. On the synthesized netlist they pass now that every
-  clock gate is held open through reset, and `make gate-sim` stands in with
-  both synthesized netlists in Icarus.
-- Antennas at the top: the flow's repair after detailed routing runs again at
-  the fixed outline (r49), not yet judged.
+- The top's gate-level runs pass on both netlists now that every clock gate
+  is held open through reset (r52), so that `tool:` row is closed.
 - The 25% occupancy power is 86.2% of full load against 45% and idle 34.6%
   against 15% (estimates on r44 and r41). The clock spines above the gates
   take 14.24 mW at every load, and fit, result and position do nearly the
