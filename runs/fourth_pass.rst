@@ -227,3 +227,14 @@ Sign-off's power figure for the workload is 15.2 mW at the typical corner,
 of which the top's clock tree 7.0 mW (estimate). The goals check reported
 the bench figures as missing because the bench did not run in this run.
 
+``make flat-timing`` on the top r49 and the tile r50 (the flow's SPEF)::
+
+    func slow   setup WNS -1.097 ns TNS -8.122 ns   hold WNS -0.243 ns
+    func fast   setup WNS  2.276 ns                 hold WNS -0.133 ns
+    shift slow  setup WNS -0.437 ns TNS -46.46 ns   hold WNS -0.243 ns
+
+Every path across a tile's edge meets in mode func at the slow corner (the
+least 0.246 ns of hold into ``u_tile3``'s samples), against -0.551 ns of hold
+into the merge in r39. The tiles' registers arrive 3.3 to 4.7 ns after the
+macro's clock pin and the top's own 3.0 to 4.9 ns.
+

@@ -167,6 +167,7 @@ can be rebuilt from the committed files.
   same work at both loads because the occupancy run keeps eight tracklets an
   event. One attempt at the tile's RTL (lanes on their own hit, the fit block
   on its own gate) gained less than a point and is not merged.
-- Flat timing of the top and four tiles has not been run on this pass.
+- Flat timing of the top and four tiles misses setup by 1.10 ns and hold by
+  0.24 ns inside the top; every path across a tile's edge meets.
 - The cell counts are well above the estimates at every accepted lane count,
   and the specification's planned sizes now follow the measurement.
