@@ -84,6 +84,7 @@ top's RTL (commit 5d77fbe).
 | Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF FAIL on slack, clocks, electrical and levels (DRC and LVS run apart) | r52, 88c603f |
 | Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r52, 88c603f |
 | Top RTL and equivalence comparisons | pass | pass on the final netlist | r52, 88c603f |
+| Flat timing, top and four tiles | met | func slow setup -1.097 ns, hold -0.243 ns; fast hold -0.133 ns; every path across a tile's edge met (flow's parasitics, missed) | `make flat-timing` on r49 and r50, bd3c852 |
 | Idle power | at most 15% of full load | 34.6% on the final netlists of r44 and r41 (estimate, missed: the clock spines 14.24 of 15.24 mW) | `make power-final`, fc266f6 |
 | 25% occupancy power | at most 45% of full load | 86.2% on the same netlists (estimate, missed) | `make power-final`, fc266f6 |
 | Flip-flops behind clock gates | at least 90% | 99.4% (final netlists of r22 and r37) | `power_loads.py`, r22 and r37 |
