@@ -17,7 +17,7 @@ their east edges and the SRAM column on the east edge. The placed top at the fix
 the routed tile after its ECO (run r50) in `runs/tkl_tile_route.png`.
 
 **Status: not signed off.** Each figure below names the run and commit that made it; the tile's come
-from r50 and r51 at commit a4bd726, the top's from r48 and r49. The tile (run r50, sign-off run r51) passes every check but
+from r50 and r51 at commit a4bd726, the top's from r48, r49 and r52. The tile (run r50, sign-off run r51) passes every check but
 setup, which misses by 0.121 ns at one endpoint. Its clock revision put every
 register 1.12 to 2.14 ns after the clock pin (2.64 to 3.52 ns in r44) and
 the port registers within 0.284 ns (0.52 ns in r45), so port skew and clock slew now pass. The top is rearranged
@@ -27,8 +27,9 @@ tiles' edges (3,500 to 8,800 before), after its tree it read -0.40 ns of setup a
 global route, and it routed in detail with no violation and no antenna
 violation left by the flow's repair, at -1.10 ns and TNS -8.0 ns of setup with
 the flow's extraction (r49; -2.07 ns and TNS -93 ns for the 1212 um top r41).
-Sign-off run r52 of r49 (every check but the bench, coverage, mutants, DRC
-and LVS, which ran apart) passes the grid, routing, antennas, IR drop, the
+Sign-off run r52 of r49 (every check but the bench, coverage and mutants,
+which ran apart on the RTL, and DRC and LVS, which were still running when
+this was written) passes the grid, routing, antennas, IR drop, the
 gate-level runs on the final netlist and the RTL and equivalence comparisons,
 and fails setup (-1.70 ns), hold (-0.08 ns), port skew (1.21 ns against 0.5),
 slew and capacitance. `signoff/pending` lists every open item with its figure and
