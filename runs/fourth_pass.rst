@@ -238,3 +238,13 @@ least 0.246 ns of hold into ``u_tile3``'s samples), against -0.551 ns of hold
 into the merge in r39. The tiles' registers arrive 3.3 to 4.7 ns after the
 macro's clock pin and the top's own 3.0 to 4.9 ns.
 
+DRC and LVS of r52 ran apart (``signoff run --only drc,lvs``). LVS passed 12
+of 13 items; the last is an error because the tile inside has not yet been
+signed off on its own::
+
+    ERROR lvs  12 of 13 items passed, 710 s
+               error inside/tkl_tile: nothing shows that this macro is clean: give its SPICE as
+               netlist, or give its gds and sign that off first
+
+DRC had not ended after 1 h 48 min, when this was written, and has no verdict.
+

@@ -28,8 +28,9 @@ global route, and it routed in detail with no violation and no antenna
 violation left by the flow's repair, at -1.10 ns and TNS -8.0 ns of setup with
 the flow's extraction (r49; -2.07 ns and TNS -93 ns for the 1212 um top r41).
 Sign-off run r52 of r49 (every check but the bench, coverage and mutants,
-which ran apart on the RTL, and DRC and LVS, which were still running when
-this was written) passes the grid, routing, antennas, IR drop, the
+which ran apart on the RTL, and DRC and LVS: LVS passed all but the item
+that needs the tile signed off first, and DRC had not ended when this was
+written) passes the grid, routing, antennas, IR drop, the
 gate-level runs on the final netlist and the RTL and equivalence comparisons,
 and fails setup (-1.70 ns), hold (-0.08 ns), port skew (1.21 ns against 0.5),
 slew and capacitance. `signoff/pending` lists every open item with its figure and
