@@ -363,12 +363,83 @@ gate-sim:
 	$(PYTHON) scripts/gate_sim.py --jobs $(NUM_CORES) --tile-netlist $(GATE_TILE) --top-netlist $(GATE_TOP)
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+
+# GDS, abstract, netlist, one timing view, SPEF and SDC of each level in
+# build/views/<level>/, from the routed levels in TILE_RESULTS and TOP_RESULTS.
+# Each corner is characterized in a session of its own, the tile first, since
+# the top's view is written with the tile's view of the same corner.
+VIEWS_DIR ?= build/views
+VIEWS_SOURCE ?= 6_final
+VIEWS_RULES = $(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules
+VIEWS_CELL_LIBS = $(FLOW_HOME)/platforms/$(PLATFORM)/lib
+VIEWS_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+VIEWS_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+VIEWS_CORNER_slow = 1p08V_125C
+VIEWS_CORNER_typ = 1p20V_25C
+VIEWS_CORNER_fast = 1p32V_m40C
+VIEWS_SRAM_CORNER_fast = 1p32V_m55C
+views_libs = $(VIEWS_CELL_LIBS)/sg13g2_stdcell_$(1)_$(VIEWS_CORNER_$(1)).lib \
+  $(if $(filter tkl_top,$(2)),$(foreach m,$(VIEWS_SRAMS),$(VIEWS_SRAM_LIBS)/$(m)_$(1)_$(or $(VIEWS_SRAM_CORNER_$(1)),$(VIEWS_CORNER_$(1))).lib) \
+    $(VIEWS_DIR)/tkl_tile/tkl_tile_$(1).lib)
+VIEWS_OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+views_env = VIEWS_LEVEL=$(1) VIEWS_ODB=$(2)/$(VIEWS_SOURCE).odb VIEWS_DIR=$(VIEWS_DIR)/$(1) FLOW_DIR=flow \
+  VIEWS_LIBS_slow="$(call views_libs,slow,$(1))" VIEWS_LIBS_typ="$(call views_libs,typ,$(1))" \
+  VIEWS_LIBS_fast="$(call views_libs,fast,$(1))"
+
+# Recipe lines for one level: corners, modes, then the files taken as they are
+define views_level
+	rm -rf $(VIEWS_DIR)/$(1) && mkdir -p $(VIEWS_DIR)/$(1)
+	for corner in slow typ fast; do \
+	  if [ $$corner = slow ]; then lef=1; else lef=0; fi; \
+	  $(call views_env,$(1),$(2)) VIEWS_CORNER=$$corner VIEWS_SDC=flow/sdc/$(1).flow.sdc VIEWS_RULES=$(VIEWS_RULES) VIEWS_LEF=$$lef \
+	    $(VIEWS_OPENROAD) flow/views_corner.tcl 2>&1 | tee $(VIEWS_DIR)/logs/$(1)_$$corner.log || exit 1; \
+	done
+	for mode in func shift; do \
+	  $(call views_env,$(1),$(2)) VIEWS_SDC=flow/sdc/$(1).$$mode.sdc VIEWS_OUT=$(VIEWS_DIR)/$(1)/$(1).$$mode.sdc \
+	    $(VIEWS_OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_DIR)/logs/$(1)_$$mode.log || exit 1; \
+	done
+	cp $(2)/$(VIEWS_SOURCE).gds $(VIEWS_DIR)/$(1)/$(1).gds
+	cp $(2)/$(VIEWS_SOURCE).v $(VIEWS_DIR)/$(1)/$(1).v
+
+endef
+
+.PHONY: views
+views:
+	@for file in $(TILE_RESULTS)/$(VIEWS_SOURCE).odb $(TILE_RESULTS)/$(VIEWS_SOURCE).v $(TILE_RESULTS)/$(VIEWS_SOURCE).gds \
+	  $(TOP_RESULTS)/$(VIEWS_SOURCE).odb $(TOP_RESULTS)/$(VIEWS_SOURCE).v $(TOP_RESULTS)/$(VIEWS_SOURCE).gds $(VIEWS_RULES); do \
+	  if [ ! -s $$file ]; then echo "views: $$file is missing"; exit 1; fi; \
+	done
+	@mkdir -p $(VIEWS_DIR)/logs
+	$(call views_level,tkl_tile,$(TILE_RESULTS))
+	$(call views_level,tkl_top,$(TOP_RESULTS))
+	@echo "views: written to $(VIEWS_DIR)"
+
+# The macro's abstract and timing view read into an empty die and timed at
+# its ports at the slow and fast corners, port by port against the sign-off
+# run in READBACK_SIGNOFF
+READBACK_SIGNOFF ?= build/signoff/tkl_top/timing
+READBACK_DIR ?= $(VIEWS_DIR)/readback
+.PHONY: views-readback
+views-readback:
+	@mkdir -p $(READBACK_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	  READBACK_CORNER=$$corner READBACK_VIEWS=$(VIEWS_DIR)/tkl_top READBACK_OUT=$(READBACK_DIR) \
+	  READBACK_SIGNOFF=$(READBACK_SIGNOFF) \
+	  $(if $(READBACK_LEF),READBACK_LEF=$(READBACK_LEF)) $(if $(READBACK_LIB),READBACK_LIB=$(READBACK_LIB)) \
+	    $(VIEWS_OPENROAD) scripts/views_readback.tcl 2>&1 | tee $(READBACK_DIR)/readback_$$corner.log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "READBACK FAIL"; else echo "READBACK PASS"; fi; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
 # Sign-off
 
 # Every level from a clean checkout to GDS, then the sign-off command on each
 # level and the project's own checks. Each check runs even when one before it
 # fails, and the target fails at the end if any did.
-SIGNOFF_CHECKS = signoff-tile signoff-top scan-shift four-state gate-sim flat-timing clock-figures power power-final
+SIGNOFF_CHECKS = signoff-tile signoff-top views scan-shift four-state gate-sim flat-timing clock-figures power power-final
 
 .PHONY: layout signoff signoff-tile signoff-top
 layout:
