@@ -44,21 +44,24 @@ if {$views_propagated} {
   set_propagated_clock [all_clocks]
 }
 
-# Measure the mean register latency that the arcs carry
-set arrivals {}
-foreach clock [get_clocks *] {
-  set name [get_property $clock name]
-  set arrival [format %.3f [mean_clock_arrival $name $views_corner]]
-  lappend arrivals "$name $arrival ns"
-  utl::info FLW 927 "views: $views_level $views_corner mean clock arrival $name $arrival ns"
-}
-
 # Write the view of the one corner loaded
 set_clock_latency -source 0 [all_clocks]
 set lib_file $views_dir/${views_level}_$views_corner.lib
 write_timing_model -scene $views_corner -library_name ${views_level}_$views_corner $lib_file
 if {![file exists $lib_file] || [file size $lib_file] == 0} {
   utl::error FLW 928 "views: write_timing_model wrote no $lib_file"
+}
+
+# Measure the mean register latency that the arcs carry, once the view is written
+# A timing update ahead of write_timing_model reduces each output's
+# parasitics with the SDC's set_load on it, and the view's clock-to-output
+# then kept that load (44 ps more on the tile's tile_done at the slow corner).
+set arrivals {}
+foreach clock [get_clocks *] {
+  set name [get_property $clock name]
+  set arrival [format %.3f [mean_clock_arrival $name $views_corner]]
+  lappend arrivals "$name $arrival ns"
+  utl::info FLW 927 "views: $views_level $views_corner mean clock arrival $name $arrival ns"
 }
 
 # State the latency in the library's comment
