@@ -101,8 +101,7 @@ from you.
 The macro's registers are clocked well after its clock pins. The timing view
 states the mean arrival in its comment and gives each clock's shortest and
 longest path to a register as ``min_clock_tree_path`` and
-``max_clock_tree_path`` (views of r49, ``make views`` at the commit of this
-guide).
+``max_clock_tree_path`` (views of r49, ``make views`` at commit fe36901).
 
 ======  ======  ============  =========================  =========================
 Clock   Corner  Mean arrival  Shortest to longest path   Mean arrival at sign-off
@@ -281,11 +280,12 @@ The comparison of each port is written to ``build/views/readback``.
 
 On the views of r49, read against sign-off run r52, every output and every
 ``clk`` input agreed within that bound at both corners (0.973 ns at the slow
-corner, 0.453 ns at the fast one). At the slow corner the ``clk`` inputs read
-0.30 to 0.79 ns better in the view than at sign-off, and the outputs 0.01 to
-0.39 ns worse. At the fast corner every difference was within 0.26 ns, apart
-from three APB inputs whose sign-off figure is not their worst path. The
-record of the views run gives the figures port group by port group.
+corner, 0.453 ns at the fast one). The view reads the ``clk`` inputs up to
+0.79 ns better than sign-off at the slow corner and up to 0.26 ns better at
+the fast one, and the outputs up to 0.39 ns and 0.19 ns worse. The APB
+inputs agreed within 0.42 ns, apart from up to eleven whose sign-off figure
+is not their worst path. The record "Hand-off views of r49 and r50" gives the
+figures port group by port group.
 
 The view gives each output one clock-to-output delay, the latest, which your
 hold check at that output also uses. At both corners those hold slacks came
