@@ -129,6 +129,7 @@ if {![regexp {comment\s*:\s*"mean clock arrival at the registers ([^;]*);} $text
 foreach {whole clock arrival} [regexp -all -inline {(\w+) ([0-9.]+) ns} $arrivals] {
   set latency($clock) $arrival
 }
+
 # Allow for the derates that sign-off applies and the view leaves out
 # Sign-off derates cells and nets by 5% early and late, so a port's figure
 # there can differ from the view's nominal arcs by up to 10% of its clock and
@@ -208,8 +209,6 @@ estimate_parasitics -placement
 # OpenSTA takes the view's clock tree path off every check.
 set sdc $out/tkl_chip_$corner.sdc
 set handle [open $sdc w]
-set core $latency(clk)
-set apb $latency(pclk)
 puts $handle "create_clock -name clk -period 7.5 \[get_ports clk\]
 create_clock -name pclk -period 40.0 \[get_ports pclk\]
 set_propagated_clock \[all_clocks\]
@@ -284,6 +283,9 @@ while {[gets $handle line] >= 0} {
   set fields [split $line \t]
   if {[lindex $fields 0] ne "slack"} continue
   lassign $fields kind side check flag slack endpoint startpoint
+  if {[llength $fields] != 7 || $side ni {max min} || ![string is double -strict $slack]} {
+    utl::error FLW 976 "readback: unreadable slack line in [lindex $signoff 0]: $line"
+  }
   if {$check in {setup hold}} {
     set port $startpoint
   } elseif {$check in {{output setup} {output hold}}} {
@@ -297,6 +299,9 @@ while {[gets $handle line] >= 0} {
   }
 }
 close $handle
+if {![dict size $figures]} {
+  utl::error FLW 977 "readback: [lindex $signoff 0] holds no port slack"
+}
 
 # Compare port by port
 set table [open $out/compare_$corner.tsv w]
