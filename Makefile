@@ -77,18 +77,23 @@ route-tile: build/tkl_tile/outline.mk
 final-tile: build/tkl_tile/outline.mk
 	$(TILE_ORFS) finish
 
-# One timing ECO round on the routed tile (flow/eco.tcl), then the final stage
-# again from its result. On r22 (-4.1 ns) it resized 255 cells and its
-# detailed routing did not converge (r30); on r40 (-0.06 ns) a margin of
-# 0.1 ns touched 156 nets, which routed clean in 13 minutes (r44), so 'make
-# layout' runs it ahead of the tile's views.
+# Timing ECO rounds on the routed tile (flow/eco.tcl), each followed by the
+# final stage again from its result. On r22 (-4.1 ns) a round resized 255
+# cells and its detailed routing did not converge (r30); on r40 (-0.06 ns) a
+# margin of 0.1 ns touched 156 nets, which routed clean in 13 minutes (r44).
+# A second repair round stopped on RSZ-0074 after r50, so the second round
+# only buffers the slow wires left on its failing paths (r53).
 .PHONY: eco-tile eco-top
-# The ECO times the routed level with sign-off's own extraction, which its
+# Each round times the routed level with sign-off's own extraction, which its
 # parasitics check writes (the check's verdict is not the ECO's concern: a
 # missing file stops the ECO)
 eco-tile: build/tkl_tile/outline.mk
 	-signoff run signoff/tkl_tile.toml --only parasitics -j $(NUM_CORES) --out build/signoff/tkl_tile.par
 	$(TILE_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco TKL_ECO_SPEF_DIR=build/signoff/tkl_tile.par/parasitics TKL_ECO_SETUP_MARGIN=0.1
+	$(TILE_ORFS) finish
+	-signoff run signoff/tkl_tile.toml --only parasitics -j $(NUM_CORES) --out build/signoff/tkl_tile.par
+	$(TILE_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco_wires TKL_ECO_SPEF_DIR=build/signoff/tkl_tile.par/parasitics \
+	  TKL_ECO_SETUP_MARGIN=0.1 TKL_ECO_SLOW_WIRE_SLEW=0.6 TKL_ECO_REPAIR=0
 	$(TILE_ORFS) finish
 
 # ---------------------------------------------------------------------------
@@ -121,9 +126,12 @@ names-tile: build/tkl_tile/outline.mk
 	$(TILE_ORFS) run RUN_SCRIPT=flow/eco_names.tcl RUN_LOG_NAME_STEM=eco_names
 	$(TILE_ORFS) finish
 
+# One ECO round on the routed top: port register clocks (flow/clock_ports_top.tcl),
+# macro ties (flow/eco_top.tcl), slow and overloaded wires, then repair
 eco-top: build/tkl_top/outline.mk
 	-signoff run signoff/tkl_top.toml --only parasitics -j $(NUM_CORES) --out build/signoff/tkl_top.par
-	$(TOP_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco TKL_ECO_SPEF_DIR=build/signoff/tkl_top.par/parasitics
+	$(TOP_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco TKL_ECO_SPEF_DIR=build/signoff/tkl_top.par/parasitics \
+	  TKL_CLOCK_BRANCH=flow/clock_ports_top.tcl TKL_ECO_EDITS=flow/eco_top.tcl TKL_ECO_SLOW_WIRE_SLEW=0.8 TKL_ECO_SPLIT_WIRES=1
 	$(TOP_ORFS) finish
 
 # ---------------------------------------------------------------------------
@@ -382,6 +390,7 @@ layout:
 	$(MAKE) --no-print-directory place-top
 	$(MAKE) --no-print-directory route-top
 	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory eco-top
 
 signoff-tile:
 	signoff run signoff/tkl_tile.toml -j $(NUM_CORES) --out build/signoff/tkl_tile

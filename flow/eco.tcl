@@ -1,10 +1,4 @@
 # Timing ECO on a routed level
-#
-# One round: the routed database with the flow's extracted parasitics, setup
-# and hold repair by sizing and buffering, legalization of the new and resized
-# cells only, and incremental routing of the nets whose pins changed. The
-# result replaces 6_1_fill.odb, from which 'make finish' writes the final
-# database, GDS, netlist and parasitics again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -29,6 +23,11 @@ if {[info exists ::env(TKL_ECO_SPEF_DIR)] && $::env(TKL_ECO_SPEF_DIR) ne ""} {
   }
   log_cmd read_spef $spef
 }
+
+# Estimate the nets that an edit changes from placement
+# Without a source the timer keeps a changed driver's extracted long wire
+# after a buffer has taken its loads, and the new net has no wire at all.
+est::set_parasitics_src placement
 
 proc eco_slacks {label} {
   utl::info FLW 961 [format "eco: %s: worst setup %.3f ns, worst hold %.3f ns, setup TNS %.3f ns" \
@@ -56,16 +55,158 @@ foreach inst [$block getInsts] {
 
 set setup_margin [expr {[info exists ::env(TKL_ECO_SETUP_MARGIN)] ? $::env(TKL_ECO_SETUP_MARGIN) : 0.2}]
 set hold_margin $::env(HOLD_SLACK_MARGIN)
-# Clock touch-up where the level builds its own branch
+# Touch up the port register clocks
 if {[info exists ::env(TKL_CLOCK_BRANCH)] && $::env(TKL_CLOCK_BRANCH) ne ""} {
   source $::env(TKL_CLOCK_BRANCH)
   tkl_eco_port_clocks
 }
 
-log_cmd repair_design
-log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-eco_slacks "after repair, estimated on changed nets"
+# Make the level's own edits
+if {[info exists ::env(TKL_ECO_EDITS)] && $::env(TKL_ECO_EDITS) ne ""} {
+  source $::env(TKL_ECO_EDITS)
+  tkl_eco_edits
+}
+
+# Buffer slow wires on the failing paths
+# A gate of the least drive at the head of a long wire (0.88 ns into 77 fF
+# on a slope divider's remainder in r51, a cell without a stronger variant)
+# gets a buffer beside it. The round then needs no global route of the old
+# nets, on which the repair's rebuffering stopped with RSZ-0074 after r50.
+proc tkl_buffer_slow_wires {slack_limit slew_limit} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+
+  # Collect the slow drivers first, since an edit invalidates the paths
+  set drivers [dict create]
+  set path_ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $slack_limit]
+  foreach end $path_ends {
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set slew [get_property $pin slew_max]
+      if {$slew >= $slew_limit} {
+        dict set drivers [get_full_name $pin] $slew
+      }
+    }
+  }
+
+  set count 0
+  dict for {pin_name slew} $drivers {
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK"} continue
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set driver [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![llength $loads] || [[$driver getMaster] isBlock]} continue
+    set box [$driver getBBox]
+    set location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
+      -location $location -buffer_name tkl_eco_wire -net_name tkl_eco_wire_net]
+    incr count
+    utl::info FLW 967 [format "eco: %s (%s) at %.3f ns of slew, buffer %s" $pin_name \
+      [[$driver getMaster] getName] $slew [get_full_name $buffer]]
+  }
+  utl::info FLW 966 "eco: [llength $path_ends] paths within $slack_limit ns, $count slow wires buffered"
+}
+if {[info exists ::env(TKL_ECO_SLOW_WIRE_SLEW)] && $::env(TKL_ECO_SLOW_WIRE_SLEW) ne ""} {
+  if {[catch {tkl_buffer_slow_wires $setup_margin $::env(TKL_ECO_SLOW_WIRE_SLEW)} message]} {
+    puts $::errorInfo
+    error $message
+  }
+}
+
+# Split the wires that break a slew or capacitance limit
+# With the extracted wires of the routed level, repair_design left most of
+# these (86 slew and 99 capacitance misses in r52) behind failed rebuffering
+# (RSZ-0075). A driver over its capacitance limit gets a buffer beside it for
+# all its loads, and loads over their slew limit get one halfway along.
+proc tkl_split_violating_wires {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+
+  set section ""
+  set drivers [dict create]
+  set far_loads [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> section]} continue
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      utl::error FLW 969 "eco: no pin $name from the limit report"
+    }
+    set net [get_nets -of_objects $pin]
+    set net_name [get_full_name $net]
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] in {CLOCK POWER GROUND}} continue
+    if {[get_property $pin direction] eq "output"} {
+      dict set drivers $net_name 1
+    } elseif {$section eq "slew"} {
+      dict lappend far_loads $net_name $pin
+    }
+  }
+
+  set count 0
+  foreach net_name [lsort -unique [concat [dict keys $drivers] [dict keys $far_loads]]] {
+    set net [get_nets $net_name]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[string match "sg13g2_tie*" [[$driver_inst getMaster] getName]]} continue
+    set box [$driver_inst getBBox]
+    set x [expr {[$box xMin] / double($units)}]
+    set y [expr {[$box yMin] / double($units)}]
+    if {[[$driver_inst getMaster] isBlock]} {
+      set pin_box [[sta::sta_to_db_pin $driver] getBBox]
+      set x [expr {[$pin_box xMin] / double($units)}]
+      set y [expr {[$pin_box yMin] / double($units)}]
+    }
+    if {[dict exists $drivers $net_name]} {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      set location [list $x $y]
+    } else {
+      set loads [lsort -unique [dict get $far_loads $net_name]]
+      set far_x 0.0
+      set far_y 0.0
+      foreach pin $loads {
+        set pin_box [[sta::sta_to_db_pin $pin] getBBox]
+        set far_x [expr {$far_x + [$pin_box xMin] / double($units) / [llength $loads]}]
+        set far_y [expr {$far_y + [$pin_box yMin] / double($units) / [llength $loads]}]
+      }
+      set location [list [expr {($x + $far_x) / 2}] [expr {($y + $far_y) / 2}]]
+    }
+    if {![llength $loads]} continue
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads \
+      -location $location -buffer_name tkl_eco_split -net_name tkl_eco_split_net
+    incr count
+  }
+  utl::info FLW 989 "eco: [dict size $drivers] drivers over capacitance, [dict size $far_loads] nets with loads over slew, $count buffers"
+}
+if {[info exists ::env(TKL_ECO_SPLIT_WIRES)] && $::env(TKL_ECO_SPLIT_WIRES)} {
+  tkl_split_violating_wires
+}
+
+# Repair by sizing and buffering, unless the round only buffers slow wires
+if {![info exists ::env(TKL_ECO_REPAIR)] || $::env(TKL_ECO_REPAIR)} {
+  log_cmd repair_design
+  log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+  log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+}
+eco_slacks "after the edits, estimated on changed nets"
+
+# Stop before legalization in a trial of the edits
+if {[info exists ::env(TKL_ECO_TRIAL)] && $::env(TKL_ECO_TRIAL)} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  if {[info procs tkl_report_clock_slew] ne ""} {
+    tkl_report_clock_slew 0.25
+  }
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
+  report_checks -path_delay min -group_path_count 3 -digits 3
+  utl::info FLW 968 "eco: trial only, nothing written"
+  exit
+}
 
 # Legalize the new and resized cells, then free the rest again
 foreach inst [$block getInsts] {
@@ -142,6 +283,8 @@ if {![design_is_routed]} {
 }
 
 # Fill and supplies as the flow's own fill stage leaves them
+# The result replaces 6_1_fill.odb, from which the final stage writes the
+# database, GDS, netlist and parasitics again.
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

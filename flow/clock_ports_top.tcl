@@ -1,0 +1,222 @@
+# Port clocks of the top
+
+# Find the registers on the top's port paths
+# The trace stops at flip-flops and at macros, since the tiles and SRAMs
+# time their own pins. Clock, reset and scan ports are left out.
+proc tkl_port_registers {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match "scan*" $name] || $name in {clk pclk rst_n presetn}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set todo [list $net]
+    set seen [dict create]
+    while {[llength $todo]} {
+      set net [lindex $todo 0]
+      set todo [lrange $todo 1 end]
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[string match "*df*" [$master getName]]} {
+          if {!$input || [[$iterm getMTerm] getName] eq "D"} {
+            dict set registers [$inst getName] 1
+          }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set next [$other getNet]
+          if {$next eq "NULL" || [$next isSpecial]} continue
+          if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend todo $next
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+# Return the latest clock arrival and its clock at a register
+proc tkl_register_clock {name} {
+  set pin [sta::find_pin "$name/CLK"]
+  set found ""
+  set clock ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    set tag [split [$path tag]]
+    if {[lindex $tag 5] ne "(clock"} continue
+    set time [$path arrival]
+    if {$found eq "" || $time > $found} {
+      set found $time
+      set clock [lindex $tag 3]
+    }
+  }
+  $paths finish
+  return [list $clock [expr {$found * 1e9}]]
+}
+
+# Report port register arrivals of clock clk
+proc tkl_report_port_clocks {registers} {
+  sta::find_timing_cmd 1
+  set values {}
+  set clocks [dict create]
+  foreach name $registers {
+    lassign [tkl_register_clock $name] clock arrival
+    dict incr clocks $clock
+    if {$clock ne "clk"} continue
+    lappend values [list $name $arrival]
+  }
+  set times [lmap item $values {lindex $item 1}]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  utl::info FLW 990 [format "port clocks: %d registers of clk (%s), %.3f to %.3f ns, mean %.3f ns" \
+    [llength $times] $clocks [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
+  return [list $mean $values]
+}
+
+# Return the topmost clock gate above a register, or an empty string
+proc tkl_group_gate {name} {
+  set net [[[ord::get_db_block] findInst $name] findITerm CLK]
+  set net [$net getNet]
+  set gate ""
+  for {set depth 0} {$depth < 80 && $net ne "NULL"} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match "*lgcp*" [[$inst getMaster] getName]]} {
+      set gate [$inst getName]
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return $gate
+}
+
+# Insert a line of buffers ahead of some clock pins, beside an instance
+proc tkl_delay_line {pins steps near} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set box [[$block findInst $near] getBBox]
+  set location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]]
+  set load_net [get_nets -of_objects [lindex $pins 0]]
+  for {set step 0} {$step < $steps} {incr step} {
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net $load_net -load_pins $pins \
+      -location $location -buffer_name tkl_port_delay -net_name tkl_port_clock]
+    set load_net [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+  }
+  [$block findInst [get_full_name $buffer]] swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+}
+
+# Delay the early port registers
+# The builder's balancing leaves the west control and the input samples of
+# one slice about 1.5 and 0.7 ns ahead of the rest of the top's port
+# registers (r49), against 0.5 ns allowed around their mean. A group whose
+# port registers are all early gets a line of buffers ahead of its root gate,
+# so that its gate keeps its place among its registers, and each register
+# still early after that gets a line on its own leaf. Both aim 0.35 ns below
+# the latest port register.
+proc tkl_eco_port_clocks {} {
+  set step_delay 0.1
+  set registers [tkl_port_registers]
+  lassign [tkl_report_port_clocks $registers] mean values
+  set latest [tcl::mathfunc::max {*}[lmap item $values {lindex $item 1}]]
+  set aim [expr {$latest - 0.35}]
+
+  # Delay whole groups by their latest port register
+  set groups [dict create]
+  foreach item $values {
+    lassign $item name arrival
+    set gate [tkl_group_gate $name]
+    if {$gate eq ""} continue
+    if {![dict exists $groups $gate] || $arrival > [dict get $groups $gate]} {
+      dict set groups $gate $arrival
+    }
+  }
+  set moved 0
+  dict for {gate arrival} $groups {
+    set steps [expr {int(floor(($aim - $arrival) / $step_delay))}]
+    if {$steps < 2} continue
+    tkl_delay_line [list [sta::find_pin $gate/CLK]] $steps $gate
+    utl::info FLW 994 [format "port clocks: group %s at %.3f ns, %d buffers ahead of its gate" $gate $arrival $steps]
+    incr moved
+  }
+  if {$moved} {
+    lassign [tkl_report_port_clocks $registers] mean values
+  }
+
+  # Delay each register still early on its own leaf
+  set leaves [dict create]
+  foreach item $values {
+    lassign $item name arrival
+    set steps [expr {int(round(($aim - $arrival) / $step_delay))}]
+    if {$steps < 1} continue
+    set pin [sta::find_pin $name/CLK]
+    dict lappend leaves [list [get_full_name [get_nets -of_objects $pin]] $steps] $name
+  }
+  dict for {key names} $leaves {
+    lassign $key net_name steps
+    tkl_delay_line [lmap name $names {sta::find_pin $name/CLK}] $steps [lindex $names 0]
+  }
+  utl::info FLW 991 [format "port clocks: aim %.3f ns, %d groups and %d leaves delayed" $aim $moved [dict size $leaves]]
+  tkl_report_port_clocks $registers
+  tkl_repair_clock_slew 0.22
+}
+
+# Report clock pins whose slew passes a limit, with their drivers
+proc tkl_report_clock_slew {limit} {
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit} continue
+    incr count
+    set net [get_nets -of_objects $pin]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    set fanout [llength [get_pins -of_objects $net -filter "direction == input"]]
+    utl::info FLW 992 [format "clock slew: %s %.3f ns, net %s from %s (%s), fanout %d" [get_full_name $pin] $slew \
+      [get_full_name $net] [get_full_name $driver] [get_property [get_cells -of_objects $driver] ref_name] $fanout]
+  }
+  utl::info FLW 993 "clock slew: $count clock pins over $limit ns"
+}
+
+# Split long clock wires whose far pins pass a slew limit
+# A buffer halfway between the driver and the far pins takes those pins
+# (0.61 ns of slew at the slow corner on u_slice1.u_write_gate in r49).
+proc tkl_repair_clock_slew {limit} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {net_name pins} $nets {
+    set net [get_nets $net_name]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    set driver_box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
+    set x [expr {[$driver_box xMin] / double($units)}]
+    set y [expr {[$driver_box yMin] / double($units)}]
+    set far_x 0.0
+    set far_y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set far_x [expr {$far_x + [$box xMin] / double($units) / [llength $pins]}]
+      set far_y [expr {$far_y + [$box yMin] / double($units) / [llength $pins]}]
+    }
+    set location [list [expr {($x + $far_x) / 2}] [expr {($y + $far_y) / 2}]]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $pins \
+      -location $location -buffer_name tkl_clock_split -net_name tkl_clock_split_net]
+    utl::info FLW 995 [format "clock slew: %s, %d pins over %.2f ns, buffer %s at (%.1f, %.1f)" \
+      $net_name [llength $pins] $limit [get_full_name $buffer] {*}$location]
+  }
+}
