@@ -374,12 +374,12 @@ gate-sim:
 # Hand-off views
 
 # GDS, abstract, netlist, one timing view, SPEF and SDC of each level in
-# build/views/<level>/, from the routed levels in TILE_RESULTS and TOP_RESULTS.
+# build/views/<level>/, from the routed levels in TILE_RESULTS and TOP_RESULTS
+# and the extraction of each level's sign-off run in build/signoff/<level>.
 # Each corner is characterized in a session of its own, the tile first, since
 # the top's view is written with the tile's view of the same corner.
 VIEWS_DIR ?= build/views
 VIEWS_SOURCE ?= 6_final
-VIEWS_RULES = $(FLOW_HOME)/platforms/$(PLATFORM)/rcx_patterns.rules
 VIEWS_CELL_LIBS = $(FLOW_HOME)/platforms/$(PLATFORM)/lib
 VIEWS_SRAM_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 VIEWS_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -400,7 +400,7 @@ define views_level
 	rm -rf $(VIEWS_DIR)/$(1) && mkdir -p $(VIEWS_DIR)/$(1)
 	for corner in slow typ fast; do \
 	  if [ $$corner = slow ]; then lef=1; else lef=0; fi; \
-	  $(call views_env,$(1),$(2)) VIEWS_CORNER=$$corner VIEWS_SDC=flow/sdc/$(1).flow.sdc VIEWS_RULES=$(VIEWS_RULES) VIEWS_LEF=$$lef \
+	  $(call views_env,$(1),$(2)) VIEWS_CORNER=$$corner VIEWS_SDC=flow/sdc/$(1).flow.sdc VIEWS_SPEF_DIR=build/signoff/$(1)/parasitics VIEWS_LEF=$$lef \
 	    $(VIEWS_OPENROAD) flow/views_corner.tcl 2>&1 | tee $(VIEWS_DIR)/logs/$(1)_$$corner.log || exit 1; \
 	done
 	for mode in func shift; do \
@@ -415,7 +415,8 @@ endef
 .PHONY: views
 views:
 	@for file in $(TILE_RESULTS)/$(VIEWS_SOURCE).odb $(TILE_RESULTS)/$(VIEWS_SOURCE).v $(TILE_RESULTS)/$(VIEWS_SOURCE).gds \
-	  $(TOP_RESULTS)/$(VIEWS_SOURCE).odb $(TOP_RESULTS)/$(VIEWS_SOURCE).v $(TOP_RESULTS)/$(VIEWS_SOURCE).gds $(VIEWS_RULES); do \
+	  $(TOP_RESULTS)/$(VIEWS_SOURCE).odb $(TOP_RESULTS)/$(VIEWS_SOURCE).v $(TOP_RESULTS)/$(VIEWS_SOURCE).gds \
+	  build/signoff/tkl_tile/parasitics/slow_1p08V_125C.spef build/signoff/tkl_top/parasitics/slow_1p08V_125C.spef; do \
 	  if [ ! -s $$file ]; then echo "views: $$file is missing"; exit 1; fi; \
 	done
 	@mkdir -p $(VIEWS_DIR)/logs

@@ -126,9 +126,8 @@ them little of the period.
 
 The timing view carries no budget. Its arcs run from the pins to the
 registers and from the clock pin to the outputs, with the clock tree inside
-them, at nominal delays. It was written without driving cells, without the
-5% derates of sign-off and from the single set of extraction rules (see
-Views). Time it with propagated clocks, because with an ideal clock OpenSTA
+them, at nominal delays. It was written without driving cells and without the
+5% derates of sign-off. Time it with propagated clocks, because with an ideal clock OpenSTA
 takes the clock tree path off every check. Read against sign-off, the view's
 input slacks are optimistic by up to 0.79 ns at the slow corner and 0.26 ns
 at the fast corner, most of it the derates and the slower wires that
@@ -256,10 +255,9 @@ cells (taps, fill and the 1,337 antenna diodes). The SPEF still names the
 diodes' pins, so a timer that reads it with the netlist warns that they are
 not found. Use the GDS, which holds every cell, for layout checks.
 
-The platform has one set of extraction rules (OpenRCX rules for the typical
-process), so the three SPEF files hold the same extraction of the top's
-nets, each written in the session that characterizes its corner. Sign-off
-instead scales the wires by about 11% at the slow and fast corners. The SDC
+Each SPEF file is the sign-off run's own extraction of that corner, with
+the slow and fast wires about 11% above and below the typical ones, and the
+session that characterizes the corner reads it. The SDC
 files are the flow's constraints as read on the final database, with the
 budgets counted from a named register whose arrival is nearest the mean at
 all three corners, and with the driving cells and loads above.

@@ -9,7 +9,7 @@ set views_propagated 1
 puts "views: $views_level at corner $views_corner from $::env(VIEWS_ODB)"
 
 # Stop on a missing input
-foreach file [concat $::env(VIEWS_ODB) $views_libs $::env(VIEWS_RULES) $views_sdc] {
+foreach file [concat $::env(VIEWS_ODB) $views_libs $views_sdc] {
   if {![file readable $file]} {
     utl::error FLW 951 "views: $file is missing"
   }
@@ -22,13 +22,18 @@ foreach lib $views_libs {
 }
 read_db $::env(VIEWS_ODB)
 
-# Extract with the platform's rules and keep the result as this corner's SPEF
-# The platform has one rule set, so each corner's SPEF holds the same
-# extraction; the session that characterizes the corner reads it back.
-extract_parasitics -ext_model_file $::env(VIEWS_RULES)
+# Take sign-off's extraction of this corner as its SPEF
+# The platform has one rule set, and sign-off scales it by corner (about 11%
+# at slow and fast), so its extraction serves both the SPEF view and the
+# session that characterizes the corner.
+set views_spef_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set views_source [file join $::env(VIEWS_SPEF_DIR) [dict get $views_spef_names $views_corner].spef]
+if {![file readable $views_source]} {
+  utl::error FLW 953 "views: $views_source is missing; run the level's sign-off first"
+}
 set views_spef $views_dir/${views_level}_$views_corner.spef
-write_spef $views_spef
-utl::info FLW 952 "views: wrote $views_spef"
+file copy -force $views_source $views_spef
+utl::info FLW 952 "views: wrote $views_spef from $views_source"
 
 # Timing view, then the abstract in the first session
 source $::env(FLOW_DIR)/views_model.tcl
