@@ -127,6 +127,9 @@ proc tkl_delay_line {pins steps near} {
 # still early after that gets a line on its own leaf. Both aim 0.35 ns below
 # the latest port register.
 proc tkl_eco_port_clocks {} {
+  if {[info exists ::env(TKL_ECO_CLOCK_POWER)] && $::env(TKL_ECO_CLOCK_POWER)} {
+    tkl_shrink_delay_buffers
+  }
   set step_delay 0.1
   set registers [tkl_port_registers]
   lassign [tkl_report_port_clocks $registers] mean values
@@ -219,4 +222,32 @@ proc tkl_repair_clock_slew {limit} {
     utl::info FLW 995 [format "clock slew: %s, %d pins over %.2f ns, buffer %s at (%.1f, %.1f)" \
       $net_name [llength $pins] $limit [get_full_name $buffer] {*}$location]
   }
+}
+
+# Shrink the tree's delay buffers that drive a short wire
+# The builder strings sg13g2_buf_8 cells to delay the top's groups to the
+# tiles' pin latency (402 of them in r49), and they toggle every cycle. One
+# that drives a single buffer less than 30 um away keeps about its delay as
+# an sg13g2_buf_2, at a fraction of its internal power.
+proc tkl_shrink_delay_buffers {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set small [[ord::get_db] findMaster sg13g2_buf_2]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match "delaybuf_*" [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_8"} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} continue
+    set load [[lindex $loads 0] getInst]
+    if {![string match "sg13g2_buf_*" [[$load getMaster] getName]]} continue
+    set here [$inst getBBox]
+    set there [$load getBBox]
+    set distance [expr {(abs([$here xMin] - [$there xMin]) + abs([$here yMin] - [$there yMin])) / double($units)}]
+    if {$distance >= 30} continue
+    $inst swapMaster $small
+    incr count
+  }
+  utl::info FLW 997 "clock power: $count delay buffers made sg13g2_buf_2"
 }
