@@ -118,52 +118,133 @@ proc tkl_delay_line {pins steps near} {
   [$block findInst [get_full_name $buffer]] swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
 }
 
-# Delay the early port registers
-# The builder's balancing leaves the west control and the input samples of
-# one slice about 1.5 and 0.7 ns ahead of the rest of the top's port
-# registers (r49), against 0.5 ns allowed around their mean. A group whose
-# port registers are all early gets a line of buffers ahead of its root gate,
-# so that its gate keeps its place among its registers, and each register
-# still early after that gets a line on its own leaf. Both aim 0.35 ns below
-# the latest port register.
+# Return the latest clock arrival at a pin, in ns
+proc tkl_pin_arrival {name} {
+  set found 0.0
+  set paths [[lindex [[sta::find_pin $name] vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [split [$path tag]] 5] ne "(clock"} continue
+    set found [expr {max($found, [$path arrival] * 1e9)}]
+  }
+  $paths finish
+  return $found
+}
+
+# Return the mean latest clock arrival of the registers of clk
+# Sign-off counts its port skew from the mean of every register's arrival,
+# midway between early and late, which is about 0.95 of this late figure.
+proc tkl_register_mean {} {
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match "*df*" [$master getName]]} continue
+    lassign [tkl_register_clock [$inst getName]] clock arrival
+    if {$clock eq "clk"} {
+      lappend times $arrival
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Advance a group by moving its root gate up the tree above it
+# The gate's clock pin moves to an earlier net of the tree's delay line or
+# buffers, and buffers left without a load go. Returns the delay taken out.
+proc tkl_advance_group {gate advance} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $gate] findITerm CLK]
+  set net [$iterm getNet]
+  set gained 0.0
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(delaybuf|clkbuf)_} [$driver getName]]} break
+    set delay [expr {[tkl_pin_arrival [$driver getName]/X] - [tkl_pin_arrival [$driver getName]/A]}]
+    if {$gained + $delay > $advance + 0.05} break
+    set gained [expr {$gained + $delay}]
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$net eq [$iterm getNet]} {
+    return 0.0
+  }
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  lappend ::tkl_eco_extra_nets [$net getName]
+
+  # Remove the buffers of the line that now drive nothing
+  while {$old ne $net} {
+    set loads 0
+    set driver ""
+    foreach other [$old getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] } else { incr loads }
+    }
+    if {$loads || $driver eq ""} break
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    set old $next
+  }
+  return $gained
+}
+
+# Bring the port registers near the mean clock arrival
+# The builder's balancing leaves the top's port registers from 3.2 to 5.1 ns
+# (r49, late arrivals), against 0.5 ns allowed around the mean of all its
+# registers (4.48 ns). Groups whose port registers are all late move their
+# root gate up the delay line above it, and groups whose port registers are
+# all early get a line of buffers ahead of their root gate, so that each
+# gate keeps its place among its registers. Each port register still early
+# after that gets a line on its own leaf.
 proc tkl_eco_port_clocks {} {
   if {[info exists ::env(TKL_ECO_CLOCK_POWER)] && $::env(TKL_ECO_CLOCK_POWER)} {
     tkl_shrink_delay_buffers
   }
   set step_delay 0.1
   set registers [tkl_port_registers]
-  lassign [tkl_report_port_clocks $registers] mean values
-  set latest [tcl::mathfunc::max {*}[lmap item $values {lindex $item 1}]]
-  set aim [expr {$latest - 0.35}]
+  set values [lindex [tkl_report_port_clocks $registers] 1]
+  set mean [tkl_register_mean]
+  utl::info FLW 998 [format "port clocks: every register of clk at %.3f ns on average" $mean]
 
-  # Delay whole groups by their latest port register
+  # Move whole groups toward the mean
   set groups [dict create]
   foreach item $values {
     lassign $item name arrival
     set gate [tkl_group_gate $name]
     if {$gate eq ""} continue
-    if {![dict exists $groups $gate] || $arrival > [dict get $groups $gate]} {
-      dict set groups $gate $arrival
-    }
+    dict lappend groups $gate $arrival
   }
   set moved 0
-  dict for {gate arrival} $groups {
-    set steps [expr {int(floor(($aim - $arrival) / $step_delay))}]
-    if {$steps < 2} continue
-    tkl_delay_line [list [sta::find_pin $gate/CLK]] $steps $gate
-    utl::info FLW 994 [format "port clocks: group %s at %.3f ns, %d buffers ahead of its gate" $gate $arrival $steps]
-    incr moved
+  dict for {gate times} $groups {
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    if {$latest > $mean + 0.3} {
+      set advance [expr {min($latest - $mean - 0.1, $earliest - $mean + 0.3)}]
+      if {$advance < 0.15} continue
+      set gained [tkl_advance_group $gate $advance]
+      utl::info FLW 994 [format "port clocks: group %s at %.3f to %.3f ns, %.3f ns earlier" $gate $earliest $latest $gained]
+      incr moved
+    } elseif {$latest < $mean - 0.1} {
+      set steps [expr {int(floor(($mean - 0.1 - $latest) / $step_delay))}]
+      if {$steps < 2} continue
+      tkl_delay_line [list [sta::find_pin $gate/CLK]] $steps $gate
+      utl::info FLW 994 [format "port clocks: group %s at %.3f to %.3f ns, %d buffers ahead of its gate" $gate $earliest $latest $steps]
+      incr moved
+    }
   }
   if {$moved} {
-    lassign [tkl_report_port_clocks $registers] mean values
+    set values [lindex [tkl_report_port_clocks $registers] 1]
+    set mean [tkl_register_mean]
   }
 
   # Delay each register still early on its own leaf
   set leaves [dict create]
   foreach item $values {
     lassign $item name arrival
-    set steps [expr {int(round(($aim - $arrival) / $step_delay))}]
-    if {$steps < 1} continue
+    if {$arrival > $mean - 0.25} continue
+    set steps [expr {int(round(($mean - 0.1 - $arrival) / $step_delay))}]
     set pin [sta::find_pin $name/CLK]
     dict lappend leaves [list [get_full_name [get_nets -of_objects $pin]] $steps] $name
   }
@@ -171,8 +252,11 @@ proc tkl_eco_port_clocks {} {
     lassign $key net_name steps
     tkl_delay_line [lmap name $names {sta::find_pin $name/CLK}] $steps [lindex $names 0]
   }
-  utl::info FLW 991 [format "port clocks: aim %.3f ns, %d groups and %d leaves delayed" $aim $moved [dict size $leaves]]
-  tkl_report_port_clocks $registers
+  set values [lindex [tkl_report_port_clocks $registers] 1]
+  set mean [tkl_register_mean]
+  set outside [llength [lmap item $values {expr {abs([lindex $item 1] - $mean) > 0.45 ? 1 : [continue]}}]]
+  utl::info FLW 991 [format "port clocks: %d groups moved, %d leaves delayed; mean of every register %.3f ns, %d port registers more than 0.45 ns from it" \
+    $moved [dict size $leaves] $mean $outside]
   tkl_repair_clock_slew 0.22
 }
 

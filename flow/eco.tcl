@@ -244,6 +244,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Add the nets that an edit connected a pin to without touching its cell
+if {[info exists ::tkl_eco_extra_nets]} {
+  foreach name $::tkl_eco_extra_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
