@@ -14,7 +14,9 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+sys.path.insert(1, str(Path(__file__).resolve().parents[1] / "model"))
 import power_blocks  # noqa: E402
+import tkl_model  # noqa: E402
 
 ROOT = Path(__file__).resolve().parents[1]
 LOADS = [("full", "workload"), ("occupancy", "occupancy"), ("idle", "idle")]
@@ -23,18 +25,42 @@ GATED_LIMIT = 0.90
 ANNOTATION_LIMIT = 0.90
 CLOCK_GATE = ("sg13g2_slgcp_1", "GCLK")
 OWN_MODEL_CELLS = ["sg13g2_lgcp_1", "sg13g2_slgcp_1", "sg13g2_dlhq_1", "sg13g2_dlhr_1",
-                   "sg13g2_dlhrq_1", "sg13g2_dllr_1", "sg13g2_dllrq_1"]
+                   "sg13g2_dlhrq_1", "sg13g2_dllr_1", "sg13g2_dllrq_1", "sg13g2_sdfbbp_1"]
 OP_SAMPLE = 0x01
 OP_END = 0x09
 TILE_COUNT = 4
+
+# Operand stillness windows: from bin QUIET_FIRST_BIN to bin QUIET_LAST_BIN of
+# the middle event, where no result unit runs, and from TAIL_CYCLES after the
+# last bin 29 to the end, where no unit runs. The position divider works in
+# every bin with a cluster, so only the tail judges it.
+QUIET_FIRST_BIN = 5
+QUIET_LAST_BIN = 28
+TAIL_CYCLES = 100
+BIN_ACTIVE_OPERANDS = {"position-divider"}
+LOGIC_BLOCKS = [(level, key) for level, key, _ in power_blocks.BLOCKS if key != "physical"]
 
 
 class PowerError(Exception):
     pass
 
 
-def say(text):
+# Lines for the summary file, from the run's header and its results on
+summary = {"path": None, "lines": [], "keep": False}
+
+
+def say(text, keep=False):
     print(text, flush=True)
+    if keep or summary["keep"]:
+        summary["lines"].append(text)
+
+
+def write_summary(last_line):
+    if summary["path"] is None:
+        return
+    if last_line:
+        summary["lines"].append(last_line)
+    summary["path"].write_text("\n".join(summary["lines"]) + "\n")
 
 
 def need(path, what):
@@ -485,6 +511,105 @@ def sample_digits(path):
     raise PowerError(f"{path}: no sample line")
 
 
+def load_facts(cases):
+    """Events, hits, tracklets and port activity of one bench run, from its case files."""
+    with open(need(cases / "samples.hex", "samples")) as samples:
+        lines = [int(text, 16) for text in (line.strip() for line in samples) if text and not text.startswith("//")]
+    registers = dict(tkl_model.RESET_VALUES)
+    pedestals = {}
+    facts = {"starts": [], "bin29": [], "l1a": [], "ready": [], "apb": 0, "samples": 0, "sample_cycles": [],
+             "pad_bins": 0, "hits": 0, "end": None}
+    with open(need(cases / "stimulus.hex", "stimulus")) as stimulus:
+        for text in (line.strip() for line in stimulus):
+            if not text or text.startswith("//"):
+                continue
+            record = int(text, 16)
+            cycle, opcode, payload = record >> 96, (record >> 88) & 0xFF, record & ((1 << 88) - 1)
+            if opcode == tkl_model.OP_APB_WRITE:
+                address, data = (payload >> 32) & 0xFFF, payload & 0xFFFFFFFF
+                facts["apb"] += 1
+                if address >= tkl_model.REG_PED:
+                    pedestals[(address - tkl_model.REG_PED) // 4] = tkl_model.to_signed(data & tkl_model.PED_MASK, 11)
+                elif address in tkl_model.MASKS:
+                    registers[address] = data & tkl_model.MASKS[address]
+            elif opcode == tkl_model.OP_APB_READ:
+                facts["apb"] += 1
+            elif opcode == tkl_model.OP_SAMPLE:
+                facts["samples"] += 1
+                facts["sample_cycles"].append(cycle)
+                if payload >> 32 & 1:
+                    facts["starts"].append(cycle)
+                if payload >> 33 & 1:
+                    facts["bin29"].append(cycle)
+                if facts["starts"]:
+                    if (payload & 0xFFFFFFFF) >= len(lines):
+                        raise PowerError(f"{cases / 'stimulus.hex'}: sample line {payload & 0xFFFFFFFF} is missing")
+                    word = lines[payload & 0xFFFFFFFF]
+                    for pad in range(tkl_model.PADS):
+                        value = tkl_model.corrected((word >> (10 * pad)) & 0x3FF, pedestals.get(pad, 0))
+                        facts["pad_bins"] += 1
+                        facts["hits"] += tkl_model.hit_value(value, registers[tkl_model.REG_HIT]) > 0
+            elif opcode == tkl_model.OP_L1A:
+                facts["l1a"].append(cycle)
+            elif opcode in (tkl_model.OP_TRK_READY, tkl_model.OP_RAW_READY):
+                name = "trk_ready" if opcode == tkl_model.OP_TRK_READY else "raw_ready"
+                facts["ready"].append((name, cycle, payload & 1))
+            elif opcode == OP_END:
+                facts["end"] = cycle
+    if facts["end"] is None or len(facts["bin29"]) != len(facts["starts"]):
+        raise PowerError(f"{cases}: no END record, or events without their bin 29")
+    facts["hit_threshold"] = registers[tkl_model.REG_HIT]
+
+    # Count the tracklets of each event from the expected stream
+    counts, count = [], 0
+    with open(need(cases / "trk_expected.hex", "expected tracklets")) as expected:
+        for text in (line.strip() for line in expected):
+            if not text or text.startswith("//"):
+                continue
+            word = int(text, 16) & 0xFFFFFFFF
+            if word >> 31:
+                counts.append(count)
+                count = 0
+            else:
+                count += 1
+    if len(counts) != len(facts["starts"]) or count:
+        raise PowerError(f"{cases}: {len(counts)} trailers for {len(facts['starts'])} events")
+    facts["tracklets"] = counts
+    return facts
+
+
+def describe_load(facts, window_cycles):
+    starts = facts["starts"]
+    periods = sorted({later - earlier for earlier, later in zip(starts, starts[1:])})
+    ready = ", ".join(f"{name} {value} from cycle {cycle}" for name, cycle, value in facts["ready"]) or "never driven"
+    if starts:
+        delays = sorted({l1a - max(end for end in facts["bin29"] if end <= l1a) for l1a in facts["l1a"]
+                         if any(end <= l1a for end in facts["bin29"])})
+        tracklets = sorted(set(facts["tracklets"]))
+        say(f"  {'':9s} {len(starts)} events every {'/'.join(map(str, periods)) or '--'} cycles, "
+            f"hits in {facts['hits']} of {facts['pad_bins']} pad-bins ({100 * facts['hits'] / facts['pad_bins']:.1f}%, "
+            f"threshold {facts['hit_threshold']}), {'/'.join(map(str, tracklets))} tracklets an event", keep=True)
+        say(f"  {'':9s} {len(facts['l1a'])} level-1 accepts, {'/'.join(map(str, delays))} cycles after bin 29; "
+            f"{ready}; {facts['apb']} APB accesses; window {window_cycles} cycles", keep=True)
+    else:
+        say(f"  {'':9s} no event, {facts['samples']} strobes without a start, "
+            f"{len(facts['l1a'])} level-1 accepts", keep=True)
+        say(f"  {'':9s} {ready}; {facts['apb']} APB accesses; window {window_cycles} cycles", keep=True)
+
+
+def source_commit():
+    try:
+        head = subprocess.run(["git", "rev-parse", "--short=7", "HEAD"], cwd=ROOT, capture_output=True, text=True,
+                              timeout=30)
+        dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=ROOT,
+                               capture_output=True, text=True, timeout=30)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise PowerError(f"git: {error}")
+    if head.returncode != 0:
+        return "unknown (no git checkout)"
+    return head.stdout.strip() + (" with local changes" if dirty.stdout.strip() else "")
+
+
 def file_digest(paths, extra):
     digest = hashlib.sha256(extra.encode())
     for path in paths:
@@ -496,7 +621,7 @@ def file_digest(paths, extra):
 # Simulation
 
 CLOCK_GATE_MODELS = """\
-// Clock gate and latch cells for the power simulation
+// Clock gate, latch and set-type flip-flop cells for the power simulation
 // Written by scripts/power_loads.py. Latches update through non-blocking
 // assignments so that a flip-flop clocked on the opening edge takes the old
 // value, as the silicon does.
@@ -549,6 +674,26 @@ module sg13g2_dllr_1 (D, GATE_N, RESET_B, Q, Q_N);
   output Q_N;
   always @(D or GATE_N or RESET_B) if (!RESET_B) Q <= 1'b0; else if (!GATE_N) Q <= D;
   assign Q_N = ~Q;
+endmodule
+
+// A set input that is low from time 0 gives the simulator no edge, and a
+// flip-flop behind a closed clock gate would then leave reset at 0. The
+// settle pulse at 1 ps applies a set or clear that is already active.
+module sg13g2_sdfbbp_1 (CLK, D, Q, Q_N, RESET_B, SCD, SCE, SET_B);
+  input CLK, D, RESET_B, SCD, SCE, SET_B;
+  output Q, Q_N;
+  reg state = 1'b0;
+  reg settle = 1'b0;
+  initial begin
+    #0.001 settle = 1'b1;
+    #0.001 settle = 1'b0;
+  end
+  always @(posedge CLK or negedge RESET_B or negedge SET_B or posedge settle)
+    if (!SET_B) state <= 1'b1;
+    else if (!RESET_B) state <= 1'b0;
+    else if (!settle) state <= SCE ? SCD : D;
+  assign Q = state;
+  assign Q_N = !RESET_B && !SET_B ? 1'b0 : ~state;
 endmodule
 """
 
@@ -912,21 +1057,31 @@ def milliwatts(values):
     return [value * 1e3 for value in values]
 
 
-def print_blocks(results, groups_of, toggles, windows, period_ps, findings):
+def print_blocks(results, groups_of, toggles, windows, period_ps, findings, block_cells):
     """Print the power of each block at each load, its ratios and its split, and the operand toggles."""
     loads = [load for load, _ in LOADS if load in results]
     sums = {load: results[load][0][4] for load in loads}
     rows = [((level, key), label + (" (4 tiles)" if level == "tile" and key != "physical" else ""))
             for level, key, label in power_blocks.BLOCKS]
+    for key, label in [row for row in rows if row[0][1] == "physical" and not block_cells.get(row[0])]:
+        say(f"No {label[0].lower() + label[1:]} in the netlist")
+        rows.remove((key, label))
+        if any(key in sums[load] for load in loads):
+            raise PowerError(f"power rows for {label}, which holds no cell")
     rows.append((("macro", "sram"), "SRAM macros (apart from the standard cells)"))
     unknown = {key for load in loads for key in sums[load]} - {key for key, _ in rows}
     if unknown:
         raise PowerError(f"blocks without a row: {sorted(unknown)}")
     say("Power by block, mW (typical corner, so estimates), and the ratios to full load")
     width = max(len(label) for _, label in rows)
-    say(f"{'block':{width}s} " + " ".join(f"{load:>9s}" for load in loads) + f" {'25%/full':>9s} {'idle/full':>9s}")
+    say(f"{'block':{width}s} {'cells':>7s} " + " ".join(f"{load:>9s}" for load in loads)
+        + f" {'25%/full':>9s} {'idle/full':>9s}")
     for key, label in rows:
-        values = [1e3 * sums[load].get(key, [0.0] * 4)[3] for load in loads]
+        missing = [load for load in loads if key not in sums[load]]
+        if missing:
+            raise PowerError(f"no power row of {label} at {', '.join(missing)}")
+        values = [1e3 * sums[load][key][3] for load in loads]
+        cells = block_cells.get(key, 0) * (TILE_COUNT if key[0] == "tile" else 1)
         full = values[0] if loads and loads[0] == "full" else 0.0
         ratios = []
         for load in ("occupancy", "idle"):
@@ -934,7 +1089,8 @@ def print_blocks(results, groups_of, toggles, windows, period_ps, findings):
                 ratios.append(f"{100 * values[loads.index(load)] / full:8.1f}%")
             else:
                 ratios.append(f"{'--':>9s}")
-        say(f"{label:{width}s} " + " ".join(f"{value:9.3f}" for value in values) + " " + " ".join(ratios))
+        say(f"{label:{width}s} {cells if key[0] != 'macro' else '':>7} " + " ".join(f"{value:9.3f}" for value in values)
+            + " " + " ".join(ratios))
     failed = False
     for load in loads:
         cells = sum(entry[3] for key, entry in sums[load].items() if key[0] != "macro")
@@ -952,7 +1108,7 @@ def print_blocks(results, groups_of, toggles, windows, period_ps, findings):
     for key, label in rows:
         parts = []
         for load in loads:
-            entry = sums[load].get(key, [0.0] * 4)
+            entry = sums[load][key]
             parts += [f"{1e3 * value:10.3f}" for value in entry[:3]]
         say(f"{label:{width}s} " + " ".join(parts))
     say("")
@@ -977,12 +1133,40 @@ def print_blocks(results, groups_of, toggles, windows, period_ps, findings):
     return failed
 
 
+def print_stillness(stillness, findings):
+    """Print the operand toggles of each stillness window and judge the idle units."""
+    say("Operand registers while their units are idle: output toggles in each window (all four tiles)")
+    failed = False
+    for load, _ in LOADS:
+        for name, first, last, active, toggles in stillness.get(load, []):
+            for label, (bits, count) in toggles.items():
+                if bits == 0:
+                    raise PowerError(f"operand group {label}: no net found in the SAIF")
+                if label in active:
+                    verdict = "working"
+                else:
+                    verdict = "PASS" if count == 0 else "FAIL"
+                    if count:
+                        findings.append(f"{load}: {label} toggled {count} times from cycle {first} to {last}, "
+                                        "where its unit is idle")
+                        failed = True
+                say(f"  {load:9s} {name:6s} cycles {first:5d} to {last:5d}  {label:24s} {bits:5d} bits "
+                    f"{count:7d} toggles  {verdict}")
+    if not stillness:
+        findings.append("no operand stillness window was measured")
+        failed = True
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Standard-cell power of tkl_top at full load, 25%% occupancy and no event, with activity "
-                    "from the testbench on the synthesized netlists, and the share of clock-gated flip-flops.",
+                    "from the testbench on the same netlists, by block, the share of clock-gated flip-flops and "
+                    "the toggles of the multiplier and divider operands while their units are idle.",
         epilog="Exit status: 0 when every figure was measured and meets its limit, 1 when a limit is missed "
-               "or a bench run fails on the netlist, 2 when a file, tool or report is missing or unreadable.")
+               "or a bench run fails on the netlist, 2 when a file, tool or report is missing or unreadable, "
+               "or an instance or a block of the table is left without its counterpart. The result lines "
+               "go to summary.txt in the work folder.")
     parser.add_argument("--tile-netlist", type=Path, help="default: the flow's synthesized tkl_tile netlist")
     parser.add_argument("--top-netlist", type=Path, help="default: the flow's synthesized tkl_top netlist")
     parser.add_argument("--tile-spef", type=Path, help="parasitics of the tile netlist, read into every tile")
@@ -992,12 +1176,22 @@ def main():
     parser.add_argument("--lanes", type=int, help="expected LANES, default: the value in rtl/tkl_tile.sv")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "power")
     parser.add_argument("--threads", type=int, default=4, choices=range(1, 5), metavar="1..4")
+    parser.add_argument("--quiet-bins", default=f"{QUIET_FIRST_BIN}:{QUIET_LAST_BIN}", metavar="FIRST:LAST",
+                        help="bins of the middle event in which no result unit may move its operands")
     args = parser.parse_args()
+    match = re.fullmatch(r"(\d+):(\d+)", args.quiet_bins)
+    if not match or not int(match.group(1)) < int(match.group(2)) < tkl_model.BINS:
+        parser.error(f"--quiet-bins {args.quiet_bins}: FIRST:LAST with FIRST < LAST < {tkl_model.BINS} expected")
+    quiet_bins = (int(match.group(1)), int(match.group(2)))
     args.work = args.work.resolve()
+    args.work.mkdir(parents=True, exist_ok=True)
+    summary["path"] = args.work / "summary.txt"
+    summary["path"].unlink(missing_ok=True)
     started = time.monotonic()
     timings = {}
 
-    say("power: standard-cell power of tkl_top at three loads")
+    say("power: standard-cell power of tkl_top at three loads", keep=True)
+    say(f"  started {time.strftime('%Y-%m-%d %H:%M:%S')}, commit {source_commit()}", keep=True)
     pdk = os.environ.get("PDK_ROOT")
     if not pdk:
         raise PowerError("PDK_ROOT is not set")
@@ -1029,7 +1223,7 @@ def main():
         copies[level].write_bytes(content)
         if path.read_bytes() != content:
             raise PowerError(f"{path} changed while it was copied")
-        say(f"  {path} ({stamp}, sha256 {hashlib.sha256(content).hexdigest()[:12]}) -> {copies[level]}")
+        say(f"  {path} ({stamp}, sha256 {hashlib.sha256(content).hexdigest()[:12]}) -> {copies[level]}", keep=True)
     tile_netlist, top_netlist = copies["tkl_tile"], copies["tkl_top"]
     if bool(args.tile_spef) != bool(args.top_spef):
         raise PowerError("--tile-spef and --top-spef go together")
@@ -1037,8 +1231,12 @@ def main():
     if args.tile_spef:
         spefs = {"tkl_tile": need(args.tile_spef, "tile SPEF").resolve(), "tkl_top": need(args.top_spef, "top SPEF").resolve()}
         for level, path in spefs.items():
-            say(f"  {path} read in place for {level}")
+            say(f"  {path} read in place for {level}", keep=True)
     blocks_table = power_blocks.read_table(args.blocks)
+    say(f"  block table {args.blocks} (sha256 {hashlib.sha256(args.blocks.read_bytes()).hexdigest()[:12]})", keep=True)
+    labels = {label for label, _ in blocks_table["operands"]}
+    if not labels or not BIN_ACTIVE_OPERANDS <= labels:
+        raise PowerError(f"{args.blocks}: operand groups {sorted(labels)}, {sorted(BIN_ACTIVE_OPERANDS)} expected among them")
     smp_bits = port_header(tile_netlist, "tkl_tile", "smp_data")
     adc_bits = port_header(top_netlist, "tkl_top", "adc_data")
     lanes = smp_bits // 10 - 2
@@ -1077,6 +1275,8 @@ def main():
         edge += period_ps
     cycle_zero_ps = edge
     windows = {}
+    quiet = {}
+    say("loads (bench runs on the netlists, window from the first sample to the END record)", keep=True)
     for load, run in LOADS:
         cases = ROOT / "tests" / "cases" / run
         first, end = read_stimulus(cases / "stimulus.hex")
@@ -1085,7 +1285,23 @@ def main():
             raise PowerError(f"{cases / 'samples.hex'} holds {digits * 4}-bit samples, the netlist takes {adc_bits}")
         windows[load] = (cycle_zero_ps + first * period_ps, cycle_zero_ps + end * period_ps, first, end)
         say(f"  {load:9s} +test={run}: cycles {first} to {end}, "
-            f"{windows[load][0] / 1000:.2f} to {windows[load][1] / 1000:.2f} ns")
+            f"{windows[load][0] / 1000:.2f} to {windows[load][1] / 1000:.2f} ns", keep=True)
+        facts = load_facts(cases)
+        if facts["end"] != end:
+            raise PowerError(f"{cases}: END record read twice with different cycles")
+        describe_load(facts, end - first)
+
+        # Place the operand stillness windows
+        if facts["starts"]:
+            middle = facts["sample_cycles"].index(facts["starts"][len(facts["starts"]) // 2])
+            bins = facts["sample_cycles"][middle:middle + tkl_model.BINS]
+            tail = facts["bin29"][-1] + TAIL_CYCLES
+            if len(bins) != tkl_model.BINS or tail >= end:
+                raise PowerError(f"{cases}: no room for the operand windows")
+            quiet[load] = [("bins", bins[quiet_bins[0]], bins[quiet_bins[1]], BIN_ACTIVE_OPERANDS),
+                           ("tail", tail, end, set())]
+        else:
+            quiet[load] = [("window", first, end, set())]
 
     # Count gated flip-flops in the netlists
     say("clock gating (structure of the netlists)")
@@ -1116,6 +1332,14 @@ def main():
     if len(tile_names) != TILE_COUNT:
         raise PowerError(f"{top_netlist}: {len(tile_names)} tile instances, {TILE_COUNT} expected")
     macro_names = {name.lstrip("\\") for cell_type, name, _ in top_module["instances"] if cell_type in macro_cells}
+    block_cells = {}
+    for level, blocks in (("tile", tile_blocks), ("top", top_blocks)):
+        for name, block in blocks.items():
+            if name not in macro_names and block != "submodule":
+                block_cells[(level, block)] = block_cells.get((level, block), 0) + 1
+    empty = [f"{level} {key}" for level, key in LOGIC_BLOCKS if not block_cells.get((level, key))]
+    if empty:
+        raise PowerError(f"{args.blocks}: no cell in block {', '.join(empty)}")
     timings["block names"] = time.monotonic() - start
 
     # Build the gate-level simulation
@@ -1128,6 +1352,7 @@ def main():
     findings = []
     runs = {}
     activity = {}
+    stillness = {}
     for load, run in LOADS:
         folder = args.work / load
         folder.mkdir(parents=True, exist_ok=True)
@@ -1155,6 +1380,27 @@ def main():
                                            flop_names)
         say(f"  {load}: window of {(end_ps - start_ps) / 1000:.1f} ns, {nets} traced bits in {window}")
         runs[load] = window
+
+        # Count the operand toggles between two snapshots of each stillness window
+        snapshots = {start_ps: before["saif"], end_ps: whole["saif"]}
+        stillness[load] = []
+        for name, first, last, active in quiet[load]:
+            counts = []
+            for cycle in (first, last):
+                stop_ps = cycle_zero_ps + cycle * period_ps
+                if stop_ps not in snapshots:
+                    snapshot = simulate(binary, folder, run, period_ns, stop_ps, f"{name}_{cycle}")
+                    timings[f"{load} simulation"] += snapshot["seconds"]
+                    if snapshot["code"] != 0 or snapshot["state"] != "stopped" or snapshot["at_ps"] != stop_ps:
+                        raise PowerError(f"{snapshot['log']}: stopped at {snapshot['at_ps']} ps, {stop_ps} ps expected")
+                    snapshots[stop_ps] = snapshot["saif"]
+                counts.append(power_blocks.operand_toggles(snapshots[stop_ps], blocks_table["operands"], tile_names))
+            toggles = {label: (counts[1][label][0], counts[1][label][1] - counts[0][label][1]) for label in counts[1]}
+            if any(counts[0][label][0] != bits for label, (bits, _) in toggles.items()):
+                raise PowerError(f"{load} {name} window: the snapshots hold different operand bits")
+            stillness[load].append((name, first, last, active, toggles))
+            say(f"  {load}: operand toggles from cycle {first} to {last}: "
+                + ", ".join(f"{label} {count}" for label, (_, count) in toggles.items()))
 
     # Analyse power, one session a load
     say("power analysis (typical corner)")
@@ -1185,6 +1431,7 @@ def main():
 
     # Print the figures
     say("")
+    summary["keep"] = True
     say("RESULTS")
     say("Figures rest on the typical corner (sg13g2_stdcell_typ_1p20V_25C, SRAM typ_1p20V_25C), so they are")
     if spefs:
@@ -1292,7 +1539,10 @@ def main():
     say("")
     failed |= print_blocks(results, groups_of={load: results[load][0][1] for load in results},
                            toggles={load: power_blocks.operand_toggles(runs[load], blocks_table["operands"], tile_names)
-                                    for load in runs}, windows=windows, period_ps=period_ps, findings=findings)
+                                    for load in runs}, windows=windows, period_ps=period_ps, findings=findings,
+                           block_cells=block_cells)
+    say("")
+    failed |= print_stillness(stillness, findings)
     say("")
     say("Run times, s")
     for step, seconds in timings.items():
@@ -1302,12 +1552,14 @@ def main():
         say(f"FINDING: {finding}")
     failed |= bool(findings)
     say("POWER FAIL" if failed else "POWER PASS")
+    write_summary(None)
     return 1 if failed else 0
 
 
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (PowerError, power_blocks.BlockError) as error:
+    except (PowerError, power_blocks.BlockError, OSError) as error:
         print(f"POWER ERROR: {error}", file=sys.stderr, flush=True)
+        write_summary(f"POWER ERROR: {error}")
         sys.exit(2)
