@@ -238,17 +238,22 @@ ci:
 # ---------------------------------------------------------------------------
 # Power
 
-# The three loads on the synthesized netlists, at the typical corner
-.PHONY: power
+# The three loads on the final netlists with their parasitics, by block, at the
+# typical corner. The result lines go to build/power/summary.txt.
+POWER_BLOCKS ?= scripts/power_blocks.map
+.PHONY: power power-final power-synth
 power:
-	$(PYTHON) scripts/power_loads.py --threads $(NUM_CORES)
-
-# The three loads on the final netlists with their parasitics, by block
-.PHONY: power-final
-power-final:
-	$(PYTHON) scripts/power_loads.py --threads $(NUM_CORES) --work build/power_final \
+	$(PYTHON) scripts/power_loads.py --threads $(NUM_CORES) --work build/power --blocks $(POWER_BLOCKS) \
 	  --tile-netlist $(TILE_RESULTS)/6_final.v --top-netlist $(TOP_RESULTS)/6_final.v \
 	  --tile-spef $(TILE_RESULTS)/6_final.spef --top-spef $(TOP_RESULTS)/6_final.spef
+
+# Kept under its former name, since the sign-off list calls it
+power-final: power
+
+# The same loads on the synthesized netlists, without parasitics
+power-synth:
+	$(PYTHON) scripts/power_loads.py --threads $(NUM_CORES) --work build/power_synth --blocks $(POWER_BLOCKS) \
+	  --tile-netlist $(TILE_RESULTS)/1_2_yosys.v --top-netlist $(TOP_RESULTS)/1_2_yosys.v
 
 # Layout pictures of both levels at a stage
 .PHONY: pictures
