@@ -40,6 +40,9 @@ TAIL_CYCLES = 100
 BIN_ACTIVE_OPERANDS = {"position-divider"}
 LOGIC_BLOCKS = [(level, key) for level, key, _ in power_blocks.BLOCKS if key != "physical"]
 
+# A synthesized netlist holds no clock tree, so its spines may be empty
+TREE_BLOCKS = [("tile", "clock_tree"), ("top", "clock_tree")]
+
 
 class PowerError(Exception):
     pass
@@ -1063,7 +1066,7 @@ def print_blocks(results, groups_of, toggles, windows, period_ps, findings, bloc
     sums = {load: results[load][0][4] for load in loads}
     rows = [((level, key), label + (" (4 tiles)" if level == "tile" and key != "physical" else ""))
             for level, key, label in power_blocks.BLOCKS]
-    for key, label in [row for row in rows if row[0][1] == "physical" and not block_cells.get(row[0])]:
+    for key, label in [row for row in rows if row[0][1] in ("physical", "clock_tree") and not block_cells.get(row[0])]:
         say(f"No {label[0].lower() + label[1:]} in the netlist")
         rows.remove((key, label))
         if any(key in sums[load] for load in loads):
@@ -1337,7 +1340,9 @@ def main():
         for name, block in blocks.items():
             if name not in macro_names and block != "submodule":
                 block_cells[(level, block)] = block_cells.get((level, block), 0) + 1
-    empty = [f"{level} {key}" for level, key in LOGIC_BLOCKS if not block_cells.get((level, key))]
+    may_be_empty = [] if spefs else TREE_BLOCKS
+    empty = [f"{level} {key}" for level, key in LOGIC_BLOCKS
+             if not block_cells.get((level, key)) and (level, key) not in may_be_empty]
     if empty:
         raise PowerError(f"{args.blocks}: no cell in block {', '.join(empty)}")
     timings["block names"] = time.monotonic() - start
