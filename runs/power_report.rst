@@ -80,6 +80,19 @@ new tree. They still take 90% of the no-event power, and both ratios miss
 their limits. The power of each block and its split are in the section
 "Figures of run r53-power" of the document "Power".
 
+``make power-synth`` at commit c98d5ab, on the synthesized netlists in the
+same run folders and without parasitics, took 1,139 s and gave::
+
+  full          14.720    11.910     2.785     0.026     1.838    10.445     4.275     2.525    51187.5
+  occupancy     10.773     8.734     2.013     0.025     1.608     6.912     3.861     2.319    39487.5
+  idle           0.490     0.465     0.001     0.025     0.294     0.342     0.148     0.001    47182.5
+    idle/full    3.3%  limit 15%  PASS
+    occupancy/full   73.2%  limit 45%  FAIL
+
+These netlists hold no clock tree, so both spine rows were reported absent,
+and every load passed the bench. The no-event load meets its limit there and
+misses it on the final netlists only through the clock tree above the gates.
+
 Checks seen to fail
 -------------------
 
