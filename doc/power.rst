@@ -154,8 +154,9 @@ Top clock spine and trees above the gates   221     3.711   3.711   3.711   100.
 The clock spines above the gates of the tiles and the top take 5.239 mW at
 every load, because nothing gates them. That is 90% of the no-event power.
 Without them the no-event load would be 0.584 mW, or 1.9% of full load. On
-the synthesized netlists, which hold no clock tree and no wires, ``make
-power-synth`` gave 14.720, 10.773 and 0.490 mW (73.2% and 3.3%). The
+the synthesized netlists of the same run folders, which hold no clock tree
+and no wires, ``make power-synth`` at commit c98d5ab gave 14.720, 10.773 and
+0.490 mW (73.2% and 3.3%). The
 readout holds the read side of the four slices and their chain registers,
 and the raw path their write side.
 
