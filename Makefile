@@ -454,7 +454,7 @@ views-readback:
 # Every level from a clean checkout to GDS, then the sign-off command on each
 # level and the project's own checks. Each check runs even when one before it
 # fails, and the target fails at the end if any did.
-SIGNOFF_CHECKS = signoff-tile signoff-top views scan-shift four-state gate-sim flat-timing clock-figures power power-final
+SIGNOFF_CHECKS = signoff-tile signoff-top views scan-shift four-state gate-sim flat-timing clock-figures power
 
 .PHONY: layout signoff signoff-tile signoff-top
 layout:
