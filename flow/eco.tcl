@@ -43,7 +43,11 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-log_cmd global_route -start_incremental
+# Route globally with the level's own layer capacities
+# With the router's defaults the top's incremental route had not ended
+# after 25 minutes, and an overflow left at its end would stop the round.
+source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] global_route_layers.tcl]
+log_cmd global_route -start_incremental -allow_congestion
 
 # Lock every cell that stands now, so that legalization moves only the cells
 # that the repair adds or resizes
@@ -261,7 +265,7 @@ foreach net [dict values $touched] {
 }
 utl::info FLW 962 "eco: $added cells added, $changed resized or moved, [dict size $touched] nets to route again"
 
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+log_cmd global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty dbProcessNode]} {
   lappend route_args -db_process_node $::env(dbProcessNode)
