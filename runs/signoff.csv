@@ -1,19 +1,16 @@
 name,figure,value
-tkl_tile,bench_latency_cycles,36
-tkl_tile,bench_latency_spread_cycles,0
-tkl_tile,bench_sample_interval_cycles,13
-tkl_tile,cell_area_um2,482719
+tkl_tile,cell_area_um2,479938
 tkl_tile,core_area_um2,760451
 tkl_tile,die_area_um2,775808
 tkl_tile,excepted_endpoints,0
 tkl_tile,exceptions,2
-tkl_tile,hold_slack_ns,0.070574
+tkl_tile,hold_slack_ns,0.016613
 tkl_tile,period_ns,7.5
-tkl_tile,power_mw,6.00447
-tkl_tile,setup_slack_ns,0.085418
-tkl_tile,synth_cells,36482
-tkl_tile,timed_endpoints,16970
-tkl_tile,wire_length_um,1.30906e+06
+tkl_tile,power_mw,4.42243
+tkl_tile,setup_slack_ns,0.06381
+tkl_tile,synth_cells,37503
+tkl_tile,timed_endpoints,16874
+tkl_tile,wire_length_um,1.32038e+06
 tkl_top,bench_latency_cycles,36
 tkl_top,bench_latency_spread_cycles,0
 tkl_top,bench_sample_interval_cycles,13
