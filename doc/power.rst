@@ -97,14 +97,14 @@ or a bench run fails on the netlists, and with ``POWER PASS`` otherwise.
 Its result lines go to ``build/power/summary.txt``. ``make power-synth``
 runs the same loads on the synthesized netlists, with no parasitics.
 
-Figures of run r53-power
-------------------------
+Figures of run r56
+------------------
 
-Run r53-power is ``make power`` at commit ff17a7f on the final netlists of
+Run r56 is ``make power`` at commit ff17a7f on the final netlists of
 the tile r50 (commit a4bd726) and the top r49 (commit 60ba788), each with
 the SPEF that the flow extracted. Its block table added the names of the
 top's slices, sorts and configuration links and of the tile's port delay
-buffers, as the record "Power on the final netlists (r53-power)" describes.
+buffers, as the record "Power on the final netlists (r56)" describes.
 Every load printed ``BENCH PASS`` on the netlists, and all 519,761 pins were
 annotated from the SAIF. The lines below are from its ``summary.txt``::
 

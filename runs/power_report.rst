@@ -1,7 +1,7 @@
-Power on the final netlists (r53-power)
-=======================================
+Power on the final netlists (r56)
+=================================
 
-Run r53-power is ``make power`` at commit ff17a7f on the final netlists of
+Run r56 is ``make power`` at commit ff17a7f on the final netlists of
 the tile r50 (commit a4bd726, sha256 7e7c69c81056) and the top r49 (commit
 60ba788, sha256 3f4f4c18fecd), each with its own SPEF from the flow, the
 tile's read into all four tiles. It started at 2026-12-25 01:24 by the
@@ -60,7 +60,7 @@ From ``build/power/summary.txt``::
   POWER FAIL
 
 ==========================================  ===============  ==============
-Figure                                      r44 and r41      r53-power
+Figure                                      r44 and r41      r56
 ==========================================  ===============  ==============
 Full load, mW                               44.074           30.616
 25% occupancy, mW                           37.982           24.751
@@ -78,7 +78,7 @@ The clock spines fell from 5.736 to 1.528 mW in the four tiles and from
 8.502 to 3.711 mW at the top, with the tile's clock revision and the top's
 new tree. They still take 90% of the no-event power, and both ratios miss
 their limits. The power of each block and its split are in the section
-"Figures of run r53-power" of the document "Power".
+"Figures of run r56" of the document "Power".
 
 ``make power-synth`` at commit c98d5ab, on the synthesized netlists in the
 same run folders and without parasitics, took 1,139 s and gave::
@@ -104,7 +104,7 @@ Checks seen to fail
     full      bins   cycles  3670 to  4034  result-multiplier          344 bits     693 toggles  FAIL
     occupancy bins   cycles  2490 to  2854  result-divider            1104 bits    1766 toggles  FAIL
 
-  Its power figures were those of r53-power to the last digit.
+  Its power figures were those of r56 to the last digit.
 
 Not checked
 -----------
