@@ -271,6 +271,9 @@ if {[env_var_exists_and_non_empty dbProcessNode]} {
   lappend route_args -db_process_node $::env(dbProcessNode)
 }
 log_cmd detailed_route {*}$route_args
+
+# Save the routed level ahead of the antenna rounds
+orfs_write_db $::env(RESULTS_DIR)/6_1_eco_routed.odb
 proc eco_route_violations {} {
   set report $::env(REPORTS_DIR)/eco_route_drc.rpt
   if {![file exists $report]} { return 0 }
@@ -281,8 +284,11 @@ proc eco_route_violations {} {
 }
 
 # Antennas, as the flow's routing stage repairs them
+# Repair with -allow_congestion, since the detailed router refuses guides
+# that a congested global route has marked (DRT-0352 after the top's first
+# repair in r58)
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+  repair_antennas -allow_congestion
   log_cmd detailed_route {*}$route_args
 }
 if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.log]} {

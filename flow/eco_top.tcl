@@ -3,8 +3,11 @@
 # Move tie cells beside the macro pins they hold
 # Legalization left some SRAM test-pin ties up to a few hundred um from their
 # pins, and the wire breaks the pins' own slew limit (0.85 ns against 0.6 on
-# u_raw0 A_BIST_BM[33] in r52). Each tie with a single macro load is moved
-# beside that pin, outside the macro's edge that carries it.
+# u_raw0 A_BIST_BM[33] in r52). Each tie with a single macro load whose
+# slew passes 0.3 ns is moved beside that pin, outside the macro's edge that
+# carries it. With all 1,000 such ties moved into the SRAMs' pin rows, the
+# round's detailed routing started from 29,057 violations and took 45
+# minutes (r58).
 proc tkl_eco_edits {} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -19,6 +22,8 @@ proc tkl_eco_edits {} {
     set load [lindex $loads 0]
     set macro [$load getInst]
     if {![[$macro getMaster] isBlock]} continue
+    set pin [sta::find_pin "[$macro getName]/[[$load getMTerm] getName]"]
+    if {[get_property $pin slew_max] < 0.3} continue
     set pin_box [$load getBBox]
     set macro_box [$macro getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
