@@ -78,3 +78,86 @@ Verdict                                FAIL         PASS
 The tile's views were written again from r53 with ``make abstract-tile``,
 now without driving cells on the data inputs. The abstract is unchanged, and
 the slow view's input arcs moved by up to 0.027 ns.
+
+r56: power on the final netlists
+--------------------------------
+
+``make power`` now estimates the three loads on the final netlists with the
+flow's SPEF, by block (``doc/power.rst``, record power_report.rst). On the
+tile r50 and the top r49 it gave 30.616 mW at full load, 80.8% of it at 25%
+occupancy and 19.0% with no event, against 45% and 15% (typical corner,
+estimates). The clock spines above the gates took 5.239 mW at every load,
+90% of the no-event power. 99.8% of the flip-flops sit behind clock gates,
+and no multiplier or divider operand moved while its unit was idle.
+
+r57: hand-off views
+-------------------
+
+``make views`` wrote the views of the tile r50 and the top r49, one OpenROAD
+session a corner, and ``make views-readback`` read the macro's abstract and
+timing view back against sign-off run r52 (record views.rst). The fast views
+carry fast delays (``tile_done`` 2.223, 1.414 and 0.965 ns at the slow,
+typical and fast corners). Since that run the views take each corner's SPEF
+from the level's sign-off extraction, which scales the wires by corner.
+
+r58: the top's ECO round on r49
+-------------------------------
+
+Sign-off run r52 of the top r49 failed setup (-1.699 ns), hold, port skew
+(1.209 ns against 0.5), clock slew at five pins, and slew and capacitance at
+86 and 99 pins. Its worst setup path was not a clock problem: a register
+drove 306 fF with 1.93 ns of slew and an ``a22oi_1`` drove 219 fF with 2.80
+ns, on wires that the flow's repair had left.
+
+::
+
+     6  305.8560    1.9257    1.5973    5.6495 ^ u_sort_south.high[8]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+     1  219.3954    2.8042    2.1832   12.4155 ^ _15284_/Y (sg13g2_a22oi_1)
+                                       -1.6989   slack (VIOLATED)
+
+The tree gives the port registers late arrivals from 3.21 to 5.16 ns at the
+slow corner, while sign-off counts port skew from the mean of every
+register's arrival (4.48 ns late, 4.26 ns midway between early and late).
+The builder had balanced the top's groups to the tiles' pin latency with
+402 ``sg13g2_buf_8`` delay buffers, strung above the root gates, and the
+west control's gate and the feeders' gates ended up 1.5 ns early and 0.6 ns
+late.
+
+The round (``make eco-top``) makes these edits on the routed top, in order,
+and then runs the flow's repair for what is left:
+
+* The delay buffers that drive a single buffer less than 30 um away become
+  ``sg13g2_buf_2`` (207 of 402), for their power.
+* Groups whose port registers are all late move their root gate up the
+  tree (the feeders 0.43 to 0.58 ns, the readout 0.30 ns, the tracklet queue
+  0.44 ns), and the west control's gate gets eleven buffers ahead of it.
+* Clock wires whose far pins pass 0.22 ns of slew get a buffer halfway.
+* SRAM test-pin ties whose pin slew passes 0.3 ns move beside their pins.
+* Drivers of 0.8 ns of slew or more on paths within 0.2 ns of failing get a
+  buffer beside them, and every wire over its slew or capacitance limit is
+  split.
+
+Trials stopped before legalization judged each step with the changed nets
+estimated from placement:
+
+===================================================  =========  =========  ===============
+Trial on r49                                         Setup      Hold       Port registers
+===================================================  =========  =========  ===============
+before                                               -1.699 ns  -0.401 ns  3.21 to 5.10 ns
+port clocks below the latest, extracted wires kept   -1.039 ns  +0.080 ns  4.71 to 5.10 ns
+the same, changed nets estimated from placement      +0.053 ns  +0.080 ns  4.71 to 5.10 ns
+port clocks at the mean, every edit                  -0.051 ns  +0.080 ns  4.19 to 4.73 ns
+===================================================  =========  =========  ===============
+
+(late arrivals; the mean of every register was 4.39 ns in the last trial)
+
+Three tries of the round stopped before it wrote anything. The first read
+the files while they were edited (``STA-0341 incomplete command``). The
+second, aimed below the latest port register rather than at the mean, and
+the third, with the router's default layer capacities, spent over 15 and 25
+minutes in the incremental global route and were stopped. r58 then routed,
+with all 1,000 SRAM ties moved into the pin rows: detailed routing started
+from 29,057 violations and ended with one after 45 minutes. Its antenna
+repair found 13 nets, and the detailed routing after it stopped with
+``DRT-0352 Input route guides are congested``, since the repair's own
+global route had marked the guides. Nothing was written.

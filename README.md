@@ -123,7 +123,8 @@ floorplan and scan targets.
 | `make layout` | both levels from synthesis to GDS, the tile's views between them |
 | `make synth-tile place-tile route-tile final-tile abstract-tile` | the tile's stages, then its views, one corner a session |
 | `make synth-top place-top route-top final-top` | the top's stages on the tile's views |
-| `make eco-tile eco-top` | one timing ECO round on a routed level with sign-off's parasitics, with the tile's clock touch-up first (r50) |
+| `make eco-tile` | two ECO rounds on the routed tile with sign-off's parasitics: timing repair (r50), then buffers on the slow wires of its failing paths (r53) |
+| `make eco-top` | one ECO round on the routed top: port register clocks at the mean arrival, long clock wires, macro ties, slow and overloaded wires, then timing repair |
 | `make names-tile` | scan port names of a tile routed before r22's fix, then its final stage |
 | `make timing-tile timing-top` | setup and hold of a level at a stage (`REPORT_STAGE`, default `3_place`) |
 | `make congestion-top` | global-route congestion of the placed top |
@@ -133,12 +134,14 @@ floorplan and scan targets.
 | `make four-state` | no unknown control output after reset, in Icarus |
 | `make flat-timing` | the top and its four tiles timed flat, each mode and corner |
 | `make clock-figures` | utilization, insertion delay and skew of each level |
-| `make power` | power of the three loads on the synthesized netlists, or on others named by `--tile-netlist` and `--top-netlist` |
-| `make power-final` | the three loads on the final netlists with their parasitics, by block |
+| `make power` | power of the three loads on the final netlists with their parasitics, by block, with the gating share and the operand check (`doc/power.rst`) |
+| `make power-synth` | the same loads on the synthesized netlists, without parasitics |
+| `make views` | hand-off views of both levels in `build/views/` (`doc/integration.rst`), after both sign-off runs |
+| `make views-readback` | the macro's abstract and timing views read into an empty die and timed against its sign-off run |
 | `make cut-nets` | nets across the top's east-west cuts by group, against 60% of the tracks (`CUT_NETLIST`) |
 | `make gate-sim` | the 12 bench runs on both synthesized netlists in Icarus, from an unknown start |
 | `make unit-cells` | logic cells and flip-flops of every unit of both levels |
-| `make signoff` | `make layout`, then `signoff run` on each level and the scan shift, four-state, gate-level, flat timing, clock figure and power checks |
+| `make signoff` | `make layout`, then `signoff run` on each level, the views and the scan shift, four-state, gate-level, flat timing, clock figure and power checks |
 
 `build/` is a work folder outside the repository's content, and every result
 can be rebuilt from the committed files.
@@ -149,6 +152,8 @@ can be rebuilt from the committed files.
 - `doc/interface.rst`: ports, word layouts, registers, resets and the
   outcome wherever requests meet.
 - `doc/design_review.rst`: the review table of the plan.
+- `doc/power.rst`: the three power loads, how to estimate them and the last figures.
+- `doc/integration.rst`: the hand-off views and what the chip must provide.
 - `runs/`: the table of runs, their records and the layout pictures.
 
 ## Open
