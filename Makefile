@@ -126,14 +126,20 @@ names-tile: build/tkl_tile/outline.mk
 	$(TILE_ORFS) run RUN_SCRIPT=flow/eco_names.tcl RUN_LOG_NAME_STEM=eco_names
 	$(TILE_ORFS) finish
 
-# One ECO round on the routed top: the tree's delay buffers and port register
-# clocks (flow/clock_ports_top.tcl), macro ties (flow/eco_top.tcl), slow and
-# overloaded wires, then repair
+# Two ECO rounds on the routed top, each on sign-off's extraction of the
+# last: the tree's delay buffers and port register clocks
+# (flow/clock_ports_top.tcl), macro ties (flow/eco_top.tcl), slow and
+# overloaded wires, then repair that keeps those buffers. The first round
+# (r59) left misses that its placement estimates had hidden (r60).
+TOP_ECO_ARGS = TKL_CLOCK_BRANCH=flow/clock_ports_top.tcl TKL_ECO_EDITS=flow/eco_top.tcl TKL_ECO_SLOW_WIRE_SLEW=0.8 \
+  TKL_ECO_SPLIT_WIRES=1 TKL_ECO_CLOCK_POWER=1 TKL_ECO_KEEP_BUFFERS=1
 eco-top: build/tkl_top/outline.mk
-	-signoff run signoff/tkl_top.toml --only parasitics -j $(NUM_CORES) --out build/signoff/tkl_top.par
-	$(TOP_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco TKL_ECO_SPEF_DIR=build/signoff/tkl_top.par/parasitics \
-	  TKL_CLOCK_BRANCH=flow/clock_ports_top.tcl TKL_ECO_EDITS=flow/eco_top.tcl TKL_ECO_SLOW_WIRE_SLEW=0.8 TKL_ECO_SPLIT_WIRES=1 TKL_ECO_CLOCK_POWER=1
-	$(TOP_ORFS) finish
+	for round in 1 2; do \
+	  signoff run signoff/tkl_top.toml --only parasitics -j $(NUM_CORES) --out build/signoff/tkl_top.par; \
+	  $(TOP_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco_$$round TKL_ECO_SPEF_DIR=build/signoff/tkl_top.par/parasitics \
+	    $(TOP_ECO_ARGS) || exit 1; \
+	  $(TOP_ORFS) finish || exit 1; \
+	done
 
 # ---------------------------------------------------------------------------
 # Reports

@@ -2,13 +2,14 @@
 
 # Find the registers on the top's port paths
 # The trace stops at flip-flops and at macros, since the tiles and SRAMs
-# time their own pins. Clock, reset and scan ports are left out.
+# time their own pins. Clock, reset and scan inputs are left out, while the
+# last register of each chain counts at its scan output.
 proc tkl_port_registers {} {
   set block [ord::get_db_block]
   set registers [dict create]
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {[string match "scan*" $name] || $name in {clk pclk rst_n presetn}} continue
+    if {[string match "scan_in*" $name] || $name in {clk pclk rst_n presetn scan_en scan_mode}} continue
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
     set input [expr {[$bterm getIoType] eq "INPUT"}]
@@ -147,6 +148,13 @@ proc tkl_register_mean {} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# Estimate one net again from placement
+proc tkl_estimate_net {name} {
+  if {[catch {est::estimate_parasitic_net [get_nets $name]} message]} {
+    utl::warn FLW 999 "port clocks: no new estimate of $name: $message"
+  }
+}
+
 # Advance a group by moving its root gate up the tree above it
 # The gate's clock pin moves to an earlier net of the tree's delay line or
 # buffers, and buffers left without a load go. Returns the delay taken out.
@@ -173,6 +181,18 @@ proc tkl_advance_group {gate advance} {
   $iterm disconnect
   $iterm connect $net
   lappend ::tkl_eco_extra_nets [$net getName]
+
+  # Give the new net a strong driver and a fresh estimate
+  # The tree's delay buffer there may have been shrunk for one short load,
+  # and an sg13g2_buf_2 then drove both feeders' gates over a long wire
+  # (0.66 ns in r59). Edits made through the database leave the net's
+  # extracted wire in the timer until it is estimated again.
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match "delaybuf_*" [[$other getInst] getName]]} {
+      [$other getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    }
+  }
+  tkl_estimate_net [$net getName]
 
   # Remove the buffers of the line that now drive nothing
   while {$old ne $net} {

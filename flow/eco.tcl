@@ -195,7 +195,9 @@ if {[info exists ::env(TKL_ECO_SPLIT_WIRES)] && $::env(TKL_ECO_SPLIT_WIRES)} {
 # Repair by sizing and buffering, unless the round only buffers slow wires
 if {![info exists ::env(TKL_ECO_REPAIR)] || $::env(TKL_ECO_REPAIR)} {
   log_cmd repair_design
-  log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+  # Keep the buffers of the edits above where the level asks for it
+  set keep [expr {[info exists ::env(TKL_ECO_KEEP_BUFFERS)] && $::env(TKL_ECO_KEEP_BUFFERS) ? "-skip_buffer_removal" : ""}]
+  log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp {*}$keep
   log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 }
 eco_slacks "after the edits, estimated on changed nets"
