@@ -354,4 +354,17 @@ proc tkl_shrink_delay_buffers {} {
     incr count
   }
   utl::info FLW 997 "clock power: $count delay buffers made sg13g2_buf_2"
+
+  # Give back the full size where a shrunk buffer now drives more
+  set large [[ord::get_db] findMaster sg13g2_buf_8]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match "delaybuf_*" [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_2"} continue
+    set net [[$inst findITerm X] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [string match "sg13g2_buf_*" [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    $inst swapMaster $large
+    incr count
+  }
+  utl::info FLW 997 "clock power: $count shrunk delay buffers made sg13g2_buf_8 again"
 }
