@@ -362,7 +362,7 @@ proc tkl_shrink_delay_buffers {} {
     if {![string match "delaybuf_*" [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_2"} continue
     set net [[$inst findITerm X] getNet]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] == 1 && [string match "sg13g2_buf_*" [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    if {[llength $loads] == 1 && [string match "sg13g2_buf_*" [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
     $inst swapMaster $large
     incr count
   }
