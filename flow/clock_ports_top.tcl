@@ -148,13 +148,6 @@ proc tkl_register_mean {} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# Estimate one net again from placement
-proc tkl_estimate_net {name} {
-  if {[catch {est::estimate_parasitic_net [get_nets $name]} message]} {
-    utl::warn FLW 999 "port clocks: no new estimate of $name: $message"
-  }
-}
-
 # Advance a group by moving its root gate up the tree above it
 # The gate's clock pin moves to an earlier net of the tree's delay line or
 # buffers, and buffers left without a load go. Returns the delay taken out.
@@ -182,17 +175,16 @@ proc tkl_advance_group {gate advance} {
   $iterm connect $net
   lappend ::tkl_eco_extra_nets [$net getName]
 
-  # Give the new net a strong driver and a fresh estimate
+  # Give the new net a strong driver
   # The tree's delay buffer there may have been shrunk for one short load,
   # and an sg13g2_buf_2 then drove both feeders' gates over a long wire
-  # (0.66 ns in r59). Edits made through the database leave the net's
-  # extracted wire in the timer until it is estimated again.
+  # (0.66 ns in r59). The timer keeps the net's extracted wire until the
+  # next round's extraction (est::estimate_parasitic_net crashed here).
   foreach other [$net getITerms] {
     if {[$other isOutputSignal] && [string match "delaybuf_*" [[$other getInst] getName]]} {
       [$other getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
     }
   }
-  tkl_estimate_net [$net getName]
 
   # Remove the buffers of the line that now drive nothing
   while {$old ne $net} {

@@ -38,7 +38,6 @@ proc tkl_eco_edits {} {
     if {$distance < 20} continue
     $inst setPlacementStatus PLACED
     $inst setLocation $x $y
-    tkl_estimate_net [$net getName]
     incr moved
   }
   utl::info FLW 996 "eco: $moved macro ties moved beside their pins"
