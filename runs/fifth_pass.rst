@@ -161,3 +161,51 @@ from 29,057 violations and ended with one after 45 minutes. Its antenna
 repair found 13 nets, and the detailed routing after it stopped with
 ``DRT-0352 Input route guides are congested``, since the repair's own
 global route had marked the guides. Nothing was written.
+
+r59 and r60: the routed round and its sign-off
+----------------------------------------------
+
+r59 is the same round with the two fixes: the antenna repair takes
+``-allow_congestion``, and only the 15 ties whose pin slew passed 0.3 ns
+moved. Its detailed routing of 1,255 nets went from 14,206 violations to
+none, the antenna repair then found 15 nets and mended them, and the
+round took 29 minutes. The flow's extraction read -0.30 ns of setup (TNS
+-0.80 ns) and 134 hold misses.
+
+r60 is sign-off's run of r59 for slack, clocks, electrical and levels. The
+tile's PASS run r55 made levels pass:
+
+=====================================  ===============  ===============
+Figure                                 r52 (r49)        r60 (r59)
+=====================================  ===============  ===============
+Setup, slow corner                     -1.699 ns, 105   -0.794 ns, 18
+Hold, worst corner                     -0.076 ns, 1     -0.440 ns, 29 (slow); -0.262 ns, 132 (fast)
+Port skew, slow corner                 1.209 ns         1.009 ns
+Clock slew, typical corner             198 ps, 5 pins   158 ps, 8 pins
+Slew and capacitance, slow corner      86 and 99 pins   16 and 13 pins
+Levels                                 open             pass
+=====================================  ===============  ===============
+
+Three causes remained, each seen in the reports:
+
+* The round had made the delay buffer above both feeders' root gates an
+  ``sg13g2_buf_2`` (it drove one buffer 24 um away), and then moved both
+  gates onto its output. It drove them over a long wire, 0.66 ns, so the
+  samples of feeders 0 and 1 stayed at 4.95 to 5.03 ns against a mean of
+  4.38 ns: 240 of the 242 port registers over.
+* The edits made through the database (a gate moved up the tree, a tie
+  moved) left the nets' extracted wires in the timer, and new nets were
+  timed from placement. The round's repair therefore missed the hold paths
+  from the feeders' ``beat_data``, now earlier, to the slices'
+  ``raw_write_data``, and repair_timing's buffer removal undid some wire
+  splits (``u_sort_north.key[30]`` again at 366 fF).
+* The last register of each scan chain drives a scan output, and sign-off
+  counts it as a port register (``u_slice1.read_word[43]`` at 5.39 ns).
+  The round had left the scan ports out.
+
+``make flat-timing`` on r59 and the tile r53, with the flow's SPEF, read
+setup -0.299 ns and hold -0.372 ns in mode ``func`` at the slow corner and
+hold -0.247 ns at the fast corner. The only path across a tile's edge that
+failed was the configuration read from ``u_tile1/cfg_rdata[9]`` into
+``link_data[22]`` (-0.296 ns slow, -0.143 ns fast) and ``u_tile0``'s
+threshold by 0.008 ns at the fast corner.

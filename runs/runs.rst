@@ -71,6 +71,14 @@ r49   60ba788   top, GDS        12     -1.10     -8.00     20 misses  699 (30)  
 r50   a4bd726   tile, ECO       12     0.00      0.000     --         --            0 (router)  783 x 990 um
 r51   a4bd726   tile, sign-off  12     -0.121    -0.121    +0.016     --            0           783 x 990 um, 63%
 r52   88c603f   top, sign-off   12     -1.699    -37.91    -0.142     699 (30)      not run     1046 x 4075 um
+r53   a2ee075   tile, ECO       12     -0.074 e  -0.243 e  +0.081 e   --            0 (router)  783 x 990 um
+r54   a2ee075   tile, sign-off  12     +0.064    0.000     +0.017     --            stopped     783 x 990 um, 63%
+r55   d394d0a   tile, sign-off  12     +0.064    0.000     +0.017     --            0           783 x 990 um, 63%
+r56   ff17a7f   power           12     --        --        --         --            --          r50 and r49, make power
+r57   fe36901   views           12     --        --        --         --            --          r50 and r49, make views
+r58   74338c7*  top, ECO        12     -0.069 e  -0.069 e  +0.081 e   --            1, stopped  1046 x 4075 um
+r59   74338c7   top, ECO        12     -0.30     -0.80     134 misses --            0 (router)  1046 x 4075 um
+r60   74338c7   top, sign-off   12     -0.794    -4.66     -0.440     --            not run     1046 x 4075 um
 ====  ========  ==============  =====  ========  ========  =========  ============  ==========  ======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -100,6 +108,15 @@ at global route and with its extraction at GDS. r42 and r43 are sign-off's
 runs of r40 and r41, r44 is the timing ECO on r40, and r45 is sign-off's
 run of r44.
 
+r53 to r60 follow the fifth pass (fifth_pass.rst). Slack marked e is the
+ECO's own estimate before its routing. r54 was stopped in DRC once its
+timing had passed, and r55 is the whole run that gave SIGNOFF PASS. r58
+routed to one violation and stopped in its antenna repair (DRT-0352); its *
+marks the run of 2166d0d's scripts, committed with their fix in 74338c7.
+r59 is timed with the flow's extraction (hold as the count of misses), and
+r60 is sign-off's run of r59 with slack, clocks, electrical and levels
+only. r56 (power) and r57 (views) ran the project's scripts on r50 and r49.
+
 r46 to r51 follow the fourth pass (fourth_pass.rst). r46 is timed with the
 flow's own parasitics at each stage (its CTS row after the tree's repair),
 r48 is the placed top with the global-route overflow of ``make
@@ -113,4 +130,5 @@ Records: first_synthesis.rst (r01, r02 and the lane count), tile_place.rst
 (r01, r02, r08), top_place.rst (r03 to r06, r08t, r09), power_estimate.rst
 (r07, r10, r11), mutants.rst (mutants and coverage), top_arrangement.rst
 (r12 to r15), tile_route.rst (r16, r17), rtl_freeze.rst, first_pass.rst
-(r18 to r21), second_pass.rst (r22 to r38), third_pass.rst (r39 to r41), fourth_pass.rst (r46 to r51).
+(r18 to r21), second_pass.rst (r22 to r38), third_pass.rst (r39 to r41), fourth_pass.rst (r46 to r51), fifth_pass.rst
+(r53 to r60), power_report.rst (r56), views.rst (r57).
