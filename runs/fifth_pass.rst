@@ -209,3 +209,42 @@ hold -0.247 ns at the fast corner. The only path across a tile's edge that
 failed was the configuration read from ``u_tile1/cfg_rdata[9]`` into
 ``link_data[22]`` (-0.296 ns slow, -0.143 ns fast) and ``u_tile0``'s
 threshold by 0.008 ns at the fast corner.
+
+r62 and r63: a second round
+---------------------------
+
+The second round (``make eco-top``, round 2, commit 46010b1) ran the same
+edits on r59 with sign-off's extraction of r59 (from r60), and with three
+changes from what r60 showed: a shrunk delay buffer that drives more than a
+single short buffer gets its ``sg13g2_buf_8`` back, the last register of
+each scan chain counts as a port register, and the timing repair keeps the
+edits' buffers (``-skip_buffer_removal``). A first try also estimated each
+net edited through the database with ``est::estimate_parasitic_net``, which
+crashed (signal 11 in ``computeAverageCutResistance``); that call is gone.
+
+::
+
+    port clocks: group u_slice1.u_read_gate.u_cell at 5.447 to 5.447 ns, 0.772 ns earlier
+    port clocks: group u_feeder3.u_beat_gate.u_cell at 3.778 to 3.778 ns, 6 buffers ahead of its gate
+    port clocks: 4 groups moved, 0 leaves delayed; mean of every register 4.507 ns, 0 port registers more than 0.45 ns from it
+    eco: 247 cells added, 13 resized or moved, 515 nets to route again
+
+It took 26 minutes, and the 515 nets routed from 6,664 violations to none.
+r63 is sign-off's run of r62 for slack, clocks, electrical and levels:
+
+=====================================  ===============  ===============
+Figure                                 r60 (r59)        r63 (r62)
+=====================================  ===============  ===============
+Setup, slow corner                     -0.794 ns, 18    -0.748 ns, 34
+Setup TNS                              -4.66 ns         -8.08 ns
+Hold, worst corner                     -0.440 ns, 29    +0.008 ns
+Port skew, slow, typical, fast         1.009 ns         0.417, 0.222, 0.161 ns
+Clock slew, typical corner             158 ps, 8 pins   155 ps, 1 pin
+Slew and capacitance, slow corner      16 and 13 pins   19 and 6 pins
+=====================================  ===============  ===============
+
+Hold and port skew now pass. The worst setup path runs from ``raw_slot[1]``
+to the third slice's write address, across the top over two wires of 314
+and 376 fF, and through a 0.67 ns hold buffer (``hold12309``,
+``sg13g2_dlygate4sd3_1``) that the first round's repair placed on it. A
+third round was not run in this pass.
