@@ -97,39 +97,41 @@ or a bench run fails on the netlists, and with ``POWER PASS`` otherwise.
 Its result lines go to ``build/power/summary.txt``. ``make power-synth``
 runs the same loads on the synthesized netlists, with no parasitics.
 
-Figures of run r56
+Figures of run r65
 ------------------
 
-Run r56 is ``make power`` at commit ff17a7f on the final netlists of
-the tile r50 (commit a4bd726) and the top r49 (commit 60ba788), each with
-the SPEF that the flow extracted. Its block table added the names of the
-top's slices, sorts and configuration links and of the tile's port delay
-buffers, as the record "Power on the final netlists (r56)" describes.
-Every load printed ``BENCH PASS`` on the netlists, and all 519,761 pins were
-annotated from the SAIF. The lines below are from its ``summary.txt``::
+Run r65 is ``make power`` at commit 46010b1 on the final netlists of the
+tile r53 (its second ECO round) and the top r62 (its second ECO round),
+each with the SPEF that the flow extracted. Every load printed ``BENCH
+PASS`` on the netlists, and all 521,211 pins were annotated from the SAIF.
+The lines below are from its ``summary.txt``::
 
   load           total  internal switching   leakage     clock   4 tiles   top own      SRAM  window ns
-  full          30.616    18.538    12.047     0.031    15.323    16.996    13.620     2.525    51187.5
-  occupancy     24.751    14.963     9.757     0.031    13.757    12.257    12.494     2.319    39487.5
-  idle           5.823     3.422     2.370     0.031     5.555     1.852     3.971     0.001    47182.5
+  full          30.113    17.896    12.185     0.032    14.627    16.997    13.116     2.525    51187.5
+  occupancy     24.214    14.309     9.874     0.031    13.070    12.258    11.956     2.319    39487.5
+  idle           5.420     2.936     2.453     0.031     5.152     1.852     3.568     0.001    47182.5
 
   Ratios to full load
-    idle/full   19.0%  limit 15%  FAIL
-    occupancy/full   80.8%  limit 45%  FAIL
+    idle/full   18.0%  limit 15%  FAIL
+    occupancy/full   80.4%  limit 45%  FAIL
 
   macro            14209 of  14237   99.8%  limit 90%  PASS
 
 =================  ==============  ==========  ==========  ================
 Figure             Limit           Full        25%         No event
 =================  ==============  ==========  ==========  ================
-Standard cells     none            30.616 mW   24.751 mW   5.823 mW
-Ratio to full      45% at 25%,     100%        80.8%,      19.0%, missed
+Standard cells     none            30.113 mW   24.214 mW   5.420 mW
+Ratio to full      45% at 25%,     100%        80.4%,      18.0%, missed
                    15% no event                missed
 SRAM macros        none            2.525 mW    2.319 mW    0.001 mW
 =================  ==============  ==========  ==========  ================
 
 Both ratios miss their limits. The share of gated flip-flops, 99.8%, meets
 its limit of 90%, and no operand register moved while its unit was idle.
+Run r56 on the tile r50 and the top r49 gave 30.616, 24.751 and 5.823 mW
+(80.8% and 19.0%). The top's ECO rounds made 207 of the tree's 402 delay
+buffers ``sg13g2_buf_2``, which took the top's clock spine from 3.711 to
+3.309 mW.
 
 Power by block
 ~~~~~~~~~~~~~~
@@ -137,28 +139,27 @@ Power by block
 ==========================================  ======  ======  ======  ======  ========  =========
 Block, mW                                   Cells   Full    25%     Idle    25%/full  Idle/full
 ==========================================  ======  ======  ======  ======  ========  =========
-Lanes (4 tiles)                             29,088  5.858   2.739   0.144   46.7%     2.5%
-Position (4 tiles)                          22,672  3.521   2.531   0.004   71.9%     0.1%
+Lanes (4 tiles)                             29,092  5.859   2.739   0.144   46.7%     2.5%
+Position (4 tiles)                          22,672  3.522   2.531   0.004   71.9%     0.1%
 Fit (4 tiles)                               28,276  3.518   3.116   0.005   88.6%     0.1%
-Result (4 tiles)                            58,156  2.034   1.827   0.010   89.8%     0.5%
+Result (4 tiles)                            58,164  2.034   1.827   0.010   89.8%     0.5%
 Tile control (4 tiles)                      2,800   0.537   0.517   0.161   96.2%     30.0%
 Tile clock spine and trees above the gates  164     1.528   1.528   1.528   100.0%    100.0%
-Feeders                                     6,636   3.691   3.224   0.160   87.4%     4.3%
-Raw path                                    2,199   1.616   1.454   0.009   90.0%     0.5%
-Merge and queues                            6,171   0.188   0.176   0.012   93.9%     6.2%
-Readout                                     2,972   4.320   3.838   0.015   88.9%     0.4%
-APB                                         1,083   0.096   0.090   0.063   93.9%     65.6%
-Top clock spine and trees above the gates   221     3.711   3.711   3.711   100.0%    100.0%
+Feeders                                     6,737   3.620   3.142   0.161   86.8%     4.4%
+Raw path                                    2,340   1.688   1.503   0.009   89.0%     0.5%
+Merge and queues                            6,451   0.197   0.184   0.012   93.6%     6.0%
+Readout                                     3,117   4.207   3.727   0.015   88.6%     0.4%
+APB                                         1,113   0.097   0.091   0.063   94.0%     64.6%
+Top clock spine and trees above the gates   237     3.309   3.309   3.309   100.0%    100.0%
 ==========================================  ======  ======  ======  ======  ========  =========
 
-The clock spines above the gates of the tiles and the top take 5.239 mW at
-every load, because nothing gates them. That is 90% of the no-event power.
-Without them the no-event load would be 0.584 mW, or 1.9% of full load. On
-the synthesized netlists of the same run folders, which hold no clock tree
-and no wires, ``make power-synth`` at commit c98d5ab gave 14.720, 10.773 and
-0.490 mW (73.2% and 3.3%). The
-readout holds the read side of the four slices and their chain registers,
-and the raw path their write side.
+The clock spines above the gates of the tiles and the top take 4.837 mW at
+every load, because nothing gates them. That is 89% of the no-event power.
+Without them the no-event load would be 0.583 mW, or 1.9% of full load. On
+the synthesized netlists, which hold no clock tree and no wires, ``make
+power-synth`` at commit c98d5ab gave 14.720, 10.773 and 0.490 mW (73.2% and
+3.3%). The readout holds the read side of the four slices and their chain
+registers, and the raw path their write side.
 
 At 25% occupancy only the lanes and the position units scale with the hits.
 The run keeps eight tracklets an event, so the fit and result blocks do
@@ -171,18 +172,18 @@ The split of each block into internal, switching and leakage power, in mW:
 ==========================================  =====================  =====================  =====================
 Block                                       Full                   25%                    No event
 ==========================================  =====================  =====================  =====================
-Lanes (4 tiles)                             3.784, 2.068, 0.006    1.649, 1.083, 0.006    0.138, 0.000, 0.006
+Lanes (4 tiles)                             3.784, 2.068, 0.006    1.649, 1.084, 0.006    0.138, 0.000, 0.006
 Position (4 tiles)                          2.103, 1.415, 0.004    1.564, 0.964, 0.004    0.000, 0.000, 0.004
 Fit (4 tiles)                               2.269, 1.244, 0.005    2.048, 1.063, 0.005    0.000, 0.000, 0.005
 Result (4 tiles)                            1.226, 0.797, 0.010    1.072, 0.745, 0.010    0.000, 0.000, 0.010
 Tile control (4 tiles)                      0.421, 0.115, 0.001    0.405, 0.111, 0.001    0.160, 0.000, 0.001
 Tile clock spine and trees above the gates  0.765, 0.763, 0.000    0.765, 0.763, 0.000    0.765, 0.763, 0.000
-Feeders                                     2.041, 1.648, 0.002    1.833, 1.390, 0.002    0.134, 0.024, 0.002
-Raw path                                    0.976, 0.639, 0.001    0.887, 0.567, 0.001    0.008, 0.000, 0.001
-Merge and queues                            0.133, 0.053, 0.002    0.123, 0.052, 0.002    0.010, 0.000, 0.002
-Readout                                     2.609, 1.709, 0.001    2.409, 1.428, 0.001    0.014, 0.000, 0.001
-APB                                         0.081, 0.015, 0.000    0.080, 0.010, 0.000    0.062, 0.001, 0.000
-Top clock spine and trees above the gates   2.129, 1.582, 0.000    2.129, 1.582, 0.000    2.129, 1.582, 0.000
+Feeders                                     1.963, 1.655, 0.002    1.752, 1.389, 0.002    0.135, 0.024, 0.002
+Raw path                                    0.985, 0.702, 0.001    0.888, 0.614, 0.001    0.008, 0.000, 0.001
+Merge and queues                            0.137, 0.058, 0.002    0.126, 0.057, 0.002    0.010, 0.000, 0.002
+Readout                                     2.517, 1.689, 0.001    2.315, 1.411, 0.001    0.014, 0.000, 0.001
+APB                                         0.083, 0.014, 0.000    0.081, 0.010, 0.000    0.062, 0.001, 0.000
+Top clock spine and trees above the gates   1.643, 1.665, 0.000    1.643, 1.665, 0.000    1.643, 1.665, 0.000
 ==========================================  =====================  =====================  =====================
 
 Clock gating
