@@ -248,3 +248,29 @@ to the third slice's write address, across the top over two wires of 314
 and 376 fF, and through a 0.67 ns hold buffer (``hold12309``,
 ``sg13g2_dlygate4sd3_1``) that the first round's repair placed on it. A
 third round was not run in this pass.
+
+r61 and r64: whole sign-off runs of the top
+-------------------------------------------
+
+r61 (of r59, commit dcf8f40, 28 minutes on six threads) and r64 (of r62,
+commit d4eddd9, 33 minutes on eight) ran every check with ``--record``.
+Both ended ``SIGNOFF OPEN``: slack, clocks and electrical are open and
+listed in pending, and the other 27 checks pass, DRC among them for the
+first time at the top (1,693 s in r61), with LVS, the gate-level runs,
+power (32.2 and 32.4 mW on the design's workload), IR drop and levels on the
+tile's PASS run r55.
+
+::
+
+    SIGNOFF OPEN tkl_top (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
+r65: power of r53 and r62
+-------------------------
+
+``make power`` on the final netlists of the tile r53 and the top r62 gave
+30.113 mW at full load, 80.4% of it at 25% occupancy and 18.0% with no
+event (typical corner, estimates; ``doc/power.rst`` has the split by
+block). The top's clock spine above its gates fell from 3.711 mW (r56) to
+3.309 mW with the shrunk delay buffers, which moved the no-event ratio from
+19.0% to 18.0%. The clock spines of both levels still take 89% of the
+no-event power.
