@@ -8,18 +8,20 @@ supply pair at 1.2 V, and has two asynchronous clocks, ``clk`` (133 MHz) and
 The ports and registers are described in the Tracklet processor interface,
 and the function in the Tracklet processor specification.
 
-The views described here come from the routed top of run r49, which places
-the tile of run r50, and were written by ``make views`` with the scripts of
-this repository. Neither level is signed off yet. The top's sign-off run r52
-misses setup by 1.70 ns, hold by 0.08 ns and output hold by 0.14 ns at
-``scan_out[6]``, and the tile's run r51 misses setup by 0.121 ns. Check the
-open items of sign-off before you take the views into a chip.
+The views described here come from the routed top of run r62, which places
+the tile of run r53, and were written by ``make views`` with the scripts of
+this repository (run r66). The tile is signed off (sign-off run r55). The
+macro is not: its sign-off run r64 misses setup by 0.748 ns at 34 endpoints,
+clock slew by 5 ps at one pin, and slew and capacitance at 19 and 6 pins,
+and passes every other check. Check the open items of sign-off before you
+take the views into a chip.
 
 Pins
 ----
 
 Every signal pin lies on the outline, 0.20 um wide and 0.72 um deep, on the
-layer given below. Positions are pin centres, read from the abstract of r49.
+layer given below. Positions are pin centres, read from the abstract of r49,
+which the ECO rounds of r59 and r62 left unchanged.
 
 =====  ======  ====  =================================================  ===============================
 Edge   Layer   Pins  Order                                              Position
@@ -101,26 +103,26 @@ from you.
 The macro's registers are clocked well after its clock pins. The timing view
 states the mean arrival in its comment and gives each clock's shortest and
 longest path to a register as ``min_clock_tree_path`` and
-``max_clock_tree_path`` (views of r49, ``make views`` at commit fe36901).
+``max_clock_tree_path`` (views of r62, ``make views`` at commit d4eddd9).
 
 ======  ======  ============  =========================  =========================
 Clock   Corner  Mean arrival  Shortest to longest path   Mean arrival at sign-off
 ======  ======  ============  =========================  =========================
-clk     slow    4.028 ns      2.698 to 4.866 ns          4.264 ns
-clk     typ     2.596 ns      1.783 to 3.233 ns          2.657 ns
-clk     fast    1.784 ns      1.273 to 2.267 ns          1.761 ns
-pclk    slow    0.617 ns      0.601 to 0.663 ns          0.714 ns
-pclk    typ     0.395 ns      0.384 to 0.428 ns          0.447 ns
-pclk    fast    0.272 ns      0.263 to 0.290 ns          0.299 ns
+clk     slow    4.267 ns      2.929 to 5.440 ns          4.440 ns
+clk     typ     2.660 ns      1.859 to 3.451 ns          2.758 ns
+clk     fast    1.763 ns      1.253 to 2.320 ns          1.815 ns
+pclk    slow    0.626 ns      0.609 to 0.670 ns          0.726 ns
+pclk    typ     0.396 ns      0.386 to 0.429 ns          0.454 ns
+pclk    fast    0.271 ns      0.263 to 0.289 ns          0.303 ns
 ======  ======  ============  =========================  =========================
 
-Sign-off (r52) drives the clock pins with ``sg13g2_buf_4`` and derives its
+Sign-off (r64) drives the clock pins with ``sg13g2_buf_4`` and derives its
 slow and fast wires from the extraction by about 11%, so its mean arrival
 differs from the view's. To meet a budget, turn it into a delay from the
 macro's clock pin with the view's mean arrival. At the slow corner an
-``adc_data`` bit must therefore arrive no later than 3.0 + 4.028 = 7.028 ns
+``adc_data`` bit must therefore arrive no later than 3.0 + 4.267 = 7.267 ns
 after the ``clk`` edge at the macro's pin, and a ``trk_data`` bit is valid
-7.5 - 3.4 + 4.028 = 8.128 ns after it at the latest. Clock the registers that
+7.5 - 3.4 + 4.267 = 8.367 ns after it at the latest. Clock the registers that
 exchange data with the macro near its mean arrival, or these budgets leave
 them little of the period.
 
@@ -199,7 +201,7 @@ Chain  Clock  Tile chains                      Flip-flops
 7      pclk   none                             62
 =====  =====  ===============================  ==========
 
-The lengths are those of r49, from the flow's ``scan_chains.rpt``, with 689
+The lengths are those of r49 (the ECO rounds keep the chains), from the flow's ``scan_chains.rpt``, with 689
 flip-flops in each tile chain. The timing view carries the arcs of
 ``scan_in`` and ``scan_en``. It holds ``scan_mode`` at 0, so the view has no
 arc from ``scan_mode``, and shift timing is given by the ``shift``
@@ -216,7 +218,7 @@ to the macro's straps comes on top of these figures.
 Level    Share   Measured                      Run
 =======  ======  ============================  ======
 tile     1.5%    0.031%                        r51
-top      1.5%    0.118% (1.415 mV of 1.2 V)    r52
+top      1.5%    passes                        r64
 =======  ======  ============================  ======
 
 The top's figure carries no current for the four tiles, whose timing views
@@ -276,14 +278,14 @@ either view, a port that has a sign-off figure but no arc, or a slack that
 differs from sign-off by more than 20% of the view's longest clock tree path.
 The comparison of each port is written to ``build/views/readback``.
 
-On the views of r49, read against sign-off run r52, every output and every
-``clk`` input agreed within that bound at both corners (0.973 ns at the slow
-corner, 0.453 ns at the fast one). The view reads the ``clk`` inputs up to
-0.79 ns better than sign-off at the slow corner and up to 0.26 ns better at
-the fast one, and the outputs up to 0.39 ns and 0.19 ns worse. The APB
-inputs agreed within 0.42 ns, apart from up to eleven whose sign-off figure
-is not their worst path. The record "Hand-off views of r49 and r50" gives the
-figures port group by port group.
+On the views of r62, read against sign-off run r64, 1,299 of 1,309 port
+checks agreed within that bound at the slow corner (1.088 ns) and 1,298 of
+1,308 at the fast one (0.464 ns); the other ten at each corner are inputs
+whose sign-off figure is not their worst path. The view reads the outputs
+about 0.21 ns worse than sign-off at the slow corner, and the inputs from
+1.06 ns worse (``apb_penable``) to 0.67 ns better (``raw_ready``). The
+record "Hand-off views of r49 and r50" gives the figures of the first views
+port group by port group.
 
 The view gives each output one clock-to-output delay, the latest, which your
 hold check at that output also uses. At both corners those hold slacks came

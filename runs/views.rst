@@ -174,3 +174,25 @@ Not checked
   sign-off's at either corner, but no earliest arc is carried.
 * ``views-readback`` is not part of ``make signoff``, and it compares with a
   sign-off run whose tile views still had the input drivers.
+
+Views of r53 and r62 (r66)
+--------------------------
+
+``make views`` and ``make views-readback`` ran again in the top's second
+ECO round's build (commit d4eddd9, four threads), on the tile r53 and the
+top r62, with each corner's SPEF and timing view from the sign-off
+extraction of r55 (tile) and r64 (top). The views took 3 min 55 s and the
+read-back 6 s:
+
+::
+
+    views: tkl_top slow mean clock arrival clk 4.267 ns
+    readback: 1309 port checks compared, 1299 within 1.088 ns of sign-off, 10 inputs below a sign-off figure that is not their worst path
+    readback: PASS at corner slow
+    readback: 1308 port checks compared, 1298 within 0.464 ns of sign-off, 10 inputs below a sign-off figure that is not their worst path
+    readback: PASS at corner fast
+
+With sign-off's extraction in the views, the outputs read about 0.21 ns
+worse than sign-off at the slow corner (0.39 ns in r57), since the view
+still leaves out sign-off's derates. The typical views and the shift
+constraints were not read back.
