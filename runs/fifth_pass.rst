@@ -274,3 +274,25 @@ block). The top's clock spine above its gates fell from 3.711 mW (r56) to
 3.309 mW with the shrunk delay buffers, which moved the no-event ratio from
 19.0% to 18.0%. The clock spines of both levels still take 89% of the
 no-event power.
+
+r67 and r68: a third round, set aside
+-------------------------------------
+
+A third round (r67, commit d4eddd9 scripts, on r62 with the extraction of
+r63) estimated -0.095 ns after its edits and routed 202 nets clean in 37
+minutes with its antenna rounds. Sign-off's run of slack, clocks,
+electrical and levels (r68) read worse than r63:
+
+::
+
+    fail setup/func/slow_1p08V_125C: -1.5159 ns (at least 0), raw_slot[1]$_DFF_PN1_/Q to u_slice3.u_writer.write_address[7]$_DFF_PN0_/D; 24 of 7582 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.04635 ns (at least 0), u_feeder1.g_carry.carry[28]$_DFF_PN0_/Q to samples[196]$_DFF_PN0_/SCD; 3 of 7550 endpoints miss
+
+On the same worst path the round's repair had put more load on
+``rebuffer11416`` (495 fF against 187 fF), and the inverter after it took
+0.87 ns instead of 0.35 ns. The round is set aside, r62 stays the top's
+best layout, and ``make eco-top`` runs two rounds. Each round repairs on
+estimates for the nets it changes, and on this path they were wrong by more
+than the round gained. A round that is routed and extracted again before
+its repair is judged, or a new clock tree for the top, is what remains to
+try.

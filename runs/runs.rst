@@ -84,6 +84,9 @@ r62   46010b1   top, ECO        12     -0.30     -1.38     4 misses   --        
 r63   46010b1   top, sign-off   12     -0.748    -8.08     +0.008     --            not run     1046 x 4075 um
 r64   d4eddd9   top, sign-off   12     -0.748    -8.08     +0.008     --            0           1046 x 4075 um
 r65   46010b1   power           12     --        --        --         --            --          r53 and r62, make power
+r66   d4eddd9   views           12     --        --        --         --            --          r53 and r62, make views
+r67   d4eddd9   top, ECO        12     -0.98     -3.97     3 misses   --            0 (router)  1046 x 4075 um
+r68   b671ab9   top, sign-off   12     -1.516    -11.64    -0.056     --            not run     1046 x 4075 um
 ====  ========  ==============  =====  ========  ========  =========  ============  ==========  ======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -113,7 +116,7 @@ at global route and with its extraction at GDS. r42 and r43 are sign-off's
 runs of r40 and r41, r44 is the timing ECO on r40, and r45 is sign-off's
 run of r44.
 
-r53 to r65 follow the fifth pass (fifth_pass.rst). Slack marked e is the
+r53 to r68 follow the fifth pass (fifth_pass.rst). Slack marked e is the
 ECO's own estimate before its routing. r54 was stopped in DRC once its
 timing had passed, and r55 is the whole run that gave SIGNOFF PASS. r58
 routed to one violation and stopped in its antenna repair (DRT-0352); its *
@@ -123,7 +126,9 @@ r60 is sign-off's run of r59 with slack, clocks, electrical and levels
 only, and r61 the whole run of r59 (SIGNOFF OPEN). r62 is the second ECO
 round on r59, r63 its run of the same four checks and r64 its whole run
 (SIGNOFF OPEN). r56 (power) and r57 (views) ran the project's scripts on
-r50 and r49, and r65 ``make power`` on r53 and r62.
+r50 and r49, r65 ``make power`` and r66 ``make views`` on r53 and r62.
+r67 is a third ECO round on r62 and r68 its run of the four checks, set
+aside since it read worse than r63.
 
 r46 to r51 follow the fourth pass (fourth_pass.rst). r46 is timed with the
 flow's own parasitics at each stage (its CTS row after the tree's repair),
@@ -139,4 +144,4 @@ Records: first_synthesis.rst (r01, r02 and the lane count), tile_place.rst
 (r07, r10, r11), mutants.rst (mutants and coverage), top_arrangement.rst
 (r12 to r15), tile_route.rst (r16, r17), rtl_freeze.rst, first_pass.rst
 (r18 to r21), second_pass.rst (r22 to r38), third_pass.rst (r39 to r41), fourth_pass.rst (r46 to r51), fifth_pass.rst
-(r53 to r65), power_report.rst (r56), views.rst (r57).
+(r53 to r68), power_report.rst (r56), views.rst (r57, r66).

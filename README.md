@@ -164,7 +164,9 @@ can be rebuilt from the committed files.
   through a hold buffer of 0.67 ns that the first round placed. Clock slew
   misses by 5 ps at one clock pin, and slew and capacitance at 19 and 6
   pins, mostly SRAM input pins and registers that drive long wires. A third
-  ECO round, or the top's clock tree built again, has not been tried.
+  ECO round read worse (-1.516 ns, r68) and was set aside; its repair
+  loaded the worst path's buffer more on estimated wires. A new clock tree
+  for the top has not been tried.
 - The top's tree still reaches its registers through delay buffers that
   balance its groups to the tiles' pin latency (4.44 ns on average). The
   plan's spine with a tap for each slice is not built; the ECO rounds move
