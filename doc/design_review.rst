@@ -153,8 +153,8 @@ it. Runs are the testbench's ``+test=`` runs and the flow's stages.
      - A lane stage is clocked only on its own hit or its own return to rest;
        the non-scaling blocks are held under about 25% of full load; the split
        is taken from each block's ratio in a per-block breakdown.
-     - ``make power-final`` by block on the final netlists of both loads
-       (``runs/power_blocks.rst``); the budget in the specification
+     - ``make power`` by block on the final netlists of both loads
+       (``doc/power.rst``); the budget in the specification
    * - R15
      - One sorted half as four parallel words, one readout chain returning
        through a half and the engine's control give about 274 nets at the cut
