@@ -26,7 +26,7 @@ help:
 	@echo "Reports:   timing-tile timing-top congestion-tile congestion-top (REPORT_STAGE=3_place)"
 	@echo "Checks:    early ci-flow check-floorplan scan-shift four-state flat-timing clock-figures power"
 	@echo "Outline:   outline-report outline-measure"
-	@echo "More:      cut-nets gate-sim power-final"
+	@echo "More:      cut-nets gate-sim power-synth views views-readback"
 
 # ---------------------------------------------------------------------------
 # Outline
