@@ -296,3 +296,15 @@ estimates for the nets it changes, and on this path they were wrong by more
 than the round gained. A round that is routed and extracted again before
 its repair is judged, or a new clock tree for the top, is what remains to
 try.
+
+Flat timing and clock figures of r62
+------------------------------------
+
+``make flat-timing`` on the top r62 and four tiles r53 (flow's SPEF, commit
+d4eddd9) read setup -0.298 ns and hold +0.169 ns in mode ``func`` at the
+slow corner, hold -0.034 ns at the fast corner (r59: -0.372 and -0.247 ns),
+and setup -0.479 ns in mode ``shift`` at the slow corner, whose cause was
+not looked into. Across a tile's edge only ``cfg_wdata[9]`` into
+``u_tile0``'s threshold missed hold, by 0.003 ns at the fast corner. ``make
+clock-figures`` gave the top's registers 2.38 to 5.42 ns at the slow corner
+and the tile's 1.12 to 2.14 ns.

@@ -75,7 +75,7 @@ top's RTL (commit 5d77fbe).
 | Tile port skew | at most 0.3 ns | 0.284 ns slow, 0.164 ns typical, 0.097 ns fast | r51, a4bd726 (r55 passes) |
 | Tile clock slew | at most 150 ps | 91 ps | r51, a4bd726 (r55 passes) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: every check, DRC and LVS among them; gate-level runs 24 of 24; 4.42 mW | r55, d394d0a |
-| Top insertion delay and port skew | about the tile's pin latency; at most 0.5 ns | mean 4.44 ns at the slow corner (tiles' registers 3.39 to 4.68 ns in flat timing of r59); port skew 0.417 ns slow, 0.222 ns typical, 0.161 ns fast | r63 of r62, 46010b1; flat r59 |
+| Top insertion delay and port skew | about the tile's pin latency; at most 0.5 ns | 2.38 to 5.42 ns at the slow corner, 1.04 to 2.46 ns at the fast one (`make clock-figures`, flow's SPEF); port skew 0.417 ns slow, 0.222 ns typical, 0.161 ns fast | r62, d4eddd9; r63 |
 | Top setup, routed, slow corner, flow extraction | met | -0.30 ns, TNS -1.38 ns, 4 hold misses (missed) | r62, 46010b1 |
 | Top detailed routing and antennas | no violation | 0 violations after each ECO round (1,255 nets in 29 minutes, then 515 in 26); 0 antenna violations | r59, r62 |
 | Top setup and hold, routed, sign-off | met | setup -0.748 ns at 34 endpoints (missed); hold +0.008 ns | r63 of r62, 46010b1 |
@@ -85,7 +85,7 @@ top's RTL (commit 5d77fbe).
 | Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF OPEN on slack, clocks and electrical, every other check passed | r64 of r62, d4eddd9 |
 | Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r64, d4eddd9 |
 | Top RTL and equivalence comparisons | pass | pass on the final netlist | r64, d4eddd9 |
-| Flat timing, top and four tiles | met | func slow setup -0.299 ns, hold -0.372 ns; fast hold -0.247 ns; across a tile's edge only the configuration read of u_tile1 (-0.296 ns) and u_tile0 (-0.008 ns fast) miss (flow's parasitics, missed) | `make flat-timing` on r59 and r53, 74338c7 |
+| Flat timing, top and four tiles | met | func slow setup -0.298 ns, hold +0.169 ns; fast hold -0.034 ns; shift slow setup -0.479 ns; across a tile's edge only u_tile0's threshold misses, by 0.003 ns at the fast corner (flow's parasitics, missed) | `make flat-timing` on r62 and r53, d4eddd9 |
 | Idle power | at most 15% of full load | 18.0% on the final netlists of r53 and r62 (estimate, missed; 19.0% on r50 and r49 in r56) | `make power`, r65, 46010b1 |
 | 25% occupancy power | at most 45% of full load | 80.4% on the same netlists (estimate, missed) | `make power`, r65, 46010b1 |
 | Flip-flops behind clock gates | at least 90% | 99.8% (14,209 of 14,237) | `make power`, r65, 46010b1 |
@@ -176,9 +176,10 @@ can be rebuilt from the committed files.
   gates take most of the no-event power; shrinking the top tree's delay
   buffers gained one point. The 25% load keeps eight tracklets an event, so
   fit, result and the raw path do nearly full work.
-- Flat timing of the top r59 and four tiles r53 misses setup by 0.30 ns and
-  hold by 0.37 ns inside the top; across a tile's edge only the configuration
-  read from one tile misses hold (-0.296 ns).
+- Flat timing of the top r62 and four tiles r53 misses setup by 0.30 ns
+  inside the top and hold by 0.034 ns at the fast corner; across a tile's
+  edge only one tile's threshold misses hold, by 0.003 ns. Mode shift misses
+  setup by 0.48 ns at the slow corner, which was not looked into.
 - `make gate-sim` passes on the synthesized netlists; on the final netlists
   in Icarus the workload run fails at its first tracklet, which was not
   looked into (sign-off's own gate-level runs of the final netlists pass).
