@@ -66,9 +66,47 @@ a tile netlist that does not exist               ``GATE SIM ERROR: tile netlist 
 ``--timeout 20`` on the stall run                ``timed out after 20.0 s``                   1
 ===============================================  ===========================================  =======
 
+Final netlists
+--------------
+
+On the final netlists (the top r62 and the tile r53, ``6_final.v``) the
+workload run failed at its first tracklet in session 6, while sign-off's own
+gate-level runs of the same netlists passed. A zero-delay run gives a clock
+tree only delta cycles, so a register behind more tree buffers than its
+driver can take the driver's new value in the same time step. The script now
+compiles copies of the kit's flip-flop and SRAM core models in its work
+folder whose outputs change 0.1 ns after the clock edge (``--q-delay``,
+default 0.1; 0 reads the kit's models in place, as before). The copies name
+their source and the count of delayed outputs in their first line, and the
+run stops if an edit is not found (14 flip-flop outputs and the SRAM read
+data).
+
+With the script of the commit that added the delay, on the final netlists of
+r62 and r53 (two runs at a time)::
+
+  run              verdict   wall s   sim us
+  workload         PASS         102     55.6
+  occupancy        PASS          64     40.9
+  stall            PASS         570    798.0
+  l1a              PASS          57     46.6
+  west             PASS          35     28.7
+  fit              PASS          43     46.4
+  edges            PASS          39     35.0
+  range            PASS          49     59.0
+  apb_scan_mode1   PASS          22     77.3
+  reset_seed1      PASS          58     52.5
+  raw_stall        PASS          88    265.7
+  reset_start_seed6_core_reset_ns120_apb_reset_ns160 PASS          32    173.8
+  gate-sim: 12 of 12 runs pass, 653 s
+  GATE SIM PASS
+
+With ``--bad-input`` on the same netlists the workload run fails as on the
+synthesized ones (``FAIL trk entry 2 (kind 0) in cycle 965: expected
+6901f0fd, seen 6901f0fc``, exit 1).
+
 Not checked
 -----------
 
 The kit's models are simulated without their timing: Icarus ignores the
-specify blocks unless asked, so the run is a zero-delay one and checks no
-setup, hold or pulse width. The bench's own checks were not altered.
+specify blocks unless asked, so the run is a zero-delay one but for the
+0.1 ns output delay above, and checks no setup, hold or pulse width. The bench's own checks were not altered.

@@ -23,6 +23,10 @@ COMPILE_TIMEOUT_S = 1800
 # low in a generated copy of the top's netlist, so every run with tracklets fails.
 BAD_REGISTER = "trk_data[0]"
 
+# Flip-flop and SRAM outputs change this long after a clock edge, so that a
+# register late in a clock tree never takes the new value of one early in it
+Q_DELAY_NS = 0.1
+
 
 class GateSimError(Exception):
     pass
@@ -97,6 +101,46 @@ def kit_models(kit, top_text):
     files.append(need(sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v", "SRAM core model"))
     files += [need(sram / f"{name}.v", "SRAM model") for name in srams]
     return files, srams
+
+
+def delayed_models(models, work, delay):
+    """Write copies of the kit's flip-flop and SRAM models whose outputs change delay ns after the edge.
+
+    The final netlists clock each register through a tree of buffers, which in a zero-delay run only
+    adds delta cycles, so a register late in the tree could see the new value of one early in it. A
+    small delay on every flip-flop output and on the SRAM read data puts each change after every
+    clock edge of the same time step. Each edit must be found, or the run stops."""
+    copies = []
+    for path in models:
+        text = path.read_text(errors="replace")
+        if path.name == "sg13g2_stdcell.v":
+            count = 0
+
+            def edit(match):
+                nonlocal count
+                body = match.group(0)
+                if not re.match(r"module sg13g2_s?df", body):
+                    return body
+                body, edits = re.subn(r"\bbuf \((Q|Q_N), (int_fwire_IQN?)\);", rf"buf #({delay}) (\1, \2);", body)
+                count += edits
+                return body
+
+            text = re.sub(r"module sg13g2_\w+ .*?endmodule", edit, text, flags=re.S)
+            if count == 0:
+                raise GateSimError(f"{path}: no flip-flop output found to delay")
+        elif path.name == "RM_IHPSG13_1P_core_behavioral_bm_bist.v":
+            text, count = re.subn(r"assign A_DOUT\s*=\s*dr_r;", f"assign #({delay}) A_DOUT = dr_r;", text)
+            if count != 1:
+                raise GateSimError(f"{path}: {count} read data assignments found, one expected")
+        else:
+            copies.append(path)
+            continue
+        copy = work / "models" / path.name
+        copy.parent.mkdir(parents=True, exist_ok=True)
+        copy.write_text(f"// Written by scripts/gate_sim.py from {path}: {count} outputs delayed by {delay} ns\n" + text)
+        say(f"  {copy}: {count} outputs delayed by {delay} ns")
+        copies.append(copy)
+    return copies
 
 
 def bad_copy(top, work):
@@ -188,6 +232,9 @@ def main():
     parser.add_argument("--timeout", type=float, default=RUN_TIMEOUT_S, help="seconds a run may take")
     parser.add_argument("--bad-input", action="store_true",
                         help=f"simulate a copy of the top netlist with {BAD_REGISTER} stuck low, which must fail")
+    parser.add_argument("--q-delay", type=float, default=Q_DELAY_NS,
+                        help="ns from a clock edge to a flip-flop or SRAM output change; 0 reads the kit's models "
+                             f"in place (default {Q_DELAY_NS})")
     parser.add_argument("--work", type=Path)
     args = parser.parse_args()
     started = time.monotonic()
@@ -250,6 +297,8 @@ def run(args, work):
     say(f"  SRAM models: {', '.join(srams)}")
     for path in models:
         say(f"  kit model {path}")
+    if args.q_delay > 0:
+        models = delayed_models(models, work, args.q_delay)
 
     # Compile once, then run in parallel
     say("compile")

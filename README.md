@@ -140,7 +140,7 @@ floorplan and scan targets.
 | `make views` | hand-off views of both levels in `build/views/` (`doc/integration.rst`), after both sign-off runs |
 | `make views-readback` | the macro's abstract and timing views read into an empty die and timed against its sign-off run |
 | `make cut-nets` | nets across the top's east-west cuts by group, against 60% of the tracks (`CUT_NETLIST`) |
-| `make gate-sim` | the 12 bench runs on both synthesized netlists in Icarus, from an unknown start |
+| `make gate-sim` | the 12 bench runs on both synthesized netlists in Icarus, from an unknown start (`GATE_TILE`, `GATE_TOP` take the final ones) |
 | `make unit-cells` | logic cells and flip-flops of every unit of both levels |
 | `make signoff` | `make layout`, then `signoff run` on each level, the views and the scan shift, four-state, gate-level, flat timing, clock figure and power checks |
 
@@ -180,9 +180,11 @@ can be rebuilt from the committed files.
   inside the top and hold by 0.034 ns at the fast corner; across a tile's
   edge only one tile's threshold misses hold, by 0.003 ns. Mode shift misses
   setup by 0.48 ns at the slow corner, which was not looked into.
-- `make gate-sim` passes on the synthesized netlists; on the final netlists
-  in Icarus the workload run fails at its first tracklet, which was not
-  looked into (sign-off's own gate-level runs of the final netlists pass).
+- `make gate-sim` passes on the synthesized netlists and, since its flip-flop
+  and SRAM outputs change 0.1 ns after the edge, on the final netlists of
+  r62 and r53 too (12 of 12, `runs/gate_sim.rst`); before that the workload
+  run failed there at its first tracklet, a race behind the clock tree of a
+  zero-delay run.
 - `make signoff` has not been run from a clean checkout with this pass's
   ECO rounds, so release 1.0 is not yet tagged.
 - The cell counts are well above the estimates at every accepted lane count,
