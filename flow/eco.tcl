@@ -3,9 +3,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
-# Port budgets count from the built tree
-set ::clock_tree_built 1
-log_cmd read_sdc $::env(TKL_FLOW_SDC)
 # Parasitics of the routed level: sign-off's extraction for each corner where
 # the run names its folder (TKL_ECO_SPEF_DIR), else the flow's own
 if {[info exists ::env(TKL_ECO_SPEF_DIR)] && $::env(TKL_ECO_SPEF_DIR) ne ""} {
@@ -23,6 +20,13 @@ if {[info exists ::env(TKL_ECO_SPEF_DIR)] && $::env(TKL_ECO_SPEF_DIR) ne ""} {
   }
   log_cmd read_spef $spef
 }
+
+# Port budgets count from the built tree, and from the register nearest the
+# mean arrival with these parasitics: read before them, the budgets took
+# another reference register, and the tile of r69 read its input hold +0.14 ns
+# here against -0.005 ns at sign-off (+0.01 ns with the parasitics first)
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(TKL_FLOW_SDC)
 
 # Estimate the nets that an edit changes from placement
 # Without a source the timer keeps a changed driver's extracted long wire
