@@ -6,6 +6,8 @@ SHELL := /bin/bash
 
 PYTHON ?= python3
 NUM_CORES := 4
+# The project's own simulation and power scripts take one to four threads
+SCRIPT_THREADS = $(shell n=$(NUM_CORES); if [ $$n -gt 4 ]; then n=4; fi; echo $$n)
 RTL_DIR ?= rtl
 PLATFORM := ihp-sg13g2
 
@@ -258,7 +260,7 @@ ci:
 POWER_BLOCKS ?= scripts/power_blocks.map
 .PHONY: power power-final power-synth
 power:
-	$(PYTHON) scripts/power_loads.py --threads $(NUM_CORES) --work build/power --blocks $(POWER_BLOCKS) \
+	$(PYTHON) scripts/power_loads.py --threads $(SCRIPT_THREADS) --work build/power --blocks $(POWER_BLOCKS) \
 	  --tile-netlist $(TILE_RESULTS)/6_final.v --top-netlist $(TOP_RESULTS)/6_final.v \
 	  --tile-spef $(TILE_RESULTS)/6_final.spef --top-spef $(TOP_RESULTS)/6_final.spef
 
@@ -267,7 +269,7 @@ power-final: power
 
 # The same loads on the synthesized netlists, without parasitics
 power-synth:
-	$(PYTHON) scripts/power_loads.py --threads $(NUM_CORES) --work build/power_synth --blocks $(POWER_BLOCKS) \
+	$(PYTHON) scripts/power_loads.py --threads $(SCRIPT_THREADS) --work build/power_synth --blocks $(POWER_BLOCKS) \
 	  --tile-netlist $(TILE_RESULTS)/1_2_yosys.v --top-netlist $(TOP_RESULTS)/1_2_yosys.v
 
 # Layout pictures of both levels at a stage
@@ -368,7 +370,7 @@ clock-figures:
 SCAN_LEVEL ?= both
 .PHONY: scan-shift four-state
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py --threads $(NUM_CORES) --level $(SCAN_LEVEL) \
+	$(PYTHON) scripts/scan_shift.py --threads $(SCRIPT_THREADS) --level $(SCAN_LEVEL) \
 	  $(if $(SCAN_TILE),--tile $(SCAN_TILE)) $(if $(SCAN_TOP),--top $(SCAN_TOP))
 
 # Control outputs after reset, on the RTL and the synthesized netlists
@@ -380,7 +382,7 @@ GATE_TILE ?= $(TILE_RESULTS)/1_2_yosys.v
 GATE_TOP ?= $(TOP_RESULTS)/1_2_yosys.v
 .PHONY: gate-sim
 gate-sim:
-	$(PYTHON) scripts/gate_sim.py --jobs $(NUM_CORES) --tile-netlist $(GATE_TILE) --top-netlist $(GATE_TOP)
+	$(PYTHON) scripts/gate_sim.py --jobs $(SCRIPT_THREADS) --tile-netlist $(GATE_TILE) --top-netlist $(GATE_TOP)
 
 # ---------------------------------------------------------------------------
 # Hand-off views
