@@ -8,20 +8,22 @@ supply pair at 1.2 V, and has two asynchronous clocks, ``clk`` (133 MHz) and
 The ports and registers are described in the Tracklet processor interface,
 and the function in the Tracklet processor specification.
 
-The views described here come from the routed top of run r62, which places
-the tile of run r53, and were written by ``make views`` with the scripts of
-this repository (run r66). The tile is signed off (sign-off run r55). The
-macro is not: its sign-off run r64 misses setup by 0.748 ns at 34 endpoints,
-clock slew by 5 ps at one pin, and slew and capacitance at 19 and 6 pins,
-and passes every other check. Check the open items of sign-off before you
+The views described here are those of release 1.0: ``make signoff`` from a
+clean checkout of commit f0e06b5 built the tile r69 and the top r69t and
+wrote them with ``make views``. Neither level is signed off. The tile's
+sign-off run misses hold by 5 ps at one input path at the fast corner. The
+macro's misses setup by 0.367 ns at two endpoints, hold by 0.032 ns at one,
+port skew (0.577 ns against 0.5) and clock slew (726 ps at ten pins), and
+slew and capacitance at 23 and 5 pins, and its levels check fails on the
+tile; every other check passes. Check the open items of sign-off before you
 take the views into a chip.
 
 Pins
 ----
 
 Every signal pin lies on the outline, 0.20 um wide and 0.72 um deep, on the
-layer given below. Positions are pin centres, read from the abstract of r49,
-which the ECO rounds of r59 and r62 left unchanged.
+layer given below. Positions are pin centres, read from the abstract of r49
+and the same in the release's abstract (r69t).
 
 =====  ======  ====  =================================================  ===============================
 Edge   Layer   Pins  Order                                              Position
@@ -103,26 +105,26 @@ from you.
 The macro's registers are clocked well after its clock pins. The timing view
 states the mean arrival in its comment and gives each clock's shortest and
 longest path to a register as ``min_clock_tree_path`` and
-``max_clock_tree_path`` (views of r62, ``make views`` at commit d4eddd9).
+``max_clock_tree_path`` (views of the release, r69t at commit f0e06b5).
 
 ======  ======  ============  =========================  =========================
 Clock   Corner  Mean arrival  Shortest to longest path   Mean arrival at sign-off
 ======  ======  ============  =========================  =========================
-clk     slow    4.267 ns      2.929 to 5.440 ns          4.440 ns
-clk     typ     2.660 ns      1.859 to 3.451 ns          2.758 ns
-clk     fast    1.763 ns      1.253 to 2.320 ns          1.815 ns
-pclk    slow    0.626 ns      0.609 to 0.670 ns          0.726 ns
-pclk    typ     0.396 ns      0.386 to 0.429 ns          0.454 ns
-pclk    fast    0.271 ns      0.263 to 0.289 ns          0.303 ns
+clk     slow    4.223 ns      2.857 to 4.996 ns          4.367 ns
+clk     typ     2.622 ns      1.771 to 3.108 ns          2.703 ns
+clk     fast    1.730 ns      1.171 to 2.061 ns          1.774 ns
+pclk    slow    0.644 ns      0.605 to 0.669 ns          0.736 ns
+pclk    typ     0.407 ns      0.381 to 0.423 ns          0.460 ns
+pclk    fast    0.277 ns      0.264 to 0.286 ns          0.307 ns
 ======  ======  ============  =========================  =========================
 
-Sign-off (r64) drives the clock pins with ``sg13g2_buf_4`` and derives its
+Sign-off (r69t) drives the clock pins with ``sg13g2_buf_4`` and derives its
 slow and fast wires from the extraction by about 11%, so its mean arrival
 differs from the view's. To meet a budget, turn it into a delay from the
 macro's clock pin with the view's mean arrival. At the slow corner an
-``adc_data`` bit must therefore arrive no later than 3.0 + 4.267 = 7.267 ns
+``adc_data`` bit must therefore arrive no later than 3.0 + 4.223 = 7.223 ns
 after the ``clk`` edge at the macro's pin, and a ``trk_data`` bit is valid
-7.5 - 3.4 + 4.267 = 8.367 ns after it at the latest. Clock the registers that
+7.5 - 3.4 + 4.223 = 8.323 ns after it at the latest. Clock the registers that
 exchange data with the macro near its mean arrival, or these budgets leave
 them little of the period.
 
@@ -131,7 +133,7 @@ registers and from the clock pin to the outputs, with the clock tree inside
 them, at nominal delays. It was written without driving cells and without the
 5% derates of sign-off. Time it with propagated clocks, because with an ideal clock OpenSTA
 takes the clock tree path off every check. Read against sign-off, the view's
-input slacks are optimistic by up to 0.79 ns at the slow corner and 0.26 ns
+input slacks are optimistic by up to 0.66 ns at the slow corner and 0.25 ns
 at the fast corner, most of it the derates and the slower wires that
 sign-off applies to the macro's 4 ns clock tree (see Reading the views
 back). Keep that margin at the ports, or meet the
@@ -217,8 +219,8 @@ to the macro's straps comes on top of these figures.
 =======  ======  ============================  ======
 Level    Share   Measured                      Run
 =======  ======  ============================  ======
-tile     1.5%    0.031%                        r51
-top      1.5%    passes                        r64
+tile     1.5%    0.027%                        r69
+top      1.5%    0.134%                        r69t
 =======  ======  ============================  ======
 
 The top's figure carries no current for the four tiles, whose timing views
@@ -278,14 +280,16 @@ either view, a port that has a sign-off figure but no arc, or a slack that
 differs from sign-off by more than 20% of the view's longest clock tree path.
 The comparison of each port is written to ``build/views/readback``.
 
-On the views of r62, read against sign-off run r64, 1,299 of 1,309 port
-checks agreed within that bound at the slow corner (1.088 ns) and 1,298 of
-1,308 at the fast one (0.464 ns); the other ten at each corner are inputs
-whose sign-off figure is not their worst path. The view reads the outputs
-about 0.21 ns worse than sign-off at the slow corner, and the inputs from
-1.06 ns worse (``apb_penable``) to 0.67 ns better (``raw_ready``). The
-record "Hand-off views of r49 and r50" gives the figures of the first views
-port group by port group.
+On the release's views, read against its sign-off run r69t, 1,298 of
+1,309 port checks agreed within that bound at the slow corner (0.999 ns) and
+1,298 of 1,309 at the fast one (0.416 ns); the other eleven at each corner
+are inputs whose sign-off figure is not their worst path. The view reads
+the ports from 0.852 ns worse (``adc_start`` setup) to 0.655 ns better
+(``raw_ready`` setup) than sign-off at the slow corner, and from 0.403 ns
+worse (``apb_penable`` setup) to 0.254 ns better (``trk_ready`` setup) at
+the fast one. On the views of r62 against r64 the figures were 1,299 of
+1,309 and 1,298 of 1,308. The record "Hand-off views of r49 and r50" gives
+the figures of the first views port group by port group.
 
 The view gives each output one clock-to-output delay, the latest, which your
 hold check at that output also uses. At both corners those hold slacks came

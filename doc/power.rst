@@ -97,6 +97,32 @@ or a bench run fails on the netlists, and with ``POWER PASS`` otherwise.
 Its result lines go to ``build/power/summary.txt``. ``make power-synth``
 runs the same loads on the synthesized netlists, with no parasitics.
 
+Figures of release 1.0
+----------------------
+
+The release run ``make signoff NUM_CORES=12`` from a clean checkout of
+commit f0e06b5 built the tile r69 and the top r69t. Its call of the power
+script stopped at the script's thread limit of four, so ``make power
+NUM_CORES=4`` ran again on the same build (22 min), on the final netlists
+with the SPEF that the flow extracted. Every load printed ``BENCH PASS`` on
+the netlists, and all 522,647 pins were annotated from the SAIF. From its
+summary::
+
+  load           total  internal switching   leakage     clock   4 tiles   top own      SRAM  window ns
+  full          30.378    18.074    12.272     0.032    14.834    17.172    13.206     2.525    51187.5
+  occupancy     24.450    14.480     9.938     0.032    13.230    12.404    12.045     2.319    39487.5
+  idle           5.314     2.973     2.310     0.031     5.045     1.744     3.570     0.001    47182.5
+
+  Ratios to full load
+    idle/full   17.5%  limit 15%  FAIL
+    occupancy/full   80.5%  limit 45%  FAIL
+
+  macro            14229 of  14257   99.8%  limit 90%  PASS
+
+Both ratios miss their limits, as in r65 below; the gated share meets its
+limit, and no operand register moved while its unit was idle. The
+breakdown by block that follows is that of r65.
+
 Figures of run r65
 ------------------
 

@@ -9,31 +9,34 @@ orders the tracklets by position and sends them east within a fixed latency of
 level-1 accept. The core clock is 133 MHz, and an APB slave on its own 25 MHz
 clock configures it. `LANES` is 12, so the macro serves 48 pads.
 
-![Routed tkl_top, run r62](runs/tkl_top_route.png)
+![Routed tkl_top of release 1.0, run r69t](runs/tkl_top_release.png)
 
-The picture shows the routed top of run r62 at the outline fixed at RTL
-freeze: the west feeder strip, the four tiles, the 74 um logic column against
-their east edges and the SRAM column on the east edge. The placed top (run
-r48) is in `runs/tkl_top_place.png`, the routed tile (run r53) in
-`runs/tkl_tile_route.png`.
+The picture shows the routed top of the release run r69t at the outline
+fixed at RTL freeze: the west feeder strip, the four tiles, the 74 um logic
+column against their east edges and the SRAM column on the east edge. The
+routed tile of the same run is in `runs/tkl_tile_release.png`; the pictures
+of earlier runs (`runs/tkl_top_route.png` of r62, `runs/tkl_tile_route.png`
+of r53) stay for their records.
 
-**Status: the tile is signed off, the macro is not.** Each figure below
-names the run and commit that made it. The tile r53 (its second ECO round,
-which buffered the slow wire behind the last failing divider path) gives
-`SIGNOFF PASS` in sign-off run r55 at commit d394d0a, with +0.064 ns of
-setup and +0.017 ns of hold. The top is the r49 layout at the outline fixed
-at RTL freeze with two ECO rounds (r59, r62) that bring its port registers
-to the mean clock arrival, move the SRAM test-pin ties, buffer or split the
-slow and overloaded wires and repair what is left on sign-off's extraction.
-Sign-off run r61 of the first round gave `SIGNOFF OPEN`: every check passes,
-DRC, LVS, the gate-level runs, power, IR drop and levels among them, but
-slack, clocks and electrical. Run r63 of the second round (those checks
-only) meets hold and port skew and misses setup by 0.748 ns at 34 endpoints,
-clock slew by 5 ps at one pin, and slew and capacitance at 19 and 6 pins.
-The whole sign-off run r64 of the second round gives `SIGNOFF OPEN` too,
-with the same three checks open and the rest passing.
-`signoff/pending` lists every open item with its figure and cause, and
-`runs/fifth_pass.rst` records this pass.
+**Status: release 1.0; neither level is signed off.** Release 1.0 is `make
+signoff NUM_CORES=12` from a clean checkout of commit f0e06b5 (runs r69 to
+r71, `runs/release.rst`): both levels rebuilt from the RTL to GDS in 4 h
+16 min, sign-off run on each, then the hand-off views and the project's own
+checks. Every figure below names its run and commit; those of the release
+come from that one build. The tile r69 gives `SIGNOFF FAIL` on a single
+hold path, 5 ps short at the fast corner from the input `smp_data[10]`
+(setup +0.100 ns; everything else passes). Its ECO read that path 0.08 ns
+too well, since it reads the constraints before sign-off's parasitics; the
+earlier tile r53 of the same flow gave `SIGNOFF PASS` (r55, d394d0a). The
+top r69t gives `SIGNOFF FAIL` on `levels` (its tile is not signed off) with
+slack, clocks and electrical open: setup -0.367 ns at two endpoints on the
+raw_slot path across the column, hold -0.032 ns at one, port skew 0.577 ns
+against 0.5, clock slew 726 ps at ten pins, slew and capacitance at 23 and 5
+pins. DRC, LVS, antennas, IR drop, the gate-level runs, power, coverage and
+mutants pass at both levels. `signoff run --release` fails on both, since
+items are open. `signoff/pending` lists every open item with its figure and
+cause, and `runs/fifth_pass.rst` and `runs/release.rst` record the last
+pass and the release.
 
 ## RTL freeze
 
@@ -53,48 +56,48 @@ top's RTL (commit 5d77fbe).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Latency, bin 29 to first word | at most 40 cycles, identical for every event | 36 cycles, spread 0 | bench `workload`, 0ee1d94 |
-| Sample interval without stall | 13 cycles | 13 cycles | bench `workload`, 0ee1d94 |
-| Bench runs | all pass | 12 of 12 at each level, with `raw_stall` and `reset_start` | `signoff --only bench`, 0ee1d94 |
-| Coverage, mutants (top) | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.7%; 93.3% and 95% on the design's own bench | `signoff --only coverage,mutants`, 2272603 |
-| Coverage, mutants (tile) | 90% lines and branches; 85% and 70% of mutants | 99.5% and 99.7%; 86.7% and 80% on the tile's own design bench | r55, d394d0a |
-| Cells a tile | about 17,000 | 30,262 logic cells (missed at every accepted lane count; planned size 30,100) | r51, a4bd726 |
-| Cells of the top's own | about 14,000 | 11,412 logic cells (flow's synthesis; planned size 11,400) | `make unit-cells`, b147293 |
-| Cells in all | about 82,000 | 131,928 logic cells (planned size 131,800) | `make unit-cells`, b147293 |
-| Tile outline | 775,809 um2 (783.36 x 990.36 um) | 783.36 x 990.36 um, 63% after routing | r55, d394d0a |
-| Macro outline | 4,263,913 um2 (1046.40 x 4074.84 um) | 1046.40 x 4074.84 um (goal passes) | r64, d4eddd9 |
-| Top utilization (own cells over core less tiles and SRAMs) | 52% | 53.0% at placement | r48, 7f0a02c |
+| Latency, bin 29 to first word | at most 40 cycles, identical for every event | 36 cycles, spread 0 | bench `workload` in sign-off, r69t, f0e06b5 |
+| Sample interval without stall | 13 cycles | 13 cycles | bench `workload` in sign-off, r69t, f0e06b5 |
+| Bench runs | all pass | 12 of 12 at each level, with `raw_stall` and `reset_start` | r69 and r69t, f0e06b5 |
+| Coverage, mutants (top) | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.7%; 93.3% and 95% on the design's own bench | r69t, f0e06b5 |
+| Coverage, mutants (tile) | 90% lines and branches; 85% and 70% of mutants | 99.5% and 99.7%; 86.7% and 80% on the tile's own design bench | r69, f0e06b5 |
+| Cells a tile | about 17,000 | 30,129 logic cells (missed at every accepted lane count; planned size 30,100) | r69, f0e06b5 |
+| Cells of the top's own | about 14,000 | 11,412 logic cells (planned size 11,400) | r69t, f0e06b5 |
+| Cells in all | about 82,000 | 131,928 logic cells (planned size 131,800) | r69t, f0e06b5 |
+| Tile outline | 775,809 um2 (783.36 x 990.36 um) | 783.36 x 990.36 um, 63.8% after routing | r69, f0e06b5 |
+| Macro outline | 4,263,913 um2 (1046.40 x 4074.84 um) | 1046.40 x 4074.84 um (goal passes) | r69t, f0e06b5 |
+| Top utilization (own cells over core less tiles and SRAMs) | 52% | 53.0% at placement (r48); 66.7% after routing and two ECO rounds (r69t) | r48, 7f0a02c; r69t, f0e06b5 |
 | Nets across an east-west cut of the logic column | under 60% of its tracks (186) | 142 to 172 (west strip 78 to 84 against 100) | `make cut-nets`, 420f12d |
-| Top global-route overflow | none | 305 after 30 rounds placed, 699 after the tree, on the tiles' east edges (missed; left to the detailed router) | r48, 7f0a02c; r49, 60ba788 |
-| Tile global-route overflow | none | 0 | r46, 6cdec97 |
-| Tile setup at global route, slow corner | met | -0.45 ns, TNS -6.37 ns (flow's parasitics) | r46, 6cdec97 |
-| Top setup at global route, slow corner | met | -0.40 ns, TNS -1.86 ns (flow's parasitics) | r49, 60ba788 |
-| Tile setup and hold, routed, slow and fast corners | met | setup +0.064 ns, hold +0.017 ns | r55, d394d0a |
-| Tile detailed routing | no violation | 0 violations; the ECO's 309 nets routed clean in 13 minutes (r50), the second round's 6 nets (r53) | r46, r50, r53 |
-| Tile insertion delay, slow corner | about 2.0 ns | 1.12 to 2.14 ns (flow's extraction; 2.64 to 3.52 ns in r44) | r50, a4bd726 |
-| Tile port skew | at most 0.3 ns | 0.284 ns slow, 0.164 ns typical, 0.097 ns fast | r51, a4bd726 (r55 passes) |
-| Tile clock slew | at most 150 ps | 91 ps | r51, a4bd726 (r55 passes) |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: every check, DRC and LVS among them; gate-level runs 24 of 24; 4.42 mW | r55, d394d0a |
-| Top insertion delay and port skew | about the tile's pin latency; at most 0.5 ns | 2.38 to 5.42 ns at the slow corner, 1.04 to 2.46 ns at the fast one (`make clock-figures`, flow's SPEF); port skew 0.417 ns slow, 0.222 ns typical, 0.161 ns fast | r62, d4eddd9; r63 |
-| Top setup, routed, slow corner, flow extraction | met | -0.30 ns, TNS -1.38 ns, 4 hold misses (missed) | r62, 46010b1 |
-| Top detailed routing and antennas | no violation | 0 violations after each ECO round (1,255 nets in 29 minutes, then 515 in 26); 0 antenna violations | r59, r62 |
-| Top setup and hold, routed, sign-off | met | setup -0.748 ns at 34 endpoints (missed); hold +0.008 ns | r63 of r62, 46010b1 |
-| Top port skew, clock slew | at most 0.5 ns; 150 ps | 0.417 ns; 155 ps at one pin (missed) | r63 of r62, 46010b1 |
-| Top slew and capacitance | no violation | 19 and 6 pins over at the slow corner (missed; r52: 86 and 99) | r63 of r62, 46010b1 |
-| Top DRC, LVS, antennas, grid, routing, IR drop, structure, levels | pass | pass | r64 of r62, d4eddd9 (r61 of r59 too) |
-| Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF OPEN on slack, clocks and electrical, every other check passed | r64 of r62, d4eddd9 |
-| Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r64, d4eddd9 |
-| Top RTL and equivalence comparisons | pass | pass on the final netlist | r64, d4eddd9 |
-| Flat timing, top and four tiles | met | func slow setup -0.298 ns, hold +0.169 ns; fast hold -0.034 ns; shift slow setup -0.479 ns; across a tile's edge only u_tile0's threshold misses, by 0.003 ns at the fast corner (flow's parasitics, missed) | `make flat-timing` on r62 and r53, d4eddd9 |
-| Idle power | at most 15% of full load | 18.0% on the final netlists of r53 and r62 (estimate, missed; 19.0% on r50 and r49 in r56) | `make power`, r65, 46010b1 |
-| 25% occupancy power | at most 45% of full load | 80.4% on the same netlists (estimate, missed) | `make power`, r65, 46010b1 |
-| Flip-flops behind clock gates | at least 90% | 99.8% (14,209 of 14,237) | `make power`, r65, 46010b1 |
-| Multiplier and divider operands still while idle | no toggle | none in any idle window | `make power`, r65, 46010b1 |
-| Hand-off views and read-back | written, read back | views of r50 and r49 written one corner a session; 1,296 of 1,307 port checks agree with r52 at the slow corner | `make views`, `make views-readback`, r57, fe36901 |
-| Static IR drop | 1.5% tile, 1.5% top | tile 0.031% (r51); top passes | r51; r64 |
-| Scan shift, every chain | pass | pass on the stitched top at the fixed outline with all 16 tile chains | `make scan-shift`, 15fcdff |
-| `make signoff` from a clean checkout | both levels to GDS, judged whole | done at 2b0513d (r39, 4 h 58 min); not yet repeated with the ECO rounds of this pass | r39, 2b0513d |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (r55); top: SIGNOFF OPEN (r64) | r55, r64 |
+| Top global-route overflow | none | 723 after the tree, on the tiles' east edges (missed; left to the detailed router; 699 in r49, 305 after 30 rounds placed in r48) | r69t, f0e06b5 |
+| Tile global-route overflow | none | 0 | r69, f0e06b5 |
+| Tile setup at global route, slow corner | met | -0.231 ns after the flow's repair (flow's parasitics) | r69, f0e06b5 |
+| Top setup at global route, slow corner | met | -0.331 ns after the flow's repair, hold -0.052 ns (flow's parasitics) | r69t, f0e06b5 |
+| Tile setup and hold, routed, slow and fast corners | met | setup +0.100 ns; hold -0.005 ns at one input path at the fast corner (missed; r55 of r53: +0.064 and +0.017 ns) | r69, f0e06b5 |
+| Tile detailed routing | no violation | 0 violations; the ECO rounds' 330 and 21 nets routed clean | r69, f0e06b5 |
+| Tile insertion delay, slow corner | about 2.0 ns | 1.102 to 2.127 ns (0.480 to 0.933 ns fast; `make clock-figures`, flow's SPEF) | r69, f0e06b5 |
+| Tile port skew | at most 0.3 ns | 0.254 ns slow, 0.126 ns typical, 0.090 ns fast | r69, f0e06b5 |
+| Tile clock slew | at most 150 ps | 118 ps | r69, f0e06b5 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF FAIL on one hold path (5 ps); every other check passes, DRC and LVS among them; gate-level runs 24 of 24; 4.47 mW (r55 of r53: SIGNOFF PASS) | r69, f0e06b5 |
+| Top insertion delay and port skew | about the tile's pin latency; at most 0.5 ns | 2.161 to 4.973 ns at the slow corner, 0.950 to 2.181 ns at the fast one (`make clock-figures`, flow's SPEF); port skew 0.577 ns slow (missed, 49 of 623 port registers), 0.331 ns typical, 0.221 ns fast | r69t, f0e06b5 |
+| Top setup, routed, after the ECO rounds | met | round 2's estimate -0.088 ns, hold +0.080 ns (sign-off's extraction of round 1 and placement estimates of the changed nets) | r69t, f0e06b5 |
+| Top detailed routing and antennas | no violation | 2 violations after the first detailed route, 0 after each ECO round (1,360 and 397 nets routed again); antenna check passes | r69t, f0e06b5 |
+| Top setup and hold, routed, sign-off | met | setup -0.367 ns at 2 endpoints, hold -0.032 ns at 1 (missed; r63 of r62: -0.748 ns at 34, +0.008 ns) | r69t, f0e06b5 |
+| Top port skew, clock slew | at most 0.5 ns; 150 ps | 0.577 ns; 726 ps at 10 pins (missed) | r69t, f0e06b5 |
+| Top slew and capacitance | no violation | 23 and 5 pins over at the slow corner, 4 slew pins at typical and fast (missed; r63: 19 and 6) | r69t, f0e06b5 |
+| Top DRC, LVS, antennas, grid, routing, IR drop, structure | pass | pass; levels fails, since the tile r69 is not signed off (passed in r64 with r55) | r69t, f0e06b5 |
+| Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF FAIL on levels, with slack, clocks and electrical open; every other check passed | r69t, f0e06b5 |
+| Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r69t, f0e06b5 |
+| Top RTL and equivalence comparisons | pass | pass on the final netlist | r69t, f0e06b5 |
+| Flat timing, top and four tiles | met | func slow setup +0.168 ns, hold +0.159 ns; fast hold -0.095 ns on the top's beat_data[38] path; shift slow setup -0.610 ns from rst_n into the tiles; every path across a tile's edge passes in func; 1,165 loadless drivers unannotated (flow's parasitics, missed) | `make flat-timing`, r69, f0e06b5 and r69t |
+| Idle power | at most 15% of full load | 17.5% (5.314 of 30.378 mW; estimate, missed; 18.0% on r53 and r62 in r65) | `make power` on r69 and r69t (run again at four threads), f0e06b5 |
+| 25% occupancy power | at most 45% of full load | 80.5% (24.450 mW; estimate, missed) | `make power` on r69 and r69t (run again at four threads), f0e06b5 |
+| Flip-flops behind clock gates | at least 90% | 99.8% (14,229 of 14,257) | `make power` on r69 and r69t (run again at four threads), f0e06b5 |
+| Multiplier and divider operands still while idle | no toggle | none in any idle window | `make power` on r69 and r69t (run again at four threads), f0e06b5 |
+| Hand-off views and read-back | written, read back | views of r69 and r69t written, one corner a session; 1,298 of 1,309 port checks agree with r69t at each corner | `make views` in the release run, `make views-readback` after it, f0e06b5 |
+| Static IR drop | 1.5% tile, 1.5% top | tile 0.027%, top 0.134% | r69, f0e06b5; r69t |
+| Scan shift, every chain | pass | pass on both levels (run again at four threads: the release run's call passed twelve, which the script refuses) | `make scan-shift`, r69, f0e06b5 and r69t |
+| `make signoff` from a clean checkout | both levels to GDS, judged whole | done at f0e06b5 in 4 h 15 min 54 s with twelve threads (release run; r39 at 2b0513d took 4 h 58 min) | r69, f0e06b5 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF FAIL (hold, 5 ps); top: SIGNOFF FAIL (levels), slack, clocks and electrical open; `--release` fails on both | r69 to r71, f0e06b5 |
 
 Power figures rest on the typical corner and are estimates. `runs/runs.rst`
 has the table of runs and a record of each run that decided something.
@@ -159,31 +162,45 @@ can be rebuilt from the committed files.
 
 ## Open
 
-- The top misses setup by 0.748 ns at 34 endpoints (r63 of its second ECO
-  round r62). The worst paths cross the top over long wires, one of them
-  through a hold buffer of 0.67 ns that the first round placed. Clock slew
-  misses by 5 ps at one clock pin, and slew and capacitance at 19 and 6
-  pins, mostly SRAM input pins and registers that drive long wires. A third
-  ECO round read worse (-1.516 ns, r68) and was set aside; its repair
-  loaded the worst path's buffer more on estimated wires. A new clock tree
-  for the top has not been tried.
+- The tile of the release (r69) misses hold by 5 ps at one input path at
+  the fast corner. Its ECO timed that path 0.08 ns too well, since it reads
+  the constraints before sign-off's parasitics and so takes another
+  reference register for the port budgets; the order is changed after the
+  release (35d29e2) but not yet run. The tile r53 of the same flow passed
+  (r55).
+- The top misses setup by 0.367 ns at two endpoints, the raw_slot path
+  from mid-height across the column into a slice's write address, as in
+  every run before. A copy of the slot in each slice, a cycle late on the
+  free clock, gives that wire a cycle of its own and is proved equal at
+  every beat (branch top-slot, `make proof-slot` there). It is not merged:
+  its first top run (r72) came out of its first ECO round at -1.542 ns on
+  sign-off's extraction (r69t: -0.670 ns), with its tree and other paths
+  worse.
+- The top's one hold miss (-0.032 ns) and its clock slew (726 ps at ten
+  pins) come from one register, beat_data[38], in the west strip, whose
+  gate's tree stands in the column 800 um east: the last of the ECO's
+  clock-wire splits drives its 376 fF wire alone. Port skew is 0.577 ns against 0.5 at the slow corner, and slew and
+  capacitance miss at 23 and 5 pins, mostly the feeders' beat registers,
+  which drive their slices across the tiles.
 - The top's tree still reaches its registers through delay buffers that
-  balance its groups to the tiles' pin latency (4.44 ns on average). The
-  plan's spine with a tap for each slice is not built; the ECO rounds move
-  the groups' root gates instead, which brought port skew within its limit.
-- Idle power is 18.0% of full load against 15%, and the 25% load 80.4%
-  against 45% (r65 on r53 and r62, estimates). The clock spines above the
-  gates take most of the no-event power; shrinking the top tree's delay
-  buffers gained one point. The 25% load keeps eight tracklets an event, so
-  fit, result and the raw path do nearly full work.
-- Flat timing of the top r62 and four tiles r53 misses setup by 0.30 ns
-  inside the top and hold by 0.034 ns at the fast corner; across a tile's
-  edge only one tile's threshold misses hold, by 0.003 ns. Mode shift misses
-  setup by 0.48 ns at the slow corner, which was not looked into.
-- `make gate-sim` passes on the synthesized netlists; on the final netlists
-  in Icarus the workload run fails at its first tracklet, which was not
-  looked into (sign-off's own gate-level runs of the final netlists pass).
-- `make signoff` has not been run from a clean checkout with this pass's
-  ECO rounds, so release 1.0 is not yet tagged.
+  balance its groups to the tiles' pin latency (4.37 ns on average at the
+  slow corner in r69t). The plan's spine with a tap for each slice is not
+  built.
+- Idle power is 17.5% of full load against 15%, and the 25% load 80.5%
+  against 45% (`make power` on the release build, estimates). The clock
+  spines above the gates take most of the no-event power (5.045 of 5.314 mW
+  is clock power). The 25% load keeps eight tracklets an event, so fit, result
+  and the raw path do nearly full work.
+- Flat timing of the release misses hold by 0.095 ns at the fast corner on
+  the top's beat_data[38] path and, in mode shift, setup by 0.610 ns from
+  `rst_n` into the tiles' reset pins: the top's shift constraints bound the
+  reset to one core period from the port, and the top's own sign-off
+  applies that bound only up to the tile pin. 1,165 top drivers without a
+  load have no parasitics, which the check counts as a failure.
+- The release run passed twelve threads to the scan-shift, gate-level and
+  power scripts, which take one to four, so those three stopped at their
+  argument check; each was run again on the same build with
+  `NUM_CORES=4` (`runs/release.rst`). The Makefile caps them at four since
+  9cdc131, after the release.
 - The cell counts are well above the estimates at every accepted lane count,
   and the specification's planned sizes now follow the measurement.
