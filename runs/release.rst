@@ -172,3 +172,12 @@ Picture
 ``runs/tkl_top_release.png`` is the routed top r69t and
 ``runs/tkl_tile_release.png`` the routed tile r69, both from ``make
 pictures`` on this build.
+
+CI and tag
+----------
+
+After the release commit (53dbd66) was made, ``.ci/run`` ran in a fresh
+clone of it with an empty ``HOME``: ``ci: 8 passed, 0 failed`` in 10 min
+45 s (``lock`` not applicable, as the clone has no ``../shared``). Tag
+``v1.0`` was then set on 53dbd66. This section was written after the tag,
+on the main branch.
