@@ -93,6 +93,7 @@ r70   f0e06b5   tile, record    12     +0.100    0.000     -0.005      --       
 r70t  f0e06b5   top, record     12     -0.367    -0.39     -0.032      --            0           1046 x 4075 um
 r71   f0e06b5   tile, release   12     +0.100    0.000     -0.005      --            0           783 x 990 um, 63.8%
 r71t  f0e06b5   top, release    12     -0.367    -0.39     -0.032      --            0           1046 x 4075 um
+r72   90f4178   top, sign-off   12     -1.54 e   --        -0.282      --            0 (router)  1046 x 4075 um
 ====  ========  ==============  =====  ========  ========  ==========  ============  ==========  =======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -127,6 +128,11 @@ NUM_CORES=12`` from a fresh clone of f0e06b5, timed by its sign-off runs
 (TNS as sign-off's sum of the misses), r70 and r70t ``signoff run
 --record`` and r71 and r71t ``signoff run --release`` on the same build.
 
+r72 is the top of branch top-slot (slot_copy.rst) after its two ECO rounds,
+at three threads: its slack is the ECO's reading of round 1 on sign-off's
+extraction (e), its hold sign-off's at the fast corner; its slow-corner
+sign-off had not ended when this row was written.
+
 r53 to r68 follow the fifth pass (fifth_pass.rst). Slack marked e is the
 ECO's own estimate before its routing. r54 was stopped in DRC once its
 timing had passed, and r55 is the whole run that gave SIGNOFF PASS. r58
@@ -156,4 +162,4 @@ Records: first_synthesis.rst (r01, r02 and the lane count), tile_place.rst
 (r12 to r15), tile_route.rst (r16, r17), rtl_freeze.rst, first_pass.rst
 (r18 to r21), second_pass.rst (r22 to r38), third_pass.rst (r39 to r41), fourth_pass.rst (r46 to r51), fifth_pass.rst
 (r53 to r68), power_report.rst (r56), views.rst (r57, r66), release.rst
-(r69 to r71).
+(r69 to r71), slot_copy.rst (r72).
