@@ -289,8 +289,11 @@ proc tkl_report_clock_slew {limit} {
 }
 
 # Split long clock wires whose far pins pass a slew limit
-# A buffer halfway between the driver and the far pins takes those pins
-# (0.61 ns of slew at the slow corner on u_slice1.u_write_gate in r49).
+# A buffer beside the far pins takes those pins (0.61 ns of slew at the slow
+# corner on u_slice1.u_write_gate in r49), and repeaters at most 300 um
+# apart lead to it from the driver. A single buffer halfway along left its
+# own wire of about 400 um, 376 fF and 726 ps of clock slew at the typical
+# corner on beat_data[38] in the release run r69t.
 proc tkl_repair_clock_slew {limit} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -312,11 +315,20 @@ proc tkl_repair_clock_slew {limit} {
       set far_x [expr {$far_x + [$box xMin] / double($units) / [llength $pins]}]
       set far_y [expr {$far_y + [$box yMin] / double($units) / [llength $pins]}]
     }
-    set location [list [expr {($x + $far_x) / 2}] [expr {($y + $far_y) / 2}]]
     set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $pins \
-      -location $location -buffer_name tkl_clock_split -net_name tkl_clock_split_net]
-    utl::info FLW 995 [format "clock slew: %s, %d pins over %.2f ns, buffer %s at (%.1f, %.1f)" \
-      $net_name [llength $pins] $limit [get_full_name $buffer] {*}$location]
+      -location [list $far_x $far_y] -buffer_name tkl_clock_split -net_name tkl_clock_split_net]
+    set distance [expr {abs($far_x - $x) + abs($far_y - $y)}]
+    set repeaters [expr {max(0, int(ceil($distance / 300.0)) - 1)}]
+    set next [get_pins [get_full_name $buffer]/A]
+    for {set index $repeaters} {$index >= 1} {incr index -1} {
+      set fraction [expr {$index / double($repeaters + 1)}]
+      set location [list [expr {$x + ($far_x - $x) * $fraction}] [expr {$y + ($far_y - $y) * $fraction}]]
+      set repeater [insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $next \
+        -location $location -buffer_name tkl_clock_split -net_name tkl_clock_split_net]
+      set next [get_pins [get_full_name $repeater]/A]
+    }
+    utl::info FLW 995 [format "clock slew: %s, %d pins over %.2f ns, %.0f um from the driver, buffer %s beside them and %d repeaters" \
+      $net_name [llength $pins] $limit $distance [get_full_name $buffer] $repeaters]
   }
 }
 

@@ -203,6 +203,15 @@ if {![info exists ::env(TKL_ECO_REPAIR)] || $::env(TKL_ECO_REPAIR)} {
   set keep [expr {[info exists ::env(TKL_ECO_KEEP_BUFFERS)] && $::env(TKL_ECO_KEEP_BUFFERS) ? "-skip_buffer_removal" : ""}]
   log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp {*}$keep
   log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+
+  # Split the wires that the hold buffers left over a limit
+  # The release run r69t ended its second round with 23 slew and 5
+  # capacitance misses at the slow corner, and nothing repaired them after
+  # the hold buffers went in.
+  if {[info exists ::env(TKL_ECO_SPLIT_WIRES)] && $::env(TKL_ECO_SPLIT_WIRES)} {
+    tkl_split_violating_wires
+    log_cmd repair_design
+  }
 }
 eco_slacks "after the edits, estimated on changed nets"
 

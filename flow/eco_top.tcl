@@ -4,10 +4,12 @@
 # Legalization left some SRAM test-pin ties up to a few hundred um from their
 # pins, and the wire breaks the pins' own slew limit (0.85 ns against 0.6 on
 # u_raw0 A_BIST_BM[33] in r52). Each tie with a single macro load whose
-# slew passes 0.3 ns is moved beside that pin, outside the macro's edge that
-# carries it. With all 1,000 such ties moved into the SRAMs' pin rows, the
-# round's detailed routing started from 29,057 violations and took 45
-# minutes (r58).
+# slew passes 0.3 ns is moved beside that pin, outside the macro edge nearest
+# to it. The SRAMs stand turned with their pins on the west edge, and a tie
+# put past the nearer end of the macro instead stayed 365 um from
+# u_raw2 A_BM[31] (0.72 ns against 0.595 in the release run r69t). With all
+# 1,000 such ties moved into the SRAMs' pin rows, the round's detailed
+# routing started from 29,057 violations and took 45 minutes (r58).
 proc tkl_eco_edits {} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -27,17 +29,21 @@ proc tkl_eco_edits {} {
     set pin_box [$load getBBox]
     set macro_box [$macro getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    if {$pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y} {
-      set y [expr {[$macro_box yMin] - 5 * $units}]
-    } else {
-      set y [expr {[$macro_box yMax] + 5 * $units}]
-    }
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set master_width [[$inst getMaster] getWidth]
+    set edges [list \
+      [list [expr {$x - [$macro_box xMin]}] [expr {[$macro_box xMin] - 5 * $units - $master_width}] $y] \
+      [list [expr {[$macro_box xMax] - $x}] [expr {[$macro_box xMax] + 5 * $units}] $y] \
+      [list [expr {$y - [$macro_box yMin]}] $x [expr {[$macro_box yMin] - 5 * $units}]] \
+      [list [expr {[$macro_box yMax] - $y}] $x [expr {[$macro_box yMax] + 5 * $units}]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] gap x y
     set box [$inst getBBox]
     set distance [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / double($units)}]
     if {$distance < 20} continue
     $inst setPlacementStatus PLACED
     $inst setLocation $x $y
+    utl::info FLW 981 [format "eco: tie %s moved %.0f um to (%.1f, %.1f) beside %s" [$inst getName] $distance \
+      [expr {$x / double($units)}] [expr {$y / double($units)}] [get_full_name $pin]]
     incr moved
   }
   utl::info FLW 996 "eco: $moved macro ties moved beside their pins"
