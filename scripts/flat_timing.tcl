@@ -256,35 +256,95 @@ regexp -line {^Found (\d+) unannotated drivers\.} $annotation -> unannotated
 regexp -line {^Found (\d+) partially unannotated drivers\.} $annotation -> partial
 puts $report "\nParasitic annotation\n[string trim $annotation]"
 
-# Count the unannotated drivers that have no load
-# A driver without a load starts no path, so only those with loads fail the run.
-set loadless 0
-set listed [lindex [regexp -inline {unannotated drivers\.\n(.*?)Found} $annotation] 1]
-foreach name [split [string trim $listed] \n] {
-  set name [string trim $name]
-  if {$name eq ""} continue
-  set driver [sta::find_pin $name]
-  if {$driver eq "NULL"} continue
-  set loads 0
+# List the loads of a driver's net across the tile edges
+# Every leaf pin that is not an output and every port of the macro that is
+# not an input counts as a load. The driver's wire arcs are counted as well,
+# so that a load the pin walk misses still shows.
+proc net_loads {driver} {
+  set loads {}
+  set others 0
+  set own [get_full_name $driver]
   set pins [$driver connected_pin_iterator]
   while {[$pins has_next]} {
     set pin [$pins next]
-    if {[$pin is_leaf] && [$pin is_load]} {
-      incr loads
+    if {[get_full_name $pin] eq $own} continue
+    incr others
+    set direction [get_property $pin direction]
+    if {[$pin is_top_level_port]} {
+      if {$direction ne "input"} {
+        lappend loads "[get_full_name $pin] (output port)"
+      }
+    } elseif {[$pin is_leaf] && $direction ne "output"} {
+      lappend loads "[get_full_name $pin] (input pin)"
     }
   }
   $pins finish
-  if {!$loads} {
+  set arcs 0
+  foreach vertex [$driver vertices] {
+    if {$vertex eq "NULL"} continue
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] eq "wire"} {
+        incr arcs
+      }
+    }
+    $edges finish
+  }
+  if {$arcs && ![llength $loads]} {
+    lappend loads "$arcs wire arcs"
+  }
+  return [list $loads $others]
+}
+
+# Name the net on a pin, through the terminal for a port of the macro
+proc net_name {pin} {
+  set net [$pin net]
+  if {$net eq "NULL" && [$pin is_top_level_port] && [$pin term] ne "NULL"} {
+    set net [[$pin term] net]
+  }
+  return [expr {$net eq "NULL" ? "no net" : "net [get_full_name $net]"}]
+}
+
+# Sort the unannotated drivers by their loads
+# A driver whose net has no input pin and no output port starts no path, so
+# it is listed but passes. Every other one fails the run.
+set loadless 0
+set loaded {}
+set listed [lindex [regexp -inline {unannotated drivers\.\n(.*?)Found} $annotation] 1]
+set names [lsearch -all -inline -not [lmap line [split $listed \n] {string trim $line}] {}]
+puts $report "\nUnannotated drivers by load"
+foreach name $names {
+  set driver [sta::find_pin $name]
+  if {$driver eq "NULL"} {
+    lappend loaded "$name (not in the netlist)"
+    puts $report "  $name  not in the netlist"
+    continue
+  }
+  lassign [net_loads $driver] loads others
+  if {[llength $loads]} {
+    lappend loaded "$name -> [lindex $loads 0]"
+    puts $report "  $name  [llength $loads] loads, first [lindex $loads 0]"
+  } else {
     incr loadless
+    puts $report "  $name  no load, [net_name $driver], $others other pins"
   }
 }
-puts $report "Unannotated drivers without a load: $loadless"
+puts $report "Unannotated drivers without a load: $loadless, with a load: [llength $loaded]"
 if {$unannotated eq "" || $partial eq ""} {
   fail "report_parasitic_annotation gave no driver counts"
-} elseif {$unannotated > $loadless || $partial > 0} {
-  fail "$unannotated unannotated drivers ($loadless without a load) and $partial partially unannotated"
+} else {
+  if {[llength $names] != $unannotated} {
+    fail "read [llength $names] unannotated driver names of $unannotated"
+  }
+  if {[llength $loaded]} {
+    fail "[llength $loaded] unannotated drivers with a load, first [lrange $loaded 0 2]"
+  }
+  if {$partial > 0} {
+    set first [lrange [regexp -all -inline -line {^ \S.*$} [lindex [regexp -inline {partially unannotated drivers\.\n(.*)} $annotation] 1]] 0 2]
+    fail "$partial partially unannotated drivers, first [lmap line $first {string trim $line}]"
+  }
 }
-progress "annotation: [expr {$unannotated eq "" ? "?" : $unannotated}] unannotated, [expr {$partial eq "" ? "?" : $partial}] partially unannotated drivers"
+progress "annotation: [expr {$unannotated eq "" ? "?" : $unannotated}] unannotated ($loadless without a load), [expr {$partial eq "" ? "?" : $partial}] partially unannotated drivers"
 
 # Measure the clock arrival at the register clock pins of each tile
 # The arrivals are taken without the derate, so that they compare with the
