@@ -283,40 +283,50 @@ pictures:
 # Flat timing and clock figures
 
 # Flat timing of the top with every tile bound to the tile's netlist, in one
-# sta session for each mode and corner. FLAT_ESTIMATE=1 times placement
-# estimates of FLAT_SOURCE=3_place instead, which is no flat timing result.
+# sta session for each mode and corner. It reads the netlists and per-corner
+# extractions of each level's sign-off run in FLAT_SIGNOFF/<level>. The flow's
+# 6_final.v leaves out the antenna diodes that its SPEF names, and its SPEF
+# is the typical extraction. FLAT_ESTIMATE=1 times placement estimates of
+# FLAT_SOURCE=3_place instead, which is no flat timing result.
 FLAT_SOURCE ?= 6_final
+FLAT_SIGNOFF ?= build/signoff
 FLAT_DIR ?= build/flat
 FLAT_THREADS ?= 2
 FLAT_ESTIMATE ?= 0
 ifeq ($(FLAT_ESTIMATE),1)
 FLAT_TILE_NETLIST ?= $(FLAT_DIR)/estimate/tkl_tile.v
-FLAT_TILE_SPEF ?= $(FLAT_DIR)/estimate/tkl_tile.spef
 FLAT_TOP_NETLIST ?= $(FLAT_DIR)/estimate/tkl_top.v
-FLAT_TOP_SPEF ?= $(FLAT_DIR)/estimate/tkl_top.spef
+flat_spef = $(FLAT_DIR)/estimate/$(1).spef
 else
-FLAT_TILE_NETLIST ?= $(TILE_RESULTS)/$(FLAT_SOURCE).v
-FLAT_TILE_SPEF ?= $(TILE_RESULTS)/$(FLAT_SOURCE).spef
-FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/$(FLAT_SOURCE).v
-FLAT_TOP_SPEF ?= $(TOP_RESULTS)/$(FLAT_SOURCE).spef
+FLAT_TILE_NETLIST ?= $(FLAT_SIGNOFF)/tkl_tile/layout/final.v
+FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF)/tkl_top/layout/final.v
+flat_spef = $(FLAT_SIGNOFF)/$(1)/parasitics/$(2).spef
 endif
+FLAT_TILE_SPEF_slow ?= $(call flat_spef,tkl_tile,slow_1p08V_125C)
+FLAT_TILE_SPEF_fast ?= $(call flat_spef,tkl_tile,fast_1p32V_m40C)
+FLAT_TOP_SPEF_slow ?= $(call flat_spef,tkl_top,slow_1p08V_125C)
+FLAT_TOP_SPEF_fast ?= $(call flat_spef,tkl_top,fast_1p32V_m40C)
 
 .PHONY: flat-timing
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	rm -f $(FLAT_DIR)/flat_* $(FLAT_DIR)/summary.txt
 	@if [ "$(FLAT_ESTIMATE)" = 1 ]; then \
-	  FLAT_ODB=$(TILE_RESULTS)/$(FLAT_SOURCE).odb FLAT_NETLIST=$(FLAT_TILE_NETLIST) FLAT_SPEF=$(FLAT_TILE_SPEF) \
+	  FLAT_ODB=$(TILE_RESULTS)/$(FLAT_SOURCE).odb FLAT_NETLIST=$(FLAT_TILE_NETLIST) FLAT_SPEF=$(call flat_spef,tkl_tile) \
 	    openroad -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_estimate.tcl || exit 1; \
-	  FLAT_ODB=$(TOP_RESULTS)/$(FLAT_SOURCE).odb FLAT_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_ODB=$(TOP_RESULTS)/$(FLAT_SOURCE).odb FLAT_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SPEF=$(call flat_spef,tkl_top) \
 	    openroad -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_estimate.tcl || exit 1; \
 	fi
 	@status=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
+	    case $$corner in \
+	      slow) tile_spef=$(FLAT_TILE_SPEF_slow); top_spef=$(FLAT_TOP_SPEF_slow);; \
+	      fast) tile_spef=$(FLAT_TILE_SPEF_fast); top_spef=$(FLAT_TOP_SPEF_fast);; \
+	    esac; \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_ESTIMATE=$(FLAT_ESTIMATE) FLAT_OUT=$(FLAT_DIR) \
-	    FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
-	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$$tile_spef \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$$top_spef \
 	      sta -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl 2>&1 \
 	      | tee $(FLAT_DIR)/flat_$${mode}_$${corner}.log || status=1; \
 	    if [ -s $(FLAT_DIR)/flat_$${mode}_$${corner}.summary ]; then \

@@ -240,6 +240,13 @@ if {![part "constraints" {read_sdc $sdc}]} {
 set_propagated_clock [all_clocks]
 set spef_warnings [read_parasitics]
 
+# Fail on any SPEF warning
+# The reader drops a line that names a pin or net missing from the netlist,
+# and with it the resistors through that node, which can cut a net in two.
+if {$spef_warnings} {
+  fail "$spef_warnings SPEF warnings, first ones in [file tail $stem.rpt]"
+}
+
 # Record the registers that the port budgets count from
 # In the flat view the mean clock arrival takes in the tiles' registers, so
 # the reference can differ from the one at sign-off of the top.
