@@ -66,7 +66,7 @@ top's RTL (commit 5d77fbe).
 | Sample interval without stall | 13 cycles | 13 cycles | bench `workload` in sign-off, r69t, f0e06b5 |
 | Bench runs | all pass | 12 of 12 at each level, with `raw_stall` and `reset_start` | r69 and r69t, f0e06b5 |
 | Coverage, mutants (top) | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.7%; 93.3% and 95% on the design's own bench | r69t, f0e06b5 |
-| Coverage, mutants (tile) | 90% lines and branches; 85% and 70% of mutants | 99.5% and 99.7%; 86.7% and 80% on the tile's own design bench | r69, f0e06b5 |
+| Coverage, mutants (tile) | 90% lines and branches; 85% and 70% of mutants | 99.5% and 99.7%; 86.7% and 80% on the tile's own design bench | r73, a025a96 |
 | Cells a tile | about 17,000 | 30,129 logic cells (missed at every accepted lane count; planned size 30,100) | r69, f0e06b5 |
 | Cells of the top's own | about 14,000 | 11,412 logic cells (planned size 11,400) | r69t, f0e06b5 |
 | Cells in all | about 82,000 | 131,928 logic cells (planned size 131,800) | r69t, f0e06b5 |
@@ -78,12 +78,12 @@ top's RTL (commit 5d77fbe).
 | Tile global-route overflow | none | 0 | r69, f0e06b5 |
 | Tile setup at global route, slow corner | met | -0.231 ns after the flow's repair (flow's parasitics) | r69, f0e06b5 |
 | Top setup at global route, slow corner | met | -0.331 ns after the flow's repair, hold -0.052 ns (flow's parasitics) | r69t, f0e06b5 |
-| Tile setup and hold, routed, slow and fast corners | met | setup +0.100 ns; hold -0.005 ns at one input path at the fast corner (missed; r55 of r53: +0.064 and +0.017 ns) | r69, f0e06b5 |
-| Tile detailed routing | no violation | 0 violations; the ECO rounds' 330 and 21 nets routed clean | r69, f0e06b5 |
+| Tile setup and hold, routed, slow and fast corners | met | setup +0.102 ns, hold +0.072 ns (r69 of f0e06b5: hold -0.005 ns at one input, fixed by the ECO's new order) | r73, a025a96 |
+| Tile detailed routing | no violation | 0 violations; the ECO rounds' 33 and 21 nets routed clean | r73, a025a96 |
 | Tile insertion delay, slow corner | about 2.0 ns | 1.102 to 2.127 ns (0.480 to 0.933 ns fast; `make clock-figures`, flow's SPEF) | r69, f0e06b5 |
-| Tile port skew | at most 0.3 ns | 0.254 ns slow, 0.126 ns typical, 0.090 ns fast | r69, f0e06b5 |
-| Tile clock slew | at most 150 ps | 118 ps | r69, f0e06b5 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF FAIL on one hold path (5 ps); every other check passes, DRC and LVS among them; gate-level runs 24 of 24; 4.47 mW (r55 of r53: SIGNOFF PASS) | r69, f0e06b5 |
+| Tile port skew | at most 0.3 ns | 0.259 ns slow, 0.124 ns typical, 0.088 ns fast | r73, a025a96 |
+| Tile clock slew | at most 150 ps | 118 ps | r73, a025a96 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, DRC and LVS among them; gate-level runs 24 of 24; 4.47 mW | r73, a025a96 |
 | Top insertion delay and port skew | about the tile's pin latency; at most 0.5 ns | 2.161 to 4.973 ns at the slow corner, 0.950 to 2.181 ns at the fast one (`make clock-figures`, flow's SPEF); port skew 0.577 ns slow (missed, 49 of 623 port registers), 0.331 ns typical, 0.221 ns fast | r69t, f0e06b5 |
 | Top setup, routed, after the ECO rounds | met | round 2's estimate -0.088 ns, hold +0.080 ns (sign-off's extraction of round 1 and placement estimates of the changed nets) | r69t, f0e06b5 |
 | Top detailed routing and antennas | no violation | 2 violations after the first detailed route, 0 after each ECO round (1,360 and 397 nets routed again); antenna check passes | r69t, f0e06b5 |
