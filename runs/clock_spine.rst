@@ -59,14 +59,15 @@ SRAMs balanced with their registers        238 SRAM input pins took hold buffers
                                            to 1.3 ns ahead)
 a tile's line at the tile's corner         its last ``sg13g2_buf_2`` drove the 497 um
                                            to the clock pin, and the global route's
-                                           hold repair stopped at -0.58 ns on tile 3's
-                                           outputs into the southern sort (r75)
+                                           hold repair stood at -0.58 ns on tile 3's
+                                           outputs into the southern sort for 900
+                                           rounds, when it was stopped (r75)
 =========================================  ==========================================
 
 Balanced on placement estimates, the registers spread over 3.74 to 3.98 ns
 (r74). Timed on a quick global route, the same tree put the column's
 registers 0.45 to 0.65 ns after the west strip's, and the global route's
-hold repair of the slot copy stopped at -0.83 ns on the beat registers'
+hold repair of the slot copy stood at -0.83 ns on the beat registers'
 paths into the slices (r75). Each pass now times the tree on a global route
 of two rounds with the flow's layer settings, and the tree's own repair
 fixes setup only, leaving hold to the global route's repair.

@@ -94,6 +94,12 @@ r70t  f0e06b5   top, record     12     -0.367    -0.39     -0.032      --       
 r71   f0e06b5   tile, release   12     +0.100    0.000     -0.005      --            0           783 x 990 um, 63.8%
 r71t  f0e06b5   top, release    12     -0.367    -0.39     -0.032      --            0           1046 x 4075 um
 r72   90f4178   top, sign-off   12     -1.54 e   --        -0.282      --            0 (router)  1046 x 4075 um
+r73   a025a96*  tile, sign-off  12     +0.102    0.000     +0.072      0             0           783 x 990 um, 63.8%
+r73t  a025a96*  top, sign-off   12     -0.411    -0.50     met         602 (30)      see text    1046 x 4075 um
+r74   9b341b8   top, cts        12     -0.14     --        -0.01       not run       --          1046 x 4075 um
+r75   9b341b8   top, groute     12     -0.121    --        -0.581      737 (30)      --          1046 x 4075 um
+r76   7e59dc2   top, groute     12     +0.017    0.000     -0.348      390 (30)      --          1046 x 4075 um
+r76   7e59dc2   top, ECO        12     -1.487 e  -41.65 e  -0.328 e    --            not ended   1046 x 4075 um
 ====  ========  ==============  =====  ========  ========  ==========  ============  ==========  =======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -133,6 +139,18 @@ at three threads: its slack is the ECO's reading of round 1 on sign-off's
 extraction (e), its hold sign-off's at the fast corner; its slow-corner
 sign-off had not ended when this row was written.
 
+r73 and r73t are ``make signoff NUM_CORES=8`` from a fresh clone of
+886199e (sixth_pass.rst), timed by its sign-off runs; * marks a checkout
+moved forward during the run (to 9871d6b before the top's layout and to
+a025a96 before the sign-off runs), which sixth_pass.rst lists. r74 to r76
+are the top's clock spine (clock_spine.rst): r74 the trials of the tree and
+its balance on r69t's placement (placement estimates after the tree's
+repair, the balanced trial shown), r75 the global routes of the spine with
+the balance on placement estimates, stopped in the hold repair (main's RTL
+shown; the slot copy's stopped at -0.83 ns), and r76 the slot copy with the
+spine balanced on a quick global route, at six threads, its ECO row the
+first round's reading of the routed top on sign-off's extraction (e).
+
 r53 to r68 follow the fifth pass (fifth_pass.rst). Slack marked e is the
 ECO's own estimate before its routing. r54 was stopped in DRC once its
 timing had passed, and r55 is the whole run that gave SIGNOFF PASS. r58
@@ -162,4 +180,5 @@ Records: first_synthesis.rst (r01, r02 and the lane count), tile_place.rst
 (r12 to r15), tile_route.rst (r16, r17), rtl_freeze.rst, first_pass.rst
 (r18 to r21), second_pass.rst (r22 to r38), third_pass.rst (r39 to r41), fourth_pass.rst (r46 to r51), fifth_pass.rst
 (r53 to r68), power_report.rst (r56), views.rst (r57, r66), release.rst
-(r69 to r71), slot_copy.rst (r72).
+(r69 to r71), slot_copy.rst (r72), sixth_pass.rst (r73), clock_spine.rst
+(r74 to r76).

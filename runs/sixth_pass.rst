@@ -1,0 +1,92 @@
+Sixth pass: make signoff of 886199e (r73)
+=========================================
+
+``make signoff NUM_CORES=8`` ran from a fresh clone of commit 886199e (main
+after release 1.0), in ``run8.log`` beside the clone. Its checkout was moved
+forward twice while it ran, each time to main, and each move changed only
+what later stages read:
+
+==========================  ==========  ======================================================
+When                        Commit      What changed for the run
+==========================  ==========  ======================================================
+start, 11:54 UTC            886199e     the ECO reads sign-off's SPEF before the constraints
+tile routing, 12:34 UTC     9871d6b     the top's ECO: clock splits beside their pins with
+                                        repeaters, ties beside the nearest SRAM edge, a last
+                                        split after the hold repair (top only; the tile's
+                                        ECO does not split wires)
+top routing, 14:16 UTC      a025a96     ``signoff/pending`` without the rows
+                                        ``tkl_tile:slack`` and ``tkl_top:levels``, and
+                                        flat timing on sign-off's extraction
+top sign-off, 16:31 UTC     523b7fe     ``signoff/pending`` without ``tkl_top:clocks``
+                                        (after the top's sign-off had read it)
+==========================  ==========  ======================================================
+
+The tile's layout and its ECO therefore ran the scripts of 886199e, and the
+top's layout those of 9871d6b. A sign-off run of the tile beside the flow
+(``tkl_tile.early``, three threads) had shown that the tile fails only on its
+own pending row:
+
+::
+
+    FAIL  slack        42 of 43 items passed, 1155 s
+            fail pending/*: nothing fails under the pending row tkl_tile:slack: remove the row
+
+Tile r73
+--------
+
+The tile is the release's tile (r69) but for its ECO, which now reads
+sign-off's parasitics before the constraints, so that the port budgets take
+the same reference register as sign-off. The first round buffered 33 nets
+and the second 21, and both routed clean.
+
+::
+
+    SIGNOFF PASS tkl_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    figures: synth_cells=37476 ... power_mw=4.4652 period_ns=7.5 setup_slack_ns=0.10155 hold_slack_ns=0.072436
+
+=====================================  ========================  ========================
+Figure                                 r69 (release)             r73
+=====================================  ========================  ========================
+setup, slow corner                     +0.100 ns                 +0.102 ns
+hold                                   -0.005 ns (fast, input    +0.072 ns
+                                       ``smp_data[10]``)
+port skew, slow, typical, fast         0.254, 0.126, 0.090 ns    0.259, 0.124, 0.088 ns
+clock slew                             118 ps                    118 ps
+mutants, all and control               86.7% and 80%             86.7% and 80%
+DRC, LVS, gate-level runs              pass, pass, 24 of 24      pass, pass, 24 of 24
+sign-off                               SIGNOFF FAIL              SIGNOFF PASS (21 min at
+                                                                 eight threads)
+=====================================  ========================  ========================
+
+Top r73t
+--------
+
+The top's layout is that of the release but for the ECO of 9871d6b. Its
+placement and tree came out differently at eight threads: after the flow's
+repair at global route it met setup (+0.026 ns) and missed hold by 0.065 ns
+(release: -0.331 and -0.052 ns), with 602 overflow (723), and the router
+left 3 violations. Timed on sign-off's extraction, the first ECO round read
+-2.125 ns of setup and -0.183 ns of hold, the second -0.837 and -0.087 ns.
+The first round split four long clock wires, one of 1,030 um by a buffer
+beside its pins and three repeaters, moved the port registers of six groups within
+0.45 ns of the mean, and moved sixteen SRAM ties beside their pins.
+
+=====================================  ========================  ========================
+Figure                                 r69t (release)            r73t
+=====================================  ========================  ========================
+setup, slow corner                     -0.367 ns at 2            -0.411 ns at 2 endpoints
+                                       endpoints (raw_slot       (``smp_strobe`` to
+                                       path)                     ``u_feeder1``'s beat
+                                                                 gate enable)
+hold, fast corner                      -0.032 ns                 met
+port skew, clock slew                  0.577 ns; 726 ps at 10    pass (the pending row
+                                       pins                      stood, so the check
+                                                                 failed on it alone)
+slew, capacitance, slow corner         23 and 5 pins             9 and 2 pins
+slew at SRAM test pins, typ and fast   4 pins                    none
+=====================================  ========================  ========================
+
+The slew misses are the inputs of hold buffers (``hold12631/A``, 3.98 ns
+against 2.51 ns), the capacitance misses ``beat_data[37]``'s output (583 fF
+against 300) and one SRAM output, 65 fF against 64. The clocks check failed
+only on its pending row, so the row ``tkl_top:clocks`` is removed.

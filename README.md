@@ -9,40 +9,36 @@ orders the tracklets by position and sends them east within a fixed latency of
 level-1 accept. The core clock is 133 MHz, and an APB slave on its own 25 MHz
 clock configures it. `LANES` is 12, so the macro serves 48 pads.
 
-![Routed tkl_top of release 1.0, run r69t](runs/tkl_top_release.png)
+![Routed tkl_top of run r73t](runs/tkl_top_r73.png)
 
-The picture shows the routed top of the release run r69t at the outline
-fixed at RTL freeze: the west feeder strip, the four tiles, the 74 um logic
-column against their east edges and the SRAM column on the east edge. The
-routed tile of the same run is in `runs/tkl_tile_release.png`; the pictures
-of earlier runs (`runs/tkl_top_route.png` of r62, `runs/tkl_tile_route.png`
-of r53) stay for their records.
+The picture shows the routed top of run r73t at the outline fixed at RTL
+freeze: the west feeder strip, the four tiles, the 74 um logic column
+against their east edges and the SRAM column on the east edge. The routed
+tile of the same run is in `runs/tkl_tile_r73.png`; the pictures of earlier
+runs (`runs/tkl_top_release.png` and `runs/tkl_tile_release.png` of the
+release, `runs/tkl_top_route.png` of r62, `runs/tkl_tile_route.png` of r53)
+stay for their records.
 
-**Status: release 1.0; neither level is signed off.** Release 1.0 is `make
-signoff NUM_CORES=12` from a clean checkout of commit f0e06b5 (runs r69 to
-r71, `runs/release.rst`): both levels rebuilt from the RTL to GDS in 4 h
-16 min, sign-off run on each, then the hand-off views and the project's own
-checks. Every figure below names its run and commit; those of the release
-come from that one build. The tile r69 gives `SIGNOFF FAIL` on a single
-hold path, 5 ps short at the fast corner from the input `smp_data[10]`
-(setup +0.100 ns; everything else passes). Its ECO read that path 0.08 ns
-too well, since it reads the constraints before sign-off's parasitics; the
-earlier tile r53 of the same flow gave `SIGNOFF PASS` (r55, d394d0a). The
-top r69t gives `SIGNOFF FAIL` on `levels` (its tile is not signed off) with
-slack, clocks and electrical open: setup -0.367 ns at two endpoints on the
-raw_slot path across the column, hold -0.032 ns at one, port skew 0.577 ns
-against 0.5, clock slew 726 ps at ten pins, slew and capacitance at 23 and 5
-pins. DRC, LVS, antennas, IR drop, the gate-level runs, power, coverage and
-mutants pass at both levels. `signoff run --release` fails on both, since
-items are open. `signoff/pending` lists every open item with its figure and
-cause, and `runs/fifth_pass.rst` and `runs/release.rst` record the last
-pass and the release.
-
-After the release, this branch changed three scripts, none yet run through
-`make signoff`: the ECO reads sign-off's parasitics before the constraints
-(the cause of the tile's hold miss), the Makefile caps the own scripts'
-threads at four, and `make gate-sim` delays flip-flop and SRAM outputs by
-0.1 ns so that it passes on the final netlists.
+**Status: the tile is signed off; the top is not.** The last whole run,
+r73, is `make signoff NUM_CORES=8` from a fresh clone of 886199e, whose
+checkout was moved forward to main during the run (to 9871d6b before the
+top's layout, and to a025a96 and 523b7fe before the sign-off runs, which
+changed `signoff/pending` and the flat-timing script;
+`runs/sixth_pass.rst`). The tile r73 gives `SIGNOFF PASS` (setup +0.102 ns,
+hold +0.072 ns, every check passing, DRC and LVS among them), since its ECO
+now reads sign-off's parasitics before the constraints. The top r73t passes
+port skew and clock slew for the first time, since the ECO splits long
+clock wires beside their pins, and misses setup by 0.411 and 0.084 ns
+at two endpoints fed by `smp_strobe`, whose clock the ECO's port-register
+alignment delayed by two lines of buffers, and slew and capacitance at 9
+and 2 pins (hold buffers' inputs and one feeder beat register). The top's clock spine with a
+tap for each slice was built and run as a third attempt on the top's
+timing (branches `top-spine` and `top-spine-slot`, `runs/clock_spine.rst`,
+r74 to r76); it narrowed the spread of the registers' clock arrivals but
+left their latency and added hold buffers, and is not merged. Release 1.0
+(runs r69 to r71, `runs/release.rst`) is `make signoff` of f0e06b5; its
+figures stay in the table below where no later run replaced them.
+`signoff/pending` lists every open item with its figure and cause.
 
 ## RTL freeze
 
@@ -74,10 +70,10 @@ top's RTL (commit 5d77fbe).
 | Macro outline | 4,263,913 um2 (1046.40 x 4074.84 um) | 1046.40 x 4074.84 um (goal passes) | r69t, f0e06b5 |
 | Top utilization (own cells over core less tiles and SRAMs) | 52% | 53.0% at placement (r48); 66.7% after routing and two ECO rounds (r69t) | r48, 7f0a02c; r69t, f0e06b5 |
 | Nets across an east-west cut of the logic column | under 60% of its tracks (186) | 142 to 172 (west strip 78 to 84 against 100) | `make cut-nets`, 420f12d |
-| Top global-route overflow | none | 723 after the tree, on the tiles' east edges (missed; left to the detailed router; 699 in r49, 305 after 30 rounds placed in r48) | r69t, f0e06b5 |
+| Top global-route overflow | none | 602 after the tree, on the tiles' east edges (missed; left to the detailed router; 723 in r69t, 390 with the spine in r76) | r73t, 9871d6b |
 | Tile global-route overflow | none | 0 | r69, f0e06b5 |
 | Tile setup at global route, slow corner | met | -0.231 ns after the flow's repair (flow's parasitics) | r69, f0e06b5 |
-| Top setup at global route, slow corner | met | -0.331 ns after the flow's repair, hold -0.052 ns (flow's parasitics) | r69t, f0e06b5 |
+| Top setup at global route, slow corner | met | +0.026 ns after the flow's repair, hold -0.065 ns (flow's parasitics; r69t: -0.331 and -0.052 ns) | r73t, 9871d6b |
 | Tile setup and hold, routed, slow and fast corners | met | setup +0.102 ns, hold +0.072 ns (r69 of f0e06b5: hold -0.005 ns at one input, fixed by the ECO's new order) | r73, a025a96 |
 | Tile detailed routing | no violation | 0 violations; the ECO rounds' 33 and 21 nets routed clean | r73, a025a96 |
 | Tile insertion delay, slow corner | about 2.0 ns | 1.102 to 2.127 ns (0.480 to 0.933 ns fast; `make clock-figures`, flow's SPEF) | r69, f0e06b5 |
@@ -85,16 +81,16 @@ top's RTL (commit 5d77fbe).
 | Tile clock slew | at most 150 ps | 118 ps | r73, a025a96 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, DRC and LVS among them; gate-level runs 24 of 24; 4.47 mW | r73, a025a96 |
 | Top insertion delay and port skew | about the tile's pin latency; at most 0.5 ns | 2.161 to 4.973 ns at the slow corner, 0.950 to 2.181 ns at the fast one (`make clock-figures`, flow's SPEF); port skew 0.577 ns slow (missed, 49 of 623 port registers), 0.331 ns typical, 0.221 ns fast | r69t, f0e06b5 |
-| Top setup, routed, after the ECO rounds | met | round 2's estimate -0.088 ns, hold +0.080 ns (sign-off's extraction of round 1 and placement estimates of the changed nets) | r69t, f0e06b5 |
+| Top setup, routed, after the ECO rounds | met | round 1 read -2.125 ns and -0.183 ns of hold, round 2 -0.837 and -0.087 ns, each estimated met after its edits (sign-off's extraction, placement estimates of the changed nets) | r73t, 9871d6b |
 | Top detailed routing and antennas | no violation | 2 violations after the first detailed route, 0 after each ECO round (1,360 and 397 nets routed again); antenna check passes | r69t, f0e06b5 |
-| Top setup and hold, routed, sign-off | met | setup -0.367 ns at 2 endpoints, hold -0.032 ns at 1 (missed; r63 of r62: -0.748 ns at 34, +0.008 ns) | r69t, f0e06b5 |
-| Top port skew, clock slew | at most 0.5 ns; 150 ps | 0.577 ns; 726 ps at 10 pins (missed) | r69t, f0e06b5 |
-| Top slew and capacitance | no violation | 23 and 5 pins over at the slow corner, 4 slew pins at typical and fast (missed; r63: 19 and 6) | r69t, f0e06b5 |
+| Top setup and hold, routed, sign-off | met | setup -0.411 ns at 2 endpoints fed by `smp_strobe`, hold met (missed; r69t: -0.367 ns at 2, hold -0.032 ns) | r73t, 523b7fe |
+| Top port skew, clock slew | at most 0.5 ns; 150 ps | pass (r69t: 0.577 ns; 726 ps at 10 pins) | r73t, 523b7fe |
+| Top slew and capacitance | no violation | 9 and 2 pins over at the slow corner, none at the SRAM test pins (missed; r69t: 23 and 5, and 4 test pins) | r73t, 523b7fe |
 | Top DRC, LVS, antennas, grid, routing, IR drop, structure | pass | pass; levels fails, since the tile r69 is not signed off (passed in r64 with r55) | r69t, f0e06b5 |
 | Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF FAIL on levels, with slack, clocks and electrical open; every other check passed | r69t, f0e06b5 |
 | Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r69t, f0e06b5 |
 | Top RTL and equivalence comparisons | pass | pass on the final netlist | r69t, f0e06b5 |
-| Flat timing, top and four tiles | met | func slow setup +0.168 ns, hold +0.159 ns; fast hold -0.095 ns on the top's beat_data[38] path; shift slow setup -0.610 ns from rst_n into the tiles; every path across a tile's edge passes in func; 1,165 loadless drivers unannotated (flow's parasitics, missed) | `make flat-timing`, r69, f0e06b5 and r69t |
+| Flat timing, top and four tiles | met | on sign-off's netlists and extraction: func slow setup -0.367 ns (the top's raw_slot path), fast hold -0.032 ns (beat_data[38]); shift slow setup -1.082 ns from rst_n into the tiles (4.0 to 5.2 ns in the top, 3.37 ns in a tile, against 7.5); 1,165 load-less drivers proved load-less; every path across a tile's edge in mode func passes (missed) | `make flat-timing` at edc4fcc on the release build r69 and r69t |
 | Idle power | at most 15% of full load | 17.5% (5.314 of 30.378 mW; estimate, missed; 18.0% on r53 and r62 in r65) | `make power` on r69 and r69t (run again at four threads), f0e06b5 |
 | 25% occupancy power | at most 45% of full load | 80.5% (24.450 mW; estimate, missed) | `make power` on r69 and r69t (run again at four threads), f0e06b5 |
 | Flip-flops behind clock gates | at least 90% | 99.8% (14,229 of 14,257) | `make power` on r69 and r69t (run again at four threads), f0e06b5 |
@@ -168,41 +164,44 @@ can be rebuilt from the committed files.
 
 ## Open
 
-- The tile of the release (r69) misses hold by 5 ps at one input path at
-  the fast corner. Its ECO timed that path 0.08 ns too well, since it reads
-  the constraints before sign-off's parasitics and so takes another
-  reference register for the port budgets; the order is changed after the
-  release (35d29e2) but not yet run. The tile r53 of the same flow passed
-  (r55).
-- The top misses setup by 0.367 ns at two endpoints, the raw_slot path
-  from mid-height across the column into a slice's write address, as in
-  every run before. A copy of the slot in each slice, a cycle late on the
-  free clock, gives that wire a cycle of its own and is proved equal at
-  every beat (branch top-slot, `make proof-slot` there). It is not merged:
-  its first top run (r72) came out of its first ECO round at -1.542 ns on
-  sign-off's extraction (r69t: -0.670 ns), with its tree and other paths
-  worse.
-- The top's one hold miss (-0.032 ns) and its clock slew (726 ps at ten
-  pins) come from one register, beat_data[38], in the west strip, whose
-  gate's tree stands in the column 800 um east: the last of the ECO's
-  clock-wire splits drives its 376 fF wire alone. Port skew is 0.577 ns against 0.5 at the slow corner, and slew and
-  capacitance miss at 23 and 5 pins, mostly the feeders' beat registers,
-  which drive their slices across the tiles.
-- The top's tree still reaches its registers through delay buffers that
-  balance its groups to the tiles' pin latency (4.37 ns on average at the
-  slow corner in r69t). The plan's spine with a tap for each slice is not
-  built.
+- The top r73t misses setup by 0.411 ns at two endpoints fed by the
+  register `smp_strobe`. The ECO's port-register alignment put that
+  register 4.68 ns after the port, behind a line of seven buffers ahead of
+  `u_west`'s gate and one of two on its leaf, and its path into
+  `u_feeder1`'s beat gate enable, whose clock arrives early, then misses.
+  The alignment does not yet weigh the setup of the paths that leave the
+  registers it delays.
+- Slew and capacitance miss at 9 and 2 pins of r73t: inputs of hold
+  buffers on long wires (3.98 ns against 2.51), the output of the feeder
+  beat register `beat_data[37]` (583 fF against 300) and one SRAM output
+  (65.4 fF against 64). The feeders' beat registers drive their slices
+  across the tiles unbuffered.
+- Three attempts at the top's timing are on record: ECO rounds on the
+  routed top, the slices' copy of the write slot (branch top-slot, r72) and
+  the plan's clock spine with balanced branches (branch top-spine-slot,
+  r76). The spine gave setup at global route (+0.017 ns) but more hold
+  buffers and -0.348 ns of hold there, since a tile's internal tree and the
+  balance lines scale differently from the slow to the fast corner; neither
+  branch is merged (`runs/clock_spine.rst`).
 - Idle power is 17.5% of full load against 15%, and the 25% load 80.5%
   against 45% (`make power` on the release build, estimates). The clock
   spines above the gates take most of the no-event power (5.045 of 5.314 mW
   is clock power). The 25% load keeps eight tracklets an event, so fit, result
-  and the raw path do nearly full work.
-- Flat timing of the release misses hold by 0.095 ns at the fast corner on
-  the top's beat_data[38] path and, in mode shift, setup by 0.610 ns from
-  `rst_n` into the tiles' reset pins: the top's shift constraints bound the
-  reset to one core period from the port, and the top's own sign-off
-  applies that bound only up to the tile pin. 1,165 top drivers without a
-  load have no parasitics, which the check counts as a failure.
+  and the raw path do nearly full work. The spine was not carried to a final
+  netlist, so its power is not measured.
+- Flat timing now reads sign-off's netlists and extraction of each corner
+  (`runs/own_checks.rst`). On the release build it misses setup by 0.367 ns
+  and hold by 0.032 ns in mode func, as the top's own sign-off, and setup
+  by 1.082 ns in mode shift from `rst_n` into the tiles' reset pins: 4.0 to
+  5.2 ns in the top and 3.37 ns in a tile against the bound of one core
+  period from the port, which the top's own sign-off applies only up to the
+  tile pin. Splitting the bound at the pin was tried, but with the view's
+  check disabled OpenSTA found no endpoint at the pin.
+- The top's global route still overflows (602 in r73t, 390 in r76), on the
+  tiles' east edges; the detailed router clears it.
+- Seven mutant survivors of the tile's and top's draws are clock-gating
+  changes that reach no port; a watch of the gates caught them all, but a
+  design bench may not reach inside the design (`runs/mutants.rst`).
 - The release run passed twelve threads to the scan-shift, gate-level and
   power scripts, which take one to four, so those three stopped at their
   argument check; each was run again on the same build with
