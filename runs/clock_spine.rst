@@ -104,3 +104,23 @@ clock-to-output delay falls with the sharper slew at its pin (0.93 ns
 against 1.18 ns behind the stock tree), so the tiles' outputs into the two
 sorts miss hold there (-0.163 ns at ``u_sort_south.word[124]`` on the quick
 global route).
+
+Routed
+------
+
+r76 routed with 4 violations left to the ECO. Timed on sign-off's
+extraction, the routed top read -1.487 ns of setup (TNS -41.65 ns) and
+-0.328 ns of hold before its first ECO round (r69t: -1.395 and -0.127 ns;
+r73t: -2.125 and -0.183 ns). The round split six long clock wires, moved the
+port registers of three groups within 0.45 ns of the mean, estimated setup
++0.064 ns and hold +0.080 ns on the changed nets, and routed 1,034 nets
+again, but stopped after three antenna repairs with one violation left
+(FLW-0963). A continuation of the antenna repairs in a session of its own
+(not committed) still left that violation after its first round and was
+stopped for the session's end, so r76 has no sign-off figures.
+
+The spine is the third attempt at the top's timing. It meets the plan's
+structure and narrows the spread of the arrivals, but at the fixed outline
+it does not shorten the latency that the tiles' views ask for, and it moves
+hold misses to the fast corner on the tiles' outputs. Neither branch is
+merged.

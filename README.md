@@ -80,16 +80,16 @@ top's RTL (commit 5d77fbe).
 | Tile port skew | at most 0.3 ns | 0.259 ns slow, 0.124 ns typical, 0.088 ns fast | r73, a025a96 |
 | Tile clock slew | at most 150 ps | 118 ps | r73, a025a96 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, DRC and LVS among them; gate-level runs 24 of 24; 4.47 mW | r73, a025a96 |
-| Top insertion delay and port skew | about the tile's pin latency; at most 0.5 ns | 2.161 to 4.973 ns at the slow corner, 0.950 to 2.181 ns at the fast one (`make clock-figures`, flow's SPEF); port skew 0.577 ns slow (missed, 49 of 623 port registers), 0.331 ns typical, 0.221 ns fast | r69t, f0e06b5 |
+| Top insertion delay and port skew | about the tile's pin latency; at most 0.5 ns | 2.161 to 4.973 ns at the slow corner, 0.950 to 2.181 ns at the fast one (`make clock-figures`, flow's SPEF); port skew 0.577 ns slow there (missed), 0.246 ns in r73t (sign-off) | r69t, f0e06b5; r73t, 523b7fe |
 | Top setup, routed, after the ECO rounds | met | round 1 read -2.125 ns and -0.183 ns of hold, round 2 -0.837 and -0.087 ns, each estimated met after its edits (sign-off's extraction, placement estimates of the changed nets) | r73t, 9871d6b |
 | Top detailed routing and antennas | no violation | 2 violations after the first detailed route, 0 after each ECO round (1,360 and 397 nets routed again); antenna check passes | r69t, f0e06b5 |
 | Top setup and hold, routed, sign-off | met | setup -0.411 ns at 2 endpoints fed by `smp_strobe`, hold met (missed; r69t: -0.367 ns at 2, hold -0.032 ns) | r73t, 523b7fe |
-| Top port skew, clock slew | at most 0.5 ns; 150 ps | pass (r69t: 0.577 ns; 726 ps at 10 pins) | r73t, 523b7fe |
+| Top port skew, clock slew | at most 0.5 ns; 150 ps | 0.246 ns; 148 ps (pass; the check failed only on its pending row, now removed; r69t: 0.577 ns and 726 ps at 10 pins) | r73t, 523b7fe |
 | Top slew and capacitance | no violation | 9 and 2 pins over at the slow corner, none at the SRAM test pins (missed; r69t: 23 and 5, and 4 test pins) | r73t, 523b7fe |
-| Top DRC, LVS, antennas, grid, routing, IR drop, structure | pass | pass; levels fails, since the tile r69 is not signed off (passed in r64 with r55) | r69t, f0e06b5 |
-| Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF FAIL on levels, with slack, clocks and electrical open; every other check passed | r69t, f0e06b5 |
-| Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r69t, f0e06b5 |
-| Top RTL and equivalence comparisons | pass | pass on the final netlist | r69t, f0e06b5 |
+| Top DRC, LVS, antennas, grid, routing, IR drop, structure, levels | pass | pass, levels with the tile r73 | r73t, 523b7fe |
+| Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF FAIL: slack and electrical open, clocks failed on its pending row alone, and the record check on one figure (excepted endpoints 6,726 against 6,724 recorded); 27 checks passed | r73t, 523b7fe |
+| Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r73t, 523b7fe |
+| Top RTL and equivalence comparisons | pass | pass on the final netlist | r73t, 523b7fe |
 | Flat timing, top and four tiles | met | on sign-off's netlists and extraction: func slow setup -0.367 ns (the top's raw_slot path), fast hold -0.032 ns (beat_data[38]); shift slow setup -1.082 ns from rst_n into the tiles (4.0 to 5.2 ns in the top, 3.37 ns in a tile, against 7.5); 1,165 load-less drivers proved load-less; every path across a tile's edge in mode func passes (missed) | `make flat-timing` at edc4fcc on the release build r69 and r69t |
 | Idle power | at most 15% of full load | 17.5% (5.314 of 30.378 mW; estimate, missed; 18.0% on r53 and r62 in r65) | `make power` on r69 and r69t (run again at four threads), f0e06b5 |
 | 25% occupancy power | at most 45% of full load | 80.5% (24.450 mW; estimate, missed) | `make power` on r69 and r69t (run again at four threads), f0e06b5 |
@@ -98,8 +98,8 @@ top's RTL (commit 5d77fbe).
 | Hand-off views and read-back | written, read back | views of r69 and r69t written, one corner a session; 1,298 of 1,309 port checks agree with r69t at each corner | `make views` in the release run, `make views-readback` after it, f0e06b5 |
 | Static IR drop | 1.5% tile, 1.5% top | tile 0.027%, top 0.134% | r69, f0e06b5; r69t |
 | Scan shift, every chain | pass | pass on both levels (run again at four threads: the release run's call passed twelve, which the script refuses) | `make scan-shift`, r69, f0e06b5 and r69t |
-| `make signoff` from a clean checkout | both levels to GDS, judged whole | done at f0e06b5 in 4 h 15 min 54 s with twelve threads (release run; r39 at 2b0513d took 4 h 58 min) | r69, f0e06b5 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF FAIL (hold, 5 ps); top: SIGNOFF FAIL (levels), slack, clocks and electrical open; `--release` fails on both | r69 to r71, f0e06b5 |
+| `make signoff` from a clean checkout | both levels to GDS, judged whole | both levels to GDS and both sign-off runs in 4 h 51 min with eight threads, from a clone of 886199e moved forward during the run (`runs/sixth_pass.rst`); the views and own checks had not ended at landing (release run at f0e06b5: 4 h 15 min 54 s in all, twelve threads) | r73, 523b7fe |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF FAIL, slack and electrical open | r73 and r73t, 523b7fe |
 
 Power figures rest on the typical corner and are estimates. `runs/runs.rst`
 has the table of runs and a record of each run that decided something.
