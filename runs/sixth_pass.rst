@@ -90,3 +90,47 @@ The slew misses are the inputs of hold buffers (``hold12631/A``, 3.98 ns
 against 2.51 ns), the capacitance misses ``beat_data[37]``'s output (583 fF
 against 300) and one SRAM output, 65 fF against 64. The clocks check failed
 only on its pending row, so the row ``tkl_top:clocks`` is removed.
+
+The top's sign-off run ended as follows:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1835 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  record       17 of 18 items passed, 0 s
+            fail excepted_endpoints: 6726, recorded as 6724 (within 0.02)
+    SIGNOFF FAIL tkl_top (not signed off): 27 passed; failed: clocks, record; open: slack, electrical
+
+Port skew was 0.246 ns at the slow corner (0 of 623 port registers over)
+and clock slew 148 ps at the typical corner. The recorded figures in
+``runs/signoff.csv`` are still those of the release run (r70t), so the top
+needs a ``signoff run --record`` on its final build before the next release
+run.
+
+Timing of the failing paths
+---------------------------
+
+Both setup misses start at ``smp_strobe``. The first ECO round delayed
+``u_west``'s gate by a line of seven buffers and the second put two more on
+the register's leaf, to bring the port registers within 0.45 ns of the
+mean, so the register's clock arrives 4.68 ns after the port:
+
+::
+
+    tkl_port_delay11898/X (sg13g2_buf_4)          3.0874
+    u_west.u_gate.u_cell/GCLK (sg13g2_slgcp_1)    3.3869
+    tkl_port_delay12564/X (sg13g2_buf_4)          4.6797
+    smp_strobe$_DFF_PN0_/CLK (sg13g2_sdfrbpq_2)   4.6813
+                                                 -0.4114   slack (VIOLATED)
+
+Its load, the enable of ``u_feeder1``'s beat gate, is clocked by the gate's
+earlier clock, and the alignment does not weigh the setup of the paths that
+leave the registers it delays. The second round's own estimate of the
+changed nets read +0.106 ns.
+
+Not run
+-------
+
+The views, the scan shift, four-state, gate-level, flat-timing, clock
+figure and power checks of this run had not ended when the session's
+records were written; the release run's figures stand for them.
