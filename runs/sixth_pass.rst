@@ -128,6 +128,12 @@ earlier clock, and the alignment does not weigh the setup of the paths that
 leave the registers it delays. The second round's own estimate of the
 changed nets read +0.106 ns.
 
+CI
+--
+
+``.ci/run`` passed on commit 0bf59b4 in a fresh clone with an empty HOME,
+in 12 min 54 s beside the runs above (``ci: 8 passed, 0 failed``).
+
 Not run
 -------
 
