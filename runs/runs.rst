@@ -100,6 +100,7 @@ r74   9b341b8   top, cts        12     -0.14     --        -0.01       not run  
 r75   9b341b8   top, groute     12     -0.121    --        -0.581      737 (30)      --          1046 x 4075 um
 r76   7e59dc2   top, groute     12     +0.017    0.000     -0.348      390 (30)      --          1046 x 4075 um
 r76   7e59dc2   top, ECO        12     -1.487 e  -41.65 e  -0.328 e    --            not ended   1046 x 4075 um
+r77   0bf59b4   top, sign-off   12     -0.718    -1.19     +0.067      --            not run     1046 x 4075 um
 ====  ========  ==============  =====  ========  ========  ==========  ============  ==========  =======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -149,7 +150,10 @@ repair, the balanced trial shown), r75 the global routes of the spine with
 the balance on placement estimates, stopped in the hold repair (main's RTL
 shown; the slot copy's stopped at -0.83 ns), and r76 the slot copy with the
 spine balanced on a quick global route, at six threads, its ECO row the
-first round's reading of the routed top on sign-off's extraction (e).
+first round's reading of the routed top on sign-off's extraction (e). r77
+is a third ECO round on r73t's routed top with its sign-off extraction, timed
+by sign-off's slack, clocks, electrical and levels checks only
+(sixth_pass.rst).
 
 r53 to r68 follow the fifth pass (fifth_pass.rst). Slack marked e is the
 ECO's own estimate before its routing. r54 was stopped in DRC once its

@@ -128,15 +128,42 @@ earlier clock, and the alignment does not weigh the setup of the paths that
 leave the registers it delays. The second round's own estimate of the
 changed nets read +0.106 ns.
 
+A third ECO round (r77)
+-----------------------
+
+A third round of the same ECO on a copy of r73t, with r73t's sign-off
+extraction, at six threads, buffered and resized 30 cells and routed 58 nets
+again. Sign-off's slack, clocks, electrical and levels checks then read:
+
+=====================================  ========================  ========================
+Figure                                 r73t                      r77
+=====================================  ========================  ========================
+setup, slow corner                     -0.411 ns at 2            -0.718 ns at 5 endpoints
+                                       endpoints                 (``read_start`` to
+                                                                 ``u_raw2``'s address)
+hold                                   +0.040 ns                 +0.067 ns
+slew, capacitance, slow corner         9 and 2 pins              4 and 2 pins
+clock slew, typical corner             148 ps                    150.08 ps at one pin
+                                                                 (``chain_data[217]``)
+=====================================  ========================  ========================
+
+The round cleared the ``smp_strobe`` misses but rerouted nets of the read
+path into a new miss, and its clock slew passed the limit by 0.08 ps, so it
+is not carried further; DRC and LVS were not run on it.
+
 CI
 --
 
 ``.ci/run`` passed on commit 0bf59b4 in a fresh clone with an empty HOME,
 in 12 min 54 s beside the runs above (``ci: 8 passed, 0 failed``).
 
-Not run
--------
+Own checks
+----------
 
-The views, the scan shift, four-state, gate-level, flat-timing, clock
-figure and power checks of this run had not ended when the session's
-records were written; the release run's figures stand for them.
+After both sign-off runs, ``make signoff`` wrote the hand-off views of both
+levels (one corner a session) and passed the scan shift (``SCAN SHIFT
+PASS``), four-state (``FOUR STATE PASS``) and gate-level (``GATE SIM PASS``)
+checks. Flat timing, now on sign-off's extraction, failed mode func at the
+slow corner (the top's setup miss) and passed it at the fast corner. The
+rest of flat timing and the clock figure and power checks had not ended
+when these records were written; the release run's figures stand for them.

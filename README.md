@@ -171,6 +171,9 @@ can be rebuilt from the committed files.
   `u_feeder1`'s beat gate enable, whose clock arrives early, then misses.
   The alignment does not yet weigh the setup of the paths that leave the
   registers it delays.
+- A third ECO round on r73t (r77) cleared those two misses but rerouted the
+  read path into -0.718 ns at five endpoints and put one clock pin 0.08 ps
+  over the slew limit, so it is not carried further.
 - Slew and capacitance miss at 9 and 2 pins of r73t: inputs of hold
   buffers on long wires (3.98 ns against 2.51), the output of the feeder
   beat register `beat_data[37]` (583 fF against 300) and one SRAM output
