@@ -1,12 +1,9 @@
 # Tie cells beside their SRAM pins
 
-# Global placement leaves the ties of the SRAMs' test and mask pins a median
-# 332 um from their pins, mostly south of them in the logic column and the
-# channels (r73). Their 1,066 single-pin nets then take 327 mm of north-south
-# wire in a column whose Metal2 and Metal4 are already full, and the global
-# router sends the excess over the tiles' Metal4. Put each such tie outside
-# the SRAM edge nearest its pin, and leave the rest to the legalizer that
-# follows (flow/tile_antennas.tcl).
+# Move each SRAM tie outside the SRAM edge nearest its pin before global
+# routing. Placement left them a median 332 um south of their pins, and their
+# 327 mm of wire filled the logic column and sent its north-south nets over
+# the tiles (r73). The legalization in flow/tile_antennas.tcl places them.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set moved 0
