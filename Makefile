@@ -132,9 +132,12 @@ names-tile: build/tkl_tile/outline.mk
 # last: the tree's delay buffers and port register clocks
 # (flow/clock_ports_top.tcl), macro ties (flow/eco_top.tcl), slow and
 # overloaded wires, then repair that keeps those buffers. The first round
-# (r59) left misses that its placement estimates had hidden (r60).
+# (r59) left misses that its placement estimates had hidden (r60). The
+# estimates are scaled to each round's extraction, and long nets of new
+# cells get a strong driver (flow/eco_calibrate.tcl, flow/eco.tcl), since
+# routed r73t held 1.6 times their wire and up to four times on detours.
 TOP_ECO_ARGS = TKL_CLOCK_BRANCH=flow/clock_ports_top.tcl TKL_ECO_EDITS=flow/eco_top.tcl TKL_ECO_SLOW_WIRE_SLEW=0.8 \
-  TKL_ECO_SPLIT_WIRES=1 TKL_ECO_CLOCK_POWER=1 TKL_ECO_KEEP_BUFFERS=1
+  TKL_ECO_SPLIT_WIRES=1 TKL_ECO_CLOCK_POWER=1 TKL_ECO_KEEP_BUFFERS=1 TKL_ECO_CALIBRATE=1 TKL_ECO_LONG_NET=500
 eco-top: build/tkl_top/outline.mk
 	for round in 1 2; do \
 	  signoff run signoff/tkl_top.toml --only parasitics -j $(NUM_CORES) --out build/signoff/tkl_top.par; \

@@ -104,6 +104,51 @@ proc tkl_group_gate {name} {
   return $gate
 }
 
+# Return the registers clocked below a net
+proc tkl_clocked_registers {net} {
+  set found {}
+  set todo [list $net]
+  set seen [dict create]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[string match "*df*" [$master getName]]} {
+        lappend found [$inst getName]
+      } elseif {[regexp {_(buf|inv|lgcp|slgcp)_} [$master getName]]} {
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend todo [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Return the worst setup slack at the outputs or data inputs of registers
+proc tkl_register_slack {names side} {
+  set worst 1e9
+  foreach name $names {
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      set direction [get_property $pin direction]
+      if {$side eq "launch" ? $direction ne "output" : ($direction ne "input" || [string match "*/CLK" [get_full_name $pin]])} continue
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
 # Insert a line of buffers ahead of some clock pins, beside an instance
 proc tkl_delay_line {pins steps near} {
   set block [ord::get_db_block]
@@ -228,21 +273,34 @@ proc tkl_eco_port_clocks {} {
     if {$gate eq ""} continue
     dict lappend groups $gate $arrival
   }
+  # A move costs the paths on one side of the group's registers, so it goes
+  # no further than their setup slack and what the repair below can recover.
+  # Seven buffers ahead of u_west's gate took smp_strobe 0.7 ns past its
+  # slack into a clock gate's enable, and the round's repair did not win it
+  # back (-0.411 ns in r73t).
+  set recover 0.25
   set moved 0
   dict for {gate times} $groups {
     set earliest [tcl::mathfunc::min {*}$times]
     set latest [tcl::mathfunc::max {*}$times]
+    set gate_net [[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet]
     if {$latest > $mean + 0.3} {
       set advance [expr {min($latest - $mean - 0.1, $earliest - $mean + 0.3)}]
+      set slack [tkl_register_slack [tkl_clocked_registers $gate_net] capture]
+      set advance [expr {min($advance, $slack + $recover)}]
       if {$advance < 0.15} continue
       set gained [tkl_advance_group $gate $advance]
-      utl::info FLW 994 [format "port clocks: group %s at %.3f to %.3f ns, %.3f ns earlier" $gate $earliest $latest $gained]
+      utl::info FLW 994 [format "port clocks: group %s at %.3f to %.3f ns, %.3f ns earlier, capture slack %.3f ns" \
+        $gate $earliest $latest $gained $slack]
       incr moved
     } elseif {$latest < $mean - 0.1} {
       set steps [expr {int(floor(($mean - 0.1 - $latest) / $step_delay))}]
+      set slack [tkl_register_slack [tkl_clocked_registers $gate_net] launch]
+      set steps [expr {min($steps, int(floor(($slack + $recover) / $step_delay)))}]
       if {$steps < 2} continue
       tkl_delay_line [list [sta::find_pin $gate/CLK]] $steps $gate
-      utl::info FLW 994 [format "port clocks: group %s at %.3f to %.3f ns, %d buffers ahead of its gate" $gate $earliest $latest $steps]
+      utl::info FLW 994 [format "port clocks: group %s at %.3f to %.3f ns, %d buffers ahead of its gate, launch slack %.3f ns" \
+        $gate $earliest $latest $steps $slack]
       incr moved
     }
   }
@@ -262,6 +320,12 @@ proc tkl_eco_port_clocks {} {
   }
   dict for {key names} $leaves {
     lassign $key net_name steps
+    set slack [tkl_register_slack $names launch]
+    set steps [expr {min($steps, int(floor(($slack + $recover) / $step_delay)))}]
+    if {$steps < 1} {
+      utl::info FLW 987 [format "port clocks: leaf %s kept, launch slack %.3f ns" $net_name $slack]
+      continue
+    }
     tkl_delay_line [lmap name $names {sta::find_pin $name/CLK}] $steps [lindex $names 0]
   }
   set values [lindex [tkl_report_port_clocks $registers] 1]

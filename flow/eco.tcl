@@ -13,6 +13,10 @@ if {[info exists ::env(TKL_ECO_SPEF_DIR)] && $::env(TKL_ECO_SPEF_DIR) ne ""} {
     }
     log_cmd read_spef -corner $corner $spef
   }
+  if {[info exists ::env(TKL_ECO_CALIBRATE)] && $::env(TKL_ECO_CALIBRATE)} {
+    source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] eco_calibrate.tcl]
+    tkl_calibrate_estimates {slow fast}
+  }
 } else {
   set spef $::env(RESULTS_DIR)/6_final.spef
   if {![file exists $spef]} {
@@ -196,6 +200,66 @@ if {[info exists ::env(TKL_ECO_SPLIT_WIRES)] && $::env(TKL_ECO_SPLIT_WIRES)} {
   tkl_split_violating_wires
 }
 
+# Drive long nets that gained a far load from a strong buffer
+# A round's new nets are routed last and detour around the full Metal5 over
+# the tiles. A register's 862 um net to a hold buffer came out at 583 fF
+# against a limit of 300 fF, four times its estimate (beat_data[37] in
+# r73t). Each net of an old driver that now feeds a new cell, with pins that
+# span more than the given length, gets an sg13g2_buf_8 beside its driver
+# unless that is as strong already. Chains that the round builds itself are
+# left alone, since their buffers stand beside their drivers.
+proc tkl_drive_long_nets {before min_span} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+
+  set count 0
+  dict for {name net} $nets {
+    set xs {}
+    set ys {}
+    set location ""
+    set skip 0
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+      if {[$iterm isOutputSignal]} {
+        set location [list [lindex $xs end] [lindex $ys end]]
+        set driver [$iterm getInst]
+        set master [[$driver getMaster] getName]
+        set skip [expr {![dict exists $before [$driver getName]] || [regexp {_(buf|inv)_(8|16)$|_tie} $master]}]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+      if {[$bterm getIoType] eq "INPUT"} {
+        set location [list [lindex $xs end] [lindex $ys end]]
+      }
+    }
+    if {$location eq "" || $skip} continue
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span < $min_span} continue
+    set sta_net [get_nets $name]
+    set loads [get_pins -of_objects $sta_net -filter "direction == input"]
+    if {![llength $loads]} continue
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net -load_pins $loads \
+      -location $location -buffer_name tkl_eco_drive -net_name tkl_eco_drive_net
+    incr count
+  }
+  utl::info FLW 947 "eco: $count long nets with new loads driven by a buffer"
+}
+
 # Repair by sizing and buffering, unless the round only buffers slow wires
 if {![info exists ::env(TKL_ECO_REPAIR)] || $::env(TKL_ECO_REPAIR)} {
   log_cmd repair_design
@@ -203,14 +267,30 @@ if {![info exists ::env(TKL_ECO_REPAIR)] || $::env(TKL_ECO_REPAIR)} {
   set keep [expr {[info exists ::env(TKL_ECO_KEEP_BUFFERS)] && $::env(TKL_ECO_KEEP_BUFFERS) ? "-skip_buffer_removal" : ""}]
   log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp {*}$keep
   log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  if {[info exists ::env(TKL_ECO_LONG_NET)] && $::env(TKL_ECO_LONG_NET) ne ""} {
+    tkl_drive_long_nets $before $::env(TKL_ECO_LONG_NET)
+  }
 
   # Split the wires that the hold buffers left over a limit
   # The release run r69t ended its second round with 23 slew and 5
   # capacitance misses at the slow corner, and nothing repaired them after
-  # the hold buffers went in.
+  # the hold buffers went in. repair_design rebuffers a split net and can
+  # drop its hold buffers (u_feeder1.beat_valid into a slice's write gate
+  # lost both and missed hold by 1.27 ns), so the new ones are kept
+  # untouched meanwhile and hold is repaired once more afterwards.
   if {[info exists ::env(TKL_ECO_SPLIT_WIRES)] && $::env(TKL_ECO_SPLIT_WIRES)} {
+    set hold_buffers [lmap inst [$block getInsts] {
+      expr {[string match "hold*" [$inst getName]] && ![dict exists $before [$inst getName]] ? [$inst getName] : [continue]}
+    }]
+    if {[llength $hold_buffers]} {
+      set_dont_touch [get_cells $hold_buffers]
+    }
     tkl_split_violating_wires
     log_cmd repair_design
+    if {[llength $hold_buffers]} {
+      unset_dont_touch [get_cells $hold_buffers]
+    }
+    log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin 0
   }
 }
 eco_slacks "after the edits, estimated on changed nets"

@@ -47,4 +47,32 @@ proc tkl_eco_edits {} {
     incr moved
   }
   utl::info FLW 996 "eco: $moved macro ties moved beside their pins"
+  tkl_size_reset_buffers
+}
+
+# Size up the buffers that carry the reset to the tiles
+# In mode shift rst_n reaches the tiles' registers straight from the port,
+# within one core period. Flat timing of r69 took 4.0 to 5.2 ns to the tile
+# pins through sg13g2_buf_1 and sg13g2_buf_2 stages and 3.4 ns inside, while
+# the tile's own view allows the top far more at the pin.
+proc tkl_size_reset_buffers {} {
+  set block [ord::get_db_block]
+  set strong [[ord::get_db] findMaster sg13g2_buf_8]
+  set sized 0
+  foreach tile {u_tile0 u_tile1 u_tile2 u_tile3} {
+    set net [[[$block findInst $tile] findITerm rst_n] getNet]
+    for {set depth 0} {$depth < 40} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![string match "sg13g2_buf_*" [[$driver getMaster] getName]]} break
+      if {[[$driver getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+        $driver swapMaster $strong
+        incr sized
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  utl::info FLW 948 "eco: $sized buffers on the tiles' reset made sg13g2_buf_8"
 }
