@@ -32,6 +32,14 @@ if {[info exists ::env(TKL_ECO_SPEF_DIR)] && $::env(TKL_ECO_SPEF_DIR) ne ""} {
 set ::clock_tree_built 1
 log_cmd read_sdc $::env(TKL_FLOW_SDC)
 
+# Keep the weakest buffers out of the round's repairs
+# A round's new nets are routed last and come out longer than estimated. A
+# fanout buffer of the first round, an sg13g2_buf_1, drove 369 fF at 2.3 ns
+# of slew into beat_data[52] and missed setup by 0.83 ns (r79t).
+if {[info exists ::env(TKL_ECO_DONT_USE)] && $::env(TKL_ECO_DONT_USE) ne ""} {
+  set_dont_use $::env(TKL_ECO_DONT_USE)
+}
+
 # Estimate the nets that an edit changes from placement
 # Without a source the timer keeps a changed driver's extracted long wire
 # after a buffer has taken its loads, and the new net has no wire at all.
