@@ -128,18 +128,20 @@ names-tile: build/tkl_tile/outline.mk
 	$(TILE_ORFS) run RUN_SCRIPT=flow/eco_names.tcl RUN_LOG_NAME_STEM=eco_names
 	$(TILE_ORFS) finish
 
-# Two ECO rounds on the routed top, each on sign-off's extraction of the
-# last: the tree's delay buffers and port register clocks
-# (flow/clock_ports_top.tcl), macro ties (flow/eco_top.tcl), slow and
-# overloaded wires, then repair that keeps those buffers. The first round
-# (r59) left misses that its placement estimates had hidden (r60). The
-# estimates are scaled to each round's extraction, and long nets of new
-# cells get a strong driver (flow/eco_calibrate.tcl, flow/eco.tcl), since
-# routed r73t held 1.6 times their wire and up to four times on detours.
+# ECO rounds on the routed top, each on sign-off's extraction of the last:
+# the tree's delay buffers and port register clocks
+# (flow/clock_ports_top.tcl), macro ties and the tiles' reset buffers
+# (flow/eco_top.tcl), slow and overloaded wires, then repair that keeps those
+# buffers. A round's new nets route longer than estimated, so its repairs
+# use nothing weaker than sg13g2_buf_4 and long nets that gain a far load
+# get a strong driver. Two rounds without those rules left -0.826 ns and 14
+# electrical misses (r79t), and a third with them -0.032 ns and one (r81).
+TOP_ECO_ROUNDS ?= 1 2 3
 TOP_ECO_ARGS = TKL_CLOCK_BRANCH=flow/clock_ports_top.tcl TKL_ECO_EDITS=flow/eco_top.tcl TKL_ECO_SLOW_WIRE_SLEW=0.8 \
-  TKL_ECO_SPLIT_WIRES=1 TKL_ECO_CLOCK_POWER=1 TKL_ECO_KEEP_BUFFERS=1 TKL_ECO_CALIBRATE=1 TKL_ECO_LONG_NET=500
+  TKL_ECO_SPLIT_WIRES=1 TKL_ECO_CLOCK_POWER=1 TKL_ECO_KEEP_BUFFERS=1 TKL_ECO_LONG_NET=500 \
+  TKL_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2"
 eco-top: build/tkl_top/outline.mk
-	for round in 1 2; do \
+	for round in $(TOP_ECO_ROUNDS); do \
 	  signoff run signoff/tkl_top.toml --only parasitics -j $(NUM_CORES) --out build/signoff/tkl_top.par; \
 	  $(TOP_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco_$$round TKL_ECO_SPEF_DIR=build/signoff/tkl_top.par/parasitics \
 	    $(TOP_ECO_ARGS) || exit 1; \

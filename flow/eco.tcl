@@ -13,10 +13,6 @@ if {[info exists ::env(TKL_ECO_SPEF_DIR)] && $::env(TKL_ECO_SPEF_DIR) ne ""} {
     }
     log_cmd read_spef -corner $corner $spef
   }
-  if {[info exists ::env(TKL_ECO_CALIBRATE)] && $::env(TKL_ECO_CALIBRATE)} {
-    source [file join [file dirname $::env(PRE_GLOBAL_ROUTE_TCL)] eco_calibrate.tcl]
-    tkl_calibrate_estimates {slow fast}
-  }
 } else {
   set spef $::env(RESULTS_DIR)/6_final.spef
   if {![file exists $spef]} {
