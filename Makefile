@@ -139,7 +139,7 @@ names-tile: build/tkl_tile/outline.mk
 TOP_ECO_ROUNDS ?= 1 2 3
 TOP_ECO_ARGS = TKL_CLOCK_BRANCH=flow/clock_ports_top.tcl TKL_ECO_EDITS=flow/eco_top.tcl TKL_ECO_SLOW_WIRE_SLEW=0.8 \
   TKL_ECO_SPLIT_WIRES=1 TKL_ECO_CLOCK_POWER=1 TKL_ECO_KEEP_BUFFERS=1 TKL_ECO_LONG_NET=500 \
-  TKL_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2"
+  TKL_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2" TKL_ECO_DESIGN_MARGIN=10
 eco-top: build/tkl_top/outline.mk
 	for round in $(TOP_ECO_ROUNDS); do \
 	  signoff run signoff/tkl_top.toml --only parasitics -j $(NUM_CORES) --out build/signoff/tkl_top.par; \

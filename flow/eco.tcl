@@ -265,8 +265,12 @@ proc tkl_drive_long_nets {before min_span} {
 }
 
 # Repair by sizing and buffering, unless the round only buffers slow wires
+# A margin on the limits catches nets that the round's timer reads just
+# under them, such as an SRAM output at 64.94 fF against 64 in sign-off (r81)
+# that the round itself did not flag.
+set design_margin [expr {[info exists ::env(TKL_ECO_DESIGN_MARGIN)] ? $::env(TKL_ECO_DESIGN_MARGIN) : 0}]
 if {![info exists ::env(TKL_ECO_REPAIR)] || $::env(TKL_ECO_REPAIR)} {
-  log_cmd repair_design
+  log_cmd repair_design -cap_margin $design_margin -slew_margin $design_margin
   # Keep the buffers of the edits above where the level asks for it
   set keep [expr {[info exists ::env(TKL_ECO_KEEP_BUFFERS)] && $::env(TKL_ECO_KEEP_BUFFERS) ? "-skip_buffer_removal" : ""}]
   log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp {*}$keep
@@ -290,7 +294,7 @@ if {![info exists ::env(TKL_ECO_REPAIR)] || $::env(TKL_ECO_REPAIR)} {
       set_dont_touch [get_cells $hold_buffers]
     }
     tkl_split_violating_wires
-    log_cmd repair_design
+    log_cmd repair_design -cap_margin $design_margin -slew_margin $design_margin
     if {[llength $hold_buffers]} {
       unset_dont_touch [get_cells $hold_buffers]
     }
