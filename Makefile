@@ -135,8 +135,10 @@ names-tile: build/tkl_tile/outline.mk
 # buffers. A round's new nets route longer than estimated, so its repairs
 # use nothing weaker than sg13g2_buf_4 and long nets that gain a far load
 # get a strong driver. Two rounds without those rules left -0.826 ns and 14
-# electrical misses (r79t), and a third with them -0.032 ns and one (r81).
-TOP_ECO_ROUNDS ?= 1 2 3
+# electrical misses (r79t), a third with them -0.032 ns and one (r81), and
+# a fourth +0.194 ns with the same one, an SRAM output that the round's own
+# timer does not flag (r82).
+TOP_ECO_ROUNDS ?= 1 2 3 4
 TOP_ECO_ARGS = TKL_CLOCK_BRANCH=flow/clock_ports_top.tcl TKL_ECO_EDITS=flow/eco_top.tcl TKL_ECO_SLOW_WIRE_SLEW=0.8 \
   TKL_ECO_SPLIT_WIRES=1 TKL_ECO_CLOCK_POWER=1 TKL_ECO_KEEP_BUFFERS=1 TKL_ECO_LONG_NET=500 \
   TKL_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2" TKL_ECO_DESIGN_MARGIN=10
