@@ -101,6 +101,14 @@ r75   9b341b8   top, groute     12     -0.121    --        -0.581      737 (30) 
 r76   7e59dc2   top, groute     12     +0.017    0.000     -0.348      390 (30)      --          1046 x 4075 um
 r76   7e59dc2   top, ECO        12     -1.487 e  -41.65 e  -0.328 e    --            not ended   1046 x 4075 um
 r77   0bf59b4   top, sign-off   12     -0.718    -1.19     +0.067      --            not run     1046 x 4075 um
+r73c  4b91659   top, groute     12     -0.077    -0.08     -0.032      0 (30)        --          1046 x 4075 um
+r78   f9a7385*  top, sign-off   12     -1.530    -35.16    -0.361      --            not run     1046 x 4075 um
+r79   e2cb2a7*  tile, sign-off  12     +0.102    0.000     +0.072      0             0           783 x 990 um, 63.8%
+r79t  e2cb2a7*  top, sign-off   12     -0.826    -6.51     +0.077      0 (30)        0           1046 x 4075 um
+r80   f9a7385   top, sign-off   12     -0.527    -2.46     met         --            not run     1046 x 4075 um
+r81   521330e   top, sign-off   12     -0.032    -0.03     +0.079      --            not run     1046 x 4075 um
+r82   521330e   top, sign-off   12     +0.194    0.000     +0.025      --            not run     1046 x 4075 um
+r83   7c3ebe1   top, sign-off   12     +0.125    0.000     +0.080      --            not run     1046 x 4075 um
 ====  ========  ==============  =====  ========  ========  ==========  ============  ==========  =======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -155,6 +163,17 @@ is a third ECO round on r73t's routed top with its sign-off extraction, timed
 by sign-off's slack, clocks, electrical and levels checks only
 (sixth_pass.rst).
 
+r73c is the top's global route on r73's tree with the SRAM ties beside
+their pins (top_congestion_attempt3.rst), timed after ``estimate_parasitics
+-global_routing``. r79 and r79t are ``make signoff NUM_CORES=8`` from a
+fresh clone of 0aebbbf, moved to e2cb2a7 while the tile ran its ECO
+(seventh_pass.rst). r78 (two ECO rounds on r73's routed top with the
+estimate scaling; its * marks scripts that were changed again before their
+commit), r80 (two rounds of f9a7385 without the scaling on r79's routed top),
+r81 (a third round on r79t with the weakest buffers barred), r82 (a
+fourth, on r81) and r83 (a fifth, on r82, with the design margin) were judged by sign-off's slack, clocks, electrical and
+levels checks alone.
+
 r53 to r68 follow the fifth pass (fifth_pass.rst). Slack marked e is the
 ECO's own estimate before its routing. r54 was stopped in DRC once its
 timing had passed, and r55 is the whole run that gave SIGNOFF PASS. r58
@@ -185,4 +204,5 @@ Records: first_synthesis.rst (r01, r02 and the lane count), tile_place.rst
 (r18 to r21), second_pass.rst (r22 to r38), third_pass.rst (r39 to r41), fourth_pass.rst (r46 to r51), fifth_pass.rst
 (r53 to r68), power_report.rst (r56), views.rst (r57, r66), release.rst
 (r69 to r71), slot_copy.rst (r72), sixth_pass.rst (r73), clock_spine.rst
-(r74 to r76).
+(r74 to r76), top_congestion_attempt3.rst (r73c), seventh_pass.rst (r78 to
+r83), delay_cells.rst (a trial on r73t).

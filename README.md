@@ -9,36 +9,37 @@ orders the tracklets by position and sends them east within a fixed latency of
 level-1 accept. The core clock is 133 MHz, and an APB slave on its own 25 MHz
 clock configures it. `LANES` is 12, so the macro serves 48 pads.
 
-![Routed tkl_top of run r73t](runs/tkl_top_r73.png)
+![Routed tkl_top of run r79t](runs/tkl_top_r79.png)
 
-The picture shows the routed top of run r73t at the outline fixed at RTL
+The picture shows the routed top of run r79t at the outline fixed at RTL
 freeze: the west feeder strip, the four tiles, the 74 um logic column
 against their east edges and the SRAM column on the east edge. The routed
-tile of the same run is in `runs/tkl_tile_r73.png`; the pictures of earlier
-runs (`runs/tkl_top_release.png` and `runs/tkl_tile_release.png` of the
+tile of the same run is in `runs/tkl_tile_r79.png`; the pictures of earlier
+runs (`runs/tkl_top_r73.png` and `runs/tkl_tile_r73.png` of r73,
+`runs/tkl_top_release.png` and `runs/tkl_tile_release.png` of the
 release, `runs/tkl_top_route.png` of r62, `runs/tkl_tile_route.png` of r53)
 stay for their records.
 
 **Status: the tile is signed off; the top is not.** The last whole run,
-r73, is `make signoff NUM_CORES=8` from a fresh clone of 886199e, whose
-checkout was moved forward to main during the run (to 9871d6b before the
-top's layout, and to a025a96 and 523b7fe before the sign-off runs, which
-changed `signoff/pending` and the flat-timing script;
-`runs/sixth_pass.rst`). The tile r73 gives `SIGNOFF PASS` (setup +0.102 ns,
-hold +0.072 ns, every check passing, DRC and LVS among them), since its ECO
-now reads sign-off's parasitics before the constraints. The top r73t passes
-port skew and clock slew for the first time, since the ECO splits long
-clock wires beside their pins, and misses setup by 0.411 and 0.084 ns
-at two endpoints fed by `smp_strobe`, whose clock the ECO's port-register
-alignment delayed by two lines of buffers, and slew and capacitance at 9
-and 2 pins (hold buffers' inputs and one feeder beat register). The top's clock spine with a
-tap for each slice was built and run as a third attempt on the top's
-timing (branches `top-spine` and `top-spine-slot`, `runs/clock_spine.rst`,
-r74 to r76); it narrowed the spread of the registers' clock arrivals but
-left their latency and added hold buffers, and is not merged. Release 1.0
-(runs r69 to r71, `runs/release.rst`) is `make signoff` of f0e06b5; its
-figures stay in the table below where no later run replaced them.
-`signoff/pending` lists every open item with its figure and cause.
+r79, is `make signoff NUM_CORES=8` from a fresh clone of 0aebbbf, whose
+checkout was moved forward to e2cb2a7 while the tile ran its ECO, so that
+the top's global route took the SRAM ties beside their pins
+(`runs/seventh_pass.rst`). The tile r79 gives `SIGNOFF PASS` again (setup
++0.102 ns, hold +0.072 ns). The top r79t gives `SIGNOFF OPEN`: 29 checks
+pass, DRC, LVS, clocks and the recorded figures among them, and slack
+(-0.826 ns at 23 endpoints) and electrical (9 slew and 5 capacitance pins)
+stay open. With the ties beside their pins the top's global route has no
+overflow for the first time (r73: 602) and its wire fell from 3.4 to 2.5 m.
+Its misses come from nets that the ECO rounds add, which route far longer
+than their pins' distance, and from the weak buffers that the rounds' repairs
+give them. Rounds with stronger rules, run by hand after r79t, brought the
+top to -0.032 ns and one capacitance pin (r81) and then to setup +0.194 ns,
+hold +0.025 ns and one SRAM output 1.64 fF over its limit (r82); main's
+`make eco-top` now runs four rounds with those rules, and no whole run has
+taken them yet. Release 1.0 (runs r69 to r71, `runs/release.rst`) is `make
+signoff` of f0e06b5; its figures stay in the table below where no later run
+replaced them. `signoff/pending` lists every open item with its figure and
+cause.
 
 ## RTL freeze
 
@@ -61,45 +62,45 @@ top's RTL (commit 5d77fbe).
 | Latency, bin 29 to first word | at most 40 cycles, identical for every event | 36 cycles, spread 0 | bench `workload` in sign-off, r69t, f0e06b5 |
 | Sample interval without stall | 13 cycles | 13 cycles | bench `workload` in sign-off, r69t, f0e06b5 |
 | Bench runs | all pass | 12 of 12 at each level, with `raw_stall` and `reset_start` | r69 and r69t, f0e06b5 |
-| Coverage, mutants (top) | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.7%; 93.3% and 95% on the design's own bench | r69t, f0e06b5 |
-| Coverage, mutants (tile) | 90% lines and branches; 85% and 70% of mutants | 99.5% and 99.7%; 86.7% and 80% on the tile's own design bench | r73, a025a96 |
+| Coverage, mutants (top) | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.7%; 93.3% and 95% on the design's own bench | r79t, e2cb2a7 |
+| Coverage, mutants (tile) | 90% lines and branches; 85% and 70% of mutants | 99.5% and 99.7%; 86.7% and 80% on the tile's own design bench | r79, e2cb2a7 |
 | Cells a tile | about 17,000 | 30,129 logic cells (missed at every accepted lane count; planned size 30,100) | r69, f0e06b5 |
 | Cells of the top's own | about 14,000 | 11,412 logic cells (planned size 11,400) | r69t, f0e06b5 |
 | Cells in all | about 82,000 | 131,928 logic cells (planned size 131,800) | r69t, f0e06b5 |
 | Tile outline | 775,809 um2 (783.36 x 990.36 um) | 783.36 x 990.36 um, 63.8% after routing | r69, f0e06b5 |
 | Macro outline | 4,263,913 um2 (1046.40 x 4074.84 um) | 1046.40 x 4074.84 um (goal passes) | r69t, f0e06b5 |
-| Top utilization (own cells over core less tiles and SRAMs) | 52% | 53.0% at placement (r48); 66.7% after routing and two ECO rounds (r69t) | r48, 7f0a02c; r69t, f0e06b5 |
+| Top utilization (own cells over core less tiles and SRAMs) | 52% | 53.0% at placement (r48); 65.4% after routing and two ECO rounds (r79t; 66.7% in r69t) | r48, 7f0a02c; r79t, e2cb2a7 |
 | Nets across an east-west cut of the logic column | under 60% of its tracks (186) | 142 to 172 (west strip 78 to 84 against 100) | `make cut-nets`, 420f12d |
-| Top global-route overflow | none | 602 after the tree, on the tiles' east edges (missed; left to the detailed router; 723 in r69t, 390 with the spine in r76) | r73t, 9871d6b |
+| Top global-route overflow | none | 0 after the tree, with the SRAM ties beside their pins ahead of global routing (r73t: 602, r69t: 723) | r79t, e2cb2a7 |
 | Tile global-route overflow | none | 0 | r69, f0e06b5 |
 | Tile setup at global route, slow corner | met | -0.231 ns after the flow's repair (flow's parasitics) | r69, f0e06b5 |
-| Top setup at global route, slow corner | met | +0.026 ns after the flow's repair, hold -0.065 ns (flow's parasitics; r69t: -0.331 and -0.052 ns) | r73t, 9871d6b |
-| Tile setup and hold, routed, slow and fast corners | met | setup +0.102 ns, hold +0.072 ns (r69 of f0e06b5: hold -0.005 ns at one input, fixed by the ECO's new order) | r73, a025a96 |
+| Top setup at global route, slow corner | met | 0.000 ns after the flow's repair, with 3 hold buffers and some hold left within the margin (flow's parasitics; r73t: +0.026 and -0.065 ns) | r79t, e2cb2a7 |
+| Tile setup and hold, routed, slow and fast corners | met | setup +0.102 ns, hold +0.072 ns (r69 of f0e06b5: hold -0.005 ns at one input, fixed by the ECO's new order) | r79, e2cb2a7 (as r73) |
 | Tile detailed routing | no violation | 0 violations; the ECO rounds' 33 and 21 nets routed clean | r73, a025a96 |
-| Tile insertion delay, slow corner | about 2.0 ns | 1.102 to 2.127 ns (0.480 to 0.933 ns fast; `make clock-figures`, flow's SPEF) | r69, f0e06b5 |
+| Tile insertion delay, slow corner | about 2.0 ns | 1.098 to 2.122 ns (0.478 to 0.931 ns fast; `make clock-figures`, flow's SPEF) | r79, e2cb2a7 |
 | Tile port skew | at most 0.3 ns | 0.259 ns slow, 0.124 ns typical, 0.088 ns fast | r73, a025a96 |
 | Tile clock slew | at most 150 ps | 118 ps | r73, a025a96 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, DRC and LVS among them; gate-level runs 24 of 24; 4.47 mW | r73, a025a96 |
-| Top insertion delay and port skew | about the tile's pin latency; at most 0.5 ns | 2.161 to 4.973 ns at the slow corner, 0.950 to 2.181 ns at the fast one (`make clock-figures`, flow's SPEF); port skew 0.577 ns slow there (missed), 0.246 ns in r73t (sign-off) | r69t, f0e06b5; r73t, 523b7fe |
-| Top setup, routed, after the ECO rounds | met | round 1 read -2.125 ns and -0.183 ns of hold, round 2 -0.837 and -0.087 ns, each estimated met after its edits (sign-off's extraction, placement estimates of the changed nets) | r73t, 9871d6b |
-| Top detailed routing and antennas | no violation | 2 violations after the first detailed route, 0 after each ECO round (1,360 and 397 nets routed again); antenna check passes | r69t, f0e06b5 |
-| Top setup and hold, routed, sign-off | met | setup -0.411 ns at 2 endpoints fed by `smp_strobe`, hold met (missed; r69t: -0.367 ns at 2, hold -0.032 ns) | r73t, 523b7fe |
-| Top port skew, clock slew | at most 0.5 ns; 150 ps | 0.246 ns; 148 ps (pass; the check failed only on its pending row, now removed; r69t: 0.577 ns and 726 ps at 10 pins) | r73t, 523b7fe |
-| Top slew and capacitance | no violation | 9 and 2 pins over at the slow corner, none at the SRAM test pins (missed; r69t: 23 and 5, and 4 test pins) | r73t, 523b7fe |
-| Top DRC, LVS, antennas, grid, routing, IR drop, structure, levels | pass | pass, levels with the tile r73 | r73t, 523b7fe |
-| Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF FAIL: slack and electrical open, clocks failed on its pending row alone, and the record check on one figure (excepted endpoints 6,726 against 6,724 recorded); 27 checks passed | r73t, 523b7fe |
-| Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r73t, 523b7fe |
-| Top RTL and equivalence comparisons | pass | pass on the final netlist | r73t, 523b7fe |
-| Flat timing, top and four tiles | met | on sign-off's netlists and extraction: func slow setup -0.367 ns (the top's raw_slot path), fast hold -0.032 ns (beat_data[38]); shift slow setup -1.082 ns from rst_n into the tiles (4.0 to 5.2 ns in the top, 3.37 ns in a tile, against 7.5); 1,165 load-less drivers proved load-less; every path across a tile's edge in mode func passes (missed) | `make flat-timing` at edc4fcc on the release build r69 and r69t |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, DRC and LVS among them; gate-level runs 24 of 24; 4.47 mW | r79, e2cb2a7 (as r73) |
+| Top insertion delay and port skew | about the tile's pin latency; at most 0.5 ns | 1.607 to 4.820 ns at the slow corner, 0.732 to 2.042 ns at the fast one (`make clock-figures`, flow's SPEF); port skew 0.498 ns slow in sign-off | r79t, e2cb2a7 |
+| Top setup, routed, after the ECO rounds | met | round 1 read -1.034 ns and -0.083 ns of hold, round 2 -0.254 and -0.376 ns, each estimated met after its edits (sign-off's extraction, placement estimates of the changed nets); rounds 3 and 4 with the new rules, by hand: -0.032 ns (r81), +0.194 ns and hold +0.025 ns (r82) | r79t, e2cb2a7; r81, r82, 521330e |
+| Top detailed routing and antennas | no violation | 0 violations and no antenna violation after the first detailed route (33 min), 0 after each ECO round (1,042 and 136 nets routed again); antenna check passes | r79t, e2cb2a7 |
+| Top setup and hold, routed, sign-off | met | setup -0.826 ns at 23 endpoints through a round's `sg13g2_buf_1` fanout buffer, hold +0.077 ns (missed; r73t: -0.411 ns at 2); r82 by hand: +0.194 and +0.025 ns | r79t, e2cb2a7; r82, 521330e |
+| Top port skew, clock slew | at most 0.5 ns; 150 ps | 0.498 ns; 148.7 ps (pass; r73t: 0.246 ns and 148 ps) | r79t, e2cb2a7 |
+| Top slew and capacitance | no violation | 9 and 5 pins over at the slow corner, on nets that the ECO rounds add (missed; r73t: 9 and 2); r82 by hand: one SRAM output at 65.64 fF against 64 | r79t, e2cb2a7; r82, 521330e |
+| Top DRC, LVS, antennas, grid, routing, IR drop, structure, levels | pass | pass, levels with the tile r79 | r79t, e2cb2a7 |
+| Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF OPEN: slack and electrical open, 29 checks passed, the recorded figures among them (renewed by `--record` on r79t) | r79t, e2cb2a7 |
+| Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r79t, e2cb2a7 |
+| Top RTL and equivalence comparisons | pass | pass on the final netlist | r79t, e2cb2a7 |
+| Flat timing, top and four tiles | met | on sign-off's netlists and extraction: func slow setup -0.826 ns (the top's own miss) and -0.592 ns from `smp_strobe` to tile 0's strobe gate enable, which the tile's view does not show; func fast met (hold +0.057 ns); shift slow setup -0.284 ns from `rst_n` into tile 0 (release build: -1.082 ns); shift fast met; 1,159 load-less drivers proved load-less (missed) | `make flat-timing` in r79, e2cb2a7 |
 | Idle power | at most 15% of full load | 17.5% (5.314 of 30.378 mW; estimate, missed; 18.0% on r53 and r62 in r65) | `make power` on r69 and r69t (run again at four threads), f0e06b5 |
 | 25% occupancy power | at most 45% of full load | 80.5% (24.450 mW; estimate, missed) | `make power` on r69 and r69t (run again at four threads), f0e06b5 |
 | Flip-flops behind clock gates | at least 90% | 99.8% (14,229 of 14,257) | `make power` on r69 and r69t (run again at four threads), f0e06b5 |
 | Multiplier and divider operands still while idle | no toggle | none in any idle window | `make power` on r69 and r69t (run again at four threads), f0e06b5 |
-| Hand-off views and read-back | written, read back | views of r69 and r69t written, one corner a session; 1,298 of 1,309 port checks agree with r69t at each corner | `make views` in the release run, `make views-readback` after it, f0e06b5 |
+| Hand-off views and read-back | written, read back | views of r79 and r79t written, one corner a session; read-back last run on the release views (1,298 of 1,309 port checks agree with r69t at each corner) | `make views` in r79, e2cb2a7; `make views-readback`, f0e06b5 |
 | Static IR drop | 1.5% tile, 1.5% top | tile 0.027%, top 0.134% | r69, f0e06b5; r69t |
-| Scan shift, every chain | pass | pass on both levels (run again at four threads: the release run's call passed twelve, which the script refuses) | `make scan-shift`, r69, f0e06b5 and r69t |
-| `make signoff` from a clean checkout | both levels to GDS, judged whole | both levels to GDS and both sign-off runs in 4 h 51 min with eight threads, from a clone of 886199e moved forward during the run (`runs/sixth_pass.rst`); the views and own checks had not ended at landing (release run at f0e06b5: 4 h 15 min 54 s in all, twelve threads) | r73, 523b7fe |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF FAIL, slack and electrical open | r73 and r73t, 523b7fe |
+| Scan shift, every chain | pass | SCAN SHIFT PASS on both levels; four-state and gate-level checks pass too | `make scan-shift four-state gate-sim` in r79, e2cb2a7 |
+| `make signoff` from a clean checkout | both levels to GDS, judged whole | both levels to GDS and both sign-off runs in 3 h 34 min with eight threads, from a clone of 0aebbbf moved to e2cb2a7 during the tile's ECO (`runs/seventh_pass.rst`); views, scan shift, four-state, gate-level runs, flat timing and clock figures followed in 34 min | r79, e2cb2a7 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF OPEN, slack and electrical open | r79 and r79t, e2cb2a7 |
 
 Power figures rest on the typical corner and are estimates. `runs/runs.rst`
 has the table of runs and a record of each run that decided something.
@@ -130,7 +131,7 @@ floorplan and scan targets.
 | `make synth-tile place-tile route-tile final-tile abstract-tile` | the tile's stages, then its views, one corner a session |
 | `make synth-top place-top route-top final-top` | the top's stages on the tile's views |
 | `make eco-tile` | two ECO rounds on the routed tile with sign-off's parasitics: timing repair (r50), then buffers on the slow wires of its failing paths (r53) |
-| `make eco-top` | two ECO rounds on the routed top with sign-off's parasitics: port register clocks at the mean arrival, long clock wires, macro ties, slow and overloaded wires, then timing repair (r59, r62) |
+| `make eco-top` | four ECO rounds on the routed top with sign-off's parasitics: port register clocks toward the mean arrival within their registers' slack, long clock wires, macro ties, the tiles' reset buffers, slow and overloaded wires, then repair without `sg13g2_buf_1` or `sg13g2_buf_2` and hold repair (`TOP_ECO_ROUNDS`; r59, r62, r81, r82) |
 | `make names-tile` | scan port names of a tile routed before r22's fix, then its final stage |
 | `make timing-tile timing-top` | setup and hold of a level at a stage (`REPORT_STAGE`, default `3_place`) |
 | `make congestion-top` | global-route congestion of the placed top |
@@ -164,44 +165,38 @@ can be rebuilt from the committed files.
 
 ## Open
 
-- The top r73t misses setup by 0.411 ns at two endpoints fed by the
-  register `smp_strobe`. The ECO's port-register alignment put that
-  register 4.68 ns after the port, behind a line of seven buffers ahead of
-  `u_west`'s gate and one of two on its leaf, and its path into
-  `u_feeder1`'s beat gate enable, whose clock arrives early, then misses.
-  The alignment does not yet weigh the setup of the paths that leave the
-  registers it delays.
-- A third ECO round on r73t (r77) cleared those two misses but rerouted the
-  read path into -0.718 ns at five endpoints and put one clock pin 0.08 ps
-  over the slew limit, so it is not carried further.
-- Slew and capacitance miss at 9 and 2 pins of r73t: inputs of hold
-  buffers on long wires (3.98 ns against 2.51), the output of the feeder
-  beat register `beat_data[37]` (583 fF against 300) and one SRAM output
-  (65.4 fF against 64). The feeders' beat registers drive their slices
-  across the tiles unbuffered.
-- Three attempts at the top's timing are on record: ECO rounds on the
-  routed top, the slices' copy of the write slot (branch top-slot, r72) and
-  the plan's clock spine with balanced branches (branch top-spine-slot,
-  r76). The spine gave setup at global route (+0.017 ns) but more hold
-  buffers and -0.348 ns of hold there, since a tile's internal tree and the
-  balance lines scale differently from the slow to the fast corner; neither
-  branch is merged (`runs/clock_spine.rst`).
+- The top r79t misses setup by 0.826 ns at 23 endpoints and the slew and
+  capacitance limits at 9 and 5 pins. The worst of them lie on nets that an
+  ECO round added: a first-round fanout buffer made an
+  `sg13g2_buf_1` drives 369 fF once routed, and `beat_data[37]`'s register
+  drives a hold buffer over a 3,236 um route for 905 um of distance. The
+  global router takes 9 of Metal5's 17 tracks a gcell over each Metal4
+  obstruction strip of a tile's abstract, so late nets go round the tiles
+  (`runs/seventh_pass.rst`).
+- Two further rounds with stronger rules, run by hand on r79t, met setup
+  and hold (r82: +0.194 and +0.025 ns) and left one SRAM output at 65.64 fF
+  against 64, which the rounds' timer does not flag. `make eco-top` now runs
+  four rounds with those rules and a 10% margin in `repair_design`; no whole
+  run has taken them. Scaling the rounds' estimates to the extraction (r78,
+  branch `eco-align`) made them worse and is not merged.
+- Attempts at the top's timing on record: ECO rounds on the routed top, the
+  slices' copy of the write slot (branch top-slot, r72), the plan's clock
+  spine with balanced branches (branch top-spine-slot, r76), the scaled
+  estimates (r78) and the stronger rounds (r81, r82).
 - Idle power is 17.5% of full load against 15%, and the 25% load 80.5%
-  against 45% (`make power` on the release build, estimates). The clock
-  spines above the gates take most of the no-event power (5.045 of 5.314 mW
-  is clock power). The 25% load keeps eight tracklets an event, so fit, result
-  and the raw path do nearly full work. The spine was not carried to a final
-  netlist, so its power is not measured.
-- Flat timing now reads sign-off's netlists and extraction of each corner
-  (`runs/own_checks.rst`). On the release build it misses setup by 0.367 ns
-  and hold by 0.032 ns in mode func, as the top's own sign-off, and setup
-  by 1.082 ns in mode shift from `rst_n` into the tiles' reset pins: 4.0 to
-  5.2 ns in the top and 3.37 ns in a tile against the bound of one core
-  period from the port, which the top's own sign-off applies only up to the
-  tile pin. Splitting the bound at the pin was tried, but with the view's
-  check disabled OpenSTA found no endpoint at the pin.
-- The top's global route still overflows (602 in r73t, 390 in r76), on the
-  tiles' east edges; the detailed router clears it.
+  against 45% (`make power` on the release build, estimates). The top's tree
+  above its gates takes 3.155 mW whatever the gates do (r73t, typical,
+  estimate). Delay cells in place of its delay lines (branch
+  `top-delay-cells`, `runs/delay_cells.rst`) would save 0.53 to 0.67 mW,
+  which leaves the ratio at 15.6% to 16.0%. The 25% load keeps eight
+  tracklets an event, so fit, result and the raw path do nearly full work.
+- Flat timing of r79 misses setup in mode func by 0.826 ns (the top's miss)
+  and by 0.592 ns from `smp_strobe` into tile 0's strobe gate enable, which
+  the tile's view does not show, and in mode shift by 0.284 ns from `rst_n`
+  into tile 0 against one core period from the port. The ECO's sizing of
+  the reset buffers to the tiles is in main but has not run in a whole run.
+- The top's global route now has no overflow (r79t), since the SRAM ties
+  stand beside their pins before it (`runs/top_congestion_attempt3.rst`).
 - Seven mutant survivors of the tile's and top's draws are clock-gating
   changes that reach no port; a watch of the gates caught them all, but a
   design bench may not reach inside the design (`runs/mutants.rst`).
