@@ -109,6 +109,7 @@ r80   f9a7385   top, sign-off   12     -0.527    -2.46     met         --       
 r81   521330e   top, sign-off   12     -0.032    -0.03     +0.079      --            not run     1046 x 4075 um
 r82   521330e   top, sign-off   12     +0.194    0.000     +0.025      --            not run     1046 x 4075 um
 r83   7c3ebe1   top, sign-off   12     +0.125    0.000     +0.080      --            not run     1046 x 4075 um
+r84   7c3ebe1   top, sign-off   12     +0.202    0.000     +0.074      --            see text    1046 x 4075 um
 ====  ========  ==============  =====  ========  ========  ==========  ============  ==========  =======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -171,7 +172,8 @@ fresh clone of 0aebbbf, moved to e2cb2a7 while the tile ran its ECO
 estimate scaling; its * marks scripts that were changed again before their
 commit), r80 (two rounds of f9a7385 without the scaling on r79's routed top),
 r81 (a third round on r79t with the weakest buffers barred), r82 (a
-fourth, on r81) and r83 (a fifth, on r82, with the design margin) were judged by sign-off's slack, clocks, electrical and
+fourth, on r81), r83 (a fifth, on r82, with the design margin) and r84 (a
+sixth, on r83) were judged by sign-off's slack, clocks, electrical and
 levels checks alone.
 
 r53 to r68 follow the fifth pass (fifth_pass.rst). Slack marked e is the
@@ -205,4 +207,4 @@ Records: first_synthesis.rst (r01, r02 and the lane count), tile_place.rst
 (r53 to r68), power_report.rst (r56), views.rst (r57, r66), release.rst
 (r69 to r71), slot_copy.rst (r72), sixth_pass.rst (r73), clock_spine.rst
 (r74 to r76), top_congestion_attempt3.rst (r73c), seventh_pass.rst (r78 to
-r83), delay_cells.rst (a trial on r73t).
+r84), delay_cells.rst (a trial on r73t).

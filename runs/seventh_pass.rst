@@ -182,6 +182,17 @@ SRAM output passed, and three slew pins (2.634 ns against 2.507) and one
 capacitance pin (``u_sort_south.word[79]``'s register, 300.6 fF against
 300) came up on nets the round had not changed.
 
+r84 is a sixth round on r83 with r83's extraction. Its split found one
+driver over its limit and one net with loads over slew, added 2 cells and
+routed 6 nets again. Setup read +0.202 ns, hold +0.074 ns, clocks passed,
+and the three slew pins passed, but ``u_sort_south.word[79]``'s register
+still drove 300.6 fF against 300 at the slow corner. The round reported a
+split buffer for an overloaded driver, but the routed top has none on that
+register's net (a hold buffer and four gates load it). The ``repair_design``
+after the split dropped the hold buffers of r78 in the same way, and the
+rounds keep only hold buffers untouched there; whether it removed this
+split buffer was not traced.
+
 Why the rounds miss
 -------------------
 
@@ -236,3 +247,21 @@ The miss across tile 0 is flat timing's own: ``u_west``'s port-clock line of
 eight buffers delays ``smp_strobe``, and the tile's view does not model the
 path behind its pin into the gate. The ECO's caps on port-clock moves kept
 that line at four buffers in r80.
+
+``make power`` on r79's final netlists with their SPEF (typical corner,
+estimates) failed both ratios:
+
+===============================  ================  ================
+Load                             r69 and r69t      r79 and r79t
+===============================  ================  ================
+full, mW                         30.378            29.401
+25% occupancy, mW                24.450            23.579
+no event, mW                     5.314             4.963
+25% over full (limit 45%)        80.5%             80.2%
+no event over full (limit 15%)   17.5%             16.9%
+flip-flops behind gates          99.8%             99.8%
+operand toggles while idle       none              none
+===============================  ================  ================
+
+Of the no-event load, 4.707 mW is clock power. ``make signoff`` ended after
+4 h 33 min with exit status 2, failing flat timing and power.

@@ -33,10 +33,11 @@ overflow for the first time (r73: 602) and its wire fell from 3.4 to 2.5 m.
 Its misses come from nets that the ECO rounds add, which route far longer
 than their pins' distance, and from the weak buffers that the rounds' repairs
 give them. Rounds with stronger rules, run by hand after r79t, brought the
-top to -0.032 ns and one capacitance pin (r81) and then to setup +0.194 ns,
-hold +0.025 ns and one SRAM output 1.64 fF over its limit (r82); main's
-`make eco-top` now runs four rounds with those rules, and no whole run has
-taken them yet. Release 1.0 (runs r69 to r71, `runs/release.rst`) is `make
+top to -0.032 ns and one capacitance pin (r81), then to setup +0.194 ns,
+hold +0.025 ns and one SRAM output 1.64 fF over its limit (r82), and after
+two more rounds to setup +0.202 ns, hold +0.074 ns and one register 0.6 fF
+over its 300 fF limit (r84); main's `make eco-top` now runs four rounds
+with those rules, and no whole run has taken them yet. Release 1.0 (runs r69 to r71, `runs/release.rst`) is `make
 signoff` of f0e06b5; its figures stay in the table below where no later run
 replaced them. `signoff/pending` lists every open item with its figure and
 cause.
@@ -92,10 +93,10 @@ top's RTL (commit 5d77fbe).
 | Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r79t, e2cb2a7 |
 | Top RTL and equivalence comparisons | pass | pass on the final netlist | r79t, e2cb2a7 |
 | Flat timing, top and four tiles | met | on sign-off's netlists and extraction: func slow setup -0.826 ns (the top's own miss) and -0.592 ns from `smp_strobe` to tile 0's strobe gate enable, which the tile's view does not show; func fast met (hold +0.057 ns); shift slow setup -0.284 ns from `rst_n` into tile 0 (release build: -1.082 ns); shift fast met; 1,159 load-less drivers proved load-less (missed) | `make flat-timing` in r79, e2cb2a7 |
-| Idle power | at most 15% of full load | 17.5% (5.314 of 30.378 mW; estimate, missed; 18.0% on r53 and r62 in r65) | `make power` on r69 and r69t (run again at four threads), f0e06b5 |
-| 25% occupancy power | at most 45% of full load | 80.5% (24.450 mW; estimate, missed) | `make power` on r69 and r69t (run again at four threads), f0e06b5 |
-| Flip-flops behind clock gates | at least 90% | 99.8% (14,229 of 14,257) | `make power` on r69 and r69t (run again at four threads), f0e06b5 |
-| Multiplier and divider operands still while idle | no toggle | none in any idle window | `make power` on r69 and r69t (run again at four threads), f0e06b5 |
+| Idle power | at most 15% of full load | 16.9% (4.963 of 29.401 mW; estimate, missed; 17.5% on the release build) | `make power` in r79, e2cb2a7 |
+| 25% occupancy power | at most 45% of full load | 80.2% (23.579 mW; estimate, missed; 80.5% on the release build) | `make power` in r79, e2cb2a7 |
+| Flip-flops behind clock gates | at least 90% | 99.8% (14,229 of 14,257) | `make power` in r79, e2cb2a7 |
+| Multiplier and divider operands still while idle | no toggle | none in any idle window | `make power` in r79, e2cb2a7 |
 | Hand-off views and read-back | written, read back | views of r79 and r79t written, one corner a session; read-back last run on the release views (1,298 of 1,309 port checks agree with r69t at each corner) | `make views` in r79, e2cb2a7; `make views-readback`, f0e06b5 |
 | Static IR drop | 1.5% tile, 1.5% top | tile 0.027%, top 0.134% | r69, f0e06b5; r69t |
 | Scan shift, every chain | pass | SCAN SHIFT PASS on both levels; four-state and gate-level checks pass too | `make scan-shift four-state gate-sim` in r79, e2cb2a7 |
@@ -173,9 +174,11 @@ can be rebuilt from the committed files.
   global router takes 9 of Metal5's 17 tracks a gcell over each Metal4
   obstruction strip of a tile's abstract, so late nets go round the tiles
   (`runs/seventh_pass.rst`).
-- Two further rounds with stronger rules, run by hand on r79t, met setup
-  and hold (r82: +0.194 and +0.025 ns) and left one SRAM output at 65.64 fF
-  against 64, which the rounds' timer does not flag. `make eco-top` now runs
+- Further rounds with stronger rules, run by hand on r79t, met setup and
+  hold (r82: +0.194 and +0.025 ns; r84: +0.202 and +0.074 ns) and left one
+  pin over its limit each time (r82: an SRAM output at 65.64 fF against 64,
+  which the rounds' timer does not flag; r84: a register at 300.6 fF against
+  300, whose split buffer is missing from the routed top). `make eco-top` now runs
   four rounds with those rules and a 10% margin in `repair_design`; no whole
   run has taken them. Scaling the rounds' estimates to the extraction (r78,
   branch `eco-align`) made them worse and is not merged.
@@ -183,12 +186,12 @@ can be rebuilt from the committed files.
   slices' copy of the write slot (branch top-slot, r72), the plan's clock
   spine with balanced branches (branch top-spine-slot, r76), the scaled
   estimates (r78) and the stronger rounds (r81, r82).
-- Idle power is 17.5% of full load against 15%, and the 25% load 80.5%
-  against 45% (`make power` on the release build, estimates). The top's tree
-  above its gates takes 3.155 mW whatever the gates do (r73t, typical,
-  estimate). Delay cells in place of its delay lines (branch
-  `top-delay-cells`, `runs/delay_cells.rst`) would save 0.53 to 0.67 mW,
-  which leaves the ratio at 15.6% to 16.0%. The 25% load keeps eight
+- Idle power is 16.9% of full load against 15%, and the 25% load 80.2%
+  against 45% (`make power` in r79, estimates). The top's tree above its
+  gates takes 3.155 mW whatever the gates do (r73t, typical, estimate).
+  Delay cells in place of its delay lines (branch `top-delay-cells`,
+  `runs/delay_cells.rst`) would save 0.53 to 0.67 mW, which on r79's loads
+  gives 14.9% to 15.4%; the proc is not in the flow. The 25% load keeps eight
   tracklets an event, so fit, result and the raw path do nearly full work.
 - Flat timing of r79 misses setup in mode func by 0.826 ns (the top's miss)
   and by 0.592 ns from `smp_strobe` into tile 0's strobe gate enable, which
