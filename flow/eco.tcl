@@ -284,20 +284,19 @@ if {![info exists ::env(TKL_ECO_REPAIR)] || $::env(TKL_ECO_REPAIR)} {
   # capacitance misses at the slow corner, and nothing repaired them after
   # the hold buffers went in. repair_design rebuffers a split net and can
   # drop its hold buffers (u_feeder1.beat_valid into a slice's write gate
-  # lost both and missed hold by 1.27 ns) and the split's own buffers (a
-  # register left at 300.6 fF in r84), so the new ones are kept untouched
-  # meanwhile and hold is repaired once more afterwards.
+  # lost both and missed hold by 1.27 ns), so the new ones are kept
+  # untouched meanwhile and hold is repaired once more afterwards.
   if {[info exists ::env(TKL_ECO_SPLIT_WIRES)] && $::env(TKL_ECO_SPLIT_WIRES)} {
-    tkl_split_violating_wires
-    set kept [lmap inst [$block getInsts] {
-      expr {[regexp {^(hold|tkl_eco_split|tkl_eco_drive)} [$inst getName]] && ![dict exists $before [$inst getName]] ? [$inst getName] : [continue]}
+    set hold_buffers [lmap inst [$block getInsts] {
+      expr {[string match "hold*" [$inst getName]] && ![dict exists $before [$inst getName]] ? [$inst getName] : [continue]}
     }]
-    if {[llength $kept]} {
-      set_dont_touch [get_cells $kept]
+    if {[llength $hold_buffers]} {
+      set_dont_touch [get_cells $hold_buffers]
     }
+    tkl_split_violating_wires
     log_cmd repair_design -cap_margin $design_margin -slew_margin $design_margin
-    if {[llength $kept]} {
-      unset_dont_touch [get_cells $kept]
+    if {[llength $hold_buffers]} {
+      unset_dont_touch [get_cells $hold_buffers]
     }
     log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin 0
   }
