@@ -110,6 +110,7 @@ r81   521330e   top, sign-off   12     -0.032    -0.03     +0.079      --       
 r82   521330e   top, sign-off   12     +0.194    0.000     +0.025      --            not run     1046 x 4075 um
 r83   7c3ebe1   top, sign-off   12     +0.125    0.000     +0.080      --            not run     1046 x 4075 um
 r84   7c3ebe1   top, sign-off   12     +0.202    0.000     +0.074      --            see text    1046 x 4075 um
+r85   031d849   top, ECO        12     --        --        --          --            stopped     1046 x 4075 um
 ====  ========  ==============  =====  ========  ========  ==========  ============  ==========  =======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -207,4 +208,4 @@ Records: first_synthesis.rst (r01, r02 and the lane count), tile_place.rst
 (r53 to r68), power_report.rst (r56), views.rst (r57, r66), release.rst
 (r69 to r71), slot_copy.rst (r72), sixth_pass.rst (r73), clock_spine.rst
 (r74 to r76), top_congestion_attempt3.rst (r73c), seventh_pass.rst (r78 to
-r84), delay_cells.rst (a trial on r73t).
+r85), delay_cells.rst (a trial on r73t).

@@ -193,6 +193,13 @@ after the split dropped the hold buffers of r78 in the same way, and the
 rounds keep only hold buffers untouched there; whether it removed this
 split buffer was not traced.
 
+r85 is a seventh round on r84 with the split's own buffers kept untouched
+through that ``repair_design`` as well (commit 031d849). Its split found
+nothing over a limit on r84's extraction, and the ``repair_design`` after
+it stopped the round with RSZ-0074 (the incremental global route of
+``net7425`` reached 4 of its 6 pins), so the change was taken back
+(a7773df).
+
 Why the rounds miss
 -------------------
 

@@ -83,11 +83,11 @@ top's RTL (commit 5d77fbe).
 | Tile clock slew | at most 150 ps | 118 ps | r73, a025a96 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, DRC and LVS among them; gate-level runs 24 of 24; 4.47 mW | r79, e2cb2a7 (as r73) |
 | Top insertion delay and port skew | about the tile's pin latency; at most 0.5 ns | 1.607 to 4.820 ns at the slow corner, 0.732 to 2.042 ns at the fast one (`make clock-figures`, flow's SPEF); port skew 0.498 ns slow in sign-off | r79t, e2cb2a7 |
-| Top setup, routed, after the ECO rounds | met | round 1 read -1.034 ns and -0.083 ns of hold, round 2 -0.254 and -0.376 ns, each estimated met after its edits (sign-off's extraction, placement estimates of the changed nets); rounds 3 and 4 with the new rules, by hand: -0.032 ns (r81), +0.194 ns and hold +0.025 ns (r82) | r79t, e2cb2a7; r81, r82, 521330e |
+| Top setup, routed, after the ECO rounds | met | round 1 read -1.034 ns and -0.083 ns of hold, round 2 -0.254 and -0.376 ns, each estimated met after its edits (sign-off's extraction, placement estimates of the changed nets); rounds 3 to 6 with the new rules, by hand: -0.032 ns (r81), +0.194 ns (r82), +0.125 ns (r83), +0.202 ns and hold +0.074 ns (r84); a seventh (r85) stopped on RSZ-0074 | r79t, e2cb2a7; r81 to r84, 521330e and 7c3ebe1 |
 | Top detailed routing and antennas | no violation | 0 violations and no antenna violation after the first detailed route (33 min), 0 after each ECO round (1,042 and 136 nets routed again); antenna check passes | r79t, e2cb2a7 |
-| Top setup and hold, routed, sign-off | met | setup -0.826 ns at 23 endpoints through a round's `sg13g2_buf_1` fanout buffer, hold +0.077 ns (missed; r73t: -0.411 ns at 2); r82 by hand: +0.194 and +0.025 ns | r79t, e2cb2a7; r82, 521330e |
+| Top setup and hold, routed, sign-off | met | setup -0.826 ns at 23 endpoints through a round's `sg13g2_buf_1` fanout buffer, hold +0.077 ns (missed; r73t: -0.411 ns at 2); by hand after it: +0.194 and +0.025 ns (r82), +0.202 and +0.074 ns (r84) | r79t, e2cb2a7; r82, 521330e; r84, 7c3ebe1 |
 | Top port skew, clock slew | at most 0.5 ns; 150 ps | 0.498 ns; 148.7 ps (pass; r73t: 0.246 ns and 148 ps) | r79t, e2cb2a7 |
-| Top slew and capacitance | no violation | 9 and 5 pins over at the slow corner, on nets that the ECO rounds add (missed; r73t: 9 and 2); r82 by hand: one SRAM output at 65.64 fF against 64 | r79t, e2cb2a7; r82, 521330e |
+| Top slew and capacitance | no violation | 9 and 5 pins over at the slow corner, on nets that the ECO rounds add (missed; r73t: 9 and 2); by hand after it: one SRAM output at 65.64 fF against 64 (r82), one register at 300.6 fF against 300 (r84) | r79t, e2cb2a7; r82, 521330e; r84, 7c3ebe1 |
 | Top DRC, LVS, antennas, grid, routing, IR drop, structure, levels | pass | pass, levels with the tile r79 | r79t, e2cb2a7 |
 | Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF OPEN: slack and electrical open, 29 checks passed, the recorded figures among them (renewed by `--record` on r79t) | r79t, e2cb2a7 |
 | Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r79t, e2cb2a7 |
