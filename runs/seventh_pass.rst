@@ -193,6 +193,25 @@ after the split dropped the hold buffers of r78 in the same way, and the
 rounds keep only hold buffers untouched there; whether it removed this
 split buffer was not traced.
 
+A whole sign-off run of r84 (``signoff run --record``, six threads, the
+tile's report of r79 beside it for the levels check, and a pending list
+without the slack row) ended one pin short of a pass:
+
+::
+
+    OPEN  electrical   17 of 19 items passed, 176 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_sort_south.word[79]$_DFF_PN0_/Q 300.6 fF (at most 300)
+    PASS  slack        39 of 39 items passed, 178 s
+    PASS  clocks       16 of 16 items passed, 456 s
+    PASS  lvs          12 of 12 items passed, 774 s
+    PASS  drc          3 of 3 items passed, 1690 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN tkl_top (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, faults, record
+
+Port skew was 0.230 ns, clock slew 148.8 ps, power 31.81 mW and the wire
+2.52 m. Its recorded figures stay in that copy, since r84 is not the
+product of ``make signoff``.
+
 r85 is a seventh round on r84 with the split's own buffers kept untouched
 through that ``repair_design`` as well (commit 031d849). Its split found
 nothing over a limit on r84's extraction, and the ``repair_design`` after

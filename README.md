@@ -36,7 +36,8 @@ give them. Rounds with stronger rules, run by hand after r79t, brought the
 top to -0.032 ns and one capacitance pin (r81), then to setup +0.194 ns,
 hold +0.025 ns and one SRAM output 1.64 fF over its limit (r82), and after
 two more rounds to setup +0.202 ns, hold +0.074 ns and one register 0.6 fF
-over its 300 fF limit (r84); main's `make eco-top` now runs four rounds
+over its 300 fF limit (r84), whose whole sign-off run passed every other
+check, DRC and LVS among them; main's `make eco-top` now runs four rounds
 with those rules, and no whole run has taken them yet. Release 1.0 (runs r69 to r71, `runs/release.rst`) is `make
 signoff` of f0e06b5; its figures stay in the table below where no later run
 replaced them. `signoff/pending` lists every open item with its figure and
@@ -89,7 +90,7 @@ top's RTL (commit 5d77fbe).
 | Top port skew, clock slew | at most 0.5 ns; 150 ps | 0.498 ns; 148.7 ps (pass; r73t: 0.246 ns and 148 ps) | r79t, e2cb2a7 |
 | Top slew and capacitance | no violation | 9 and 5 pins over at the slow corner, on nets that the ECO rounds add (missed; r73t: 9 and 2); by hand after it: one SRAM output at 65.64 fF against 64 (r82), one register at 300.6 fF against 300 (r84) | r79t, e2cb2a7; r82, 521330e; r84, 7c3ebe1 |
 | Top DRC, LVS, antennas, grid, routing, IR drop, structure, levels | pass | pass, levels with the tile r79 | r79t, e2cb2a7 |
-| Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF OPEN: slack and electrical open, 29 checks passed, the recorded figures among them (renewed by `--record` on r79t) | r79t, e2cb2a7 |
+| Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF OPEN: slack and electrical open, 29 checks passed, the recorded figures among them (renewed by `--record` on r79t); r84, four ECO rounds later by hand: SIGNOFF OPEN with electrical alone open (one register at 300.6 fF against 300), DRC, LVS, slack and clocks passing | r79t, e2cb2a7; r84, 7c3ebe1 |
 | Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r79t, e2cb2a7 |
 | Top RTL and equivalence comparisons | pass | pass on the final netlist | r79t, e2cb2a7 |
 | Flat timing, top and four tiles | met | on sign-off's netlists and extraction: func slow setup -0.826 ns (the top's own miss) and -0.592 ns from `smp_strobe` to tile 0's strobe gate enable, which the tile's view does not show; func fast met (hold +0.057 ns); shift slow setup -0.284 ns from `rst_n` into tile 0 (release build: -1.082 ns); shift fast met; 1,159 load-less drivers proved load-less (missed) | `make flat-timing` in r79, e2cb2a7 |
