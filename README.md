@@ -30,7 +30,7 @@ pass, DRC, LVS, clocks and the recorded figures among them, and slack
 (-0.826 ns at 23 endpoints) and electrical (9 slew and 5 capacitance pins)
 stay open. With the ties beside their pins the top's global route has no
 overflow for the first time (r73: 602) and its wire fell from 3.4 to 2.5 m.
-Its misses come from nets that the ECO rounds add, which route far longer
+Its worst misses lie on nets that the ECO rounds add, which route far longer
 than their pins' distance, and from the weak buffers that the rounds' repairs
 give them. Rounds with stronger rules, run by hand after r79t, brought the
 top to -0.032 ns and one capacitance pin (r81), then to setup +0.194 ns,
@@ -38,8 +38,8 @@ hold +0.025 ns and one SRAM output 1.64 fF over its limit (r82), and after
 two more rounds to setup +0.202 ns, hold +0.074 ns and one register 0.6 fF
 over its 300 fF limit (r84), whose whole sign-off run passed every other
 check, DRC and LVS among them; main's `make eco-top` now runs four rounds
-with those rules, and no whole run has taken them yet. Release 1.0 (runs r69 to r71, `runs/release.rst`) is `make
-signoff` of f0e06b5; its figures stay in the table below where no later run
+with those rules, and no whole run has taken them yet. Release 1.0 (runs
+r69 to r71, `runs/release.rst`) is `make signoff` of f0e06b5; its figures stay in the table below where no later run
 replaced them. `signoff/pending` lists every open item with its figure and
 cause.
 
