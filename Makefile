@@ -137,11 +137,14 @@ names-tile: build/tkl_tile/outline.mk
 # get a strong driver. Two rounds without those rules left -0.826 ns and 14
 # electrical misses (r79t), a third with them -0.032 ns and one (r81), and
 # a fourth +0.194 ns with the same one, an SRAM output that the round's own
-# timer does not flag (r82).
+# timer does not flag (r82). The split takes every pin within 3% of its
+# limit from the ranked report (the report of violators listed no
+# capacitance pin, and a register at 300.6 fF against 300 stayed open in
+# r84).
 TOP_ECO_ROUNDS ?= 1 2 3 4
 TOP_ECO_ARGS = TKL_CLOCK_BRANCH=flow/clock_ports_top.tcl TKL_ECO_EDITS=flow/eco_top.tcl TKL_ECO_SLOW_WIRE_SLEW=0.8 \
   TKL_ECO_SPLIT_WIRES=1 TKL_ECO_CLOCK_POWER=1 TKL_ECO_KEEP_BUFFERS=1 TKL_ECO_LONG_NET=500 \
-  TKL_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2" TKL_ECO_DESIGN_MARGIN=10
+  TKL_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2" TKL_ECO_DESIGN_MARGIN=10 TKL_ECO_SPLIT_MARGIN=3
 eco-top: build/tkl_top/outline.mk
 	for round in $(TOP_ECO_ROUNDS); do \
 	  signoff run signoff/tkl_top.toml --only parasitics -j $(NUM_CORES) --out build/signoff/tkl_top.par; \

@@ -136,21 +136,42 @@ if {[info exists ::env(TKL_ECO_SLOW_WIRE_SLEW)] && $::env(TKL_ECO_SLOW_WIRE_SLEW
 # these (86 slew and 99 capacitance misses in r52) behind failed rebuffering
 # (RSZ-0075). A driver over its capacitance limit gets a buffer beside it for
 # all its loads, and loads over their slew limit get one halfway along.
+# The pins come from the ranked report of each limit, since the report of
+# violators alone lists no capacitance pin once both corners have their
+# parasitics: it left u_sort_south.word[79] at 300.6 fF against 300 and an
+# SRAM output at 64.3 fF against 64 (r83's extraction) out of the split, and
+# that register's miss was the one item open in r84's sign-off. A pin within
+# TKL_ECO_SPLIT_MARGIN percent of its limit counts as over it, since the
+# round's new wires are routed after its timer has read them.
 proc tkl_split_violating_wires {} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
+  set margin [expr {[info exists ::env(TKL_ECO_SPLIT_MARGIN)] && $::env(TKL_ECO_SPLIT_MARGIN) ne "" ? $::env(TKL_ECO_SPLIT_MARGIN) / 100.0 : 0.0}]
+  set text ""
+  foreach check {-max_slew -max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types $check -max_count 2000 -digits 5
+    append text [sta::redirect_string_end] "\n"
+  }
 
   set section ""
   set drivers [dict create]
   set far_loads [dict create]
+  set rows 0
+  set over 0
   foreach line [split $text "\n"] {
     if {[regexp {^max (slew|capacitance)} $line -> section]} continue
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\((VIOLATED|MET)\)} $line -> name limit value slack]} continue
+    incr rows
+    if {![string is double -strict $limit] || ![string is double -strict $value]} {
+      utl::error FLW 970 "eco: unparsed limit row: $line"
+    }
+    if {$value < $limit * (1.0 - $margin)} continue
+    incr over
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
+      # A port of the level has no cell of its own to put a buffer beside
+      if {[llength [get_ports -quiet $name]]} continue
       utl::error FLW 969 "eco: no pin $name from the limit report"
     }
     set net [get_nets -of_objects $pin]
@@ -198,7 +219,8 @@ proc tkl_split_violating_wires {} {
       -location $location -buffer_name tkl_eco_split -net_name tkl_eco_split_net
     incr count
   }
-  utl::info FLW 989 "eco: [dict size $drivers] drivers over capacitance, [dict size $far_loads] nets with loads over slew, $count buffers"
+  utl::info FLW 989 [format "eco: %d of %d ranked pins within %.0f%% of a limit: %d drivers, %d nets with loads over slew, %d buffers" \
+    $over $rows [expr {100 * $margin}] [dict size $drivers] [dict size $far_loads] $count]
 }
 if {[info exists ::env(TKL_ECO_SPLIT_WIRES)] && $::env(TKL_ECO_SPLIT_WIRES)} {
   tkl_split_violating_wires
