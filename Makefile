@@ -140,16 +140,19 @@ names-tile: build/tkl_tile/outline.mk
 # timer does not flag (r82). The split takes every pin within 3% of its
 # limit from the ranked report (the report of violators listed no
 # capacitance pin, and a register at 300.6 fF against 300 stayed open in
-# r84).
-TOP_ECO_ROUNDS ?= 1 2 3 4
+# r84). Rounds after a clean one leave the top as it stands.
+TOP_ECO_ROUNDS ?= 1 2 3 4 5 6
 TOP_ECO_ARGS = TKL_CLOCK_BRANCH=flow/clock_ports_top.tcl TKL_ECO_EDITS=flow/eco_top.tcl TKL_ECO_SLOW_WIRE_SLEW=0.8 \
   TKL_ECO_SPLIT_WIRES=1 TKL_ECO_CLOCK_POWER=1 TKL_ECO_KEEP_BUFFERS=1 TKL_ECO_LONG_NET=500 \
-  TKL_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2" TKL_ECO_DESIGN_MARGIN=10 TKL_ECO_SPLIT_MARGIN=3
+  TKL_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2" TKL_ECO_DESIGN_MARGIN=10 TKL_ECO_SPLIT_MARGIN=3 \
+  TKL_ECO_SKIP_CLEAN=1
 eco-top: build/tkl_top/outline.mk
+	rm -f $(TOP_RESULTS)/eco_clean
 	for round in $(TOP_ECO_ROUNDS); do \
 	  signoff run signoff/tkl_top.toml --only parasitics -j $(NUM_CORES) --out build/signoff/tkl_top.par; \
 	  $(TOP_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco_$$round TKL_ECO_SPEF_DIR=build/signoff/tkl_top.par/parasitics \
 	    $(TOP_ECO_ARGS) || exit 1; \
+	  if [ -e $(TOP_RESULTS)/eco_clean ]; then break; fi; \
 	  $(TOP_ORFS) finish || exit 1; \
 	done
 

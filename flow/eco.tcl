@@ -47,6 +47,44 @@ proc eco_slacks {label} {
 }
 eco_slacks "before"
 
+# Pins within a fraction of their slew or capacitance limit, section and name
+# The ranked report of each limit is read, since the report of violators
+# alone lists no capacitance pin once both corners have their parasitics.
+proc tkl_limit_pins {margin} {
+  set text ""
+  foreach check {-max_slew -max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types $check -max_count 2000 -digits 5
+    append text [sta::redirect_string_end] "\n"
+  }
+  set section ""
+  set near {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> section]} continue
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\((VIOLATED|MET)\)} $line -> name limit value slack]} continue
+    if {![string is double -strict $limit] || ![string is double -strict $value]} {
+      utl::error FLW 970 "eco: unparsed limit row: $line"
+    }
+    if {$value >= $limit * (1.0 - $margin)} {
+      lappend near $section $name
+    }
+  }
+  return $near
+}
+
+# Leave a level that meets every limit as it stands
+# Later rounds of the top only need to run while something is open, and a
+# round that changes nothing still routes again and moves the extraction.
+if {[info exists ::env(TKL_ECO_SKIP_CLEAN)] && $::env(TKL_ECO_SKIP_CLEAN)} {
+  set open_pins [tkl_limit_pins 0.0]
+  if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && ![llength $open_pins]} {
+    utl::info FLW 971 "eco: setup, hold, slew and capacitance met, the level stands as it is"
+    close [open $::env(RESULTS_DIR)/eco_clean w]
+    exit
+  }
+  utl::info FLW 972 "eco: [expr {[llength $open_pins] / 2}] pins over a slew or capacitance limit"
+}
+
 # What each cell is and where it stands before the repair
 set block [ord::get_db_block]
 set before [dict create]
@@ -147,27 +185,11 @@ proc tkl_split_violating_wires {} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set margin [expr {[info exists ::env(TKL_ECO_SPLIT_MARGIN)] && $::env(TKL_ECO_SPLIT_MARGIN) ne "" ? $::env(TKL_ECO_SPLIT_MARGIN) / 100.0 : 0.0}]
-  set text ""
-  foreach check {-max_slew -max_capacitance} {
-    sta::redirect_string_begin
-    report_check_types $check -max_count 2000 -digits 5
-    append text [sta::redirect_string_end] "\n"
-  }
+  set near [tkl_limit_pins $margin]
 
-  set section ""
   set drivers [dict create]
   set far_loads [dict create]
-  set rows 0
-  set over 0
-  foreach line [split $text "\n"] {
-    if {[regexp {^max (slew|capacitance)} $line -> section]} continue
-    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\((VIOLATED|MET)\)} $line -> name limit value slack]} continue
-    incr rows
-    if {![string is double -strict $limit] || ![string is double -strict $value]} {
-      utl::error FLW 970 "eco: unparsed limit row: $line"
-    }
-    if {$value < $limit * (1.0 - $margin)} continue
-    incr over
+  foreach {section name} $near {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
       # A port of the level has no cell of its own to put a buffer beside
@@ -219,8 +241,8 @@ proc tkl_split_violating_wires {} {
       -location $location -buffer_name tkl_eco_split -net_name tkl_eco_split_net
     incr count
   }
-  utl::info FLW 989 [format "eco: %d of %d ranked pins within %.0f%% of a limit: %d drivers, %d nets with loads over slew, %d buffers" \
-    $over $rows [expr {100 * $margin}] [dict size $drivers] [dict size $far_loads] $count]
+  utl::info FLW 989 [format "eco: %d pins within %.0f%% of a limit: %d drivers, %d nets with loads over slew, %d buffers" \
+    [expr {[llength $near] / 2}] [expr {100 * $margin}] [dict size $drivers] [dict size $far_loads] $count]
 }
 if {[info exists ::env(TKL_ECO_SPLIT_WIRES)] && $::env(TKL_ECO_SPLIT_WIRES)} {
   tkl_split_violating_wires
