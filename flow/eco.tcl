@@ -36,6 +36,24 @@ if {[info exists ::env(TKL_ECO_DONT_USE)] && $::env(TKL_ECO_DONT_USE) ne ""} {
   set_dont_use $::env(TKL_ECO_DONT_USE)
 }
 
+# Keep the delay cells for the hold repair alone
+# Without sg13g2_buf_1 and sg13g2_buf_2 the repairs took delay cells as
+# their smallest buffers: a fanout buffer made an sg13g2_dlygate4sd1_1 drove
+# 444 fF at 2.8 ns of slew (-1.464 ns after the first round of r89t), and two
+# more on the reset tree missed recovery by 0.5 ns. Delay cells that a
+# round made anything but a hold buffer become sg13g2_buf_4 again.
+set delay_cells [get_lib_cells -quiet sg13g2_dlygate*]
+proc tkl_hold_repair {margin delay_cells} {
+  unset_dont_use $delay_cells
+  log_cmd repair_timing -hold -hold_margin $margin -setup_margin 0
+  set_dont_use $delay_cells
+}
+if {[info exists ::env(TKL_ECO_DONT_USE)] && $::env(TKL_ECO_DONT_USE) ne "" && [llength $delay_cells]} {
+  set_dont_use $delay_cells
+} else {
+  set delay_cells {}
+}
+
 # Estimate the nets that an edit changes from placement
 # Without a source the timer keeps a changed driver's extracted long wire
 # after a buffer has taken its loads, and the new net has no wire at all.
@@ -105,6 +123,18 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
+}
+
+# Make the delay cells of earlier repairs buffers again
+if {[llength $delay_cells]} {
+  set restored 0
+  foreach inst [$block getInsts] {
+    if {[string match "sg13g2_dlygate*" [[$inst getMaster] getName]] && ![string match "hold*" [$inst getName]]} {
+      replace_cell [sta::find_instance [$inst getName]] sg13g2_buf_4
+      incr restored
+    }
+  }
+  utl::info FLW 973 "eco: $restored delay cells outside the hold buffers made sg13g2_buf_4"
 }
 
 set setup_margin [expr {[info exists ::env(TKL_ECO_SETUP_MARGIN)] ? $::env(TKL_ECO_SETUP_MARGIN) : 0.2}]
@@ -318,7 +348,11 @@ if {![info exists ::env(TKL_ECO_REPAIR)] || $::env(TKL_ECO_REPAIR)} {
   # Keep the buffers of the edits above where the level asks for it
   set keep [expr {[info exists ::env(TKL_ECO_KEEP_BUFFERS)] && $::env(TKL_ECO_KEEP_BUFFERS) ? "-skip_buffer_removal" : ""}]
   log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp {*}$keep
-  log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  if {[llength $delay_cells]} {
+    tkl_hold_repair $hold_margin $delay_cells
+  } else {
+    log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  }
   if {[info exists ::env(TKL_ECO_LONG_NET)] && $::env(TKL_ECO_LONG_NET) ne ""} {
     tkl_drive_long_nets $before $::env(TKL_ECO_LONG_NET)
   }
@@ -342,7 +376,11 @@ if {![info exists ::env(TKL_ECO_REPAIR)] || $::env(TKL_ECO_REPAIR)} {
     if {[llength $hold_buffers]} {
       unset_dont_touch [get_cells $hold_buffers]
     }
-    log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+    if {[llength $delay_cells]} {
+      tkl_hold_repair $hold_margin $delay_cells
+    } else {
+      log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+    }
   }
 }
 eco_slacks "after the edits, estimated on changed nets"
