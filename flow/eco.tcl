@@ -471,13 +471,15 @@ proc eco_route_violations {} {
 # Antennas, as the flow's routing stage repairs them
 # Repair with -allow_congestion, since the detailed router refuses guides
 # that a congested global route has marked (DRT-0352 after the top's first
-# repair in r58)
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+# repair in r58). Each repair's routing can leave a new violation beside the
+# one it fixed (20, 1, 1 and then 2 nets in the second round of r89t), so up
+# to six repairs are made.
+for {set round 0} {$round < 6 && [check_antennas]} {incr round} {
   repair_antennas -allow_congestion
   log_cmd detailed_route {*}$route_args
 }
 if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.log]} {
-  utl::error FLW 963 "eco: antenna violations remain after three repairs"
+  utl::error FLW 963 "eco: antenna violations remain after six repairs"
 }
 if {[eco_route_violations] > 0} {
   utl::error FLW 965 "eco: detailed routing left [eco_route_violations] violations"
