@@ -111,6 +111,10 @@ r82   521330e   top, sign-off   12     +0.194    0.000     +0.025      --       
 r83   7c3ebe1   top, sign-off   12     +0.125    0.000     +0.080      --            not run     1046 x 4075 um
 r84   7c3ebe1   top, sign-off   12     +0.202    0.000     +0.074      --            see text    1046 x 4075 um
 r85   031d849   top, ECO        12     --        --        --          --            stopped     1046 x 4075 um
+r86   5021d08   flat, sign-off  12     -0.040    -0.04     +0.072      --            --          1046 x 4075 um
+r87   0a93e65   top, ECO trial  12     +0.202 e  0.000 e   +0.080 e    --            --          1046 x 4075 um
+r88   0a93e65   top, ECO trial  12     +0.203 e  0.000 e   +0.080 e    --            --          1046 x 4075 um
+r90   3cf8486   power, synth    12     --        --        --          --            --          see position_power.rst
 ====  ========  ==============  =====  ========  ========  ==========  ============  ==========  =======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -177,6 +181,12 @@ fourth, on r81), r83 (a fifth, on r82, with the design margin) and r84 (a
 sixth, on r83) were judged by sign-off's slack, clocks, electrical and
 levels checks alone.
 
+r86 to r90 follow the eighth pass (eighth_pass.rst). r86 is ``make
+flat-timing`` on the netlists and extraction of r84's whole sign-off run,
+r87 and r88 trial ECO rounds with the ranked split on r83 and on r79t
+(their estimates, marked e; nothing was routed), and r90 ``make
+power-synth`` of branch tile-position-power (position_power.rst).
+
 r53 to r68 follow the fifth pass (fifth_pass.rst). Slack marked e is the
 ECO's own estimate before its routing. r54 was stopped in DRC once its
 timing had passed, and r55 is the whole run that gave SIGNOFF PASS. r58
@@ -208,4 +218,5 @@ Records: first_synthesis.rst (r01, r02 and the lane count), tile_place.rst
 (r53 to r68), power_report.rst (r56), views.rst (r57, r66), release.rst
 (r69 to r71), slot_copy.rst (r72), sixth_pass.rst (r73), clock_spine.rst
 (r74 to r76), top_congestion_attempt3.rst (r73c), seventh_pass.rst (r78 to
-r85), delay_cells.rst (a trial on r73t).
+r85), delay_cells.rst (a trial on r73t), eighth_pass.rst (r86 to r89),
+position_power.rst (r90).

@@ -1,0 +1,167 @@
+Eighth pass: the split's limits and the tiles' inputs (r86 to r89)
+=================================================================
+
+The seventh pass left the top one capacitance pin short of a pass in r84, a
+copy of r79t taken through four more ECO rounds by hand, and flat timing
+unrun there. This pass timed r84 flat, traced the missing split, changed
+the ECO and the flow's constraints, and ran ``make signoff`` again.
+
+Flat timing of r84 (r86)
+------------------------
+
+``make flat-timing`` read the netlists and per-corner extraction of r84's
+whole sign-off run (the tile's of r79 beside it):
+
+::
+
+    setup  WNS   -0.040 ns  TNS     -0.040 ns
+    setup  across u_tile0   -0.040 ns  smp_strobe$_DFF_PN0_/Q -> u_tile0/u_strobe_gate.u_cell/GATE
+    FLAT FAIL func slow
+    FLAT PASS func fast
+    FLAT PASS shift slow
+    FLAT PASS shift fast
+
+==========================================  ==================  ==================
+Figure                                      r79 and r79t        r84
+==========================================  ==================  ==================
+func, slow corner, setup                    -0.826 ns           -0.040 ns
+across tile 0, ``smp_strobe`` to its        -0.592 ns           -0.040 ns
+strobe gate enable
+func, fast corner, hold                     +0.057 ns           +0.072 ns
+shift, slow corner, setup (``rst_n`` into   -0.284 ns           +0.116 ns
+tile 0's resets)
+==========================================  ==================  ==================
+
+The rounds' sizing of the nine reset buffers to ``sg13g2_buf_8`` cleared the
+shift miss. The one miss left is the strobe gate of tile 0, which the top
+reads through the tile's view at +0.306 ns on the same data:
+
+::
+
+    place9222/X (sg13g2_buf_1)       0.559    7.009 ^
+    u_tile0/smp_strobe (tkl_tile)    0.018    7.027 ^
+    ...
+    u_tile0/clk (tkl_tile)                    9.014 ^
+    library setup time              -1.681    7.333
+    slack (MET)                                0.306
+
+The view holds each input's setup as one figure from an ideal edge at the
+pin (1.681 ns rising), while the top's last buffer reaches the pin with
+0.45 ns of slew and the view carries neither the derates nor the slew into
+the tile's input buffer. The difference is 0.346 ns.
+
+The fix is a margin in the flow's own constraints: a setup uncertainty of
+0.55 ns on the tiles' clock pins (0.2 ns for every register plus 0.35 ns)
+in ``flow/sdc/tkl_top.flow.sdc``, which every stage of the top's flow and
+its ECO rounds read. On r84 the top's timer then reads -0.044 ns at that
+pin, against flat timing's -0.040 ns, and no other path moved below it.
+Sign-off's constraints are unchanged.
+
+The missing split buffer (r87, r88)
+-----------------------------------
+
+r84's one open item, ``u_sort_south.word[79]``'s register at 300.6 fF
+against 300, was never split. The split of overloaded wires read
+``report_check_types -max_slew -max_capacitance -violators``, and with both
+corners' parasitics loaded that report lists no capacitance pin at all. On
+r83's extraction:
+
+::
+
+    report_check_types -max_capacitance -max_count 3 -digits 4
+    u_sort_south.word[79]$_DFF_PN0_/Q       0.3000    0.3006   -0.0006 (VIOLATED)
+    u_raw1.u_macro/A_DOUT[56]               0.0640    0.0643   -0.0003 (VIOLATED)
+    u_raw1.u_macro/A_DOUT[45]               0.0640    0.0625    0.0015 (MET)
+
+    report_check_types -max_slew -max_capacitance -violators
+    (slew pins only)
+
+Every driver that the split had taken before came from the slew section.
+The split now reads the ranked report of each limit (2,000 pins each) and
+takes every pin within 3% of its limit (``TKL_ECO_SPLIT_MARGIN``), since a
+round's new wires are routed after its timer has read them. A row whose
+limit or value does not parse stops the round.
+
+Trial rounds (``TKL_ECO_TRIAL=1``, four threads, nothing written):
+
+==========================  ======================  ======================
+Trial                       Old split               Ranked split, 3%
+==========================  ======================  ======================
+r87, on r83 with r83's      1 driver (slew), 1      11 pins: 6 drivers, 4
+extraction                  buffer                  nets of far loads, 9
+                                                    buffers
+r88, on r79t with r79t's    --                      31 pins: 14 drivers, 8
+extraction                                          nets of far loads, 18
+                                                    buffers
+==========================  ======================  ======================
+
+Both trials ended estimated at +0.20 ns of setup and +0.08 ns of hold, as
+the old rounds did. A first trial on r83 with the old split and a count of
+the top's split buffers after each step found all 93 standing after
+``repair_design``, both hold repairs and the second split, so nothing had
+removed the register's buffer: it was never inserted.
+
+Rounds until clean
+------------------
+
+Each round now reads the same ranked reports with no margin before it edits
+anything. With setup and hold met and no pin at or over a limit, it leaves
+the level as it stands and ``make eco-top`` ends its loop there; otherwise
+it goes on, up to six rounds (four before). The tile's routed r79 with its
+sign-off extraction reads clean under that test, and r84 reads -0.044 ns at
+tile 0's ``smp_strobe`` (the flow's new margin) and 2 pins over, so a round
+would run on it.
+
+make signoff of 5021d08 (r89, r89t)
+-----------------------------------
+
+``make signoff NUM_CORES=8`` ran from a fresh clone of 5021d08, in
+``run10.log`` beside the clone, and its checkout was moved forward twice:
+
+==========================  ==========  ======================================================
+When                        Commit      What changed for the run
+==========================  ==========  ======================================================
+start, 22:52 UTC            5021d08     records only since the seventh pass
+tile route, 23:12 UTC       0a93e65     the ranked split and the flow's margin at the tiles'
+                                        inputs (top only)
+tile views, 00:10 UTC       d9aa3af     up to six ECO rounds, ending at a clean one
+==========================  ==========  ======================================================
+
+The tile's scripts did not change, so the tile is r79's again. The top's
+global route after the tree ended with no overflow, at -0.200 ns of setup
+(``u_west``'s gate enable) and -0.187 ns of hold on the flow's parasitics,
+and detailed routing ended with no violation in 30 minutes.
+
+The first ECO round read -1.277 ns of setup, -0.129 ns of hold and 93 pins
+over a limit on sign-off's extraction, and estimated -0.373 ns after its
+edits. Routed, it read worse, -1.464 ns and -0.300 ns. Its worst paths ran
+through delay cells that ``repair_design`` had used as fanout buffers, since
+``sg13g2_buf_1`` and ``sg13g2_buf_2`` were barred and the delay cells were
+the smallest buffers left:
+
+::
+
+    tkl_eco_drive12262/X (sg13g2_buf_8)        0.449 pF  0.279   0.219    5.455 ^
+    fanout12032/X (sg13g2_dlygate4sd1_1)       0.444 pF  2.796   2.082    7.538 ^
+    ...
+    north_word[12]$_DFF_PN0_/D                                            13.088 ^
+    slack (VIOLATED)                                                      -1.464
+
+Two more, ``sg13g2_dlygate4sd2_1`` and ``sd3_1``, stood on the reset tree
+into ``u_feeder2``'s carries and missed recovery by 0.50 ns. The rounds now
+bar the delay cells everywhere but in the hold repairs, and make every
+delay cell that is not a hold buffer an ``sg13g2_buf_4`` again (commit
+02c49ae); a trial on the round's top replaced 12 and the reset paths met at
++0.683 ns.
+
+The second round stopped in its antenna repair: the three repairs found 20,
+1 and 1 nets over the ratios, and 2 remained (FLW-0963), so ``make eco-top``
+and with it ``make signoff`` ended at 01:49 UTC, after 2 h 56 min. The
+rounds now make up to six repairs (commit 95995ed).
+
+The run went on from the first round's routed top in the same clone, moved
+to 95995ed, with the rest of ``make signoff`` by a script beside it
+(``make eco-top`` with up to five rounds, the tile's sign-off run beside the
+rounds since nothing in them changes the tile, the top's ``--record`` run,
+the top's sign-off run, then the project's own checks in three groups side
+by side). The stages before the top's ECO were not run again.
