@@ -394,6 +394,13 @@ if {![info exists ::env(TKL_ECO_REPAIR)] || $::env(TKL_ECO_REPAIR)} {
     } else {
       log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin 0
     }
+    # Drive the long nets that this last hold pass gave a far buffer
+    # Its buffers came out of routing at the far end of detours: a register
+    # drove 592 fF and a hold buffer's input saw 4.1 ns of slew after the
+    # second resumed round of r89t.
+    if {[info exists ::env(TKL_ECO_LONG_NET)] && $::env(TKL_ECO_LONG_NET) ne ""} {
+      tkl_drive_long_nets $before $::env(TKL_ECO_LONG_NET)
+    }
   }
 }
 eco_slacks "after the edits, estimated on changed nets"
