@@ -385,7 +385,12 @@ if {![info exists ::env(TKL_ECO_REPAIR)] || $::env(TKL_ECO_REPAIR)} {
       set_dont_touch [get_cells $hold_buffers]
     }
     tkl_split_violating_wires
-    log_cmd repair_design -cap_margin $design_margin -slew_margin $design_margin
+    # Go on without this repair where the incremental global route has lost
+    # a net: it stopped the fifth resumed round of r89t (RSZ-0074 on net7416,
+    # a route to 2 of 8 pins, with pin swaps off as well) and r85
+    if {[catch {log_cmd repair_design -cap_margin $design_margin -slew_margin $design_margin} message]} {
+      utl::warn FLW 974 "eco: repair after the split left out: $message"
+    }
     if {[llength $hold_buffers]} {
       unset_dont_touch [get_cells $hold_buffers]
     }
