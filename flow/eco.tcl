@@ -360,7 +360,14 @@ if {![info exists ::env(TKL_ECO_REPAIR)] || $::env(TKL_ECO_REPAIR)} {
   log_cmd repair_design -cap_margin $design_margin -slew_margin $design_margin
   # Keep the buffers of the edits above where the level asks for it
   set keep [expr {[info exists ::env(TKL_ECO_KEEP_BUFFERS)] && $::env(TKL_ECO_KEEP_BUFFERS) ? "-skip_buffer_removal" : ""}]
-  log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp {*}$keep
+  # Size alone where rebuffering meets a net that the incremental global
+  # route has lost (RSZ-0074 on _05244_, a route to 1 of 2 pins, in the
+  # second round after the resumed rounds of r89t)
+  if {[catch {log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp {*}$keep} message]} {
+    utl::warn FLW 975 "eco: setup repair stopped ($message), sizing alone"
+    log_cmd repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
+      -skip_buffering -skip_gate_cloning -skip_pin_swap {*}$keep
+  }
   if {[llength $delay_cells]} {
     tkl_hold_repair $hold_margin $delay_cells
   } else {
