@@ -165,3 +165,115 @@ to 95995ed, with the rest of ``make signoff`` by a script beside it
 rounds since nothing in them changes the tile, the top's ``--record`` run,
 the top's sign-off run, then the project's own checks in three groups side
 by side). The stages before the top's ECO were not run again.
+
+The resumed rounds read as follows at their start, each on the extraction
+of the round before (the flow's constraints, so with the tiles' 0.35 ns):
+
+=======  =============  ===========  =====================  ==========================
+Round    Setup          Hold         Pins over a limit      Edits
+=======  =============  ===========  =====================  ==========================
+1        -1.464 ns      -0.300 ns    29                     12 delay cells made
+                                                            buffers, 223 cells added
+2        +0.036 ns      +0.014 ns    32                     49 cells added
+3        -0.079 ns      +0.068 ns    24                     18 cells added
+4        -0.128 ns      +0.081 ns    5 (and 4 on a port's   6 cells added
+                                     net)
+5        -0.088 ns      +0.081 ns    0 (and 4)              stopped
+=======  =============  ===========  =====================  ==========================
+
+Two causes showed in them. Four pins read 2.8 ns of slew in every round on
+``scan_mode``'s net, 0.86 pF driven from its port, which no round can buffer
+and which sign-off does not flag, so no round could read clean: the clean
+test now leaves out nets that ports drive (commit 7ca2133). After round 2 a
+register drove 592 fF and a hold buffer's input saw 4.1 ns of slew, since
+the round's last hold pass put its buffers at the far end of detours after
+the long-net rule had run; the rule now runs once more after that pass
+(commit 62f43c3, from round 4 on).
+
+Round 5 stopped in the ``repair_design`` after the split, as r85 had:
+
+::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place7417/X' and
+    net 'net7416' at grid (860400, 2408400): found route to 2 pins, expected 8
+
+A trial of that round on the same top stopped there with pin swaps off as
+well. With the repair caught and left out (FLW-0974, commit 36d1b0d) the
+trial went on to an estimate of +0.022 ns of setup and +0.081 ns of hold.
+The run then went on again from round 4's routed top, with two more rounds
+at most, the top's ``--record`` run, its sign-off run and the own checks.
+
+The first of those rounds read -0.088 ns, caught RSZ-0074 in the repair
+after the split and resized seven cells. The second read -0.000 ns of setup
+at ``u_trk_queue.waiting[8]`` (the flow's constraints), +0.081 ns of hold
+and no pin over a limit apart from ``scan_mode``'s, and stopped in the
+setup repair itself:
+
+::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_10796_/Y' and
+    net '_05244_' at grid (846000, 2286000): found route to 1 pins, expected 2
+
+The setup repair now sizes alone when its rebuffering stops so (FLW-0975,
+commit c925587); a trial on the same top resized one cell and estimated
++0.026 ns. The run went on once more from that top with two rounds at
+most.
+
+That round resized one cell after its rebuffering stopped on RSZ-0074 and
+routed two nets again, and the next read +0.016 ns of setup, +0.081 ns of
+hold and no pin over a limit apart from ``scan_mode``'s, so the ECO ended
+there (FLW-0971).
+
+Sign-off of r89 and r89t
+------------------------
+
+The tile's sign-off run, beside the top's rounds, gave r79's verdict and
+figures:
+
+::
+
+    SIGNOFF PASS tkl_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+The top's ``--record`` run renewed its figures in ``runs/signoff.csv``
+(setup +0.0155 ns, hold +0.0777 ns, 32.33 mW, 2.67 m of wire) and found
+nothing failing under the pending row ``tkl_top:slack``. The script that
+was to drop such rows took the row's name only up to its colon and dropped
+nothing, and the row was taken out by hand 40 seconds after the top's
+sign-off run had started, too late for it:
+
+::
+
+    OPEN  electrical   17 of 19 items passed, 130 s
+            fail slew/func/slow_1p08V_125C: 4 pins over; worst _17740_/A 2.792 ns (at most 2.507), _17210_/B 2.792 ns (at most 2.507)
+            fail slew/shift/slow_1p08V_125C: 4 pins over; worst _17740_/A 2.792 ns (at most 2.507), _17210_/B 2.792 ns (at most 2.507)
+    FAIL  slack        39 of 40 items passed, 133 s
+            fail pending/*: nothing fails under the pending row tkl_top:slack: remove the row
+    PASS  drc          3 of 3 items passed, 1546 s
+    PASS  lvs          12 of 12 items passed, 695 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL tkl_top (not signed off): 29 passed; failed: slack; open: electrical; not applicable: frozen, rebuilt, faults
+
+=====================================  ========================  ========================
+Figure                                 r79t                      r89t
+=====================================  ========================  ========================
+setup, slow corner                     -0.826 ns at 23           +0.016 ns
+                                       endpoints
+hold                                   +0.077 ns                 +0.078 ns
+port skew, slow corner                 0.498 ns                  0.352 ns
+clock slew, typical corner             148.7 ps                  133.1 ps
+slew and capacitance, slow corner      9 and 5 pins              4 and 0 pins (one port's
+                                                                 net)
+DRC, LVS, record                       pass, pass, pass          pass, pass, pass
+cell area                              389,123 um2               400,928 um2
+wire length                            2.51 m                    2.67 m
+power, workload                        31.73 mW                  32.33 mW
+=====================================  ========================  ========================
+
+The four slew pins lie on ``scan_mode``'s net, 0.86 pF from its port at the
+south edge to the scan logic at the north end and the four tiles' pins,
+which the flow's port buffering had left alone. No cell drives it, so the
+split could not buffer it, and the clean test of commit 7ca2133 had left
+such nets out on the belief that sign-off does not flag a constant net,
+which this run disproved. The split now puts an ``sg13g2_buf_16`` beside
+the port for all of a port net's loads, and a round with such pins is not
+clean (commit 75c7d16).

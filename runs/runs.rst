@@ -114,6 +114,8 @@ r85   031d849   top, ECO        12     --        --        --          --       
 r86   5021d08   flat, sign-off  12     -0.040    -0.04     +0.072      --            --          1046 x 4075 um
 r87   0a93e65   top, ECO trial  12     +0.202 e  0.000 e   +0.080 e    --            --          1046 x 4075 um
 r88   0a93e65   top, ECO trial  12     +0.203 e  0.000 e   +0.080 e    --            --          1046 x 4075 um
+r89   5021d08*  tile, sign-off  12     +0.102    0.000     +0.072      0             0           783 x 990 um, 63.8%
+r89t  c925587*  top, sign-off   12     +0.016    0.000     +0.078      0 (30)        0           1046 x 4075 um
 r90   3cf8486   power, synth    12     --        --        --          --            --          see position_power.rst
 ====  ========  ==============  =====  ========  ========  ==========  ============  ==========  =======================
 
@@ -185,7 +187,11 @@ r86 to r90 follow the eighth pass (eighth_pass.rst). r86 is ``make
 flat-timing`` on the netlists and extraction of r84's whole sign-off run,
 r87 and r88 trial ECO rounds with the ranked split on r83 and on r79t
 (their estimates, marked e; nothing was routed), and r90 ``make
-power-synth`` of branch tile-position-power (position_power.rst).
+power-synth`` of branch tile-position-power (position_power.rst). r89 and
+r89t are ``make signoff NUM_CORES=8`` from a fresh clone of 5021d08, whose
+checkout was moved to d9aa3af before the top's synthesis and whose top ECO
+went on from its last routed top after each of three stops, at 95995ed,
+36d1b0d and c925587 (the * marks that run); the tile's figures are r79's.
 
 r53 to r68 follow the fifth pass (fifth_pass.rst). Slack marked e is the
 ECO's own estimate before its routing. r54 was stopped in DRC once its

@@ -9,39 +9,37 @@ orders the tracklets by position and sends them east within a fixed latency of
 level-1 accept. The core clock is 133 MHz, and an APB slave on its own 25 MHz
 clock configures it. `LANES` is 12, so the macro serves 48 pads.
 
-![Routed tkl_top of run r79t](runs/tkl_top_r79.png)
+![Routed tkl_top of run r89t](runs/tkl_top_r89.png)
 
-The picture shows the routed top of run r79t at the outline fixed at RTL
+The picture shows the routed top of run r89t at the outline fixed at RTL
 freeze: the west feeder strip, the four tiles, the 74 um logic column
 against their east edges and the SRAM column on the east edge. The routed
-tile of the same run is in `runs/tkl_tile_r79.png`; the pictures of earlier
-runs (`runs/tkl_top_r73.png` and `runs/tkl_tile_r73.png` of r73,
+tile of r79, equal to r89's, is in `runs/tkl_tile_r79.png`; the pictures of earlier
+runs (`runs/tkl_top_r79.png` of r79t, `runs/tkl_top_r73.png` and `runs/tkl_tile_r73.png` of r73,
 `runs/tkl_top_release.png` and `runs/tkl_tile_release.png` of the
 release, `runs/tkl_top_route.png` of r62, `runs/tkl_tile_route.png` of r53)
 stay for their records.
 
 **Status: the tile is signed off; the top is not.** The last whole run,
-r79, is `make signoff NUM_CORES=8` from a fresh clone of 0aebbbf, whose
-checkout was moved forward to e2cb2a7 while the tile ran its ECO, so that
-the top's global route took the SRAM ties beside their pins
-(`runs/seventh_pass.rst`). The tile r79 gives `SIGNOFF PASS` again (setup
-+0.102 ns, hold +0.072 ns). The top r79t gives `SIGNOFF OPEN`: 29 checks
-pass, DRC, LVS, clocks and the recorded figures among them, and slack
-(-0.826 ns at 23 endpoints) and electrical (9 slew and 5 capacitance pins)
-stay open. With the ties beside their pins the top's global route has no
-overflow for the first time (r73: 602) and its wire fell from 3.4 to 2.5 m.
-Its worst misses lie on nets that the ECO rounds add, which route far longer
-than their pins' distance, and from the weak buffers that the rounds' repairs
-give them. Rounds with stronger rules, run by hand after r79t, brought the
-top to -0.032 ns and one capacitance pin (r81), then to setup +0.194 ns,
-hold +0.025 ns and one SRAM output 1.64 fF over its limit (r82), and after
-two more rounds to setup +0.202 ns, hold +0.074 ns and one register 0.6 fF
-over its 300 fF limit (r84), whose whole sign-off run passed every other
-check, DRC and LVS among them; main's `make eco-top` now runs four rounds
-with those rules, and no whole run has taken them yet. Release 1.0 (runs
-r69 to r71, `runs/release.rst`) is `make signoff` of f0e06b5; its figures stay in the table below where no later run
-replaced them. `signoff/pending` lists every open item with its figure and
-cause.
+r89, is `make signoff NUM_CORES=8` from a fresh clone of 5021d08
+(`runs/eighth_pass.rst`). Its checkout was moved forward twice before the
+top's ECO, and the top's ECO stage stopped twice (an antenna repair, then
+RSZ-0074 in a repair step); after each fix the same clone went on from the
+last routed top by script, with the rest of `make signoff`. The tile r89
+gives `SIGNOFF PASS` again (setup +0.102 ns, hold +0.072 ns). The top r89t
+meets setup (+0.016 ns) and hold (+0.078 ns) in sign-off for the first
+time, and DRC, LVS, clocks (port skew 0.352 ns) and the recorded figures
+pass with 29 checks in all. Its verdict is `SIGNOFF FAIL`: four pins on
+`scan_mode`'s net, 0.86 pF driven from its port, read 2.79 ns of slew
+against 2.507 (electrical, open), and the pending row of the slack check
+stayed in the list after slack passed, since the script that renewed the
+records read the row's name wrongly (slack, failed by sign-off's rule that
+a pending row must have something under it). The ECO now buffers such a
+port's net beside the port; r91, that round on a copy of r89t, is in
+`runs/eighth_pass.rst`. Release 1.0 (runs r69 to r71, `runs/release.rst`)
+is `make signoff` of f0e06b5; its figures stay in the table below where no
+later run replaced them. `signoff/pending` lists every open item with its
+figure and cause.
 
 ## RTL freeze
 
@@ -73,26 +71,26 @@ top's RTL (commit 5d77fbe).
 | Macro outline | 4,263,913 um2 (1046.40 x 4074.84 um) | 1046.40 x 4074.84 um (goal passes) | r69t, f0e06b5 |
 | Top utilization (own cells over core less tiles and SRAMs) | 52% | 53.0% at placement (r48); 65.4% after routing and two ECO rounds (r79t; 66.7% in r69t) | r48, 7f0a02c; r79t, e2cb2a7 |
 | Nets across an east-west cut of the logic column | under 60% of its tracks (186) | 142 to 172 (west strip 78 to 84 against 100) | `make cut-nets`, 420f12d |
-| Top global-route overflow | none | 0 after the tree, with the SRAM ties beside their pins ahead of global routing (r73t: 602, r69t: 723) | r79t, e2cb2a7 |
+| Top global-route overflow | none | 0 after the tree (r89t, as in r79t; r73t: 602, r69t: 723) | r89t, c925587 |
 | Tile global-route overflow | none | 0 | r69, f0e06b5 |
 | Tile setup at global route, slow corner | met | -0.231 ns after the flow's repair (flow's parasitics) | r69, f0e06b5 |
-| Top setup at global route, slow corner | met | 0.000 ns after the flow's repair, with 3 hold buffers and some hold left within the margin (flow's parasitics; r73t: +0.026 and -0.065 ns) | r79t, e2cb2a7 |
+| Top setup at global route, slow corner | met | -0.200 ns at `u_west`'s gate enable and -0.187 ns of hold after the flow's repair (flow's parasitics, with the tiles' inputs held 0.35 ns tighter; r79t: 0.000 ns) | r89t, c925587 |
 | Tile setup and hold, routed, slow and fast corners | met | setup +0.102 ns, hold +0.072 ns (r69 of f0e06b5: hold -0.005 ns at one input, fixed by the ECO's new order) | r79, e2cb2a7 (as r73) |
 | Tile detailed routing | no violation | 0 violations; the ECO rounds' 33 and 21 nets routed clean | r73, a025a96 |
 | Tile insertion delay, slow corner | about 2.0 ns | 1.098 to 2.122 ns (0.478 to 0.931 ns fast; `make clock-figures`, flow's SPEF) | r79, e2cb2a7 |
 | Tile port skew | at most 0.3 ns | 0.259 ns slow, 0.124 ns typical, 0.088 ns fast | r73, a025a96 |
 | Tile clock slew | at most 150 ps | 118 ps | r73, a025a96 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, DRC and LVS among them; gate-level runs 24 of 24; 4.47 mW | r79, e2cb2a7 (as r73) |
-| Top insertion delay and port skew | about the tile's pin latency; at most 0.5 ns | 1.607 to 4.820 ns at the slow corner, 0.732 to 2.042 ns at the fast one (`make clock-figures`, flow's SPEF); port skew 0.498 ns slow in sign-off | r79t, e2cb2a7 |
-| Top setup, routed, after the ECO rounds | met | round 1 read -1.034 ns and -0.083 ns of hold, round 2 -0.254 and -0.376 ns, each estimated met after its edits (sign-off's extraction, placement estimates of the changed nets); rounds 3 to 6 with the new rules, by hand: -0.032 ns (r81), +0.194 ns (r82), +0.125 ns (r83), +0.202 ns and hold +0.074 ns (r84); a seventh (r85) stopped on RSZ-0074 | r79t, e2cb2a7; r81 to r84, 521330e and 7c3ebe1 |
-| Top detailed routing and antennas | no violation | 0 violations and no antenna violation after the first detailed route (33 min), 0 after each ECO round (1,042 and 136 nets routed again); antenna check passes | r79t, e2cb2a7 |
-| Top setup and hold, routed, sign-off | met | setup -0.826 ns at 23 endpoints through a round's `sg13g2_buf_1` fanout buffer, hold +0.077 ns (missed; r73t: -0.411 ns at 2); by hand after it: +0.194 and +0.025 ns (r82), +0.202 and +0.074 ns (r84) | r79t, e2cb2a7; r82, 521330e; r84, 7c3ebe1 |
-| Top port skew, clock slew | at most 0.5 ns; 150 ps | 0.498 ns; 148.7 ps (pass; r73t: 0.246 ns and 148 ps) | r79t, e2cb2a7 |
-| Top slew and capacitance | no violation | 9 and 5 pins over at the slow corner, on nets that the ECO rounds add (missed; r73t: 9 and 2); by hand after it: one SRAM output at 65.64 fF against 64 (r82), one register at 300.6 fF against 300 (r84) | r79t, e2cb2a7; r82, 521330e; r84, 7c3ebe1 |
-| Top DRC, LVS, antennas, grid, routing, IR drop, structure, levels | pass | pass, levels with the tile r79 | r79t, e2cb2a7 |
-| Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF OPEN: slack and electrical open, 29 checks passed, the recorded figures among them (renewed by `--record` on r79t); r84, four ECO rounds later by hand: SIGNOFF OPEN with electrical alone open (one register at 300.6 fF against 300), DRC, LVS, slack and clocks passing | r79t, e2cb2a7; r84, 7c3ebe1 |
-| Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r79t, e2cb2a7 |
-| Top RTL and equivalence comparisons | pass | pass on the final netlist | r79t, e2cb2a7 |
+| Top insertion delay and port skew | about the tile's pin latency; at most 0.5 ns | port skew 0.352 ns slow, 0.222 ns typical, 0.144 ns fast in sign-off (r79t: 0.498 ns slow); insertion 1.607 to 4.820 ns slow in r79t (`make clock-figures`, flow's SPEF) | r89t, c925587; r79t, e2cb2a7 |
+| Top setup, routed, after the ECO rounds | met | the rounds of r89t read -1.277 and -1.464 ns at their starts (the second stopped), then on going on -1.464, +0.036, -0.079, -0.128 and -0.088 ns (stopped), -0.088 and -0.000 ns (stopped), -0.000 and +0.016 ns (sign-off's extraction, the flow's constraints); each stop was fixed in the ECO (`runs/eighth_pass.rst`), and the last round read setup, hold, slew and capacitance met apart from one port's net | r89t, c925587 |
+| Top detailed routing and antennas | no violation | 0 violations after the first detailed route (30 min) and after every ECO round; antenna check passes | r89t, c925587 |
+| Top setup and hold, routed, sign-off | met | setup +0.016 ns, hold +0.078 ns (met; r79t: -0.826 ns at 23 endpoints) | r89t, c925587 |
+| Top port skew, clock slew | at most 0.5 ns; 150 ps | 0.352 ns; 133.1 ps (pass) | r89t, c925587 |
+| Top slew and capacitance | no violation | 4 pins at 2.792 ns of slew against 2.507 in both modes, all on `scan_mode`'s net, 0.86 pF driven from its port; no capacitance pin (missed; r79t: 9 and 5 pins) | r89t, c925587 |
+| Top DRC, LVS, antennas, grid, routing, IR drop, structure, levels | pass | pass, levels with the tile r89 | r89t, c925587 |
+| Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF FAIL: 29 checks passed, DRC, LVS, clocks and the recorded figures among them; electrical open (`scan_mode`'s net) and slack failed on its pending row, which a script's misread left in the list after slack had passed | r89t, c925587 |
+| Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r89t, c925587 |
+| Top RTL and equivalence comparisons | pass | pass on the final netlist | r89t, c925587 |
 | Flat timing, top and four tiles | met | on sign-off's netlists and extraction: func slow setup -0.826 ns (the top's own miss) and -0.592 ns from `smp_strobe` to tile 0's strobe gate enable, which the tile's view does not show; func fast met (hold +0.057 ns); shift slow setup -0.284 ns from `rst_n` into tile 0 (release build: -1.082 ns); shift fast met; 1,159 load-less drivers proved load-less (missed) | `make flat-timing` in r79, e2cb2a7 |
 | Idle power | at most 15% of full load | 16.9% (4.963 of 29.401 mW; estimate, missed; 17.5% on the release build) | `make power` in r79, e2cb2a7 |
 | 25% occupancy power | at most 45% of full load | 80.2% (23.579 mW; estimate, missed; 80.5% on the release build) | `make power` in r79, e2cb2a7 |
