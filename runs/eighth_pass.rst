@@ -277,3 +277,40 @@ such nets out on the belief that sign-off does not flag a constant net,
 which this run disproved. The split now puts an ``sg13g2_buf_16`` beside
 the port for all of a port net's loads, and a round with such pins is not
 clean (commit 75c7d16).
+
+Own checks of r89
+-----------------
+
+The project's checks ran on r89 in three groups side by side after the
+top's sign-off run: views, clock figures, scan shift and four-state; the
+gate-level runs and flat timing; power.
+
+==============================  ==============================================
+Check                           r89 and r89t
+==============================  ==============================================
+views                           written
+clock figures                   tile 1.098 to 2.122 ns slow (as r79), top's
+                                registers and SRAMs 1.882 to 5.289 ns slow;
+                                top utilization 67.4% after routing
+scan shift, four-state          SCAN SHIFT PASS, FOUR STATE PASS
+gate-level runs                 GATE SIM PASS
+flat timing                     setup met in both modes and corners; hold
+                                -0.042 ns (slow) and -0.034 ns (fast) in mode
+                                func on ``trk_ready`` into ``u_trk_queue``
+power (estimates)               idle 17.1% (5.137 of 30.021 mW), 25% load
+                                80.3% (24.115 mW), 99.8% of flip-flops
+                                behind gates; POWER FAIL on both ratios
+==============================  ==============================================
+
+Flat timing now meets setup everywhere: across tile 0, ``smp_strobe`` into
+the strobe gate reads +0.512 ns (r79: -0.592 ns), the shift paths from
+``rst_n`` meet, and the worst setup is +0.102 ns. Its one miss is the hold
+of an input port. In the flat view the port budgets of the top's
+constraints count from the register nearest the mean arrival of every
+register, which is now a tile's (``u_tile2``'s multiplier register), while
+sign-off of the top counts from the top's own ``samples[40]``, 0.8 ns
+later; sign-off reads that path at +0.078 ns or more. Reading the
+resolved constraints of the top's sign-off run (``effective.sdc``) in the
+flat view instead was tried once on r89 and read -258 ns of setup, so that
+file leaves out something the flat view needs; the change was not kept and
+the cause was not traced.

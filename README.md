@@ -91,16 +91,16 @@ top's RTL (commit 5d77fbe).
 | Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF FAIL: 29 checks passed, DRC, LVS, clocks and the recorded figures among them; electrical open (`scan_mode`'s net) and slack failed on its pending row, which a script's misread left in the list after slack had passed | r89t, c925587 |
 | Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r89t, c925587 |
 | Top RTL and equivalence comparisons | pass | pass on the final netlist | r89t, c925587 |
-| Flat timing, top and four tiles | met | on sign-off's netlists and extraction: func slow setup -0.826 ns (the top's own miss) and -0.592 ns from `smp_strobe` to tile 0's strobe gate enable, which the tile's view does not show; func fast met (hold +0.057 ns); shift slow setup -0.284 ns from `rst_n` into tile 0 (release build: -1.082 ns); shift fast met; 1,159 load-less drivers proved load-less (missed) | `make flat-timing` in r79, e2cb2a7 |
-| Idle power | at most 15% of full load | 16.9% (4.963 of 29.401 mW; estimate, missed; 17.5% on the release build) | `make power` in r79, e2cb2a7 |
-| 25% occupancy power | at most 45% of full load | 80.2% (23.579 mW; estimate, missed; 80.5% on the release build) | `make power` in r79, e2cb2a7 |
-| Flip-flops behind clock gates | at least 90% | 99.8% (14,229 of 14,257) | `make power` in r79, e2cb2a7 |
+| Flat timing, top and four tiles | met | on sign-off's netlists and extraction: setup met in every mode and corner (func slow +0.102 ns; `smp_strobe` into tile 0's strobe gate +0.512 ns, r79: -0.592 ns); hold -0.042 ns at the slow corner and -0.034 ns at the fast one in mode func on input-port paths (`trk_ready` into `u_trk_queue`), whose port budgets count from a tile register nearest the mean of all the macro's registers in the flat view, not from the top's own reference as in sign-off (+0.078 ns there); shift met (missed) | `make flat-timing` in r89, c925587 |
+| Idle power | at most 15% of full load | 17.1% (5.137 of 30.021 mW; estimate, missed; 16.9% in r79) | `make power` in r89, c925587 |
+| 25% occupancy power | at most 45% of full load | 80.3% (24.115 mW; estimate, missed; 72.7% against 73.4% on synthesized netlists with the position change of branch tile-position-power, not merged) | `make power` in r89, c925587; r90 |
+| Flip-flops behind clock gates | at least 90% | 99.8% (14,229 of 14,257) | `make power` in r89, c925587 |
 | Multiplier and divider operands still while idle | no toggle | none in any idle window | `make power` in r79, e2cb2a7 |
 | Hand-off views and read-back | written, read back | views of r79 and r79t written, one corner a session; read-back last run on the release views (1,298 of 1,309 port checks agree with r69t at each corner) | `make views` in r79, e2cb2a7; `make views-readback`, f0e06b5 |
 | Static IR drop | 1.5% tile, 1.5% top | tile 0.027%, top 0.134% | r69, f0e06b5; r69t |
-| Scan shift, every chain | pass | SCAN SHIFT PASS on both levels; four-state and gate-level checks pass too | `make scan-shift four-state gate-sim` in r79, e2cb2a7 |
-| `make signoff` from a clean checkout | both levels to GDS, judged whole | both levels to GDS and both sign-off runs in 3 h 34 min with eight threads, from a clone of 0aebbbf moved to e2cb2a7 during the tile's ECO (`runs/seventh_pass.rst`); views, scan shift, four-state, gate-level runs, flat timing and clock figures followed in 34 min | r79, e2cb2a7 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF OPEN, slack and electrical open | r79 and r79t, e2cb2a7 |
+| Scan shift, every chain | pass | SCAN SHIFT PASS on both levels; four-state and gate-level checks pass too | `make scan-shift four-state gate-sim` in r89, c925587 |
+| `make signoff` from a clean checkout | both levels to GDS, judged whole | r89 from a fresh clone of 5021d08 reached the top's ECO in 2 h 05 min; the ECO stopped three times (antenna repair, RSZ-0074 twice), and after each fix the same clone went on from the last routed top by script with the rest of `make signoff` (`runs/eighth_pass.rst`); not yet one uninterrupted run | r89, 5021d08 to c925587 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF FAIL, electrical open (one port's net) and slack failed on its stale pending row, with setup and hold met | r89 and r89t, c925587 |
 
 Power figures rest on the typical corner and are estimates. `runs/runs.rst`
 has the table of runs and a record of each run that decided something.
@@ -165,38 +165,50 @@ can be rebuilt from the committed files.
 
 ## Open
 
-- The top r79t misses setup by 0.826 ns at 23 endpoints and the slew and
-  capacitance limits at 9 and 5 pins. The worst of them lie on nets that an
-  ECO round added: a first-round fanout buffer made an
-  `sg13g2_buf_1` drives 369 fF once routed, and `beat_data[37]`'s register
-  drives a hold buffer over a 3,236 um route for 905 um of distance. The
-  global router takes 9 of Metal5's 17 tracks a gcell over each Metal4
-  obstruction strip of a tile's abstract, so late nets go round the tiles
-  (`runs/seventh_pass.rst`).
-- Further rounds with stronger rules, run by hand on r79t, met setup and
-  hold (r82: +0.194 and +0.025 ns; r84: +0.202 and +0.074 ns) and left one
-  pin over its limit each time (r82: an SRAM output at 65.64 fF against 64,
-  which the rounds' timer does not flag; r84: a register at 300.6 fF against
-  300, whose split buffer is missing from the routed top). `make eco-top` now runs
-  four rounds with those rules and a 10% margin in `repair_design`; no whole
-  run has taken them. Scaling the rounds' estimates to the extraction (r78,
-  branch `eco-align`) made them worse and is not merged.
+- The top r89t meets setup (+0.016 ns) and hold (+0.078 ns) in sign-off,
+  with DRC, LVS and clocks passing. Open: four slew pins on `scan_mode`'s
+  net, 0.86 pF from its input port, which no round could buffer since no
+  cell drives it. The ECO now puts an `sg13g2_buf_16` beside such a port
+  (75c7d16); r91 tries that round on a copy of r89t
+  (`runs/eighth_pass.rst`).
+- The top's sign-off verdict of r89t is FAIL rather than OPEN because the
+  pending row of the slack check stayed in the list after slack passed: the
+  script that renewed the records by `signoff run --record` during the run
+  took the row's name only up to its colon. `make signoff` itself does not
+  renew the recorded figures; in r79 and r89 that was done by hand beside
+  the run.
+- `make signoff` of r89 did not run through: the top's ECO stopped on an
+  antenna repair and twice on RSZ-0074 (an incremental global route that
+  had lost a net), and the same clone went on after each fix. The fixes
+  (six antenna repairs, sizing alone and no repair after the split where
+  RSZ-0074 appears) are in the flow; one uninterrupted run is still to come.
 - Attempts at the top's timing on record: ECO rounds on the routed top, the
   slices' copy of the write slot (branch top-slot, r72), the plan's clock
   spine with balanced branches (branch top-spine-slot, r76), the scaled
-  estimates (r78) and the stronger rounds (r81, r82).
-- Idle power is 16.9% of full load against 15%, and the 25% load 80.2%
-  against 45% (`make power` in r79, estimates). The top's tree above its
-  gates takes 3.155 mW whatever the gates do (r73t, typical, estimate).
+  estimates (r78), the stronger rounds (r81 to r84) and the rounds of r89t
+  with the ranked split, delay cells kept for hold and rounds until clean,
+  which met setup and hold.
+- Idle power is 17.1% of full load against 15%, and the 25% load 80.3%
+  against 45% (`make power` in r89, estimates). The top's tree above its
+  gates takes about 3.2 mW whatever the gates do (r73t, typical, estimate).
   Delay cells in place of its delay lines (branch `top-delay-cells`,
-  `runs/delay_cells.rst`) would save 0.53 to 0.67 mW, which on r79's loads
-  gives 14.9% to 15.4%; the proc is not in the flow. The 25% load keeps eight
-  tracklets an event, so fit, result and the raw path do nearly full work.
-- Flat timing of r79 misses setup in mode func by 0.826 ns (the top's miss)
-  and by 0.592 ns from `smp_strobe` into tile 0's strobe gate enable, which
-  the tile's view does not show, and in mode shift by 0.284 ns from `rst_n`
-  into tile 0 against one core period from the port. The ECO's sizing of
-  the reset buffers to the tiles is in main but has not run in a whole run.
+  `runs/delay_cells.rst`) would save 0.53 to 0.67 mW; the proc is not in
+  the flow. The 25% load keeps eight tracklets an event, so fit, result,
+  position and the raw path do nearly full work in both loads; a third
+  attempt, the position dividers held still for clusters of offset zero
+  (branch tile-position-power, `runs/position_power.rst`), gained 0.7 points
+  on synthesized netlists and is not merged.
+- Flat timing of r89 meets setup in both modes and corners, the
+  `smp_strobe` path into tile 0's strobe gate at +0.512 ns, since the flow
+  now keeps 0.35 ns more room at the tiles' inputs, which their views do not
+  show. Hold misses by 0.042 ns (slow) and 0.034 ns (fast) on the input
+  port `trk_ready` into `u_trk_queue`: in the flat view the port budgets
+  count from the register nearest the mean arrival of every register, tiles
+  included (a tile register 0.8 ns ahead of the top's own reference), so
+  these port paths are not the ones that sign-off of the top times. Reading
+  sign-off's resolved constraints of the top instead was tried once and
+  dropped: setup read -258 ns, so that file leaves out something that the
+  flat view needs (not traced).
 - The top's global route now has no overflow (r79t), since the SRAM ties
   stand beside their pins before it (`runs/top_congestion_attempt3.rst`).
 - Seven mutant survivors of the tile's and top's draws are clock-gating
