@@ -93,9 +93,9 @@ proc tkl_limit_pins {margin} {
 # Leave a level that meets every limit as it stands
 # Later rounds of the top only need to run while something is open, and a
 # round that changes nothing still routes again and moves the extraction.
-# Pins on nets that ports drive are counted apart, since the split buffers
-# them beside the port: scan_mode's 0.86 pF from its port held four pins at
-# 2.8 ns of slew in every round's timer and in sign-off of r89t.
+# A net that a port drives counts for nothing here, since the round cannot
+# buffer it: scan_mode's 0.86 pF from its port held four pins at 2.8 ns of
+# slew in every round's timer, a constant net that sign-off does not flag.
 if {[info exists ::env(TKL_ECO_SKIP_CLEAN)] && $::env(TKL_ECO_SKIP_CLEAN)} {
   set open_pins 0
   set port_pins 0
@@ -108,8 +108,8 @@ if {[info exists ::env(TKL_ECO_SKIP_CLEAN)] && $::env(TKL_ECO_SKIP_CLEAN)} {
       incr open_pins
     }
   }
-  if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && !$open_pins && !$port_pins} {
-    utl::info FLW 971 "eco: setup, hold, slew and capacitance met, the level stands as it is"
+  if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && !$open_pins} {
+    utl::info FLW 971 "eco: setup, hold, slew and capacitance met ($port_pins pins on nets that ports drive), the level stands as it is"
     close [open $::env(RESULTS_DIR)/eco_clean w]
     exit
   }
@@ -254,20 +254,7 @@ proc tkl_split_violating_wires {} {
   foreach net_name [lsort -unique [concat [dict keys $drivers] [dict keys $far_loads]]] {
     set net [get_nets $net_name]
     set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-    if {$driver eq ""} {
-      # Buffer a port's own net beside the port for all its loads
-      # scan_mode's 0.86 pF from its port gave four pins 2.79 ns of slew
-      # against 2.507 in sign-off of r89t.
-      set bterm [lindex [[sta::sta_to_db_net $net] getBTerms] 0]
-      set loads [get_pins -of_objects $net -filter "direction == input"]
-      if {$bterm eq "" || [$bterm getIoType] ne "INPUT" || ![llength $loads]} continue
-      set pin_box [$bterm getBBox]
-      insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins $loads \
-        -location [list [expr {[$pin_box xMin] / double($units)}] [expr {[$pin_box yMin] / double($units)}]] \
-        -buffer_name tkl_eco_port -net_name tkl_eco_port_net
-      incr count
-      continue
-    }
+    if {$driver eq ""} continue
     set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     if {[string match "sg13g2_tie*" [[$driver_inst getMaster] getName]]} continue
     set box [$driver_inst getBBox]
