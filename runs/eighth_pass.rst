@@ -314,3 +314,25 @@ resolved constraints of the top's sign-off run (``effective.sdc``) in the
 flat view instead was tried once on r89 and read -258 ns of setup, so that
 file leaves out something the flat view needs; the change was not kept and
 the cause was not traced.
+
+A port's net (r91)
+------------------
+
+r91 is two ECO rounds of 75c7d16 on a copy of r89t's routed top, with the
+split putting an ``sg13g2_buf_16`` beside ``scan_mode``'s port for all the
+net's loads, then the top's ``--record`` run. The first round added that
+buffer, the second read -0.008 ns and 7 pins over on the buffered net and
+added a buffer halfway along it. Sign-off's ``--record`` run then read:
+
+::
+
+    PASS  slack        39 of 39 items passed, 98 s      (setup +0.117 ns, hold +0.081 ns)
+    OPEN  electrical   15 of 19 items passed, 98 s
+            fail slew/func/slow_1p08V_125C: 14 pins over; worst tile_antenna_923/A 3.197 ns (at most 2.507), tile_antenna_66/A 2.668 ns (at most 2.507)
+
+The net runs 0.86 pF from the south edge to the scan logic at the north end
+and to the four tiles' pins along the west side, so one buffer at its root
+and one halfway leave its far ends slower than the port did (14 pins
+against 4). The change was reverted (2443291); such a net needs a buffer
+near each group of its loads. The whole sign-off run of r91 was left
+running at landing, and its other checks are not recorded here.

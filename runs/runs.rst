@@ -117,6 +117,7 @@ r88   0a93e65   top, ECO trial  12     +0.203 e  0.000 e   +0.080 e    --       
 r89   5021d08*  tile, sign-off  12     +0.102    0.000     +0.072      0             0           783 x 990 um, 63.8%
 r89t  c925587*  top, sign-off   12     +0.016    0.000     +0.078      0 (30)        0           1046 x 4075 um
 r90   3cf8486   power, synth    12     --        --        --          --            --          see position_power.rst
+r91   75c7d16   top, sign-off   12     +0.117    0.000     +0.081      --            not run     1046 x 4075 um
 ====  ========  ==============  =====  ========  ========  ==========  ============  ==========  =======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -187,7 +188,9 @@ r86 to r90 follow the eighth pass (eighth_pass.rst). r86 is ``make
 flat-timing`` on the netlists and extraction of r84's whole sign-off run,
 r87 and r88 trial ECO rounds with the ranked split on r83 and on r79t
 (their estimates, marked e; nothing was routed), and r90 ``make
-power-synth`` of branch tile-position-power (position_power.rst). r89 and
+power-synth`` of branch tile-position-power (position_power.rst). r91 is
+two ECO rounds of 75c7d16 on a copy of r89t, judged by sign-off's
+``--record`` run of its timing, electrical and clock checks. r89 and
 r89t are ``make signoff NUM_CORES=8`` from a fresh clone of 5021d08, whose
 checkout was moved to d9aa3af before the top's synthesis and whose top ECO
 went on from its last routed top after each of three stops, at 95995ed,

@@ -34,9 +34,9 @@ pass with 29 checks in all. Its verdict is `SIGNOFF FAIL`: four pins on
 against 2.507 (electrical, open), and the pending row of the slack check
 stayed in the list after slack passed, since the script that renewed the
 records read the row's name wrongly (slack, failed by sign-off's rule that
-a pending row must have something under it). The ECO now buffers such a
-port's net beside the port; r91, that round on a copy of r89t, is in
-`runs/eighth_pass.rst`. Release 1.0 (runs r69 to r71, `runs/release.rst`)
+a pending row must have something under it). One buffer beside that port,
+tried on a copy of r89t (r91), left 14 pins over and was reverted
+(`runs/eighth_pass.rst`). Release 1.0 (runs r69 to r71, `runs/release.rst`)
 is `make signoff` of f0e06b5; its figures stay in the table below where no
 later run replaced them. `signoff/pending` lists every open item with its
 figure and cause.
@@ -168,9 +168,9 @@ can be rebuilt from the committed files.
 - The top r89t meets setup (+0.016 ns) and hold (+0.078 ns) in sign-off,
   with DRC, LVS and clocks passing. Open: four slew pins on `scan_mode`'s
   net, 0.86 pF from its input port, which no round could buffer since no
-  cell drives it. The ECO now puts an `sg13g2_buf_16` beside such a port
-  (75c7d16); r91 tries that round on a copy of r89t
-  (`runs/eighth_pass.rst`).
+  cell drives it. One `sg13g2_buf_16` beside the port and one halfway
+  (r91, on a copy of r89t) left 14 pins over, up to 3.197 ns, and were
+  reverted; the net needs a buffer near each group of its loads.
 - The top's sign-off verdict of r89t is FAIL rather than OPEN because the
   pending row of the slack check stayed in the list after slack passed: the
   script that renewed the records by `signoff run --record` during the run
