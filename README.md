@@ -23,8 +23,8 @@ stay for their records.
 **Status: the tile is signed off; the top is not.** The last whole run,
 r89, is `make signoff NUM_CORES=8` from a fresh clone of 5021d08
 (`runs/eighth_pass.rst`). Its checkout was moved forward twice before the
-top's ECO, and the top's ECO stage stopped twice (an antenna repair, then
-RSZ-0074 in a repair step); after each fix the same clone went on from the
+top's ECO, and the top's ECO stage stopped three times (an antenna repair,
+then RSZ-0074 in two repair steps); after each fix the same clone went on from the
 last routed top by script, with the rest of `make signoff`. The tile r89
 gives `SIGNOFF PASS` again (setup +0.102 ns, hold +0.072 ns). The top r89t
 meets setup (+0.016 ns) and hold (+0.078 ns) in sign-off for the first
