@@ -45,6 +45,14 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 300}
 # wire (r21), while 400 by 100 um left two flops beside the raw SRAMs without
 # a place (r27), so the reach runs along the column.
 export TKL_LEGALIZE_ARGS ?= -max_displacement {300 250}
+# Repeaters on scan_mode's net, which case analysis holds constant, so that
+# neither buffer_ports nor repair_design buffers it (flow/port_repeaters.tcl;
+# four pins at 2.79 ns against 2.507 in r89t). On r89t's placement a hop of
+# 600 um gave 11 sg13g2_buf_4 and at most 0.165 ns at a load, estimated.
+export PRE_RESIZE_TCL = $(FLOW_DIR)/port_repeaters.tcl
+export TKL_CONSTANT_PORTS = scan_mode
+export TKL_REPEATER_CELL = sg13g2_buf_4
+export TKL_REPEATER_HOP = 600
 
 # Global routing
 # Set the layers, then add the diodes at the tile edges
