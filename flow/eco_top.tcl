@@ -50,29 +50,82 @@ proc tkl_eco_edits {} {
   tkl_size_reset_buffers
 }
 
-# Size up the buffers that carry the reset to the tiles
+# Size up the cells that carry the reset from rst_n to the tiles
 # In mode shift rst_n reaches the tiles' registers straight from the port,
 # within one core period. Flat timing of r69 took 4.0 to 5.2 ns to the tile
 # pins through sg13g2_buf_1 and sg13g2_buf_2 stages and 3.4 ns inside, while
-# the tile's own view allows the top far more at the pin.
-proc tkl_size_reset_buffers {} {
-  set block [ord::get_db_block]
-  set strong [[ord::get_db] findMaster sg13g2_buf_8]
-  set sized 0
-  foreach tile {u_tile0 u_tile1 u_tile2 u_tile3} {
-    set net [[[$block findInst $tile] findITerm rst_n] getNet]
-    for {set depth 0} {$depth < 40} {incr depth} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+# the tile's own view allows the top far more at the pin. Sizing only the
+# buffers next to the tiles left r89t at -0.203 ns into tile 1 in flat
+# timing (7.345 ns against 7.142): the path first runs through an
+# sg13g2_buf_1 (0.436 ns) and the bypass gates of the reset block, which that
+# walk never reached. So every cell between the port and the tiles' reset
+# pins is sized: buffers to sg13g2_buf_8, inverters to sg13g2_inv_4, other
+# cells of drive 1 to drive 2. On r89t's netlist and extraction this took
+# the four cells of that path from -0.203 to +0.15 ns (sta with
+# replace_cell, before legalization and routing).
+proc tkl_reset_cone {block} {
+  set sequential {^sg13g2_(s?df|dlh|dll|s?lgcp)}
+  # Forward from the port through logic
+  set forward [dict create]
+  set nets [list [[$block findBTerm rst_n] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp $sequential [$master getName]]} continue
+      if {[dict exists $forward [$inst getName]]} continue
+      dict set forward [$inst getName] $inst
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
       }
-      if {$driver eq "" || ![string match "sg13g2_buf_*" [[$driver getMaster] getName]]} break
-      if {[[$driver getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
-        $driver swapMaster $strong
-        incr sized
-      }
-      set net [[$driver findITerm A] getNet]
     }
   }
-  utl::info FLW 948 "eco: $sized buffers on the tiles' reset made sg13g2_buf_8"
+  # Back from the tiles' reset pins, keeping what the port reaches
+  set cone [dict create]
+  set nets {}
+  foreach tile {u_tile0 u_tile1 u_tile2 u_tile3} {
+    lappend nets [[[$block findInst $tile] findITerm rst_n] getNet]
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {![dict exists $forward $name] || [dict exists $cone $name]} continue
+      dict set cone $name $inst
+      foreach in [$inst getITerms] {
+        if {[$in isInputSignal] && [$in getNet] ne "NULL"} { lappend nets [$in getNet] }
+      }
+    }
+  }
+  return [dict values $cone]
+}
+
+proc tkl_size_reset_buffers {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set sized 0
+  set cells 0
+  foreach inst [tkl_reset_cone $block] {
+    incr cells
+    set name [[$inst getMaster] getName]
+    set target ""
+    if {$name in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+      set target sg13g2_buf_8
+    } elseif {$name in {sg13g2_inv_1 sg13g2_inv_2}} {
+      set target sg13g2_inv_4
+    } elseif {[regexp {^(sg13g2_\w+)_1$} $name -> family] && [$db findMaster ${family}_2] ne "NULL"} {
+      set target ${family}_2
+    }
+    if {$target eq ""} continue
+    $inst swapMaster [$db findMaster $target]
+    incr sized
+  }
+  if {!$cells} {
+    utl::error FLW 1009 "eco: no cell between rst_n and the tiles' reset pins"
+  }
+  utl::info FLW 1010 "eco: $sized of $cells cells between rst_n and the tiles' reset pins sized up"
 }

@@ -19,7 +19,7 @@ set block [ord::get_db_block]
 set units [$block getDefUnits]
 set master [[ord::get_db] findMaster $::env(TKL_REPEATER_CELL)]
 if {$master eq "NULL"} {
-  utl::error FLW 980 "port repeaters: no cell $::env(TKL_REPEATER_CELL)"
+  utl::error FLW 1001 "port repeaters: no cell $::env(TKL_REPEATER_CELL)"
 }
 set hop_max [expr {round($::env(TKL_REPEATER_HOP) * $units)}]
 set group_radius [expr {round(200.0 * $units)}]
@@ -52,14 +52,14 @@ proc tkl_clear_point {x y gap core} {
         if {$best eq {} || $d < [lindex $best 0]} { set best [list $d $nx $ny] }
       }
       if {$best eq {}} {
-        utl::error FLW 981 "port repeaters: no free edge near ([expr {$x / $::tkl_units}], [expr {$y / $::tkl_units}])"
+        utl::error FLW 1002 "port repeaters: no free edge near ([expr {$x / $::tkl_units}], [expr {$y / $::tkl_units}])"
       }
       lassign $best d x y
       set moved 1
     }
     if {!$moved} { return [list $x $y] }
   }
-  utl::error FLW 982 "port repeaters: no free place near ([expr {$x / $::tkl_units}], [expr {$y / $::tkl_units}])"
+  utl::error FLW 1003 "port repeaters: no free place near ([expr {$x / $::tkl_units}], [expr {$y / $::tkl_units}])"
 }
 set ::tkl_units $units
 
@@ -85,7 +85,7 @@ proc tkl_repeater {block master net loads name x y} {
     if {[$iterm isOutputSignal]} { set output $iterm }
   }
   if {$input eq {} || $output eq {}} {
-    utl::error FLW 983 "port repeaters: [$master getName] has no signal input and output"
+    utl::error FLW 1004 "port repeaters: [$master getName] has no signal input and output"
   }
   $input connect $net
   $output connect $out
@@ -96,7 +96,7 @@ set total 0
 foreach name $::env(TKL_CONSTANT_PORTS) {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
-    utl::error FLW 984 "port repeaters: no port $name"
+    utl::error FLW 1005 "port repeaters: no port $name"
   }
   set net [$bterm getNet]
   set box [$bterm getBBox]
@@ -122,7 +122,7 @@ foreach name $::env(TKL_CONSTANT_PORTS) {
     set groups [concat $rest [list $merged]]
   }
   if {![llength $groups]} {
-    utl::error FLW 985 "port repeaters: port $name drives no load"
+    utl::error FLW 1006 "port repeaters: port $name drives no load"
   }
 
   # Chain the groups, nearest first
@@ -152,11 +152,11 @@ foreach name $::env(TKL_CONSTANT_PORTS) {
       set y [expr {round([lindex $here 1] + ([lindex $target 1] - [lindex $here 1]) * double($k) / $hops)}]
       lassign [tkl_clear_point $x $y $gap $core] x y
       set net [tkl_repeater $block $master $net $loads "${name}_rep_[incr count]" $x $y]
-      utl::info FLW 986 "port repeaters: $name stage $count at ([expr {$x / double($units)}], [expr {$y / double($units)}]) for [llength $loads] loads"
+      utl::info FLW 1007 "port repeaters: $name stage $count at ([expr {$x / double($units)}], [expr {$y / double($units)}]) for [llength $loads] loads"
     }
     set here $target
     set remaining [lreplace $remaining $best $best]
   }
   incr total $count
 }
-utl::info FLW 987 "port repeaters: $total buffers on [llength $::env(TKL_CONSTANT_PORTS)] constant ports"
+utl::info FLW 1008 "port repeaters: $total buffers on [llength $::env(TKL_CONSTANT_PORTS)] constant ports"

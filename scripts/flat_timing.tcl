@@ -233,6 +233,34 @@ progress "SPEF warnings: $spef_warnings"
 # clock_tree_built is set. The SPEFs are read again afterwards because a
 # set_load after read_spef is timed wrongly until the parasitics are reread.
 set ::clock_tree_built 1
+
+# Port budgets from the top's own registers, as at sign-off of the top
+# The SDC counts each port budget from the register nearest the mean clock
+# arrival (at_mean_arrival). At sign-off of the top the tiles are macros, so
+# that mean takes in the top's registers alone; in the flat view it took in
+# the tiles' registers as well and chose a tile register 0.8 ns ahead of the
+# top's own reference (r89t: hold -0.042 ns from trk_ready in the flat view,
+# +0.078 ns or more at sign-off). So the registers inside a tile are left
+# out of the list that the mean reads while the SDC is read, and a reference
+# inside a tile fails below.
+rename ::sta::all_registers ::sta::tkl_all_registers
+proc ::sta::all_registers {args} {
+  set found [::sta::tkl_all_registers {*}$args]
+  if {[info level] < 2 || ![string match *latencies [lindex [info level -1] 0]]
+      || [uplevel 1 {namespace current}] ne "::clock_arrival"} {
+    return $found
+  }
+  set own {}
+  foreach pin $found {
+    set name [get_full_name $pin]
+    set inside 0
+    foreach tile $::tiles {
+      if {[string first "$tile/" $name] == 0} { set inside 1; break }
+    }
+    if {!$inside} { lappend own $pin }
+  }
+  return $own
+}
 progress "reading $sdc"
 if {![part "constraints" {read_sdc $sdc}]} {
   stop "$sdc does not read"
@@ -247,12 +275,18 @@ if {$spef_warnings} {
   fail "$spef_warnings SPEF warnings, first ones in [file tail $stem.rpt]"
 }
 
-# Record the registers that the port budgets count from
-# In the flat view the mean clock arrival takes in the tiles' registers, so
-# the reference can differ from the one at sign-off of the top.
+# Record the registers that the port budgets count from, none inside a tile
 puts $report "\nPort budget reference pins"
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   puts $report "  [string map {, {: }} $key]"
+  foreach tile $tiles {
+    if {[string first "$tile/" [lindex [split $key ,] 1]] == 0} {
+      fail "port budget reference [lindex [split $key ,] 1] lies inside $tile, not among the top's own registers"
+    }
+  }
+}
+if {![array size ::clock_arrival::chosen]} {
+  fail "no port budget reference was chosen"
 }
 
 # Check the annotation
