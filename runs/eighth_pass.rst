@@ -302,9 +302,16 @@ power (estimates)               idle 17.1% (5.137 of 30.021 mW), 25% load
                                 behind gates; POWER FAIL on both ratios
 ==============================  ==============================================
 
-Flat timing now meets setup everywhere: across tile 0, ``smp_strobe`` into
-the strobe gate reads +0.512 ns (r79: -0.592 ns), the shift paths from
-``rst_n`` meet, and the worst setup is +0.102 ns. Its one miss is the hold
+Correction (written in the ninth pass): the table above and the next
+paragraph misread r89's flat summary. Mode shift did not meet: at the slow
+corner setup read -0.203 ns from ``rst_n`` into tile 1's reset pins and
+hold -0.098 ns, at the fast corner hold -0.057 ns. Setup in mode func is as
+written. The ninth pass (ninth_pass.rst) times r89 again with the port
+budgets counted from the top's own registers.
+
+Flat timing now meets setup in mode func: across tile 0, ``smp_strobe``
+into the strobe gate reads +0.512 ns (r79: -0.592 ns), and the worst setup
+is +0.102 ns. Its one miss is the hold
 of an input port. In the flat view the port budgets of the top's
 constraints count from the register nearest the mean arrival of every
 register, which is now a tile's (``u_tile2``'s multiplier register), while

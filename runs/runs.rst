@@ -118,6 +118,8 @@ r89   5021d08*  tile, sign-off  12     +0.102    0.000     +0.072      0        
 r89t  c925587*  top, sign-off   12     +0.016    0.000     +0.078      0 (30)        0           1046 x 4075 um
 r90   3cf8486   power, synth    12     --        --        --          --            --          see position_power.rst
 r91   75c7d16   top, sign-off   12     +0.117    0.000     +0.081      --            not run     1046 x 4075 um
+r93   4c7b0b4   top, place      12     --        --        --          --            --          1046 x 4075 um
+r94   4c7b0b4   flat, sign-off  12     +0.017    0.000     +0.137      --            --          1046 x 4075 um
 ====  ========  ==============  =====  ========  ========  ==========  ============  ==========  =======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -184,6 +186,14 @@ fourth, on r81), r83 (a fifth, on r82, with the design margin) and r84 (a
 sixth, on r83) were judged by sign-off's slack, clocks, electrical and
 levels checks alone.
 
+r93 and r94 follow the ninth pass (ninth_pass.rst). r93 is the top's
+placement of 4c7b0b4 from r89t's global placement (the repeaters on
+``scan_mode``'s net placed and legalized), r94 ``make flat-timing`` of
+4c7b0b4 on r89's and r89t's sign-off netlists and extraction, with the
+port budgets counted from the top's own registers (mode shift misses
+setup by 0.203 ns at the slow corner; the figures in the row are mode
+func's).
+
 r86 to r90 follow the eighth pass (eighth_pass.rst). r86 is ``make
 flat-timing`` on the netlists and extraction of r84's whole sign-off run,
 r87 and r88 trial ECO rounds with the ranked split on r83 and on r79t
@@ -227,5 +237,5 @@ Records: first_synthesis.rst (r01, r02 and the lane count), tile_place.rst
 (r53 to r68), power_report.rst (r56), views.rst (r57, r66), release.rst
 (r69 to r71), slot_copy.rst (r72), sixth_pass.rst (r73), clock_spine.rst
 (r74 to r76), top_congestion_attempt3.rst (r73c), seventh_pass.rst (r78 to
-r85), delay_cells.rst (a trial on r73t), eighth_pass.rst (r86 to r89),
+r85), delay_cells.rst (a trial on r73t), eighth_pass.rst (r86 to r89, r91), ninth_pass.rst (r92 to r94),
 position_power.rst (r90).

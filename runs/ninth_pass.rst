@@ -1,0 +1,101 @@
+Ninth pass: scan_mode's net, the flat view's reference and the reset path (r92 to r94)
+=====================================================================================
+
+The eighth pass left the top r89t one check short of a pass in sign-off:
+electrical, with four pins of ``scan_mode``'s net at 2.792 ns of slew
+against 2.507 ns. This pass found why no repair had touched that net,
+changed the top's placement step, timed r89 flat again with the port
+budgets that sign-off uses, and ran ``make signoff`` from a fresh clone
+(r92).
+
+scan_mode's net (r93)
+---------------------
+
+``scan_mode`` enters at the south edge (863, 0 um) and drives the four
+tiles' west pins (x = 50 um, from y = 106 to 3145 um) and three gates of the
+top's reset block in the north (877, 3910 um): 0.99 pF in r89t's global
+placement, all wire. Case analysis holds it at 0 in the flow's constraints,
+so ``buffer_ports`` leaves its port alone, and a trial on r89t's global
+placement showed that ``repair_design`` leaves its net alone too: with a
+buffer put beside the port by ``insert_buffer``, the net behind it kept all
+seven loads after ``repair_design``, at 8.76 ns of estimated slew. One
+strong buffer at the port is not enough either (r91: 14 pins over), since
+the wire's own resistance sets the slew at the far end.
+
+``flow/port_repeaters.tcl`` now runs before ``repair_design`` in the top's
+placement (PRE_RESIZE_TCL) on the ports listed in TKL_CONSTANT_PORTS. It
+groups the loads (within 200 um of each other), chains the groups from the
+port nearest first, puts an ``sg13g2_buf_4`` beside each group and a
+repeater on every hop of up to 600 um, and moves any location over a macro
+or a tile to its nearest edge. On r89t's global placement:
+
+::
+
+    [INFO FLW-1007] port repeaters: scan_mode stage 1 at (456.9, 17.68) for 7 loads
+    [INFO FLW-1007] port repeaters: scan_mode stage 2 at (44.92, 106.26) for 7 loads
+    ...
+    [INFO FLW-1007] port repeaters: scan_mode stage 10 at (838.28, 3655.787) for 3 loads
+    [INFO FLW-1007] port repeaters: scan_mode stage 11 at (879.566, 3910.991) for 3 loads
+    [INFO FLW-1008] port repeaters: 11 buffers on 1 constant ports
+
+The placement estimate then gave at most 0.165 ns of slew at a load (tile
+3's pin) and 0.046 ns at the northern gates. r93 ran the top's
+``do-3_4_place_resized`` and ``do-3_5_place_dp`` of 4c7b0b4 from r89t's
+global placement: all eleven legalized within 5 um of their places.
+
+Flat timing of r89 from the top's own registers (r94)
+-----------------------------------------------------
+
+The SDC counts each port budget from the register nearest the mean clock
+arrival (``at_mean_arrival``). At sign-off of the top the tiles are macros,
+so the mean takes in the top's registers alone; in the flat view it took in
+the tiles' registers as well and chose ``u_tile2``'s multiplier register,
+0.8 ns ahead of the top's own reference. ``scripts/flat_timing.tcl`` now
+leaves registers inside a tile out of the list that the mean reads, and
+fails when a chosen reference lies inside a tile; the former script fails
+that check on r89 (``port budget reference u_tile2/...low_partial[26]...
+lies inside u_tile2``). Both reference ``u_west.window_open`` (clk) and
+``request_toggle`` (pclk) now.
+
+==============================  ===================  ====================
+Figure, r89 and r89t            tile register         top's own registers
+                                (as recorded)        (r94)
+==============================  ===================  ====================
+func, slow, setup               +0.102 ns            +0.017 ns
+func, slow, hold                -0.042 ns            +0.137 ns
+func, fast, hold                -0.034 ns            +0.066 ns
+shift, slow, setup              -0.203 ns            -0.203 ns
+shift, slow, hold               -0.098 ns            +0.137 ns
+shift, fast, hold               -0.057 ns            +0.066 ns
+==============================  ===================  ====================
+
+Func setup now reads as sign-off of the top does (+0.016 ns there). The
+records of r89 had said mode shift met; its summary shows it did not (see
+the correction in eighth_pass.rst). The one miss left is a bound, not a
+budget: ``rst_n`` must reach every register within 7.5 ns in mode shift,
+whatever the clock latency, and tile 1's deepest reset pin took 7.345 ns
+against 7.142 ns:
+
+::
+
+    0.289    0.289 ^ rst_n (in)
+    0.325    0.614 ^ wire4496/X (sg13g2_buf_8)
+    0.436    1.050 ^ place9206/X (sg13g2_buf_1)
+    0.121    1.172 v _17210_/Y (sg13g2_nand2_1)
+    0.210    1.381 ^ _17211_/Y (sg13g2_inv_1)
+    ...
+    0.356    1.827 v tkl_eco_wire11911/X (sg13g2_buf_4)
+    ...
+    0.131    4.438 ^ u_tile1/input71/X (sg13g2_buf_1)
+    ...
+    0.008    7.345 ^ u_tile1/u_fit_block.g_unit[0].u_fit.swx[10]$_DFF_PN0_/RESET_B
+    -0.203   slack (VIOLATED)
+
+The ECO's reset sizing walked back from the tiles' pins through buffers
+alone and stopped at the reset block's bypass gates, so it never reached
+the ``sg13g2_buf_1`` near the port. It now sizes every cell that ``rst_n``
+reaches on its way to the tiles' reset pins (26 cells in r89t; buffers to
+``sg13g2_buf_8``, inverters to ``sg13g2_inv_4``, other drive-1 cells to
+drive 2). With sta's ``replace_cell`` on r89t's netlist and extraction the
+four cells below those sizes took the path from -0.203 to +0.15 ns, and
+the other tiles to +0.48 to +0.58 ns (before legalization and routing).

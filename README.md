@@ -91,7 +91,7 @@ top's RTL (commit 5d77fbe).
 | Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF FAIL: 29 checks passed, DRC, LVS, clocks and the recorded figures among them; electrical open (`scan_mode`'s net) and slack failed on its pending row, which a script's misread left in the list after slack had passed | r89t, c925587 |
 | Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r89t, c925587 |
 | Top RTL and equivalence comparisons | pass | pass on the final netlist | r89t, c925587 |
-| Flat timing, top and four tiles | met | on sign-off's netlists and extraction: setup met in every mode and corner (func slow +0.102 ns; `smp_strobe` into tile 0's strobe gate +0.512 ns, r79: -0.592 ns); hold -0.042 ns at the slow corner and -0.034 ns at the fast one in mode func on input-port paths (`trk_ready` into `u_trk_queue`), whose port budgets count from a tile register nearest the mean of all the macro's registers in the flat view, not from the top's own reference as in sign-off (+0.078 ns there); shift met (missed) | `make flat-timing` in r89, c925587 |
+| Flat timing, top and four tiles | met | on sign-off's netlists and extraction, port budgets from the top's own registers as at sign-off: func met at both corners (slow setup +0.017 ns, hold +0.137 ns), shift hold met (+0.137 ns); shift setup -0.203 ns at the slow corner from `rst_n` into tile 1's reset pins within the 7.5 ns bound (missed). The earlier record of r89 said shift was met, a misreading of its summary | `make flat-timing` of 4c7b0b4 on r89 and r89t (r94) |
 | Idle power | at most 15% of full load | 17.1% (5.137 of 30.021 mW; estimate, missed; 16.9% in r79) | `make power` in r89, c925587 |
 | 25% occupancy power | at most 45% of full load | 80.3% (24.115 mW; estimate, missed; 72.7% against 73.4% on synthesized netlists with the position change of branch tile-position-power, not merged) | `make power` in r89, c925587; r90 |
 | Flip-flops behind clock gates | at least 90% | 99.8% (14,229 of 14,257) | `make power` in r89, c925587 |
@@ -198,17 +198,16 @@ can be rebuilt from the committed files.
   attempt, the position dividers held still for clusters of offset zero
   (branch tile-position-power, `runs/position_power.rst`), gained 0.7 points
   on synthesized netlists and is not merged.
-- Flat timing of r89 meets setup in both modes and corners, the
-  `smp_strobe` path into tile 0's strobe gate at +0.512 ns, since the flow
-  now keeps 0.35 ns more room at the tiles' inputs, which their views do not
-  show. Hold misses by 0.042 ns (slow) and 0.034 ns (fast) on the input
-  port `trk_ready` into `u_trk_queue`: in the flat view the port budgets
-  count from the register nearest the mean arrival of every register, tiles
-  included (a tile register 0.8 ns ahead of the top's own reference), so
-  these port paths are not the ones that sign-off of the top times. Reading
-  sign-off's resolved constraints of the top instead was tried once and
-  dropped: setup read -258 ns, so that file leaves out something that the
-  flat view needs (not traced).
+- Flat timing of r89 (r94, with the port budgets counted from the top's own
+  registers, as sign-off of the top counts them) meets func at both corners
+  and hold everywhere, and misses setup in mode shift at the slow corner by
+  0.203 ns: `rst_n` reaches tile 1's deepest reset pin in 7.345 ns against
+  7.142 ns within the 7.5 ns bound, 4.44 ns of it to the tile pin through an
+  `sg13g2_buf_1` and the reset block's bypass gates in the north. The
+  records of r89 had said that shift met; its summary read -0.203 ns setup
+  and -0.098 ns (slow) and -0.057 ns (fast) hold in mode shift. The ECO now
+  sizes every cell between `rst_n` and the tiles' reset pins (4c7b0b4;
+  +0.15 ns estimated on r89t), in its first whole run as r92.
 - The top's global route now has no overflow (r79t), since the SRAM ties
   stand beside their pins before it (`runs/top_congestion_attempt3.rst`).
 - Seven mutant survivors of the tile's and top's draws are clock-gating
