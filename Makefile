@@ -86,16 +86,22 @@ final-tile: build/tkl_tile/outline.mk
 # A second repair round stopped on RSZ-0074 after r50, so the second round
 # only buffers the slow wires left on its failing paths (r53).
 .PHONY: eco-tile eco-top
+# A round whose detailed routing left violations stops after saving the
+# level (flow/eco.tcl); flow/eco_reroute.tcl then routes their nets again in
+# a new session and ends the round
+TILE_REROUTE = if [ -e $(TILE_RESULTS)/eco_reroute ]; then $(TILE_ORFS) run RUN_SCRIPT=flow/eco_reroute.tcl RUN_LOG_NAME_STEM=eco_reroute; fi
 # Each round times the routed level with sign-off's own extraction, which its
 # parasitics check writes (the check's verdict is not the ECO's concern: a
 # missing file stops the ECO)
 eco-tile: build/tkl_tile/outline.mk
 	-signoff run signoff/tkl_tile.toml --only parasitics -j $(NUM_CORES) --out build/signoff/tkl_tile.par
 	$(TILE_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco TKL_ECO_SPEF_DIR=build/signoff/tkl_tile.par/parasitics TKL_ECO_SETUP_MARGIN=0.1
+	$(TILE_REROUTE)
 	$(TILE_ORFS) finish
 	-signoff run signoff/tkl_tile.toml --only parasitics -j $(NUM_CORES) --out build/signoff/tkl_tile.par
 	$(TILE_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco_wires TKL_ECO_SPEF_DIR=build/signoff/tkl_tile.par/parasitics \
 	  TKL_ECO_SETUP_MARGIN=0.1 TKL_ECO_SLOW_WIRE_SLEW=0.6 TKL_ECO_REPAIR=0
+	$(TILE_REROUTE)
 	$(TILE_ORFS) finish
 
 # ---------------------------------------------------------------------------
@@ -152,6 +158,8 @@ eco-top: build/tkl_top/outline.mk
 	  signoff run signoff/tkl_top.toml --only parasitics -j $(NUM_CORES) --out build/signoff/tkl_top.par; \
 	  $(TOP_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco_$$round TKL_ECO_SPEF_DIR=build/signoff/tkl_top.par/parasitics \
 	    $(TOP_ECO_ARGS) || exit 1; \
+	  if [ -e $(TOP_RESULTS)/eco_reroute ]; then \
+	    $(TOP_ORFS) run RUN_SCRIPT=flow/eco_reroute.tcl RUN_LOG_NAME_STEM=eco_$${round}_reroute || exit 1; fi; \
 	  if [ -e $(TOP_RESULTS)/eco_clean ]; then break; fi; \
 	  $(TOP_ORFS) finish || exit 1; \
 	done

@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
+file delete $::env(RESULTS_DIR)/eco_reroute
 
 # Parasitics of the routed level: sign-off's extraction for each corner where
 # the run names its folder (TKL_ECO_SPEF_DIR), else the flow's own
@@ -489,144 +490,23 @@ if {[env_var_exists_and_non_empty dbProcessNode]} {
 }
 log_cmd detailed_route {*}$route_args
 
-proc eco_route_violations {} {
-  set report $::env(REPORTS_DIR)/eco_route_drc.rpt
-  if {![file exists $report]} { return 0 }
-  set handle [open $report]
-  set count [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-  return $count
-}
+source [file join [file dirname [info script]] eco_route_procs.tcl]
 
-# Nets that the router's remaining violations name
-proc eco_violation_nets {} {
-  set report $::env(REPORTS_DIR)/eco_route_drc.rpt
-  set names {}
-  if {![file exists $report]} { return $names }
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    if {$name ni $names} { lappend names $name }
-  }
-  return $names
-}
-
-# A net of the block by the name that a router's report gives
-# The block keeps a bus bit's name with its brackets escaped, as the reports
-# write it; a name without escapes is tried as well.
-proc eco_find_net {name} {
-  set block [ord::get_db_block]
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map [list "\\\[" "\[" "\\\]" "\]"] $name]]
-  }
-  if {$net eq "NULL"} {
-    utl::error FLW 1011 "eco: a report names net $name, which the block lacks"
-  }
-  return $net
-}
-
-# Destroy the wires of the nets and route them again
-proc eco_reroute_nets {nets route_args} {
-  global_route -start_incremental
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  log_cmd global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-  log_cmd detailed_route {*}$route_args
-}
-
-# Route the nets of the router's remaining violations again from scratch
-# The router can end on a violation that none of its passes clears: the
-# first round of r92t left tile_trk_data[152] shorted to one of the round's
-# new nets on Metal5 after every pass, and the round stopped. As for a pin
-# without access (DRT-1231), the wires of the nets that the violations name
-# are destroyed and routed again, up to three times. On a copy of that
-# round's routed top one try left no violation.
-proc eco_reroute_violations {route_args} {
-  for {set try 1} {$try <= 3 && [eco_route_violations] > 0} {incr try} {
-    set names [eco_violation_nets]
-    set nets {}
-    foreach name $names {
-      set net [eco_find_net $name]
-      if {[$net getSigType] in {POWER GROUND}} continue
-      lappend nets $net
-    }
-    if {![llength $nets]} break
-    utl::info FLW 1012 "eco: [eco_route_violations] violations left by the router, try $try: [llength $nets] nets routed again ([join $names {, }])"
-    eco_reroute_nets $nets $route_args
-  }
-}
-eco_reroute_violations $route_args
-
-# Save the routed level ahead of the antenna rounds
+# Save the routed level
 orfs_write_db $::env(RESULTS_DIR)/6_1_eco_routed.odb
 
-# Antennas, as the flow's routing stage repairs them
-# Repair with -allow_congestion, since the detailed router refuses guides
-# that a congested global route has marked (DRT-0352 after the top's first
-# repair in r58). Each repair's routing can leave a new violation beside the
-# one it fixed (20, 1, 1 and then 2 nets in the second round of r89t), so up
-# to six repairs are made.
-#
-# A net that a repair leaves over the limit is routed again from scratch
-# with its diodes in place, rather than given one more diode: in the first
-# round of r92t one net (a flip-flop's output into its output port's buffer,
-# 248.7 against 200 on Metal2 at the buffer's input) stayed over the limit
-# through four repairs that each added a diode, and the round stopped.
-proc eco_antenna_nets {report} {
-  set names {}
-  if {![file exists $report]} {
-    utl::error FLW 1013 "eco: antenna report $report is missing"
-  }
-  set handle [open $report]
-  foreach {match name} [regexp -all -line -inline {^Net:\s+(\S+)} [read $handle]] {
-    if {$name ni $names} { lappend names $name }
-  }
-  close $handle
-  return $names
-}
-set last_antenna_nets {}
-for {set round 0} {$round < 6} {incr round} {
-  set report $::env(REPORTS_DIR)/eco_antenna_$round.log
-  if {![check_antennas -report_file $report]} break
-  set names [eco_antenna_nets $report]
-  if {![llength $names]} {
-    utl::error FLW 1014 "eco: check_antennas found violations, but its report $report names no net"
-  }
-  set again {}
-  foreach name $names {
-    if {$name in $last_antenna_nets} { lappend again [eco_find_net $name] }
-  }
-  if {[llength $again]} {
-    utl::info FLW 1015 "eco: [llength $again] nets over the antenna limit after their repair, routed again: [join $names {, }]"
-    eco_reroute_nets $again $route_args
-  } else {
-    repair_antennas -allow_congestion
-    log_cmd detailed_route {*}$route_args
-  }
-  eco_reroute_violations $route_args
-  set last_antenna_nets $names
-}
-if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.log]} {
-  utl::error FLW 963 "eco: antenna violations remain after six repairs"
-}
+# A violation that the routing leaves is routed again in a session of its own
+# The first round of r92t ended on one short on Metal5 that no pass of the
+# router cleared. In the round's own session, routing the short's two nets
+# again (with or without new global guides), then the 10 and 63 nets around
+# it, found the same short every time (r92t, r95, r97); in a new session on
+# the saved level the router routed the two nets clean in 3 minutes (r96).
+# So the round ends here, and flow/eco_reroute.tcl goes on from the saved
+# level: it routes those nets again, then repairs the antennas and fills.
 if {[eco_route_violations] > 0} {
-  utl::error FLW 965 "eco: detailed routing left [eco_route_violations] violations"
-}
-if {![design_is_routed]} {
-  utl::error FLW 964 "eco: the design has unrouted nets"
+  utl::info FLW 1016 "eco: [eco_route_violations] violations left by the router; flow/eco_reroute.tcl routes their nets again in a new session"
+  close [open $::env(RESULTS_DIR)/eco_reroute w]
+  exit
 }
 
-# Fill and supplies as the flow's own fill stage leaves them
-# The result replaces 6_1_fill.odb, from which the final stage writes the
-# database, GDS, netlist and parasitics again.
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+source [file join [file dirname [info script]] eco_route_end.tcl]

@@ -99,3 +99,97 @@ reaches on its way to the tiles' reset pins (26 cells in r89t; buffers to
 drive 2). With sta's ``replace_cell`` on r89t's netlist and extraction the
 four cells below those sizes took the path from -0.203 to +0.15 ns, and
 the other tiles to +0.48 to +0.58 ns (before legalization and routing).
+
+Whole run r92
+-------------
+
+r92 (the tile) and r92t (the top) are ``make signoff NUM_CORES=8`` from a
+fresh clone of 53ab876, started at 05:15. Its checkout was moved forward
+twice while the tile was built, to b026ec8 (the repeaters) at 05:18 and to
+4c7b0b4 (the flat reference and the reset sizing) at 05:38; neither touches
+a file that the tile's stages read, and the tile's netlist came out equal to
+r89's (same checksum of ``6_final.v``).
+
+- Tile r92: ``SIGNOFF PASS`` (setup +0.102 ns, hold +0.072 ns, 29 checks,
+  the recorded figures within their bounds), as r89. Its sign-off run went
+  on beside the top's ECO after the stop below.
+- Top r92t, placement: the repeaters stood as in r93 (FLW-1008, 11 buffers).
+  Global route: no overflow (2.83 m of wire, r89t: 2.86 m). Detailed
+  routing clean. The flow's own final report read -0.77 ns of setup.
+- First ECO round, on sign-off's extraction: before -1.372 ns setup and
+  -0.539 ns hold, 91 pins over a slew or capacitance limit and none on a
+  net that a port drives (r89t: 93 and 4). The reset sizing took 15 of the
+  25 cells between ``rst_n`` and the tiles; after the edits the round's
+  estimate read +0.051 ns and +0.081 ns.
+
+The round stopped at 08:00 (2 h 45 min into the run) with FLW-0963. Its
+detailed routing had ended on one short that no pass cleared:
+
+::
+
+    violation type: Short
+        srcs: net:tile_trk_data\[152\] net:net11940
+        bbox = (945.2800, 1142.7200) - (945.4800, 1142.9200) on Layer Metal5
+
+and one net (a flip-flop's output into its output port's buffer,
+``output1795/A``, 248.70 against 200 on Metal2) stayed over the antenna
+limit while four repairs each added a diode (39, 8, 1, 1, 1, 1 nets). Both
+nets of the short run from beside tile 2's east edge (x = 835 to 852 um)
+and their global guides take them 100 to 150 um east and back, so the short
+lies far from their pins.
+
+9953fa6 routed the nets of such violations again and routed a net that a
+repair leaves over the antenna limit again rather than add a diode. On a
+copy of the round's routed top in a new session at four threads one try
+cleared the short. The same clone then went on by script at 9953fa6
+(``run11_resume.sh``): the tile's sign-off run beside the top's ECO, the
+rounds, the top's sign-off run and the project's checks. In that session,
+at eight threads, three tries found the same short again, since the two
+nets kept their old guides; the run was stopped at 08:45 before its
+antenna rounds, so r92t has no sign-off run.
+
+The short, on copies of the round (r95 to r99)
+----------------------------------------------
+
+Each trial starts from r92t's state before or after the first round's
+detailed routing, at eight threads unless marked; the round repeats
+exactly (same estimate, same short).
+
+====  ===========================================  ===================================
+Run   What                                         Result
+====  ===========================================  ===================================
+r95   the whole round again, in its own session:    the same short after each try
+      the two nets routed again with new global
+      guides (each taken off a load and put back
+      between the global router's incremental
+      calls), then the 10 and the 63 signal nets
+      whose guides come within 10 and 30 um
+r96   a new session on the saved routed level: the  no violation, 3 min
+      two nets' wires destroyed, detailed routing
+      alone
+r97   the whole round again, in its own session,    the same short after the first
+      with r96's step (no global router calls)      try; stopped in the second
+r98   a new session, every signal wire destroyed    18 violations after 32 passes;
+      and routed again on the old guides (six       stopped
+      threads)
+r99   ``flow/eco_reroute.tcl`` on the saved level   short cleared by the first try;
+      (new session): the violation's nets routed    antenna nets 40, 8, 8, 8, 7:
+      again, then the antenna rounds, where a net   stopped, the rule dropped
+      left over the limit by a repair was routed
+      again in place of a further repair
+====  ===========================================  ===================================
+
+The earlier four-thread trial had also routed the two nets clean in a new
+session. So what clears the short is a new session of the detailed router
+on the saved level, not new guides or a wider rip-up; the cause inside the
+router was not traced. ``flow/eco.tcl`` now saves the routed level and
+stops when its routing leaves a violation (FLW-1016, marker
+``eco_reroute``), and ``flow/eco_reroute.tcl`` goes on from there in a new
+session: the violations' nets routed again (up to three tries, the last two
+wider), then the antenna rounds, the checks and the fill that ``eco.tcl``
+would have run (``flow/eco_route_end.tcl``, shared by both). ``make
+eco-top`` and ``make eco-tile`` call it when the marker stands. The
+antenna rounds repair as before: routing a net again in place of a repair
+(r99) left 7 of 8 nets over the limit after three rounds. The net that
+stayed over the limit through four repairs in r92t's round is not
+explained; that round still had the router's short in place.

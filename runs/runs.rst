@@ -118,8 +118,14 @@ r89   5021d08*  tile, sign-off  12     +0.102    0.000     +0.072      0        
 r89t  c925587*  top, sign-off   12     +0.016    0.000     +0.078      0 (30)        0           1046 x 4075 um
 r90   3cf8486   power, synth    12     --        --        --          --            --          see position_power.rst
 r91   75c7d16   top, sign-off   12     +0.117    0.000     +0.081      --            not run     1046 x 4075 um
+r92   53ab876*  tile, sign-off  12     +0.102    0.000     +0.072      0             0           783 x 990 um, 63.8%
+r92t  9953fa6*  top, ECO 1      12     -1.372    -20.84    -0.539      0             1 (stop)    1046 x 4075 um
 r93   4c7b0b4   top, place      12     --        --        --          --            --          1046 x 4075 um
 r94   4c7b0b4   flat, sign-off  12     +0.017    0.000     +0.137      --            --          1046 x 4075 um
+r95   9953fa6+  top, ECO trial  12     -1.372    -20.84    -0.539      --            1           1046 x 4075 um
+r96   9953fa6   top, reroute    12     --        --        --          --            0           1046 x 4075 um
+r97   9953fa6+  top, ECO trial  12     -1.372    -20.84    -0.539      --            see record  1046 x 4075 um
+r98   9953fa6   top, reroute    12     --        --        --          --            see record  1046 x 4075 um
 ====  ========  ==============  =====  ========  ========  ==========  ============  ==========  =======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -186,7 +192,16 @@ fourth, on r81), r83 (a fifth, on r82, with the design margin) and r84 (a
 sixth, on r83) were judged by sign-off's slack, clocks, electrical and
 levels checks alone.
 
-r93 and r94 follow the ninth pass (ninth_pass.rst). r93 is the top's
+r92 to r98 follow the ninth pass (ninth_pass.rst). r92 and r92t are
+``make signoff NUM_CORES=8`` from a fresh clone of 53ab876, its checkout
+moved to b026ec8 and 4c7b0b4 while the tile was built and to 9953fa6 when
+the top's first ECO round was started again by script after its stop (the
+* marks that run); r92t's row is that round's start on sign-off's
+extraction, and its DRC column the short that stopped it. r95 and r97 are
+that round again on a copy, with changes to the ECO not yet committed (the
++ marks them), r96 and r98 the detailed router alone in a new session on
+the round's routed top: the short's two nets, and every wire.
+r93 and r94 also follow the ninth pass. r93 is the top's
 placement of 4c7b0b4 from r89t's global placement (the repeaters on
 ``scan_mode``'s net placed and legalized), r94 ``make flat-timing`` of
 4c7b0b4 on r89's and r89t's sign-off netlists and extraction, with the

@@ -21,25 +21,26 @@ release, `runs/tkl_top_route.png` of r62, `runs/tkl_tile_route.png` of r53)
 stay for their records.
 
 **Status: the tile is signed off; the top is not.** The last whole run,
-r89, is `make signoff NUM_CORES=8` from a fresh clone of 5021d08
-(`runs/eighth_pass.rst`). Its checkout was moved forward twice before the
-top's ECO, and the top's ECO stage stopped three times (an antenna repair,
-then RSZ-0074 in two repair steps); after each fix the same clone went on from the
-last routed top by script, with the rest of `make signoff`. The tile r89
-gives `SIGNOFF PASS` again (setup +0.102 ns, hold +0.072 ns). The top r89t
-meets setup (+0.016 ns) and hold (+0.078 ns) in sign-off for the first
-time, and DRC, LVS, clocks (port skew 0.352 ns) and the recorded figures
-pass with 29 checks in all. Its verdict is `SIGNOFF FAIL`: four pins on
-`scan_mode`'s net, 0.86 pF driven from its port, read 2.79 ns of slew
-against 2.507 (electrical, open), and the pending row of the slack check
-stayed in the list after slack passed, since the script that renewed the
-records read the row's name wrongly (slack, failed by sign-off's rule that
-a pending row must have something under it). One buffer beside that port,
-tried on a copy of r89t (r91), left 14 pins over and was reverted
-(`runs/eighth_pass.rst`). Release 1.0 (runs r69 to r71, `runs/release.rst`)
-is `make signoff` of f0e06b5; its figures stay in the table below where no
-later run replaced them. `signoff/pending` lists every open item with its
-figure and cause.
+r92, is `make signoff NUM_CORES=8` from a fresh clone of 53ab876
+(`runs/ninth_pass.rst`), its checkout moved forward twice while the tile
+was built (neither move touched the tile's files). The tile r92 gives
+`SIGNOFF PASS` again (setup +0.102 ns, hold +0.072 ns, netlist equal to
+r89's). The top r92t placed with the new repeaters on `scan_mode`'s net,
+global routed without overflow and routed clean, but its first ECO round
+stopped (FLW-0963): the detailed router left one short on Metal5 that none
+of its passes cleared, and routing the two nets again, then the 10 and 63
+nets around it, with new guides found the same short each time (r95, a copy
+of that round). So r92t has no sign-off run, and the last judged top is
+r89t of c925587: setup +0.016 ns and hold +0.078 ns met, DRC, LVS, clocks
+and the recorded figures passing, `SIGNOFF FAIL` on four slew pins of
+`scan_mode`'s net and on a pending row left in by a script. In r92t's ECO
+round that net had no pin over a limit. Flat timing of r89 with the port
+budgets counted from the top's own registers (r94) meets mode func and
+every hold, and misses setup in mode shift by 0.203 ns (`rst_n` into tile
+1); the records of r89 had said mode shift met. Release 1.0 (runs r69 to
+r71, `runs/release.rst`) is `make signoff` of f0e06b5; its figures stay in
+the table below where no later run replaced them. `signoff/pending` lists
+every open item with its figure and cause.
 
 ## RTL freeze
 
@@ -71,7 +72,7 @@ top's RTL (commit 5d77fbe).
 | Macro outline | 4,263,913 um2 (1046.40 x 4074.84 um) | 1046.40 x 4074.84 um (goal passes) | r69t, f0e06b5 |
 | Top utilization (own cells over core less tiles and SRAMs) | 52% | 53.0% at placement (r48); 65.4% after routing and two ECO rounds (r79t; 66.7% in r69t) | r48, 7f0a02c; r79t, e2cb2a7 |
 | Nets across an east-west cut of the logic column | under 60% of its tracks (186) | 142 to 172 (west strip 78 to 84 against 100) | `make cut-nets`, 420f12d |
-| Top global-route overflow | none | 0 after the tree (r89t, as in r79t; r73t: 602, r69t: 723) | r89t, c925587 |
+| Top global-route overflow | none | 0 after the tree (r92t, as r89t and r79t; r73t: 602, r69t: 723) | r92t, 4c7b0b4 |
 | Tile global-route overflow | none | 0 | r69, f0e06b5 |
 | Tile setup at global route, slow corner | met | -0.231 ns after the flow's repair (flow's parasitics) | r69, f0e06b5 |
 | Top setup at global route, slow corner | met | -0.200 ns at `u_west`'s gate enable and -0.187 ns of hold after the flow's repair (flow's parasitics, with the tiles' inputs held 0.35 ns tighter; r79t: 0.000 ns) | r89t, c925587 |
@@ -80,13 +81,13 @@ top's RTL (commit 5d77fbe).
 | Tile insertion delay, slow corner | about 2.0 ns | 1.098 to 2.122 ns (0.478 to 0.931 ns fast; `make clock-figures`, flow's SPEF) | r79, e2cb2a7 |
 | Tile port skew | at most 0.3 ns | 0.259 ns slow, 0.124 ns typical, 0.088 ns fast | r73, a025a96 |
 | Tile clock slew | at most 150 ps | 118 ps | r73, a025a96 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, DRC and LVS among them; gate-level runs 24 of 24; 4.47 mW | r79, e2cb2a7 (as r73) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, DRC and LVS among them; gate-level runs 24 of 24; 4.47 mW (r92: setup +0.102 ns, hold +0.072 ns, record within bounds) | r92, 53ab876 (as r89 and r73) |
 | Top insertion delay and port skew | about the tile's pin latency; at most 0.5 ns | port skew 0.352 ns slow, 0.222 ns typical, 0.144 ns fast in sign-off (r79t: 0.498 ns slow); insertion 1.607 to 4.820 ns slow in r79t (`make clock-figures`, flow's SPEF) | r89t, c925587; r79t, e2cb2a7 |
 | Top setup, routed, after the ECO rounds | met | the rounds of r89t read -1.277 and -1.464 ns at their starts (the second stopped), then on going on -1.464, +0.036, -0.079, -0.128 and -0.088 ns (stopped), -0.088 and -0.000 ns (stopped), -0.000 and +0.016 ns (sign-off's extraction, the flow's constraints); each stop was fixed in the ECO (`runs/eighth_pass.rst`), and the last round read setup, hold, slew and capacitance met apart from one port's net | r89t, c925587 |
-| Top detailed routing and antennas | no violation | 0 violations after the first detailed route (30 min) and after every ECO round; antenna check passes | r89t, c925587 |
+| Top detailed routing and antennas | no violation | r92t: 0 violations after the first detailed route; its first ECO round left one short on Metal5 that no pass cleared, and one net over the antenna limit after four repairs (open, `runs/ninth_pass.rst`). r89t: 0 after every ECO round, antenna check passes | r92t, 9953fa6; r89t, c925587 |
 | Top setup and hold, routed, sign-off | met | setup +0.016 ns, hold +0.078 ns (met; r79t: -0.826 ns at 23 endpoints) | r89t, c925587 |
 | Top port skew, clock slew | at most 0.5 ns; 150 ps | 0.352 ns; 133.1 ps (pass) | r89t, c925587 |
-| Top slew and capacitance | no violation | 4 pins at 2.792 ns of slew against 2.507 in both modes, all on `scan_mode`'s net, 0.86 pF driven from its port; no capacitance pin (missed; r79t: 9 and 5 pins) | r89t, c925587 |
+| Top slew and capacitance | no violation | r89t: 4 pins at 2.792 ns of slew against 2.507 in both modes, all on `scan_mode`'s net, 0.86 pF driven from its port; no capacitance pin (missed). r92t, with repeaters on that net from placement: no pin of it over a limit in the first ECO round's timer (sign-off's extraction; 91 other pins for the rounds to repair); not judged by sign-off, since the round stopped | r89t, c925587; r92t, 4c7b0b4 |
 | Top DRC, LVS, antennas, grid, routing, IR drop, structure, levels | pass | pass, levels with the tile r89 | r89t, c925587 |
 | Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF FAIL: 29 checks passed, DRC, LVS, clocks and the recorded figures among them; electrical open (`scan_mode`'s net) and slack failed on its pending row, which a script's misread left in the list after slack had passed | r89t, c925587 |
 | Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r89t, c925587 |
