@@ -9,15 +9,113 @@
 # one it fixed (20, 1, 1 and then 2 nets in the second round of r89t), so up
 # to six repairs are made.
 #
-# Routing a net that a repair had left over the limit again, in place of a
-# further repair, was tried in r99: 40, 8, 8, 8 and 7 nets, so each round
-# repairs again. In the first round of r92t one net (a flip-flop's output
-# into its output port's buffer, 248.7 against 200 on Metal2) stayed over the
-# limit through four repairs, while the router's short was still in place.
-for {set round 0} {$round < 6 && [check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna_$round.log]} {incr round} {
+# A gate that stays over the limit after a repair gets a stronger cell, and
+# so more gate area: in the first round of r92t, and again once its short
+# was cleared in a new session (r100), one net (a flip-flop's output into
+# its output port's sg13g2_buf_1, 248.7 against 200 on Metal2) kept the same
+# ratio through every repair, each adding a diode. Routing such a net again
+# in place of a repair was tried too (r99: 40, 8, 8, 8 and 7 nets).
+proc eco_antenna_report {report} {
+  set nets {}
+  set pins {}
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+      lappend nets $name
+      set pin ""
+    } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {$pin ne "" && [string match "*VIOLATED*" $line] && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  return [list $nets $pins]
+}
+
+proc eco_upsize_gates {pins route_args} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set sized {}
+  foreach pin $pins {
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map [list "\\\[" "\[" "\\\]" "\]"] $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 1018 "eco: the antenna report names pin $pin, whose instance the block lacks"
+    }
+    set name [[$inst getMaster] getName]
+    set target ""
+    if {$name in {sg13g2_buf_1 sg13g2_buf_2}} {
+      set target sg13g2_buf_4
+    } elseif {$name in {sg13g2_inv_1 sg13g2_inv_2}} {
+      set target sg13g2_inv_4
+    } elseif {[regexp {^(sg13g2_\w+)_1$} $name -> family] && [$db findMaster ${family}_2] ne "NULL"} {
+      set target ${family}_2
+    }
+    if {$target eq ""} continue
+    $inst swapMaster [$db findMaster $target]
+    lappend sized $inst
+    utl::info FLW 1019 "eco: $pin stays over the antenna limit after a repair: [$inst getName] made $target"
+  }
+  if {![llength $sized]} { return }
+  # Legalize the sized cells alone, then route every net of theirs again
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $sized && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set nets [dict create]
+  foreach inst $sized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  eco_reroute_nets [dict values $nets] $route_args
+}
+
+set last_antenna_nets {}
+for {set round 0} {$round < 6} {incr round} {
+  set report $::env(REPORTS_DIR)/eco_antenna_$round.log
+  if {![check_antennas -report_file $report]} break
+  lassign [eco_antenna_report $report] nets pins
+  if {![llength $nets]} {
+    utl::error FLW 1013 "eco: check_antennas found violations, but its report $report names no net"
+  }
+  # The pins over the limit on nets that were over it before this round's
+  # repair
+  set again {}
+  foreach net $nets {
+    if {$net ni $last_antenna_nets} continue
+    foreach pin $pins {
+      set iterm ""
+      foreach candidate [[eco_find_net $net] getITerms] {
+        set full "[[$candidate getInst] getName]/[[$candidate getMTerm] getName]"
+        if {$full eq $pin || $full eq [string map [list "\\\[" "\[" "\\\]" "\]"] $pin]} { set iterm $candidate }
+      }
+      if {$iterm ne "" && $pin ni $again} { lappend again $pin }
+    }
+  }
+  if {[llength $again]} {
+    eco_upsize_gates $again $route_args
+  }
   repair_antennas -allow_congestion
   log_cmd detailed_route {*}$route_args
   eco_reroute_violations $route_args
+  set last_antenna_nets $nets
 }
 if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.log]} {
   utl::error FLW 963 "eco: antenna violations remain after six repairs"

@@ -167,22 +167,26 @@ can be rebuilt from the committed files.
 ## Open
 
 - The top r89t meets setup (+0.016 ns) and hold (+0.078 ns) in sign-off,
-  with DRC, LVS and clocks passing. Open: four slew pins on `scan_mode`'s
-  net, 0.86 pF from its input port, which no round could buffer since no
-  cell drives it. One `sg13g2_buf_16` beside the port and one halfway
-  (r91, on a copy of r89t) left 14 pins over, up to 3.197 ns, and were
-  reverted; the net needs a buffer near each group of its loads.
-- The top's sign-off verdict of r89t is FAIL rather than OPEN because the
-  pending row of the slack check stayed in the list after slack passed: the
-  script that renewed the records by `signoff run --record` during the run
-  took the row's name only up to its colon. `make signoff` itself does not
-  renew the recorded figures; in r79 and r89 that was done by hand beside
-  the run.
-- `make signoff` of r89 did not run through: the top's ECO stopped on an
-  antenna repair and twice on RSZ-0074 (an incremental global route that
-  had lost a net), and the same clone went on after each fix. The fixes
-  (six antenna repairs, sizing alone and no repair after the split where
-  RSZ-0074 appears) are in the flow; one uninterrupted run is still to come.
+  with DRC, LVS and clocks passing. Open there: four slew pins on
+  `scan_mode`'s net, 0.86 pF from its input port, which neither
+  `buffer_ports` nor `repair_design` buffers, since case analysis holds it
+  constant. The top's placement now chains a repeater beside each group of
+  its loads from the port (b026ec8, `flow/port_repeaters.tcl`); in r92t's
+  first ECO round no pin of that net was over a limit. Sign-off has not yet
+  judged it, since that round stopped.
+- `make signoff` has not yet run through in one go with the top's ECO. In
+  r89 the ECO stopped on an antenna repair and twice on RSZ-0074; in r92 it
+  stopped on a short that the detailed router left in the round's own
+  session, which a new session clears (r96, r99; 94af845 makes the round
+  hand over to `flow/eco_reroute.tcl` there). In the stopped round one net
+  also stayed over the antenna limit through four repairs; whether that
+  recurs once the short is cleared is being tried on a copy (r100) and is
+  not yet known.
+- `make signoff` does not renew the recorded figures of `runs/signoff.csv`;
+  a change that moves them beyond their bounds needs a `--record` run and a
+  commit of the file before sign-off passes. In r79 and r89 that was done
+  by hand beside the run, and in r89 a script's misread of a pending row's
+  name failed the top's slack check.
 - Attempts at the top's timing on record: ECO rounds on the routed top, the
   slices' copy of the write slot (branch top-slot, r72), the plan's clock
   spine with balanced branches (branch top-spine-slot, r76), the scaled
@@ -208,7 +212,8 @@ can be rebuilt from the committed files.
   records of r89 had said that shift met; its summary read -0.203 ns setup
   and -0.098 ns (slow) and -0.057 ns (fast) hold in mode shift. The ECO now
   sizes every cell between `rst_n` and the tiles' reset pins (4c7b0b4;
-  +0.15 ns estimated on r89t), in its first whole run as r92.
+  +0.15 ns estimated on r89t); in r92t's first ECO round it sized 15 of 25
+  such cells, but that round stopped, so no flat timing of it exists yet.
 - The top's global route now has no overflow (r79t), since the SRAM ties
   stand beside their pins before it (`runs/top_congestion_attempt3.rst`).
 - Seven mutant survivors of the tile's and top's draws are clock-gating
