@@ -190,6 +190,18 @@ wider), then the antenna rounds, the checks and the fill that ``eco.tcl``
 would have run (``flow/eco_route_end.tcl``, shared by both). ``make
 eco-top`` and ``make eco-tile`` call it when the marker stands. The
 antenna rounds repair as before: routing a net again in place of a repair
-(r99) left 7 of 8 nets over the limit after three rounds. The net that
-stayed over the limit through four repairs in r92t's round is not
-explained; that round still had the router's short in place.
+(r99) left 7 of 8 nets over the limit after three rounds.
+
+With the short cleared and the plain repairs (r100, 94af845) the antenna
+rounds read 40, 8, 1, 1 nets: the same net as in r92t, ``net1794`` into
+the output port buffer ``output1795`` (an ``sg13g2_buf_1``), kept 248.70
+against 200 on Metal2 however many diodes were added, so the diodes do not
+reach that wire. ddc1c8a gives a pin that stays over the limit after a
+repair a stronger cell (buffers and inverters drive 4, other cells drive 2),
+legalizes it alone and routes its nets again before the round's repair. On
+the same saved level (r101) the rounds read 40 and 8 nets, then
+``output1795`` was made ``sg13g2_buf_4`` and the next check found none; the
+router left no violation, and the round wrote its filled level
+(``eco_reroute.tcl`` ran 17 minutes). The round's timing after those
+changes was not read, and the later rounds and sign-off of r92t were not
+run.

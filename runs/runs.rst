@@ -126,6 +126,9 @@ r95   9953fa6+  top, ECO trial  12     -1.372    -20.84    -0.539      --       
 r96   9953fa6   top, reroute    12     --        --        --          --            0           1046 x 4075 um
 r97   9953fa6+  top, ECO trial  12     -1.372    -20.84    -0.539      --            see record  1046 x 4075 um
 r98   9953fa6   top, reroute    12     --        --        --          --            see record  1046 x 4075 um
+r99   9953fa6+  top, reroute    12     --        --        --          --            see record  1046 x 4075 um
+r100  94af845   top, reroute    12     --        --        --          --            see record  1046 x 4075 um
+r101  ddc1c8a   top, reroute    12     --        --        --          --            see record  1046 x 4075 um
 ====  ========  ==============  =====  ========  ========  ==========  ============  ==========  =======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -192,7 +195,7 @@ fourth, on r81), r83 (a fifth, on r82, with the design margin) and r84 (a
 sixth, on r83) were judged by sign-off's slack, clocks, electrical and
 levels checks alone.
 
-r92 to r98 follow the ninth pass (ninth_pass.rst). r92 and r92t are
+r92 to r101 follow the ninth pass (ninth_pass.rst). r92 and r92t are
 ``make signoff NUM_CORES=8`` from a fresh clone of 53ab876, its checkout
 moved to b026ec8 and 4c7b0b4 while the tile was built and to 9953fa6 when
 the top's first ECO round was started again by script after its stop (the
@@ -200,7 +203,9 @@ the top's first ECO round was started again by script after its stop (the
 extraction, and its DRC column the short that stopped it. r95 and r97 are
 that round again on a copy, with changes to the ECO not yet committed (the
 + marks them), r96 and r98 the detailed router alone in a new session on
-the round's routed top: the short's two nets, and every wire.
+the round's routed top: the short's two nets, and every wire. r99 to
+r101 are ``flow/eco_reroute.tcl`` on that routed top, at the commits
+named.
 r93 and r94 also follow the ninth pass. r93 is the top's
 placement of 4c7b0b4 from r89t's global placement (the repeaters on
 ``scan_mode``'s net placed and legalized), r94 ``make flat-timing`` of
@@ -252,5 +257,5 @@ Records: first_synthesis.rst (r01, r02 and the lane count), tile_place.rst
 (r53 to r68), power_report.rst (r56), views.rst (r57, r66), release.rst
 (r69 to r71), slot_copy.rst (r72), sixth_pass.rst (r73), clock_spine.rst
 (r74 to r76), top_congestion_attempt3.rst (r73c), seventh_pass.rst (r78 to
-r85), delay_cells.rst (a trial on r73t), eighth_pass.rst (r86 to r89, r91), ninth_pass.rst (r92 to r94),
+r85), delay_cells.rst (a trial on r73t), eighth_pass.rst (r86 to r89, r91), ninth_pass.rst (r92 to r101),
 position_power.rst (r90).

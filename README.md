@@ -179,9 +179,11 @@ can be rebuilt from the committed files.
   stopped on a short that the detailed router left in the round's own
   session, which a new session clears (r96, r99; 94af845 makes the round
   hand over to `flow/eco_reroute.tcl` there). In the stopped round one net
-  also stayed over the antenna limit through four repairs; whether that
-  recurs once the short is cleared is being tried on a copy (r100) and is
-  not yet known.
+  also stayed over the antenna limit through every repair (an output port's
+  `sg13g2_buf_1`, 248.7 against 200 on Metal2), with the short cleared too
+  (r100); a stronger cell for such a gate (ddc1c8a) cleared it on a copy of
+  that round (r101: 40, 8, then no net). The rest of r92t's rounds and its
+  sign-off were not run in this session.
 - `make signoff` does not renew the recorded figures of `runs/signoff.csv`;
   a change that moves them beyond their bounds needs a `--record` run and a
   commit of the file before sign-off passes. In r79 and r89 that was done
