@@ -239,6 +239,13 @@ def classify(level, module, path, cells, buffers, submodules, table, expression_
                 if direction != "output":
                     for driver in drivers.get(root, []):
                         found = block.get(driver) or first_match(table["block"][level], driver)
+                        if found in (None, "submodule"):
+                            # A submodule's output pin by name, such as a tile's
+                            # tracklet output that an ECO split without loads
+                            # listens to (r115t)
+                            pin = next((pin for pin, other, direction in pins.get(driver, [])
+                                        if other == root and direction == "output"), None)
+                            found = first_match(table["block"][level], f"{driver}/{pin}") if pin else None
                         if found and found != "submodule":
                             weights[found] = weights.get(found, 0.0) + 1.0
             if weights:
