@@ -140,6 +140,14 @@ r107   e064daa*  tile, sign-off  12     +0.102    0.000     +0.072      0       
 r107t  e064daa*  top, sign-off   12     -0.960    -4.381    -0.016      0             0 (1 open)  1046 x 4075 um
 r110   a6ca00d   top, ECO 7      12     +0.095    0.000     -0.021      --            --          1046 x 4075 um
 r111   916ff0a   top, ECO 7-9    12     -0.850    -7.770    -0.018      --            0           1046 x 4075 um
+r112   3236300+  top, ECO trial  12     +0.095    0.000     -0.021      --            --          1046 x 4075 um
+r113   3236300+  top, ECO 7-8    12     +0.038    0.000     -0.094      --            0           1046 x 4075 um
+r115   3236300   tile, sign-off  12     +0.102    0.000     +0.072      0             0           783 x 990 um, 63.6%
+r115t  3236300   top, sign-off   12     +0.210    0.000     +0.071      0             0           1046 x 4075 um
+r114   5c09e9a   top, ECO 1-4    12     -0.555    -2.460    +0.015      --            0           1046 x 4075 um
+r116   f2d8259   top, ECO trial  12     +0.095    0.000     -0.021      --            --          1046 x 4075 um
+r117   faa2b09   top, ECO 7      12     +0.207    0.000     +0.037      --            0           1046 x 4075 um
+r118   faa2b09   top, ECO 7-8    12     -0.646    -2.946    -0.310      --            0           1046 x 4075 um
 =====  ========  ==============  =====  ========  ========  ==========  ============  ==========  =======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -205,6 +213,19 @@ r81 (a third round on r79t with the weakest buffers barred), r82 (a
 fourth, on r81), r83 (a fifth, on r82, with the design margin) and r84 (a
 sixth, on r83) were judged by sign-off's slack, clocks, electrical and
 levels checks alone.
+
+r112 to r119 follow the eleventh pass (eleventh_pass.rst). r115 and r115t
+are ``make signoff NUM_CORES=8`` from a fresh clone of 3236300, the top's
+row its sign-off (its ``make power`` was run again on the same build with
+the block map's two changes). r112 and r113 are trials of the hold buffer
+step on copies of r102's level with changes not yet committed (the +
+marks them): r112's row the level it read, stopped in its first round;
+r113's the level after its eighth round. r114 is 5c09e9a's rounds on a
+copy of r115t's routed top before its first round, its row the level
+before its fifth round, where it was stopped. r116 to r118 are the port
+clock changes on copies: r116 on r102's level (stopped in its first
+round, its row the level it read), r117 and r118 on r115t's final level
+(rows: the level after round 7, and after round 8).
 
 r102 to r110 follow the tenth pass (tenth_pass.rst). r102 is rounds 2 to
 6 of ``make eco-top`` at six threads on the copy of r92t that r101 left,

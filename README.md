@@ -9,48 +9,44 @@ orders the tracklets by position and sends them east within a fixed latency of
 level-1 accept. The core clock is 133 MHz, and an APB slave on its own 25 MHz
 clock configures it. `LANES` is 12, so the macro serves 48 pads.
 
-![Routed tkl_top of run r102](runs/tkl_top_r102.png)
+![Routed tkl_top of run r115t](runs/tkl_top_r115.png)
 
-The picture shows the routed top of run r102 (r92t after its sixth ECO
-round) at the outline fixed at RTL freeze: the west feeder strip, the four
-tiles, the 74 um logic column against their east edges and the SRAM column
-on the east edge. The routed tile of r79, equal to r89's, is in
+The picture shows the routed top of run r115t (`make signoff` of 3236300)
+at the outline fixed at RTL freeze: the west feeder strip, the four tiles,
+the 74 um logic column against their east edges and the SRAM column on the
+east edge. The routed tile of r79, equal to r89's, is in
 `runs/tkl_tile_r79.png`; the pictures of earlier runs
-(`runs/tkl_top_r89.png` of r89t, `runs/tkl_top_r79.png` of r79t, `runs/tkl_top_r73.png` and `runs/tkl_tile_r73.png` of r73,
+(`runs/tkl_top_r102.png` of r102, `runs/tkl_top_r89.png` of r89t,
+`runs/tkl_top_r79.png` of r79t, `runs/tkl_top_r73.png` and `runs/tkl_tile_r73.png` of r73,
 `runs/tkl_top_release.png` and `runs/tkl_tile_release.png` of the
 release, `runs/tkl_top_route.png` of r62, `runs/tkl_tile_route.png` of r53)
 stay for their records.
 
-**Status: the tile is signed off; the top is not.** The last judged
-whole run of the tile, r92 (`make signoff NUM_CORES=8` from a fresh clone of
-53ab876, `runs/ninth_pass.rst`), gives `SIGNOFF PASS` (setup +0.102 ns,
-hold +0.072 ns). The best judged top is r102 (`runs/tenth_pass.rst`): r92t's
-first ECO round, carried on a copy through a new router session (r101), then
-rounds 2 to 6 of `make eco-top`. Its whole sign-off passes 28 checks, DRC,
-LVS, antennas, IR drop, the gate-level runs, the electrical limits (first
-time at the top) and the recorded figures among them, and fails on hold by
-0.018 and 0.021 ns at two endpoints and on port skew by 0.26 ns at one
-register (`SIGNOFF FAIL`; both are pending rows). Flat timing of r102 (r108)
-misses only that hold path; mode shift's reset path, 0.203 ns short in r89,
-has 0.419 ns to spare. The ECO rounds do not settle: the cells that a round
-adds find no free site beside their pins in the logic column and are
-legalized 130 to 490 um away, and their detours are the next round's misses
-(r102, r106, r107, r110, r111). The ECO now keeps the best level of its
-rounds, makes light rounds near every limit, no longer stacks clock splits
-beside their drivers (the cause of the port skew miss), legalizes within
-bounds first, keeps registers out of the antenna loop's sizing and stops on
-a failed extraction (b4212f7 to e70f362); none of this has yet run in a
-whole `make signoff`. `make signoff` of e064daa (r107, moved to 25d1759 for
-pending rows alone) ran meanwhile: its reroute session left a clock net
-open, which its unchecked extractions carried through the rounds: its tile
-gives `SIGNOFF PASS` again (setup +0.102 ns, hold +0.072 ns), its top
-`SIGNOFF FAIL` on that net (routing, LVS, extraction), the recorded setup
-figure, and, open, setup -0.960 ns at `read_start`, hold -0.016 ns and port
-skew 0.809 ns; its flat timing fails on the open net's missing wire too,
-with mode shift's reset path met (+0.495 ns) (`runs/tenth_pass.rst`). Release 1.0 (runs r69 to r71,
-`runs/release.rst`) is `make signoff` of f0e06b5; its figures stay in the
-table below where no later run replaced them. `signoff/pending` lists every
-open item with its figure and cause.
+**Status: the tile is signed off; the top is not: one of its sign-off checks stays open.** The
+figures come from r115 (`make signoff NUM_CORES=8` from a fresh clone of
+3236300, `runs/eleventh_pass.rst`), which ran through in one go (4 h 47
+min). Its tile gives `SIGNOFF PASS` (setup +0.102 ns, hold +0.072 ns). Its
+top's ECO rounds settled for the first time, without a stop: setup
++0.210 ns and hold +0.071 ns in sign-off, in both modes at every corner,
+with every electrical limit, DRC, LVS, antennas, IR drop, the gate-level
+runs and equivalence passing. The top's sign-off still says `SIGNOFF FAIL`:
+port skew is 0.655 ns against 0.5 ns at two port registers, the worst
+`u_slice2.read_word[26]` (the open row `tkl_top:clocks`), the slack row stood in the pending
+list though nothing failed under it any more (removed), and the better
+setup slack moved the recorded figures past their bound (renewed by a
+`--record` run on r115t, `runs/signoff.csv`). Flat timing of the top and
+four tiles passes in every mode and corner for the first time (r115), and
+so do the scan shift, four-state, gate-level and clock-figure checks.
+`make power` stopped on its own block check at two kinds of cells it did
+not know (the `scan_mode` repeaters and an ECO split left without loads);
+with that fixed (f495d29) it ran on r115's build, and the idle and 25%
+load ratios still miss (17.4% and 80.3%, pending). The
+two late port groups hang on clock splits that serve their gates alone,
+which the port clocks' advance could not walk past; branch eco-port-split
+lets it (trials r116 to r119, not merged, see Open). Release 1.0 (runs r69
+to r71, `runs/release.rst`) is `make signoff` of f0e06b5; its figures stay
+in the table below where no later run replaced them. `signoff/pending`
+lists every open item with its figure and cause.
 
 ## RTL freeze
 
@@ -80,9 +76,9 @@ top's RTL (commit 5d77fbe).
 | Cells in all | about 82,000 | 131,928 logic cells (planned size 131,800) | r69t, f0e06b5 |
 | Tile outline | 775,809 um2 (783.36 x 990.36 um) | 783.36 x 990.36 um, 63.8% after routing | r69, f0e06b5 |
 | Macro outline | 4,263,913 um2 (1046.40 x 4074.84 um) | 1046.40 x 4074.84 um (goal passes) | r69t, f0e06b5 |
-| Top utilization (own cells over core less tiles and SRAMs) | 52% | 53.0% at placement (r48); 65.4% after routing and two ECO rounds (r79t; 66.7% in r69t) | r48, 7f0a02c; r79t, e2cb2a7 |
+| Top utilization (own cells over core less tiles and SRAMs) | 52% | 53.0% at placement (r48); 66.6% after routing and six ECO rounds (r115t, `make clock-figures`; 65.4% in r79t) | r48, 7f0a02c; r115t, 3236300 |
 | Nets across an east-west cut of the logic column | under 60% of its tracks (186) | 142 to 172 (west strip 78 to 84 against 100) | `make cut-nets`, 420f12d |
-| Top global-route overflow | none | 0 after the tree (r92t, as r89t and r79t; r73t: 602, r69t: 723) | r92t, 4c7b0b4 |
+| Top global-route overflow | none | 0 after the tree (r115t, as r92t, r89t and r79t; r73t: 602, r69t: 723) | r115t, 3236300 |
 | Tile global-route overflow | none | 0 | r69, f0e06b5 |
 | Tile setup at global route, slow corner | met | -0.231 ns after the flow's repair (flow's parasitics) | r69, f0e06b5 |
 | Top setup at global route, slow corner | met | -0.200 ns at `u_west`'s gate enable and -0.187 ns of hold after the flow's repair (flow's parasitics, with the tiles' inputs held 0.35 ns tighter; r79t: 0.000 ns) | r89t, c925587 |
@@ -91,27 +87,28 @@ top's RTL (commit 5d77fbe).
 | Tile insertion delay, slow corner | about 2.0 ns | 1.098 to 2.122 ns (0.478 to 0.931 ns fast; `make clock-figures`, flow's SPEF) | r79, e2cb2a7 |
 | Tile port skew | at most 0.3 ns | 0.259 ns slow, 0.124 ns typical, 0.088 ns fast | r73, a025a96 |
 | Tile clock slew | at most 150 ps | 118 ps | r73, a025a96 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, DRC and LVS among them; gate-level runs 24 of 24; 4.47 mW (r107: setup +0.102 ns, hold +0.072 ns, record within bounds, from a fresh clone) | r107, e064daa (as r92, r89 and r73) |
-| Top insertion delay and port skew | about the tile's pin latency; at most 0.5 ns | port skew 0.352 ns slow, 0.222 ns typical, 0.144 ns fast in sign-off (r79t: 0.498 ns slow); insertion 1.607 to 4.820 ns slow in r79t (`make clock-figures`, flow's SPEF) | r89t, c925587; r79t, e2cb2a7 |
-| Top setup, routed, after the ECO rounds | met | the rounds of r102 read -0.522, -0.237, -0.732, -0.012 and -0.898 ns of setup at the starts of rounds 2 to 6 and +0.096 ns after the sixth (sign-off's extraction, the flow's constraints), so the last level need not be the best; the ECO now keeps the best level (b4212f7; r103 put r102's level back after a worse seventh round); the rounds' new cells are legalized 130 to 490 um from their pins in every round (no free site beside the SRAMs' pins), which is why they do not settle | r102, ddc1c8a; r103, 963d0ca; r111, 916ff0a |
-| Top detailed routing and antennas | no violation | 0 violations and antenna check pass in r102's sign-off: the first round's short cleared in a new router session (`flow/eco_reroute.tcl`), its stuck antenna net by a stronger gate (r101) | r102, ddc1c8a |
-| Top setup and hold, routed, sign-off | met | setup +0.096 ns; hold -0.018 ns at the slow corner (`u_tile3/scan_out[0]` into `samples[479]`'s scan input) and -0.021 ns at the fast corner (`beat_data[59]` into `raw_write_data[123]`), one endpoint each (missed; r89t: +0.016 and +0.078 ns) | r102, ddc1c8a |
-| Top port skew, clock slew | at most 0.5 ns; 150 ps | 0.760 ns at `u_sort_north.word[125]`, the register ahead of `scan_out[1]`, behind three clock splits beside their drivers (missed; 0.445 ns typical, 0.270 ns fast); clock slew 148.5 ps (pass). r89t: 0.352 ns and 133.1 ps | r102, ddc1c8a |
-| Top slew and capacitance | no violation | none (pass; first time at the top): the repeaters on `scan_mode`'s net from placement (b026ec8) and the rounds left no pin over a limit. r89t: 4 pins of `scan_mode`'s net at 2.792 ns against 2.507 | r102, ddc1c8a |
-| Top DRC, LVS, antennas, grid, routing, IR drop, structure, levels | pass | pass, levels with the tile r92; IR drop 0.133% | r102, ddc1c8a |
-| Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, DRC, LVS, electrical limits, antennas and the recorded figures among them; slack (hold, two endpoints) and clocks (port skew, one register) failed, and electrical on its pending row, which nothing failed under (removed in 25d1759) | r102, ddc1c8a |
-| Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r102, ddc1c8a |
-| Top RTL and equivalence comparisons | pass | pass on the final netlist (3213 of 3213 registers proved equal) | r102, ddc1c8a |
-| Flat timing, top and four tiles | met | on sign-off's netlists and extraction, port budgets from the top's own registers: setup met in both modes (func slow +0.100 ns, shift slow +0.419 ns: the reset path into the tiles, -0.203 ns in r89, met with the ECO's reset sizing), hold +0.131 ns at the slow corner; hold -0.021 ns at the fast corner at the top's own path `beat_data[59]` into `raw_write_data[123]` (missed, as in sign-off); no path across a tile misses | `make flat-timing` on r102 (r108) |
-| Idle power | at most 15% of full load | 17.1% (5.137 of 30.021 mW; estimate, missed; 16.9% in r79) | `make power` in r89, c925587 |
-| 25% occupancy power | at most 45% of full load | 80.3% (24.115 mW; estimate, missed; 72.7% against 73.4% on synthesized netlists with the position change of branch tile-position-power, not merged) | `make power` in r89, c925587; r90 |
-| Flip-flops behind clock gates | at least 90% | 99.8% (14,229 of 14,257) | `make power` in r89, c925587 |
-| Multiplier and divider operands still while idle | no toggle | none in any idle window | `make power` in r79, e2cb2a7 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, DRC and LVS among them; gate-level runs 24 of 24; 4.47 mW (setup +0.102 ns, hold +0.072 ns, from a fresh clone) | r115, 3236300 (as r107, r92, r89 and r73) |
+| Top insertion delay and port skew | about the tile's pin latency; at most 0.5 ns | port skew 0.655 ns slow at `u_slice2.read_word[26]` (missed; two of 622 port registers over); insertion 1.550 to 4.703 ns slow, 0.727 to 2.175 ns fast (`make clock-figures`, flow's SPEF) | r115t, 3236300 |
+| Top setup, routed, after the ECO rounds | met | the six rounds of r115t read -1.372, -0.461, +0.166, +0.097, +0.079 and +0.103 ns of setup at their starts and +0.210 ns after the sixth (hold -0.539 to +0.071 ns; sign-off's extraction, the flow's constraints), the last two light rounds touching 2 and 5 nets; they settled although the legalizer still moved cells up to 430 um | r115t, 3236300 |
+| Top detailed routing and antennas | no violation | 0 violations and antenna check pass; no round needed a reroute session | r115t, 3236300 |
+| Top setup and hold, routed, sign-off | met | setup +0.210 ns, hold +0.071 ns (fast) and +0.100 ns (slow), both modes, every corner (met; first time in a whole run) | r115t, 3236300 |
+| Top port skew, clock slew | at most 0.5 ns; 150 ps | 0.655 ns at `u_slice2.read_word[26]` (4.741 ns against a mean of 4.086 ns), behind a clock split that serves its gate alone (missed); clock slew 126.6 ps (pass) | r115t, 3236300 |
+| Top slew and capacitance | no violation | none (pass) | r115t, 3236300 |
+| Top hold buffers | a small fraction of the first pass's 2,131 | 1,923 (31,398 um2) after the ECO rounds, 1,275 after the tree; of r102's 2,096, about 1,000 had more hold slack than their own delay plus 0.08 ns at both corners (missed; `runs/eleventh_pass.rst`) | r115t, 3236300; r102 |
+| Top DRC, LVS, antennas, grid, routing, IR drop, structure, levels | pass | pass, levels with the tile r115; IR drop 0.120% | r115t, 3236300 |
+| Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, electrical, DRC and LVS among them; clocks open (port skew, two registers); slack failed only on its pending row (39 of 40 items passed, every timing item among them; the row is removed), and record on figures that moved past their bounds (renewed by `--record`) | r115t, 3236300 |
+| Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r115t, 3236300 |
+| Top RTL and equivalence comparisons | pass | pass on the final netlist | r115t, 3236300 |
+| Flat timing, top and four tiles | met | FLAT PASS in both modes at both corners on sign-off's netlists and extraction: func slow setup +0.102 ns, hold +0.218 ns; func fast hold +0.071 ns; shift slow setup +0.674 ns (the reset path into the tiles) | `make flat-timing` in r115, 3236300 |
+| Idle power | at most 15% of full load | 17.4% (5.182 of 29.816 mW; estimate, missed; 17.1% in r89) | `make power` on r115's build, f495d29 |
+| 25% occupancy power | at most 45% of full load | 80.3% (23.943 mW; estimate, missed; 72.7% against 73.4% on synthesized netlists with the position change of branch tile-position-power, not merged) | `make power` on r115's build, f495d29; r90 |
+| Flip-flops behind clock gates | at least 90% | 99.8% (14,229 of 14,257) | `make power` on r115's build, f495d29 |
+| Multiplier and divider operands still while idle | no toggle | none in any idle window | `make power` on r115's build, f495d29 |
 | Hand-off views and read-back | written, read back | views of r79 and r79t written, one corner a session; read-back last run on the release views (1,298 of 1,309 port checks agree with r69t at each corner) | `make views` in r79, e2cb2a7; `make views-readback`, f0e06b5 |
 | Static IR drop | 1.5% tile, 1.5% top | tile 0.027%, top 0.134% | r69, f0e06b5; r69t |
-| Scan shift, every chain | pass | SCAN SHIFT PASS on both levels; four-state and gate-level checks pass too | `make scan-shift four-state gate-sim` in r89, c925587 |
-| `make signoff` from a clean checkout | both levels to GDS, judged whole | r107 from a fresh clone of e064daa ran the tile and the top through six ECO rounds without a stop (the first round went on in a new router session by itself), but the reroute session left one clock net open and the rounds went on past the failed extraction, so the top cannot pass (fixed in e70f362, not yet run); r89 had stopped three times in the ECO | r107, e064daa (moved to 25d1759) |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (r92); top: SIGNOFF FAIL on hold (0.018 and 0.021 ns, two endpoints) and port skew (0.26 ns over, one register) | r92, 53ab876; r102, ddc1c8a |
+| Scan shift, every chain | pass | SCAN SHIFT PASS on both levels; four-state and gate-level checks pass too | `make scan-shift four-state gate-sim` in r115, 3236300 |
+| `make signoff` from a clean checkout | both levels to GDS, judged whole | r115 ran through in one go from a fresh clone of 3236300 (4 h 47 min): both levels to GDS, both sign-off runs, views, scan shift, four-state, gate-level runs, flat timing and clock figures; `make power` stopped on its block check at the `scan_mode` repeaters and an ECO split without loads, and passed on the same build with the map and script fixed | r115, 3236300 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (r115); top: SIGNOFF FAIL, with port skew open (0.155 ns over at two registers) | r115 and r115t, 3236300 |
 
 Power figures rest on the typical corner and are estimates. `runs/runs.rst`
 has the table of runs and a record of each run that decided something.
@@ -176,46 +173,46 @@ can be rebuilt from the committed files.
 
 ## Open
 
-- The top r102 (r92t after its sixth ECO round, on a copy) misses hold by
-  0.018 ns (slow) and 0.021 ns (fast) at one endpoint each, and port skew
-  by 0.26 ns at `u_sort_north.word[125]`; every other check of sign-off
-  passes, the electrical limits among them for the first time at the top
-  (`runs/tenth_pass.rst`). The rounds do not settle: each round's timer
-  reads +0.19 ns of setup and +0.08 ns of hold after its edits, and the
-  routing of its new cells moves other paths (r102's rounds read -0.522,
-  -0.237, -0.732, -0.012 and -0.898 ns of setup at their starts). The ECO
-  now keeps the best level of its rounds, and a level within 0.1 ns and five
-  pins of every limit gets a light round (b4212f7, 8857a5b). The late port
-  register sat behind three clock splits that the ECO had put beside their
-  drivers; such splits are now taken out and replaced by a stronger driver
-  (r105 moved it from 5.29 to under 4.94 ns). None of this has yet run in a
-  whole `make signoff`. The cells that the rounds add are legalized 130 to
-  490 um from their pins in every round, since the logic column has no free
-  site beside the SRAMs' data inputs, the raw write registers and the
-  sorters; room there (placement padding or a density limit along the
-  SRAMs' west edges) is the next attempt.
-- `make signoff` has not yet run through in one go with the top's ECO. In
-  r89 the ECO stopped on an antenna repair and twice on RSZ-0074; in r92 it
-  stopped on a short that the detailed router left in the round's own
-  session, which a new session clears (94af845 hands the round over to
-  `flow/eco_reroute.tcl` there), and on an antenna net that a stronger gate
-  cleared (ddc1c8a, r101). r107 (`make signoff` of e064daa) ran through
-  the rounds, but the reroute session's sizing of a register left its clock
-  net open, and the loop did not stop on the failed extraction (both fixed
-  in e70f362).
+- The top r115t misses only port skew: 0.655 ns against 0.5 ns at two
+  registers of `u_slice2`'s read group; setup, hold and every electrical
+  limit are met (`runs/eleventh_pass.rst`). The two late groups
+  (`u_slice2`'s read gate and `u_sort_south`'s gate) hang on clock splits
+  that the clock slew repair of earlier rounds put along their wires and
+  that serve those gates alone; the port clocks' advance walks up through
+  the tree's delay and tree buffers only, so it moved them by 0.000 ns in
+  every round, and the loop counted the level clean with both still late.
+  Branch eco-port-split (f2d8259, faa2b09) starts the advance above such
+  splits and keeps the loop going while a port register is outside the
+  bound. On a copy of r115t's level one round moved the groups 0.42 and
+  0.61 ns earlier (0 port registers outside by its estimate) but added 126
+  hold buffers for the paths that now launch earlier; the routed level kept
+  one register at 0.536 ns on the port clocks' scale and one pin over a
+  limit (r117), and a second round overshot (-0.646 ns, 78 port registers
+  outside, r118). The branch is not merged; see the record for r119.
+- The rounds' cells are still legalized up to 430 um from their pins, since
+  the logic column beside the SRAMs is 80 to 88% full; 1,923 of its cells
+  are hold buffers (31,398 um2, r115t), against the issue's aim of a small
+  fraction of the first pass's 2,131. Taking out the hold buffers that
+  sign-off's extraction shows unneeded at the start of each round (branch
+  eco-hold-recovery, r112 to r114) freed 277 to 534 a round, mostly in the
+  west strip beside the ADC inputs, and did not help the rounds settle
+  (r114 read -0.555 ns before its fifth round, r115t +0.079 ns); not
+  merged.
 - `make signoff` does not renew the recorded figures of `runs/signoff.csv`;
   a change that moves them beyond their bounds needs a `--record` run and a
   commit of the file before sign-off passes. In r79 and r89 that was done
   by hand beside the run, and in r89 a script's misread of a pending row's
-  name failed the top's slack check.
+  name failed the top's slack check. r115t's better setup slack moved them
+  again; a `--record` run of the record checks on r115t renewed them.
 - Attempts at the top's timing on record: ECO rounds on the routed top, the
   slices' copy of the write slot (branch top-slot, r72), the plan's clock
   spine with balanced branches (branch top-spine-slot, r76), the scaled
   estimates (r78), the stronger rounds (r81 to r84) and the rounds of r89t
   with the ranked split, delay cells kept for hold and rounds until clean,
-  which met setup and hold.
-- Idle power is 17.1% of full load against 15%, and the 25% load 80.3%
-  against 45% (`make power` in r89, estimates). The top's tree above its
+  which met setup and hold; the rounds of r115t, which keep the best level
+  and end on light rounds, met them in a whole run.
+- Idle power is 17.4% of full load against 15%, and the 25% load 80.3%
+  against 45% (`make power` on r115's build, estimates). The top's tree above its
   gates takes about 3.2 mW whatever the gates do (r73t, typical, estimate).
   Delay cells in place of its delay lines (branch `top-delay-cells`,
   `runs/delay_cells.rst`) would save 0.53 to 0.67 mW; the proc is not in
@@ -224,13 +221,9 @@ can be rebuilt from the committed files.
   attempt, the position dividers held still for clusters of offset zero
   (branch tile-position-power, `runs/position_power.rst`), gained 0.7 points
   on synthesized netlists and is not merged.
-- Flat timing of r102 (r108) meets setup in both modes and hold at the
-  slow corner, and misses hold at the fast corner by 0.021 ns on the top's
-  own path `beat_data[59]` into `raw_write_data[123]`, the same miss as in
-  sign-off. Mode shift's setup from `rst_n` into the tiles' reset pins,
-  0.203 ns short in r89 (r94), now has 0.419 ns to spare, since the ECO
-  sizes every cell between `rst_n` and the tiles' reset pins (4c7b0b4; 15
-  of 25 sized in r92t's first round).
+- Flat timing of the top and four tiles passes in every mode and corner
+  (r115: func slow setup +0.102 ns, hold +0.071 ns at the fast corner,
+  mode shift's reset path into the tiles +0.674 ns).
 - The top's global route now has no overflow (r79t), since the SRAM ties
   stand beside their pins before it (`runs/top_congestion_attempt3.rst`).
 - Seven mutant survivors of the tile's and top's draws are clock-gating
