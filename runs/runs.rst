@@ -148,6 +148,7 @@ r114   5c09e9a   top, ECO 1-4    12     -0.555    -2.460    +0.015      --      
 r116   f2d8259   top, ECO trial  12     +0.095    0.000     -0.021      --            --          1046 x 4075 um
 r117   faa2b09   top, ECO 7      12     +0.207    0.000     +0.037      --            0           1046 x 4075 um
 r118   faa2b09   top, ECO 7-8    12     -0.646    -2.946    -0.310      --            0           1046 x 4075 um
+r119   faa2b09   top, ECO 7      12     +0.207    0.000     -0.260      --            0           1046 x 4075 um
 =====  ========  ==============  =====  ========  ========  ==========  ============  ==========  =======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -225,7 +226,9 @@ copy of r115t's routed top before its first round, its row the level
 before its fifth round, where it was stopped. r116 to r118 are the port
 clock changes on copies: r116 on r102's level (stopped in its first
 round, its row the level it read), r117 and r118 on r115t's final level
-(rows: the level after round 7, and after round 8).
+(rows: the level after round 7, and after round 8), and r119 round 7
+alone on a fresh copy with sign-off's record checks (its row: setup from
+the round's own reading, hold from sign-off's).
 
 r102 to r110 follow the tenth pass (tenth_pass.rst). r102 is rounds 2 to
 6 of ``make eco-top`` at six threads on the copy of r92t that r101 left,

@@ -188,7 +188,12 @@ can be rebuilt from the committed files.
   hold buffers for the paths that now launch earlier; the routed level kept
   one register at 0.536 ns on the port clocks' scale and one pin over a
   limit (r117), and a second round overshot (-0.646 ns, 78 port registers
-  outside, r118). The branch is not merged; see the record for r119.
+  outside, r118). Sign-off's record checks of the one-round level (r119)
+  pass clocks, so the advance mends port skew, but miss hold by 0.26 ns
+  from `u_slice2`'s read address registers, which now launch 0.6 ns
+  earlier, into scan inputs of `raw_write_data` (the round's own timer read
+  +0.037 ns there; not traced), with one slew and one capacitance pin over.
+  The branch is not merged.
 - The rounds' cells are still legalized up to 430 um from their pins, since
   the logic column beside the SRAMs is 80 to 88% full; 1,923 of its cells
   are hold buffers (31,398 um2, r115t), against the issue's aim of a small
