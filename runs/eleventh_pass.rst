@@ -8,8 +8,9 @@ on a failed extraction) not yet in a whole run. This pass ran ``make
 signoff`` of main from a fresh clone (r115), counted where the logic
 column's room goes, tried taking out hold buffers that the routed level no
 longer needs (branch eco-hold-recovery, r112 to r114, not merged), and
-found and mended why two port groups stayed late (branch eco-port-split,
-r116 to r118).
+found why two port groups stayed late and moved them (branch
+eco-port-split, r116 to r119, not merged: port skew then passes, hold does
+not).
 
 r115: make signoff of 3236300
 -----------------------------
