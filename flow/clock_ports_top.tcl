@@ -199,6 +199,25 @@ proc tkl_register_mean {} {
 proc tkl_advance_group {gate advance} {
   set block [ord::get_db_block]
   set iterm [[$block findInst $gate] findITerm CLK]
+  # A clock split that serves the gate alone moves with it: the clock slew
+  # repair had put one 15 um beside u_slice2's read gate, and a line of
+  # three between round 1's leaf buffer and u_sort_south's gate, and the walk
+  # below stopped at them, so both groups stayed 0.55 to 0.69 ns after the
+  # mean through every round of r115t (0.000 ns earlier, with 1.80 and
+  # 0.26 ns of capture slack). The walk starts above the last such split.
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set loads 0
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      } elseif {[$other isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1 || ![string match "tkl_clock_split*" [$driver getName]]} break
+    set iterm [$driver findITerm A]
+  }
   set net [$iterm getNet]
   set gained 0.0
   for {set depth 0} {$depth < 40} {incr depth} {
@@ -218,7 +237,7 @@ proc tkl_advance_group {gate advance} {
   set old [$iterm getNet]
   $iterm disconnect
   $iterm connect $net
-  lappend ::tkl_eco_extra_nets [$net getName]
+  lappend ::tkl_eco_extra_nets [$net getName] [$old getName]
 
   # Give the new net a strong driver
   # The tree's delay buffer there may have been shrunk for one short load,
