@@ -130,7 +130,11 @@ if {$skip_clean || $figures_file ne ""} {
       [worst_slack -max] [worst_slack -min] [total_negative_slack -max] $open_pins $port_pins $clock_outside]
     close $handle
   }
-  if {$skip_clean && [worst_slack -max] >= 0 && [worst_slack -min] >= 0 && !$open_pins} {
+  # A port register outside the port clocks' bound keeps the loop going:
+  # r115t's last round left setup, hold and every limit met with two groups
+  # 0.73 and 0.59 ns after the mean on the port clocks' scale, behind clock
+  # splits that their advance could not then walk past.
+  if {$skip_clean && [worst_slack -max] >= 0 && [worst_slack -min] >= 0 && !$open_pins && !$clock_outside} {
     utl::info FLW 971 "eco: setup, hold, slew and capacitance met ($port_pins pins on nets that ports drive), the level stands as it is"
     close [open $::env(RESULTS_DIR)/eco_clean w]
     exit
