@@ -157,21 +157,30 @@ names-tile: build/tkl_tile/outline.mk
 # hold repaired to 0.02 ns in place of the flow's 0.08 ns. A failed
 # extraction stops the loop: in r107 it failed before rounds 2 to 6 on an
 # open clock net, and the rounds went on with the SPEF of the rest.
-TOP_ECO_ROUNDS ?= 1 2 3 4 5 6
+#
+# Rounds 7 and 8 may walk a late port group's gate past the clock splits
+# that the earlier rounds' slew repair put ahead of it (TKL_ECO_SPLIT_WALK):
+# r115t's six rounds met setup, hold and every limit but left u_slice2's
+# read gate and u_sort_south's gate 0.55 to 0.69 ns late behind such splits.
+# The rounds after such a move leave the port clocks as they are and repair
+# hold on the routed clocks (flow/eco.tcl, the file eco_split_walked).
+TOP_ECO_ROUNDS ?= 1 2 3 4 5 6 7 8 9
+TOP_ECO_WALK_ROUNDS = 7 8
 TOP_ECO_ARGS = TKL_CLOCK_BRANCH=flow/clock_ports_top.tcl TKL_ECO_EDITS=flow/eco_top.tcl TKL_ECO_SLOW_WIRE_SLEW=0.8 \
   TKL_ECO_SPLIT_WIRES=1 TKL_ECO_CLOCK_POWER=1 TKL_ECO_KEEP_BUFFERS=1 TKL_ECO_LONG_NET=500 \
   TKL_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2" TKL_ECO_DESIGN_MARGIN=10 TKL_ECO_SPLIT_MARGIN=3 \
   TKL_ECO_SKIP_CLEAN=1 TKL_ECO_LIGHT_BELOW="0.1 5" TKL_ECO_LIGHT_HOLD_MARGIN=0.02
 eco-top: build/tkl_top/outline.mk
-	rm -f $(TOP_RESULTS)/eco_clean
+	rm -f $(TOP_RESULTS)/eco_clean $(TOP_RESULTS)/eco_split_walked
 	rm -rf $(TOP_RESULTS)/eco_levels
 	for round in $(TOP_ECO_ROUNDS) last; do \
 	  signoff run signoff/tkl_top.toml --only parasitics -j $(NUM_CORES) --out build/signoff/tkl_top.par || exit 1; \
 	  python3 flow/eco_best.py save $(TOP_RESULTS) || exit 1; \
 	  echo $$round > $(TOP_RESULTS)/eco_levels/last; \
 	  measure=$$([ $$round = last ] && echo TKL_ECO_MEASURE_ONLY=1); \
+	  walk=$$(case " $(TOP_ECO_WALK_ROUNDS) " in *" $$round "*) echo TKL_ECO_SPLIT_WALK=1;; esac); \
 	  $(TOP_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco_$$round TKL_ECO_SPEF_DIR=build/signoff/tkl_top.par/parasitics \
-	    $(TOP_ECO_ARGS) TKL_ECO_FIGURES=$(TOP_RESULTS)/eco_levels/current/figures $$measure || exit 1; \
+	    $(TOP_ECO_ARGS) TKL_ECO_FIGURES=$(TOP_RESULTS)/eco_levels/current/figures $$measure $$walk || exit 1; \
 	  python3 flow/eco_best.py keep $(TOP_RESULTS) $$round || exit 1; \
 	  if [ -e $(TOP_RESULTS)/eco_clean ] || [ $$round = last ]; then break; fi; \
 	  if [ -e $(TOP_RESULTS)/eco_reroute ]; then \

@@ -205,7 +205,11 @@ proc tkl_advance_group {gate advance} {
   # below stopped at them, so both groups stayed 0.55 to 0.69 ns after the
   # mean through every round of r115t (0.000 ns earlier, with 1.80 and
   # 0.26 ns of capture slack). The walk starts above the last such split.
-  for {set depth 0} {$depth < 16} {incr depth} {
+  # It runs in the rounds that the loop names (TKL_ECO_SPLIT_WALK): the
+  # first six rounds stay those that took r115t to setup +0.210 ns and hold
+  # +0.071 ns with every limit met.
+  set walk [expr {[info exists ::env(TKL_ECO_SPLIT_WALK)] && $::env(TKL_ECO_SPLIT_WALK)}]
+  for {set depth 0} {$walk && $depth < 16} {incr depth} {
     set loads 0
     set driver ""
     foreach other [[$iterm getNet] getITerms] {
@@ -217,6 +221,7 @@ proc tkl_advance_group {gate advance} {
     }
     if {$driver eq "" || $loads != 1 || ![string match "tkl_clock_split*" [$driver getName]]} break
     set iterm [$driver findITerm A]
+    set ::tkl_eco_split_walked 1
   }
   set net [$iterm getNet]
   set gained 0.0
@@ -237,7 +242,13 @@ proc tkl_advance_group {gate advance} {
   set old [$iterm getNet]
   $iterm disconnect
   $iterm connect $net
-  lappend ::tkl_eco_extra_nets [$net getName] [$old getName]
+  lappend ::tkl_eco_extra_nets [$net getName]
+  # In the rounds that walk past splits the old net is routed again too, so
+  # that no wire leads to the place of the split that moved; the first six
+  # rounds keep r115t's edits
+  if {$walk} {
+    lappend ::tkl_eco_extra_nets [$old getName]
+  }
 
   # Give the new net a strong driver
   # The tree's delay buffer there may have been shrunk for one short load,

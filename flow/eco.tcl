@@ -215,10 +215,30 @@ if {$light && [info exists ::env(TKL_ECO_LIGHT_HOLD_MARGIN)] && $::env(TKL_ECO_L
 # (a light round splits the clock wires over the slew limit alone)
 if {[info exists ::env(TKL_CLOCK_BRANCH)] && $::env(TKL_CLOCK_BRANCH) ne ""} {
   source $::env(TKL_CLOCK_BRANCH)
-  if {$light && !$clock_outside} {
+  # The rounds after a move past clock splits leave the port clocks as they are
+  # The move is timed on estimated clock wires: round 7 of r119 moved
+  # u_slice2's read gate 0.608 ns earlier past a clock split and estimated
+  # hold at +0.037 ns after its repairs, and the routed level read -0.260 ns
+  # from that group's read address into the raw write data's scan inputs,
+  # in sign-off and in the round's own timer alike; a round of r118 that
+  # moved three groups once more from such a level came out at -0.646 ns of
+  # setup with 78 port registers outside the bound. The later rounds repair
+  # hold on the routed clocks and split clock wires over the slew limit
+  # alone: on r119's level one such round met setup (+0.190 ns), hold
+  # (+0.054 ns) and port skew (0.460 ns) in sign-off (r120). The file stays
+  # until the loop starts again (the Makefile's eco-top).
+  set walked_file $::env(RESULTS_DIR)/eco_split_walked
+  set hold_port_clocks [file exists $walked_file]
+  if {$hold_port_clocks} {
+    utl::info FLW 1029 "eco: an earlier round moved port groups past clock splits; the port clocks stay as they are"
+  }
+  if {($light && !$clock_outside) || $hold_port_clocks} {
     tkl_repair_clock_slew 0.22
   } else {
     tkl_eco_port_clocks
+    if {[info exists ::tkl_eco_split_walked]} {
+      close [open $walked_file w]
+    }
   }
 }
 

@@ -142,7 +142,7 @@ floorplan and scan targets.
 | `make synth-tile place-tile route-tile final-tile abstract-tile` | the tile's stages, then its views, one corner a session |
 | `make synth-top place-top route-top final-top` | the top's stages on the tile's views |
 | `make eco-tile` | two ECO rounds on the routed tile with sign-off's parasitics: timing repair (r50), then buffers on the slow wires of its failing paths (r53) |
-| `make eco-top` | up to six ECO rounds on the routed top with sign-off's parasitics (`TOP_ECO_ROUNDS`), until a round reads every limit met: port register clocks toward the mean arrival within their registers' slack, long clock wires, macro ties, the tiles' reset buffers, slow and overloaded wires, then repair without `sg13g2_buf_1` or `sg13g2_buf_2` and hold repair; a light round near every limit; a router violation's nets routed again in a new session; the best level of the rounds kept (`flow/eco_best.py`, `runs/tenth_pass.rst`) |
+| `make eco-top` | up to nine ECO rounds on the routed top with sign-off's parasitics (`TOP_ECO_ROUNDS`), until a round reads every limit met and every port register within the port clocks' bound: port register clocks toward the mean arrival within their registers' slack (in rounds 7 and 8 also past the clock splits ahead of a late group's gate, after which the port clocks stay as they are), long clock wires, macro ties, the tiles' reset buffers, slow and overloaded wires, then repair without `sg13g2_buf_1` or `sg13g2_buf_2` and hold repair; a light round near every limit; a router violation's nets routed again in a new session; the best level of the rounds kept (`flow/eco_best.py`, `runs/tenth_pass.rst`) |
 | `make names-tile` | scan port names of a tile routed before r22's fix, then its final stage |
 | `make timing-tile timing-top` | setup and hold of a level at a stage (`REPORT_STAGE`, default `3_place`) |
 | `make congestion-top` | global-route congestion of the placed top |
