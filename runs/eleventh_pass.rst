@@ -260,7 +260,9 @@ r118   faa2b09   rounds 7, 8 and last on a fresh copy of r115t's  round 7 as r11
                                                                   to 0.28 ns and added 57 cells, and the level after
                                                                   it read -0.646 ns, -0.310 ns, 1 pin and 78 port
                                                                   registers outside; r115t's level was put back
-r119   faa2b09   round 7 alone on a fresh copy of r115t's final   the same round 7 (same figures); sign-off's record
+r119   faa2b09   round 7 alone on a fresh copy of r115t's final   round 7 again (its routed level read +0.015 ns of
+                                                                  setup and -0.260 ns of hold in the flow's timer as
+                                                                  well, the twelfth pass); sign-off's record
                  level, no level kept or put back, then           checks of that level: clocks pass (port skew within
                  sign-off's record checks                         0.5 ns), but hold misses by 0.260 ns (slow), 0.269
                                                                   (typical) and 0.244 ns (fast) from
@@ -274,8 +276,10 @@ r119   faa2b09   round 7 alone on a fresh copy of r115t's final   the same round
 
 So the advance past the splits mends port skew in sign-off, but moving a
 group's clock 0.6 ns earlier moves the hold of every path that it launches,
-and the round's own timer read those paths at +0.037 ns where sign-off
-reads -0.260 ns; the cause of that difference was not traced. The branch
+and sign-off reads -0.260 ns on those paths. (This record first said that
+the round's own timer read them at +0.037 ns; that was the reading of
+r117's level. The flow's timer reads r119's level as sign-off does: the
+twelfth pass.) The branch
 stays unmerged; the next attempt should move a late port group by less
 than its launch paths' hold slack as sign-off reads it, or move the port
 registers alone.

@@ -148,7 +148,10 @@ r114   5c09e9a   top, ECO 1-4    12     -0.555    -2.460    +0.015      --      
 r116   f2d8259   top, ECO trial  12     +0.095    0.000     -0.021      --            --          1046 x 4075 um
 r117   faa2b09   top, ECO 7      12     +0.207    0.000     +0.037      --            0           1046 x 4075 um
 r118   faa2b09   top, ECO 7-8    12     -0.646    -2.946    -0.310      --            0           1046 x 4075 um
-r119   faa2b09   top, ECO 7      12     +0.207    0.000     -0.260      --            0           1046 x 4075 um
+r119   faa2b09   top, ECO 7      12     +0.015    0.000     -0.260      --            0           1046 x 4075 um
+r120   faa2b09+  top, ECO 8      12     +0.190    0.000     +0.054      --            0           1046 x 4075 um
+r121   faa2b09+  top, ECO 9      12     +0.025    0.000     +0.029      --            0           1046 x 4075 um
+r122   faa2b09+  top, sign-off   12     +0.025    0.000     +0.029      --            0           1046 x 4075 um
 =====  ========  ==============  =====  ========  ========  ==========  ============  ==========  =======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -227,8 +230,15 @@ before its fifth round, where it was stopped. r116 to r118 are the port
 clock changes on copies: r116 on r102's level (stopped in its first
 round, its row the level it read), r117 and r118 on r115t's final level
 (rows: the level after round 7, and after round 8), and r119 round 7
-alone on a fresh copy with sign-off's record checks (its row: setup from
-the round's own reading, hold from sign-off's).
+alone on a fresh copy with sign-off's record checks (its row: sign-off's
+figures; until the twelfth pass its setup read +0.207 ns, the figure of
+r117's round-7 level).
+
+r120 to r122 follow the twelfth pass (twelfth_pass.rst): rounds 8 and 9
+with the port clocks held (the + marks the change, committed as bb9e2ee)
+on the copy of r119's level, each with sign-off's record checks, and r122
+the whole top sign-off of r121's level (``SIGNOFF PASS``). Their rows are
+sign-off's figures.
 
 r102 to r110 follow the tenth pass (tenth_pass.rst). r102 is rounds 2 to
 6 of ``make eco-top`` at six threads on the copy of r92t that r101 left,
@@ -312,5 +322,6 @@ Records: first_synthesis.rst (r01, r02 and the lane count), tile_place.rst
 (r69 to r71), slot_copy.rst (r72), sixth_pass.rst (r73), clock_spine.rst
 (r74 to r76), top_congestion_attempt3.rst (r73c), seventh_pass.rst (r78 to
 r85), delay_cells.rst (a trial on r73t), eighth_pass.rst (r86 to r89, r91), ninth_pass.rst (r92 to r101),
-tenth_pass.rst (r102 to r110),
+tenth_pass.rst (r102 to r110), eleventh_pass.rst (r112 to r119),
+twelfth_pass.rst (r120 to r122),
 position_power.rst (r90).

@@ -1,0 +1,106 @@
+Twelfth pass: the port groups walked past their clock splits, then held (r120 to r122)
+======================================================================================
+
+The eleventh pass ended with the top's sign-off failing on port skew alone
+(r115t, 0.655 ns against 0.5 ns at u_slice2.read_word[26]), and with one
+round of branch eco-port-split (r119, on a copy of r115t's final level)
+that passed port skew but missed hold by 0.260 ns. This pass found why
+r119 missed hold, added the rounds that repair it, and ran them on copies
+of r119's level (r120, r121); the whole sign-off of the result (r122)
+passes.
+
+Why r119 missed hold
+--------------------
+
+Round 7 of r119 walked u_slice2's read gate past the clock split ahead of
+it and moved it 0.608 ns earlier (FLW-0994). The round's estimate after
+its repairs read hold +0.037 ns; sign-off of the routed level read
+-0.260 ns at the slow corner, 3 to 7 endpoints in both modes, the worst
+from that group's read address into a raw write data register's scan
+input:
+
+::
+
+    u_slice2.read_address[1]$_DFF_PN0_/CLK   3.3728  (launch, behind the moved gate)
+    hold12360/X (sg13g2_dlygate4sd3_1)        4.2523
+    raw_write_data[199]$_DFF_PN0_/SCD         4.2526  data arrival
+    raw_write_data[199]$_DFF_PN0_/CLK         4.8872  (capture, behind u_slice3's write gate)
+    clock uncertainty 0.0500, reconvergence pessimism -0.1717, library hold time -0.2526
+    slack (VIOLATED)                          -0.2604
+
+The flow's own timer, with the flow's constraints and sign-off's
+extraction of r119's level read into an OpenROAD session, reads the same
+path at -0.2604 ns (slow) and -0.2442 ns (fast), so the two timers agree
+on the routed level: the miss comes from the round's estimate of the moved
+clock wires, made before they were routed. The eleventh pass took the
++0.037 ns that the flow's timer read on the round-7 levels of r117 and r118
+for its reading of r119's level; r119's round 7 came out otherwise from
+the same start (its legalizer's largest moves differ by a few um, and its
+routed level reads +0.015 ns of setup), so a round does not repeat exactly
+on a copy.
+
+The change (branch eco-settle-loop, merged as 2213ab5)
+------------------------------------------------------
+
+- The walk past clock splits (f2d8259) runs only in the rounds that the
+  Makefile names, rounds 7 and 8 (``TKL_ECO_SPLIT_WALK``); rounds 1 to 6
+  make r115t's edits.
+- A round that walks a group past a split leaves the file
+  ``eco_split_walked`` in the results; every later round of the loop then
+  leaves the port clocks as they are (FLW-1029): it splits clock wires
+  over the slew limit and repairs hold on the routed clocks, to the full
+  margin unless the level is within the light round's bounds.
+- ``make eco-top`` runs up to nine rounds.
+
+r120 and r121: two rounds with the port clocks held, on r119's level
+--------------------------------------------------------------------
+
+Both ran on a copy of r119's routed level at 6 threads (``flow/eco.tcl``
+with the port clocks held, then the final stages and sign-off's record
+checks):
+
+=====  ====================  ===========  ==========  ===========  =============  =====================
+Run    Round                 Setup (ns)   Hold (ns)   Port skew    Cells added,   Sign-off's record
+                             after        after       (ns)         largest move   checks
+=====  ====================  ===========  ==========  ===========  =============  =====================
+r119   7, walk past splits   +0.015       -0.260      0.459        126, 221 um    slack, electrical fail
+r120   8, full hold margin   +0.190       +0.054      0.460        67, 268 um     electrical fails
+r121   9, light              +0.025       +0.029      0.460        4, 177 um      all pass
+=====  ====================  ===========  ==========  ===========  =============  =====================
+
+(sign-off's figures at the worst mode and corner; port skew at the slow
+corner in mode func, against 0.5 ns.) r120 met setup, hold and port skew;
+one of its new hold buffers, hold12495, was legalized far from its load and
+drove 332.7 fF (against 300) with 2.686 ns of slew at its own input and at
+u_readout.buffer[232]'s data input (against 2.507 ns). r121, a light
+round, split that wire and added 4 cells in all; 8 nets were routed again.
+
+r122: the whole sign-off of r121's level
+----------------------------------------
+
+``signoff run signoff/tkl_top.toml`` on r121's level, with the tile's
+sign-off of r115 beside it:
+
+::
+
+    PASS  electrical   19 of 19 items passed, 141 s
+    PASS  slack        39 of 39 items passed, 143 s
+    PASS  clocks       16 of 16 items passed, 290 s
+    PASS  lvs          12 of 12 items passed, 748 s
+    PASS  drc          3 of 3 items passed, 1667 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tkl_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The worst paths it reports:
+
+::
+
+    setup/func/slow_1p08V_125C   +0.024585 ns  u_merge.south_taken[0]$_DFF_PN0_/Q to merge_word[10]$_DFF_PN0_/D
+    hold/func/fast_1p32V_m40C    +0.028762 ns  chain_data[67]$_DFF_PN0_/Q to raw_write_data[78]$_DFF_PN0_/SCD
+    port_skew/func/slow/clk      0.46036 ns    u_slice3.rows_left[4]$_DFF_PN0_/CLK at 4.574, mean 4.114
+
+This is the first ``SIGNOFF PASS`` of the top. It comes from a sequence of
+runs on copies (r115's build, then r119, r120 and r121 by hand), not from
+one ``make signoff`` of a clean checkout, which the closure asks for; the
+record figures in ``runs/signoff.csv`` are r121's (renewed by its
+``--record`` run). The routed top of r121 is in ``runs/tkl_top_r121.png``.

@@ -9,44 +9,44 @@ orders the tracklets by position and sends them east within a fixed latency of
 level-1 accept. The core clock is 133 MHz, and an APB slave on its own 25 MHz
 clock configures it. `LANES` is 12, so the macro serves 48 pads.
 
-![Routed tkl_top of run r115t](runs/tkl_top_r115.png)
+![Routed tkl_top of run r121](runs/tkl_top_r121.png)
 
-The picture shows the routed top of run r115t (`make signoff` of 3236300)
-at the outline fixed at RTL freeze: the west feeder strip, the four tiles,
+The picture shows the routed top of run r121 (r115t's level after three
+more ECO rounds on a copy, the level that r122 signs off) at the outline
+fixed at RTL freeze: the west feeder strip, the four tiles,
 the 74 um logic column against their east edges and the SRAM column on the
 east edge. The routed tile of r79, equal to r89's, is in
 `runs/tkl_tile_r79.png`; the pictures of earlier runs
-(`runs/tkl_top_r102.png` of r102, `runs/tkl_top_r89.png` of r89t,
+(`runs/tkl_top_r115.png` of r115t, `runs/tkl_top_r102.png` of r102, `runs/tkl_top_r89.png` of r89t,
 `runs/tkl_top_r79.png` of r79t, `runs/tkl_top_r73.png` and `runs/tkl_tile_r73.png` of r73,
 `runs/tkl_top_release.png` and `runs/tkl_tile_release.png` of the
 release, `runs/tkl_top_route.png` of r62, `runs/tkl_tile_route.png` of r53)
 stay for their records.
 
-**Status: the tile is signed off; the top is not: one of its sign-off checks stays open.** The
-figures come from r115 (`make signoff NUM_CORES=8` from a fresh clone of
-3236300, `runs/eleventh_pass.rst`), which ran through in one go (4 h 47
-min). Its tile gives `SIGNOFF PASS` (setup +0.102 ns, hold +0.072 ns). Its
-top's ECO rounds settled for the first time, without a stop: setup
-+0.210 ns and hold +0.071 ns in sign-off, in both modes at every corner,
-with every electrical limit, DRC, LVS, antennas, IR drop, the gate-level
-runs and equivalence passing. The top's sign-off still says `SIGNOFF FAIL`:
-port skew is 0.655 ns against 0.5 ns at two port registers, the worst
-`u_slice2.read_word[26]` (the open row `tkl_top:clocks`), the slack row stood in the pending
-list though nothing failed under it any more (removed), and the better
-setup slack moved the recorded figures past their bound (renewed by a
-`--record` run on r115t, `runs/signoff.csv`). Flat timing of the top and
-four tiles passes in every mode and corner for the first time (r115), and
-so do the scan shift, four-state, gate-level and clock-figure checks.
-`make power` stopped on its own block check at two kinds of cells it did
-not know (the `scan_mode` repeaters and an ECO split left without loads);
-with that fixed (f495d29) it ran on r115's build, and the idle and 25%
-load ratios still miss (17.4% and 80.3%, pending). The
-two late port groups hang on clock splits that serve their gates alone,
-which the port clocks' advance could not walk past; branch eco-port-split
-lets it (trials r116 to r119, not merged, see Open). Release 1.0 (runs r69
-to r71, `runs/release.rst`) is `make signoff` of f0e06b5; its figures stay
-in the table below where no later run replaced them. `signoff/pending`
-lists every open item with its figure and cause.
+**Status: both levels have given `SIGNOFF PASS`, the top on a level made
+by runs on copies; one `make signoff` of a clean checkout that passes at
+both levels is still to come.** The tile's figures come from r115 (`make
+signoff NUM_CORES=8` from a fresh clone of 3236300, `runs/eleventh_pass.rst`,
+4 h 47 min): `SIGNOFF PASS` (setup +0.102 ns, hold +0.072 ns). Its top
+(r115t) met setup (+0.210 ns) and hold (+0.071 ns) with every electrical
+limit, DRC, LVS, antennas, IR drop, the gate-level runs and equivalence
+passing, but failed port skew: 0.655 ns against 0.5 ns, two port groups
+late behind clock splits that serve their gates alone. The twelfth pass
+(`runs/twelfth_pass.rst`) went on from r115t's level on copies: one round
+walked those gates past their splits (r119: port skew passes, hold misses
+by 0.260 ns on paths that the moved group launches), and two rounds that
+held the port clocks repaired hold on the routed clocks and then one wire
+over its limits (r120, r121). The whole sign-off of r121's level (r122)
+gives `SIGNOFF PASS` for the top: 31 checks, setup +0.025 ns, hold
++0.029 ns, port skew 0.460 ns. These rounds are now rounds 7 to 9 of `make
+eco-top` (2213ab5); a `make signoff` of a clean checkout with them has not
+yet ended. Flat timing of the top and four tiles, scan shift, four-state,
+gate-level and clock-figure checks pass on r115's build; `make power` on
+r115's build still misses the idle and 25% load ratios (17.4% and 80.3%,
+pending). Release 1.0 (runs r69 to r71, `runs/release.rst`) is `make
+signoff` of f0e06b5; its figures stay in the table below where no later run
+replaced them. `signoff/pending` lists every open item with its figure and
+cause.
 
 ## RTL freeze
 
@@ -88,15 +88,15 @@ top's RTL (commit 5d77fbe).
 | Tile port skew | at most 0.3 ns | 0.259 ns slow, 0.124 ns typical, 0.088 ns fast | r73, a025a96 |
 | Tile clock slew | at most 150 ps | 118 ps | r73, a025a96 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, DRC and LVS among them; gate-level runs 24 of 24; 4.47 mW (setup +0.102 ns, hold +0.072 ns, from a fresh clone) | r115, 3236300 (as r107, r92, r89 and r73) |
-| Top insertion delay and port skew | about the tile's pin latency; at most 0.5 ns | port skew 0.655 ns slow at `u_slice2.read_word[26]` (missed; two of 622 port registers over); insertion 1.550 to 4.703 ns slow, 0.727 to 2.175 ns fast (`make clock-figures`, flow's SPEF) | r115t, 3236300 |
-| Top setup, routed, after the ECO rounds | met | the six rounds of r115t read -1.372, -0.461, +0.166, +0.097, +0.079 and +0.103 ns of setup at their starts and +0.210 ns after the sixth (hold -0.539 to +0.071 ns; sign-off's extraction, the flow's constraints), the last two light rounds touching 2 and 5 nets; they settled although the legalizer still moved cells up to 430 um | r115t, 3236300 |
+| Top insertion delay and port skew | about the tile's pin latency; at most 0.5 ns | port skew 0.460 ns slow at `u_slice3.rows_left[4]` (sign-off, pass; r115t: 0.655 ns, missed); insertion 1.550 to 4.703 ns slow, 0.727 to 2.175 ns fast on r115t (`make clock-figures`, flow's SPEF; not run on r121) | r122 on r121, 2213ab5; r115t, 3236300 |
+| Top setup, routed, after the ECO rounds | met | the six rounds of r115t read -1.372, -0.461, +0.166, +0.097, +0.079 and +0.103 ns of setup at their starts and +0.210 ns after the sixth (hold -0.539 to +0.071 ns; sign-off's extraction, the flow's constraints), the last two light rounds touching 2 and 5 nets; they settled although the legalizer still moved cells up to 430 um. Three more rounds on a copy of that level: a walk past the clock splits (r119: +0.015 ns, hold -0.260 ns), then two with the port clocks held (r120: +0.190 ns, +0.054 ns, one wire over its limits; r121: +0.025 ns, +0.029 ns, every limit met; sign-off's figures) | r115t, 3236300; r119 to r121, faa2b09 and the change of bb9e2ee |
 | Top detailed routing and antennas | no violation | 0 violations and antenna check pass; no round needed a reroute session | r115t, 3236300 |
-| Top setup and hold, routed, sign-off | met | setup +0.210 ns, hold +0.071 ns (fast) and +0.100 ns (slow), both modes, every corner (met; first time in a whole run) | r115t, 3236300 |
-| Top port skew, clock slew | at most 0.5 ns; 150 ps | 0.655 ns at `u_slice2.read_word[26]` (4.741 ns against a mean of 4.086 ns), behind a clock split that serves its gate alone (missed); clock slew 126.6 ps (pass) | r115t, 3236300 |
-| Top slew and capacitance | no violation | none (pass) | r115t, 3236300 |
+| Top setup and hold, routed, sign-off | met | setup +0.025 ns (u_merge.south_taken[0] to merge_word[10]), hold +0.029 ns (fast), both modes, every corner (met); r115t: setup +0.210 ns, hold +0.071 ns in a whole run | r122 on r121, 2213ab5; r115t, 3236300 |
+| Top port skew, clock slew | at most 0.5 ns; 150 ps | 0.460 ns at `u_slice3.rows_left[4]` (4.574 ns against a mean of 4.114 ns, pass); clock slew 126.6 ps (pass); r115t: 0.655 ns at `u_slice2.read_word[26]`, behind a clock split that serves its gate alone (missed) | r122 on r121, 2213ab5; r115t, 3236300 |
+| Top slew and capacitance | no violation | none (pass) | r122 on r121, 2213ab5; r115t, 3236300 |
 | Top hold buffers | a small fraction of the first pass's 2,131 | 1,923 (31,398 um2) after the ECO rounds, 1,275 after the tree; of r102's 2,096, about 1,000 had more hold slack than their own delay plus 0.08 ns at both corners (missed; `runs/eleventh_pass.rst`) | r115t, 3236300; r102 |
 | Top DRC, LVS, antennas, grid, routing, IR drop, structure, levels | pass | pass, levels with the tile r115; IR drop 0.120% | r115t, 3236300 |
-| Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, electrical, DRC and LVS among them; clocks open (port skew, two registers); slack failed only on its pending row (39 of 40 items passed, every timing item among them; the row is removed), and record on figures that moved past their bounds (renewed by `--record`) | r115t, 3236300 |
+| Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF PASS on r121's level (r122: 31 checks pass, DRC, LVS, antennas, gate-level runs, equivalence and the record among them; made by runs on copies after r115t). In the whole run r115t: SIGNOFF FAIL: 28 checks passed, electrical, DRC and LVS among them; clocks open (port skew, two registers); slack failed only on its pending row (39 of 40 items passed, every timing item among them; the row is removed), and record on figures that moved past their bounds (renewed by `--record`) | r122 on r121, 2213ab5; r115t, 3236300 |
 | Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r115t, 3236300 |
 | Top RTL and equivalence comparisons | pass | pass on the final netlist | r115t, 3236300 |
 | Flat timing, top and four tiles | met | FLAT PASS in both modes at both corners on sign-off's netlists and extraction: func slow setup +0.102 ns, hold +0.218 ns; func fast hold +0.071 ns; shift slow setup +0.674 ns (the reset path into the tiles) | `make flat-timing` in r115, 3236300 |
@@ -108,7 +108,7 @@ top's RTL (commit 5d77fbe).
 | Static IR drop | 1.5% tile, 1.5% top | tile 0.027%, top 0.134% | r69, f0e06b5; r69t |
 | Scan shift, every chain | pass | SCAN SHIFT PASS on both levels; four-state and gate-level checks pass too | `make scan-shift four-state gate-sim` in r115, 3236300 |
 | `make signoff` from a clean checkout | both levels to GDS, judged whole | r115 ran through in one go from a fresh clone of 3236300 (4 h 47 min): both levels to GDS, both sign-off runs, views, scan shift, four-state, gate-level runs, flat timing and clock figures; `make power` stopped on its block check at the `scan_mode` repeaters and an ECO split without loads, and passed on the same build with the map and script fixed | r115, 3236300 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (r115); top: SIGNOFF FAIL, with port skew open (0.155 ns over at two registers) | r115 and r115t, 3236300 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (r115); top: SIGNOFF PASS on r121's level (r122, runs on copies after r115t); from one `make signoff` of a clean checkout the top still has SIGNOFF FAIL (r115t, port skew 0.155 ns over at two registers) | r115, 3236300; r122, 2213ab5; r115t, 3236300 |
 
 Power figures rest on the typical corner and are estimates. `runs/runs.rst`
 has the table of runs and a record of each run that decided something.
@@ -173,27 +173,18 @@ can be rebuilt from the committed files.
 
 ## Open
 
-- The top r115t misses only port skew: 0.655 ns against 0.5 ns at two
-  registers of `u_slice2`'s read group; setup, hold and every electrical
-  limit are met (`runs/eleventh_pass.rst`). The two late groups
-  (`u_slice2`'s read gate and `u_sort_south`'s gate) hang on clock splits
-  that the clock slew repair of earlier rounds put along their wires and
-  that serve those gates alone; the port clocks' advance walks up through
-  the tree's delay and tree buffers only, so it moved them by 0.000 ns in
-  every round, and the loop counted the level clean with both still late.
-  Branch eco-port-split (f2d8259, faa2b09) starts the advance above such
-  splits and keeps the loop going while a port register is outside the
-  bound. On a copy of r115t's level one round moved the groups 0.42 and
-  0.61 ns earlier (0 port registers outside by its estimate) but added 126
-  hold buffers for the paths that now launch earlier; the routed level kept
-  one register at 0.536 ns on the port clocks' scale and one pin over a
-  limit (r117), and a second round overshot (-0.646 ns, 78 port registers
-  outside, r118). Sign-off's record checks of the one-round level (r119)
-  pass clocks, so the advance mends port skew, but miss hold by 0.26 ns
-  from `u_slice2`'s read address registers, which now launch 0.6 ns
-  earlier, into scan inputs of `raw_write_data` (the round's own timer read
-  +0.037 ns there; not traced), with one slew and one capacitance pin over.
-  The branch is not merged.
+- The top's `SIGNOFF PASS` (r122) is on a level made by runs on copies:
+  r115t's level from `make signoff` of 3236300, then one round that walked
+  the two late port groups' gates past the clock splits ahead of them
+  (r119, branch eco-port-split), then two rounds with the port clocks held
+  (r120, r121; `runs/twelfth_pass.rst`). The walk mends port skew, but the
+  round times the moved clock wires on estimates (hold +0.037 ns on r117's
+  level, -0.260 ns in both timers on r119's routed level), so the rounds
+  after it repair hold on the routed clocks. These are rounds 7 to 9 of
+  `make eco-top` since 2213ab5, which a whole `make signoff` of a clean
+  checkout has not yet run through. A round does not repeat exactly on a
+  copy (r117's and r119's round 7 from one level differ), so that run need
+  not reach r121's level.
 - The rounds' cells are still legalized up to 430 um from their pins, since
   the logic column beside the SRAMs is 80 to 88% full; 1,923 of its cells
   are hold buffers (31,398 um2, r115t), against the issue's aim of a small
@@ -208,7 +199,8 @@ can be rebuilt from the committed files.
   commit of the file before sign-off passes. In r79 and r89 that was done
   by hand beside the run, and in r89 a script's misread of a pending row's
   name failed the top's slack check. r115t's better setup slack moved them
-  again; a `--record` run of the record checks on r115t renewed them.
+  again; a `--record` run of the record checks on r115t renewed them, and
+  r121's record checks renewed them for its level (`runs/signoff.csv`).
 - Attempts at the top's timing on record: ECO rounds on the routed top, the
   slices' copy of the write slot (branch top-slot, r72), the plan's clock
   spine with balanced branches (branch top-spine-slot, r76), the scaled
