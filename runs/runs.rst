@@ -152,6 +152,7 @@ r119   faa2b09   top, ECO 7      12     +0.015    0.000     -0.260      --      
 r120   faa2b09+  top, ECO 8      12     +0.190    0.000     +0.054      --            0           1046 x 4075 um
 r121   faa2b09+  top, ECO 9      12     +0.025    0.000     +0.029      --            0           1046 x 4075 um
 r122   faa2b09+  top, sign-off   12     +0.025    0.000     +0.029      --            0           1046 x 4075 um
+r124   e945498   top, ECO 7-9    12     +0.025    0.000     +0.029      --            0           1046 x 4075 um
 =====  ========  ==============  =====  ========  ========  ==========  ============  ==========  =======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -238,7 +239,9 @@ r120 to r122 follow the twelfth pass (twelfth_pass.rst): rounds 8 and 9
 with the port clocks held (the + marks the change, committed as bb9e2ee)
 on the copy of r119's level, each with sign-off's record checks, and r122
 the whole top sign-off of r121's level (``SIGNOFF PASS``). Their rows are
-sign-off's figures.
+sign-off's figures. r124 is rounds 7 to 9 of e945498's ``make eco-top``
+on a fresh copy of r115t's final level, with sign-off's record checks
+(its row: sign-off's figures).
 
 r102 to r110 follow the tenth pass (tenth_pass.rst). r102 is rounds 2 to
 6 of ``make eco-top`` at six threads on the copy of r92t that r101 left,
@@ -323,5 +326,5 @@ Records: first_synthesis.rst (r01, r02 and the lane count), tile_place.rst
 (r74 to r76), top_congestion_attempt3.rst (r73c), seventh_pass.rst (r78 to
 r85), delay_cells.rst (a trial on r73t), eighth_pass.rst (r86 to r89, r91), ninth_pass.rst (r92 to r101),
 tenth_pass.rst (r102 to r110), eleventh_pass.rst (r112 to r119),
-twelfth_pass.rst (r120 to r122),
+twelfth_pass.rst (r120 to r124),
 position_power.rst (r90).

@@ -1,4 +1,4 @@
-Twelfth pass: the port groups walked past their clock splits, then held (r120 to r122)
+Twelfth pass: the port groups walked past their clock splits, then held (r120 to r124)
 ======================================================================================
 
 The eleventh pass ended with the top's sign-off failing on port skew alone
@@ -104,3 +104,44 @@ runs on copies (r115's build, then r119, r120 and r121 by hand), not from
 one ``make signoff`` of a clean checkout, which the closure asks for; the
 record figures in ``runs/signoff.csv`` are r121's (renewed by its
 ``--record`` run). The routed top of r121 is in ``runs/tkl_top_r121.png``.
+
+r124: the Makefile's rounds 7 to 9 on r115t's level
+---------------------------------------------------
+
+r124 ran rounds 7, 8, 9 and the measuring round as ``make eco-top`` of
+e945498 runs them (``TKL_ECO_SPLIT_WALK`` in rounds 7 and 8, the file
+``eco_split_walked``, the best level kept) on a fresh copy of r115t's final
+level at 6 threads, then sign-off's record checks against the committed
+record. Each round read the level that r119, r120 and r121 had read (round
+7 started at +0.210 and +0.071 ns, round 8 at +0.015 and -0.260 ns, round 9
+at +0.190 and +0.054 ns, and the measuring round at +0.025 and +0.029 ns, 0
+pins over a limit, 1 port register outside the port clocks' 0.45 ns bound),
+the measuring round's level ranked best and stood, and every record check
+passed, the record among them (17 of 17 items):
+
+::
+
+    PASS  electrical   19 of 19 items passed, 72 s
+    PASS  slack        39 of 39 items passed, 72 s
+    PASS  clocks       16 of 16 items passed, 234 s
+    PASS  record       17 of 17 items passed, 0 s
+
+So from r115t's level the Makefile's loop reaches r121's level again, round
+for round, at the same thread count.
+
+The project's own checks of r121's level
+----------------------------------------
+
+``make flat-timing clock-figures power`` of e945498 on r121's build (r122's
+sign-off netlists and extraction):
+
+- Flat timing of the top and four tiles: FLAT PASS in both modes at both
+  corners; func slow setup +0.025 ns and hold +0.204 ns, func fast hold
+  +0.029 ns, shift slow setup +0.675 ns.
+- Clock figures: CLOCK PASS; the top's insertion 1.550 to 4.778 ns at the
+  slow corner and 0.727 to 2.330 ns at the fast one (the flow's
+  extraction), the tile's as r115's.
+- Power (typical corner, estimates): full load 30.085 mW, the 25% load
+  24.157 mW (80.3%), idle 5.229 mW (17.4%); 99.8% of flip-flops behind
+  clock gates; no operand register of a multiplier or divider toggles while
+  idle. ``make power`` fails on the two ratios, as on r115.
