@@ -76,7 +76,7 @@ top's RTL (commit 5d77fbe).
 | Cells in all | about 82,000 | 131,928 logic cells (planned size 131,800) | r69t, f0e06b5 |
 | Tile outline | 775,809 um2 (783.36 x 990.36 um) | 783.36 x 990.36 um, 63.8% after routing | r69, f0e06b5 |
 | Macro outline | 4,263,913 um2 (1046.40 x 4074.84 um) | 1046.40 x 4074.84 um (goal passes) | r69t, f0e06b5 |
-| Top utilization (own cells over core less tiles and SRAMs) | 52% | 53.0% at placement (r48); 66.6% after routing and six ECO rounds (r115t, `make clock-figures`; 65.4% in r79t) | r48, 7f0a02c; r115t, 3236300 |
+| Top utilization (own cells over core less tiles and SRAMs) | 52% | 53.0% at placement (r48); 67.2% on r121's level (`make clock-figures`; 66.6% after r115t's six rounds, 65.4% in r79t) | r48, 7f0a02c; r121, e945498; r115t, 3236300 |
 | Nets across an east-west cut of the logic column | under 60% of its tracks (186) | 142 to 172 (west strip 78 to 84 against 100) | `make cut-nets`, 420f12d |
 | Top global-route overflow | none | 0 after the tree (r115t, as r92t, r89t and r79t; r73t: 602, r69t: 723) | r115t, 3236300 |
 | Tile global-route overflow | none | 0 | r69, f0e06b5 |
@@ -94,16 +94,16 @@ top's RTL (commit 5d77fbe).
 | Top setup and hold, routed, sign-off | met | setup +0.025 ns (u_merge.south_taken[0] to merge_word[10]), hold +0.029 ns (fast), both modes, every corner (met); r115t: setup +0.210 ns, hold +0.071 ns in a whole run | r122 on r121, 2213ab5; r115t, 3236300 |
 | Top port skew, clock slew | at most 0.5 ns; 150 ps | 0.460 ns at `u_slice3.rows_left[4]` (4.574 ns against a mean of 4.114 ns, pass); clock slew 126.6 ps (pass); r115t: 0.655 ns at `u_slice2.read_word[26]`, behind a clock split that serves its gate alone (missed) | r122 on r121, 2213ab5; r115t, 3236300 |
 | Top slew and capacitance | no violation | none (pass) | r122 on r121, 2213ab5; r115t, 3236300 |
-| Top hold buffers | a small fraction of the first pass's 2,131 | 1,923 (31,398 um2) after the ECO rounds, 1,275 after the tree; of r102's 2,096, about 1,000 had more hold slack than their own delay plus 0.08 ns at both corners (missed; `runs/eleventh_pass.rst`) | r115t, 3236300; r102 |
+| Top hold buffers | a small fraction of the first pass's 2,131 | 2,078 on r121's level, the one that r122 signs off (missed, pending); r115t: 1,923 (31,398 um2) after the ECO rounds, 1,275 after the tree; of r102's 2,096, about 1,000 had more hold slack than their own delay plus 0.08 ns at both corners (`runs/eleventh_pass.rst`) | r121, 2213ab5; r115t, 3236300; r102 |
 | Top DRC, LVS, antennas, grid, routing, IR drop, structure, levels | pass | pass, levels with the tile r115; IR drop 0.120% | r115t, 3236300 |
 | Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF PASS on r121's level (r122: 31 checks pass, DRC, LVS, antennas, gate-level runs, equivalence and the record among them; made by runs on copies after r115t). In the whole run r115t: SIGNOFF FAIL: 28 checks passed, electrical, DRC and LVS among them; clocks open (port skew, two registers); slack failed only on its pending row (39 of 40 items passed, every timing item among them; the row is removed), and record on figures that moved past their bounds (renewed by `--record`) | r122 on r121, 2213ab5; r115t, 3236300 |
 | Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r115t, 3236300 |
 | Top RTL and equivalence comparisons | pass | pass on the final netlist | r115t, 3236300 |
-| Flat timing, top and four tiles | met | FLAT PASS in both modes at both corners on sign-off's netlists and extraction: func slow setup +0.102 ns, hold +0.218 ns; func fast hold +0.071 ns; shift slow setup +0.674 ns (the reset path into the tiles) | `make flat-timing` in r115, 3236300 |
-| Idle power | at most 15% of full load | 17.4% (5.182 of 29.816 mW; estimate, missed; 17.1% in r89) | `make power` on r115's build, f495d29 |
-| 25% occupancy power | at most 45% of full load | 80.3% (23.943 mW; estimate, missed; 72.7% against 73.4% on synthesized netlists with the position change of branch tile-position-power, not merged) | `make power` on r115's build, f495d29; r90 |
-| Flip-flops behind clock gates | at least 90% | 99.8% (14,229 of 14,257) | `make power` on r115's build, f495d29 |
-| Multiplier and divider operands still while idle | no toggle | none in any idle window | `make power` on r115's build, f495d29 |
+| Flat timing, top and four tiles | met | FLAT PASS in both modes at both corners on sign-off's netlists and extraction: func slow setup +0.025 ns, hold +0.204 ns; func fast hold +0.029 ns; shift slow setup +0.675 ns (the reset path into the tiles) on r121's level; r115: +0.102, +0.218, +0.071 and +0.674 ns | `make flat-timing` on r121's build, e945498; in r115, 3236300 |
+| Idle power | at most 15% of full load | 17.4% (5.229 of 30.085 mW on r121's level; 5.182 of 29.816 mW on r115's; estimates, missed; 17.1% in r89) | `make power` on r121's build, e945498; on r115's, f495d29 |
+| 25% occupancy power | at most 45% of full load | 80.3% (24.157 mW on r121's level, 23.943 mW on r115's; estimate, missed; 72.7% against 73.4% on synthesized netlists with the position change of branch tile-position-power, not merged) | `make power` on r115's build, f495d29; r90 |
+| Flip-flops behind clock gates | at least 90% | 99.8% (14,229 of 14,257) | `make power` on r121's build, e945498; on r115's, f495d29 |
+| Multiplier and divider operands still while idle | no toggle | none in any idle window | `make power` on r121's build, e945498; on r115's, f495d29 |
 | Hand-off views and read-back | written, read back | views of r79 and r79t written, one corner a session; read-back last run on the release views (1,298 of 1,309 port checks agree with r69t at each corner) | `make views` in r79, e2cb2a7; `make views-readback`, f0e06b5 |
 | Static IR drop | 1.5% tile, 1.5% top | tile 0.027%, top 0.134% | r69, f0e06b5; r69t |
 | Scan shift, every chain | pass | SCAN SHIFT PASS on both levels; four-state and gate-level checks pass too | `make scan-shift four-state gate-sim` in r115, 3236300 |
