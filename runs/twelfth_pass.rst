@@ -145,3 +145,45 @@ sign-off netlists and extraction):
   24.157 mW (80.3%), idle 5.229 mW (17.4%); 99.8% of flip-flops behind
   clock gates; no operand register of a multiplier or divider toggles while
   idle. ``make power`` fails on the two ratios, as on r115.
+
+r123: make signoff of 2213ab5 from a fresh clone
+------------------------------------------------
+
+r123 is ``make signoff NUM_CORES=8`` from a fresh clone of 631a8b4 (21:59
+UTC), its checkout moved forward while the tile was being laid out: to
+2213ab5 at about 22:50 (the tile in its routing; the merge of the rounds
+above, which change only the top's ECO loop), and to e945498 at 23:25 (the
+top in its placement; records, the pending list without the port skew
+row, and r121's recorded figures). Its tile repeats r115's up to its
+sign-off. The top's stages up to its first ECO round read what r115t's did
+(-1.372 ns, -0.539 ns, 91 pins, 79 port registers outside the bound), but
+the first round's legalization already went otherwise: the instances that
+its bounded legalization could not place differ (DPL-0035 names hold12044
+in r115t and hold11877 in r123, with equal counts), and from there the
+rounds took another course:
+
+=====  ============  ===========  ============  ==============  ===========  ============
+Round  Setup before  Hold before  Pins over a   Port registers  Cells added  Legalizer's
+       (ns)          (ns)         limit before  outside the     by it        largest move
+                                                bound
+=====  ============  ===========  ============  ==============  ===========  ============
+1      -1.372        -0.539       91            79              434          340 um
+2      -0.496        -0.271       13            1               183          426 um
+3      +0.031        -0.139       11            1               65           420 um
+4      -0.405        -0.500       5             2               222          430 um
+5      -0.373        -0.017       27            2               44           148 um
+6      -0.067        -0.012       1             2               8 (light)    134 um
+7      +0.047        -0.012       0             2               185 (light)  355 um
+8      -0.186        -0.012       9             2               29           417 um
+=====  ============  ===========  ============  ==============  ===========  ============
+
+(sign-off's extraction of each level, the flow's constraints.) Round 7
+walked u_slice2's read gate 1.047 ns earlier and u_sort_south's 0.296 ns
+(its router left 5 violations, which the reroute session cleared), and
+round 8, with the port clocks held, started from -0.186 ns with 9 pins
+over a limit and both groups still outside the bound: the walk took
+u_slice2's read group from 5.514 ns, 1.2 ns after the mean, which r115t's
+level never reached (4.978 ns there). At this record's commit the run was
+in its eighth round; r115t's six rounds are thus not what a whole run
+repeats, and the rounds 7 to 9 that mend r115t's level (r119 to r121, r124)
+start here from another level.

@@ -39,8 +39,13 @@ held the port clocks repaired hold on the routed clocks and then one wire
 over its limits (r120, r121). The whole sign-off of r121's level (r122)
 gives `SIGNOFF PASS` for the top: 31 checks, setup +0.025 ns, hold
 +0.029 ns, port skew 0.460 ns. These rounds are now rounds 7 to 9 of `make
-eco-top` (2213ab5); a `make signoff` of a clean checkout with them has not
-yet ended. Flat timing of the top and four tiles, scan shift, four-state,
+eco-top` (2213ab5), and they take r115t's level to r121's again round for
+round (r124). A `make signoff` of a clean checkout with them (r123, from
+631a8b4 moved to 2213ab5 and e945498 before the top's stages) did not
+repeat r115t's six rounds: its first round's legalization placed other
+cells (DPL-0035), and its seventh round started from hold -0.012 ns with
+u_slice2's read group 1.2 ns late; its eighth round read -0.186 ns of setup
+and 9 pins over a limit, and it was still in its rounds at this commit. Flat timing of the top and four tiles, scan shift, four-state,
 gate-level and clock-figure checks pass on r115's build; `make power` on
 r115's build still misses the idle and 25% load ratios (17.4% and 80.3%,
 pending). Release 1.0 (runs r69 to r71, `runs/release.rst`) is `make
@@ -107,7 +112,7 @@ top's RTL (commit 5d77fbe).
 | Hand-off views and read-back | written, read back | views of r79 and r79t written, one corner a session; read-back last run on the release views (1,298 of 1,309 port checks agree with r69t at each corner) | `make views` in r79, e2cb2a7; `make views-readback`, f0e06b5 |
 | Static IR drop | 1.5% tile, 1.5% top | tile 0.027%, top 0.134% | r69, f0e06b5; r69t |
 | Scan shift, every chain | pass | SCAN SHIFT PASS on both levels; four-state and gate-level checks pass too | `make scan-shift four-state gate-sim` in r115, 3236300 |
-| `make signoff` from a clean checkout | both levels to GDS, judged whole | r115 ran through in one go from a fresh clone of 3236300 (4 h 47 min): both levels to GDS, both sign-off runs, views, scan shift, four-state, gate-level runs, flat timing and clock figures; `make power` stopped on its block check at the `scan_mode` repeaters and an ECO split without loads, and passed on the same build with the map and script fixed | r115, 3236300 |
+| `make signoff` from a clean checkout | both levels to GDS, judged whole | r123 (2213ab5): the tile as r115; the top's eighth ECO round read -0.186 ns of setup, -0.012 ns of hold, 9 pins over a limit and 2 port registers outside the bound, still running at this commit (`runs/twelfth_pass.rst`). r115 ran through in one go from a fresh clone of 3236300 (4 h 47 min): both levels to GDS, both sign-off runs, views, scan shift, four-state, gate-level runs, flat timing and clock figures; `make power` stopped on its block check at the `scan_mode` repeaters and an ECO split without loads, and passed on the same build with the map and script fixed | r123, 2213ab5; r115, 3236300 |
 | Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (r115); top: SIGNOFF PASS on r121's level (r122, runs on copies after r115t); from one `make signoff` of a clean checkout the top still has SIGNOFF FAIL (r115t, port skew 0.155 ns over at two registers) | r115, 3236300; r122, 2213ab5; r115t, 3236300 |
 
 Power figures rest on the typical corner and are estimates. `runs/runs.rst`
@@ -181,10 +186,14 @@ can be rebuilt from the committed files.
   round times the moved clock wires on estimates (hold +0.037 ns on r117's
   level, -0.260 ns in both timers on r119's routed level), so the rounds
   after it repair hold on the routed clocks. These are rounds 7 to 9 of
-  `make eco-top` since 2213ab5, which a whole `make signoff` of a clean
-  checkout has not yet run through. A round does not repeat exactly on a
-  copy (r117's and r119's round 7 from one level differ), so that run need
-  not reach r121's level.
+  `make eco-top` since 2213ab5; from r115t's level they reach r121's again
+  round for round (r124). The whole run r123 did not repeat r115t's six
+  rounds: from the same level before its first round, that round's bounded
+  legalization failed on other cells (DPL-0035 names hold12044 in r115t,
+  hold11877 in r123), and the rounds took another course to a level with
+  hold -0.012 ns and u_slice2's read group 1.2 ns late, which the walk of
+  round 7 did not mend (`runs/twelfth_pass.rst`). So the loop does not yet
+  give one `make signoff` of a clean checkout a passing top.
 - The rounds' cells are still legalized up to 430 um from their pins, since
   the logic column beside the SRAMs is 80 to 88% full; 1,923 of its cells
   are hold buffers (31,398 um2, r115t), against the issue's aim of a small
