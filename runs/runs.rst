@@ -153,7 +153,7 @@ r120   faa2b09+  top, ECO 8      12     +0.190    0.000     +0.054      --      
 r121   faa2b09+  top, ECO 9      12     +0.025    0.000     +0.029      --            0           1046 x 4075 um
 r122   faa2b09+  top, sign-off   12     +0.025    0.000     +0.029      --            0           1046 x 4075 um
 r124   e945498   top, ECO 7-9    12     +0.025    0.000     +0.029      --            0           1046 x 4075 um
-r123t  2213ab5   top, ECO 8      12     -0.186    -0.303    -0.012      --            --          1046 x 4075 um
+r123t  2213ab5   top, ECO 1-9    12     +0.047    0.000     -0.012      --            --          1046 x 4075 um
 =====  ========  ==============  =====  ========  ========  ==========  ============  ==========  =======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -244,8 +244,8 @@ sign-off's figures. r124 is rounds 7 to 9 of e945498's ``make eco-top``
 on a fresh copy of r115t's final level, with sign-off's record checks
 (its row: sign-off's figures). r123 is ``make signoff NUM_CORES=8`` of
 631a8b4 from a fresh clone, moved forward to 2213ab5 and e945498 before
-the top's stages; r123t's row is the level that its eighth ECO round read,
-at this record's commit.
+the top's stages; r123t's row is the best level of its nine ECO rounds (the
+one that round 7 read), put back by the loop, as the flow's timer reads it.
 
 r102 to r110 follow the tenth pass (tenth_pass.rst). r102 is rounds 2 to
 6 of ``make eco-top`` at six threads on the copy of r92t that r101 left,

@@ -175,6 +175,8 @@ Round  Setup before  Hold before  Pins over a   Port registers  Cells added  Leg
 6      -0.067        -0.012       1             2               8 (light)    134 um
 7      +0.047        -0.012       0             2               185 (light)  355 um
 8      -0.186        -0.012       9             2               29           417 um
+9      -0.119        -0.019       0             2               --           --
+last   -0.438        -0.019       1             2               --           --
 =====  ============  ===========  ============  ==============  ===========  ============
 
 (sign-off's extraction of each level, the flow's constraints.) Round 7
@@ -183,7 +185,10 @@ walked u_slice2's read gate 1.047 ns earlier and u_sort_south's 0.296 ns
 round 8, with the port clocks held, started from -0.186 ns with 9 pins
 over a limit and both groups still outside the bound: the walk took
 u_slice2's read group from 5.514 ns, 1.2 ns after the mean, which r115t's
-level never reached (4.978 ns there). At this record's commit the run was
-in its eighth round; r115t's six rounds are thus not what a whole run
+level never reached (4.978 ns there). Rounds 8 and 9 did not bring it back
+(-0.119 ns and -0.438 ns at the starts of round 9 and the measuring
+round), and the best level, the one that round 7 read (+0.047 ns, -0.012
+ns, 0 pins, 2 port registers outside), was put back; at this record's
+commit the run was in its sign-off. r115t's six rounds are thus not what a whole run
 repeats, and the rounds 7 to 9 that mend r115t's level (r119 to r121, r124)
 start here from another level.
