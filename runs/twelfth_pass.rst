@@ -188,7 +188,17 @@ u_slice2's read group from 5.514 ns, 1.2 ns after the mean, which r115t's
 level never reached (4.978 ns there). Rounds 8 and 9 did not bring it back
 (-0.119 ns and -0.438 ns at the starts of round 9 and the measuring
 round), and the best level, the one that round 7 read (+0.047 ns, -0.012
-ns, 0 pins, 2 port registers outside), was put back; at this record's
-commit the run was in its sign-off. r115t's six rounds are thus not what a whole run
+ns, 0 pins, 2 port registers outside), was put back. The tile's sign-off
+in r123 gives ``SIGNOFF PASS`` (29 checks, as r115). The top's sign-off
+fails where the flow's timer said it would:
+
+::
+
+    FAIL  slack        37 of 39 items passed, 132 s
+            fail hold/func/fast_1p32V_m40C: -0.012355 ns (at least 0), u_feeder1.beat_valid$_DFF_PN0_/Q to _17996_/GATE; 1 of 7550 endpoints miss
+    FAIL  clocks       13 of 16 items passed, 304 s
+            fail port_skew/func/slow_1p08V_125C/clk: 1.0871 ns (at most 0.5), u_slice2.read_word[26]$_DFF_PN0_/CLK at 5.251, mean 4.164; 2 of 622 port registers over
+
+(its other checks had not ended at this record's commit). r115t's six rounds are thus not what a whole run
 repeats, and the rounds 7 to 9 that mend r115t's level (r119 to r121, r124)
 start here from another level.
