@@ -199,6 +199,10 @@ fails where the flow's timer said it would:
     FAIL  clocks       13 of 16 items passed, 304 s
             fail port_skew/func/slow_1p08V_125C/clk: 1.0871 ns (at most 0.5), u_slice2.read_word[26]$_DFF_PN0_/CLK at 5.251, mean 4.164; 2 of 622 port registers over
 
-(its other checks had not ended at this record's commit). r115t's six rounds are thus not what a whole run
+and its record check fails on the excepted endpoints (6,742 against r121's
+6,754); the other 28 checks pass, DRC and LVS among them (``SIGNOFF FAIL
+tkl_top: 28 passed; failed: slack, clocks, record``). After ``make views``
+the run was stopped by hand in its scan-shift check at 04:48 UTC, ahead of
+the session's end, so its own checks were not run. r115t's six rounds are thus not what a whole run
 repeats, and the rounds 7 to 9 that mend r115t's level (r119 to r121, r124)
 start here from another level.

@@ -48,8 +48,9 @@ u_slice2's read group 1.2 ns late; rounds 8 and 9 did not mend it, and the loop
 put back the level that round 7 read (+0.047 ns, -0.012 ns, 2 port
 registers outside the bound). Its tile gives `SIGNOFF PASS` again; its
 top fails hold by 0.012 ns at one clock gate enable (u_feeder1.beat_valid,
-fast corner) and port skew (1.087 ns at u_slice2.read_word[26]); the rest
-of its sign-off and its own checks had not ended at this commit. Flat timing of the top and four tiles, scan shift, four-state,
+fast corner), port skew (1.087 ns at u_slice2.read_word[26]) and its
+record (excepted endpoints), with the other 28 checks passing; the run was
+stopped in its own checks, which it did not reach beyond `make views`. Flat timing of the top and four tiles, scan shift, four-state,
 gate-level and clock-figure checks pass on r115's build; `make power` on
 r115's build still misses the idle and 25% load ratios (17.4% and 80.3%,
 pending). Release 1.0 (runs r69 to r71, `runs/release.rst`) is `make
@@ -116,7 +117,7 @@ top's RTL (commit 5d77fbe).
 | Hand-off views and read-back | written, read back | views of r79 and r79t written, one corner a session; read-back last run on the release views (1,298 of 1,309 port checks agree with r69t at each corner) | `make views` in r79, e2cb2a7; `make views-readback`, f0e06b5 |
 | Static IR drop | 1.5% tile, 1.5% top | tile 0.027%, top 0.134% | r69, f0e06b5; r69t |
 | Scan shift, every chain | pass | SCAN SHIFT PASS on both levels; four-state and gate-level checks pass too | `make scan-shift four-state gate-sim` in r115, 3236300 |
-| `make signoff` from a clean checkout | both levels to GDS, judged whole | r123 (2213ab5): the tile as r115; the top's nine ECO rounds ended on the level that round 7 read (+0.047 ns of setup, -0.012 ns of hold, 2 port registers outside the bound; the flow's timer), its tile SIGNOFF PASS, its top failing hold (-0.012 ns, one gate enable) and port skew (1.087 ns) (`runs/twelfth_pass.rst`). r115 ran through in one go from a fresh clone of 3236300 (4 h 47 min): both levels to GDS, both sign-off runs, views, scan shift, four-state, gate-level runs, flat timing and clock figures; `make power` stopped on its block check at the `scan_mode` repeaters and an ECO split without loads, and passed on the same build with the map and script fixed | r123, 2213ab5; r115, 3236300 |
+| `make signoff` from a clean checkout | both levels to GDS, judged whole | r123 (2213ab5): the tile as r115; the top's nine ECO rounds ended on the level that round 7 read (+0.047 ns of setup, -0.012 ns of hold, 2 port registers outside the bound; the flow's timer), its tile SIGNOFF PASS, its top SIGNOFF FAIL on hold (-0.012 ns, one gate enable), port skew (1.087 ns) and record, 28 checks passing; stopped by hand in its own checks (`runs/twelfth_pass.rst`). r115 ran through in one go from a fresh clone of 3236300 (4 h 47 min): both levels to GDS, both sign-off runs, views, scan shift, four-state, gate-level runs, flat timing and clock figures; `make power` stopped on its block check at the `scan_mode` repeaters and an ECO split without loads, and passed on the same build with the map and script fixed | r123, 2213ab5; r115, 3236300 |
 | Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (r115); top: SIGNOFF PASS on r121's level (r122, runs on copies after r115t); from one `make signoff` of a clean checkout the top still has SIGNOFF FAIL (r115t, port skew 0.155 ns over at two registers) | r115, 3236300; r122, 2213ab5; r115t, 3236300 |
 
 Power figures rest on the typical corner and are estimates. `runs/runs.rst`
