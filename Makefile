@@ -24,7 +24,7 @@ TILE_VIEWS = build/tkl_tile/views
 .PHONY: help
 help:
 	@echo "Flow:      synth-tile place-tile abstract-tile synth-top place-top"
-	@echo "           route-tile final-tile route-top final-top eco-tile eco-top"
+	@echo "           route-tile final-tile route-top final-top eco-tile eco-top eco-top-misses"
 	@echo "Reports:   timing-tile timing-top congestion-tile congestion-top (REPORT_STAGE=3_place)"
 	@echo "Checks:    early ci-flow check-floorplan scan-shift four-state flat-timing clock-figures power"
 	@echo "Outline:   outline-report outline-measure"
@@ -183,6 +183,33 @@ eco-top: build/tkl_top/outline.mk
 	    $(TOP_ECO_ARGS) TKL_ECO_FIGURES=$(TOP_RESULTS)/eco_levels/current/figures $$measure $$walk || exit 1; \
 	  python3 flow/eco_best.py keep $(TOP_RESULTS) $$round || exit 1; \
 	  if [ -e $(TOP_RESULTS)/eco_clean ] || [ $$round = last ]; then break; fi; \
+	  if [ -e $(TOP_RESULTS)/eco_reroute ]; then \
+	    $(TOP_ORFS) run RUN_SCRIPT=flow/eco_reroute.tcl RUN_LOG_NAME_STEM=eco_$${round}_reroute || exit 1; fi; \
+	  $(TOP_ORFS) finish || exit 1; \
+	done; \
+	python3 flow/eco_best.py restore $(TOP_RESULTS)
+
+# A round of edits alone on the best level of the rounds, unless they ended
+# clean (flow/eco_last_misses.tcl): hold buffers on failing setup paths made
+# faster delay cells where hold allows, the cells of paths that still miss
+# setup sized without buffering, and a delay cell ahead of each endpoint
+# under 0.01 ns of hold with at least 1 ns of setup slack. No other repair
+# runs, so no other net's cells move: a light round with its repairs mended
+# r128e's setup misses but moved cells on the core reset's enable net
+# (r130). The level after it is measured, and the better of the two stands.
+TOP_MISSES_ARGS = TKL_ECO_EDITS=flow/eco_last_misses.tcl TKL_ECO_REPAIR=0 TKL_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2"
+.PHONY: eco-top-misses
+eco-top-misses: build/tkl_top/outline.mk
+	if [ -e $(TOP_RESULTS)/eco_clean ]; then echo "eco-top-misses: the rounds ended clean"; exit 0; fi; \
+	for round in misses last; do \
+	  signoff run signoff/tkl_top.toml --only parasitics -j $(NUM_CORES) --out build/signoff/tkl_top.par || exit 1; \
+	  python3 flow/eco_best.py save $(TOP_RESULTS) || exit 1; \
+	  echo $$round > $(TOP_RESULTS)/eco_levels/last; \
+	  measure=$$([ $$round = last ] && echo TKL_ECO_MEASURE_ONLY=1); \
+	  $(TOP_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco_$$round TKL_ECO_SPEF_DIR=build/signoff/tkl_top.par/parasitics \
+	    $(TOP_MISSES_ARGS) TKL_ECO_FIGURES=$(TOP_RESULTS)/eco_levels/current/figures $$measure || exit 1; \
+	  python3 flow/eco_best.py keep $(TOP_RESULTS) $$round || exit 1; \
+	  if [ $$round = last ]; then break; fi; \
 	  if [ -e $(TOP_RESULTS)/eco_reroute ]; then \
 	    $(TOP_ORFS) run RUN_SCRIPT=flow/eco_reroute.tcl RUN_LOG_NAME_STEM=eco_$${round}_reroute || exit 1; fi; \
 	  $(TOP_ORFS) finish || exit 1; \
@@ -540,6 +567,7 @@ layout:
 	$(MAKE) --no-print-directory route-top
 	$(MAKE) --no-print-directory final-top
 	$(MAKE) --no-print-directory eco-top
+	$(MAKE) --no-print-directory eco-top-misses
 
 signoff-tile:
 	signoff run signoff/tkl_tile.toml -j $(NUM_CORES) --out build/signoff/tkl_tile

@@ -50,6 +50,14 @@ export TKL_LEGALIZE_ARGS ?= -max_displacement {300 250}
 # four pins at 2.79 ns against 2.507 in r89t). On r89t's placement a hop of
 # 600 um gave 11 sg13g2_buf_4 and at most 0.165 ns at a load, estimated.
 export PRE_RESIZE_TCL = $(FLOW_DIR)/port_repeaters.tcl
+# Repeaters on every wire over 1,000 um after the placement repair
+# (flow/long_wires_top.tcl): r125t's control nets kept single hops of 1 to
+# 2 mm that no ECO round took back. With them, r128 read -1.591 ns before
+# the rounds (r125t: -1.310 ns), and its rounds met every limit and port
+# register from round 4 on, with -0.241 ns of setup at their best level
+# (r128e; r125t's rounds read -0.453 to -1.293 ns).
+export POST_RESIZE_TCL = $(FLOW_DIR)/long_wires_top.tcl
+export TKL_MAX_WIRE_LENGTH = 1000
 export TKL_CONSTANT_PORTS = scan_mode
 export TKL_REPEATER_CELL = sg13g2_buf_4
 export TKL_REPEATER_HOP = 600
