@@ -44,6 +44,8 @@ proc tkl_swap_hold_buffers {} {
 
 # Put a delay cell ahead of each endpoint that misses hold by a little
 # where its setup slack allows
+# Its name starts with hold, since a round makes every other delay cell a
+# buffer again (flow/eco.tcl).
 # r128e's last hold miss: link_data[6] into samples[15]'s scan input,
 # -0.004 ns at the fast corner, a scan chain's hop between two registers
 # whose clocks the port clocks moved apart (tkl_port_delay12448 and 12449 on
@@ -75,7 +77,7 @@ proc tkl_delay_hold_pins {hold_below setup_above} {
     set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
     set location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]]
     insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net $net -load_pins $pin \
-      -location $location -buffer_name tkl_eco_hold -net_name tkl_eco_hold_net
+      -location $location -buffer_name hold_eco -net_name hold_eco_net
     incr count
     utl::info FLW 1033 [format "eco: %s at %.3f ns of hold (setup %.3f ns), a delay cell ahead: hold %.3f ns" \
       $name $hold $setup [get_property $pin slack_min]]
@@ -89,8 +91,12 @@ proc tkl_delay_hold_pins {hold_below setup_above} {
 # sg13g2_inv_1 driving 24 to 85 fF at the slow corner.
 proc tkl_size_setup_paths {margin} {
   if {[worst_slack -max] >= 0} return
-  log_cmd repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_last_gasp \
-    -skip_buffering -skip_gate_cloning -skip_pin_swap
+  # No buffer removal either: it needs the global routes of the nets that it
+  # joins, and stopped on RSZ-0074 on r128e's level
+  if {[catch {log_cmd repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_last_gasp \
+                -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap} message]} {
+    utl::warn FLW 1035 "eco: sizing stopped ($message)"
+  }
 }
 
 proc tkl_eco_edits {} {
