@@ -14,16 +14,16 @@ tkl_tile,wire_length_um,1.34926e+06
 tkl_top,bench_latency_cycles,36
 tkl_top,bench_latency_spread_cycles,0
 tkl_top,bench_sample_interval_cycles,13
-tkl_top,cell_area_um2,399988
+tkl_top,cell_area_um2,399115
 tkl_top,core_area_um2,4.17014e+06
 tkl_top,die_area_um2,4.26391e+06
-tkl_top,excepted_endpoints,6754
+tkl_top,excepted_endpoints,6672
 tkl_top,exceptions,14
-tkl_top,hold_slack_ns,0.028759
+tkl_top,hold_slack_ns,0.011099
 tkl_top,max_delays_ns,7.5
 tkl_top,period_ns,7.5
-tkl_top,power_mw,32.3869
-tkl_top,setup_slack_ns,0.024585
-tkl_top,synth_cells,12353
-tkl_top,timed_endpoints,21831
-tkl_top,wire_length_um,2.70972e+06
+tkl_top,power_mw,31.9543
+tkl_top,setup_slack_ns,0.062317
+tkl_top,synth_cells,12235
+tkl_top,timed_endpoints,21776
+tkl_top,wire_length_um,2.60787e+06
