@@ -70,3 +70,21 @@ LVS, crossings 8 of 8, gate-level runs 24 of 24, mutants 96.7% and 95%,
 power 31.95 mW (typical corner, estimate). The new layout moved the recorded
 excepted endpoints and wire length, so r133, a whole sign-off run of the
 level with ``--record``, renewed the top's figures in ``runs/signoff.csv``.
+
+Sign-off of both levels (r135)
+------------------------------
+
+``make signoff-tile`` and ``make signoff-top`` from the project's checkout
+at 38c427f, on the build that holds r125's tile and r132's top, seven
+threads:
+
+::
+
+    SIGNOFF PASS tkl_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS tkl_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's figures: setup +0.062317 ns, hold +0.011099 ns, 21,776 timed
+endpoints, 6,672 excepted, cell area 399,115 um2, wire 2.608 m, power
+31.954 mW (typical corner, estimate). The tile's: setup +0.10155 ns, hold
++0.072436 ns, 4.465 mW, as r125. r132's level was made outside ``make
+signoff``; r134 lays out the same flow from a clean checkout.

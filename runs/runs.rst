@@ -162,6 +162,11 @@ r128   f93e403+  top, route      12     -1.591    -55.08    -0.283      0       
 r128e  f93e403+  top, ECO 1-9    12     -0.241    -0.271    -0.004      --            --          1046 x 4075 um
 r129   f93e403+  top, ECO copy   12     -1.746    -67.18    -0.004      --            --          1046 x 4075 um
 r130   f93e403+  top, ECO copy   12     -0.712    -0.713    -0.004      --            --          1046 x 4075 um
+r131   29fa05d+  top, ECO edits  12     -0.030    -0.030    +0.011      --            0 (router)  1046 x 4075 um
+r132   1f4f002   top, ECO edits  12     +0.062    0.000     +0.011      --            0           1046 x 4075 um
+r133   1f4f002   top, record     12     +0.062    0.000     +0.011      --            0           1046 x 4075 um
+r135   38c427f   tile, sign-off  12     +0.102    0.000     +0.072      0             0           783 x 990 um
+r135t  38c427f   top, sign-off   12     +0.062    0.000     +0.011      --            0           1046 x 4075 um
 =====  ========  ==============  =====  ========  ========  ==========  ============  ==========  =======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -265,6 +270,15 @@ r127 stopped in its legalization (DPL-0036). r128 is the top of f93e403 with
 repeaters on long wires at placement, on r125's tile; its row is its routed
 level before any ECO round, r128e the best level of ``make eco-top`` on it, r129 one round with the long hops split on that level, and r130 one light
 round with faster hold buffers on it (its row: sign-off's slack check).
+
+r131 to r135 follow the fourteenth pass (fourteenth_pass.rst). r131 and
+r132 are rounds of edits alone on the copy of r128's build, r131's row the
+level it left as r132's timer read it on sign-off's extraction (the + marks
+that the sizing was added to its file while it ran), r132's row its
+sign-off (``SIGNOFF FAIL`` on the record alone), r133 the whole top sign-off
+of that level with ``--record``, and r135 and r135t ``make signoff-tile``
+and ``make signoff-top`` from the project's checkout on that build (r125's
+tile, r132's top).
 
 r102 to r110 follow the tenth pass (tenth_pass.rst). r102 is rounds 2 to
 6 of ``make eco-top`` at six threads on the copy of r92t that r101 left,

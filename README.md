@@ -9,47 +9,43 @@ orders the tracklets by position and sends them east within a fixed latency of
 level-1 accept. The core clock is 133 MHz, and an APB slave on its own 25 MHz
 clock configures it. `LANES` is 12, so the macro serves 48 pads.
 
-![Routed tkl_top of run r125t](runs/tkl_top_r125.png)
+![Routed tkl_top of run r132](runs/tkl_top_r132.png)
 
-The picture shows the routed top of run r125t (`make signoff` of the RTL
-with the level-1 and reset mends, at the level that its third ECO round
-read) at the outline fixed at RTL freeze: the west feeder strip, the four
-tiles, the 74 um logic column against their east edges and the SRAM column
-on the east edge. The routed tile of r79, equal to r125's, is in
+The picture shows the routed top of run r132, the level that signs off for
+the current RTL, at the outline fixed at RTL freeze: the west feeder strip,
+the four tiles, the 74 um logic column against their east edges and the SRAM
+column on the east edge. The routed tile of r79, equal to r125's, is in
 `runs/tkl_tile_r79.png`; the pictures of earlier runs
-(`runs/tkl_top_r121.png` of r121, `runs/tkl_top_r115.png` of r115t,
-`runs/tkl_top_r102.png` of r102, `runs/tkl_top_r89.png` of r89t,
-`runs/tkl_top_r79.png` of r79t, `runs/tkl_top_r73.png` and
-`runs/tkl_tile_r73.png` of r73, `runs/tkl_top_release.png` and
-`runs/tkl_tile_release.png` of the release, `runs/tkl_top_route.png` of
-r62, `runs/tkl_tile_route.png` of r53) stay for their records.
+(`runs/tkl_top_r125.png` of r125t, `runs/tkl_top_r121.png` of r121,
+`runs/tkl_top_r115.png` of r115t, `runs/tkl_top_r102.png` of r102,
+`runs/tkl_top_r89.png` of r89t, `runs/tkl_top_r79.png` of r79t,
+`runs/tkl_top_r73.png` and `runs/tkl_tile_r73.png` of r73,
+`runs/tkl_top_release.png` and `runs/tkl_tile_release.png` of the release,
+`runs/tkl_top_route.png` of r62, `runs/tkl_tile_route.png` of r53) stay for
+their records.
 
-**Status: not signed off. The tile gives `SIGNOFF PASS`; no layout of
-the top of the current RTL passes.** The RTL changed after the last top that passed
-(r122 on r121's level): a second level-1 pulse in a window whose first
-pulse found the queue full is now an error (7d061ca), each reset's copy in
-the other domain falls on its own clock and the bridge synchronizers have
-three stages (7d061ca, 8533eca), and each synchronizer stage keeps its
-name (f93e403). r125, `make signoff NUM_CORES=8` of a fresh clone moved to
-those mends while it ran (`runs/thirteenth_pass.rst`), laid out the RTL of
-8533eca. Its tile gives `SIGNOFF PASS` (setup +0.102 ns, hold +0.072 ns,
-as r115). Its top's ECO rounds read setup 1 ns short from round 4 on, at
-single hops of 1 to 2 mm on control nets such as `read_start` that no
-round mends, so the run was stopped in round 7 and the level that round 3
-read was signed off: `SIGNOFF FAIL` with 25 checks passing (DRC, LVS, IR
-drop, gate-level runs, equivalence and mutants among them), setup -0.453
-ns, port skew 0.691 ns, 10 pins over the slew limit, the record, and the
-crossing check, which found the synchronizer names and a scan chain ending
-on a middle stage, which f93e403 mends. Two rounds on
-copies of that level (r126, r127) and a new layout of f93e403's top with
-repeaters on long wires at placement (r128) did not mend the long hops,
-but `make eco-top` on r128 reached -0.241 ns of setup and -0.004 ns of
-hold with every other limit met (r128e, on a copy of r125's tile): its
-sign-off passes 27 checks, crossings, clocks, electrical, DRC and LVS
-among them, and fails slack, levels (the tile was signed off again on
-f93e403 since, `SIGNOFF PASS`) and the record. The bench, the bridge and reset testbench, coverage and mutants pass on
-the current RTL (`make ci` on f93e403). `signoff/pending` lists every open
-item with its figure and cause.
+**Status: both levels of the current RTL give `SIGNOFF PASS` (r135);
+one `make signoff` of a clean checkout has not yet given it at the top.**
+The RTL changed after the top of r122: a second level-1 pulse in a window
+whose first pulse found the queue full is an error (7d061ca), each reset's
+copy in the other domain falls on its own clock and the bridge
+synchronizers have three stages (7d061ca, 8533eca), and each synchronizer
+stage keeps its name (f93e403). The tile of r125 (`make signoff
+NUM_CORES=8` of a fresh clone, `runs/thirteenth_pass.rst`) is that RTL's
+tile. The top of f93e403 was laid out with repeaters on every wire over
+1,000 um after the placement repair (r128, on a copy of r125's tile; the
+flow has them since 29fa05d), `make eco-top` left its best level at setup
+-0.241 ns and hold -0.004 ns with every other limit met (r128e), and two
+rounds of edits alone (`make eco-top-misses`: faster delay cells on two hold
+buffers, a delay cell ahead of one scan input, four cells sized up) reached
+setup +0.062 ns and hold +0.011 ns (r131, r132, `runs/fourteenth_pass.rst`).
+r135 signs off both levels from this checkout on that build: tile and top
+`SIGNOFF PASS`, the top's record renewed on r132's level (r133). r132's
+level was made outside `make signoff`, by rounds on a copy; r134, `make
+signoff NUM_CORES=8` of 29fa05d from a fresh clone, lays out the same flow
+whole. The bench, the bridge and reset testbench, coverage and mutants pass
+on the current RTL. `signoff/pending` lists every open item with its figure
+and cause.
 
 ## RTL freeze
 
@@ -90,19 +86,19 @@ top's RTL (commit 5d77fbe).
 | Tile insertion delay, slow corner | about 2.0 ns | 1.098 to 2.122 ns (0.478 to 0.931 ns fast; `make clock-figures`, flow's SPEF) | r79, e2cb2a7 |
 | Tile port skew | at most 0.3 ns | 0.259 ns slow, 0.124 ns typical, 0.088 ns fast | r73, a025a96 |
 | Tile clock slew | at most 150 ps | 118 ps | r73, a025a96 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, DRC and LVS among them; gate-level runs 24 of 24; 4.47 mW (setup +0.102 ns, hold +0.072 ns, from a fresh clone) | r125, 8533eca (as r115, r107, r92, r89 and r73) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, the lock, DRC and LVS among them; gate-level runs 24 of 24; 4.47 mW (setup +0.102 ns, hold +0.072 ns; r125 from a fresh clone, as r115, r107, r92, r89 and r73) | r135 on r125's tile, f93e403 |
 | Top insertion delay and port skew | about the tile's pin latency; at most 0.5 ns | port skew 0.460 ns slow at `u_slice3.rows_left[4]` (sign-off, pass; r115t: 0.655 ns, missed); insertion 1.550 to 4.703 ns slow, 0.727 to 2.175 ns fast on r115t (`make clock-figures`, flow's SPEF; not run on r121) | r122 on r121, 2213ab5; r115t, 3236300 |
-| Top setup, routed, after the ECO rounds | met | r125t's rounds read -1.310, -0.592, -0.453, -1.293, -0.960, -1.051 and -1.219 ns at their starts (hold -0.527 ns, then +0.005 to +0.016 ns), the legalizer moving cells up to 390 um; the rounds put buffers in a row beside long hops' drivers and did not shorten the hops (sign-off's extraction, the flow's constraints); r115t's six rounds on the RTL before 7d061ca reached +0.210 ns | r125t, 8533eca; r115t, 3236300 |
+| Top setup, routed, after the ECO rounds | met | r128's rounds (repeaters at placement) read -0.331, -0.297, -0.241, -0.359 and -0.381 ns before rounds 2 to 6 and kept r128e's level (-0.241 ns, hold -0.004 ns, every limit met); two rounds of edits alone then read -0.030 ns and +0.062 ns (r131, r132); r125t's rounds read -1.310, -0.592, -0.453, -1.293, -0.960, -1.051 and -1.219 ns at their starts (hold -0.527 ns, then +0.005 to +0.016 ns), the legalizer moving cells up to 390 um; the rounds put buffers in a row beside long hops' drivers and did not shorten the hops (sign-off's extraction, the flow's constraints); r115t's six rounds on the RTL before 7d061ca reached +0.210 ns | r128e, r132, f93e403 with 29fa05d's flow; r125t, 8533eca; r115t, 3236300 |
 | Top detailed routing and antennas | no violation | 0 violations and antenna check pass; no round needed a reroute session | r115t, 3236300 |
-| Top setup and hold, routed, sign-off | met | setup -0.241 ns (adc_start into tile 0's feeder gate, 2 endpoints) and hold -0.004 ns (samples[15]'s scan input) on r128e's level, the current RTL's best top (missed, pending); -0.453 ns and +0.005 ns on r125t; +0.025 ns and +0.029 ns on r121's level of the RTL before 7d061ca (r122) | r128e, f93e403 with repeaters at placement; r125t, 8533eca; r122, 2213ab5 |
-| Top port skew, clock slew | at most 0.5 ns; 150 ps | 0.309 ns on r128e's level, the current RTL's best top (pass, clock slew passes); 0.691 ns at `u_sort_south.sorted[120]` on r125t (missed); 0.460 ns on r121's level of the RTL before 7d061ca (r122) | r128e, f93e403 with repeaters at placement; r125t, 8533eca; r122, 2213ab5 |
-| Top slew and capacitance | no violation | none on r128e's level (pass); 10 pins over the slew limit on r125t, the worst tile_antenna_791/A at 3.531 ns against 2.507 ns | r128e, f93e403 with repeaters at placement; r125t, 8533eca |
-| Top hold buffers | a small fraction of the first pass's 2,131 | 2,078 on r121's level, the one that r122 signs off (missed, pending); r115t: 1,923 (31,398 um2) after the ECO rounds, 1,275 after the tree; of r102's 2,096, about 1,000 had more hold slack than their own delay plus 0.08 ns at both corners (`runs/eleventh_pass.rst`) | r121, 2213ab5; r115t, 3236300; r102 |
-| Top grid layers | a Metal5 and TopMetal1 grid (requirement 8) | Metal1 rails and TopMetal1 straps, no Metal5 level (`make check-floorplan`: grid layers, missing Metal5; missed, pending); IR drop 0.165% without it | r125t, 8533eca |
-| Top DRC, LVS, antennas, grid, routing, IR drop, structure, levels | pass | pass, levels with the tile r125; IR drop 0.165% (r115t: 0.120%) | r125t, 8533eca |
-| Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF FAIL on the level that r125t's third round read: 25 checks pass, DRC, LVS, IR drop, gate-level runs, equivalence and mutants among them; failed: crossings (synchronizer names and a chain ending on a middle stage, mended in f93e403 and passing on r128e), slack, clocks, electrical, record. On the RTL before 7d061ca: SIGNOFF PASS (r122 on r121's level, made by rounds on copies) | r125t, 8533eca; r122, 2213ab5 |
-| Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r125t, 8533eca |
-| Top RTL and equivalence comparisons | pass | pass on the final netlist | r125t, 8533eca |
+| Top setup and hold, routed, sign-off | met | setup +0.062 ns and hold +0.011 ns on r132's level, both modes, every corner (pass); r128e before the edits: -0.241 ns and -0.004 ns; r125t: -0.453 ns and +0.005 ns | r135 on r132, f93e403 with 29fa05d's flow; r128e; r125t, 8533eca |
+| Top port skew, clock slew | at most 0.5 ns; 150 ps | 0.309 ns and 115 ps on r132's level (pass); 0.691 ns at `u_sort_south.sorted[120]` on r125t (missed) | r135 on r132, f93e403 with 29fa05d's flow; r125t, 8533eca |
+| Top slew and capacitance | no violation | none on r132's level (pass); 10 pins over the slew limit on r125t, the worst tile_antenna_791/A at 3.531 ns against 2.507 ns | r135 on r132, f93e403 with 29fa05d's flow; r125t, 8533eca |
+| Top hold buffers | a small fraction of the first pass's 2,131 | 1,916 on r132's level (cells named hold*; missed, pending); 2,078 on r121's level; r115t: 1,923 (31,398 um2) after the ECO rounds, 1,275 after the tree; of r102's 2,096, about 1,000 had more hold slack than their own delay plus 0.08 ns at both corners (`runs/eleventh_pass.rst`) | r132; r121, 2213ab5; r115t, 3236300; r102 |
+| Top grid layers | a Metal5 and TopMetal1 grid (requirement 8) | Metal1 rails and TopMetal1 straps, no Metal5 level (`make check-floorplan`: grid layers, missing Metal5; missed, pending); IR drop 0.0975% without it (r125t: 0.165%) | r135 on r132; r125t, 8533eca |
+| Top DRC, LVS, antennas, grid, routing, IR drop, structure, levels | pass | pass, levels with the tile r125; IR drop 0.0975% | r135 on r132, f93e403 with 29fa05d's flow |
+| Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF PASS on r132's level, 31 checks with the lock, levels, DRC, LVS, gate-level runs, equivalence, mutants and record among them; r125t, the level of a whole run's third round: SIGNOFF FAIL (slack, clocks, electrical, crossings, record) | r135 on r132, f93e403 with 29fa05d's flow; r125t, 8533eca |
+| Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r135 on r132 |
+| Top RTL and equivalence comparisons | pass | pass on the final netlist | r135 on r132 |
 | Flat timing, top and four tiles | met | FLAT PASS in both modes at both corners on sign-off's netlists and extraction: func slow setup +0.025 ns, hold +0.204 ns; func fast hold +0.029 ns; shift slow setup +0.675 ns (the reset path into the tiles) on r121's level; r115: +0.102, +0.218, +0.071 and +0.674 ns | `make flat-timing` on r121's build, e945498; in r115, 3236300 |
 | Idle power | at most 15% of full load | 17.4% (5.229 of 30.085 mW on r121's level; 5.182 of 29.816 mW on r115's; estimates, missed; 17.1% in r89) | `make power` on r121's build, e945498; on r115's, f495d29 |
 | 25% occupancy power | at most 45% of full load | 80.3% (24.157 mW on r121's level, 23.943 mW on r115's; estimate, missed; 72.7% against 73.4% on synthesized netlists with the position change of branch tile-position-power, not merged) | `make power` on r115's build, f495d29; r90 |
@@ -112,7 +108,7 @@ top's RTL (commit 5d77fbe).
 | Static IR drop | 1.5% tile, 1.5% top | tile 0.027%, top 0.134% | r69, f0e06b5; r69t |
 | Scan shift, every chain | pass | SCAN SHIFT PASS on both levels; four-state and gate-level checks pass too | `make scan-shift four-state gate-sim` in r115, 3236300 |
 | `make signoff` from a clean checkout | both levels to GDS, judged whole | r125 (3768ccf moved to 7d061ca and 8533eca): the tile to GDS and SIGNOFF PASS; the top's ECO rounds read -1.310, -0.592, -0.453, -1.293, -0.960, -1.051 and -1.219 ns of setup at their starts, and the run was stopped by hand in round 7; earlier whole runs: r123 (top hold -0.012 ns, port skew 1.087 ns), r115 (port skew 0.655 ns) | r125, 8533eca; r123, 2213ab5; r115, 3236300 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (r125); top: SIGNOFF FAIL on the current RTL's only layout (r125t); the top's SIGNOFF PASS of r122 is of the RTL before 7d061ca | r125, r125t, 8533eca; r122, 2213ab5 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF PASS (the top's level made outside `make signoff`) | r135 on r125's tile and r132's top, f93e403 |
 
 Power figures rest on the typical corner and are estimates. `runs/runs.rst`
 has the table of runs and a record of each run that decided something.
@@ -144,6 +140,7 @@ floorplan and scan targets.
 | `make synth-tile place-tile route-tile final-tile abstract-tile` | the tile's stages, then its views, one corner a session |
 | `make synth-top place-top route-top final-top` | the top's stages on the tile's views |
 | `make eco-tile` | two ECO rounds on the routed tile with sign-off's parasitics: timing repair (r50), then buffers on the slow wires of its failing paths (r53) |
+| `make eco-top-misses` | after `make eco-top`, unless its rounds ended clean: one round of edits alone (`flow/eco_last_misses.tcl`: faster delay cells on hold buffers of failing setup paths, sizing of the paths still failing, a delay cell ahead of endpoints under 0.01 ns of hold), then the measuring round; the better level stands |
 | `make eco-top` | up to nine ECO rounds on the routed top with sign-off's parasitics (`TOP_ECO_ROUNDS`), until a round reads every limit met and every port register within the port clocks' bound: port register clocks toward the mean arrival within their registers' slack (in rounds 7 and 8 also past the clock splits ahead of a late group's gate, after which the port clocks stay as they are), long clock wires, macro ties, the tiles' reset buffers, slow and overloaded wires, then repair without `sg13g2_buf_1` or `sg13g2_buf_2` and hold repair; a light round near every limit; a router violation's nets routed again in a new session; the best level of the rounds kept (`flow/eco_best.py`, `runs/tenth_pass.rst`) |
 | `make names-tile` | scan port names of a tile routed before the stitcher's fix of e53310d (r22), then its final stage; outside `make signoff` and CI, since a tile laid out at e53310d or later does not need it |
 | `make timing-tile timing-top` | setup and hold of a level at a stage (`REPORT_STAGE`, default `3_place`) |
@@ -179,22 +176,24 @@ can be rebuilt from the committed files.
 
 ## Open
 
-- The current RTL has no layout of the top that passes. r125's rounds
-  (8533eca) met hold and every limit but setup, which stayed 0.45 to 1.3 ns
-  short from round 3 on: control nets that run between the slices, such as
-  `read_start` and the core reset's enable, reach far loads over single
-  hops of 1 to 2 mm (0.9 to 1.4 ns of wire), and the rounds' slow-wire rule
-  puts a buffer beside the driver each time, four in a row after
-  `read_start`'s register, without shortening the hop. Splitting such hops
-  halfway on a copy (r126), repeaters at 1,000 um in a round (r127) and at
-  placement on a new layout (r128, -1.591 ns before the rounds) did not
-  mend it (`runs/thirteenth_pass.rst`). The current RTL's best top is
-  r128e's level (setup -0.241 ns), laid out outside `make signoff`.
-- The top's `SIGNOFF PASS` of r122 is of the RTL before 7d061ca, on a level
-  made by rounds on copies of r115t's level (`runs/twelfth_pass.rst`). The
-  ECO rounds do not repeat from run to run: r123's first round legalized
-  other cells than r115t's from the same level (DPL-0035), and its rounds
-  took another course.
+- The current RTL's top signs off on a level made outside `make signoff`
+  (r132, by `make eco-top` and two rounds of edits alone on a copy of
+  r128's build). r125's rounds (8533eca, a whole run) met hold and every
+  limit but setup, which stayed 0.45 to 1.3 ns short from round 3 on:
+  control nets that run between the slices, such as `read_start` and the
+  core reset's enable, reached far loads over single hops of 1 to 2 mm
+  (0.9 to 1.4 ns of wire), and the rounds' slow-wire rule put buffers
+  beside their drivers without shortening the hops. Splitting such hops
+  halfway on a copy (r126) and repeaters at 1,000 um in a round (r127) did
+  not mend it; repeaters at placement (r128, in the flow since 29fa05d) let
+  the rounds meet every limit from round 4 on, short of setup by 0.241 ns,
+  and the edits of `make eco-top-misses` mended the rest
+  (`runs/fourteenth_pass.rst`). On r132's level the core reset's enable
+  into u_regs' early clock gate is the worst endpoint (+0.062 ns): a round
+  whose repairs move that net's cells can lose 0.7 ns there (r130).
+- The ECO rounds do not repeat from run to run: r123's first round
+  legalized other cells than r115t's from the same level (DPL-0035), and
+  its rounds took another course.
 - The rounds' cells are still legalized up to 430 um from their pins, since
   the logic column beside the SRAMs is 80 to 88% full; 1,923 of its cells
   are hold buffers (31,398 um2, r115t), against the aim of a small
@@ -209,8 +208,9 @@ can be rebuilt from the committed files.
   commit of the file before sign-off passes. In r79 and r89 that was done
   by hand beside the run, and in r89 a script's misread of a pending row's
   name failed the top's slack check. r115t's better setup slack moved them
-  again; a `--record` run of the record checks on r115t renewed them, and
-  r121's record checks renewed them for its level (`runs/signoff.csv`).
+  again; a `--record` run of the record checks on r115t renewed them,
+  r121's record checks renewed them for its level, and r133's whole run
+  with `--record` for r132's (`runs/signoff.csv`).
 - Attempts at the top's timing on record: ECO rounds on the routed top, the
   slices' copy of the write slot (branch top-slot, r72), the plan's clock
   spine with balanced branches (branch top-spine-slot, r76), the scaled
@@ -234,7 +234,8 @@ can be rebuilt from the committed files.
 - The top's grid has no Metal5 level, against requirement 8's Metal5 and
   TopMetal1 grid: its TopMetal1 straps land on the Metal1 rails, the tiles'
   Metal5 straps and the SRAMs' Metal4 bars, and the top's signals use 7.4% of
-  Metal5's global-route resource (r125t). Its static IR drop is 0.165% (r125t) against 1.5%. A trial
+  Metal5's global-route resource (r125t). Its static IR drop is 0.0975%
+  (r132; r125t: 0.165%) against 1.5%. A trial
   of Metal5 stripe pairs at a 151.2 um pitch stopped the grid generator
   (PDN-0179: Metal1 rails beside the pairs without a path to TopMetal1;
   `signoff/pending`, `top_grid_metal5`).
