@@ -189,18 +189,21 @@ eco-top: build/tkl_top/outline.mk
 	done; \
 	python3 flow/eco_best.py restore $(TOP_RESULTS)
 
-# A round of edits alone on the best level of the rounds, unless they ended
-# clean (flow/eco_last_misses.tcl): hold buffers on failing setup paths made
-# faster delay cells where hold allows, the cells of paths that still miss
-# setup sized without buffering, and a delay cell ahead of each endpoint
-# under 0.01 ns of hold with at least 1 ns of setup slack. No other repair
-# runs, so no other net's cells move: a light round with its repairs mended
-# r128e's setup misses but moved cells on the core reset's enable net
-# (r130). The level after it is measured, and the better of the two stands.
-TOP_MISSES_ARGS = TKL_ECO_EDITS=flow/eco_last_misses.tcl TKL_ECO_REPAIR=0 TKL_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2"
+# A round of edits alone on the best level of the rounds
+# (flow/eco_last_misses.tcl): the tiles' reset pins moved from the far
+# leaves of the core reset's tree to a chain of their own from its gate
+# (TKL_ECO_TILE_RESETS, for mode shift's path from rst_n, which only flat
+# timing sees), hold buffers on failing setup paths made faster delay cells
+# where hold allows, the cells of paths that still miss setup sized without
+# buffering, and a delay cell ahead of each endpoint under 0.01 ns of hold
+# with at least 1 ns of setup slack. No other repair runs, so no other net's
+# cells move: a light round with its repairs mended r128e's setup misses but
+# moved cells on the core reset's enable net (r130). The level after it is
+# measured and stands unless it ranks worse than the one before
+# (flow/eco_best.py keep --ties).
+TOP_MISSES_ARGS = TKL_ECO_EDITS=flow/eco_last_misses.tcl TKL_ECO_REPAIR=0 TKL_ECO_TILE_RESETS=1 TKL_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2"
 .PHONY: eco-top-misses
 eco-top-misses: build/tkl_top/outline.mk
-	if [ -e $(TOP_RESULTS)/eco_clean ]; then echo "eco-top-misses: the rounds ended clean"; exit 0; fi; \
 	for round in misses last; do \
 	  signoff run signoff/tkl_top.toml --only parasitics -j $(NUM_CORES) --out build/signoff/tkl_top.par || exit 1; \
 	  python3 flow/eco_best.py save $(TOP_RESULTS) || exit 1; \
@@ -208,7 +211,7 @@ eco-top-misses: build/tkl_top/outline.mk
 	  measure=$$([ $$round = last ] && echo TKL_ECO_MEASURE_ONLY=1); \
 	  $(TOP_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco_$$round TKL_ECO_SPEF_DIR=build/signoff/tkl_top.par/parasitics \
 	    $(TOP_MISSES_ARGS) TKL_ECO_FIGURES=$(TOP_RESULTS)/eco_levels/current/figures $$measure || exit 1; \
-	  python3 flow/eco_best.py keep $(TOP_RESULTS) $$round || exit 1; \
+	  python3 flow/eco_best.py keep $(TOP_RESULTS) $$round $$([ $$round = last ] && echo --ties) || exit 1; \
 	  if [ $$round = last ]; then break; fi; \
 	  if [ -e $(TOP_RESULTS)/eco_reroute ]; then \
 	    $(TOP_ORFS) run RUN_SCRIPT=flow/eco_reroute.tcl RUN_LOG_NAME_STEM=eco_$${round}_reroute || exit 1; fi; \

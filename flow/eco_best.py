@@ -13,6 +13,7 @@ script keeps a copy of the best level so far:
     eco_best.py keep RESULTS ROUND  compare current (its figures written by
                                     the round) with the best so far; keep
                                     the better one as RESULTS/eco_levels/best
+                                    (with --ties, current also on a tie)
     eco_best.py restore RESULTS     put the best level back in RESULTS when
                                     the last level measured is not the best
 
@@ -83,8 +84,10 @@ def copy_level(source, target):
 
 
 def main(argv):
+    ties = "--ties" in argv
+    argv = [item for item in argv if item != "--ties"]
     if len(argv) < 3 or argv[1] not in ("save", "keep", "restore"):
-        fail("usage: eco_best.py save|keep|restore RESULTS [ROUND]")
+        fail("usage: eco_best.py save|keep|restore RESULTS [ROUND] [--ties]")
     action, results = argv[1], argv[2]
     levels = os.path.join(results, "eco_levels")
     current = os.path.join(levels, "current")
@@ -104,7 +107,7 @@ def main(argv):
             kept = read_figures(best)
             with open(os.path.join(best, "round")) as handle:
                 kept_round = handle.read().strip()
-            if rank(figures) >= rank(kept):
+            if rank(figures) > rank(kept) or (rank(figures) == rank(kept) and not ties):
                 print(f"eco_best: level read by round {argv[3]} ({describe(figures)}) "
                       f"is not better than round {kept_round}'s ({describe(kept)})")
                 shutil.rmtree(current)

@@ -99,7 +99,172 @@ proc tkl_size_setup_paths {margin} {
   }
 }
 
+# Drive the tiles' reset pins from the reset block over a chain of their own
+# In mode shift rst_n reaches the tiles' registers straight from the port
+# within one core period (set_max_delay 7.5 ns). On r132's level the tiles'
+# pins hung on far leaves of the core reset's tree: from the bypass gate in
+# the north end of the logic column the path ran 2.7 mm south to the tree's
+# root, west over tile 2 and 2.4 mm north again, and reached tile 0's pin
+# 4.58 ns after the port, 2.9 ns before its fit registers' reset pins, so
+# flat timing read -0.347 ns in mode shift at the slow corner (make
+# flat-timing on r135's sign-off netlists and extraction), which the tile's
+# view, written in mode func, does not show at the top. The chain starts
+# beside the gate that drives the tree, with an inverter where the tree
+# inverts, runs to the logic column beside tile 0's pin, over tile 0 on
+# Metal5 to the west strip, and down the west strip with a buffer beside
+# each tile's pin and one halfway between; the tree's buffers left without
+# a load go.
+proc tkl_tile_reset_buffers {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set pins {}
+  foreach tile {u_tile0 u_tile1 u_tile2 u_tile3} {
+    set inst [$block findInst $tile]
+    if {$inst eq "NULL"} {
+      utl::error FLW 1036 "eco: no tile $tile"
+    }
+    lappend pins [$inst findITerm rst_n]
+  }
+
+  # Walk back from tile 0's pin through buffers and inverters to the gate
+  # that drives the tree, counting the inversions; the chain takes its input
+  # after the first buffer past that gate, so that it loads the gate's own
+  # weak output no further (an sg13g2_inv_16 on it took the core reset's
+  # enable into u_regs' gate from +0.062 to -0.162 ns, estimated)
+  set root ""
+  set inversions 0
+  set tap ""
+  set tap_inversions 0
+  set net [[lindex $pins 0] getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} {
+      utl::error FLW 1036 "eco: the tiles' reset net [$net getName] has no driver"
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set tap $driver
+      set tap_inversions $inversions
+      if {[regexp {^sg13g2_inv_} $master]} {
+        incr inversions
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    } else {
+      set root $driver
+      break
+    }
+  }
+  if {$root eq "" || $tap eq ""} {
+    utl::error FLW 1036 "eco: no gate and buffer found ahead of the tiles' reset tree"
+  }
+  # Every tile's pin must hang on the same tree
+  foreach pin $pins {
+    set walk [$pin getNet]
+    for {set depth 0} {$depth < 40} {incr depth} {
+      if {[$walk getName] eq [$net getName]} break
+      set driver "NULL"
+      foreach iterm [$walk getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+      }
+      if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+        utl::error FLW 1036 "eco: [[$pin getInst] getName]/rst_n does not hang on the tree of [$net getName]"
+      }
+      set walk [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  set box [[$tap getInst] getBBox]
+  set root_x [expr {[$box xMin] / double($units)}]
+  set root_y [expr {[$box yMin] / double($units)}]
+  # The tap's output net and the inversions from there to the pins
+  set tap_net [$tap getNet]
+  set inversions $tap_inversions
+  utl::info FLW 1037 [format "eco: tiles' reset tree from %s (%s), taken after %s (%s) at %.0f, %.0f um, %d inversions from there to the pins" \
+    [[$root getInst] getName] [[[$root getInst] getMaster] getName] [[$tap getInst] getName] \
+    [[[$tap getInst] getMaster] getName] $root_x $root_y $inversions]
+
+  # Move the pins to a net of their own
+  set old_nets {}
+  set head [odb::dbNet_create $block tkl_tile_reset_head]
+  if {$inversions % 2} {
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_4] tkl_tile_reset_inv]
+    $inverter setLocation [expr {round($root_x * $units)}] [expr {round($root_y * $units)}]
+    $inverter setPlacementStatus PLACED
+    [$inverter findITerm A] connect $tap_net
+    [$inverter findITerm Y] connect $head
+  } else {
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] tkl_tile_reset_drv]
+    $driver setLocation [expr {round($root_x * $units)}] [expr {round($root_y * $units)}]
+    $driver setPlacementStatus PLACED
+    [$driver findITerm A] connect $tap_net
+    [$driver findITerm X] connect $head
+  }
+  foreach pin $pins {
+    lappend old_nets [[$pin getNet] getName]
+    $pin disconnect
+    $pin connect $head
+  }
+
+  # Remove the tree's buffers that no longer drive a load
+  set extra [lsort -unique $old_nets]
+  set removed 0
+  set todo $extra
+  while {[llength $todo]} {
+    set name [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    set old [$block findNet $name]
+    if {$old eq "NULL"} continue
+    set loads 0
+    set driver "NULL"
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+    }
+    if {$loads || [llength [$old getBTerms]] || $driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $old
+    incr removed
+    lappend extra [$input getName]
+    lappend todo [$input getName]
+  }
+  set ::tkl_eco_extra_nets [lsort -unique [concat [expr {[info exists ::tkl_eco_extra_nets] ? $::tkl_eco_extra_nets : {}}] $extra]]
+
+  # Repeaters along the chain, each inserted between the last one and the
+  # pins beyond it
+  set pin_y {}
+  set pin_x {}
+  foreach pin $pins {
+    set box [$pin getBBox]
+    lappend pin_x [expr {[$box xMin] / double($units)}]
+    lappend pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  }
+  set strip_x [expr {[lindex $pin_x 0] - 20.0}]
+  set column_x $root_x
+  set stops [list [list $column_x [lindex $pin_y 0] 0] [list $strip_x [lindex $pin_y 0] 0]]
+  for {set tile 1} {$tile < 4} {incr tile} {
+    set halfway [expr {([lindex $pin_y [expr {$tile - 1}]] + [lindex $pin_y $tile]) / 2.0}]
+    lappend stops [list $strip_x $halfway $tile] [list $strip_x [lindex $pin_y $tile] $tile]
+  }
+  set count 0
+  foreach stop $stops {
+    lassign $stop x y first
+    set loads [lmap pin [lrange $pins $first end] {sta::find_pin "[[$pin getInst] getName]/rst_n"}]
+    set net [get_nets -of_objects [lindex $loads 0]]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins $loads -location [list $x $y] \
+      -buffer_name tkl_tile_reset_buf -net_name tkl_tile_reset_net
+    incr count
+  }
+  utl::info FLW 1038 "eco: the tiles' reset pins moved from [llength [lsort -unique $old_nets]] nets of the tree to a chain of $count buffers; $removed of the tree's buffers left without a load removed"
+}
+
 proc tkl_eco_edits {} {
+  if {[info exists ::env(TKL_ECO_TILE_RESETS)] && $::env(TKL_ECO_TILE_RESETS)} {
+    tkl_tile_reset_buffers
+  }
   tkl_swap_hold_buffers
   tkl_size_setup_paths 0.05
   tkl_delay_hold_pins 0.01 1.0
