@@ -127,14 +127,16 @@ proc tkl_tile_reset_buffers {} {
   }
 
   # Walk back from tile 0's pin through buffers and inverters to the gate
-  # that drives the tree, counting the inversions; the chain takes its input
-  # after the first buffer past that gate, so that it loads the gate's own
-  # weak output no further (an sg13g2_inv_16 on it took the core reset's
-  # enable into u_regs' gate from +0.062 to -0.162 ns, estimated)
+  # that drives the tree, counting the inversions. The chain takes its input
+  # after the sg13g2_buf_16 nearest that gate, whose heavy load its own small
+  # one hardly changes: an sg13g2_inv_16 on the gate's own output took the
+  # core reset's enable into u_regs' gate from +0.062 to -0.162 ns
+  # (estimated), and an sg13g2_inv_4 after the sg13g2_buf_8 next to the gate
+  # to -0.062 ns on the routed level (r136), with every other enable of a
+  # gate from the core reset 0.12 ns later.
   set root ""
   set inversions 0
-  set tap ""
-  set tap_inversions 0
+  set walked {}
   set net [[lindex $pins 0] getNet]
   for {set depth 0} {$depth < 40} {incr depth} {
     set driver "NULL"
@@ -146,8 +148,7 @@ proc tkl_tile_reset_buffers {} {
     }
     set master [[[$driver getInst] getMaster] getName]
     if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-      set tap $driver
-      set tap_inversions $inversions
+      lappend walked [list $driver $inversions $master]
       if {[regexp {^sg13g2_inv_} $master]} {
         incr inversions
       }
@@ -157,8 +158,17 @@ proc tkl_tile_reset_buffers {} {
       break
     }
   }
-  if {$root eq "" || $tap eq ""} {
+  if {$root eq "" || ![llength $walked]} {
     utl::error FLW 1036 "eco: no gate and buffer found ahead of the tiles' reset tree"
+  }
+  lassign [lindex $walked end] tap tap_inversions
+  foreach item [lreverse $walked] {
+    lassign $item driver count master
+    if {$master eq "sg13g2_buf_16"} {
+      set tap $driver
+      set tap_inversions $count
+      break
+    }
   }
   # Every tile's pin must hang on the same tree
   foreach pin $pins {
