@@ -189,7 +189,7 @@ eco-top: build/tkl_top/outline.mk
 	done; \
 	python3 flow/eco_best.py restore $(TOP_RESULTS)
 
-# A round of edits alone on the best level of the rounds
+# Two rounds of edits alone on the best level of the rounds
 # (flow/eco_last_misses.tcl): the tiles' reset pins moved from the far
 # leaves of the core reset's tree to a chain of their own from its gate
 # (TKL_ECO_TILE_RESETS, for mode shift's path from rst_n, which only flat
@@ -198,21 +198,27 @@ eco-top: build/tkl_top/outline.mk
 # buffering, and a delay cell ahead of each endpoint under 0.01 ns of hold
 # with at least 1 ns of setup slack. No other repair runs, so no other net's
 # cells move: a light round with its repairs mended r128e's setup misses but
-# moved cells on the core reset's enable net (r130). The level after it is
-# measured and stands unless it ranks worse than the one before
-# (flow/eco_best.py keep --ties).
+# moved cells on the core reset's enable net (r130). The first round's
+# estimate missed its routed level by 0.075 to 0.12 ns on the core reset's
+# enables into the gates (r134: +0.053 to -0.039 ns; r136; r138: +0.053 to
+# -0.022 ns), and a second round's sizing on the routed level mended such a
+# miss (r132 on r131's level: -0.030 to +0.062 ns estimated; r139 on r138's:
+# -0.022 ns to a passing slack check). The level after them is
+# measured (round misses_last, whose log does not take the place of
+# eco-top's measuring round's), and a level from these rounds stands unless
+# it ranks worse than the one before (flow/eco_best.py keep --ties).
 TOP_MISSES_ARGS = TKL_ECO_EDITS=flow/eco_last_misses.tcl TKL_ECO_REPAIR=0 TKL_ECO_TILE_RESETS=1 TKL_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2"
 .PHONY: eco-top-misses
 eco-top-misses: build/tkl_top/outline.mk
-	for round in misses last; do \
+	for round in misses misses2 misses_last; do \
 	  signoff run signoff/tkl_top.toml --only parasitics -j $(NUM_CORES) --out build/signoff/tkl_top.par || exit 1; \
 	  python3 flow/eco_best.py save $(TOP_RESULTS) || exit 1; \
 	  echo $$round > $(TOP_RESULTS)/eco_levels/last; \
-	  measure=$$([ $$round = last ] && echo TKL_ECO_MEASURE_ONLY=1); \
+	  measure=$$([ $$round = misses_last ] && echo TKL_ECO_MEASURE_ONLY=1); \
 	  $(TOP_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco_$$round TKL_ECO_SPEF_DIR=build/signoff/tkl_top.par/parasitics \
 	    $(TOP_MISSES_ARGS) TKL_ECO_FIGURES=$(TOP_RESULTS)/eco_levels/current/figures $$measure || exit 1; \
-	  python3 flow/eco_best.py keep $(TOP_RESULTS) $$round $$([ $$round = last ] && echo --ties) || exit 1; \
-	  if [ $$round = last ]; then break; fi; \
+	  python3 flow/eco_best.py keep $(TOP_RESULTS) $$round $$([ $$round != misses ] && echo --ties) || exit 1; \
+	  if [ $$round = misses_last ]; then break; fi; \
 	  if [ -e $(TOP_RESULTS)/eco_reroute ]; then \
 	    $(TOP_ORFS) run RUN_SCRIPT=flow/eco_reroute.tcl RUN_LOG_NAME_STEM=eco_$${round}_reroute || exit 1; fi; \
 	  $(TOP_ORFS) finish || exit 1; \

@@ -109,14 +109,19 @@ proc tkl_size_setup_paths {margin} {
 # flat timing read -0.347 ns in mode shift at the slow corner (make
 # flat-timing on r135's sign-off netlists and extraction), which the tile's
 # view, written in mode func, does not show at the top. The chain starts
-# beside the gate that drives the tree, with an inverter where the tree
-# inverts, runs to the logic column beside tile 0's pin, over tile 0 on
+# at a copy of the gate that drives the tree, with an inverter where the
+# tree inverts, runs to the logic column beside tile 0's pin, over tile 0 on
 # Metal5 to the west strip, and down the west strip with a buffer beside
 # each tile's pin and one halfway between; the tree's buffers left without
 # a load go.
 proc tkl_tile_reset_buffers {} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
+  # An earlier round of edits made the chain already
+  if {[$block findNet tkl_tile_reset_head] ne "NULL"} {
+    utl::info FLW 1038 "eco: the tiles' reset pins have their chain already"
+    return
+  }
   set pins {}
   foreach tile {u_tile0 u_tile1 u_tile2 u_tile3} {
     set inst [$block findInst $tile]
@@ -127,16 +132,16 @@ proc tkl_tile_reset_buffers {} {
   }
 
   # Walk back from tile 0's pin through buffers and inverters to the gate
-  # that drives the tree, counting the inversions. The chain takes its input
-  # after the sg13g2_buf_16 nearest that gate, whose heavy load its own small
-  # one hardly changes: an sg13g2_inv_16 on the gate's own output took the
-  # core reset's enable into u_regs' gate from +0.062 to -0.162 ns
-  # (estimated), and an sg13g2_inv_4 after the sg13g2_buf_8 next to the gate
-  # to -0.062 ns on the routed level (r136), with every other enable of a
-  # gate from the core reset 0.12 ns later.
+  # that drives the tree, counting the inversions. The chain starts at a copy
+  # of that gate on the same inputs, so that no net of the tree gains a load
+  # or a new route: an sg13g2_inv_4 after the sg13g2_buf_8 next to the gate
+  # left the core reset's enable into u_regs' gate at -0.062 ns on the
+  # routed level (r136, its net 108 to 161 fF), and one after the first
+  # sg13g2_buf_16 at -0.745 ns, with the recovery into beat_data at
+  # -0.322 ns, since that 1.5 mm net was routed again (r137); r132 read
+  # +0.062 ns.
   set root ""
   set inversions 0
-  set walked {}
   set net [[lindex $pins 0] getNet]
   for {set depth 0} {$depth < 40} {incr depth} {
     set driver "NULL"
@@ -148,7 +153,6 @@ proc tkl_tile_reset_buffers {} {
     }
     set master [[[$driver getInst] getMaster] getName]
     if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-      lappend walked [list $driver $inversions $master]
       if {[regexp {^sg13g2_inv_} $master]} {
         incr inversions
       }
@@ -158,17 +162,8 @@ proc tkl_tile_reset_buffers {} {
       break
     }
   }
-  if {$root eq "" || ![llength $walked]} {
-    utl::error FLW 1036 "eco: no gate and buffer found ahead of the tiles' reset tree"
-  }
-  lassign [lindex $walked end] tap tap_inversions
-  foreach item [lreverse $walked] {
-    lassign $item driver count master
-    if {$master eq "sg13g2_buf_16"} {
-      set tap $driver
-      set tap_inversions $count
-      break
-    }
+  if {$root eq ""} {
+    utl::error FLW 1036 "eco: no gate found ahead of the tiles' reset tree"
   }
   # Every tile's pin must hang on the same tree
   foreach pin $pins {
@@ -185,32 +180,37 @@ proc tkl_tile_reset_buffers {} {
       set walk [[[$driver getInst] findITerm A] getNet]
     }
   }
-  set box [[$tap getInst] getBBox]
+  set gate [$root getInst]
+  set box [$gate getBBox]
   set root_x [expr {[$box xMin] / double($units)}]
   set root_y [expr {[$box yMin] / double($units)}]
-  # The tap's output net and the inversions from there to the pins
-  set tap_net [$tap getNet]
-  set inversions $tap_inversions
-  utl::info FLW 1037 [format "eco: tiles' reset tree from %s (%s), taken after %s (%s) at %.0f, %.0f um, %d inversions from there to the pins" \
-    [[$root getInst] getName] [[[$root getInst] getMaster] getName] [[$tap getInst] getName] \
-    [[[$tap getInst] getMaster] getName] $root_x $root_y $inversions]
+  utl::info FLW 1037 [format "eco: tiles' reset tree from %s (%s) at %.0f, %.0f um, %d inversions from there to the pins" \
+    [$gate getName] [[$gate getMaster] getName] $root_x $root_y $inversions]
 
-  # Move the pins to a net of their own
+  # A copy of the gate on the same inputs, then an inverter or a buffer
+  set copy [odb::dbInst_create $block [$gate getMaster] tkl_tile_reset_gate]
+  $copy setLocation [expr {round($root_x * $units)}] [expr {round($root_y * $units)}]
+  $copy setPlacementStatus PLACED
+  foreach iterm [$gate getITerms] {
+    set input [$iterm getNet]
+    if {$input eq "NULL" || [$input isSpecial] || ![$iterm isInputSignal]} continue
+    [$copy findITerm [[$iterm getMTerm] getName]] connect $input
+  }
+  set copy_net [odb::dbNet_create $block tkl_tile_reset_gate_net]
+  [$copy findITerm [[$root getMTerm] getName]] connect $copy_net
   set old_nets {}
   set head [odb::dbNet_create $block tkl_tile_reset_head]
   if {$inversions % 2} {
-    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_4] tkl_tile_reset_inv]
-    $inverter setLocation [expr {round($root_x * $units)}] [expr {round($root_y * $units)}]
-    $inverter setPlacementStatus PLACED
-    [$inverter findITerm A] connect $tap_net
-    [$inverter findITerm Y] connect $head
+    set first [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_4] tkl_tile_reset_inv]
+    set output Y
   } else {
-    set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] tkl_tile_reset_drv]
-    $driver setLocation [expr {round($root_x * $units)}] [expr {round($root_y * $units)}]
-    $driver setPlacementStatus PLACED
-    [$driver findITerm A] connect $tap_net
-    [$driver findITerm X] connect $head
+    set first [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] tkl_tile_reset_drv]
+    set output X
   }
+  $first setLocation [expr {round($root_x * $units)}] [expr {round($root_y * $units)}]
+  $first setPlacementStatus PLACED
+  [$first findITerm A] connect $copy_net
+  [$first findITerm $output] connect $head
   foreach pin $pins {
     lappend old_nets [[$pin getNet] getName]
     $pin disconnect
