@@ -167,6 +167,12 @@ r132   1f4f002   top, ECO edits  12     +0.062    0.000     +0.011      --      
 r133   1f4f002   top, record     12     +0.062    0.000     +0.011      --            0           1046 x 4075 um
 r135   38c427f   tile, sign-off  12     +0.102    0.000     +0.072      0             0           783 x 990 um
 r135t  38c427f   top, sign-off   12     +0.062    0.000     +0.011      --            0           1046 x 4075 um
+r134   29fa05d*  tile, sign-off  12     +0.102    0.000     +0.072      0             0           783 x 990 um
+r134t  29fa05d*  top, sign-off   12     -0.039    -0.039    +0.010      --            0           1046 x 4075 um
+r136   1b9c6f9   top, ECO edits  12     -0.062    -0.097    +0.011      --            0           1046 x 4075 um
+r137   8e0d5b8   top, ECO edits  12     -0.745    -4.615    +0.011      --            0           1046 x 4075 um
+r138   6c91db4   top, ECO edits  12     -0.022    -0.022    +0.010      --            0           1046 x 4075 um
+r139   6c91db4   top, sign-off   12     +0.065    0.000     +0.011      --            0           1046 x 4075 um
 =====  ========  ==============  =====  ========  ========  ==========  ============  ==========  =======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -278,7 +284,12 @@ that the sizing was added to its file while it ran), r132's row its
 sign-off (``SIGNOFF FAIL`` on the record alone), r133 the whole top sign-off
 of that level with ``--record``, and r135 and r135t ``make signoff-tile``
 and ``make signoff-top`` from the project's checkout on that build (r125's
-tile, r132's top).
+tile, r132's top). r134 and r134t are ``make signoff NUM_CORES=8`` of
+29fa05d from a fresh clone, moved to 1f4f002 and 1b9c6f9 while it ran (the *
+marks that), their rows sign-off's. r136 to r139 are rounds of edits alone
+on copies of r132's level (r139 on r138's), their rows sign-off's slack
+check (r138's run stopped after it) and r139's whole top sign-off
+(``SIGNOFF PASS``).
 
 r102 to r110 follow the tenth pass (tenth_pass.rst). r102 is rounds 2 to
 6 of ``make eco-top`` at six threads on the copy of r92t that r101 left,
