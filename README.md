@@ -145,7 +145,7 @@ floorplan and scan targets.
 | `make synth-tile place-tile route-tile final-tile abstract-tile` | the tile's stages, then its views, one corner a session |
 | `make synth-top place-top route-top final-top` | the top's stages on the tile's views |
 | `make eco-tile` | two ECO rounds on the routed tile with sign-off's parasitics: timing repair (r50), then buffers on the slow wires of its failing paths (r53) |
-| `make eco-top-misses` | after `make eco-top`, unless its rounds ended clean: one round of edits alone (`flow/eco_last_misses.tcl`: faster delay cells on hold buffers of failing setup paths, sizing of the paths still failing, a delay cell ahead of endpoints under 0.01 ns of hold), then the measuring round; the better level stands |
+| `make eco-top-misses` | after `make eco-top`: two rounds of edits alone (`flow/eco_last_misses.tcl`: the tiles' reset pins on a chain of their own from a copy of the reset's gate, faster delay cells on hold buffers of failing setup paths, sizing of the paths still failing, a delay cell ahead of endpoints under 0.01 ns of hold), then the measuring round; a level from them stands unless it ranks worse |
 | `make eco-top` | up to nine ECO rounds on the routed top with sign-off's parasitics (`TOP_ECO_ROUNDS`), until a round reads every limit met and every port register within the port clocks' bound: port register clocks toward the mean arrival within their registers' slack (in rounds 7 and 8 also past the clock splits ahead of a late group's gate, after which the port clocks stay as they are), long clock wires, macro ties, the tiles' reset buffers, slow and overloaded wires, then repair without `sg13g2_buf_1` or `sg13g2_buf_2` and hold repair; a light round near every limit; a router violation's nets routed again in a new session; the best level of the rounds kept (`flow/eco_best.py`, `runs/tenth_pass.rst`) |
 | `make names-tile` | scan port names of a tile routed before the stitcher's fix of e53310d (r22), then its final stage; outside `make signoff` and CI, since a tile laid out at e53310d or later does not need it |
 | `make timing-tile timing-top` | setup and hold of a level at a stage (`REPORT_STAGE`, default `3_place`) |
@@ -237,8 +237,11 @@ can be rebuilt from the committed files.
   (branch tile-position-power, `runs/position_power.rst`), gained 0.7 points
   on synthesized netlists and is not merged.
 - Flat timing of the top and four tiles passes in every mode and corner
-  (r115: func slow setup +0.102 ns, hold +0.071 ns at the fast corner,
-  mode shift's reset path into the tiles +0.674 ns).
+  on r139 (func slow setup +0.071 ns, hold +0.011 ns at the fast corner,
+  mode shift's reset path into the tiles +0.718 ns). Without the tiles'
+  reset chain it failed in mode shift (r132: -0.347 ns into tile 0), a path
+  that the top's sign-off does not see, since the tile's view is written in
+  mode func.
 - The top's grid has no Metal5 level, against requirement 8's Metal5 and
   TopMetal1 grid: its TopMetal1 straps land on the Metal1 rails, the tiles'
   Metal5 straps and the SRAMs' Metal4 bars, and the top's signals use 7.4% of
