@@ -173,6 +173,9 @@ r136   1b9c6f9   top, ECO edits  12     -0.062    -0.097    +0.011      --      
 r137   8e0d5b8   top, ECO edits  12     -0.745    -4.615    +0.011      --            0           1046 x 4075 um
 r138   6c91db4   top, ECO edits  12     -0.022    -0.022    +0.010      --            0           1046 x 4075 um
 r139   6c91db4   top, sign-off   12     +0.065    0.000     +0.011      --            0           1046 x 4075 um
+r140   6c91db4   whole run       12     --        --        --          --            --          --
+r141   c45a7f2   tile, sign-off  12     +0.102    0.000     +0.072      0             0           783 x 990 um
+r141t  c45a7f2   top, sign-off   12     +0.057    0.000     +0.010      0             0           1046 x 4075 um
 =====  ========  ==============  =====  ========  ========  ==========  ============  ==========  =======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -290,6 +293,13 @@ marks that), their rows sign-off's. r136 to r139 are rounds of edits alone
 on copies of r132's level (r139 on r138's), their rows sign-off's slack
 check (r138's run stopped after it) and r139's whole top sign-off
 (``SIGNOFF PASS``).
+
+r140 and r141 follow the fifteenth pass (fifteenth_pass.rst). r140, ``make
+signoff NUM_CORES=8`` of 6c91db4 from a fresh clone, was ended by the
+machine's shutdown with no result. r141 and r141t are ``make signoff
+NUM_CORES=8`` of c45a7f2 in the project's checkout with an empty build,
+their rows sign-off's (tile and top, each also run into a folder of its own
+on the same build) and their overflow the flow's global route.
 
 r102 to r110 follow the tenth pass (tenth_pass.rst). r102 is rounds 2 to
 6 of ``make eco-top`` at six threads on the copy of r92t that r101 left,

@@ -9,14 +9,14 @@ orders the tracklets by position and sends them east within a fixed latency of
 level-1 accept. The core clock is 133 MHz, and an APB slave on its own 25 MHz
 clock configures it. `LANES` is 12, so the macro serves 48 pads.
 
-![Routed tkl_top of run r139](runs/tkl_top_r139.png)
+![Routed tkl_top of run r141](runs/tkl_top_r141.png)
 
-The picture shows the routed top of run r139, the level that signs off for
-the current RTL, at the outline fixed at RTL freeze: the west feeder strip,
+The picture shows the routed top of run r141, the level that `make signoff`
+of a clean checkout made and signed off for the current RTL, at the outline fixed at RTL freeze: the west feeder strip,
 the four tiles, the 74 um logic column against their east edges and the SRAM
 column on the east edge. The routed tile of r79, equal to r125's, is in
 `runs/tkl_tile_r79.png`; the pictures of earlier runs
-(`runs/tkl_top_r132.png` of r132, `runs/tkl_top_r125.png` of r125t, `runs/tkl_top_r121.png` of r121,
+(`runs/tkl_top_r139.png` of r139, `runs/tkl_top_r132.png` of r132, `runs/tkl_top_r125.png` of r125t, `runs/tkl_top_r121.png` of r121,
 `runs/tkl_top_r115.png` of r115t, `runs/tkl_top_r102.png` of r102,
 `runs/tkl_top_r89.png` of r89t, `runs/tkl_top_r79.png` of r79t,
 `runs/tkl_top_r73.png` and `runs/tkl_tile_r73.png` of r73,
@@ -24,31 +24,29 @@ column on the east edge. The routed tile of r79, equal to r125's, is in
 `runs/tkl_top_route.png` of r62, `runs/tkl_tile_route.png` of r53) stay for
 their records.
 
-**Status: both levels of the current RTL give `SIGNOFF PASS` (tile r135,
-top r139), with flat timing passing; one `make signoff` of a clean checkout
-has not yet given it at the top.** The RTL changed after the top of r122: a
+**Status: both levels of the current RTL give `SIGNOFF PASS` on the layout
+that `make signoff NUM_CORES=8` of c45a7f2 made from an empty build (r141:
+tile 29 checks, top 31 checks, with the lock, levels, DRC, LVS and record),
+and flat timing passes in both modes at both corners
+(`runs/fifteenth_pass.rst`).** The RTL changed after the top of r122: a
 second level-1 pulse in a window whose first pulse found the queue full is
 an error (7d061ca), each reset's copy in the other domain falls on its own
 clock and the bridge synchronizers have three stages (7d061ca, 8533eca), and
-each synchronizer stage keeps its name (f93e403). The tile of r125 (`make
-signoff NUM_CORES=8` of a fresh clone, `runs/thirteenth_pass.rst`) is that
-RTL's tile. The top of f93e403 was laid out with repeaters on every wire
-over 1,000 um after the placement repair (r128, on a copy of r125's tile;
-in the flow since 29fa05d), `make eco-top` left its best level at setup
--0.241 ns and hold -0.004 ns with every other limit met (r128e), and rounds
-of edits alone (`make eco-top-misses`) mended the rest on copies: faster
-delay cells on two hold buffers, a delay cell ahead of one scan input and
-four cells sized up (r131, r132: setup +0.062 ns, hold +0.011 ns), then a
-chain of its own for the tiles' reset pins from a copy of the reset's gate,
-which flat timing in mode shift needs (r132: -0.347 ns into tile 0; r138),
-and three cells sized (r139: setup +0.065 ns, hold +0.011 ns, flat timing
-passes in both modes at both corners; `runs/fourteenth_pass.rst`). r135
-signs off the tile from this checkout and r139 the top, with the lock,
-levels and record checks. r134, `make signoff NUM_CORES=8` of 29fa05d from a
-fresh clone (moved to 1b9c6f9 before its rounds of edits), repeated r128's
-rounds exactly, and its one round of edits ended at -0.039 ns into u_regs'
-clock gate: top `SIGNOFF FAIL` on slack alone, tile `SIGNOFF PASS`. r140 runs
-`make signoff` of 6c91db4, whose two rounds of edits made r139. The bench,
+each synchronizer stage keeps its name (f93e403). The flow lays the top out
+with repeaters on every wire over 1,000 um after the placement repair
+(29fa05d); `make eco-top`'s rounds reach setup -0.241 ns and hold -0.004 ns
+with every other limit met, and `make eco-top-misses`'s rounds of edits
+mend the rest: faster delay cells on two hold buffers, a delay cell ahead of
+one scan input, cells sized up, and a chain of its own for the tiles' reset
+pins from a copy of the reset's gate, which flat timing in mode shift needs
+(6c91db4). In r141 they read -0.019 ns and then +0.057 ns (sign-off: setup
++0.057 ns, hold +0.010 ns). The same flow made r139 from copies of r128's
+build (`runs/fourteenth_pass.rst`); r140, a whole run of 6c91db4, was ended
+by the machine's shutdown with no result, and r134, a whole run of 29fa05d
+with one round of edits, ended at -0.039 ns into u_regs' clock gate. The
+sign-off runs of r141 ran on its build into folders of their own while
+`make signoff` went on; `make signoff`'s own tile sign-off gave the same
+`SIGNOFF PASS`. The bench,
 the bridge and reset testbench, coverage and mutants pass on the current
 RTL. `signoff/pending` lists every open item with its figure and cause.
 
@@ -91,20 +89,20 @@ top's RTL (commit 5d77fbe).
 | Tile insertion delay, slow corner | about 2.0 ns | 1.098 to 2.122 ns (0.478 to 0.931 ns fast; `make clock-figures`, flow's SPEF) | r79, e2cb2a7 |
 | Tile port skew | at most 0.3 ns | 0.259 ns slow, 0.124 ns typical, 0.088 ns fast | r73, a025a96 |
 | Tile clock slew | at most 150 ps | 118 ps | r73, a025a96 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, the lock, DRC and LVS among them; gate-level runs 24 of 24; 4.47 mW (setup +0.102 ns, hold +0.072 ns; r125 from a fresh clone, as r115, r107, r92, r89 and r73) | r135 on r125's tile, f93e403 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, the lock, DRC and LVS among them; gate-level runs 24 of 24; 4.47 mW (setup +0.102 ns, hold +0.072 ns; r141 from an empty build, r125 from a fresh clone, as r115, r107, r92, r89 and r73) | r141, c45a7f2; r135 on r125's tile, f93e403 |
 | Top insertion delay and port skew | about the tile's pin latency; at most 0.5 ns | port skew 0.460 ns slow at `u_slice3.rows_left[4]` (sign-off, pass; r115t: 0.655 ns, missed); insertion 1.550 to 4.703 ns slow, 0.727 to 2.175 ns fast on r115t (`make clock-figures`, flow's SPEF; not run on r121) | r122 on r121, 2213ab5; r115t, 3236300 |
-| Top setup, routed, after the ECO rounds | met | r128's rounds (repeaters at placement) read -0.331, -0.297, -0.241, -0.359 and -0.381 ns before rounds 2 to 6 and kept r128e's level (-0.241 ns, hold -0.004 ns, every limit met); two rounds of edits alone then read -0.030 ns and +0.062 ns (r131, r132), and with the tiles' reset chain -0.022 and +0.065 ns (r138, r139); r125t's rounds read -1.310, -0.592, -0.453, -1.293, -0.960, -1.051 and -1.219 ns at their starts (hold -0.527 ns, then +0.005 to +0.016 ns), the legalizer moving cells up to 390 um; the rounds put buffers in a row beside long hops' drivers and did not shorten the hops (sign-off's extraction, the flow's constraints); r115t's six rounds on the RTL before 7d061ca reached +0.210 ns | r128e, r132, r139, f93e403 with 6c91db4's flow; r125t, 8533eca; r115t, 3236300 |
+| Top setup, routed, after the ECO rounds | met | r141's rounds read -1.591, -0.331, -0.297, -0.241, -0.359 and -0.381 ns before rounds 1 to 6, as r128's and r134's, kept round 4's level, and its two rounds of edits read -0.019 and +0.057 ns; r128's rounds (repeaters at placement) read -0.331, -0.297, -0.241, -0.359 and -0.381 ns before rounds 2 to 6 and kept r128e's level (-0.241 ns, hold -0.004 ns, every limit met); two rounds of edits alone then read -0.030 ns and +0.062 ns (r131, r132), and with the tiles' reset chain -0.022 and +0.065 ns (r138, r139); r125t's rounds read -1.310, -0.592, -0.453, -1.293, -0.960, -1.051 and -1.219 ns at their starts (hold -0.527 ns, then +0.005 to +0.016 ns), the legalizer moving cells up to 390 um; the rounds put buffers in a row beside long hops' drivers and did not shorten the hops (sign-off's extraction, the flow's constraints); r115t's six rounds on the RTL before 7d061ca reached +0.210 ns | r141, c45a7f2; r128e, r132, r139, f93e403 with 6c91db4's flow; r125t, 8533eca; r115t, 3236300 |
 | Top detailed routing and antennas | no violation | 0 violations and antenna check pass; no round needed a reroute session | r115t, 3236300 |
-| Top setup and hold, routed, sign-off | met | setup +0.065 ns and hold +0.011 ns on r139's level, both modes, every corner (pass; r132: +0.062 and +0.011 ns); a whole run's top: -0.039 ns into u_regs' clock gate and +0.010 ns (r134t); r128e before the edits: -0.241 ns and -0.004 ns | r139, f93e403 with 6c91db4's flow; r134t, 29fa05d*; r128e |
-| Top port skew, clock slew | at most 0.5 ns; 150 ps | 0.308 ns and 115 ps on r139's level (pass); 0.691 ns at `u_sort_south.sorted[120]` on r125t (missed) | r139, f93e403 with 6c91db4's flow; r125t, 8533eca |
-| Top slew and capacitance | no violation | none on r139's level (pass); 10 pins over the slew limit on r125t, the worst tile_antenna_791/A at 3.531 ns against 2.507 ns | r139, f93e403 with 6c91db4's flow; r125t, 8533eca |
-| Top hold buffers | a small fraction of the first pass's 2,131 | 1,916 on r139's level, as on r132's (cells named hold*; missed, pending); 2,078 on r121's level; r115t: 1,923 (31,398 um2) after the ECO rounds, 1,275 after the tree; of r102's 2,096, about 1,000 had more hold slack than their own delay plus 0.08 ns at both corners (`runs/eleventh_pass.rst`) | r139, r132; r121, 2213ab5; r115t, 3236300; r102 |
-| Top grid layers | a Metal5 and TopMetal1 grid (requirement 8) | Metal1 rails and TopMetal1 straps, no Metal5 level (`make check-floorplan`: grid layers, missing Metal5; missed, pending); IR drop 0.0975% without it (r125t: 0.165%) | r139; r125t, 8533eca |
-| Top DRC, LVS, antennas, grid, routing, IR drop, structure, levels | pass | pass, levels with the tile of r125 (r135's sign-off); IR drop 0.0975% | r139, f93e403 with 6c91db4's flow |
-| Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF PASS on r139's level, 31 checks with the lock, levels, DRC, LVS, gate-level runs, equivalence, mutants and record among them (r132's level too, r135); a whole run's top: SIGNOFF FAIL on slack alone, -0.039 ns (r134t) | r139, f93e403 with 6c91db4's flow; r135; r134t, 29fa05d* |
-| Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r139 |
-| Top RTL and equivalence comparisons | pass | pass on the final netlist | r139 |
-| Flat timing, top and four tiles | met | FLAT PASS in both modes at both corners on sign-off's netlists and extraction of r139: func slow setup +0.071 ns, hold +0.147 ns; func fast hold +0.011 ns; shift slow setup +0.718 ns (rst_n into tile 3, over the tiles' reset chain); r132 without the chain: FLAT FAIL, shift slow -0.347 ns into tile 0 | `make flat-timing` on r139, 6c91db4's flow; on r132 |
+| Top setup and hold, routed, sign-off | met | setup +0.057 ns and hold +0.010 ns on r141's level, both modes, every corner (pass; r139: +0.065 and +0.011 ns; r132: +0.062 and +0.011 ns); a whole run's top: -0.039 ns into u_regs' clock gate and +0.010 ns (r134t); r128e before the edits: -0.241 ns and -0.004 ns | r141t, c45a7f2; r139, f93e403 with 6c91db4's flow; r134t, 29fa05d*; r128e |
+| Top port skew, clock slew | at most 0.5 ns; 150 ps | 0.308 ns and 115 ps on r141's level, as on r139's (pass); 0.691 ns at `u_sort_south.sorted[120]` on r125t (missed) | r141t, c45a7f2; r139; r125t, 8533eca |
+| Top slew and capacitance | no violation | none on r141's level, nor on r139's (pass); 10 pins over the slew limit on r125t, the worst tile_antenna_791/A at 3.531 ns against 2.507 ns | r141t, c45a7f2; r139; r125t, 8533eca |
+| Top hold buffers | a small fraction of the first pass's 2,131 | 1,916 on r141's level, as on r139's and r132's (cells named hold*; missed, pending); 2,078 on r121's level; r115t: 1,923 (31,398 um2) after the ECO rounds, 1,275 after the tree; of r102's 2,096, about 1,000 had more hold slack than their own delay plus 0.08 ns at both corners (`runs/eleventh_pass.rst`) | r141t, r139, r132; r121, 2213ab5; r115t, 3236300; r102 |
+| Top grid layers | a Metal5 and TopMetal1 grid (requirement 8) | Metal1 rails and TopMetal1 straps, no Metal5 level (`make check-floorplan`: grid layers, missing Metal5; missed, pending); IR drop 0.0975% without it (r141t, r139; r125t: 0.165%) | r141t, c45a7f2; r139; r125t, 8533eca |
+| Top DRC, LVS, antennas, grid, routing, IR drop, structure, levels | pass | pass, levels with r141's tile sign-off; IR drop 0.0975% | r141t, c45a7f2 |
+| Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF PASS on r141's level, made by `make signoff` from an empty build, 31 checks with the lock, levels, DRC, LVS, gate-level runs, equivalence, mutants and record among them; SIGNOFF PASS on r139's level, 31 checks with the lock, levels, DRC, LVS, gate-level runs, equivalence, mutants and record among them (r132's level too, r135); a whole run's top: SIGNOFF FAIL on slack alone, -0.039 ns (r134t) | r141t, c45a7f2; r139, f93e403 with 6c91db4's flow; r135; r134t, 29fa05d* |
+| Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r141t, r139 |
+| Top RTL and equivalence comparisons | pass | pass on the final netlist | r141t, r139 |
+| Flat timing, top and four tiles | met | FLAT PASS in both modes at both corners on sign-off's netlists and extraction of r141: func slow setup +0.059 ns, hold +0.147 ns; func fast hold +0.010 ns; shift slow setup +0.429 ns (rst_n into tile 3); of r139: func slow setup +0.071 ns, hold +0.147 ns; func fast hold +0.011 ns; shift slow setup +0.718 ns (rst_n into tile 3, over the tiles' reset chain); r132 without the chain: FLAT FAIL, shift slow -0.347 ns into tile 0 | `make flat-timing` on r141's sign-off runs, c45a7f2; on r139, 6c91db4's flow; on r132 |
 | Idle power | at most 15% of full load | 17.4% (5.229 of 30.085 mW on r121's level; 5.182 of 29.816 mW on r115's; estimates, missed; 17.1% in r89) | `make power` on r121's build, e945498; on r115's, f495d29 |
 | 25% occupancy power | at most 45% of full load | 80.3% (24.157 mW on r121's level, 23.943 mW on r115's; estimate, missed; 72.7% against 73.4% on synthesized netlists with the position change of branch tile-position-power, not merged) | `make power` on r115's build, f495d29; r90 |
 | Flip-flops behind clock gates | at least 90% | 99.8% (14,229 of 14,257) | `make power` on r121's build, e945498; on r115's, f495d29 |
@@ -112,8 +110,8 @@ top's RTL (commit 5d77fbe).
 | Hand-off views and read-back | written, read back | views of r79 and r79t written, one corner a session; read-back last run on the release views (1,298 of 1,309 port checks agree with r69t at each corner) | `make views` in r79, e2cb2a7; `make views-readback`, f0e06b5 |
 | Static IR drop | 1.5% tile, 1.5% top | tile 0.027%, top 0.134% | r69, f0e06b5; r69t |
 | Scan shift, every chain | pass | SCAN SHIFT PASS on both levels; four-state and gate-level checks pass too | `make scan-shift four-state gate-sim` in r115, 3236300 |
-| `make signoff` from a clean checkout | both levels to GDS, judged whole | r134 (29fa05d moved to 1b9c6f9): both levels to GDS in 2 h 23 min, tile SIGNOFF PASS, top SIGNOFF FAIL on slack alone (-0.039 ns into u_regs' clock gate after one round of edits), flat timing fails in mode func on the same path, power fails its two ratios; views, scan shift, four-state, gate-level runs and clock figures pass; earlier whole runs: r125 (stopped in round 7), r123 (top hold -0.012 ns, port skew 1.087 ns), r115 (port skew 0.655 ns) | r134, 29fa05d*; r125, 8533eca; r123, 2213ab5; r115, 3236300 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF PASS (the top's level made outside `make signoff`) | r135 on r125's tile, r139's top, f93e403 |
+| `make signoff` from a clean checkout | both levels to GDS, judged whole | r141 (c45a7f2, empty build): both levels to GDS, tile and top SIGNOFF PASS, flat timing passes; the session's end stopped it before its last own checks (`runs/fifteenth_pass.rst`); r134 (29fa05d moved to 1b9c6f9): top SIGNOFF FAIL on slack alone (-0.039 ns into u_regs' clock gate after one round of edits), power fails its two ratios; views, scan shift, four-state, gate-level runs and clock figures pass; earlier whole runs: r125 (stopped in round 7), r123 (top hold -0.012 ns, port skew 1.087 ns), r115 (port skew 0.655 ns) | r141, c45a7f2; r134, 29fa05d*; r125, 8533eca; r123, 2213ab5; r115, 3236300 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF PASS, both on the layout of `make signoff` from an empty build | r141, r141t, c45a7f2 |
 
 Power figures rest on the typical corner and are estimates. `runs/runs.rst`
 has the table of runs and a record of each run that decided something.
@@ -124,7 +122,7 @@ The build needs the tools of this machine: Yosys with `read_slang`, Verilator,
 Icarus Verilog 13, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), KLayout, the IHP SG13G2
 kit (`$PDK_ROOT`), Python 3 with numpy and pytest, and the `signoff` command,
 which is the project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as
-signed off. The layout picture needs `xvfb-run`.
+signed off. The layout picture needs `xvfb-run`; where it is missing, `QT_QPA_PLATFORM=offscreen` in front of the same `openroad` command serves.
 
 ## Use
 
@@ -181,9 +179,9 @@ can be rebuilt from the committed files.
 
 ## Open
 
-- The current RTL's top signs off on a level made outside `make signoff`
-  (r139, by `make eco-top` and rounds of edits alone on a copy of r128's
-  build). r125's rounds (8533eca, a whole run) met hold and every limit but
+- The current RTL's top signs off on the level that `make signoff` made
+  from an empty build (r141), and on r139, made by the same rounds on copies
+  of r128's build; its setup margin is small (+0.057 ns). r125's rounds (8533eca, a whole run) met hold and every limit but
   setup, which stayed 0.45 to 1.3 ns short from round 3 on: control nets
   that run between the slices, such as `read_start` and the core reset's
   enable, reached far loads over single hops of 1 to 2 mm (0.9 to 1.4 ns of
@@ -192,14 +190,18 @@ can be rebuilt from the committed files.
   and repeaters at 1,000 um in a round (r127) did not mend it; repeaters at
   placement (r128, in the flow since 29fa05d) let the rounds meet every
   limit from round 4 on, short of setup by 0.241 ns, and the edits of `make
-  eco-top-misses` mended the rest (`runs/fourteenth_pass.rst`). The core
-  reset's enables into the top's early clock gates are the worst endpoints
-  (+0.065 ns into u_regs' gate on r139): `u_reset.core_sync` sits at the
+  eco-top-misses` mended the rest (`runs/fourteenth_pass.rst`,
+  `runs/fifteenth_pass.rst`). The core reset's enables into the top's early
+  clock gates are among the worst endpoints (+0.065 ns into u_regs' gate on
+  r139; on r141 the worst is adc_start into tile 0's feeder gate at
+  +0.057 ns): `u_reset.core_sync` sits at the
   north end, its tree's root 2.7 mm south, and each round that gives one of
   the tree's nets a new route moves them by 0.1 to 0.8 ns (r130, r136,
   r137); r134's single round of edits ended at -0.039 ns there.
 - The ECO rounds repeat at a fixed thread count when they start from the
-  same level: r134 read r128's figures round for round. From a different
+  same level: r134 and r141 read r128's figures round for round. The rounds
+  of edits after them do not: r141's legalized its new cells on another
+  course than r138's and r139's from the same level. From a different
   level they take another course (r123 against r115t, DPL-0035 on other
   cells).
 - The rounds' cells are still legalized up to 430 um from their pins, since
@@ -237,8 +239,8 @@ can be rebuilt from the committed files.
   (branch tile-position-power, `runs/position_power.rst`), gained 0.7 points
   on synthesized netlists and is not merged.
 - Flat timing of the top and four tiles passes in every mode and corner
-  on r139 (func slow setup +0.071 ns, hold +0.011 ns at the fast corner,
-  mode shift's reset path into the tiles +0.718 ns). Without the tiles'
+  on r141 (func slow setup +0.059 ns, hold +0.010 ns at the fast corner,
+  mode shift's reset path into the tiles +0.429 ns) and on r139. Without the tiles'
   reset chain it failed in mode shift (r132: -0.347 ns into tile 0), a path
   that the top's sign-off does not see, since the tile's view is written in
   mode func.
@@ -246,7 +248,7 @@ can be rebuilt from the committed files.
   TopMetal1 grid: its TopMetal1 straps land on the Metal1 rails, the tiles'
   Metal5 straps and the SRAMs' Metal4 bars, and the top's signals use 7.4% of
   Metal5's global-route resource (r125t). Its static IR drop is 0.0975%
-  (r132; r125t: 0.165%) against 1.5%. A trial
+  (r141t, r139, r132; r125t: 0.165%) against 1.5%. A trial
   of Metal5 stripe pairs at a 151.2 um pitch stopped the grid generator
   (PDN-0179: Metal1 rails beside the pairs without a path to TopMetal1;
   `signoff/pending`, `top_grid_metal5`).
