@@ -83,15 +83,22 @@ runs (``FLAT_SIGNOFF`` pointing at them):
 The layout picture is ``runs/tkl_top_r141.png``, drawn with
 ``QT_QPA_PLATFORM=offscreen``, since this machine has no ``xvfb-run``.
 
-What r141 did not reach
------------------------
+``make signoff``'s own steps
+----------------------------
 
-``make signoff`` goes on after the top's sign-off with views, scan-shift,
-four-state, gate-sim, flat-timing, clock-figures and power. The session's
-end stops it; the outcome of those steps in r141 itself is in the README's
-table where it was reached, and the rest was not run on r141's level.
-``make power`` is expected to fail its two ratios, as in every earlier run
-(power_idle and power_occupancy in the open items).
+Its own sign-off runs of the two levels, after the layout, gave the same
+verdicts as the runs above:
+
+::
+
+    SIGNOFF PASS tkl_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS tkl_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Then views were written, and SCAN SHIFT PASS, FOUR STATE PASS and GATE SIM
+PASS; ``make flat-timing`` gave FLAT PASS in both modes at both corners, on
+the extraction of its own sign-off runs. The session's end stopped the run in ``make clock-figures`` and before ``make power``; those were
+not run on r141's level. ``make power`` failed its two ratios in every
+earlier run (power_idle and power_occupancy in the open items).
 
 Timing views
 ------------

@@ -45,8 +45,8 @@ build (`runs/fourteenth_pass.rst`); r140, a whole run of 6c91db4, was ended
 by the machine's shutdown with no result, and r134, a whole run of 29fa05d
 with one round of edits, ended at -0.039 ns into u_regs' clock gate. The
 sign-off runs of r141 ran on its build into folders of their own while
-`make signoff` went on; `make signoff`'s own tile sign-off gave the same
-`SIGNOFF PASS`. The bench,
+`make signoff` went on; `make signoff`'s own sign-off runs of both levels
+gave the same `SIGNOFF PASS`. The bench,
 the bridge and reset testbench, coverage and mutants pass on the current
 RTL. `signoff/pending` lists every open item with its figure and cause.
 
@@ -110,7 +110,7 @@ top's RTL (commit 5d77fbe).
 | Hand-off views and read-back | written, read back | views of r79 and r79t written, one corner a session; read-back last run on the release views (1,298 of 1,309 port checks agree with r69t at each corner) | `make views` in r79, e2cb2a7; `make views-readback`, f0e06b5 |
 | Static IR drop | 1.5% tile, 1.5% top | tile 0.027%, top 0.134% | r69, f0e06b5; r69t |
 | Scan shift, every chain | pass | SCAN SHIFT PASS on both levels; four-state and gate-level checks pass too | `make scan-shift four-state gate-sim` in r115, 3236300 |
-| `make signoff` from a clean checkout | both levels to GDS, judged whole | r141 (c45a7f2, empty build): both levels to GDS, tile and top SIGNOFF PASS, flat timing passes; the session's end stopped it before its last own checks (`runs/fifteenth_pass.rst`); r134 (29fa05d moved to 1b9c6f9): top SIGNOFF FAIL on slack alone (-0.039 ns into u_regs' clock gate after one round of edits), power fails its two ratios; views, scan shift, four-state, gate-level runs and clock figures pass; earlier whole runs: r125 (stopped in round 7), r123 (top hold -0.012 ns, port skew 1.087 ns), r115 (port skew 0.655 ns) | r141, c45a7f2; r134, 29fa05d*; r125, 8533eca; r123, 2213ab5; r115, 3236300 |
+| `make signoff` from a clean checkout | both levels to GDS, judged whole | r141 (c45a7f2, empty build): both levels to GDS, tile and top SIGNOFF PASS, flat timing passes; views, scan shift, four-state and gate-level runs pass; the session's end stopped it in its clock figures, before power (`runs/fifteenth_pass.rst`); r134 (29fa05d moved to 1b9c6f9): top SIGNOFF FAIL on slack alone (-0.039 ns into u_regs' clock gate after one round of edits), power fails its two ratios; views, scan shift, four-state, gate-level runs and clock figures pass; earlier whole runs: r125 (stopped in round 7), r123 (top hold -0.012 ns, port skew 1.087 ns), r115 (port skew 0.655 ns) | r141, c45a7f2; r134, 29fa05d*; r125, 8533eca; r123, 2213ab5; r115, 3236300 |
 | Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF PASS, both on the layout of `make signoff` from an empty build | r141, r141t, c45a7f2 |
 
 Power figures rest on the typical corner and are estimates. `runs/runs.rst`
