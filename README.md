@@ -11,8 +11,8 @@ clock configures it. `LANES` is 12, so the macro serves 48 pads.
 
 ![Routed tkl_top of run r141](runs/tkl_top_r141.png)
 
-The picture shows the routed top of run r141, the level that `make signoff`
-of a clean checkout made and signed off for the current RTL, at the outline fixed at RTL freeze: the west feeder strip,
+The picture shows the routed top of run r141, the level on which both levels
+give `SIGNOFF PASS`, at the outline fixed at RTL freeze: the west feeder strip,
 the four tiles, the 74 um logic column against their east edges and the SRAM
 column on the east edge. The routed tile of r79, equal to r125's, is in
 `runs/tkl_tile_r79.png`; the pictures of earlier runs
@@ -24,31 +24,19 @@ column on the east edge. The routed tile of r79, equal to r125's, is in
 `runs/tkl_top_route.png` of r62, `runs/tkl_tile_route.png` of r53) stay for
 their records.
 
-**Status: both levels of the current RTL give `SIGNOFF PASS` on the layout
-that `make signoff NUM_CORES=8` of c45a7f2 made from an empty build (r141:
-tile 29 checks, top 31 checks, with the lock, levels, DRC, LVS and record),
-and flat timing passes in both modes at both corners
-(`runs/fifteenth_pass.rst`).** The RTL changed after the top of r122: a
-second level-1 pulse in a window whose first pulse found the queue full is
-an error (7d061ca), each reset's copy in the other domain falls on its own
-clock and the bridge synchronizers have three stages (7d061ca, 8533eca), and
-each synchronizer stage keeps its name (f93e403). The flow lays the top out
-with repeaters on every wire over 1,000 um after the placement repair
-(29fa05d); `make eco-top`'s rounds reach setup -0.241 ns and hold -0.004 ns
-with every other limit met, and `make eco-top-misses`'s rounds of edits
-mend the rest: faster delay cells on two hold buffers, a delay cell ahead of
-one scan input, cells sized up, and a chain of its own for the tiles' reset
-pins from a copy of the reset's gate, which flat timing in mode shift needs
-(6c91db4). In r141 they read -0.019 ns and then +0.057 ns (sign-off: setup
-+0.057 ns, hold +0.010 ns). The same flow made r139 from copies of r128's
-build (`runs/fourteenth_pass.rst`); r140, a whole run of 6c91db4, was ended
-by the machine's shutdown with no result, and r134, a whole run of 29fa05d
-with one round of edits, ended at -0.039 ns into u_regs' clock gate. The
-sign-off runs of r141 ran on its build into folders of their own while
-`make signoff` went on; `make signoff`'s own sign-off runs of both levels
-gave the same `SIGNOFF PASS`. The bench,
-the bridge and reset testbench, coverage and mutants pass on the current
-RTL. `signoff/pending` lists every open item with its figure and cause.
+**Status: Not signed off.** Targets that the project's own scripts measure
+are missed: the two power ratios (idle and 25% occupancy), the cell counts of
+the tile and the macro, the top's hold buffers and the Metal5 level of the
+top's grid, each with its figure and cause in `signoff/pending`, which also
+lists the mutant survivors that have no test. Both levels of the current RTL
+give `SIGNOFF PASS` on the layout that `make signoff NUM_CORES=8` of c45a7f2
+made from an empty build (r141: tile 29 checks, top 31 checks, with the lock,
+levels, DRC, LVS and record; top setup +0.057 ns, hold +0.010 ns), and flat
+timing passes in both modes at both corners (`runs/fifteenth_pass.rst`).
+`make clock-figures` and `make power` have not run on r141's level, since its
+`make signoff` was stopped before them; `make power` misses both ratios on
+every earlier level. The bench, the bridge and reset testbench, coverage and
+mutants pass on the current RTL.
 
 ## RTL freeze
 
