@@ -26,7 +26,7 @@ help:
 	@echo "Flow:      synth-tile place-tile abstract-tile synth-top place-top"
 	@echo "           route-tile final-tile route-top final-top eco-tile eco-top eco-top-misses"
 	@echo "Reports:   timing-tile timing-top congestion-tile congestion-top (REPORT_STAGE=3_place)"
-	@echo "Checks:    early ci-flow check-floorplan scan-shift four-state flat-timing clock-figures power"
+	@echo "Checks:    early ci-flow check-floorplan scan-shift four-state flat-timing clock-figures power antennas antennas-selftest"
 	@echo "Outline:   outline-report outline-measure"
 	@echo "More:      cut-nets gate-sim power-synth views views-readback"
 
@@ -169,7 +169,7 @@ TOP_ECO_WALK_ROUNDS = 7 8
 TOP_ECO_ARGS = TKL_CLOCK_BRANCH=flow/clock_ports_top.tcl TKL_ECO_EDITS=flow/eco_top.tcl TKL_ECO_SLOW_WIRE_SLEW=0.8 \
   TKL_ECO_SPLIT_WIRES=1 TKL_ECO_CLOCK_POWER=1 TKL_ECO_KEEP_BUFFERS=1 TKL_ECO_LONG_NET=500 \
   TKL_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2" TKL_ECO_DESIGN_MARGIN=10 TKL_ECO_SPLIT_MARGIN=3 \
-  TKL_ECO_SKIP_CLEAN=1 TKL_ECO_LIGHT_BELOW="0.1 5" TKL_ECO_LIGHT_HOLD_MARGIN=0.02
+  TKL_ECO_SKIP_CLEAN=1 TKL_ECO_LIGHT_BELOW="0.1 5" TKL_ECO_LIGHT_HOLD_MARGIN=0.02 TKL_ECO_MACRO_DIODES=1
 eco-top: build/tkl_top/outline.mk
 	rm -f $(TOP_RESULTS)/eco_clean $(TOP_RESULTS)/eco_split_walked
 	rm -rf $(TOP_RESULTS)/eco_levels
@@ -207,7 +207,8 @@ eco-top: build/tkl_top/outline.mk
 # measured (round misses_last, whose log does not take the place of
 # eco-top's measuring round's), and a level from these rounds stands unless
 # it ranks worse than the one before (flow/eco_best.py keep --ties).
-TOP_MISSES_ARGS = TKL_ECO_EDITS=flow/eco_last_misses.tcl TKL_ECO_REPAIR=0 TKL_ECO_TILE_RESETS=1 TKL_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2"
+TOP_MISSES_ARGS = TKL_ECO_EDITS=flow/eco_last_misses.tcl TKL_ECO_REPAIR=0 TKL_ECO_TILE_RESETS=1 TKL_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2" \
+  TKL_ECO_MACRO_DIODES=1
 .PHONY: eco-top-misses
 eco-top-misses: build/tkl_top/outline.mk
 	for round in misses misses2 misses_last; do \
@@ -337,9 +338,38 @@ ci:
 	$(MAKE) --no-print-directory check-cases
 	$(MAKE) --no-print-directory bridge-check
 	$(MAKE) --no-print-directory lock
+	$(MAKE) --no-print-directory antennas-selftest
 	$(MAKE) --no-print-directory -j 3 --output-sync=target function-tile function-top ci-flow
 	$(MAKE) --no-print-directory early-ci
 	$(PYTHON) scripts/check_floorplan.py --level tkl_tile --odb $(TILE_RESULTS)/3_3_place_gp.odb
+
+# ---------------------------------------------------------------------------
+# Antennas across the macros' edges
+
+# The stricter antenna check of the top's GDS, with the wire and gates inside
+# the tiles and SRAMs, which check_antennas and the kit's deck do not count
+# (scripts/antenna_strict.py). The summary goes to build/antennas/tkl_top.
+ANTENNA_DIR ?= build/antennas
+.PHONY: antennas antennas-selftest
+antennas:
+	$(PYTHON) scripts/antenna_strict.py $(TOP_RESULTS)/6_final.gds tkl_top $(ANTENNA_DIR)/tkl_top --threads $(NUM_CORES)
+
+# The check on three small layouts: a gate behind 249 times its area of
+# Metal2 must fail, one behind 207 times must stand, and the first with a
+# diode on its strip must pass
+antennas-selftest:
+	@if [ -z "$(PYTHON_EXE)" ]; then echo "antennas-selftest: PYTHON_EXE (Python with the klayout module) is not set"; exit 1; fi
+	@mkdir -p $(ANTENNA_DIR)/selftest
+	for kind in bad stand good; do \
+	  $(PYTHON_EXE) scripts/antenna_test_gds.py $$kind $(ANTENNA_DIR)/selftest/$$kind.gds || exit 1; \
+	done
+	if $(PYTHON) scripts/antenna_strict.py $(ANTENNA_DIR)/selftest/bad.gds antenna_test $(ANTENNA_DIR)/selftest/bad; then \
+	  echo "antennas-selftest: the check passed a gate over 1.1 times the limit"; exit 1; fi
+	$(PYTHON) scripts/antenna_strict.py $(ANTENNA_DIR)/selftest/stand.gds antenna_test $(ANTENNA_DIR)/selftest/stand
+	grep -q "standing: Ant.b_Metal2 ratio 207" $(ANTENNA_DIR)/selftest/stand/summary.txt || \
+	  { echo "antennas-selftest: the gate within 1.1 times the limit is not listed as standing"; exit 1; }
+	$(PYTHON) scripts/antenna_strict.py $(ANTENNA_DIR)/selftest/good.gds antenna_test $(ANTENNA_DIR)/selftest/good
+	@echo "antennas-selftest: PASS"
 
 # ---------------------------------------------------------------------------
 # Power
@@ -561,7 +591,7 @@ views-readback:
 # Every level from a clean checkout to GDS, then the sign-off command on each
 # level and the project's own checks. Each check runs even when one before it
 # fails, and the target fails at the end if any did.
-SIGNOFF_CHECKS = signoff-tile signoff-top views scan-shift four-state gate-sim flat-timing clock-figures power
+SIGNOFF_CHECKS = signoff-tile signoff-top antennas views scan-shift four-state gate-sim flat-timing clock-figures power
 
 .PHONY: layout signoff signoff-tile signoff-top
 layout:

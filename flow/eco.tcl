@@ -516,6 +516,13 @@ if {[info exists ::env(TKL_ECO_TRIAL)] && $::env(TKL_ECO_TRIAL)} {
   exit
 }
 
+# A diode beside each block pin whose net has none, for nets that the
+# round's edits gave a tile or SRAM pin (flow/macro_antennas.tcl)
+if {[info exists ::env(TKL_ECO_MACRO_DIODES)] && $::env(TKL_ECO_MACRO_DIODES)} {
+  source $::env(FLOW_DIR)/macro_antennas.tcl
+  tkl_macro_diodes
+}
+
 # Legalize the new and resized cells, then free the rest again
 foreach inst [$block getInsts] {
   set name [$inst getName]

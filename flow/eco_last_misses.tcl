@@ -217,7 +217,9 @@ proc tkl_tile_reset_buffers {} {
     $pin connect $head
   }
 
-  # Remove the tree's buffers that no longer drive a load
+  # Remove the tree's buffers that no longer drive a load, and the diodes
+  # that stood beside the tiles' pins on their nets: the pins' new nets get
+  # diodes of their own (flow/macro_antennas.tcl)
   set extra [lsort -unique $old_nets]
   set removed 0
   set todo $extra
@@ -228,13 +230,23 @@ proc tkl_tile_reset_buffers {} {
     if {$old eq "NULL"} continue
     set loads 0
     set driver "NULL"
+    set diodes {}
     foreach iterm [$old getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        lappend diodes [$iterm getInst]
+      } else {
+        incr loads
+      }
     }
     if {$loads || [llength [$old getBTerms]] || $driver eq "NULL"} continue
     set inst [$driver getInst]
     if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
     set input [[$inst findITerm A] getNet]
+    foreach diode $diodes {
+      odb::dbInst_destroy $diode
+    }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $old
     incr removed

@@ -3,7 +3,7 @@
 # Move each SRAM tie outside the SRAM edge nearest its pin before global
 # routing. Placement left them a median 332 um south of their pins, and their
 # 327 mm of wire filled the logic column and sent its north-south nets over
-# the tiles (r73). The legalization in flow/tile_antennas.tcl places them.
+# the tiles (r73). The legalization in flow/global_route_top.tcl places them.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set moved 0

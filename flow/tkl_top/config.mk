@@ -63,7 +63,7 @@ export TKL_REPEATER_CELL = sg13g2_buf_4
 export TKL_REPEATER_HOP = 600
 
 # Global routing
-# Set the layers, then add the diodes at the tile edges
+# Set the layers, then add the diodes at the tiles' and SRAMs' edges
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_top.tcl
 # With the wider logic column the overflow fell from 447 after 5 rounds to 6
 # after 30 (r32), and to 177 after 50 on the next placement (r33), all in the
@@ -79,8 +79,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 0
 # No antenna repair at global route: after its diodes (375 in one round) the
 # incremental reroute among the remaining overflow had not ended after 15
-# minutes, twice (r35, r36). The diodes at the tiles' edges stay
-# (flow/tile_antennas.tcl), and the repair runs after detailed routing
+# minutes, twice (r35, r36). The diodes at the tiles' and SRAMs' edges stay
+# (flow/macro_antennas.tcl), and the repair runs after detailed routing
 # instead, at most two rounds.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0

@@ -28,7 +28,12 @@ their records.
 are missed: the two power ratios (idle and 25% occupancy), the cell counts of
 the tile and the macro, the top's hold buffers and the Metal5 level of the
 top's grid, each with its figure and cause in `signoff/pending`, which also
-lists the mutant survivors that have no test. Both levels of the current RTL
+lists the mutant survivors that have no test. The project's stricter antenna
+check across the macros' edges (`make antennas`), which counts the wire and
+gates inside the tiles and SRAMs, has not passed on any level: the GDS of
+31846f9's layout (r141's flow) has two nets over the limit, an SRAM address
+input and a tile's reset input, and the flow's diodes for them have not yet
+been laid out to GDS (`signoff/pending`, antennas_macros). Both levels of the current RTL
 give `SIGNOFF PASS` on the layout that `make signoff NUM_CORES=8` of c45a7f2
 made from an empty build (r141: tile 29 checks, top 31 checks, with the lock,
 levels, DRC, LVS and record; top setup +0.057 ns, hold +0.010 ns), and flat
@@ -87,6 +92,7 @@ top's RTL (commit 5d77fbe).
 | Top hold buffers | a small fraction of the first pass's 2,131 | 1,916 on r141's level, as on r139's and r132's (cells named hold*; missed, pending); 2,078 on r121's level; r115t: 1,923 (31,398 um2) after the ECO rounds, 1,275 after the tree; of r102's 2,096, about 1,000 had more hold slack than their own delay plus 0.08 ns at both corners (`runs/eleventh_pass.rst`) | r141t, r139, r132; r121, 2213ab5; r115t, 3236300; r102 |
 | Top grid layers | a Metal5 and TopMetal1 grid (requirement 8) | Metal1 rails and TopMetal1 straps, no Metal5 level (`make check-floorplan`: grid layers, missing Metal5; missed, pending); IR drop 0.0975% without it (r141t, r139; r125t: 0.165%) | r141t, c45a7f2; r139; r125t, 8533eca |
 | Top DRC, LVS, antennas, grid, routing, IR drop, structure, levels | pass | pass, levels with r141's tile sign-off; IR drop 0.0975% | r141t, c45a7f2 |
+| Top antennas across the macros' edges (`make antennas`) | no gate over 1.1 times the kit's limit | not run by the project on a level yet; on the GDS of 31846f9's layout, two nets over: u_raw3.u_macro/A_ADDR[5] at 259 and u_tile2/rst_n at 223 on Metal4, against 200 (missed) | 31846f9's layout, found outside the project's runs |
 | Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF PASS on r141's level, made by `make signoff` from an empty build, 31 checks with the lock, levels, DRC, LVS, gate-level runs, equivalence, mutants and record among them; SIGNOFF PASS on r139's level, 31 checks with the lock, levels, DRC, LVS, gate-level runs, equivalence, mutants and record among them (r132's level too, r135); a whole run's top: SIGNOFF FAIL on slack alone, -0.039 ns (r134t) | r141t, c45a7f2; r139, f93e403 with 6c91db4's flow; r135; r134t, 29fa05d* |
 | Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r141t, r139 |
 | Top RTL and equivalence comparisons | pass | pass on the final netlist | r141t, r139 |
@@ -117,7 +123,9 @@ signed off. The layout picture needs `xvfb-run`; where it is missing, `QT_QPA_PL
 The test command is `make ci` (`.ci/run` installs what it needs and calls it).
 It runs the model's tests, checks that the committed cases equal what the
 generator writes, runs the bridge and reset testbench (`make bridge-check`),
-runs `signoff` on both levels for lock, design, bench,
+runs the stricter antenna check on three small layouts (`make
+antennas-selftest`: one must fail, one must stand within 1.1 times the limit,
+one with a diode must pass), runs `signoff` on both levels for lock, design, bench,
 coverage and mutants, takes the tile through global placement with the flow
 check, runs `signoff --early` on both levels, and holds the placed tile to the
 floorplan and scan targets.
@@ -137,6 +145,8 @@ floorplan and scan targets.
 | `make timing-tile timing-top` | setup and hold of a level at a stage (`REPORT_STAGE`, default `3_place`) |
 | `make congestion-top` | global-route congestion of the placed top |
 | `make early` | `signoff --early` on both placed levels |
+| `make antennas` | the stricter antenna check of the top's GDS, with the wire and gates inside the tiles and SRAMs (`scripts/antenna_strict.py`: a copy of the kit's deck, made at run time, in which a diode or driver counts at a metal only once that metal joins it); a ratio up to 1.1 times the limit stands and is listed; part of `make signoff`, over half an hour |
+| `make antennas-selftest` | that check on three small layouts from `scripts/antenna_test_gds.py`; part of `make ci` |
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
 | `make bridge-check` | the APB bridge and the reset synchronizers in Icarus, with synchronizers that resolve a late input or reset release at random, under either reset at random offsets (`runs/bridge_check.rst`) |
 | `make scan-shift` | a pattern shifted through every scan chain of both levels |
