@@ -176,6 +176,8 @@ r139   6c91db4   top, sign-off   12     +0.065    0.000     +0.011      --      
 r140   6c91db4   whole run       12     --        --        --          --            --          --
 r141   c45a7f2   tile, sign-off  12     +0.102    0.000     +0.072      0             0           783 x 990 um
 r141t  c45a7f2   top, sign-off   12     +0.057    0.000     +0.010      0             0           1046 x 4075 um
+r142   fe31c99*  tile, route     12     +0.240    0.000     --          --            0           783 x 990 um
+r142t  fe31c99*  top, route      12     -0.740    -3.130    --          0             9           1046 x 4075 um
 =====  ========  ==============  =====  ========  ========  ==========  ============  ==========  =======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -300,6 +302,14 @@ machine's shutdown with no result. r141 and r141t are ``make signoff
 NUM_CORES=8`` of c45a7f2 in the project's checkout with an empty build,
 their rows sign-off's (tile and top, each also run into a folder of its own
 on the same build) and their overflow the flow's global route.
+
+r142 follows the sixteenth pass (sixteenth_pass.rst): the layout of
+fe31c99's flow (* its working tree before the commit, which changed only
+comments and two error numbers after the top's global route had read it)
+in the project's checkout with an empty build, tile to GDS and top to its
+routed level before ``make eco-top``; their rows the flow's final report
+(tile eco-tile's level, top before the ECO rounds) and the detailed router's
+violations, not sign-off's.
 
 r102 to r110 follow the tenth pass (tenth_pass.rst). r102 is rounds 2 to
 6 of ``make eco-top`` at six threads on the copy of r92t that r101 left,

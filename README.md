@@ -30,10 +30,12 @@ the tile and the macro, the top's hold buffers and the Metal5 level of the
 top's grid, each with its figure and cause in `signoff/pending`, which also
 lists the mutant survivors that have no test. The project's stricter antenna
 check across the macros' edges (`make antennas`), which counts the wire and
-gates inside the tiles and SRAMs, has not passed on any level: the GDS of
-31846f9's layout (r141's flow) has two nets over the limit, an SRAM address
-input and a tile's reset input, and the flow's diodes for them have not yet
-been laid out to GDS (`signoff/pending`, antennas_macros). Both levels of the current RTL
+gates inside the tiles and SRAMs, passes on r142's routed top before its ECO
+rounds (fe31c99; gates at two places standing at 202.0 and 200.5 against 200) but has
+not run on a level that `signoff` has judged: the GDS of 31846f9's layout
+(r141's flow) has two nets over the limit, an SRAM address input and a
+tile's reset input, and r142's ECO rounds and sign-off have not yet run to
+their end (`signoff/pending`, antennas_macros; `runs/sixteenth_pass.rst`). Both levels of the current RTL
 give `SIGNOFF PASS` on the layout that `make signoff NUM_CORES=8` of c45a7f2
 made from an empty build (r141: tile 29 checks, top 31 checks, with the lock,
 levels, DRC, LVS and record; top setup +0.057 ns, hold +0.010 ns), and flat
@@ -92,7 +94,7 @@ top's RTL (commit 5d77fbe).
 | Top hold buffers | a small fraction of the first pass's 2,131 | 1,916 on r141's level, as on r139's and r132's (cells named hold*; missed, pending); 2,078 on r121's level; r115t: 1,923 (31,398 um2) after the ECO rounds, 1,275 after the tree; of r102's 2,096, about 1,000 had more hold slack than their own delay plus 0.08 ns at both corners (`runs/eleventh_pass.rst`) | r141t, r139, r132; r121, 2213ab5; r115t, 3236300; r102 |
 | Top grid layers | a Metal5 and TopMetal1 grid (requirement 8) | Metal1 rails and TopMetal1 straps, no Metal5 level (`make check-floorplan`: grid layers, missing Metal5; missed, pending); IR drop 0.0975% without it (r141t, r139; r125t: 0.165%) | r141t, c45a7f2; r139; r125t, 8533eca |
 | Top DRC, LVS, antennas, grid, routing, IR drop, structure, levels | pass | pass, levels with r141's tile sign-off; IR drop 0.0975% | r141t, c45a7f2 |
-| Top antennas across the macros' edges (`make antennas`) | no gate over 1.1 times the kit's limit | not run by the project on a level yet; on the GDS of 31846f9's layout, two nets over: u_raw3.u_macro/A_ADDR[5] at 259 and u_tile2/rst_n at 223 on Metal4, against 200 (missed) | 31846f9's layout, found outside the project's runs |
+| Top antennas across the macros' edges (`make antennas`) | no gate over 1.1 times the kit's limit | pass on r142's routed top before its ECO rounds (16 items, gates at two places standing, worst 202.0 against 200 on Metal4 and above), not yet run on a signed-off level; on the GDS of 31846f9's layout, two nets over: u_raw3.u_macro/A_ADDR[5] at 259 and u_tile2/rst_n at 223 on Metal4, against 200 (missed) | r142t route, fe31c99; 31846f9's layout, found outside the project's runs |
 | Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF PASS on r141's level, made by `make signoff` from an empty build, 31 checks with the lock, levels, DRC, LVS, gate-level runs, equivalence, mutants and record among them; SIGNOFF PASS on r139's level, 31 checks with the lock, levels, DRC, LVS, gate-level runs, equivalence, mutants and record among them (r132's level too, r135); a whole run's top: SIGNOFF FAIL on slack alone, -0.039 ns (r134t) | r141t, c45a7f2; r139, f93e403 with 6c91db4's flow; r135; r134t, 29fa05d* |
 | Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r141t, r139 |
 | Top RTL and equivalence comparisons | pass | pass on the final netlist | r141t, r139 |
