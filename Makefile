@@ -354,20 +354,26 @@ ANTENNA_DIR ?= build/antennas
 antennas:
 	$(PYTHON) scripts/antenna_strict.py $(TOP_RESULTS)/6_final.gds tkl_top $(ANTENNA_DIR)/tkl_top --threads $(NUM_CORES)
 
-# The check on three small layouts: a gate behind 249 times its area of
-# Metal2 must fail, one behind 207 times must stand, and the first with a
-# diode on its strip must pass
+# The check on four small layouts: a gate behind 249 times its area of
+# Metal2 and one behind 207 times must fail; the first with a diode on its
+# strip must pass; the second with a diode joined only through Metal3 must
+# fail on Metal2 alone, since the diode protects it from Metal3 up
 antennas-selftest:
 	@if [ -z "$(PYTHON_EXE)" ]; then echo "antennas-selftest: PYTHON_EXE (Python with the klayout module) is not set"; exit 1; fi
 	@mkdir -p $(ANTENNA_DIR)/selftest
-	for kind in bad stand good; do \
+	for kind in bad stand good late; do \
 	  $(PYTHON_EXE) scripts/antenna_test_gds.py $$kind $(ANTENNA_DIR)/selftest/$$kind.gds || exit 1; \
 	done
-	if $(PYTHON) scripts/antenna_strict.py $(ANTENNA_DIR)/selftest/bad.gds antenna_test $(ANTENNA_DIR)/selftest/bad; then \
-	  echo "antennas-selftest: the check passed a gate over 1.1 times the limit"; exit 1; fi
-	$(PYTHON) scripts/antenna_strict.py $(ANTENNA_DIR)/selftest/stand.gds antenna_test $(ANTENNA_DIR)/selftest/stand
-	grep -q "standing: Ant.b_Metal2 ratio 207" $(ANTENNA_DIR)/selftest/stand/summary.txt || \
-	  { echo "antennas-selftest: the gate within 1.1 times the limit is not listed as standing"; exit 1; }
+	for kind in bad stand late; do \
+	  if $(PYTHON) scripts/antenna_strict.py $(ANTENNA_DIR)/selftest/$$kind.gds antenna_test $(ANTENNA_DIR)/selftest/$$kind; then \
+	    echo "antennas-selftest: the check passed the gate over the limit in layout $$kind"; exit 1; fi; \
+	done
+	grep -q "over: Ant.b_Metal2 ratio 207" $(ANTENNA_DIR)/selftest/stand/summary.txt || \
+	  { echo "antennas-selftest: the gate at 207 times its area is not listed"; exit 1; }
+	grep -q "over: Ant.b_Metal2 ratio 207" $(ANTENNA_DIR)/selftest/late/summary.txt || \
+	  { echo "antennas-selftest: the gate unprotected on Metal2 is not listed"; exit 1; }
+	if grep "over:" $(ANTENNA_DIR)/selftest/late/summary.txt | grep -v "Ant.b_Metal2 "; then \
+	  echo "antennas-selftest: the gate protected from Metal3 up is listed above Metal2"; exit 1; fi
 	$(PYTHON) scripts/antenna_strict.py $(ANTENNA_DIR)/selftest/good.gds antenna_test $(ANTENNA_DIR)/selftest/good
 	@echo "antennas-selftest: PASS"
 

@@ -4,17 +4,17 @@ The kit's antenna deck counts a net as protected at every metal once a driver
 or diode joins it at any metal, so a gate inside a tile or an SRAM, whose net
 a driver joins only on a higher metal, passes there; check_antennas in the
 flow does not see inside macros at all. This check runs a copy of the kit's
-deck, made at run time in the output folder, in which a diode or driver
-counts at a metal only when the metal up to that layer joins it:
-  - each layer's ratio is taken as 0 where a diode or driver area over
-    0.16 um2 is joined at that layer, and counted in full elsewhere;
-  - the deck's own diode flag is held at 0, so the limits without a diode
-    (Ant.b for metal, Ant.d for vias) apply to every gate.
-The limits are the kit's, read from the report's own rule descriptions. A
-ratio up to 1.1 times the limit (220 against 200 on metal) stands and is
-listed, since the stricter counting overstates some nets that a lower metal
-joins to a driver beside them; one above it, and any item of the other rules
-(Ant.a, Ant.c, Ant.g, Ant.h, Ant.i), fails.
+deck, made at run time in the output folder, that keeps the kit's cumulative
+ratios and limits but judges protection a layer at a time:
+  - each layer's ratio is taken, as in the kit's deck, with the layers up to
+    it joined, and beside it a flag of whether a diode or driver area over
+    0.16 um2 is joined at that layer;
+  - the cumulative ratio after each metal (or via) is held to the limit
+    without a diode (Ant.b, Ant.d) where that layer's flag is 0, and to the
+    limit with a diode (Ant.e, Ant.f) where it is 1.
+A net that a driver joins only on Metal5 is so held to 200 up to Metal4.
+The limits are the kit's, read from the report's own rule descriptions, and
+every item of every rule fails the check.
 
 Usage: python3 scripts/antenna_strict.py GDS TOPCELL OUTDIR [--threads N]
 Writes OUTDIR/strict.drc, OUTDIR/antenna.lyrdb, OUTDIR/klayout.log and
@@ -29,15 +29,23 @@ import subprocess
 import sys
 import xml.etree.ElementTree as ET
 
-STAND = 1.1
 TIMEOUT_S = 3 * 3600
 
-# (text in the kit's deck, its replacement): each must match exactly once
+# (text in the kit's deck, its replacement): each must match exactly once.
+# Each layer's evaluation also flags a diode joined at that layer, and each
+# cumulative check reads its own layer's flag in place of the net's.
 EDITS = [
-    ("put('has_diode', area(d) > 0.16 ? 1 : 0)", "put('has_diode', 0)"),
     ("    { var => eval(layer.to_s) },", "    { 'd' => diode, var => eval(layer.to_s) },"),
     ("\"put('#{ratio_name}', area(#{var}) / area)\"",
-     "\"put('#{ratio_name}', area(d) > 0.16 ? 0 : area(#{var}) / area)\""),
+     "\"put('#{ratio_name}', area(#{var}) / area); put('#{ratio_name}_d', area(d) > 0.16 ? 1 : 0)\""),
+    ("\"(value('has_diode') == 0 && value('#{ratio}') >= #{ant_b_ratio})\"",
+     "\"(value('#{step[:add] || ratio}_d') == 0 && value('#{ratio}') >= #{ant_b_ratio})\""),
+    ("\"(value('has_diode') == 1 && value('#{ratio}') >= #{ant_e_ratio})\"",
+     "\"(value('#{step[:add] || ratio}_d') == 1 && value('#{ratio}') >= #{ant_e_ratio})\""),
+    ("\"(value('has_diode') == 0 && value('#{ratio}') >= #{ant_d_ratio})\"",
+     "\"(value('#{step[:add]}_d') == 0 && value('#{ratio}') >= #{ant_d_ratio})\""),
+    ("\"(value('has_diode') == 1 && value('#{ratio}') >= #{ant_f_ratio})\"",
+     "\"(value('#{step[:add]}_d') == 1 && value('#{ratio}') >= #{ant_f_ratio})\""),
 ]
 
 METAL_KEYS = {"Metal1": "m1_ratio", "Metal2": "sum_m1_m2", "Metal3": "sum_m1_m3", "Metal4": "sum_m1_m4",
@@ -174,27 +182,16 @@ def main():
         fail(f"klayout's log reports an error: {errors[0]} (see {log})")
 
     items = parse(report)
-    over = []
-    stand = []
-    for category, ratio, limit, polygon in items:
-        if ratio is not None and category.startswith(("Ant.e", "Ant.f")):
-            fail(f"an item of {category}, a rule with a diode, although the deck holds the diode flag at 0")
-        if ratio is not None and ratio <= STAND * limit:
-            stand.append((category, ratio, limit, polygon))
-        else:
-            over.append((category, ratio, limit, polygon))
-    lines = [f"strict antenna check of {args.gds} (top cell {args.top}): {len(items)} items, "
-             f"{len(over)} over {STAND} times the limit, {len(stand)} between the limit and that"]
-    for title, group in (("over", over), ("standing", stand)):
-        for category, ratio, limit, polygon in sorted(group, key=lambda g: -(g[1] or 0)):
-            figure = f"ratio {ratio:.1f} against {limit:g}" if ratio is not None else "(a rule without a ratio)"
-            lines.append(f"  {title}: {category} {figure} at gate {polygon}")
-    verdict = "ANTENNA FAIL" if over else "ANTENNA PASS"
+    lines = [f"strict antenna check of {args.gds} (top cell {args.top}): {len(items)} items over the kit's limits"]
+    for category, ratio, limit, polygon in sorted(items, key=lambda g: (g[0], -(g[1] or 0))):
+        figure = f"ratio {ratio:.1f} against {limit:g}" if ratio is not None else "(a rule without a ratio)"
+        lines.append(f"  over: {category} {figure} at gate {polygon}")
+    verdict = "ANTENNA FAIL" if items else "ANTENNA PASS"
     lines.append(verdict)
     with open(os.path.join(args.out, "summary.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    sys.exit(1 if over else 0)
+    sys.exit(1 if items else 0)
 
 
 if __name__ == "__main__":
