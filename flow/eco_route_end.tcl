@@ -96,6 +96,15 @@ proc eco_upsize_gates {pins route_args} {
   eco_reroute_nets [dict values $nets] $route_args
 }
 
+# Where the level sets TKL_ANTENNA_MARGIN (the top), first give a diode to
+# every gate within that margin of the limit, as after the flow's detailed
+# routing (flow/antenna_margin.tcl): an ECO round's new nets, hold buffers'
+# among them, get no other margin. Then repair at the kit's limits as below.
+if {[info exists ::env(TKL_ANTENNA_MARGIN)]} {
+  source [file join [file dirname [info script]] antenna_margin.tcl]
+  tkl_antenna_margin_repair 2 {log_cmd detailed_route {*}$::route_args; eco_reroute_violations $::route_args} -allow_congestion
+}
+
 set last_antenna_nets {}
 for {set round 0} {$round < 6} {incr round} {
   set report $::env(REPORTS_DIR)/eco_antenna_$round.log

@@ -10,8 +10,10 @@
 #   nearest the pin;
 # - beside each gate input that a tile output drives.
 # Clock nets (signal type CLOCK) and nets driven by a tie cell are left out:
-# the clock tree is built by then, and each SRAM tie stands beside its pin
-# (flow/macro_ties.tcl).
+# the clock tree is built by then, the ECO rounds' clock balancing
+# (flow/clock_ports_top.tcl) counts a clock net's loads, and each SRAM tie
+# stands beside its pin (flow/macro_ties.tcl). make antennas judges the clock
+# nets into the blocks on the GDS.
 #
 # tkl_macro_diodes adds a diode only where the spot has none on its net
 # within 50 um, so it serves both before global routing and in each ECO round

@@ -81,10 +81,15 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # incremental reroute among the remaining overflow had not ended after 15
 # minutes, twice (r35, r36). The diodes at the tiles' and SRAMs' edges stay
 # (flow/macro_antennas.tcl), and the repair runs after detailed routing
-# instead, at most two rounds.
+# instead, at most two rounds, with a margin of TKL_ANTENNA_MARGIN percent
+# for the shapes that check_antennas does not count (the flow's own repair
+# there has no margin, so flow/detail_route_antennas.tcl takes its place).
+# The ECO rounds repair with the same margin (flow/eco_route_end.tcl).
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export TKL_ANTENNA_MARGIN = 10
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_antennas.tcl
 # Detailed routing on the top's own layers: the global router keeps
 # TopMetal1 at zero capacity so that Metal5 stays open over the macros
 # (flow/fastroute.tcl), and the detailed router, which takes its layers from
