@@ -125,9 +125,10 @@ signed off. The layout picture needs `xvfb-run`; where it is missing, `QT_QPA_PL
 The test command is `make ci` (`.ci/run` installs what it needs and calls it).
 It runs the model's tests, checks that the committed cases equal what the
 generator writes, runs the bridge and reset testbench (`make bridge-check`),
-runs the stricter antenna check on three small layouts (`make
-antennas-selftest`: one must fail, one must stand within 1.1 times the limit,
-one with a diode must pass), runs `signoff` on both levels for lock, design, bench,
+runs the stricter antenna check on four small layouts (`make
+antennas-selftest`: gates behind 249 and 207 times their area must fail, the
+second with a diode joined only through Metal3 must fail on Metal2 alone, and
+the first with a diode must pass), runs `signoff` on both levels for lock, design, bench,
 coverage and mutants, takes the tile through global placement with the flow
 check, runs `signoff --early` on both levels, and holds the placed tile to the
 floorplan and scan targets.
@@ -147,8 +148,8 @@ floorplan and scan targets.
 | `make timing-tile timing-top` | setup and hold of a level at a stage (`REPORT_STAGE`, default `3_place`) |
 | `make congestion-top` | global-route congestion of the placed top |
 | `make early` | `signoff --early` on both placed levels |
-| `make antennas` | the stricter antenna check of the top's GDS, with the wire and gates inside the tiles and SRAMs (`scripts/antenna_strict.py`: a copy of the kit's deck, made at run time, in which a diode or driver counts at a metal only once that metal joins it); a ratio up to 1.1 times the limit stands and is listed; part of `make signoff`, over half an hour |
-| `make antennas-selftest` | that check on three small layouts from `scripts/antenna_test_gds.py`; part of `make ci` |
+| `make antennas` | the stricter antenna check of the top's GDS, with the wire and gates inside the tiles and SRAMs (`scripts/antenna_strict.py`: a copy of the kit's deck, made at run time, that judges protection a layer at a time, a diode or driver counting at a metal only once the metal up to it joins it); every item over the kit's limits fails; part of `make signoff`, over half an hour |
+| `make antennas-selftest` | that check on four small layouts from `scripts/antenna_test_gds.py`; part of `make ci` |
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
 | `make bridge-check` | the APB bridge and the reset synchronizers in Icarus, with synchronizers that resolve a late input or reset release at random, under either reset at random offsets (`runs/bridge_check.rst`) |
 | `make scan-shift` | a pattern shifted through every scan chain of both levels |
