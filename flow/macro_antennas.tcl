@@ -15,15 +15,26 @@
 # stands beside its pin (flow/macro_ties.tcl). make antennas judges the clock
 # nets into the blocks on the GDS.
 #
-# tkl_macro_diodes adds a diode only where the spot has none on its net
-# within 50 um, so it serves both before global routing and in each ECO round
-# after edits that give a block pin a new net, such as the tiles' reset chain
-# of flow/eco_last_misses.tcl. The caller legalizes the new cells.
+# Each diode carries the pin that it was added for (property tkl_macro_pin).
+# tkl_macro_diodes adds a diode only where the spot's net has none for that
+# pin and none within 50 um of the spot, so it serves both before global
+# routing and in each ECO round after edits that give a block pin a new net,
+# such as the tiles' reset chain of flow/eco_last_misses.tcl or a hold
+# buffer ahead of an SRAM input. The caller legalizes the new cells. By
+# distance alone, a diode that legalization had moved more than 50 um from
+# its spot got a second one in the next round: at the SRAMs' crowded edges in
+# r143, 25 SRAM inputs ended with 2 to 6 diodes, spread over up to 200 um,
+# and the extra wire to them put u_raw2.u_macro/A_DIN[31] (0.66 pF) and
+# A_DIN[29] over the slew limit at sign-off.
 
-proc tkl_macro_diode_has {net x y units} {
+proc tkl_macro_diode_has {net x y units pin} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    set tag [odb::dbStringProperty_find $inst tkl_macro_pin]
+    if {$tag ne "NULL" && [$tag getValue] eq $pin} {
+      return 1
+    }
     set box [$inst getBBox]
     if {abs([$box xMin] - $x) + abs([$box yMin] - $y) <= 50 * $units} {
       return 1
@@ -81,7 +92,8 @@ proc tkl_macro_diodes {} {
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
       if {[$iterm isInputSignal]} {
         if {[tkl_macro_diode_driven_by_tie $net]} continue
-        lappend spots [list $net {*}[tkl_macro_diode_edge $inst $iterm $diode $units] [expr {$tile ? "tile input" : "SRAM input"}]]
+        lappend spots [list $net {*}[tkl_macro_diode_edge $inst $iterm $diode $units] [expr {$tile ? "tile input" : "SRAM input"}] \
+          "[$inst getName]/[[$iterm getMTerm] getName]"]
         continue
       }
       if {!$tile || ![$iterm isOutputSignal]} continue
@@ -90,7 +102,7 @@ proc tkl_macro_diodes {} {
         set gate [$load getInst]
         if {[[$gate getMaster] isBlock] || [[$gate getMaster] getName] eq "sg13g2_antennanp"} continue
         set box [$gate getBBox]
-        lappend spots [list $net [$box xMin] [$box yMin] "gate a tile drives"]
+        lappend spots [list $net [$box xMin] [$box yMin] "gate a tile drives" "[$gate getName]/[[$load getMTerm] getName]"]
       }
     }
   }
@@ -102,8 +114,8 @@ proc tkl_macro_diodes {} {
   set kept 0
   set index 0
   foreach spot $spots {
-    lassign $spot net x y kind
-    if {[tkl_macro_diode_has $net $x $y $units]} {
+    lassign $spot net x y kind pin
+    if {[tkl_macro_diode_has $net $x $y $units $pin]} {
       incr kept
       continue
     }
@@ -114,6 +126,7 @@ proc tkl_macro_diodes {} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
+    odb::dbStringProperty_create $inst tkl_macro_pin $pin
     dict incr counts $kind
   }
   set added [expr {[dict get $counts "tile input"] + [dict get $counts "SRAM input"] + [dict get $counts "gate a tile drives"]}]
