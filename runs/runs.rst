@@ -178,6 +178,9 @@ r141   c45a7f2   tile, sign-off  12     +0.102    0.000     +0.072      0       
 r141t  c45a7f2   top, sign-off   12     +0.057    0.000     +0.010      0             0           1046 x 4075 um
 r142   fe31c99*  tile, route     12     +0.240    0.000     --          --            0           783 x 990 um
 r142t  fe31c99*  top, route      12     -0.740    -3.130    --          0             9           1046 x 4075 um
+r143   e756ab3   tile, sign-off  12     +0.102    0.000     +0.072      0             0           783 x 990 um
+r143t  e756ab3   top, route      12     -0.770    -2.910    --          0             4           1046 x 4075 um
+r143s  e756ab3   top, sign-off   12     +0.015    0.000     +0.079      0             0           1046 x 4075 um
 =====  ========  ==============  =====  ========  ========  ==========  ============  ==========  =======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -310,6 +313,14 @@ in the project's checkout with an empty build, tile to GDS and top to its
 routed level before ``make eco-top``; their rows the flow's final report
 (tile eco-tile's level, top before the ECO rounds) and the detailed router's
 violations, not sign-off's.
+
+r143 follows the seventeenth pass (seventeenth_pass.rst): the layout of
+e756ab3's flow in the project's checkout with an empty build, through the
+ECO rounds and ``make signoff-tile``, ``make signoff-top`` and ``make
+antennas``; r143 is the tile's sign-off, r143t the top's routed level before
+the ECO rounds (the flow's final report; its violations the detailed
+router's before the antenna repairs), r143s the top's sign-off (SIGNOFF
+FAIL on slew, port skew and record).
 
 r102 to r110 follow the tenth pass (tenth_pass.rst). r102 is rounds 2 to
 6 of ``make eco-top`` at six threads on the copy of r92t that r101 left,

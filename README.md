@@ -11,12 +11,13 @@ clock configures it. `LANES` is 12, so the macro serves 48 pads.
 
 ![Routed tkl_top of run r141](runs/tkl_top_r141.png)
 
-The picture shows the routed top of run r141, the level on which both levels
-give `SIGNOFF PASS`, at the outline fixed at RTL freeze: the west feeder strip,
+The picture shows the routed top of run r141, the last level on which both
+levels give `SIGNOFF PASS` (its GDS breaks the kit's antenna limit on two
+nets; see the Status), at the outline fixed at RTL freeze: the west feeder strip,
 the four tiles, the 74 um logic column against their east edges and the SRAM
 column on the east edge. The routed tile of r79, equal to r125's, is in
 `runs/tkl_tile_r79.png`; the pictures of earlier runs
-(`runs/tkl_top_r139.png` of r139, `runs/tkl_top_r132.png` of r132, `runs/tkl_top_r125.png` of r125t, `runs/tkl_top_r121.png` of r121,
+(`runs/tkl_top_r143.png` of r143, `runs/tkl_top_r139.png` of r139, `runs/tkl_top_r132.png` of r132, `runs/tkl_top_r125.png` of r125t, `runs/tkl_top_r121.png` of r121,
 `runs/tkl_top_r115.png` of r115t, `runs/tkl_top_r102.png` of r102,
 `runs/tkl_top_r89.png` of r89t, `runs/tkl_top_r79.png` of r79t,
 `runs/tkl_top_r73.png` and `runs/tkl_tile_r73.png` of r73,
@@ -24,26 +25,27 @@ column on the east edge. The routed tile of r79, equal to r125's, is in
 `runs/tkl_top_route.png` of r62, `runs/tkl_tile_route.png` of r53) stay for
 their records.
 
-**Status: Not signed off.** Targets that the project's own scripts measure
-are missed: the two power ratios (idle and 25% occupancy), the cell counts of
-the tile and the macro, the top's hold buffers and the Metal5 level of the
-top's grid, each with its figure and cause in `signoff/pending`, which also
-lists the mutant survivors that have no test. The project's stricter antenna
-check across the macros' edges (`make antennas`), which counts the wire and
-gates inside the tiles and SRAMs, passes on r142's routed top before its ECO
-rounds (fe31c99; gates at two places standing at 202.0 and 200.5 against 200) but has
-not run on a level that `signoff` has judged: the GDS of 31846f9's layout
-(r141's flow) has two nets over the limit, an SRAM address input and a
-tile's reset input, and r142's ECO rounds and sign-off have not yet run to
-their end (`signoff/pending`, antennas_macros; `runs/sixteenth_pass.rst`). Both levels of the current RTL
-give `SIGNOFF PASS` on the layout that `make signoff NUM_CORES=8` of c45a7f2
-made from an empty build (r141: tile 29 checks, top 31 checks, with the lock,
-levels, DRC, LVS and record; top setup +0.057 ns, hold +0.010 ns), and flat
-timing passes in both modes at both corners (`runs/fifteenth_pass.rst`).
-`make clock-figures` and `make power` have not run on r141's level, since its
-`make signoff` was stopped before them; `make power` misses both ratios on
-every earlier level. The bench, the bridge and reset testbench, coverage and
-mutants pass on the current RTL.
+**Status: Not signed off.** No level of the current flow gives `SIGNOFF
+PASS`. r143, the layout of e756ab3's flow from an empty build through the
+ECO rounds, meets the kit's antenna limit on its final GDS with the wire and
+gates inside the tiles and SRAMs counted (`make antennas`: ANTENNA PASS, 0
+items), and its tile gives `SIGNOFF PASS`, but its top gives `SIGNOFF FAIL`:
+slew at two SRAM data inputs (1.781 ns against 0.595 ns), caused by the ECO
+rounds' repeated antenna diodes on those nets, port skew at two registers
+of u_sort_south (0.700 ns against 0.5 ns), and the record, which holds
+r141's level's figures (`runs/seventeenth_pass.rst`). e749a5b mends the
+repeated diodes and has not been laid out. The last `SIGNOFF PASS` of both
+levels is r141 (c45a7f2, `runs/fifteenth_pass.rst`), whose GDS breaks the
+kit's antenna limit on two nets once the macros' insides are counted: an
+SRAM address input at 259 and a tile's reset input at 223 on Metal4,
+against 200. Targets that the project's own scripts measure are missed too:
+the two power ratios (idle and 25% occupancy), the cell counts of the tile
+and the macro, the top's hold buffers and the Metal5 level of the top's
+grid. Each open item has its figure and cause in `signoff/pending`, which
+also lists the mutant survivors that have no test. `make flat-timing`,
+`make clock-figures` and `make power` have not run on r143's level. The
+bench, the bridge and reset testbench, coverage and mutants pass on the
+current RTL.
 
 ## RTL freeze
 
@@ -84,18 +86,18 @@ top's RTL (commit 5d77fbe).
 | Tile insertion delay, slow corner | about 2.0 ns | 1.098 to 2.122 ns (0.478 to 0.931 ns fast; `make clock-figures`, flow's SPEF) | r79, e2cb2a7 |
 | Tile port skew | at most 0.3 ns | 0.259 ns slow, 0.124 ns typical, 0.088 ns fast | r73, a025a96 |
 | Tile clock slew | at most 150 ps | 118 ps | r73, a025a96 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, the lock, DRC and LVS among them; gate-level runs 24 of 24; 4.47 mW (setup +0.102 ns, hold +0.072 ns; r141 from an empty build, r125 from a fresh clone, as r115, r107, r92, r89 and r73) | r141, c45a7f2; r135 on r125's tile, f93e403 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS on r143's tile (e756ab3, empty build; setup +0.102 ns, hold +0.072 ns, 4.465 mW); SIGNOFF PASS: 29 checks pass, the lock, DRC and LVS among them; gate-level runs 24 of 24; 4.47 mW (setup +0.102 ns, hold +0.072 ns; r141 from an empty build, r125 from a fresh clone, as r115, r107, r92, r89 and r73) | r143, e756ab3; r141, c45a7f2; r135 on r125's tile, f93e403 |
 | Top insertion delay and port skew | about the tile's pin latency; at most 0.5 ns | port skew 0.460 ns slow at `u_slice3.rows_left[4]` (sign-off, pass; r115t: 0.655 ns, missed); insertion 1.550 to 4.703 ns slow, 0.727 to 2.175 ns fast on r115t (`make clock-figures`, flow's SPEF; not run on r121) | r122 on r121, 2213ab5; r115t, 3236300 |
-| Top setup, routed, after the ECO rounds | met | r141's rounds read -1.591, -0.331, -0.297, -0.241, -0.359 and -0.381 ns before rounds 1 to 6, as r128's and r134's, kept round 4's level, and its two rounds of edits read -0.019 and +0.057 ns; r128's rounds (repeaters at placement) read -0.331, -0.297, -0.241, -0.359 and -0.381 ns before rounds 2 to 6 and kept r128e's level (-0.241 ns, hold -0.004 ns, every limit met); two rounds of edits alone then read -0.030 ns and +0.062 ns (r131, r132), and with the tiles' reset chain -0.022 and +0.065 ns (r138, r139); r125t's rounds read -1.310, -0.592, -0.453, -1.293, -0.960, -1.051 and -1.219 ns at their starts (hold -0.527 ns, then +0.005 to +0.016 ns), the legalizer moving cells up to 390 um; the rounds put buffers in a row beside long hops' drivers and did not shorten the hops (sign-off's extraction, the flow's constraints); r115t's six rounds on the RTL before 7d061ca reached +0.210 ns | r141, c45a7f2; r128e, r132, r139, f93e403 with 6c91db4's flow; r125t, 8533eca; r115t, 3236300 |
+| Top setup, routed, after the ECO rounds | met | r143's rounds read -1.301, -0.480, +0.077, -0.036, -3.107, +0.015, -0.257, -1.086 and -1.042 ns before rounds 1 to 9 and kept round 6's level (+0.015 ns, hold +0.079 ns, 2 pins over the slew limit, 2 port registers outside the bound); its two rounds of edits read -0.390 and -2.428 ns and were not kept; r141's rounds read -1.591, -0.331, -0.297, -0.241, -0.359 and -0.381 ns before rounds 1 to 6, as r128's and r134's, kept round 4's level, and its two rounds of edits read -0.019 and +0.057 ns; r128's rounds (repeaters at placement) read -0.331, -0.297, -0.241, -0.359 and -0.381 ns before rounds 2 to 6 and kept r128e's level (-0.241 ns, hold -0.004 ns, every limit met); two rounds of edits alone then read -0.030 ns and +0.062 ns (r131, r132), and with the tiles' reset chain -0.022 and +0.065 ns (r138, r139); r125t's rounds read -1.310, -0.592, -0.453, -1.293, -0.960, -1.051 and -1.219 ns at their starts (hold -0.527 ns, then +0.005 to +0.016 ns), the legalizer moving cells up to 390 um; the rounds put buffers in a row beside long hops' drivers and did not shorten the hops (sign-off's extraction, the flow's constraints); r115t's six rounds on the RTL before 7d061ca reached +0.210 ns | r143, e756ab3; r141, c45a7f2; r128e, r132, r139, f93e403 with 6c91db4's flow; r125t, 8533eca; r115t, 3236300 |
 | Top detailed routing and antennas | no violation | 0 violations and antenna check pass; no round needed a reroute session | r115t, 3236300 |
-| Top setup and hold, routed, sign-off | met | setup +0.057 ns and hold +0.010 ns on r141's level, both modes, every corner (pass; r139: +0.065 and +0.011 ns; r132: +0.062 and +0.011 ns); a whole run's top: -0.039 ns into u_regs' clock gate and +0.010 ns (r134t); r128e before the edits: -0.241 ns and -0.004 ns | r141t, c45a7f2; r139, f93e403 with 6c91db4's flow; r134t, 29fa05d*; r128e |
-| Top port skew, clock slew | at most 0.5 ns; 150 ps | 0.308 ns and 115 ps on r141's level, as on r139's (pass); 0.691 ns at `u_sort_south.sorted[120]` on r125t (missed) | r141t, c45a7f2; r139; r125t, 8533eca |
-| Top slew and capacitance | no violation | none on r141's level, nor on r139's (pass); 10 pins over the slew limit on r125t, the worst tile_antenna_791/A at 3.531 ns against 2.507 ns | r141t, c45a7f2; r139; r125t, 8533eca |
+| Top setup and hold, routed, sign-off | met | setup +0.015 ns and hold +0.079 ns on r143's level (pass); setup +0.057 ns and hold +0.010 ns on r141's level, both modes, every corner (pass; r139: +0.065 and +0.011 ns; r132: +0.062 and +0.011 ns); a whole run's top: -0.039 ns into u_regs' clock gate and +0.010 ns (r134t); r128e before the edits: -0.241 ns and -0.004 ns | r143s, e756ab3; r141t, c45a7f2; r139, f93e403 with 6c91db4's flow; r134t, 29fa05d*; r128e |
+| Top port skew, clock slew | at most 0.5 ns; 150 ps | port skew 0.700 ns at `u_sort_south.sorted[120]` on r143's level (missed, pending); 0.308 ns and 115 ps on r141's level, as on r139's (pass); 0.691 ns at `u_sort_south.sorted[120]` on r125t (missed) | r143s, e756ab3; r141t, c45a7f2; r139; r125t, 8533eca |
+| Top slew and capacitance | no violation | 2 pins over the slew limit on r143's level, u_raw2.u_macro/A_DIN[31] at 1.781 ns and A_DIN[29] at 0.717 ns against 0.595 ns, from repeated antenna diodes (missed, pending; e749a5b not laid out); none on r141's level, nor on r139's (pass); 10 pins over the slew limit on r125t, the worst tile_antenna_791/A at 3.531 ns against 2.507 ns | r143s, e756ab3; r141t, c45a7f2; r139; r125t, 8533eca |
 | Top hold buffers | a small fraction of the first pass's 2,131 | 1,916 on r141's level, as on r139's and r132's (cells named hold*; missed, pending); 2,078 on r121's level; r115t: 1,923 (31,398 um2) after the ECO rounds, 1,275 after the tree; of r102's 2,096, about 1,000 had more hold slack than their own delay plus 0.08 ns at both corners (`runs/eleventh_pass.rst`) | r141t, r139, r132; r121, 2213ab5; r115t, 3236300; r102 |
 | Top grid layers | a Metal5 and TopMetal1 grid (requirement 8) | Metal1 rails and TopMetal1 straps, no Metal5 level (`make check-floorplan`: grid layers, missing Metal5; missed, pending); IR drop 0.0975% without it (r141t, r139; r125t: 0.165%) | r141t, c45a7f2; r139; r125t, 8533eca |
-| Top DRC, LVS, antennas, grid, routing, IR drop, structure, levels | pass | pass, levels with r141's tile sign-off; IR drop 0.0975% | r141t, c45a7f2 |
-| Top antennas across the macros' edges (`make antennas`) | no gate over 1.1 times the kit's limit | pass on r142's routed top before its ECO rounds (16 items, gates at two places standing, worst 202.0 against 200 on Metal4 and above), not yet run on a signed-off level; on the GDS of 31846f9's layout, two nets over: u_raw3.u_macro/A_ADDR[5] at 259 and u_tile2/rst_n at 223 on Metal4, against 200 (missed) | r142t route, fe31c99; 31846f9's layout, found outside the project's runs |
-| Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF PASS on r141's level, made by `make signoff` from an empty build, 31 checks with the lock, levels, DRC, LVS, gate-level runs, equivalence, mutants and record among them; SIGNOFF PASS on r139's level, 31 checks with the lock, levels, DRC, LVS, gate-level runs, equivalence, mutants and record among them (r132's level too, r135); a whole run's top: SIGNOFF FAIL on slack alone, -0.039 ns (r134t) | r141t, c45a7f2; r139, f93e403 with 6c91db4's flow; r135; r134t, 29fa05d* |
+| Top DRC, LVS, antennas, grid, routing, IR drop, structure, levels | pass | pass on r143's level; pass on r141's level, levels with r141's tile sign-off, IR drop 0.0975%; sign-off's antenna check does not count the wire and gates inside the tiles and SRAMs, and r141's GDS breaks the kit's limit on two nets once they are counted (next row) | r143s, e756ab3; r141t, c45a7f2 |
+| Top antennas with the macros' insides counted (`make antennas`) | no gate over the kit's limits (200 on metal without a diode), a diode judged a layer at a time | ANTENNA PASS, 0 items, on r143's final GDS, whose top fails sign-off (missed on a signed-off level, pending); 2 nets over on r143's routed top before the ECO rounds (203.2 and 238.1, mended in round 1) and on r142's (202.0 and 200.5 on Metal4, the top's own gates); on the GDS of 31846f9's layout, the last signed-off level, u_raw3.u_macro/A_ADDR[5] at 259 and u_tile2/rst_n at 223 on Metal4 | r143s, r143t, e756ab3; r142t, fe31c99; 31846f9's layout, found outside the project's runs |
+| Top sign-off at the fixed outline | SIGNOFF PASS | SIGNOFF FAIL on r143's level (slew, port skew, record; 28 checks pass, DRC, LVS and antenna among them); SIGNOFF PASS on r141's level, made by `make signoff` from an empty build, 31 checks with the lock, levels, DRC, LVS, gate-level runs, equivalence, mutants and record among them; SIGNOFF PASS on r139's level, 31 checks with the lock, levels, DRC, LVS, gate-level runs, equivalence, mutants and record among them (r132's level too, r135); a whole run's top: SIGNOFF FAIL on slack alone, -0.039 ns (r134t) | r143s, e756ab3; r141t, c45a7f2; r139, f93e403 with 6c91db4's flow; r135; r134t, 29fa05d* |
 | Top gate-level runs | pass | 24 of 24, synthesized and final netlists from random starts | r141t, r139 |
 | Top RTL and equivalence comparisons | pass | pass on the final netlist | r141t, r139 |
 | Flat timing, top and four tiles | met | FLAT PASS in both modes at both corners on sign-off's netlists and extraction of r141: func slow setup +0.059 ns, hold +0.147 ns; func fast hold +0.010 ns; shift slow setup +0.429 ns (rst_n into tile 3); of r139: func slow setup +0.071 ns, hold +0.147 ns; func fast hold +0.011 ns; shift slow setup +0.718 ns (rst_n into tile 3, over the tiles' reset chain); r132 without the chain: FLAT FAIL, shift slow -0.347 ns into tile 0 | `make flat-timing` on r141's sign-off runs, c45a7f2; on r139, 6c91db4's flow; on r132 |
@@ -106,8 +108,8 @@ top's RTL (commit 5d77fbe).
 | Hand-off views and read-back | written, read back | views of r79 and r79t written, one corner a session; read-back last run on the release views (1,298 of 1,309 port checks agree with r69t at each corner) | `make views` in r79, e2cb2a7; `make views-readback`, f0e06b5 |
 | Static IR drop | 1.5% tile, 1.5% top | tile 0.027%, top 0.134% | r69, f0e06b5; r69t |
 | Scan shift, every chain | pass | SCAN SHIFT PASS on both levels; four-state and gate-level checks pass too | `make scan-shift four-state gate-sim` in r115, 3236300 |
-| `make signoff` from a clean checkout | both levels to GDS, judged whole | r141 (c45a7f2, empty build): both levels to GDS, tile and top SIGNOFF PASS, flat timing passes; views, scan shift, four-state and gate-level runs pass; the session's end stopped it in its clock figures, before power (`runs/fifteenth_pass.rst`); r134 (29fa05d moved to 1b9c6f9): top SIGNOFF FAIL on slack alone (-0.039 ns into u_regs' clock gate after one round of edits), power fails its two ratios; views, scan shift, four-state, gate-level runs and clock figures pass; earlier whole runs: r125 (stopped in round 7), r123 (top hold -0.012 ns, port skew 1.087 ns), r115 (port skew 0.655 ns) | r141, c45a7f2; r134, 29fa05d*; r125, 8533eca; r123, 2213ab5; r115, 3236300 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS; top: SIGNOFF PASS, both on the layout of `make signoff` from an empty build | r141, r141t, c45a7f2 |
+| `make signoff` from a clean checkout | both levels to GDS, judged whole | r143 (e756ab3, empty build; layout, sign-off of both levels and `make antennas` only): tile SIGNOFF PASS, top SIGNOFF FAIL on slew, port skew and record, ANTENNA PASS; r141 (c45a7f2, empty build): both levels to GDS, tile and top SIGNOFF PASS, flat timing passes; views, scan shift, four-state and gate-level runs pass; the session's end stopped it in its clock figures, before power (`runs/fifteenth_pass.rst`); r134 (29fa05d moved to 1b9c6f9): top SIGNOFF FAIL on slack alone (-0.039 ns into u_regs' clock gate after one round of edits), power fails its two ratios; views, scan shift, four-state, gate-level runs and clock figures pass; earlier whole runs: r125 (stopped in round 7), r123 (top hold -0.012 ns, port skew 1.087 ns), r115 (port skew 0.655 ns) | r143, e756ab3; r141, c45a7f2; r134, 29fa05d*; r125, 8533eca; r123, 2213ab5; r115, 3236300 |
+| Sign-off | SIGNOFF PASS at both levels | r143: tile SIGNOFF PASS, top SIGNOFF FAIL (missed); last pass at both levels: tile: SIGNOFF PASS; top: SIGNOFF PASS, both on the layout of `make signoff` from an empty build | r143, e756ab3; r141, r141t, c45a7f2 |
 
 Power figures rest on the typical corner and are estimates. `runs/runs.rst`
 has the table of runs and a record of each run that decided something.
