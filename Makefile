@@ -226,6 +226,20 @@ eco-top-misses: build/tkl_top/outline.mk
 	done; \
 	python3 flow/eco_best.py restore $(TOP_RESULTS)
 
+# r143's routed top only: each SRAM input keeps one macro diode and
+# A_DIN[31]'s long net is routed again (flow/eco_sram_diodes.tcl), in a round
+# of edits alone, then the final stage.
+# Outside make layout and CI: a level laid out at e749a5b or later adds no
+# second diode, and the edits stop with an error on such a level.
+.PHONY: eco-top-sram-diodes
+eco-top-sram-diodes: build/tkl_top/outline.mk
+	signoff run signoff/tkl_top.toml --only parasitics -j $(NUM_CORES) --out build/signoff/tkl_top.par
+	$(TOP_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco_sram_diodes TKL_ECO_SPEF_DIR=build/signoff/tkl_top.par/parasitics \
+	  TKL_ECO_EDITS=flow/eco_sram_diodes.tcl TKL_ECO_REPAIR=0 TKL_ECO_DONT_USE="sg13g2_buf_1 sg13g2_buf_2" \
+	  TKL_ECO_REROUTE_NETS=tkl_eco_split_net13000
+	if [ -e $(TOP_RESULTS)/eco_reroute ]; then $(TOP_ORFS) run RUN_SCRIPT=flow/eco_reroute.tcl RUN_LOG_NAME_STEM=eco_sram_diodes_reroute; fi
+	$(TOP_ORFS) finish
+
 # ---------------------------------------------------------------------------
 # Reports
 
