@@ -181,6 +181,7 @@ r142t  fe31c99*  top, route      12     -0.740    -3.130    --          0       
 r143   e756ab3   tile, sign-off  12     +0.102    0.000     +0.072      0             0           783 x 990 um
 r143t  e756ab3   top, route      12     -0.770    -2.910    --          0             4           1046 x 4075 um
 r143s  e756ab3   top, sign-off   12     +0.015    0.000     +0.079      0             0           1046 x 4075 um
+r143e  5ed5462   top, ECO edits  12     -0.668    -1.318    +0.073      --            0           1046 x 4075 um
 =====  ========  ==============  =====  ========  ========  ==========  ============  ==========  =======================
 
 r01 to r06 ran with the flow as first committed in 0330e86 (the flow scripts
@@ -320,7 +321,8 @@ ECO rounds and ``make signoff-tile``, ``make signoff-top`` and ``make
 antennas``; r143 is the tile's sign-off, r143t the top's routed level before
 the ECO rounds (the flow's final report; its violations the detailed
 router's before the antenna repairs), r143s the top's sign-off (SIGNOFF
-FAIL on slew, port skew and record).
+FAIL on slew, port skew and record); r143e is ``make eco-top-sram-diodes``
+on a copy of r143's level, its row sign-off's (SIGNOFF FAIL).
 
 r102 to r110 follow the tenth pass (tenth_pass.rst). r102 is rounds 2 to
 6 of ``make eco-top`` at six threads on the copy of r92t that r101 left,

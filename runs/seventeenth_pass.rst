@@ -128,12 +128,45 @@ diode, 339 nets have one and 25 have 2 to 6 (A_DIN[29] of u_raw2 five,
 and the legalizer moved a diode placed at a pin's spot up to 200 um along
 the crowded edge; ``tkl_macro_diodes`` took a diode more than 50 um from its
 spot as missing and added another in the next round, on the same pins
-round after round. The wire to the extra diodes loads the nets:
-u_raw2.u_macro/A_DIN[31]'s net reads 0.664 pF in sign-off's slow
-extraction, against 0.096 pF for A_DIN[30] beside it. e749a5b tags each
-diode with the pin it was added for and takes a net that holds that pin's
-diode as served; on r143's routed level, a second call then adds none. No
-layout has run with it.
+round after round. The wire to the extra diodes loads the nets: A_DIN[29]'s
+net has 1,303 um of wire (0.233 pF in sign-off's slow extraction) against
+471 um and 0.096 pF for A_DIN[30] beside it with one diode. A_DIN[31]'s net
+has one diode but 3,934 um of wire (0.664 pF): its global route goes round
+the SRAM (below). e749a5b tags each diode with the pin it was added for and
+takes a net that holds that pin's diode as served; on r143's routed level,
+a second call then adds none. No layout has run with it.
+
+r143e: the extra diodes taken off r143's level
+----------------------------------------------
+
+``make eco-top-sram-diodes`` (5ed5462, outside ``make layout`` and CI) on a
+copy of r143's level: a round of edits alone that keeps at each SRAM input
+the diode nearest its pin and routes again the nets it changes and
+A_DIN[31]'s. It took 83 diodes off 25 SRAM inputs (the kept ones 47 to 180
+um from their pins), and routed the 26 nets clean. A_DIN[29]'s net fell from
+1,303 to 457 um of wire; A_DIN[31]'s came back at 3,930 um: it has one
+diode, and its global route (353 guides over x 648 to 1046 um, y 1008 to
+2023 um) goes round the SRAM, whose pins face a logic column filled to the
+brim beside them (cells cover the 40 x 40 um west of the pin). The nets
+routed again came out worse:
+
+::
+
+    FAIL  electrical   5 pins over; worst u_raw2.u_macro/A_DIN[31] 1.784 ns (at most 0.5952), u_raw2.u_macro/A_ADDR[1] 1.621 ns
+    FAIL  slack        setup/func/slow_1p08V_125C: -0.66841 ns, read_start$_DFF_PN0_/Q to u_raw2.u_macro/A_ADDR[1]; 3 of 7586 endpoints miss
+    FAIL  clocks       port_skew/func/slow_1p08V_125C/clk: 0.69607 ns (at most 0.5), u_sort_south.sorted[120]$_DFF_PN0_/CLK
+    FAIL  record       cell area, excepted endpoints, setup slack, wire length
+    SIGNOFF FAIL tkl_top (not signed off): 27 passed; failed: slack, clocks, electrical, record
+
+``make antennas`` on r143e's GDS gives ANTENNA PASS with 0 items: one
+diode at each SRAM input, the nearest, keeps every gate within the kit's
+limits there.
+
+So the slew misses at the SRAM inputs come from the repeated diodes
+(A_DIN[29]) and from global routes that go round the SRAM where its pins meet
+the full logic column (A_DIN[31], and A_ADDR[1] once routed again); e749a5b
+answers the first alone. r143's level, kept beside the build, stays the
+better one.
 
 The port skew miss is at u_sort_south's group, as on r125t (0.691 ns):
 the ECO rounds' port clocks found it at 4.788 to 4.985 ns with 0.272 ns of

@@ -30,11 +30,13 @@ PASS`. r143, the layout of e756ab3's flow from an empty build through the
 ECO rounds, meets the kit's antenna limit on its final GDS with the wire and
 gates inside the tiles and SRAMs counted (`make antennas`: ANTENNA PASS, 0
 items), and its tile gives `SIGNOFF PASS`, but its top gives `SIGNOFF FAIL`:
-slew at two SRAM data inputs (1.781 ns against 0.595 ns), caused by the ECO
-rounds' repeated antenna diodes on those nets, port skew at two registers
+slew at two SRAM data inputs (1.781 ns against 0.595 ns), one net carrying
+five antenna diodes that the ECO rounds added again and again, the other a
+global route round the SRAM where its pins meet the full logic column, port skew at two registers
 of u_sort_south (0.700 ns against 0.5 ns), and the record, which holds
 r141's level's figures (`runs/seventeenth_pass.rst`). e749a5b mends the
-repeated diodes and has not been laid out. The last `SIGNOFF PASS` of both
+repeated diodes and has not been laid out; `make eco-top-sram-diodes`
+(5ed5462), a round of edits on r143's level, made that level worse (r143e). The last `SIGNOFF PASS` of both
 levels is r141 (c45a7f2, `runs/fifteenth_pass.rst`), whose GDS breaks the
 kit's antenna limit on two nets once the macros' insides are counted: an
 SRAM address input at 259 and a tile's reset input at 223 on Metal4,
@@ -92,7 +94,7 @@ top's RTL (commit 5d77fbe).
 | Top detailed routing and antennas | no violation | 0 violations and antenna check pass; no round needed a reroute session | r115t, 3236300 |
 | Top setup and hold, routed, sign-off | met | setup +0.015 ns and hold +0.079 ns on r143's level (pass); setup +0.057 ns and hold +0.010 ns on r141's level, both modes, every corner (pass; r139: +0.065 and +0.011 ns; r132: +0.062 and +0.011 ns); a whole run's top: -0.039 ns into u_regs' clock gate and +0.010 ns (r134t); r128e before the edits: -0.241 ns and -0.004 ns | r143s, e756ab3; r141t, c45a7f2; r139, f93e403 with 6c91db4's flow; r134t, 29fa05d*; r128e |
 | Top port skew, clock slew | at most 0.5 ns; 150 ps | port skew 0.700 ns at `u_sort_south.sorted[120]` on r143's level (missed, pending); 0.308 ns and 115 ps on r141's level, as on r139's (pass); 0.691 ns at `u_sort_south.sorted[120]` on r125t (missed) | r143s, e756ab3; r141t, c45a7f2; r139; r125t, 8533eca |
-| Top slew and capacitance | no violation | 2 pins over the slew limit on r143's level, u_raw2.u_macro/A_DIN[31] at 1.781 ns and A_DIN[29] at 0.717 ns against 0.595 ns, from repeated antenna diodes (missed, pending; e749a5b not laid out); none on r141's level, nor on r139's (pass); 10 pins over the slew limit on r125t, the worst tile_antenna_791/A at 3.531 ns against 2.507 ns | r143s, e756ab3; r141t, c45a7f2; r139; r125t, 8533eca |
+| Top slew and capacitance | no violation | 2 pins over the slew limit on r143's level, u_raw2.u_macro/A_DIN[31] at 1.781 ns (a global route round the SRAM) and A_DIN[29] at 0.717 ns (five antenna diodes, mended by e749a5b, not laid out) against 0.595 ns (missed, pending); none on r141's level, nor on r139's (pass); 10 pins over the slew limit on r125t, the worst tile_antenna_791/A at 3.531 ns against 2.507 ns | r143s, e756ab3; r141t, c45a7f2; r139; r125t, 8533eca |
 | Top hold buffers | a small fraction of the first pass's 2,131 | 1,916 on r141's level, as on r139's and r132's (cells named hold*; missed, pending); 2,078 on r121's level; r115t: 1,923 (31,398 um2) after the ECO rounds, 1,275 after the tree; of r102's 2,096, about 1,000 had more hold slack than their own delay plus 0.08 ns at both corners (`runs/eleventh_pass.rst`) | r141t, r139, r132; r121, 2213ab5; r115t, 3236300; r102 |
 | Top grid layers | a Metal5 and TopMetal1 grid (requirement 8) | Metal1 rails and TopMetal1 straps, no Metal5 level (`make check-floorplan`: grid layers, missing Metal5; missed, pending); IR drop 0.0975% without it (r141t, r139; r125t: 0.165%) | r141t, c45a7f2; r139; r125t, 8533eca |
 | Top DRC, LVS, antennas, grid, routing, IR drop, structure, levels | pass | pass on r143's level; pass on r141's level, levels with r141's tile sign-off, IR drop 0.0975%; sign-off's antenna check does not count the wire and gates inside the tiles and SRAMs, and r141's GDS breaks the kit's limit on two nets once they are counted (next row) | r143s, e756ab3; r141t, c45a7f2 |
@@ -146,6 +148,7 @@ floorplan and scan targets.
 | `make eco-tile` | two ECO rounds on the routed tile with sign-off's parasitics: timing repair (r50), then buffers on the slow wires of its failing paths (r53) |
 | `make eco-top-misses` | after `make eco-top`: two rounds of edits alone (`flow/eco_last_misses.tcl`: the tiles' reset pins on a chain of their own from a copy of the reset's gate, faster delay cells on hold buffers of failing setup paths, sizing of the paths still failing, a delay cell ahead of endpoints under 0.01 ns of hold), then the measuring round; a level from them stands unless it ranks worse |
 | `make eco-top` | up to nine ECO rounds on the routed top with sign-off's parasitics (`TOP_ECO_ROUNDS`), until a round reads every limit met and every port register within the port clocks' bound: port register clocks toward the mean arrival within their registers' slack (in rounds 7 and 8 also past the clock splits ahead of a late group's gate, after which the port clocks stay as they are), long clock wires, macro ties, the tiles' reset buffers, slow and overloaded wires, then repair without `sg13g2_buf_1` or `sg13g2_buf_2` and hold repair; a light round near every limit; a router violation's nets routed again in a new session; the best level of the rounds kept (`flow/eco_best.py`, `runs/tenth_pass.rst`) |
+| `make eco-top-sram-diodes` | on r143's routed top alone (5ed5462): one macro diode kept at each SRAM input and A_DIN[31]'s net routed again (`flow/eco_sram_diodes.tcl`), then the final stage; outside `make signoff` and CI, since a layout at e749a5b or later adds no second diode; on r143 it made the level worse (r143e, `runs/seventeenth_pass.rst`) |
 | `make names-tile` | scan port names of a tile routed before the stitcher's fix of e53310d (r22), then its final stage; outside `make signoff` and CI, since a tile laid out at e53310d or later does not need it |
 | `make timing-tile timing-top` | setup and hold of a level at a stage (`REPORT_STAGE`, default `3_place`) |
 | `make congestion-top` | global-route congestion of the placed top |
